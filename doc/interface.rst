@@ -404,9 +404,12 @@ Latency
 The device numbers the flits it receives, idle ones included, with an RX flit number ``n`` that advances every
 32 link cycles. The first flit of a superframe has ``n`` divisible by 3. The TX flits are numbered ``k`` in the
 same way. TX flit ``k`` starts at the TX pins exactly 64 UI after RX flit ``k`` starts at the RX pins, and this
-offset is the same after every retrain and every core reset. At the RX pins a flit starts at its first bit on the
-latest of the 17 lanes, and at the TX pins at the first bit of its frame-lane marker, which the device sends without
-skew between lanes. The top-level testbench makes the tester's frame lane its latest lane, so both readings agree.
+offset is the same after every retrain and every core reset. At the RX pins a flit starts at the first edge of
+the forwarded clock at or after its first bit on the latest of the 17 lanes, because the device places every bit on
+the UI grid of that clock. At the TX pins a flit starts at the first bit of its frame-lane marker, which the device
+sends without skew between lanes. For example, with the latest lane 12.875 UI behind the forwarded clock, RX flit
+``k`` starts 13 UI after the tester's clock edge that begins it. The top-level testbench makes the tester's frame
+lane its latest lane.
 
 A message's arrival is the number ``n`` of the RX flit that carried it. The device holds two latency registers,
 one for NDR and one for DRS, in units of TX slots (one flit time, 128 UI or 213.3 ns). A response whose class

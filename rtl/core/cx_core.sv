@@ -6,7 +6,9 @@
 // four schedulers. The host port runs on its own clock and reset and reaches the core registers by a handshake.
 module cx_core
   import cx_pkg::*;
-(
+#(
+  parameter int LINK_IO_LATENCY_UI = 0
+) (
     input  logic        core_clk,
     input  logic        core_reset_n,
     input  logic        rx_sclk,
@@ -191,7 +193,9 @@ module cx_core
   logic [2:0]      credit_return;
   logic [2:0][7:0] peer_credit;
 
-  cx_link link (
+  cx_link #(
+      .IO_LATENCY_UI(LINK_IO_LATENCY_UI)
+  ) link (
       .rx_sclk               (rx_sclk),
       .rx_reset_n            (rx_reset_n),
       .tx_sclk               (tx_sclk),

@@ -137,7 +137,8 @@ module cx_link_control
       end else
         unique case (state)
           LINK_TRAIN:
-            if (flit_stage) begin
+            // flit_stage clears on train_restart, so in that cycle it still shows the epoch before
+            if (flit_stage && !train_restart) begin
               state         <= LINK_FLIT_TRAIN;
               timer         <= '0;
               good_training <= '0;

@@ -227,7 +227,12 @@ module cx_top (
   assign eth_reset_n = phy_reset_n;
 
   // Core
-  cx_core core (
+  // The I/O cells take seven UI beyond the word hand-over that the link assumes, from the RX pins through
+  // DELAYF and IDDRX2F and from ODDRX2F to the TX pins. This is the link's one fixed trim of the 64 UI offset,
+  // taken from the primitive models that the top-level testbench runs.
+  cx_core #(
+      .LINK_IO_LATENCY_UI(7)
+  ) core (
       .core_clk(core_clk),
       .core_reset_n(core_reset_n),
       .rx_sclk(rx_sclk),

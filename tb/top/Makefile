@@ -33,8 +33,10 @@ LOOPBACK_OPTIONS := $(VERILATOR_BASE)
 # A model or cell that raises an error stops the simulation and fails the test. ERROR_LIMIT lets a run go on
 # past such errors to see what follows; it is never raised in CI.
 ERROR_LIMIT ?= 1
+# EXTRA_PLUSARGS turns on debug output, such as +tester_hunt_debug for the tester's flit hunt
+EXTRA_PLUSARGS ?=
 PLUSARGS = +ecp5_seed=$(TEST_SEED) +verilator+seed+$(TEST_SEED) +verilator+rand+reset+2 \
-           +verilator+error+limit+$(ERROR_LIMIT)
+           +verilator+error+limit+$(ERROR_LIMIT) $(EXTRA_PLUSARGS)
 TEST_SEED = $(shell printf '%s-%s' '$(SEED)' '$*' | cksum | awk '{ print $$1 % 2147483646 + 1 }')
 
 SHORT_TESTS    := test_link_training test_reads_and_writes test_crc_errors_and_replays \
@@ -60,12 +62,12 @@ LOOPBACK_RUN = $(MAKE) --no-print-directory -f $(CURDIR)/sim.mk \
 short: crossing-check
 	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix $(RESULTS)/loopback-,$(addsuffix .xml,$(LOOPBACK_TESTS))) \
 	  $(addprefix $(RESULTS)/top-,$(addsuffix .xml,$(SHORT_TESTS)))
-	python3 $(CURDIR)/summary.py $(RESULTS) $(addprefix loopback-,$(LOOPBACK_TESTS)) $(addprefix top-,$(SHORT_TESTS))
+	python3 $(CURDIR)/summary.py $(RESULTS) --known $(CURDIR)/known_misses.txt $(addprefix loopback-,$(LOOPBACK_TESTS)) $(addprefix top-,$(SHORT_TESTS))
 
 long: crossing-check
 	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix $(RESULTS)/loopback-,$(addsuffix .xml,$(LOOPBACK_TESTS))) \
 	  $(addprefix $(RESULTS)/top-,$(addsuffix .xml,$(LONG_TESTS)))
-	python3 $(CURDIR)/summary.py $(RESULTS) $(addprefix loopback-,$(LOOPBACK_TESTS)) $(addprefix top-,$(LONG_TESTS))
+	python3 $(CURDIR)/summary.py $(RESULTS) --known $(CURDIR)/known_misses.txt $(addprefix loopback-,$(LOOPBACK_TESTS)) $(addprefix top-,$(LONG_TESTS))
 
 loopback:
 	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix $(RESULTS)/loopback-,$(addsuffix .xml,$(LOOPBACK_TESTS)))

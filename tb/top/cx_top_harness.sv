@@ -90,19 +90,12 @@ module cx_top_harness;
       .txd(eth_txd)
   );
 
-  // SDRAM, with a backdoor that writes a line as zero data with zero check bytes
+  // SDRAM, reading zero data with zero check bytes wherever nothing was written
   logic        sdram_present /*verilator public_flat_rw*/;
   logic [31:0] sdram_errors /*verilator public_flat_rw*/;
-  logic [30:0] fill_line /*verilator public_flat_rw*/;
-  logic [31:0] fill_count /*verilator public_flat_rw*/;
-
-  initial begin
-    fill_line = '0;
-    fill_count = '0;
-  end
 
 `ifdef TOP_SDRAM_MODEL
-  sdram_model #(.STOP_ON_ERROR(1'b0)) sdram (
+  sdram_model #(.STOP_ON_ERROR(1'b0), .UNWRITTEN_ZERO(1'b1)) sdram (
       .clk(sdram_clk),
       .cke(sdram_cke),
       .cs_n(sdram_cs_n),
@@ -118,18 +111,27 @@ module cx_top_harness;
   assign sdram_present = 1'b1;
   assign sdram_errors = 32'(sdram.errors);
 
-  always @(fill_count) begin
-    int unsigned line, bank, row, slot;
-    line = 32'(fill_line);
-    bank = line % 4;
-    row = (line / 4) / 28;
-    slot = (line / 4) % 28;
-    for (int column = 0; column < 18; column++) sdram.poke(bank, row, 18 * slot + column, 32'h0);
-  end
 `else
   assign sdram_present = 1'b0;
   assign sdram_errors = '0;
 `endif
+
+  // The device's link state in the log: 0 restart, 1 eye search and alignment, 2 flit stage, 3 active. The flit
+  // stage can begin only after the eye search and alignment of the same training (901 us).
+  realtime training_started = 0.0;
+  logic [1:0] link_state_before = 2'd0;
+
+  always @(dut.core.link.control.state) begin
+    $display("%0.3f ns device link state %0d (framed %0d, hold %0d)", $realtime, dut.core.link.control.state,
+             dut.core.link.control.rx_framed, dut.core.link.control.hold);
+    if (dut.core.link.control.state == 2'd1)
+      training_started = $realtime;
+    else if (dut.core.link.control.state == 2'd2 && link_state_before == 2'd1
+             && $realtime - training_started < 900_000.0)
+      $error("device link entered the flit stage %0.3f us after its training began",
+             ($realtime - training_started) / 1000.0);
+    link_state_before = dut.core.link.control.state;
+  end
 
   // Phase-locked crossing checks, bound into the RTL by the files in CROSSING_BINDS
   logic [31:0] crossing_violations /*verilator public_flat_rw*/;

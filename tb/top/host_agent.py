@@ -1,5 +1,6 @@
 """Tester side of the top-level testbench: link PHY driver, link layer, CXL 3 host, scoreboard and register port."""
 
+import math
 import random
 import zlib
 from collections import Counter, deque
@@ -140,8 +141,10 @@ class LinkPhy:
         return read_int(self.handle.tx_underruns)
 
     @property
-    def frame_skew_ui(self):
-        return self.skew_fs[16] / (UI_NS * 1e6)
+    def rx_start_ui(self):
+        """Where a flit starts at the device's RX pins, after the start of our TX flit: the first forwarded-clock
+        edge at or after the first bit of the latest lane, which the testbench makes the frame lane."""
+        return math.ceil(self.skew_fs[16] / (UI_NS * 1e6) - 1e-9)
 
 
 # --------------------------------------------------------------------------------------------------------------
@@ -275,7 +278,7 @@ class TesterLink:
         if self.role == "host":
             if self.flit_zero_ui is None:
                 return None, None
-            reference = self.flit_zero_ui + self.phy.frame_skew_ui + TX_OFFSET_UI
+            reference = self.flit_zero_ui + self.phy.rx_start_ui + TX_OFFSET_UI
         else:
             if self.rx_zero_pos is None:
                 return None, None
@@ -301,7 +304,7 @@ class TesterLink:
 
         if self.role == "device" and good and flit.type == TRAINING and nibble == 0x3 and self.rx_zero_pos is None:
             self.rx_zero_pos = position
-            self.phy.set_grid(round(position) + TX_OFFSET_UI + self.grid_shift, self.grid_number_shift)
+            self.phy.set_grid(math.ceil(position - 1e-9) + TX_OFFSET_UI + self.grid_shift, self.grid_number_shift)
 
         number, offset = self.rx_number(position)
 
@@ -515,6 +518,7 @@ class HostEndpoint:
 
     def link_down(self, kind, reason):
         kind = self.pending_reset_kind if kind == "flit" else kind
+        self.scoreboard.settle_bad_crc(retrain=kind == "link" and "partner" in reason)
         self.scoreboard.link_down(kind)
         self.agent.link_reset(kind)
         self.pending_reset_kind = "link"
@@ -569,6 +573,7 @@ class Scoreboard:
         self.log = log
         self.agent = agent
         self.model = ScoredDevice(latency_ndr=latency_ndr, latency_drs=latency_drs, snoop_delay=0)
+        self.bad_crc_flit = None
         self.busy = False
         self.max_late = 64
         self.snoop_bound = SNOOP_BOUND_FLITS
@@ -577,6 +582,9 @@ class Scoreboard:
         self.uncertain_lines = set()
         self.samples = []
         self.late = 0
+        # The model has no SDRAM timing, so on the real device a response may leave late because its data were
+        # not ready; the device must then count it in LATE_RESPONSES, which the environment checks
+        self.data_late_allowed = False
         self.poisoned_on_reset = 0
         self.order_free_reads = 0
         self.matched = Counter()
@@ -611,7 +619,18 @@ class Scoreboard:
         self.link = link
         self.active = True
 
+    def settle_bad_crc(self, retrain=False):
+        """A bad-CRC flit from the device is an error unless the device's retrain cut it short."""
+        if self.bad_crc_flit is None:
+            return
+        if retrain:
+            self.log.info("RX flit %d failed its CRC because the device's retrain cut it short", self.bad_crc_flit)
+        else:
+            self.checker.error(f"RX flit {self.bad_crc_flit}: the device sent a flit with a bad CRC")
+        self.bad_crc_flit = None
+
     def link_down(self, kind):
+        self.settle_bad_crc()
         self.active = False
         self._feed(float("inf"))
         for line in self.agent_pending_write_lines():
@@ -687,7 +706,8 @@ class Scoreboard:
 
     def _relaxed(self, expected):
         flags = expected.flags
-        return expected.late_in_model or flags.get("late") or flags.get("resent") or bool(self.missed)
+        data_late = self.data_late_allowed and CLASS_OF[expected.message.name] != "BISnp"
+        return expected.late_in_model or flags.get("late") or flags.get("resent") or bool(self.missed) or data_late
 
     def _check_missing(self, number, congested):
         """A due message may wait only behind a flit that could not take it: a replay, a full flit, or one
@@ -717,11 +737,13 @@ class Scoreboard:
     def device_flit(self, number, raw, position, good):
         if not self.active or number is None:
             return
+        self.settle_bad_crc()
         if self.first_scored is None:
             self.first_scored = number
             self.next_model_flit = min([number] + [arrival for arrival, _ in self.arrivals if arrival >= 0])
         if not good:
-            self.checker.error(f"RX flit {number}: the device sent a flit with a bad CRC")
+            # A flit cut short by the device's retrain fails its CRC too; the next flit or the retrain decides
+            self.bad_crc_flit = number
             return
         flit = unpack_flit(raw)
         if self.first_header and flit.type in (IDLE, PROTOCOL):
@@ -884,7 +906,7 @@ class Scoreboard:
                 self.checker.error(f"RX flit {number}: {message} left before TX flit {min(allowed)} "
                                    f"(arrival {expected.arrival}, deadline {expected.deadline})")
             elif not any(self.congestion.get(flit) for flit in range(expected.flit, number)) \
-                    and not (expected.late_in_model or flags.get("late") or "latencies" in flags):
+                    and not (self._relaxed(expected) or "latencies" in flags):
                 self.checker.error(f"RX flit {number}: {message} left late, the model sends it in TX flit "
                                    f"{expected.flit} (arrival {expected.arrival}, deadline {expected.deadline})")
         if number > (expected.deadline or number):
@@ -896,7 +918,7 @@ class Scoreboard:
         if expected.arrival is not None and self.link is not None:
             start = self.link.tx_started.get(expected.arrival)
             if start is not None:
-                latency_ui = position - (start[0] + self.link.phy.frame_skew_ui)
+                latency_ui = position - (start[0] + self.link.phy.rx_start_ui)
                 self.samples.append(LatencySample(message.name, expected.arrival, number,
                                                   number - expected.arrival, latency_ui))
 

@@ -2,7 +2,8 @@
 // Pin-level model of the protocol tester's link PHY
 //
 // The transmitter sends the training stages of the interface document and then the flits that Python places in
-// tx_flit_next, on a forwarded DDR clock whose edges sit in the middle of each UI. Lane skew is a whole number of
+// tx_flit_next, on a forwarded DDR clock whose edges line up with the data transitions, as the interface
+// document has it. Lane skew is a whole number of
 // UIs, taken from the lane's bit history, plus a fraction, sent by a single process that updates the lanes in
 // groups of equal fraction, because a delayed assignment per bit is far too slow in Verilator. The receiver
 // centres a sampling point in each lane's eye from the lane's transition times, aligns and deskews the lanes on
@@ -179,7 +180,7 @@ module tester_link #(
     return NOMINAL_UI_NS * (1.0 + real'($signed(drift_ppb)) * 1.0e-9);
   endfunction
 
-  // Sort the lanes into groups by fractional skew, with the clock edge as one more group at half a UI
+  // Sort the lanes into groups by fractional skew, with the clock edge as one more group at the UI boundary
   task automatic plan_skew();
     real fraction [LANES];
     logic [16:0] placed;
@@ -205,7 +206,7 @@ module tester_link #(
         group_count++;
       end
     end
-    group_offset[group_count] = NOMINAL_UI_NS / 2.0;
+    group_offset[group_count] = 0.0;
     group_mask[group_count] = '0;
     clock_group = group_count;
     group_count++;
@@ -445,6 +446,9 @@ module tester_link #(
   longint flit_first_edge;
   int     bad_word_zero_run;
   int     hunt_zero_run;
+  logic   hunt_bitwise;
+  bit     hunt_debug = $test$plusargs("tester_hunt_debug");
+  longint hunt_index;
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -476,6 +480,8 @@ module tester_link #(
     flit_first_edge = 0;
     bad_word_zero_run = 0;
     hunt_zero_run = 0;
+    hunt_bitwise = 1'b0;
+    hunt_index = 0;
     rx_state = RX_SEARCH;
     rx_flit_count = '0;
     rx_flit_data = '0;
@@ -493,6 +499,7 @@ module tester_link #(
   task automatic back_to_search();
     rx_state = RX_SEARCH;
     aligned = 1'b0;
+    hunt_bitwise = 1'b0;
     eye_frozen = 1'b0;
     eye_found = '0;
     word_in_flit = -1;
@@ -520,9 +527,20 @@ module tester_link #(
     word_in_flit = -1;
     hunt_zero_run = 0;
     bad_word_zero_run = 0;
+    hunt_bitwise = 1'b1;
+    hunt_index = aligned_marker;
     rx_state = RX_HUNT;
     rx_align_count = rx_align_count + 1;
   endtask
+
+  // A flit start at any bit offset: the frame lane shows a marker at index - 128, 126 zeros after it, and the
+  // next marker's first bit at index. The partner may move its flit grid by whole words and a bit shift.
+  function automatic logic flit_start_at(longint index);
+    if (aligned_bit(FRAME_LANE, index) != 1'b1 || aligned_bit(FRAME_LANE, index - 128) != 1'b1) return 1'b0;
+    for (longint position = index - 126; position < index; position++)
+      if (aligned_bit(FRAME_LANE, position) != 1'b0) return 1'b0;
+    return 1'b1;
+  endfunction
 
   function automatic logic aligned_bit(int lane, longint index);
     return lane_bits[lane][int'((index - lane_delay[lane]) % HISTORY)];
@@ -550,17 +568,23 @@ module tester_link #(
 
     if (rx_state == RX_HUNT) begin
       // A flit start is a marker nibble followed by 31 zero nibbles on the frame lane
-      if (word_frame == 4'h1 || word_frame == 4'h3) begin
+      // Any other word sends the hunt back to bit steps from here, so a partner that moved its flit grid while
+      // we hunted is found again
+      if (word_frame == 4'h0 && word_in_flit >= 0) begin
+        word_in_flit++;
+        hunt_zero_run++;
+      end else if ((word_frame == 4'h1 || word_frame == 4'h3) && word_in_flit < 0) begin
         word_in_flit = 0;
         flit_first_edge = first_index;
         rx_flit_frame_nibble = word_frame;
         hunt_zero_run = 0;
-      end else if (word_in_flit >= 0) begin
-        if (word_frame == 4'h0) begin
-          word_in_flit++;
-          hunt_zero_run++;
-        end else
-          word_in_flit = -1;
+      end else begin
+        if (hunt_debug)
+          $display("%0.3f ns %m: hunt goes to bit steps at edge %0d, frame nibble %h, word %0d of a candidate",
+                   $realtime, first_index, word_frame, word_in_flit);
+        word_in_flit = -1;
+        hunt_bitwise = 1'b1;
+        hunt_index = first_index;
       end
       if (word_in_flit >= 0) flit_words[64*word_in_flit +: 64] = word_bits;
       if (word_in_flit == 31) begin
@@ -586,6 +610,8 @@ module tester_link #(
         rx_state = RX_HUNT;
         word_in_flit = -1;
         bad_word_zero_run = 0;
+        hunt_bitwise = 1'b1;
+        hunt_index = first_index;
       end
     end
   endtask
@@ -660,8 +686,22 @@ module tester_link #(
       end
 
       // Words after alignment, four edges behind the receive side so every lane has its bits
-      if (aligned) begin
-        while (next_aligned + 3 <= rx_edges - 4) begin
+      if (aligned && hunt_bitwise) begin
+        // The marker 128 edges back must still be in every lane's history
+        if (hunt_index < rx_edges - HISTORY + 160) hunt_index = rx_edges - HISTORY + 160;
+        while (hunt_bitwise && hunt_index <= rx_edges - 4) begin
+          if (flit_start_at(hunt_index)) begin
+            if (hunt_debug) $display("%0.3f ns %m: flit start found at edge %0d", $realtime, hunt_index);
+            // Words now follow the new grid; the word-level hunt takes this flit from its marker
+            hunt_bitwise = 1'b0;
+            next_aligned = hunt_index;
+            word_in_flit = -1;
+          end else
+            hunt_index++;
+        end
+      end
+      if (aligned && !hunt_bitwise) begin
+        while (!hunt_bitwise && next_aligned + 3 <= rx_edges - 4) begin
           take_word(next_aligned);
           next_aligned = next_aligned + 4;
         end
