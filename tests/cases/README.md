@@ -15,3 +15,10 @@ top-level testbench, one event per line, `#` starting a comment:
 A BISnpInv tag in a scenario is a placeholder that links the BIRsp to its snoop. It equals the reference model's
 own snoop numbering (0, 1 and so on), and the top-level testbench maps it to the tag the device sent. `model_messages_*` and `model_pipeline_*` come from counterexamples of the Murphi models, `doc_*` from
 the interface document. `bad_*` files are planted faults for the checks that must fail on them.
+
+`planted_faults.csv` is the table of planted faults that `scripts/plant_faults.py draw` appends to and
+`make planted-faults` runs in CI. Each row names a target line, its original and replacement text, the operator
+and the check that must fail on it. Every draw adds its rows after a comment line that gives its seed, and rows are
+never rewritten. A status other than `open` (`equivalent: <reason>` or `no build: <reason>`) is set by hand once a
+run has shown it. The run fails unless every open row is caught and each check passes on an unplanted copy of the
+tree. `lint_bad.sv` is the planted width fault that `make lint` must reject.
