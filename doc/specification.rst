@@ -77,7 +77,10 @@ between 0 and 11 UI. The receiver records it as the alignment delay ``d``.
 The transmitter delays its flits by ``11 - d`` UI, by rotating its lanes' bits in fabric, and counts TX flits from
 the RX superframe. The RX delay plus the TX delay is then a constant, and every stage between them counts core
 cycles, so TX flit ``k`` leaves the pins exactly 64 UI after RX flit ``k`` arrived, as the interface document
-requires. The 64 UI include a fixed trim that the design sets once.
+requires. The 64 UI include a fixed trim for the I/O cells, the time that DELAYF, IDDRX2F and ODDRX2F take
+beyond the word hand-over that the link logic assumes. It is 7 UI on the primitive models that the top-level
+testbench runs, and ``cx_top`` sets it as the link's ``IO_LATENCY_UI``. The real cells may differ, so the trim is
+measured again on the first board.
 
 Replay and credits
 ~~~~~~~~~~~~~~~~~~
@@ -221,6 +224,11 @@ The device memory is a 512 Mb ×32 SDR SDRAM (4 banks, 8,192 rows, 512 columns) 
 timing is assumed from a -6 grade datasheet class: tRCD 18 ns, tRP 18 ns, tRAS 42 ns, tRC 60 ns, tWR 12 ns,
 tRFC 66 ns, tREFI 7.8 µs, tMRD 2 cycles. Each line is 18 columns in one row (the interface document, SDRAM line
 format), so a row holds 28 lines and the device stores 917,504 lines (56 MiB).
+
+Commands and write data leave through I/O registers, read data return through one, and the pin clock lags
+``sdram_clk`` by half a cycle. The controller therefore takes read data five cycles after it issues READ (CAS
+latency plus two), where a bare pin would give four. The SDRAM unit bench runs without the I/O registers and uses
+four.
 
 =========================================  =======================
 Figure                                     Value

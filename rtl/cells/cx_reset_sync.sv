@@ -11,7 +11,9 @@ module cx_reset_sync #(
     $error("cx_reset_sync needs at least two stages");
   end
 
-  (* keep *) logic [STAGES-1:0] stage;
+  // Powers up in reset, as the FPGA's configuration and a power-on reset make it, so a domain whose clock
+  // starts only when its reset input is released still sees its reset
+  (* keep *) logic [STAGES-1:0] stage = '0;
 
   (* keep *) always_ff @(posedge clock or negedge reset_in_n)
     if (!reset_in_n)

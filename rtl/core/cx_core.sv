@@ -7,7 +7,8 @@
 module cx_core
   import cx_pkg::*;
 #(
-  parameter int LINK_IO_LATENCY_UI = 0
+  parameter int LINK_IO_LATENCY_UI  = 0,
+  parameter int SDRAM_CAPTURE_DELAY = 4
 ) (
     input  logic        core_clk,
     input  logic        core_reset_n,
@@ -484,7 +485,10 @@ module cx_core
       .read_poison         (read_poison)
   );
 
-  cx_sdram #(.ID_WIDTH(16)) sdram (
+  cx_sdram #(
+      .ID_WIDTH(16),
+      .CAPTURE_DELAY(SDRAM_CAPTURE_DELAY)
+  ) sdram (
       .power_reset_n          (sdram_reset_n),
       .core_clk               (core_clk),
       .core_reset_n           (core_logic_reset_n),

@@ -1069,7 +1069,8 @@ module cx_dir_bank
             else $error("cx_dir_bank %0d: two in-flight snoops for entry %h", BANK, slot_line[i][11:0]);
 
       assert (committed >= ones(slot_valid))
-        else $error("cx_dir_bank %0d: admission count below the entries in use", BANK);
+        else $error("cx_dir_bank %0d: admission count %0d below the %0d entries in use (flush %b, sweeping %b)",
+                    BANK, committed, ones(slot_valid), flush, sweeping);
     end
   end
 `endif

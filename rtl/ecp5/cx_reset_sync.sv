@@ -11,7 +11,8 @@ module cx_reset_sync #(
     $error("cx_reset_sync needs at least two stages");
   end
 
-  (* keep, async_reg = "true" *) logic [STAGES-1:0] stage;
+  // Configuration clears these flops, so every domain starts in reset even before its clock runs
+  (* keep, async_reg = "true" *) logic [STAGES-1:0] stage = '0;
 
   (* keep, async_reg = "true" *) always_ff @(posedge clock or negedge reset_in_n)
     if (!reset_in_n)

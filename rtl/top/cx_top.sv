@@ -230,8 +230,13 @@ module cx_top (
   // The I/O cells take seven UI beyond the word hand-over that the link assumes, from the RX pins through
   // DELAYF and IDDRX2F and from ODDRX2F to the TX pins. This is the link's one fixed trim of the 64 UI offset,
   // taken from the primitive models that the top-level testbench runs.
+  // Read data reach the SDRAM controller one cycle later than on a bare pin, because the commands leave and
+  // the data return through I/O registers and the pin clock lags sdram_clock by half a cycle. READ leaves the
+  // controller at edge 0, the SDRAM takes it half a cycle after edge 1 and drives the data from half a cycle
+  // after edge 3, the input register takes it at edge 4 and the controller at edge 5.
   cx_core #(
-      .LINK_IO_LATENCY_UI(7)
+      .LINK_IO_LATENCY_UI(7),
+      .SDRAM_CAPTURE_DELAY(5)
   ) core (
       .core_clk(core_clk),
       .core_reset_n(core_reset_n),
