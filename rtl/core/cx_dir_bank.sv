@@ -185,6 +185,7 @@ module cx_dir_bank
   logic                check_use_last;
 
   logic                decide_valid;
+  logic                allocate_scheduler;
   operation_t          decide_op;
   cx_directory_entry_t decide_entry;
   logic                decide_tag_equal;
@@ -199,7 +200,6 @@ module cx_dir_bank
   logic                decide_uncorrectable;
   logic                decide_use_last;
   logic                decide_same_line;
-  logic                decide_wants_alloc;
 
   // the last decision, forwarded to the stages behind it and written to the directory one cycle later
   logic                write_pending;
@@ -314,7 +314,9 @@ module cx_dir_bank
 
   // Stage 3 holds while its allocation has no scheduler entry. A message accepted in that cycle waits in the
   // held register, because the readies were registered a cycle earlier.
-  assign stall       = decide_valid && decide_wants_alloc && !alloc_ready;
+  // Only an operation that offers the scheduler an allocation waits for it; an eviction or a parked request
+  // asks for none, so the scheduler never answers it
+  assign stall       = decide_valid && allocate_scheduler && !alloc_ready;
   assign advance     = !stall;
   assign decide_fire = decide_valid && advance && !flush;
 
@@ -486,7 +488,6 @@ module cx_dir_bank
       decide_uncorrectable   <= check_ecc_used && decoded_uncorrectable;
       decide_use_last        <= decide_valid && decide_op.line[11:0] == check_op.line[11:0];
       decide_same_line       <= decide_valid && decide_op.line == check_op.line;
-      decide_wants_alloc     <= check_op.read || check_op.invalidate || check_op.write || check_op.conflict;
     end
   end
 
@@ -535,7 +536,6 @@ module cx_dir_bank
   logic                park_ready;
   logic                memory_read;
   logic                memory_write;
-  logic                allocate_scheduler;
   logic                allocate_inflight;
   logic                released;
   logic                took_line;

@@ -80,6 +80,7 @@ module tb_dir_bank;
   logic         birsp_valid, birsp_ready;
 
   logic         alloc_ready;
+  logic         alloc_offer;
   logic [8:0]   alloc_entry;
   logic         alloc_generation;
   logic         alloc_room;
@@ -615,8 +616,11 @@ module tb_dir_bank;
     else                free_entries.push_back(entry);
   endtask
 
+  // Like the scheduler, the model answers only a bank that asks for an entry
+  assign alloc_ready = alloc_offer && alloc_valid;
+
   task automatic scheduler_drive();
-    alloc_ready      = free_entries.size() != 0 && !chance(alloc_stall_percent);
+    alloc_offer      = free_entries.size() != 0 && !chance(alloc_stall_percent);
     alloc_entry      = free_entries.size() != 0 ? 9'(free_entries[0]) : 9'd0;
     alloc_generation = free_entries.size() != 0 ? !scheduler[free_entries[0]].generation : 1'b0;
     alloc_room       = free_entries.size() >= room_threshold;
@@ -1590,7 +1594,7 @@ module tb_dir_bank;
     read_valid  = 1'b0;
     mem_ready   = 1'b0;
     snoop_ready = 1'b0;
-    alloc_ready = 1'b0;
+    alloc_offer = 1'b0;
     alloc_room  = 1'b0;
     message     = '0;
     data        = '0;
