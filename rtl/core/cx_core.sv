@@ -194,6 +194,8 @@ module cx_core
   logic [2:0]      credit_return;
   logic [2:0][7:0] peer_credit;
 
+  // A core reset holds the link through the directory sweep but keeps its training, so the link takes only the
+  // power-on reset
   cx_link #(
       .IO_LATENCY_UI(LINK_IO_LATENCY_UI)
   ) link (
@@ -202,7 +204,7 @@ module cx_core
       .tx_sclk               (tx_sclk),
       .tx_reset_n            (tx_reset_n),
       .core_clk              (core_clk),
-      .core_reset_n          (core_logic_reset_n),
+      .core_reset_n          (power_reset_n),
       .rx_word               (rx_word),
       .rx_frame              (rx_frame),
       .rx_delay_load_n       (rx_delay_load_n),
