@@ -21,7 +21,9 @@ module sdram_model #(
   parameter int  INIT_REFRESHES = 8,
   parameter int  CAS_LATENCY    = 3,
   parameter int  READ_TO_WRITE  = CAS_LATENCY + 2,
-  parameter bit  STOP_ON_ERROR  = 1'b1
+  parameter bit  STOP_ON_ERROR  = 1'b1,
+  // Unwritten locations read as zero, which with zero check bytes is a good SECDED word, instead of a pattern
+  parameter bit  UNWRITTEN_ZERO = 1'b0
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -124,6 +126,7 @@ module sdram_model #(
   endfunction
 
   function automatic logic [31:0] unwritten_value(input bit [23:0] location);
+    if (UNWRITTEN_ZERO) return '0;
 `ifdef VERILATOR
     return {location[7:0], location[23:16], ~location[15:8], 8'hA5} ^ 32'h5EC0_DE00;
 `else

@@ -133,6 +133,50 @@ module cx_top_harness;
     link_state_before = dut.core.link.control.state;
   end
 
+  // Core trace with +core_debug: snoops leaving the banks, bank 0's inputs and decisions, and the messages the
+  // packer takes
+  bit core_debug = $test$plusargs("core_debug");
+
+  always @(posedge dut.core.core_clk) begin
+    if (core_debug) begin
+      for (int bank = 0; bank < 8; bank++)
+        if (dut.core.snoop_valid[bank] && dut.core.snoop_ready[bank])
+          $display("%0.3f ns bank %0d snoop code %h line %h tag %h", $realtime, bank,
+                   dut.core.snoop_message[bank].code, dut.core.snoop_message[bank].line,
+                   dut.core.snoop_message[bank].tag);
+      begin
+        if (dut.core.banks[0].directory.req_valid && dut.core.banks[0].directory.req_ready)
+          $display("%0.3f ns bank 0 takes Req code %h line %h tag %h", $realtime,
+                   dut.core.banks[0].directory.message.code, dut.core.banks[0].directory.message.line,
+                   dut.core.banks[0].directory.message.tag);
+        if (dut.core.banks[0].directory.rwd_valid && dut.core.banks[0].directory.rwd_ready)
+          $display("%0.3f ns bank 0 takes RwD code %h line %h tag %h", $realtime,
+                   dut.core.banks[0].directory.message.code, dut.core.banks[0].directory.message.line,
+                   dut.core.banks[0].directory.message.tag);
+        if (dut.core.banks[0].directory.alloc_valid)
+          $display("%0.3f ns bank 0 alloc code %h line %h (ready %b room %b)", $realtime,
+                   dut.core.banks[0].directory.alloc_message.code, dut.core.banks[0].directory.alloc_message.line,
+                   dut.core.banks[0].directory.alloc_ready, dut.core.banks[0].directory.alloc_room);
+        if (dut.core.banks[0].directory.mem_valid && dut.core.banks[0].directory.mem_ready)
+          $display("%0.3f ns bank 0 memory opcode %0d line %h", $realtime, dut.core.banks[0].directory.mem_opcode,
+                   dut.core.banks[0].directory.mem_line);
+        if (dut.core.banks[0].directory.decide_valid)
+          $display("%0.3f ns bank 0 decide line %h fire %b park %b evict %b serve %b entry state %0d pending %b tag %h",
+                   $realtime, dut.core.banks[0].directory.decide_op.line, dut.core.banks[0].directory.decide_fire,
+                   dut.core.banks[0].directory.park, dut.core.banks[0].directory.evict,
+                   dut.core.banks[0].directory.serve, dut.core.banks[0].directory.entry_now.state,
+                   dut.core.banks[0].directory.entry_now.pending, dut.core.banks[0].directory.entry_now.tag);
+        if (dut.core.banks[0].directory.snoop_valid && !dut.core.banks[0].directory.snoop_ready)
+          $display("%0.3f ns bank 0 snoop waits", $realtime);
+      end
+      for (int index = 0; index < 4; index++)
+        if (dut.core.offer_valid[index] && dut.core.offer_take[index])
+          $display("%0.3f ns scheduler %0d offer code %h line %h tag %h", $realtime, index,
+                   dut.core.offer_message[index].code, dut.core.offer_message[index].line,
+                   dut.core.offer_message[index].tag);
+    end
+  end
+
   // Phase-locked crossing checks, bound into the RTL by the files in CROSSING_BINDS
   logic [31:0] crossing_violations /*verilator public_flat_rw*/;
   initial crossing_violations = '0;

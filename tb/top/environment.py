@@ -156,6 +156,7 @@ class Environment:
 
     def finish(self):
         board = self.scoreboard
+        board.settle_bad_crc()
         self.log.info("scored %s; %d late, %d poisoned by an SDRAM reset, %d reads ordered freely, notes %s, "
                       "%d activations", dict(board.matched), board.late, board.poisoned_on_reset,
                       board.order_free_reads, dict(self.checker.notes), self.link.activations)
@@ -173,12 +174,10 @@ class TopEnvironment(Environment):
     def __init__(self, dut, log, **settings):
         super().__init__(dut.tester, log, **settings)
         self.dut = dut
+        self.scoreboard.data_late_allowed = True
+        self.late_counted = None
+        self.late_scored = 0
         self.registers = UdpRegisterPort(dut.phy, log)
-
-    def new_line(self, line):
-        if read_int(self.dut.sdram_present):
-            self.dut.fill_line.value = line
-            self.dut.fill_count.value = (read_int(self.dut.fill_count) + 1) & 0xFFFFFFFF
 
     def extra_checks(self):
         problems = []
@@ -212,6 +211,20 @@ class TopEnvironment(Environment):
     async def bring_up(self):
         await self.start()
         await self.wait_active(timeout_us=BRING_UP_US)
+        await self.check_late_count()
+
+    async def settle(self, timeout_flits=2000):
+        await super().settle(timeout_flits)
+        await self.check_late_count()
+
+    async def check_late_count(self):
+        """Every response that the scoreboard saw leave after its slot is counted in LATE_RESPONSES."""
+        counted = await self.read_register(LATE_RESPONSES)
+        scored = self.scoreboard.late
+        if self.late_counted is not None and (counted - self.late_counted) & 0xFFFFFFFF != scored - self.late_scored:
+            self.checker.error(f"LATE_RESPONSES rose by {(counted - self.late_counted) & 0xFFFFFFFF}, while "
+                               f"{scored - self.late_scored} responses left after their slot")
+        self.late_counted, self.late_scored = counted, scored
 
     async def clock_loss(self, stop_us=5):
         self.phy.clock(False)

@@ -958,7 +958,8 @@ class Scoreboard:
 
     def _held_with_other_latency(self, number, message):
         """A response that the model still holds because it took the new latency, while the device took the
-        old one for a request that arrived with the latency write on its way."""
+        old one for a request that arrived with the latency write on its way, or a late response that the device
+        sent before the model's estimate of when its data are ready."""
         for response in self.model.responses:
             held = response.message
             if (held.name, held.tag, held.line) != (message.name, message.tag, message.line):
@@ -968,6 +969,13 @@ class Scoreboard:
             if "latencies" in flags and number in {arrival + latency for latency in flags["latencies"]}:
                 self.matched_early.add(response)
                 expected = Expected(held, number, arrival, response.deadline, False, flags)
+                self.expected.append(expected)
+                return expected
+            # Past its deadline the model sends a response a floor after the bank served it, which is only an
+            # upper bound on the device's pipeline; the device may send it sooner, late all the same
+            if self.data_late_allowed and response.deadline < number <= response.ready:
+                self.matched_early.add(response)
+                expected = Expected(held, number, arrival, response.deadline, True, flags)
                 self.expected.append(expected)
                 return expected
         return None
