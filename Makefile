@@ -3,11 +3,18 @@ BUILD   ?= build
 PYTHON  ?= python3
 DOCS    := doc/interface.rst doc/specification.rst doc/design_review.rst
 
-.PHONY: test pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models synth pnr model clean
+.PHONY: test lint check-flow planted-faults pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models synth pnr model clean
 
 # CI entry point; synthesis takes longest, so the checks run beside it
 test:
-	$(MAKE) --no-print-directory -j4 check-docs test-model check-cells check-pins pack test-loopback
+	$(MAKE) --no-print-directory -j4 pack test-top-short planted-faults lint check-docs test-model check-cells \
+	  check-pins check-flow
+
+# Verilator -Wall on the core and the FPGA top level, with the waivers of flow/lint.vlt; the planted width fault
+# must fail it
+lint:
+	bash flow/lint.sh
+	! bash flow/lint.sh tests/cases/lint_bad.sv lint_bad > /dev/null 2>&1
 
 # A document that fails to parse fails the build, and the bad case proves the check can fail
 check-docs:
@@ -22,6 +29,15 @@ test-model:
 check-cells:
 	bash scripts/check_cells.sh
 	! bash scripts/check_cells.sh cx_sram_1r1w:36:4096:0:7:9 > /dev/null
+
+# The flow scripts build for the one device the documents name, with the recorded synthesis options
+check-flow:
+	$(PYTHON) scripts/check_flow.py --self-test
+	$(PYTHON) scripts/check_flow.py
+
+# Planted faults from the committed table, each in its own copy of the tree under build/faults
+planted-faults:
+	$(PYTHON) scripts/plant_faults.py run --jobs 4
 
 # Behavioural ECP5 primitive models and the cells on them (about four minutes)
 test-ecp5-models:
