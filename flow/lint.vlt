@@ -14,6 +14,10 @@ lint_off -rule DECLFILENAME
 // from the device's power-up values
 lint_off -rule PROCASSINIT -file "rtl/ecp5/cx_clocking.sv"
 
+// Reset synchronizers start in reset, so that a domain whose clock starts only with the release still sees it
+lint_off -rule PROCASSINIT -file "rtl/cells/cx_reset_sync.sv"
+lint_off -rule PROCASSINIT -file "rtl/ecp5/cx_reset_sync.sv"
+
 // Both resets are outputs of reset synchronizers, so their release is synchronous to core_clk; the core also
 // samples them as data to turn the core reset into a one-cycle pulse for the tracker
 lint_off -rule SYNCASYNCNET -file "rtl/core/cx_core.sv" -match "*core_logic_reset_n*"
