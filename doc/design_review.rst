@@ -28,7 +28,7 @@ Plan review
      - Murphi message model, where the old fence (``old-fence``) hangs and the final rule passes. Model tests
        ``test_biconflictack_waits_for_the_named_response`` and ``test_fence_ignores_a_reused_scheduler_entry``.
        Scenarios ``model_messages_fence_reuse`` and ``model_messages_snoop_order``. Top-level eviction traffic at the
-       shortest and longest latencies (``test_directory_evictions``) exists but fails, see the README.
+       shortest and longest latencies (``test_directory_evictions``) passes.
    * - 2
      - Writes and BIConflict crossing a snoop. The host writes back X and answers BIRspI only after the write's
        Cmp, but the plan parked the MemWr until the BIRsp. BIConflict was parked the same way.
@@ -38,7 +38,7 @@ Plan review
      - Murphi message model with a CXL 3 host (``write-lost`` fails, the final rule passes). Model tests
        ``test_writeback_crossing_a_snoop`` and ``test_biconflict_crossing_a_snoop``. Scenarios
        ``model_messages_writeback_snoop`` and ``model_pipeline_writeback_keeps_pending``. Top-level tests
-       ``test_writeback_crossing_snoop`` and ``test_biconflict`` exist but fail, see the README.
+       ``test_writeback_crossing_snoop`` and ``test_biconflict`` pass.
    * - 3
      - Full conflict queue in front of BIRsp. The 17th read parked on one entry stalled the in-order tracker, and
        the BIRsp that would have freed the queue sat behind it.
@@ -47,8 +47,7 @@ Plan review
        BIRsp and the answering RwD messages reach each bank through their own input ahead of requests.
      - Murphi pipeline model (``pipeline-shared-input`` hangs). Model test
        ``test_conflict_queue_full_holds_later_requests``, scenario ``model_pipeline_full_queue_birsp``, the bank unit
-       bench with 20 requests on one entry. Top-level test ``test_parked_requests_beyond_queue`` exists but fails,
-       see the README.
+       bench with 20 requests on one entry. Top-level test ``test_parked_requests_beyond_queue`` passes.
    * - 4
      - TX complement of the clock phases. The RX delay followed the core phase, TX followed the core frame, and
        each CLKDIVF's start phase moved the TX word grid, so idle latency moved by 3.3 to 13.3 ns between
@@ -57,7 +56,7 @@ Plan review
      - Each CLKDIVF is reset until its edges sit one ``eclk`` after a core edge. The TX PLL runs 1:1. RX aligns in
        fabric and records its delay, TX applies the complement counted from the RX superframe.
      - Link unit bench with random skews and start phases (``tb/link``). Top-level
-       ``test_idle_latency_over_retrains_and_resets`` exists but fails, see the README.
+       ``test_idle_latency_over_retrains_and_resets`` passes.
    * - 5
      - Latency floor against the SDRAM crossings. Idle read completion varied by about 90 ns with the crossings
        and refresh, so a response below the worst case went in one TX flit or the next.
@@ -65,7 +64,7 @@ Plan review
      - Each class has a floor, the worst-case idle completion rounded up to a TX slot (specification, Latency
        floors). The register holds at least the floor and reads back what it holds.
      - Model tests ``test_latency_clamping_and_read_back`` and ``test_clamped_latency_applies_to_responses``.
-       Top-level ``test_idle_latency_at_floor_with_drift`` exists but fails, see the README.
+       Top-level ``test_idle_latency_at_floor_with_drift`` passes with the responses at the floors exactly.
    * - 6
      - SDRAM reset drain. Resetting one side of a dual-clock FIFO replayed old commands, and clearing both lost a
        read whose scheduler entry then never filled.
@@ -136,8 +135,8 @@ Plan review
      - Arrival is the RX flit number, and a response leaves in TX flit ``n + L`` with ``L`` in TX slots. TX flit
        ``k`` leaves 64 UI after RX flit ``k`` arrives.
      - Model test ``test_latency_is_the_same_for_every_slot_and_flit``. Link unit bench (64 UI for random skews
-       and phases). Top-level test over every position: ``test_idle_latency_at_floor_with_drift`` exists but fails,
-       see the README.
+       and phases). Top-level ``test_idle_latency_at_floor_with_drift`` passes, with TX flit ``k`` 64 UI after RX
+       flit ``k`` and the idle latency 128 L + 64 UI at the pins.
    * - 14
      - A partial write over an uncorrectable word re-encoded the corrupt word, and the next read returned wrong
        data with poison clear.

@@ -43,18 +43,23 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | the test command that CI runs: documents, model tests and self-test, cell mapping, pin check, synthesis of the whole design and packing, the loopback testbench | about 20 min |
+| `make test` | the test command that CI runs: lint, documents, model tests and self-test, cell mapping, pin and flow checks, the planted-fault table, synthesis of the whole design and packing, and the short top-level testbench with the loopback bench | about 25 min |
+| `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
+| `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
-| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level | 10 min, longer |
+| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 and 13 tests, with the loopback bench | 15 min, 40 min |
 | `make test-ecp5-models` | the behavioural ECP5 primitive models and the cells on them | 4 min |
 | `make model` | both Murphi models, and the old rules and planted faults that must each fail | 6 to 12 min |
 
 Unit benches have their own entry points under `tb/` (`tb/sdram/Makefile`, `tb/core/*/run.py` or `Makefile`,
-`tb/link/run.sh`, `tb/host`).
+`tb/link/run.sh`, `tb/host`). A top-level test listed in `tb/top/known_misses.txt` is reported as a known miss
+when it fails and fails the run when it passes, so the list always matches the known issues below.
 
 ## Status
 
-The figures below come from commit 48950be (synthesis and packing in CI, `runs/full-design.md`) and the run records that name their own commits.
+The top-level figures come from commit 3a6d049 (`make test-top-long`, the bank's eviction fix and the
+scoreboard's late-response rule) and the synthesis figures from commit 07b7d9d (`runs/full-design.md`). The run
+records name their own commits.
 
 Met:
 - The interface document, the specification and the review table exist, and the review table names a covering test
@@ -64,58 +69,78 @@ Met:
 - Both Murphi models pass, and every old rule and planted fault fails for its stated reason (`make model`).
 - Every top-level port has a pin and an I/O standard from the Trellis database, and the check finds all twelve
   planted pin faults.
+- The real top level trains with the tester at the pins, and reads and writes of every class and size, same-line
+  traffic back to back, directory evictions with BISnp and BIRsp, a writeback crossing a snoop, BIConflict, 17 and
+  more requests parked on one entry, the idle latency at the floors with drifting clocks, and the idle latency over
+  tester retrains, register retrains, clock losses and core resets pass the top-level testbench against the
+  reference model. The idle latency is exactly 128 L + 64 UI at the pins (1,088 UI for DRS at 8 slots,
+  576 UI for NDR at 4), and TX flit k leaves exactly 64 UI after RX flit k in every training.
+- CI lints, runs the short top-level testbench, synthesizes and packs the whole design, and catches all five open
+  rows of the planted-fault table, one of them in the LPF.
 - Each core unit meets 67 MHz out of context, the SDRAM controller and the host port 167 MHz, and the link
   200 MHz on both link clocks on three of four seeds (`runs/ooc-units.md`).
-- The whole design synthesizes (66,164 LUT4s and 165 block RAMs before packing) and packs for the device.
+- The whole design synthesizes (56,047 LUT4s, 2,966 carry cells, 697 distributed-RAM cells, 47,878 flip-flops and
+  165 block RAMs) and packs into 68,605 of the device's 83,640 logic cells (82 %).
 
-Open: see Known issues. The whole design has been placed but no run has finished routing, and the placement
-estimate fails every clock but `eth_rx_clk` (`runs/full-design.md`).
+Open: see Known issues. Four of the thirteen top-level tests fail, and no place-and-route run of the whole
+design has finished routing (`runs/full-design.md`).
 
 ## Known issues
 
 Misses of targets, failing tests and parts not yet built, each with its reason.
 
-1. **The top-level testbench does not pass against the real core.** The tester does not reach the active state
-   with the device's link in `test_link_training` (the device restarts its training after about 3.2 ms of
-   simulated time). The cause is not found yet. One candidate is the device's one-time move of its TX flit grid in
-   the flit stage, which the tester's receiver must follow by re-framing. Every other top-level test depends on
-   training, so all thirteen fail. They stay in
-   (`make test-top-short`, `make test-top-long`) and are not run by CI until they pass. The loopback bench, which
-   runs the same tester, host agent and scoreboard against the reference model, passes and is in CI.
-2. **Idle latency, the floors and every timing figure at the pins are unmeasured on the RTL,** because of item 1.
-   The SDRAM unit bench measured read latencies of 500 to 960 ns from acceptance to response, against the 276 ns
-   that the specification's floor table assumes, so the DRS floor of 8 slots may be one or two slots short and the
-   NDR floor of 4 slots does not cover a write waiting 17 core cycles per write ahead of it in the bridge. The
-   floors stay as specified until the top-level idle-latency test measures them.
-3. **Utilization is above the estimates.** 66,164 LUT4s (79 %) and 165 block RAMs (79 %) against the estimates
-   of 53,000 and 148. The largest overruns are the schedulers (about 3,400 cells each against 1,500), the memory
-   arbiter (3,209 LUT4s, in no budget line), the tracker (4,365) and the unpacker's RwD data store (15 block RAMs,
-   because the DP16KD wrapper tiles at 18 bits wide; a 36-bit PDPW16KD mapping would make it 8).
-4. **Out-of-context misses.** The SDRAM subsystem closes 125 MHz but not the third in hand (142 to 155 MHz
+1. **Responses around a latency write or an SDRAM reset leave before the scoreboard has them.** In
+   `test_latency_change_mid_traffic` and `test_sdram_reset_mid_traffic` some responses leave earlier than the
+   reference model's slot. The scheduler remembers one latency change a class and gives a request the value of
+   its arrival from it, so a request that waits in the bank and SDRAM queues across two changes gets the newer
+   one. Under that test's load (1,340 late responses) requests wait longer than the 80 flits between writes,
+   which makes this the leading candidate; the scoreboard's window for requests that arrive while a write is on
+   its way is the other. Not settled.
+2. **LATE_RESPONSES counts a few more responses than leave late around resets.** In
+   `test_each_reset_mid_traffic` the counter rose by 1 to 6 more than the late responses the testbench saw
+   in each stretch between two resets (for example 144 against 138), while every response and snoop was
+   scored. Responses that a reset drops after their slot has passed are the likely difference. Not settled.
+3. **Three write completions leave one TX flit early around replays** in `test_crc_errors_and_replays`. They
+   belong to MemWr messages near a flit that the tester corrupted and the device had replayed; the arrival that
+   the device and the scoreboard give such a message differs by one flit. The other 507 responses and 74
+   replayed flits match.
+4. **Place and route has not finished.** The whole design fills 82 % of the logic cells, and no routing run has
+   completed: router1 in the first attempt, router2 on seeds 1 and 2 (overuse fell to 33,378 wires and then rose),
+   and router1 on seeds 4 and 5, which were still routing when this was written (seed 4 had 100,687 of 315,962
+   arcs left after an hour). The placement estimates fail every clock but `eth_rx_clk`, `core_clk` at 34 to 37 MHz
+   against 50 MHz. No routed worst path, hold figure or achieved frequency exists. Routing the design needs its
+   utilization down first (`runs/full-design.md`).
+5. **Utilization is above the estimates.** 66,161 LUT4 positions (79 %, counting two for each carry cell and
+   six for each distributed-RAM cell) and 165 block RAMs (79 %) against the estimates of 53,000 and 148. The largest overruns are the schedulers (about 2,200 LUT4s and 2,330 flip-flops each against
+   1,500), the memory arbiter (3,386 LUT4s, in no budget line), the tracker (3,571), the link (7,745 LUT4s against
+   4,000) and the unpacker's RwD data store (15 block RAMs, because the DP16KD wrapper tiles at 18 bits wide; a
+   36-bit PDPW16KD mapping would make it 8).
+6. **Out-of-context misses.** The SDRAM subsystem closes 125 MHz but not the third in hand (142 to 155 MHz
    against 167 MHz). The link's rx_sclk misses 200 MHz on one seed of four by 0.01 ns.
-5. **Scheduler and packer under load.** A response is guaranteed its exact slot only when at most two responses,
+7. **Responses are late under heavy load.** At the floors and 70 to 80 % of the link rate many responses miss
+   their slot while the SDRAM queue is long (1,340 of 2,818 in `test_latency_change_mid_traffic`). The interface
+   document allows this and the device counts them; the testbench checks that `LATE_RESPONSES` rises by exactly
+   the number it sees. Whether the floors should be higher is not settled.
+8. **Scheduler and packer under load.** A response is guaranteed its exact slot only when at most two responses,
    one with data, fall in its slot. The packer takes one offer a cycle, so a flit carries at most 11 one-slot
    messages, against 15 in the reference model. A scheduler's read buffer keeps about 22 of its 32 lines usable, so
    2 M reads a second at 64 µs is not met for one scheduler's share.
-6. **The fence names only a line's last served response.** With two state-granting requests to one line
-   outstanding and a latency decrease between them, a snoop can leave before the older response. A CXL 3 host keeps
-   one transaction a line; the ordering checker counts the case.
-7. **A poisoned SDRAM word with one more flipped bit can be miscorrected** (measured 22 % of such cases), because
-   the (72,64) code's weight-5 columns collide with the inverted check pattern.
-8. **The ordering checker's early-snoop input is tied low** in `cx_core`; the scheduler does not yet report it.
-9. **The reference model differs from the RTL in a few corners:** it counts every directory read's correction
-   where the bank counts only used ones, it invalidates on BIRsp whether or not the entry still holds the line, it
-   does not count responses held back by a flit the link did not open as late, and it packs up to 15 messages a
-   flit.
-10. **The whole design does not meet timing and has not finished routing.** On the synthesis of 48950be the
-    placement estimate gives, on seeds 1 and 2, `core_clk` 37.2 and 35.6 MHz against 50 MHz, `tx_sclk` 75.4 and
-    82.3, `rx_sclk` 150.9 and 131.2, `sdram_clk` 71.5 and 72.4, and `eth_clk` 96.1 and 86.2 MHz; routing was
-    congested at 82 % of the logic cells and had not finished when this was written. No routed worst path, hold figure or placement picture
-    exists yet. The static placer did not converge on this design, so the flow uses the default HeAP placer.
-11. **Not built yet:** the long Verilator runs that show the rates, line coverage, the netlist smoke test, the
+9. **The fence names only a line's last served response.** With two state-granting requests to one line
+    outstanding and a latency decrease between them, a snoop can leave before the older response. A CXL 3 host
+    keeps one transaction a line; the ordering checker counts the case.
+10. **A poisoned SDRAM word with one more flipped bit can be miscorrected** (measured 22 % of such cases),
+    because the (72,64) code's weight-5 columns collide with the inverted check pattern.
+11. **The ordering checker's early-snoop input is tied low** in `cx_core`; the scheduler does not yet report it.
+    The link's `event_link_reset` output is unused, which makes one planted fault equivalent.
+12. **The reference model differs from the RTL in a few corners:** it counts every directory read's correction
+    where the bank counts only used ones, it invalidates on BIRsp whether or not the entry still holds the line, it
+    does not count responses held back by a flit the link did not open as late, and it packs up to 15 messages a
+    flit.
+13. **The I/O trim of the link is taken from our primitive models.** TX flit k leaves 64 UI after RX flit k
+    with a trim of 7 UI for DELAYF, IDDRX2F and ODDRX2F; the real cells must be measured on the first board.
+14. **Not built yet:** the long Verilator runs that show the rates, line coverage, the netlist smoke test, the
     four-state Icarus run, the routed-delay report of every clock crossing, the I/O timing budgets, the run at 200
-    µs latency, the planted-fault table for CI (three faults in copies of the design, one in constraints or flow
-    settings), and timing of the other three seeds.
-12. **nextpnr does not time paths between clock nets,** and its `set_false_path` does nothing, so the
+    µs latency, and timing of the other seeds.
+15. **nextpnr does not time paths between clock nets,** and its `set_false_path` does nothing, so the
     phase-locked crossings between `rx_sclk`, `tx_sclk` and `core_clk` are bounded only by the design's
     construction and the hold-window assertions, not by a routed-delay report yet.

@@ -58,6 +58,54 @@ is congested at 82 % of the logic cells. The run was still routing when this rec
 | `eth_rx_clk` | 125 MHz | 181.46 MHz | 180.80 MHz |
 
 
+## Routing attempts on the same synthesis
+
+Four more runs took the synthesis of 48950be (66,164 LUT4s), all with the HeAP placer and `--timing-allow-fail`
+so that each could report although a clock fails.
+
+**router2, seeds 1 and 2: did not converge.** router2 cut the overused wires quickly and then turned back up, so
+the runs were stopped after 13 and 12 iterations (about ten minutes each):
+
+| Iteration | 1 | 3 | 5 | 7 | 8 | 9 | 11 | 13 |
+|---|---|---|---|---|---|---|---|---|
+| Overused wires, seed 1 | 113,636 | 55,279 | 37,626 | 33,715 | 33,378 | 34,081 | 37,507 | 42,452 |
+
+**Placement only, seed 3 (`--no-route`).** HeAP took 1,336 s and the annealer 1,293 s. The placement estimate
+was `core_clk` 35.8 MHz, `tx_sclk` 76.5, `rx_sclk` 141.6, `sdram_clk` 77.0 and `eth_clk` 96.7 MHz. nextpnr prints no
+critical path without routing, and a placed netlist written by `--write` cannot be read back for routing alone
+(packing fails to place the local PLL again), so this run gave the picture below and nothing more.
+
+![Placement, seed 3](placement-seed3.png)
+
+Tiles are coloured by the unit with the most cells in them: directory banks blue, schedulers green, link red (RX
+at the lower left, TX at the right), SDRAM teal at the top, host port brown, tracker yellow, unpacker orange,
+memory arbiter purple, packer pink, trace grey. The banks fill the middle of the die between the SDRAM pins at
+the top and the link, and the schedulers and packer sit next to the TX pins.
+
+**router1, seeds 4 and 5.** Seed 4 placed with estimates of `core_clk` 34.2 MHz, `tx_sclk` 74.4, `rx_sclk` 135.7,
+`sdram_clk` 69.3 and `eth_clk` 88.1 MHz. router1 works through the congestion slowly:
+
+| Run | Arcs left (of 315,962) after | | |
+|---|---|---|---|
+| seed 4 | 172,623 at 288k iterations (16 min) | 100,687 at 633k (62 min) | 86,070 at 765k (83 min) |
+| seed 5 | 135,833 at 363k iterations (18 min) | 90,836 at 575k (39 min) | |
+
+## Synthesis of 07b7d9d
+
+The same flow on commit 07b7d9d (the reset synchronizers' power-up value, the link's I/O trim and the SDRAM
+capture delay) gave 56,047 LUT4s, 2,966 carry cells, 697 distributed-RAM cells, 47,878 flip-flops and 165 block
+RAMs, which pack into 68,605 logic cells (82 %). Synthesis took 13 min 36 s. `make pnr` (router1, default
+placer) ran on seeds 1 and 2 with `ALLOW_FAIL=1`:
+
+| Clock | Target | Seed 1, placed | Seed 2, placed |
+|---|---|---|---|
+| `core_clk` | 50 MHz | 34.96 MHz | 33.79 MHz |
+| `tx_sclk` | 150 MHz | 68.37 MHz | 81.91 MHz |
+| `rx_sclk` | 150 MHz | 129.13 MHz | 156.74 MHz |
+| `sdram_clk` | 125 MHz | 73.35 MHz | 64.03 MHz |
+| `eth_clk` | 125 MHz | 88.57 MHz | 123.05 MHz |
+| `eth_rx_clk` | 125 MHz | 193.84 MHz | 177.46 MHz |
+
 ## What this decided and what is open
 
 The whole design does not yet meet timing. Every clock but `eth_rx_clk` fails in the placement estimate, by up to

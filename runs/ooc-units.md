@@ -10,6 +10,7 @@ inside one clock net, so port-to-port paths and crossings are not in these figur
 |---|---|---|---|---|---|---|
 | `cx_dir_bank` | 67 MHz | 110.2 / 109.4 / 100.1 | 2,545 | 2,428 | 8 | ECC correct, forward mux, tag compare (9.08 ns); seed 3: stage-3 queue hits to queue push |
 | `cx_dir_bank`, every port registered | 67 MHz | 99.1 / 107.4 | 2,846 cells | 3,924 | 8 | stage-3 decision to in-flight slot enable (10.09 ns) |
+| `cx_dir_bank`, every port registered, 72ab5f6 | 67 MHz | 82.7 / 80.2 / 79.6 | 2,852 cells | 3,923 | 8 | |
 | `cx_memory_arbiter` | 67 MHz | 109.9 | 3,209 | 629 | 0 | |
 | `cx_scheduler` | 67 MHz | 75.6 (seed 1) | 2,693 + 382 carry + 140 RAM | 2,341 | 4 | fill-wait compare, offer pick, due-list fetch, link-RAM address (13.2 ns, 70 % routing) |
 | `cx_scheduler_buffer` | 67 MHz | 193 | 513 cells | 27 | 8 | |
@@ -33,6 +34,10 @@ the BIRsp release mask reuses stage 2's compare, which took it from 3,224 to 2,5
 run passed at 69.8 MHz with a placement estimate of 57.4 MHz, so the link-RAM address compare moved one cycle later,
 which gave 75.6 MHz. The register block's counter clear was rewritten, from 3,454 to 1,976 LUTs with the same
 behaviour. In the SDRAM controller a `keep` on the column-issue decision was worth about 25 MHz.
+
+Commit 72ab5f6 made the bank's stall wait for the scheduler only when the decision offers it an allocation,
+which fixed a deadlock on the first eviction at the top level. The stall now depends on the stage-3 decision,
+and the registered bank fell from about 100 to 80 MHz, still a fifth above its 67 MHz target.
 
 The host port's first pass reached 99.8 MHz on eth_clk; about ten pipelining changes (the transmit header mux in
 three stages, the acknowledgement, frame choice, trace flags and address decode registered) brought it to the
