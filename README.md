@@ -43,7 +43,7 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | the test command that CI runs: lint, documents, model tests and self-test, cell mapping, pin and flow checks, the planted-fault table, synthesis of the whole design and packing, and the short top-level testbench with the loopback bench | about 25 min |
+| `make test` | the test command that CI runs: lint, documents, model tests and self-test, cell mapping, pin and flow checks, the planted-fault table, synthesis of the whole design and packing, and the short top-level testbench with the loopback bench | about 15 min |
 | `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
@@ -73,10 +73,12 @@ Met:
   traffic back to back, directory evictions with BISnp and BIRsp, a writeback crossing a snoop, BIConflict, 17 and
   more requests parked on one entry, the idle latency at the floors with drifting clocks, and the idle latency over
   tester retrains, register retrains, clock losses and core resets pass the top-level testbench against the
-  reference model. The idle latency is exactly 128 L + 64 UI at the pins (1,088 UI for DRS at 8 slots,
+  reference model. The harness's check that the device's flit stage follows a whole eye search fails, as it
+  should, when the link control's old restart condition is put back (flit stage 0.02 µs after a restart). The idle latency is exactly 128 L + 64 UI at the pins (1,088 UI for DRS at 8 slots,
   576 UI for NDR at 4), and TX flit k leaves exactly 64 UI after RX flit k in every training.
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design, and catches all five open
-  rows of the planted-fault table, one of them in the LPF.
+  rows of the planted-fault table, one of them in the LPF. `.ci/run` passed on a clean clone of beea77a with an
+  empty HOME in 13 min 24 s.
 - Each core unit meets 67 MHz out of context, the SDRAM controller and the host port 167 MHz, and the link
   200 MHz on both link clocks on three of four seeds (`runs/ooc-units.md`).
 - The whole design synthesizes (56,047 LUT4s, 2,966 carry cells, 697 distributed-RAM cells, 47,878 flip-flops and

@@ -7,4 +7,4 @@ netlists and bitstreams stay in `build/` and are not committed.
 |---|---|
 | `ooc-units.md` | each unit timed alone, out of context, against a clock a third faster than its own |
 | `top-stand-in.md` | the pin plan and clocking place, route and pack with a stand-in core |
-| `full-design.md` | the first place and route of the whole design at full size |
+| `full-design.md` | the first place and route of the whole design at full size, with its placement picture (`placement-seed3.png`) |
