@@ -3,7 +3,7 @@ BUILD   ?= build
 PYTHON  ?= python3
 DOCS    := doc/interface.rst doc/specification.rst doc/design_review.rst
 
-.PHONY: test lint check-flow planted-faults pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models synth pnr model clean
+.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models synth pnr model clean
 
 # CI entry point; synthesis takes longest, so the checks run beside it
 test:
@@ -58,6 +58,18 @@ pnr: synth
 
 pack: synth
 	bash flow/pack.sh
+
+# Each unit alone, out of context, on the committed seed (SEED=n for another), against a clock a third faster
+# than its own; the figures go to runs/ooc-units.md
+ooc:
+	bash tb/core/bank/ooc.sh ooc_dir_bank
+	bash tb/core/bank/ooc.sh cx_memory_arbiter
+	bash tb/core/scheduler/ooc.sh
+	bash tb/core/tracker/ooc.sh
+	bash tb/core/unpack/ooc.sh
+	bash tb/core/pack/ooc.sh
+	bash tb/link/ooc.sh
+	bash tb/host/ooc.sh
 
 # Tester link model, host agent and scoreboard against the emulated device
 test-loopback:

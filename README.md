@@ -47,6 +47,7 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 | `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
+| `make ooc` | each unit alone out of context, a third faster than its clock | not timed as one target |
 | `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 and 13 tests, with the loopback bench | 15 min, 40 min |
 | `make test-ecp5-models` | the behavioural ECP5 primitive models and the cells on them | 4 min |
 | `make model` | both Murphi models, and the old rules and planted faults that must each fail | 6 to 12 min |
