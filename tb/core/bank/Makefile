@@ -18,10 +18,12 @@ RUNS := random:1:20000 random:2:20000 random:3:20000 random:4:40000 pressure:5:2
 .PHONY: test arbiter mutants ooc
 
 $(BUILD)/sim/tb_dir_bank: $(BANK_SOURCES) tb_dir_bank.sv
+	mkdir -p $(BUILD)
 	$(VERILATE) --top-module tb_dir_bank -Mdir $(BUILD)/sim -o tb_dir_bank $^ > $(BUILD)/sim.log 2>&1 || \
 	  { cat $(BUILD)/sim.log; exit 1; }
 
 $(BUILD)/arbiter/tb_memory_arbiter: $(ARBITER_SOURCES) tb_memory_arbiter.sv
+	mkdir -p $(BUILD)
 	$(VERILATE) --top-module tb_memory_arbiter -Mdir $(BUILD)/arbiter -o tb_memory_arbiter $^ \
 	  > $(BUILD)/arbiter.log 2>&1 || { cat $(BUILD)/arbiter.log; exit 1; }
 

@@ -108,9 +108,15 @@ placer) ran on seeds 1 and 2 with `ALLOW_FAIL=1`:
 
 ## What this decided and what is open
 
-The whole design does not yet meet timing. Every clock but `eth_rx_clk` fails in the placement estimate, by up to
-29 % on `core_clk`, where each unit alone met 67 MHz. The units were each about a third faster than their clock
-alone, so the loss is in placement across the die and the routing congestion, which the out-of-context runs do not
-see. The worst paths of the routed design, the achieved frequencies and the placement picture are not available
-yet, because no run has finished routing. The next steps are to bring utilization down (the link's 256-bit CRCs,
-the schedulers, the arbiter's select) and to read the routed critical paths once a run completes.
+The whole design has not been routed. Every router1 run so far slowed as the arcs left fell below about
+100,000, and router2 did not converge, with 82 % of the logic cells in use. No run has finished in the time
+available. Where the congestion sits was not measured (router2's heat map was not written). Every clock but `eth_rx_clk` fails in the placement
+estimates, `core_clk` by about 30 % although each core unit alone met 67 MHz, so the loss is in placement across
+the die and in congestion, which the out-of-context runs do not see. No routed worst path, hold figure or
+achieved frequency exists, and the placement picture is of a placed, unrouted run.
+
+The next step is to bring utilization down before routing again: the link's 256-bit CRCs (about 1,700 LUT4s
+each), the schedulers (about 2,200 LUT4s and 2,330 flip-flops each), the memory arbiter's 625-bit select (3,386
+LUT4s) and the unpacker's RwD store (15 block RAMs where a 36-bit mapping needs 8). nextpnr's placement estimates
+and router progress are in the tables above; the runs on the synthesis of 07b7d9d were still routing when this
+record was written.
