@@ -58,8 +58,9 @@ when it fails and fails the run when it passes, so the list always matches the k
 
 ## Status
 
-The top-level figures come from commit 3a6d049 (`make test-top-long`, the bank's eviction fix and the
-scoreboard's late-response rule) and the synthesis figures from commit 07b7d9d (`runs/full-design.md`). The run
+The top-level figures come from commit 13e79f8 (`make test-top-long`) and the synthesis figures from commit
+07b7d9d (`runs/full-design.md`), whose RTL differs from 13e79f8 in the bank's eviction stall and the link's
+reset. The run
 records name their own commits.
 
 Met:
@@ -78,8 +79,8 @@ Met:
   should, when the link control's old restart condition is put back (flit stage 0.02 µs after a restart). The idle latency is exactly 128 L + 64 UI at the pins (1,088 UI for DRS at 8 slots,
   576 UI for NDR at 4), and TX flit k leaves exactly 64 UI after RX flit k in every training.
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design, and catches all five open
-  rows of the planted-fault table, one of them in the LPF. `.ci/run` passed on a clean clone of beea77a with an
-  empty HOME in 13 min 24 s.
+  rows of the planted-fault table, one of them in the LPF. `.ci/run` passed on a clean clone of 52397c5 with an
+  empty HOME in 13 min 41 s.
 - Each core unit meets 67 MHz out of context, the SDRAM controller and the host port 167 MHz, and the link
   200 MHz on both link clocks on three of four seeds (`runs/ooc-units.md`).
 - The whole design synthesizes (56,047 LUT4s, 2,966 carry cells, 697 distributed-RAM cells, 47,878 flip-flops and
@@ -108,14 +109,16 @@ Misses of targets, failing tests and parts not yet built, each with its reason.
    the device and the scoreboard give such a message differs by one flit. The other 507 responses and 74
    replayed flits match.
 4. **Place and route has not finished.** The whole design fills 82 % of the logic cells, and no routing run has
-   completed: router1 in the first attempt, router2 on seeds 1 and 2 (overuse fell to 33,378 wires and then rose),
-   and router1 on seeds 4 and 5, which were still routing when this was written (seed 4 had 100,687 of 315,962
-   arcs left after an hour). The placement estimates fail every clock but `eth_rx_clk`, `core_clk` at 34 to 37 MHz
-   against 50 MHz. No routed worst path, hold figure or achieved frequency exists. Routing the design needs its
-   utilization down first (`runs/full-design.md`).
+   completed: router1 in the first attempt, router2 on seeds 1 and 2 (overuse fell to 33,378 wires and then
+   rose), router1 on seeds 4 and 5 of the synthesis of 48950be (43,841 and 47,463 of 315,962 arcs left after two
+   to three hours) and on seeds 1 and 2 of the synthesis of 07b7d9d (57,897 and 52,612 left after 100 minutes).
+   The placement estimates fail every clock but `eth_rx_clk`, `core_clk` at 33.8 to 37.2 MHz against 50 MHz. No
+   routed worst path, hold figure or achieved frequency exists. Routing the design needs its utilization down
+   first (`runs/full-design.md`).
 5. **Utilization is above the estimates.** 66,161 LUT4 positions (79 %, counting two for each carry cell and
-   six for each distributed-RAM cell) and 165 block RAMs (79 %) against the estimates of 53,000 and 148. The largest overruns are the schedulers (about 2,200 LUT4s and 2,330 flip-flops each against
-   1,500), the memory arbiter (3,386 LUT4s, in no budget line), the tracker (3,571), the link (7,745 LUT4s against
+   six for each distributed-RAM cell) and 165 block RAMs (79 %) against the estimates of 53,000 and 148. The
+   largest overruns, counted on the synthesis of 48950be, are the schedulers (about 2,200 LUT4s and 2,330
+   flip-flops each against 1,500), the memory arbiter (3,386 LUT4s, in no budget line), the tracker (3,571), the link (7,745 LUT4s against
    4,000) and the unpacker's RwD data store (15 block RAMs, because the DP16KD wrapper tiles at 18 bits wide; a
    36-bit PDPW16KD mapping would make it 8).
 6. **Out-of-context misses.** The SDRAM subsystem closes 125 MHz but not the third in hand (142 to 155 MHz

@@ -60,11 +60,11 @@ is congested at 82 % of the logic cells. The run was still routing when this rec
 
 ## Routing attempts on the same synthesis
 
-Four more runs took the synthesis of 48950be (66,164 LUT4s), all with the HeAP placer and `--timing-allow-fail`
+Five more runs took the synthesis of 48950be (66,164 LUT4s), all with the HeAP placer and `--timing-allow-fail`
 so that each could report although a clock fails.
 
 **router2, seeds 1 and 2: did not converge.** router2 cut the overused wires quickly and then turned back up, so
-the runs were stopped after 13 and 12 iterations (about ten minutes each):
+the runs were stopped after 13 and 12 iterations (about ten minutes an iteration):
 
 | Iteration | 1 | 3 | 5 | 7 | 8 | 9 | 11 | 13 |
 |---|---|---|---|---|---|---|---|---|
@@ -85,10 +85,13 @@ the top and the link, and the schedulers and packer sit next to the TX pins.
 **router1, seeds 4 and 5.** Seed 4 placed with estimates of `core_clk` 34.2 MHz, `tx_sclk` 74.4, `rx_sclk` 135.7,
 `sdram_clk` 69.3 and `eth_clk` 88.1 MHz. router1 works through the congestion slowly:
 
-| Run | Arcs left (of 315,962) after | | |
-|---|---|---|---|
-| seed 4 | 172,623 at 288k iterations (16 min) | 100,687 at 633k (62 min) | 86,070 at 765k (83 min) |
-| seed 5 | 135,833 at 363k iterations (18 min) | 90,836 at 575k (39 min) | |
+| Run | Arcs left (of 315,962) after | | | |
+|---|---|---|---|---|
+| seed 4 | 172,623 at 288k iterations (16 min) | 100,687 at 633k (62 min) | 86,070 at 765k (83 min) | 43,841 at 1,141k (175 min) |
+| seed 5 | 135,833 at 363k iterations (18 min) | 90,836 at 575k (39 min) | 56,881 at 875k (97 min) | 47,463 at 1,019k (132 min) |
+
+In its last 35 minutes seed 4 routed about 12,000 arcs, so at that rate it needed about two more hours. Both
+runs were stopped unfinished.
 
 ## Synthesis of 07b7d9d
 
@@ -106,17 +109,19 @@ placer) ran on seeds 1 and 2 with `ALLOW_FAIL=1`:
 | `eth_clk` | 125 MHz | 88.57 MHz | 123.05 MHz |
 | `eth_rx_clk` | 125 MHz | 193.84 MHz | 177.46 MHz |
 
+Both routed the same way as the runs before. After about 100 minutes of routing, seed 1 had 57,897 arcs left and
+seed 2 had 52,612, and both were stopped unfinished.
+
 ## What this decided and what is open
 
 The whole design has not been routed. Every router1 run so far slowed as the arcs left fell below about
 100,000, and router2 did not converge, with 82 % of the logic cells in use. No run has finished in the time
-available. Where the congestion sits was not measured (router2's heat map was not written). Every clock but `eth_rx_clk` fails in the placement
-estimates, `core_clk` by about 30 % although each core unit alone met 67 MHz, so the loss is in placement across
-the die and in congestion, which the out-of-context runs do not see. No routed worst path, hold figure or
+available. Where the congestion sits was not measured (router2's heat map was not written). Every clock but
+`eth_rx_clk` fails in the placement estimates, `core_clk` by about 30 % although each core unit alone met 67 MHz,
+so the loss is in placement across the die and in congestion, which the out-of-context runs do not see. No routed worst path, hold figure or
 achieved frequency exists, and the placement picture is of a placed, unrouted run.
 
 The next step is to bring utilization down before routing again: the link's 256-bit CRCs (about 1,700 LUT4s
 each), the schedulers (about 2,200 LUT4s and 2,330 flip-flops each), the memory arbiter's 625-bit select (3,386
 LUT4s) and the unpacker's RwD store (15 block RAMs where a 36-bit mapping needs 8). nextpnr's placement estimates
-and router progress are in the tables above; the runs on the synthesis of 07b7d9d were still routing when this
-record was written.
+and router progress are in the tables above.
