@@ -68,13 +68,20 @@ def joined_lines(text):
     return lines
 
 
+def read_or_report(sources, name, problems):
+    """The file's text, or None with the reason added to problems."""
+    try:
+        return sources.read(name)
+    except OSError as error:
+        problems.append(f"{name}: cannot be read ({error.strerror})")
+        return None
+
+
 def documented_device(sources, problems):
     names, grades, packages = {}, {}, {}
     for document in DOCUMENTS:
-        try:
-            text = sources.read(document)
-        except OSError as error:
-            problems.append(f"{document}: cannot be read ({error.strerror})")
+        text = read_or_report(sources, document, problems)
+        if text is None:
             continue
         for match in DEVICE_NAME.finditer(text):
             names.setdefault(match.group(1), document)
@@ -103,10 +110,8 @@ def check_nextpnr(sources, device, problems):
     expected_flag = DEVICE_FLAGS[device["device"]]
     runs = {}
     for name in sources.scripts():
-        try:
-            text = sources.read(name)
-        except OSError as error:
-            problems.append(f"{name}: cannot be read ({error.strerror})")
+        text = read_or_report(sources, name, problems)
+        if text is None:
             continue
         for line in joined_lines(text):
             match = NEXTPNR.search(line)
@@ -130,10 +135,8 @@ def check_nextpnr(sources, device, problems):
 
 
 def check_synthesis(sources, problems):
-    try:
-        text = sources.read(SYNTHESIS_SCRIPT)
-    except OSError as error:
-        problems.append(f"{SYNTHESIS_SCRIPT}: cannot be read ({error.strerror})")
+    text = read_or_report(sources, SYNTHESIS_SCRIPT, problems)
+    if text is None:
         return
     commands = [line.split("synth_ecp5", 1)[1].split() for line in joined_lines(text)
                 if re.search(r"\bsynth_ecp5\b", line)]
@@ -149,10 +152,8 @@ def check_synthesis(sources, problems):
 
 def check_pin_scripts(sources, device, problems):
     for name in PIN_SCRIPTS:
-        try:
-            text = sources.read(name)
-        except OSError as error:
-            problems.append(f"{name}: cannot be read ({error.strerror})")
+        text = read_or_report(sources, name, problems)
+        if text is None:
             continue
         for constant, field in (("DEVICE", "device"), ("PACKAGE", "package")):
             values = re.findall(rf'^{constant} = "([^"]*)"', text, flags=re.M)
@@ -191,10 +192,8 @@ def self_test():
     if problems:
         failures.append(f"the tree should pass but gives {len(problems)} problem(s): {problems[0]}")
     for name, old, new, pattern in cases:
-        try:
-            text = good.read(name)
-        except OSError as error:
-            failures.append(f"{name}: cannot be read ({error.strerror})")
+        text = read_or_report(good, name, failures)
+        if text is None:
             continue
         if old not in text:
             failures.append(f"{name}: '{old}' not found, so the bad case cannot be made")

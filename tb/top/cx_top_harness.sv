@@ -145,14 +145,11 @@ module cx_top_harness;
                    dut.core.snoop_message[bank].code, dut.core.snoop_message[bank].line,
                    dut.core.snoop_message[bank].tag);
       begin
-        if (dut.core.banks[0].directory.req_valid && dut.core.banks[0].directory.req_ready)
-          $display("%0.3f ns bank 0 takes Req code %h line %h tag %h", $realtime,
-                   dut.core.banks[0].directory.message.code, dut.core.banks[0].directory.message.line,
-                   dut.core.banks[0].directory.message.tag);
-        if (dut.core.banks[0].directory.rwd_valid && dut.core.banks[0].directory.rwd_ready)
-          $display("%0.3f ns bank 0 takes RwD code %h line %h tag %h", $realtime,
-                   dut.core.banks[0].directory.message.code, dut.core.banks[0].directory.message.line,
-                   dut.core.banks[0].directory.message.tag);
+        if (dut.core.banks[0].directory.req_valid && dut.core.banks[0].directory.req_ready ||
+            dut.core.banks[0].directory.rwd_valid && dut.core.banks[0].directory.rwd_ready)
+          $display("%0.3f ns bank 0 takes %s code %h line %h tag %h", $realtime,
+                   dut.core.banks[0].directory.req_valid ? "Req" : "RwD", dut.core.banks[0].directory.message.code,
+                   dut.core.banks[0].directory.message.line, dut.core.banks[0].directory.message.tag);
         if (dut.core.banks[0].directory.alloc_valid)
           $display("%0.3f ns bank 0 alloc code %h line %h (ready %b room %b)", $realtime,
                    dut.core.banks[0].directory.alloc_message.code, dut.core.banks[0].directory.alloc_message.line,

@@ -704,10 +704,13 @@ class Scoreboard:
                                                          "late": self.busy}))
             self.next_model_flit += 1
 
+    def _data_late(self, expected):
+        return self.data_late_allowed and CLASS_OF[expected.message.name] != "BISnp"
+
     def _relaxed(self, expected):
         flags = expected.flags
-        data_late = self.data_late_allowed and CLASS_OF[expected.message.name] != "BISnp"
-        return expected.late_in_model or flags.get("late") or flags.get("resent") or bool(self.missed) or data_late
+        return (expected.late_in_model or flags.get("late") or flags.get("resent") or bool(self.missed)
+                or self._data_late(expected))
 
     def _check_missing(self, number, congested):
         """A due message may wait only behind a flit that could not take it: a replay, a full flit, or one
@@ -906,7 +909,8 @@ class Scoreboard:
                 self.checker.error(f"RX flit {number}: {message} left before TX flit {min(allowed)} "
                                    f"(arrival {expected.arrival}, deadline {expected.deadline})")
             elif not any(self.congestion.get(flit) for flit in range(expected.flit, number)) \
-                    and not (self._relaxed(expected) or "latencies" in flags):
+                    and not (expected.late_in_model or flags.get("late") or "latencies" in flags
+                             or self._data_late(expected)):
                 self.checker.error(f"RX flit {number}: {message} left late, the model sends it in TX flit "
                                    f"{expected.flit} (arrival {expected.arrival}, deadline {expected.deadline})")
         if number > (expected.deadline or number):
