@@ -50,8 +50,9 @@ fifo: $(BUILD)/fifo/fast_to_slow/tb $(BUILD)/fifo/slow_to_fast/tb
 	$(BUILD)/fifo/fast_to_slow/tb +seed=$(SEED) +verilator+seed+$(SEED)
 	$(BUILD)/fifo/slow_to_fast/tb +seed=$(SEED) +verilator+seed+$(SEED)
 
+# A whole run simulates about 2 ms, so a hang is declared after ten times that rather than the bench's 200 ms
 unit: $(BUILD)/unit/tb_sdram
-	$(BUILD)/unit/tb_sdram +test=all +seed=$(SEED) +verilator+seed+$(SEED)
+	$(BUILD)/unit/tb_sdram +test=all +seed=$(SEED) +verilator+seed+$(SEED) +timeout_us=20000
 
 # saturated runs over the whole device, half reads, with 0, 25 and 50 % of all accesses partial writes
 throughput: $(BUILD)/unit/tb_sdram
