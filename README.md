@@ -79,8 +79,8 @@ Met:
   should, when the link control's old restart condition is put back (flit stage 0.02 µs after a restart). The idle latency is exactly 128 L + 64 UI at the pins (1,088 UI for DRS at 8 slots,
   576 UI for NDR at 4), and TX flit k leaves exactly 64 UI after RX flit k in every training.
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design, and catches all five open
-  rows of the planted-fault table, one of them in the LPF. `.ci/run` passed on a clean clone of 52397c5 with an
-  empty HOME in 13 min 41 s.
+  rows of the planted-fault table, one of them in the LPF. `.ci/run` passed on a clean clone of b3ef325 with an
+  empty HOME in 13 min 46 s.
 - Each core unit meets 67 MHz out of context, the SDRAM controller and the host port 167 MHz, and the link
   200 MHz on both link clocks on three of four seeds (`runs/ooc-units.md`).
 - The whole design synthesizes (56,047 LUT4s, 2,966 carry cells, 697 distributed-RAM cells, 47,878 flip-flops and
