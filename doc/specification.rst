@@ -404,7 +404,7 @@ Port                               Dir     Width        Meaning
 ======================================  ======  =======  ==================================================
 Port                                    Dir     Width    Meaning
 ======================================  ======  =======  ==================================================
-``message``, ``data``, ``tracker``      in               the shared bank bus
+``message``, ``tracker``                in               the shared bank bus
 ``req/rwd/birsp_valid``, ``_ready``     in/out  1        ready includes the admission rule
 ``alloc_ready/entry/generation``        in      1, 9, 1  the scheduler entry the next allocation takes
 ``alloc_room``                          in      1        room is left beyond the scheduler's RwD reserve
@@ -414,9 +414,9 @@ Port                                    Dir     Width    Meaning
 ``fill_valid``, ``fill_entry``          out     1, 9     a write was accepted, its Cmp is ready
 ``snoop_valid/ready/message``           out/in           BISnpInv with tag {generation, slot, bank}
 ``snoop_fence_valid/entry/generation``  out              the snoop's fence
-``mem_valid/ready/opcode/line/data``    out/in           memory command, with ``mem_byte_enable`` and
-                                                         ``mem_id`` = {bank, in-flight slot, scheduler
-                                                         entry}
+``mem_valid/ready/write/line``          out/in           memory command, with ``mem_id`` = {bank,
+                                                         in-flight slot, scheduler entry}; a write's
+                                                         data wait in the arbiter's write buffer
 ``read_valid``, ``read_id``             in      1, 16    read data returned, which releases the in-flight
                                                          slot
 ``link_reset``, ``link_active``         in      1        discard parked requests, re-send snoops
@@ -440,7 +440,10 @@ Port                                   Dir  Width  Meaning
 
 ``cx_packer`` takes the four offers and ``peer_credit``, answers the link's word requests, and releases tracker
 entries. ``cx_memory_arbiter`` serves the eight banks' memory ports round-robin into the SDRAM's one request port
-and returns read data to every bank and scheduler.
+and returns read data to every bank and scheduler. A bank holds at most one write between taking its RwD and the
+arbiter taking the write's command, so the tracker's write data and byte enables go into the arbiter's write
+buffer, one word a bank in distributed RAM, when the bank takes the RwD, and the granted command reads its data
+there. The data bus thus reaches one place instead of eight, and the arbiter selects 48 bits instead of 625.
 
 ``cx_sdram`` (``core_clk`` and ``sdram_clk``)
 

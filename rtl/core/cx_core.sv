@@ -366,10 +366,8 @@ module cx_core
   logic [7:0][8:0]   snoop_fence_entry;
 
   logic [7:0]        mem_valid, mem_ready;
-  logic [7:0][1:0]   mem_opcode;
+  logic [7:0]        mem_write;
   logic [7:0][30:0]  mem_line;
-  logic [7:0][511:0] mem_data;
-  logic [7:0][63:0]  mem_byte_enable;
   logic [7:0][15:0]  mem_id;
 
   logic              read_valid;
@@ -392,7 +390,6 @@ module cx_core
         .link_active                  (link_active),
         .sweep_done                   (sweep_done[bank]),
         .message                      (bank_message),
-        .data                         (bank_data),
         .tracker                      (bank_tracker),
         .req_valid                    (bank_req_valid[bank]),
         .req_ready                    (bank_req_ready[bank]),
@@ -421,10 +418,8 @@ module cx_core
         .snoop_fence_generation       (snoop_fence_generation[bank]),
         .mem_valid                    (mem_valid[bank]),
         .mem_ready                    (mem_ready[bank]),
-        .mem_opcode                   (mem_opcode[bank]),
+        .mem_write                    (mem_write[bank]),
         .mem_line                     (mem_line[bank]),
-        .mem_data                     (mem_data[bank]),
-        .mem_byte_enable              (mem_byte_enable[bank]),
         .mem_id                       (mem_id[bank]),
         .read_valid                   (read_valid),
         .read_id                      (read_id),
@@ -465,10 +460,12 @@ module cx_core
       .reset_n             (core_logic_reset_n),
       .bank_valid          (mem_valid),
       .bank_ready          (mem_ready),
-      .bank_opcode         (mem_opcode),
+      .bank_write          (mem_write),
       .bank_line           (mem_line),
-      .bank_data           (mem_data),
-      .bank_byte_enable    (mem_byte_enable),
+      .write_take          (bank_rwd_valid & bank_rwd_ready & {BANKS{!bank_message.code[1]}}),
+      .write_partial       (bank_message.code[0]),
+      .write_byte_enable   (bank_message.byte_enable),
+      .write_data          (bank_data),
       .bank_id             (mem_id),
       .request_valid       (memory_request_valid),
       .request_ready       (memory_request_ready),

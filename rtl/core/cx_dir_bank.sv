@@ -20,7 +20,6 @@ module cx_dir_bank
 
   // from the tracker
   input  cx_message_t  message,
-  input  logic [511:0] data,
   input  logic [8:0]   tracker,
   input  logic         req_valid,
   output logic         req_ready,
@@ -53,10 +52,8 @@ module cx_dir_bank
   // to the memory arbiter
   output logic         mem_valid,
   input  logic         mem_ready,
-  output logic [1:0]   mem_opcode,
+  output logic         mem_write,
   output logic [30:0]  mem_line,
-  output logic [511:0] mem_data,
-  output logic [63:0]  mem_byte_enable,
   output logic [15:0]  mem_id,
   input  logic         read_valid,
   input  logic [15:0]  read_id,
@@ -243,13 +240,10 @@ module cx_dir_bank
   logic                room_request;
   logic                room_write;
 
-  // write data
+  // write data, held for the bank in the memory arbiter's write buffer
   logic                write_busy;
   logic                write_busy_next;
   logic                write_queued;
-  logic [511:0]        write_data;
-  logic [63:0]         write_byte_enable;
-  logic [1:0]          write_opcode;
 
   // memory commands
   command_t            command_head;
@@ -904,6 +898,9 @@ module cx_dir_bank
 
   // ----------------------------------------------------------------------------------------------------------
   // write data, one write at a time between the tracker and the memory port
+  //
+  // The data and byte enables of the write go to the memory arbiter's write buffer, written there when the bank
+  // takes the RwD; write_busy keeps the next RwD out until the arbiter has taken this one's command.
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -915,12 +912,6 @@ module cx_dir_bank
         write_queued <= 1'b0;
       else if (decide_fire && memory_write)
         write_queued <= 1'b1;
-    end
-
-    if (rwd_take && !message.code[1]) begin
-      write_data        <= data;
-      write_byte_enable <= message.code[0] ? message.byte_enable : '1;
-      write_opcode      <= (message.code[0] && !(&message.byte_enable)) ? 2'd2 : 2'd1;
     end
   end
 
@@ -953,10 +944,8 @@ module cx_dir_bank
       mem_command <= command_head;
   end
 
-  assign mem_opcode      = mem_command.write ? write_opcode : 2'd0;
+  assign mem_write       = mem_command.write;
   assign mem_line        = {mem_command.line, BANK_NUMBER};
-  assign mem_data        = write_data;
-  assign mem_byte_enable = write_byte_enable;
   assign mem_id          = {BANK_NUMBER, mem_command.slot, mem_command.entry};
 
   always_ff @(posedge clock) begin

@@ -3,6 +3,10 @@
 // A bank is granted round-robin whenever the output register is free or being taken, and its command moves into
 // that register, so each bank's commands leave in the order the bank sent them. Read data from the bridge go back
 // to every bank and scheduler unchanged, and each picks its own by the bank and entry in read_id.
+//
+// A bank has at most one write between taking its RwD and the arbiter taking the write's command, so the write
+// data wait here, in an eight-word write buffer addressed by bank, and not in the bank: the tracker's data go to
+// one place, and a granted write reads its data by the grant.
 module cx_memory_arbiter
   import cx_pkg::*;
 (
@@ -12,11 +16,15 @@ module cx_memory_arbiter
   // from the banks
   input  logic [BANKS-1:0]         bank_valid,
   output logic [BANKS-1:0]         bank_ready,
-  input  logic [BANKS-1:0][1:0]    bank_opcode,
+  input  logic [BANKS-1:0]         bank_write,
   input  logic [BANKS-1:0][30:0]   bank_line,
-  input  logic [BANKS-1:0][511:0]  bank_data,
-  input  logic [BANKS-1:0][63:0]   bank_byte_enable,
   input  logic [BANKS-1:0][15:0]   bank_id,
+
+  // write data of the RwD a bank takes, at most one bank a cycle; partial is MemWrPtl's opcode bit
+  input  logic [BANKS-1:0]         write_take,
+  input  logic                     write_partial,
+  input  logic [63:0]              write_byte_enable,
+  input  logic [511:0]             write_data,
 
   // to the bridge
   output logic                     request_valid,
@@ -39,18 +47,26 @@ module cx_memory_arbiter
 );
 
   typedef struct packed {
-    logic [1:0]   opcode;
+    logic         write;
     logic [30:0]  line;
-    logic [511:0] data;
-    logic [63:0]  byte_enable;
     logic [15:0]  id;
   } command_t;
+
+  typedef struct packed {
+    logic [1:0]   opcode;
+    logic [63:0]  byte_enable;
+    logic [511:0] data;
+  } write_t;
 
   logic             load;
   logic [2:0]       last_grant;
   logic [2:0]       grant;
   logic             grant_valid;
   command_t         selected;
+  write_t           write_buffer [BANKS];
+  write_t           buffered;
+  write_t           incoming;
+  logic [2:0]       write_bank;
 
   assign load = !request_valid || request_ready;
 
@@ -72,19 +88,35 @@ module cx_memory_arbiter
       bank_ready[grant] = 1'b1;
   end
 
-  // A case on the grant maps into about five LUTs a bit, fewer than an indexed select or an AND-OR.
+  // A case on the grant maps into fewer LUTs than an indexed select or an AND-OR.
   always_comb begin
     case (grant)
-      3'd0:    selected = {bank_opcode[0], bank_line[0], bank_data[0], bank_byte_enable[0], bank_id[0]};
-      3'd1:    selected = {bank_opcode[1], bank_line[1], bank_data[1], bank_byte_enable[1], bank_id[1]};
-      3'd2:    selected = {bank_opcode[2], bank_line[2], bank_data[2], bank_byte_enable[2], bank_id[2]};
-      3'd3:    selected = {bank_opcode[3], bank_line[3], bank_data[3], bank_byte_enable[3], bank_id[3]};
-      3'd4:    selected = {bank_opcode[4], bank_line[4], bank_data[4], bank_byte_enable[4], bank_id[4]};
-      3'd5:    selected = {bank_opcode[5], bank_line[5], bank_data[5], bank_byte_enable[5], bank_id[5]};
-      3'd6:    selected = {bank_opcode[6], bank_line[6], bank_data[6], bank_byte_enable[6], bank_id[6]};
-      default: selected = {bank_opcode[7], bank_line[7], bank_data[7], bank_byte_enable[7], bank_id[7]};
+      3'd0:    selected = {bank_write[0], bank_line[0], bank_id[0]};
+      3'd1:    selected = {bank_write[1], bank_line[1], bank_id[1]};
+      3'd2:    selected = {bank_write[2], bank_line[2], bank_id[2]};
+      3'd3:    selected = {bank_write[3], bank_line[3], bank_id[3]};
+      3'd4:    selected = {bank_write[4], bank_line[4], bank_id[4]};
+      3'd5:    selected = {bank_write[5], bank_line[5], bank_id[5]};
+      3'd6:    selected = {bank_write[6], bank_line[6], bank_id[6]};
+      default: selected = {bank_write[7], bank_line[7], bank_id[7]};
     endcase
   end
+
+  // write buffer: written when a bank takes its RwD, read asynchronously by the grant (distributed RAM)
+  always_comb begin
+    write_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (write_take[bank]) write_bank = 3'(bank);
+    incoming.opcode      = (write_partial && !(&write_byte_enable)) ? 2'd2 : 2'd1;
+    incoming.byte_enable = write_partial ? write_byte_enable : '1;
+    incoming.data        = write_data;
+  end
+
+  always_ff @(posedge clock)
+    if (|write_take)
+      write_buffer[write_bank] <= incoming;
+
+  assign buffered = write_buffer[grant];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -99,13 +131,21 @@ module cx_memory_arbiter
     // Loading whenever the register is free keeps the enable off the data LUTs, and request_valid says
     // whether the register holds a command.
     if (load) begin
-      request_opcode      <= selected.opcode;
+      request_opcode      <= selected.write ? buffered.opcode : 2'd0;
       request_line        <= selected.line;
-      request_data        <= selected.data;
-      request_byte_enable <= selected.byte_enable;
+      request_data        <= buffered.data;
+      request_byte_enable <= buffered.byte_enable;
       request_id          <= selected.id;
     end
   end
+
+`ifndef SYNTHESIS
+  // the tracker sends one RwD a cycle, so one bank at most takes write data
+  always_ff @(posedge clock)
+    if (reset_n)
+      assert ($onehot0(write_take))
+        else $error("memory arbiter: write data taken by banks %b in one cycle", write_take);
+`endif
 
   assign read_valid  = response_valid;
   assign read_id     = response_id;

@@ -133,6 +133,25 @@ module cx_top_harness;
     link_state_before = dut.core.link.control.state;
   end
 
+  // Scheduler allocations with +scheduler_debug: arrival, latency and deadline of every response
+  bit scheduler_debug = $test$plusargs("scheduler_debug");
+
+  for (genvar index = 0; index < 4; index++) begin : scheduler_trace
+    always @(posedge dut.core.core_clk)
+      if (scheduler_debug && dut.core.schedulers[index].scheduler.alloc_fire)
+        $display("%0.3f ns scheduler %0d alloc code %h tag %h line %h arrival %0d latency %0d deadline %0d slot %0d (now %0d/%0d before %0d/%0d change %0d/%0d history %b)",
+                 $realtime, index, dut.core.schedulers[index].scheduler.a_message.code,
+                 dut.core.schedulers[index].scheduler.a_message.tag, dut.core.schedulers[index].scheduler.a_message.line,
+                 dut.core.schedulers[index].scheduler.a_message.arrival, dut.core.schedulers[index].scheduler.a_latency,
+                 dut.core.schedulers[index].scheduler.a_deadline, dut.core.schedulers[index].scheduler.tx_slot,
+                 dut.core.schedulers[index].scheduler.latency_now[0], dut.core.schedulers[index].scheduler.latency_now[1],
+                 dut.core.schedulers[index].scheduler.latency_before[0],
+                 dut.core.schedulers[index].scheduler.latency_before[1],
+                 dut.core.schedulers[index].scheduler.latency_change[0],
+                 dut.core.schedulers[index].scheduler.latency_change[1],
+                 dut.core.schedulers[index].scheduler.latency_history);
+  end
+
   // Core trace with +core_debug: snoops leaving the banks, bank 0's inputs and decisions, and the messages the
   // packer takes
   bit core_debug = $test$plusargs("core_debug");
@@ -155,7 +174,7 @@ module cx_top_harness;
                    dut.core.banks[0].directory.alloc_message.code, dut.core.banks[0].directory.alloc_message.line,
                    dut.core.banks[0].directory.alloc_ready, dut.core.banks[0].directory.alloc_room);
         if (dut.core.banks[0].directory.mem_valid && dut.core.banks[0].directory.mem_ready)
-          $display("%0.3f ns bank 0 memory opcode %0d line %h", $realtime, dut.core.banks[0].directory.mem_opcode,
+          $display("%0.3f ns bank 0 memory write %0d line %h", $realtime, dut.core.banks[0].directory.mem_write,
                    dut.core.banks[0].directory.mem_line);
         if (dut.core.banks[0].directory.decide_valid)
           $display("%0.3f ns bank 0 decide line %h fire %b park %b evict %b serve %b entry state %0d pending %b tag %h",
@@ -173,6 +192,39 @@ module cx_top_harness;
                    dut.core.offer_message[index].tag);
     end
   end
+
+  // +late_debug: the packer's takes, slot closes and late events, and each TX flit's plan as it leaves the core
+  bit late_debug = $test$plusargs("late_debug");
+  logic late_debug_active_before = 1'b0;
+
+  always @(posedge dut.core.core_clk)
+    if (late_debug) begin
+      if (dut.core.packer.link_active != late_debug_active_before)
+        $display("%0.3f ns late_debug link_active %b LATE_RESPONSES %0d", $realtime, dut.core.packer.link_active,
+                 dut.core.registers.count[4]);
+      late_debug_active_before = dut.core.packer.link_active;
+      if (dut.core.packer.take)
+        $display("%0.3f ns late_debug take slot %0d code %h tag %h line %h deadline %0d late %b snoop %b used %0d",
+                 $realtime, dut.core.packer.slot_flit, dut.core.packer.chosen_message.code,
+                 dut.core.packer.chosen_message.tag, dut.core.packer.chosen_message.line,
+                 dut.core.packer.chosen_message.arrival, dut.core.packer.chosen_late, dut.core.packer.chosen_snoop,
+                 dut.core.packer.used);
+      if (dut.core.packer.closing)
+        $display("%0.3f ns late_debug close slot %0d flit %0d open %b used %0d on_time %0d backlog %0d",
+                 $realtime, dut.core.packer.slot_flit, dut.core.packer.announced_number,
+                 dut.core.packer.announced_open, dut.core.packer.used_after, dut.core.packer.on_time_after,
+                 dut.core.packer.late_backlog);
+      if (dut.core.packer.event_late)
+        $display("%0.3f ns late_debug event_late backlog %0d link_active %b", $realtime,
+                 dut.core.packer.late_backlog, dut.core.packer.link_active);
+      if (dut.core.packer.tx_word_request && dut.core.packer.tx_word_index == 3'd0)
+        $display("%0.3f ns late_debug word0 flit %0d send_flit %0d send_used %0d", $realtime,
+                 dut.core.packer.tx_word_flit, dut.core.packer.send_flit, dut.core.packer.send_used);
+      if (dut.core.link.tx_core.p_valid && dut.core.link.tx_core.p_word == 3'd0)
+        $display("%0.3f ns late_debug tx plan %0d protocol %b seq %0d link_active %b", $realtime,
+                 dut.core.link.tx_core.p_plan, dut.core.link.tx_core.protocol_now,
+                 dut.core.link.tx_core.header_seq, dut.core.link.tx_core.link_active);
+    end
 
   // Phase-locked crossing checks, bound into the RTL by the files in CROSSING_BINDS
   logic [31:0] crossing_violations /*verilator public_flat_rw*/;

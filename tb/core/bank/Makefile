@@ -41,12 +41,17 @@ test: $(BUILD)/sim/tb_dir_bank
 	  fi; \
 	done; exit $$failed
 
+# The second run drives two write takes in one cycle and must stop on the arbiter's assertion.
 arbiter: $(BUILD)/arbiter/tb_memory_arbiter
 	@$(BUILD)/arbiter/tb_memory_arbiter > $(BUILD)/arbiter-run.log 2>&1; status=$$?; cat $(BUILD)/arbiter-run.log; \
 	  grep -q "^PASS" $(BUILD)/arbiter-run.log && [ $$status -eq 0 ]
+	@log=$(BUILD)/arbiter-double-take.log; $(BUILD)/arbiter/tb_memory_arbiter +double_take > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "Assertion failed.*write data taken by banks" $$log && ! grep -q "^PASS" $$log; \
+	  then echo "pass double take: $$(grep -m1 'Assertion failed' $$log)"; \
+	  else echo "FAIL double take, exit status $$status, see $$log"; grep -m3 -E "ERROR|FAIL" $$log; exit 1; fi
 
 mutants:
-	python3 mutants.py
+	python3 mutants.py --build $(BUILD)/mutants
 
 ooc:
 	bash ooc.sh

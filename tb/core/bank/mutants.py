@@ -99,9 +99,9 @@ FAULTS = [
     ("beyond-ignored", BANK,
      "incoming.beyond          = message.line >= FIRST_BEYOND;", "incoming.beyond          = 1'b0;",
      "random", 1, 20000, r"allocation|memory command"),
-    ("partial-as-full", BANK,
-     "(message.code[0] && !(&message.byte_enable)) ? 2'd2 : 2'd1;", "2'd1;",
-     "random", 1, 20000, r"memory command"),
+    ("write-as-read", BANK,
+     "assign mem_write       = mem_command.write;", "assign mem_write       = 1'b0;",
+     "random", 1, 20000, r"memory command write"),
     ("dropped-count", BANK,
      "dropped_count                 <= flush ? 6'(queue_count) + 6'(pipeline_drops) : 6'd0;",
      "dropped_count                 <= flush ? 6'(queue_count) : 6'd0;",
@@ -123,8 +123,16 @@ FAULTS = [
      "    else if (input_take)\n      held_valid <= 1'b1;", "    else if (1'b0)\n      held_valid <= 1'b1;",
      "pressure", 5, 20000, r"stage 3 decided|not idle"),
     ("no-stall", BANK,
-     "assign stall       = decide_valid && decide_wants_alloc && !alloc_ready;", "assign stall       = 1'b0;",
+     "assign stall       = decide_valid && allocate_scheduler && !alloc_ready;", "assign stall       = 1'b0;",
      "pressure", 5, 20000, r"without a scheduler entry"),
+    ("write-busy-ignored", BANK,
+     "    if (rwd_take && !message.code[1] && !flush)\n      write_busy_next = 1'b1;",
+     "    if (1'b0)\n      write_busy_next = 1'b1;",
+     "random", 1, 20000, r"write buffer word overwritten"),
+    ("write-busy-until-decide", BANK,
+     "if (write_accept || (decide_fire && decide_op.write && decide_op.beyond)",
+     "if ((decide_fire && memory_write) || (decide_fire && decide_op.write && decide_op.beyond)",
+     "random", 1, 20000, r"write buffer word overwritten"),
     ("ecc-event-forwarded", BANK,
      "event_directory_corrected     <= decide_fire && decide_corrected && !decide_use_last;",
      "event_directory_corrected     <= decide_fire && decide_corrected;",
@@ -137,8 +145,18 @@ ARBITER = "cx_memory_arbiter.sv"
 ARBITER_FAULTS = [
     ("arbiter-fixed-priority", "        last_grant <= grant;", "        last_grant <= last_grant;",
      r"waited through"),
-    ("arbiter-wrong-data", "3'd1:    selected = {bank_opcode[1], bank_line[1], bank_data[1],",
-     "3'd1:    selected = {bank_opcode[1], bank_line[1], bank_data[2],", r"out of order or changed"),
+    ("arbiter-buffer-by-last-grant", "assign buffered = write_buffer[grant];",
+     "assign buffered = write_buffer[last_grant];", r"out of order or changed"),
+    ("arbiter-write-without-take", "    if (|write_take)\n      write_buffer[write_bank] <= incoming;",
+     "    if (1'b1)\n      write_buffer[write_bank] <= incoming;", r"out of order or changed"),
+    ("arbiter-partial-as-full", "incoming.opcode      = (write_partial && !(&write_byte_enable)) ? 2'd2 : 2'd1;",
+     "incoming.opcode      = 2'd1;", r"out of order or changed"),
+    ("arbiter-partial-all-enabled", "(write_partial && !(&write_byte_enable)) ? 2'd2", "write_partial ? 2'd2",
+     r"out of order or changed"),
+    ("arbiter-full-byte-enable", "incoming.byte_enable = write_partial ? write_byte_enable : '1;",
+     "incoming.byte_enable = write_byte_enable;", r"out of order or changed"),
+    ("arbiter-read-as-write", "request_opcode      <= selected.write ? buffered.opcode : 2'd0;",
+     "request_opcode      <= buffered.opcode;", r"out of order or changed"),
 ]
 
 # faults planted in the testbench's own models, caught by the end-to-end host checks
@@ -261,6 +279,21 @@ def main():
     faults = [fault for fault in FAULTS if not arguments.names or fault[0] in arguments.names]
     plants = [plant for plant in PLANTS if not arguments.names or plant[0] in arguments.names]
     arbiter_faults = [fault for fault in ARBITER_FAULTS if not arguments.names or fault[0] in arguments.names]
+
+    stale = []
+    for name, file_name, text, *_ in faults:
+        found = (ROOT / "rtl/core" / file_name).read_text().count(text)
+        if found != 1:
+            stale.append(f"{name}: its text matches {found} places in {file_name}")
+    for name, text, *_ in arbiter_faults:
+        found = (ROOT / "rtl/core" / ARBITER).read_text().count(text)
+        if found != 1:
+            stale.append(f"{name}: its text matches {found} places in {ARBITER}")
+    if stale:
+        for line in stale:
+            print(f"FAIL {line}", file=sys.stderr)
+        print(f"{len(stale)} faults no longer plant, nothing was run", file=sys.stderr)
+        return 2
 
     results = []
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:

@@ -6,7 +6,6 @@ module ooc_dir_bank
   input  logic         reset_n,
   input  logic [1:0]   resets_in,
   input  cx_message_t  message_in,
-  input  logic [511:0] data_in,
   input  logic [8:0]   tracker_in,
   input  logic [2:0]   valid_in,
   input  logic [11:0]  scheduler_in,
@@ -20,8 +19,6 @@ module ooc_dir_bank
   output logic [11:0]  snoop_out,
   output logic [1:0]   mem_valid_out,
   output logic [30:0]  mem_line_out,
-  output logic [511:0] mem_data_out,
-  output logic [63:0]  mem_byte_enable_out,
   output logic [15:0]  mem_id_out,
   output logic [9:0]   fill_out,
   output logic [13:0]  events_out,
@@ -32,7 +29,6 @@ module ooc_dir_bank
   // inputs
   logic [1:0]   resets;
   cx_message_t  message;
-  logic [511:0] data;
   logic [8:0]   tracker;
   logic [2:0]   valid;
   logic [11:0]  scheduler;
@@ -42,7 +38,6 @@ module ooc_dir_bank
   always_ff @(posedge clock) begin
     resets    <= resets_in;
     message   <= message_in;
-    data      <= data_in;
     tracker   <= tracker_in;
     valid     <= valid_in;
     scheduler <= scheduler_in;
@@ -61,10 +56,8 @@ module ooc_dir_bank
   cx_message_t  snoop_message;
   logic [8:0]   snoop_fence_entry;
   logic         mem_valid;
-  logic [1:0]   mem_opcode;
+  logic         mem_write;
   logic [30:0]  mem_line;
-  logic [511:0] mem_data;
-  logic [63:0]  mem_byte_enable;
   logic [15:0]  mem_id;
   logic [7:0]   events;
   logic [5:0]   dropped_count;
@@ -78,7 +71,6 @@ module ooc_dir_bank
     .link_active                   (resets[1]),
     .sweep_done                    (sweep_done),
     .message                       (message),
-    .data                          (data),
     .tracker                       (tracker),
     .req_valid                     (valid[0]),
     .req_ready                     (req_ready),
@@ -107,10 +99,8 @@ module ooc_dir_bank
     .snoop_fence_generation        (snoop_fence_generation),
     .mem_valid                     (mem_valid),
     .mem_ready                     (memory[0]),
-    .mem_opcode                    (mem_opcode),
+    .mem_write                     (mem_write),
     .mem_line                      (mem_line),
-    .mem_data                      (mem_data),
-    .mem_byte_enable               (mem_byte_enable),
     .mem_id                        (mem_id),
     .read_valid                    (memory[1]),
     .read_id                       (read_id),
@@ -138,9 +128,7 @@ module ooc_dir_bank
     snoop_out            <= {snoop_valid, snoop_fence_valid, snoop_fence_generation, snoop_fence_entry};
     mem_valid_out        <= {mem_valid, 1'b0};
     mem_line_out         <= mem_line;
-    mem_data_out         <= mem_data;
-    mem_byte_enable_out  <= mem_byte_enable;
-    mem_id_out           <= mem_id ^ {14'd0, mem_opcode};
+    mem_id_out           <= mem_id ^ {15'd0, mem_write};
     fill_out             <= {fill_valid, fill_entry};
     events_out           <= {dropped_count, events};
     event_message_out    <= event_message;

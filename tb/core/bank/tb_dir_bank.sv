@@ -73,7 +73,6 @@ module tb_dir_bank;
   logic         sweep_done;
 
   cx_message_t  message;
-  logic [511:0] data;
   logic [8:0]   tracker;
   logic         req_valid, req_ready;
   logic         rwd_valid, rwd_ready;
@@ -100,10 +99,8 @@ module tb_dir_bank;
   logic         snoop_fence_generation;
 
   logic         mem_valid, mem_ready;
-  logic [1:0]   mem_opcode;
+  logic         mem_write;
   logic [30:0]  mem_line;
-  logic [511:0] mem_data;
-  logic [63:0]  mem_byte_enable;
   logic [15:0]  mem_id;
   logic         read_valid;
   logic [15:0]  read_id;
@@ -173,7 +170,6 @@ module tb_dir_bank;
     logic [8:0]   entry;
     logic [511:0] data;
     logic [63:0]  byte_enable;
-    logic [1:0]   opcode;
   } command_t;
 
   cx_directory_entry_t reference_directory [logic [11:0]];
@@ -560,7 +556,6 @@ module tb_dir_bank;
     message.line        = presented.line;
     message.arrival     = presented.arrival;
     message.byte_enable = presented.code == CODE_MEM_WR_PTL ? presented.byte_enable : '0;
-    data                = presented.data;
     tracker             = presented.tracker;
   endtask
 
@@ -668,6 +663,8 @@ module tb_dir_bank;
 
   logic [511:0] memory_content [logic [30:0]];
   read_return_t read_returns [$];
+  logic [511:0] buffer_data;
+  logic [63:0]  buffer_byte_enable;
   int           cycle;
   int           next_token;
   int           read_token;
@@ -894,11 +891,9 @@ module tb_dir_bank;
       command.entry = alloc_entry;
       command.data  = '0;
       command.byte_enable = '0;
-      command.opcode = 2'd0;
       if (is_write) begin
         command.data        = expected.data;
         command.byte_enable = code == CODE_MEM_WR_PTL ? expected.byte_enable : '1;
-        command.opcode      = (code == CODE_MEM_WR_PTL && expected.byte_enable != '1) ? 2'd2 : 2'd1;
       end
       expected_commands.push_back(command);
     end
@@ -1010,16 +1005,20 @@ module tb_dir_bank;
     end
     expected = expected_commands.pop_front();
     if (mem_line != expected.line || mem_id[15:13] != BANK_BITS || mem_id[8:0] != expected.entry ||
-        (mem_opcode != 2'd0) != expected.write || (expected.write && (mem_opcode != expected.opcode ||
-        mem_data != expected.data || mem_byte_enable != expected.byte_enable)))
-      fail($sformatf("memory command %0d %h id %h, expected write %0d %h entry %h opcode %0d", mem_opcode, mem_line,
-                     mem_id, expected.write, expected.line, expected.entry, expected.opcode));
+        mem_write != expected.write)
+      fail($sformatf("memory command write %0d %h id %h, expected write %0d %h entry %h", mem_write, mem_line,
+                     mem_id, expected.write, expected.line, expected.entry));
 
+    // The arbiter sends the buffer word it holds for the bank, so a second RwD taken before this command
+    // would have replaced the data.
     if (expected.write) begin
       logic [511:0] merged;
+      if (buffer_data !== expected.data || buffer_byte_enable !== expected.byte_enable)
+        fail($sformatf("write to %h entry %h finds its write buffer word overwritten by a later RwD", mem_line,
+                       expected.entry));
       merged = memory_content.exists(mem_line) ? memory_content[mem_line] : '0;
       for (int b = 0; b < 64; b++)
-        if (mem_byte_enable[b]) merged[8*b +: 8] = mem_data[8*b +: 8];
+        if (expected.byte_enable[b]) merged[8*b +: 8] = expected.data[8*b +: 8];
       memory_content[mem_line] = merged;
       if (!expected.stale) begin
         if (!scheduler[expected.entry].busy || !scheduler[expected.entry].await_fill)
@@ -1268,6 +1267,13 @@ module tb_dir_bank;
     check_memory_port();
     check_read_return();
     scheduler_step();
+
+    // write buffer word, written at the same edge as the arbiter's
+    if (rwd_valid && rwd_ready && !message.code[1]) begin
+      buffer_data        = presented.data;
+      buffer_byte_enable = message.code[0] ? message.byte_enable : '1;
+    end
+
     expected_events = next_events;
     next_events     = '{default: 0};
 
@@ -1597,8 +1603,9 @@ module tb_dir_bank;
     alloc_offer = 1'b0;
     alloc_room  = 1'b0;
     message     = '0;
-    data        = '0;
     tracker     = '0;
+    buffer_data        = '0;
+    buffer_byte_enable = '0;
     everything_reset();
     repeat (5) @(posedge clock);
     #1;

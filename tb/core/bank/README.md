@@ -6,7 +6,15 @@ and of the memory (in-order commands, read data after a random latency). Every s
 an atomic reference of the interface document's directory rules (directory, outstanding snoops, conflict queue),
 and the scheduler, snoop and memory ports and the event pulses are scored against it. The host checks ownership
 (every line it holds is held by the bank's directory and by the reference) and the data of every MemData.
-Directory bit errors are injected into entries with no operation on their way.
+Directory bit errors are injected into entries with no operation on their way. The bench keeps its own copy of
+the arbiter's write-buffer word for the bank and checks that a write's data are still there when its command
+leaves, which is the one-write-at-a-time rule that the buffer relies on.
+
+`tb_memory_arbiter.sv` drives eight random bank streams into a stalling bridge port. A write's data go into the
+write buffer one cycle or more before its command is offered, sometimes in the cycle right after the bank's last
+write left and sometimes beside another bank's grant, and every command must reach the bridge in its bank's order
+with the opcode, byte enables and data of the interface's write rule. A run with `+double_take` makes two banks
+take write data in one cycle and must stop on the arbiter's assertion.
 
 | Test | What it drives |
 |---|---|
@@ -19,6 +27,11 @@ Directory bit errors are injected into entries with no operation on their way.
 | `reserve` | every in-flight entry wanted by a snoop whose answer needs a writeback |
 | `lost_entry` | entries read back uncorrectable: a pending one (the ordering checker must count the request) and a held one |
 
-`make test` runs the set, `make arbiter` the arbiter test, `make mutants` plants faults in copies of the RTL and
-in the testbench's own models and requires each run to fail on the named check, and `make ooc` times the bank out
-of context at 67 MHz (`bash ooc.sh ooc_dir_bank` times it with a register on every port).
+`make test` runs the set, `make arbiter` the arbiter test and the double take, `make mutants` plants faults in
+copies of the RTL and in the testbench's own models and requires each run to fail on the named check (a fault
+whose text is not found stops the script before anything runs), and `make ooc` times the bank out of context at
+67 MHz (`bash ooc.sh ooc_dir_bank` times it with a register on every port).
+
+One fault is equivalent and is not in the table: clearing `write_busy` on every link reset. A queued write keeps
+its in-flight slot, a link reset marks the slot stale, and `stale_any` holds `rwd_ready` low until the write has
+been accepted, so no second RwD can reach the buffer early.
