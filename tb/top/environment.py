@@ -111,11 +111,11 @@ class Environment:
         old = self.latency[name]
         new = min(max(value, FLOOR_NDR if name == "NDR" else FLOOR_DRS), 937)
         self.scoreboard.write_latency(name, value)
-        self.scoreboard.set_latency_window(old, new)
+        self.scoreboard.set_latency_window(name, old, new)
         await self.write_register(LATENCY_NDR if name == "NDR" else LATENCY_DRS, value)
-        self.scoreboard.set_latency_window(old, new)
+        self.scoreboard.set_latency_window(name, old, new)
         await self.flits(2)
-        self.scoreboard.set_latency_window(new, new)
+        self.scoreboard.set_latency_window(name, new, new)
         self.latency[name] = new
         return new
 

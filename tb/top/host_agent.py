@@ -726,8 +726,9 @@ class Scoreboard:
                 limit = expected.flit + self.max_late + delayed
             elif CLASS_OF[expected.message.name] == "BISnp":
                 limit = expected.flit + self.snoop_bound + delayed
-            elif "latencies" in expected.flags:
-                limit = expected.flit + max(expected.flags["latencies"]) - min(expected.flags["latencies"])
+            elif self._latencies(expected.flags, expected.message):
+                window = self._latencies(expected.flags, expected.message)
+                limit = expected.flit + max(window) - min(window)
             else:
                 limit = expected.flit - 1 if not congested else number
             if number > limit:
@@ -902,18 +903,25 @@ class Scoreboard:
 
         # Departure flit
         allowed = {expected.flit}
-        if "latencies" in flags and expected.arrival is not None:
-            allowed |= {expected.arrival + latency for latency in flags["latencies"]}
+        window = self._latencies(flags, message)
+        if window and expected.arrival is not None:
+            allowed |= {expected.arrival + latency for latency in window}
         if number not in allowed:
             if number < min(allowed) or number < (expected.deadline or 0):
                 self.checker.error(f"RX flit {number}: {message} left before TX flit {min(allowed)} "
                                    f"(arrival {expected.arrival}, deadline {expected.deadline})")
             elif not any(self.congestion.get(flit) for flit in range(expected.flit, number)) \
-                    and not (expected.late_in_model or flags.get("late") or "latencies" in flags
+                    and not (expected.late_in_model or flags.get("late") or window
                              or self._data_late(expected)):
                 self.checker.error(f"RX flit {number}: {message} left late, the model sends it in TX flit "
                                    f"{expected.flit} (arrival {expected.arrival}, deadline {expected.deadline})")
-        if number > (expected.deadline or number):
+        # With a latency write on its way the device's deadline is one of the window's, so a response is late
+        # only past the earlier one and on neither
+        if window and expected.arrival is not None:
+            deadlines = {expected.arrival + latency for latency in window}
+            if number > min(deadlines) and number not in deadlines:
+                self.late += 1
+        elif number > (expected.deadline or number):
             self.late += 1
         if number > expected.flit:
             self.late_in_flit = True
@@ -970,11 +978,21 @@ class Scoreboard:
                 continue
             flags = self.flags.get(message.tag, {})
             arrival = response.request.arrival
-            if "latencies" in flags and number in {arrival + latency for latency in flags["latencies"]}:
+            window = self._latencies(flags, message)
+            if window and number in {arrival + latency for latency in window}:
                 self.matched_early.add(response)
                 expected = Expected(held, number, arrival, response.deadline, False, flags)
                 self.expected.append(expected)
                 return expected
+            # The device took the other latency of the window and its data came after that deadline, so the
+            # response is late by the device's deadline, although the model still holds it for its own
+            if window and self.data_late_allowed:
+                other = min(arrival + latency for latency in window)
+                if other < number < response.deadline:
+                    self.matched_early.add(response)
+                    expected = Expected(held, number, arrival, other, True, flags)
+                    self.expected.append(expected)
+                    return expected
             # Past its deadline the model sends a response a floor after the bank served it, which is only an
             # upper bound on the device's pipeline; the device may send it sooner, late all the same
             if self.data_late_allowed and response.deadline < number <= response.ready:
@@ -1004,8 +1022,18 @@ class Scoreboard:
 
     # Test controls
 
-    def set_latency_window(self, old, new):
-        self.latency_window = (old, new) if old != new else None
+    def set_latency_window(self, name, old, new):
+        self.latency_window = (name, (old, new)) if old != new else None
+
+    @staticmethod
+    def _latencies(flags, message):
+        """The two latencies a response may have taken, when a write of its own class's latency register was on
+        its way as its request arrived"""
+        window = flags.get("latencies")
+        if window is None:
+            return None
+        name, values = window
+        return values if name == ("DRS" if message.name == "MemData" else "NDR") else None
 
     def write_latency(self, name, value):
         """The model takes the write in order with our flits, after the last one built."""
