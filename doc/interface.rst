@@ -370,6 +370,8 @@ Several responses due in one TX slot            Packed earliest deadline first, 
                                                 first fit: a response without data can fill the slots behind
                                                 a MemData that does not fit.
                                                 Responses that do not fit leave in the next flits and count as
+                                                late. The order covers the responses whose data are ready, so
+                                                a response can take the room of an earlier one whose data are
                                                 late.
 Responses and snoops competing for a TX flit    Due responses first, then snoops in the order they became free.
 A response whose data are late                  Leaves in the first TX flit after its data are ready, counted late.
@@ -424,6 +426,8 @@ returns the value held.
 
 A response leaves later than its slot when its data are not ready, when its class has no credit, when the flit
 is full, or when the slot's TX flit is a replay. It then leaves in the first TX flit it can, and is counted late.
+It is counted in ``LATE_RESPONSES`` when its flit begins to leave, so a late response that a reset drops before
+then is not counted, and one in a flit that was already leaving is counted even if the partner ignores it.
 BISnp is not held to a deadline and leaves as soon as its fence and the credits allow. With no other traffic
 waiting, it leaves no later than four TX flits after the later of the RX flit that carried its request and the TX
 flit of the response it follows.

@@ -244,13 +244,23 @@ module cx_packer
   logic [3:0]  used_after;
   logic [3:0]  on_time;
   logic [3:0]  on_time_after;
-  logic [4:0]  late_backlog;
+  logic [3:0]  late_building;
+  logic [3:0]  late_building_after;
+  logic [3:0]  late_sending;
+  logic [5:0]  late_backlog;
+  logic        handing_over;
   logic        send_buffer;
+  logic [3:0]  handed_used;
   logic [3:0]  send_used;
   logic [11:0] send_flit;
 
-  assign used_after    = used + (take ? (chosen_data ? 4'd5 : 4'd1) : 4'd0);
-  assign on_time_after = on_time + 4'(take && !chosen_snoop && !chosen_late);
+  assign used_after          = used + (take ? (chosen_data ? 4'd5 : 4'd1) : 4'd0);
+  assign on_time_after       = on_time + 4'(take && !chosen_snoop && !chosen_late);
+  assign late_building_after = late_building + 4'(take && !chosen_snoop && chosen_late);
+  assign handing_over        = tx_word_request && tx_word_index == 3'd0 && link_active;
+
+  // A flit whose word 0 the link reads after it dropped goes without messages, because the reset drops them
+  assign send_used = link_active ? handed_used : 4'd0;
 
   function automatic logic [11:0] next_flit(input logic [11:0] number);
     return number == 12'(FLIT_NUMBERS - 1) ? 12'd0 : number + 12'd1;
@@ -268,9 +278,10 @@ module cx_packer
       build_buffer     <= 1'b0;
       used             <= '0;
       on_time          <= '0;
-      late_backlog     <= '0;
+      late_building    <= '0;
+      late_sending     <= '0;
       send_buffer      <= 1'b0;
-      send_used        <= '0;
+      handed_used      <= '0;
       send_flit        <= '0;
       sent             <= '0;
     end else if (!link_active) begin
@@ -279,13 +290,18 @@ module cx_packer
       tx_slot_start <= 1'b0;
       used          <= '0;
       on_time       <= '0;
-      late_backlog  <= '0;
-      send_used     <= '0;
+      late_building <= '0;
+      late_sending  <= '0;
+      handed_used   <= '0;
       sent          <= '0;
     end else begin
       tx_slot_start <= 1'b0;
       used          <= used_after;
       on_time       <= on_time_after;
+      late_building <= late_building_after;
+
+      if (handing_over)
+        late_sending <= '0;
 
       if (take)
         sent[chosen_class] <= sent[chosen_class] + 8'd1;
@@ -304,25 +320,34 @@ module cx_packer
       end else if (armed)
         countdown <= countdown - 4'd1;
 
-      // Slot close: hand the content to an open flit, or keep it for the next slot
+      // Slot close: hand the content to an open flit, or keep it for the next slot, where its on-time
+      // responses have become late
       if (closing) begin
         armed         <= 1'b0;
         slot_flit     <= next_flit(slot_flit);
         tx_slot_start <= 1'b1;
         on_time       <= '0;
         if (announced_open) begin
-          send_buffer  <= build_buffer;
-          send_used    <= used_after;
-          send_flit    <= announced_number;
-          build_buffer <= !build_buffer;
-          used         <= '0;
-        end
+          send_buffer   <= build_buffer;
+          handed_used   <= used_after;
+          send_flit     <= announced_number;
+          late_sending  <= late_building_after;
+          build_buffer  <= !build_buffer;
+          used          <= '0;
+          late_building <= '0;
+        end else
+          late_building <= late_building_after + on_time_after;
       end
-
-      // Responses held back by a closed flit are counted late one a cycle
-      late_backlog <= late_backlog + (closing && !announced_open ? 5'(on_time_after) : 5'd0)
-                      - 5'(late_backlog != 5'd0 && !(take && !chosen_snoop && chosen_late));
     end
+
+  // Late responses are counted one a cycle from the link's read of word 0 of their flit, so those that a reset
+  // drops from the buffers are never counted. The count goes on if the link drops meanwhile, because the flit
+  // still leaves whole. Takes fill the buffers at one a cycle, so the backlog stays within the 30 they hold.
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      late_backlog <= '0;
+    else
+      late_backlog <= late_backlog + (handing_over ? 6'(late_sending) : 6'd0) - 6'(late_backlog != 6'd0);
 
   // Events and tracker release
   always_ff @(posedge clock or negedge reset_n)
@@ -334,7 +359,7 @@ module cx_packer
       tracker_release_index <= '0;
     end else begin
       event_sent            <= take;
-      event_late            <= link_active && ((take && !chosen_snoop && chosen_late) || late_backlog != 5'd0);
+      event_late            <= late_backlog != 6'd0;
       tracker_release_valid <= take && !chosen_snoop;
       if (take) begin
         event_message         <= chosen_message;

@@ -151,6 +151,7 @@ class Bench:
         self.backlog = 0
         self.offered_message = {}
         self.late_bits = 0
+        self.reset_on_word_0 = False
 
         # Traffic
         self.rate = 0.5
@@ -255,18 +256,19 @@ class Bench:
     def observe(self):
         dut = self.dut
 
+        handed_late = 0
         if self.last_request is not None:
             number, c = self.last_request
             words = self.words.setdefault(number, {})
             words[c] = int(dut.tx_word_data.value)
             if c == 0:
                 words["messages"] = int(dut.tx_flit_messages.value)
+                handed_late = sum(1 for item, late in self.pending.get(number, []) if not item.snoop and late)
             if c == 7:
                 self.check_flit(number, self.words.pop(number))
         self.last_request = None
 
         # The take of the previous cycle
-        take_late = False
         release_expected = None
         message_expected = None
         if self.take is not None:
@@ -283,7 +285,6 @@ class Bench:
                 self.busy_until = self.cycle + 1
             if not item.snoop:
                 release_expected = item.tracker
-                take_late = late
                 if late:
                     self.stats["late"] += 1
             message_expected = self.offered_message[index]
@@ -292,7 +293,6 @@ class Bench:
             scheduler.taken()
 
         # Slot close at announce + LEAD - 2, seen one cycle later
-        added = 0
         if self.announced is not None and self.cycle - 1 == self.announced[0] + LEAD - 2:
             _, number, is_open = self.announced
             self.announced = None
@@ -302,15 +302,14 @@ class Bench:
                 self.content = []
                 self.used = 0
             else:
-                added = sum(1 for item, late in self.content if not item.snoop and not late)
                 self.content = [(item, True) for item, _ in self.content]
                 self.stats["closed"] += 1
             self.slot += 1
 
-        # Late responses are counted one a cycle, those of a closed flit after the taken ones
-        late_now = take_late or self.backlog != 0
+        # The late responses of a flit are counted one a cycle once the link has read its word 0
+        late_now = self.backlog != 0
         self.late_expected += int(late_now)
-        self.backlog += added - int(self.backlog != 0 and not take_late)
+        self.backlog += handed_late - int(late_now)
         self.fail.check("late event", int(dut.event_late.value) == int(late_now),
                         f"cycle {self.cycle}: event_late {int(dut.event_late.value)}, want {int(late_now)}")
         if int(dut.event_late.value):
@@ -468,16 +467,21 @@ class Bench:
             if sum(item.size for item, _ in items) == SLOT_COUNT:
                 self.stats["full"] += 1
 
-    def link_down(self):
+    def link_down(self, core=False):
         self.active = False
-        self.backlog = 0
         self.synced = False
         self.content = []
         self.used = 0
-        self.pending = {}
-        self.words = {}
         self.announced = None
-        self.plan = [None, None, None]
+        if core:
+            self.backlog = 0
+            self.pending = {}
+            self.words = {}
+            self.plan = [None, None, None]
+        else:
+            # The link still reads the flits it planned open. One begun before the drop leaves whole, the others
+            # go without messages.
+            self.pending = {number: items for number, items in self.pending.items() if number in self.words}
         self.sent = [0, 0, 0]
         self.granted = [0, 0, 0]
         for scheduler in self.schedulers:
@@ -493,19 +497,24 @@ class Bench:
         for _ in range(cycles):
             await FallingEdge(dut.clock)
             self.observe()
-            if resets and self.cycle >= resets[0] and self.active:
+            j = tx_word_at(self.grid)
+            word_0 = j is not None and j & 7 == 0 and self.plan[j >> 3] is not None and self.plan[j >> 3][1]
+            if resets and self.cycle >= resets[0] and self.active and (word_0 or not self.reset_on_word_0):
                 resets.pop(0)
                 down_until = self.cycle + self.rng.randrange(2, 60)
                 dut.link_active.value = 0
                 if core:
                     dut.reset_n.value = 0
-                self.link_down()
+                self.link_down(core)
             elif not self.active and self.cycle >= down_until:
                 # The reset ends here and the link announces a flit in this very cycle
                 dut.link_active.value = 1
                 dut.reset_n.value = 1
                 self.active = True
                 self.grid = (32 - LEAD) % 32
+                self.plan = [None, None, None]
+                self.pending = {}
+                self.words = {}
             self.drive()
             await ReadOnly()
             self.after_settle()
@@ -635,6 +644,11 @@ async def link_resets(dut):
     bench.rate = 0.7
     bench.data_share = 0.4
     resets = [rng.randrange(100, 9000) for _ in range(8)]
+    await bench.run(10000, resets)
+
+    # The link drops in the very cycle it reads word 0 of a flit
+    bench.reset_on_word_0 = True
+    resets = [bench.cycle + rng.randrange(100, 9000) for _ in range(8)]
     await bench.run(10000, resets)
     await bench.drain()
     finish(bench)
