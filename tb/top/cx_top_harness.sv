@@ -226,6 +226,62 @@ module cx_top_harness;
                  dut.core.link.tx_core.header_seq, dut.core.link.tx_core.link_active);
     end
 
+  // +crc_debug: every received flit's CRC, sequence and verdict, and the messages the unpacker queues with
+  // their arrival
+  bit crc_debug = $test$plusargs("crc_debug");
+
+  always @(posedge dut.core.core_clk)
+    if (crc_debug) begin
+      if (dut.core.link.rx_core.flit_end)
+        $display("%0.3f ns crc_debug flit %0d present %b active %b crc %b type %0d seq %0d ack %0d replay %0d expected %0d waiting %b request %b",
+                 $realtime, dut.core.link.rx_core.flit_number, dut.core.link.rx_core.present,
+                 dut.core.link.rx_core.link_active, dut.core.link.rx_core.crc_good,
+                 dut.core.link.rx_core.header_type, dut.core.link.rx_core.header_seq,
+                 dut.core.link.rx_core.header_ack, dut.core.link.rx_core.header_replay,
+                 dut.core.link.rx_core.expected, dut.core.link.rx_core.waiting, dut.core.link.rx_core.request);
+      if (dut.core.unpacker.w_valid && dut.core.unpacker.w_index == 3'd0)
+        $display("%0.3f ns crc_debug unpacker word 0 flit %0d", $realtime, dut.core.unpacker.w_flit);
+      if (dut.core.unpacker.a_take)
+        $display("%0.3f ns crc_debug unpacker queue %b slot %0d code %h tag %h arrival %0d", $realtime,
+                 dut.core.unpacker.a_class, 2 * dut.core.unpacker.w_index - 1, dut.core.unpacker.slot_a[5:0],
+                 dut.core.unpacker.slot_a[31:16], dut.core.unpacker.arrival_now);
+      if (dut.core.unpacker.b_take)
+        $display("%0.3f ns crc_debug unpacker queue %b slot %0d code %h tag %h arrival %0d", $realtime,
+                 dut.core.unpacker.b_class, 2 * dut.core.unpacker.w_index, dut.core.unpacker.slot_b[5:0],
+                 dut.core.unpacker.slot_b[31:16], dut.core.unpacker.arrival_now);
+      if (dut.core.unpacker.f_good || dut.core.unpacker.f_drop)
+        $display("%0.3f ns crc_debug unpacker %s flit %0d", $realtime, dut.core.unpacker.f_good ? "commit" : "drop",
+                 dut.core.unpacker.f_number);
+      if (dut.core.rwd_valid && dut.core.rwd_pop)
+        $display("%0.3f ns crc_debug rwd pop code %h tag %h arrival %0d", $realtime, dut.core.rwd_message.code,
+                 dut.core.rwd_message.tag, dut.core.rwd_message.arrival);
+    end
+
+  // +sdram_reset_debug: the bridge's state, memory commands and read data around an SDRAM reset, and the
+  // responses the packer takes
+  bit sdram_reset_debug = $test$plusargs("sdram_reset_debug");
+  logic [2:0] sdram_reset_debug_state = 3'd0;
+
+  always @(posedge dut.core.core_clk)
+    if (sdram_reset_debug) begin
+      if (dut.core.sdram.u_bridge.core_state != sdram_reset_debug_state)
+        $display("%0.3f ns sdram_reset_debug bridge state %0d slot %0d", $realtime,
+                 dut.core.sdram.u_bridge.core_state, dut.core.tx_slot);
+      sdram_reset_debug_state = dut.core.sdram.u_bridge.core_state;
+      if (dut.core.memory_request_valid && dut.core.memory_request_ready)
+        $display("%0.3f ns sdram_reset_debug request opcode %0d id %h line %h slot %0d", $realtime,
+                 dut.core.memory_request_opcode, dut.core.memory_request_id, dut.core.memory_request_line,
+                 dut.core.tx_slot);
+      if (dut.core.memory_response_valid)
+        $display("%0.3f ns sdram_reset_debug response id %h poison %b slot %0d", $realtime,
+                 dut.core.memory_response_id, dut.core.memory_response_poison, dut.core.tx_slot);
+      if (dut.core.packer.take && !dut.core.packer.chosen_snoop)
+        $display("%0.3f ns sdram_reset_debug take slot %0d code %h tag %h line %h deadline %0d late %b", $realtime,
+                 dut.core.packer.slot_flit, dut.core.packer.chosen_message.code, dut.core.packer.chosen_message.tag,
+                 dut.core.packer.chosen_message.line, dut.core.packer.chosen_message.arrival,
+                 dut.core.packer.chosen_late);
+    end
+
   // Phase-locked crossing checks, bound into the RTL by the files in CROSSING_BINDS
   logic [31:0] crossing_violations /*verilator public_flat_rw*/;
   initial crossing_violations = '0;

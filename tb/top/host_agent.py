@@ -177,6 +177,7 @@ class TesterLink:
         self.rx_flits = 0
         self.retrains_started = 0
         self.retrains_seen = 0
+        self.orphan_zero_ui = None
 
     def _new_training(self):
         self.flit_zero_ui = None
@@ -207,6 +208,8 @@ class TesterLink:
 
     def _link_down(self, kind, reason):
         was = self.state
+        # The partner's flits already on their way keep the numbering of the active state we leave
+        self.orphan_zero_ui = self.flit_zero_ui if was == "active" else None
         self.state = "down" if kind == "link" else "flit_stage"
         if kind == "link":
             self._new_training()
@@ -309,6 +312,7 @@ class TesterLink:
         number, offset = self.rx_number(position)
 
         if good and flit.type == TRAINING:
+            self.orphan_zero_ui = None
             self.bad_run = 0
             self.good_training_run += 1
             if self.good_training_run >= LOCK_FLITS:
@@ -333,6 +337,9 @@ class TesterLink:
             self.bad_run = 0
 
         if self.state != "active":
+            if good and flit.type == PROTOCOL and self.orphan_zero_ui is not None and self.endpoint is not None:
+                reference = self.orphan_zero_ui + self.phy.rx_start_ui + TX_OFFSET_UI
+                self.endpoint.orphan(round((position - reference) / FLIT_UI), raw)
             return
 
         if self.check_grid and number is not None:
@@ -516,6 +523,9 @@ class HostEndpoint:
                 self.port.grant(DEVICE_CLASS_INDEX[CLASS_OF[message.name]])
             self.agent.receive(msgs)
 
+    def orphan(self, number, raw):
+        self.scoreboard.orphan_flit(number, raw)
+
     def link_down(self, kind, reason):
         kind = self.pending_reset_kind if kind == "flit" else kind
         self.scoreboard.settle_bad_crc(retrain=kind == "link" and "partner" in reason)
@@ -582,6 +592,8 @@ class Scoreboard:
         self.uncertain_lines = set()
         self.samples = []
         self.late = 0
+        self.orphans = {}
+        self.orphan_seq = None
         # The model has no SDRAM timing, so on the real device a response may leave late because its data were
         # not ready; the device must then count it in LATE_RESPONSES, which the environment checks
         self.data_late_allowed = False
@@ -633,11 +645,26 @@ class Scoreboard:
         self.settle_bad_crc()
         self.active = False
         self._feed(float("inf"))
+        self.orphans = {tag: flags["deadline"] for tag, flags in self.flags.items() if "deadline" in flags}
+        self.orphan_seq = self.device_next_seq
         for line in self.agent_pending_write_lines():
             self.uncertain_lines.add(line)
         self.model.reset(kind)
         self.model.departures.clear()
         self._restart_epoch()
+
+    def orphan_flit(self, number, raw):
+        """A device flit that reached us after our own link went down. The device sent it, so its late
+        responses are in LATE_RESPONSES, although the reset drops them here."""
+        flit = unpack_flit(raw)
+        if self.orphan_seq is None or flit.seq != self.orphan_seq:
+            return
+        self.orphan_seq = (self.orphan_seq + 1) % SEQUENCE_MODULO
+        for message in decode_slots(flit.slots, "d2h"):
+            deadline = self.orphans.get(message.tag)
+            if CLASS_OF[message.name] != "BISnp" and deadline is not None and number > deadline:
+                self.late += 1
+        self.checker.note("device flits after our link went down")
 
     def agent_pending_write_lines(self):
         return {pending.message.line for pending in self.agent.host.pending.values()
@@ -654,7 +681,8 @@ class Scoreboard:
             for message in msgs:
                 self.accepted_by_class[CLASS_OF[message.name]] += 1
                 if CLASS_OF[message.name] in ("Req", "RwD"):
-                    self.flags[message.tag] = dict(flags, arrival=number)
+                    latency = self.model.latency_drs if message.name == "MemRd" else self.model.latency_ndr
+                    self.flags[message.tag] = dict(flags, arrival=number, deadline=number + latency)
             self.arrivals.append((number, msgs))
         self.last_built = number
 
@@ -1000,7 +1028,19 @@ class Scoreboard:
                 expected = Expected(held, number, arrival, response.deadline, True, flags)
                 self.expected.append(expected)
                 return expected
+            # The model fills a full flit in its own order with every due response's data ready. When the data
+            # of responses ahead of this one came late on the device, the device fills the room with this one
+            # sooner than the model, and a response that the model sent by this flit is still to come
+            if self.data_late_allowed and response.deadline <= number and self._owed_ahead(number, response):
+                self.matched_early.add(response)
+                expected = Expected(held, number, arrival, response.deadline, number > response.deadline, flags)
+                self.expected.append(expected)
+                return expected
         return None
+
+    def _owed_ahead(self, number, response):
+        return any(CLASS_OF[item.message.name] != "BISnp" and item.flit <= number
+                   and item.deadline is not None and item.deadline <= response.deadline for item in self.expected)
 
     def _score_snoop(self, number, message):
         candidates = [item for item in self.expected
