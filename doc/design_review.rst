@@ -72,8 +72,7 @@ Plan review
      - The bridge closes, the controller finishes accepted commands, unfinished reads return poisoned and are
        counted, and both FIFO sides are reset together through a handshake.
      - SDRAM unit bench, reset with a read in every stage (``tb/sdram``). Model test
-       ``test_read_in_flight_at_an_sdram_reset_is_answered``. Top-level ``test_sdram_reset_mid_traffic`` exists but
-       fails, see the README.
+       ``test_read_in_flight_at_an_sdram_reset_is_answered``. Top-level ``test_sdram_reset_mid_traffic`` passes.
    * - 7
      - Latency decrease in mid-traffic. A per-class clamp held 998 µs of reads to the old last deadline, and
        about 500 responses fell due in one slot.
@@ -81,7 +80,7 @@ Plan review
      - No clamp. A latency write applies to requests that arrive after it, and responses are not ordered within a
        class.
      - Model test ``test_latency_change_in_mid_traffic`` and the scheduler unit bench. Top-level
-       ``test_latency_change_mid_traffic`` exists but fails, see the README.
+       ``test_latency_change_mid_traffic`` passes.
    * - 8
      - Calendar range. 16 bits of core cycles needed 6,144 slots and three EBRs for the heads alone, and 1 ms
        wrapped the calendar.
@@ -153,14 +152,14 @@ Plan review
        pending entry and discards parked requests.
      - Murphi message model: ``no-resend`` fails its liveness check and ``keep-parked`` its message check.
        Model test ``test_link_reset``. Scenarios ``model_messages_reset_resend`` and ``model_messages_reset_parked``.
-       Bank unit bench. Top-level test: ``test_each_reset_mid_traffic`` exists but fails, see the README.
+       Bank unit bench. Top-level test ``test_each_reset_mid_traffic`` passes.
    * - 16
      - A core reset cleared the queues but not the tester's credits, so credits either doubled or leaked.
      - high
      - A core reset also restarts the link layer. Training flits with ``hold`` are sent during the sweep, both ends
        cancel outstanding messages, and credits restart at the initial grant.
      - Model tests ``test_core_reset`` and ``test_core_reset_restarts_credits``. Top-level test
-       ``test_each_reset_mid_traffic`` exists but fails, see the README.
+       ``test_each_reset_mid_traffic`` passes.
    * - 17
      - Snoops filled the 16-line in-flight table, and the writebacks that the host must send before answering them
        could not get an entry.

@@ -58,10 +58,9 @@ when it fails and fails the run when it passes, so the list always matches the k
 
 ## Status
 
-The top-level figures come from commit 13e79f8 (`make test-top-long`) and the synthesis figures from commit
-07b7d9d (`runs/full-design.md`), whose RTL differs from 13e79f8 in the bank's eviction stall and the link's
-reset. The run
-records name their own commits.
+The top-level figures come from commit c602180 (`make test-top-long`) and the synthesis, place-and-route and
+timing figures from commit 3056b9c (`runs/full-design.md`), whose RTL differs from c602180 only in the packer's
+late counting. The run records name their own commits.
 
 Met:
 - The interface document, the specification and the review table exist, and the review table names a covering test
@@ -71,82 +70,87 @@ Met:
 - Both Murphi models pass, and every old rule and planted fault fails for its stated reason (`make model`).
 - Every top-level port has a pin and an I/O standard from the Trellis database, and the check finds all twelve
   planted pin faults.
-- The real top level trains with the tester at the pins, and reads and writes of every class and size, same-line
-  traffic back to back, directory evictions with BISnp and BIRsp, a writeback crossing a snoop, BIConflict, 17 and
-  more requests parked on one entry, the idle latency at the floors with drifting clocks, and the idle latency over
-  tester retrains, register retrains, clock losses and core resets pass the top-level testbench against the
-  reference model. The harness's check that the device's flit stage follows a whole eye search fails, as it
-  should, when the link control's old restart condition is put back (flit stage 0.02 µs after a restart). The idle latency is exactly 128 L + 64 UI at the pins (1,088 UI for DRS at 8 slots,
-  576 UI for NDR at 4), and TX flit k leaves exactly 64 UI after RX flit k in every training.
+- All thirteen top-level tests and the six loopback tests pass on the real top level against the reference model,
+  one seed each (c602180): link training; reads and writes of every class and size; same-line traffic back to
+  back; directory evictions with BISnp and BIRsp; CRC errors both ways with replays, including a replay of the full
+  32 flits; a writeback crossing a snoop; BIConflict; 17 and more requests parked on one entry; an SDRAM reset in
+  mid-traffic; latency decreases and increases in mid-traffic; the idle latency at the floors with drifting
+  clocks; the idle latency over tester retrains, register retrains, clock losses and core resets; and each reset
+  alone in mid-traffic. `LATE_RESPONSES` rises by exactly the number of late responses the testbench sees. The
+  harness's check that the device's flit stage follows a whole eye search fails, as it should, when the link
+  control's old restart condition is put back. The idle latency is exactly 128 L + 64 UI at the pins (1,088 UI for
+  DRS at 8 slots, 576 UI for NDR at 4), and TX flit k leaves exactly 64 UI after RX flit k in every training.
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design, and catches all five open
   rows of the planted-fault table, one of them in the LPF. `.ci/run` passed on a clean clone of b3ef325 with an
   empty HOME in 13 min 46 s.
 - Each core unit meets 67 MHz out of context, the SDRAM controller and the host port 167 MHz, and the link
   200 MHz on both link clocks on three of four seeds (`runs/ooc-units.md`).
-- The whole design synthesizes (56,047 LUT4s, 2,966 carry cells, 697 distributed-RAM cells, 47,878 flip-flops and
-  165 block RAMs) and packs into 68,605 of the device's 83,640 logic cells (82 %).
+- The whole design synthesizes (53,105 LUT4s, 2,965 carry cells, 842 distributed-RAM cells, 43,246 flip-flops and
+  165 block RAMs), packs into 66,527 of the device's 83,640 logic cells (79 %), and was placed and routed to
+  completion once (seed 2, 2 h 10 min), with its run record, worst paths and placement picture in
+  `runs/full-design.md`. `rx_sclk` (218 MHz) and `eth_rx_clk` (146 MHz) meet their clocks, and the routed
+  phase-locked crossings (0.92 to 2.88 ns) are inside their 10 ns budget.
 
-Open: see Known issues. Four of the thirteen top-level tests fail, and no place-and-route run of the whole
-design has finished routing (`runs/full-design.md`).
+Open: see Known issues. Timing fails on four clocks in the routed run, `core_clk` at 43.4 MHz against 50 MHz.
 
 ## Known issues
 
-Misses of targets, failing tests and parts not yet built, each with its reason.
+Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
-1. **Responses around a latency write or an SDRAM reset leave before the scoreboard has them.** In
-   `test_latency_change_mid_traffic` and `test_sdram_reset_mid_traffic` some responses leave earlier than the
-   reference model's slot. The scheduler remembers one latency change a class and gives a request the value of
-   its arrival from it, so a request that waits in the bank and SDRAM queues across two changes gets the newer
-   one. Under that test's load (1,340 late responses) requests wait longer than the 80 flits between writes,
-   which makes this the leading candidate; the scoreboard's window for requests that arrive while a write is on
-   its way is the other. Not settled.
-2. **LATE_RESPONSES counts a few more responses than leave late around resets.** In
-   `test_each_reset_mid_traffic` the counter rose by 1 to 6 more than the late responses the testbench saw
-   in each stretch between two resets (for example 144 against 138), while every response and snoop was
-   scored. Responses that a reset drops after their slot has passed are the likely difference. Not settled.
-3. **Three write completions leave one TX flit early around replays** in `test_crc_errors_and_replays`. They
-   belong to MemWr messages near a flit that the tester corrupted and the device had replayed; the arrival that
-   the device and the scoreboard give such a message differs by one flit. The other 507 responses and 74
-   replayed flits match.
-4. **Place and route has not finished.** The whole design fills 82 % of the logic cells, and no routing run has
-   completed: router1 in the first attempt, router2 on seeds 1 and 2 (overuse fell to 33,378 wires and then
-   rose), router1 on seeds 4 and 5 of the synthesis of 48950be (43,841 and 47,463 of 315,962 arcs left after two
-   to three hours) and on seeds 1 and 2 of the synthesis of 07b7d9d (57,897 and 52,612 left after 100 minutes).
-   The placement estimates fail every clock but `eth_rx_clk`, `core_clk` at 33.8 to 37.2 MHz against 50 MHz. No
-   routed worst path, hold figure or achieved frequency exists. Routing the design needs its utilization down
-   first (`runs/full-design.md`).
-5. **Utilization is above the estimates.** 66,161 LUT4 positions (79 %, counting two for each carry cell and
-   six for each distributed-RAM cell) and 165 block RAMs (79 %) against the estimates of 53,000 and 148. The
-   largest overruns, counted on the synthesis of 48950be, are the schedulers (about 2,200 LUT4s and 2,330
-   flip-flops each against 1,500), the memory arbiter (3,386 LUT4s, in no budget line), the tracker (3,571), the link (7,745 LUT4s against
-   4,000) and the unpacker's RwD data store (15 block RAMs, because the DP16KD wrapper tiles at 18 bits wide; a
-   36-bit PDPW16KD mapping would make it 8).
-6. **Out-of-context misses.** The SDRAM subsystem closes 125 MHz but not the third in hand (142 to 155 MHz
+1. **Timing fails on four clocks in the routed run** (seed 2, synthesis of 3056b9c): `core_clk` 43.41 MHz against
+   50 MHz, `tx_sclk` 124.64 MHz against 150 MHz, `sdram_clk` 101.86 MHz against 125 MHz and `eth_clk` 117.40 MHz
+   against 125 MHz. Routing is three quarters or more of each failing path. The `core_clk` path is the
+   scheduler-to-packer offer and take of one cycle, spread across the die (23.03 ns, 17.85 ns of it routing); the
+   `tx_sclk` path is the release of the TX reset, which crosses the die twice; the `sdram_clk` path runs along the
+   top edge inside the SDRAM controller; the `eth_clk` path is the host transport's send-slot logic. Only this
+   seed has finished routing; no hold figure exists, because nextpnr prints no hold analysis for ECP5
+   (`runs/full-design.md`).
+2. **Utilization is above the estimates.** 64,087 LUT4 positions (77 %, counting two for each carry cell and six
+   for each distributed-RAM cell) and 165 block RAMs (79 %) against the estimates of 53,000 and 148, on the
+   synthesis of 3056b9c. The largest overruns, counted on the synthesis of 48950be, are the schedulers (about
+   2,200 LUT4s and 2,330 flip-flops each against 1,500), the tracker (3,571), the link (7,745 LUT4s against 4,000,
+   two 256-bit CRC steps of about 1,700 each) and the unpacker's RwD data store (15 block RAMs, because the DP16KD
+   wrapper tiles at 18 bits wide; a 36-bit PDPW16KD mapping would make it 8). At 82 % of the logic cells no run
+   finished routing; the write buffer of 3056b9c brought it to 79 %, and router1 then finished in 99 minutes.
+3. **Out-of-context misses.** The SDRAM subsystem closes 125 MHz but not the third in hand (142 to 155 MHz
    against 167 MHz). The link's rx_sclk misses 200 MHz on one seed of four by 0.01 ns.
-7. **Responses are late under heavy load.** At the floors and 70 to 80 % of the link rate many responses miss
-   their slot while the SDRAM queue is long (1,340 of 2,818 in `test_latency_change_mid_traffic`). The interface
+4. **Responses are late under heavy load.** At the floors and 70 to 80 % of the link rate many responses miss
+   their slot while the SDRAM queue is long (1,082 of 2,818 in `test_latency_change_mid_traffic`). The interface
    document allows this and the device counts them; the testbench checks that `LATE_RESPONSES` rises by exactly
    the number it sees. Whether the floors should be higher is not settled.
-8. **Scheduler and packer under load.** A response is guaranteed its exact slot only when at most two responses,
+5. **Scheduler and packer under load.** A response is guaranteed its exact slot only when at most two responses,
    one with data, fall in its slot. The packer takes one offer a cycle, so a flit carries at most 11 one-slot
    messages, against 15 in the reference model. A scheduler's read buffer keeps about 22 of its 32 lines usable, so
    2 M reads a second at 64 µs is not met for one scheduler's share.
-9. **The fence names only a line's last served response.** With two state-granting requests to one line
-    outstanding and a latency decrease between them, a snoop can leave before the older response. A CXL 3 host
-    keeps one transaction a line; the ordering checker counts the case.
-10. **A poisoned SDRAM word with one more flipped bit can be miscorrected** (measured 22 % of such cases),
-    because the (72,64) code's weight-5 columns collide with the inverted check pattern.
-11. **The ordering checker's early-snoop input is tied low** in `cx_core`; the scheduler does not yet report it.
-    The link's `event_link_reset` output is unused, which makes one planted fault equivalent.
-12. **The reference model differs from the RTL in a few corners:** it counts every directory read's correction
-    where the bank counts only used ones, it invalidates on BIRsp whether or not the entry still holds the line, it
-    does not count responses held back by a flit the link did not open as late, and it packs up to 15 messages a
-    flit.
+6. **The fence names only a line's last served response.** With two state-granting requests to one line
+   outstanding and a latency decrease between them, a snoop can leave before the older response. A CXL 3 host
+   keeps one transaction a line; the ordering checker counts the case.
+7. **A poisoned SDRAM word with one more flipped bit can be miscorrected** (measured 22 % of such cases),
+   because the (72,64) code's weight-5 columns collide with the inverted check pattern.
+8. **The ordering checker's early-snoop input is tied low** in `cx_core`; the scheduler does not yet report it.
+   The link's `event_link_reset` output is unused, which makes one planted fault equivalent.
+9. **The reference model differs from the RTL in a few corners:** it counts every directory read's correction
+   where the bank counts only used ones, it invalidates on BIRsp whether or not the entry still holds the line, it
+   does not count responses held back by a flit the link did not open as late, it packs up to 15 messages a
+   flit, and it has no SDRAM timing.
+10. **The top-level scoreboard relaxes three checks where the model cannot know the device's timing.** When a
+    response's data are late on the device, a response behind it in the model's order may take its room first, so
+    a response at or after its deadline is accepted while one the model packed ahead of it is still owed; the
+    packing order among ready responses is therefore checked exactly only by the loopback bench. A request that
+    arrives while a latency write is on its way may take either latency, and one that leaves exactly on the other
+    latency's slot is counted on time. Device flits that arrive after the tester's own link went down are scored
+    only for their late count. Every top-level test has been run with one seed.
+11. **`DROPPED_ON_RESET` misses responses the packer had already taken** when a reset dropped them, while the
+    reference model counts them. No top-level test checks this register.
+12. **A clock loss can cut off a flit whose late responses were counted.** A flit the link starts in the
+    130 ns before the loss is detected may be cut off by the stopped clock. The interface document does not bound
+    this and the testbench has no allowance for it; the tests passed because no cut flit held a late response.
 13. **The I/O trim of the link is taken from our primitive models.** TX flit k leaves 64 UI after RX flit k
     with a trim of 7 UI for DELAYF, IDDRX2F and ODDRX2F; the real cells must be measured on the first board.
 14. **Not built yet:** the long Verilator runs that show the rates, line coverage, the netlist smoke test, the
-    four-state Icarus run, the routed-delay report of every clock crossing, the I/O timing budgets, the run at 200
-    µs latency, and timing of the other seeds.
-15. **nextpnr does not time paths between clock nets,** and its `set_false_path` does nothing, so the
-    phase-locked crossings between `rx_sclk`, `tx_sclk` and `core_clk` are bounded only by the design's
-    construction and the hold-window assertions, not by a routed-delay report yet.
+    four-state Icarus run, the I/O timing budgets, the run at 200 µs latency, and a hold analysis.
+15. **nextpnr only reports paths between clock nets.** It prints the worst routed path of each pair of clocks
+    without checking it, and its `set_false_path` does nothing. The phase-locked crossings between `rx_sclk`,
+    `tx_sclk` and `core_clk` were 0.92 to 2.88 ns in the routed run against their 10 ns budget, a figure of the
+    data path alone, without the skew between the PLL outputs; the hold-window assertions check them in
+    simulation.

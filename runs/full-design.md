@@ -1,6 +1,97 @@
 # Whole design at full size
 
-## Synthesis and packing, commit 48950be
+## Routed run: synthesis of 3056b9c, seed 2
+
+The whole design was placed and routed once to completion. The run took the synthesis of commit 3056b9c (the
+write data moved from the banks into the memory arbiter's write buffer) and ran `flow/pnr.sh` with `SEED=2` and
+`ALLOW_FAIL=1` (router1, the default HeAP placer, `--timing-allow-fail` so that the run reports although clocks
+fail). HeAP took 1,102 s, the annealer 692 s and router1 5,955 s (973,761 iterations), about 2 h 10 min in all.
+Timing fails on four clocks, so this is not a release run.
+
+```
+Info:    973761 |   294197     675380 |  298   446 |         0|       6.58    5954.94|
+Info: Routing complete.
+Warning: Max frequency for clock           '$glbnet$tx_sclk': 124.64 MHz (FAIL at 150.01 MHz)
+Warning: Max frequency for clock       '$glbnet$sdram_clock': 101.86 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock           '$glbnet$rx_sclk': 218.25 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock '$glbnet$clocks.eth_rx_clk': 146.09 MHz (PASS at 125.00 MHz)
+Warning: Max frequency for clock                  'core_clk': 43.41 MHz (FAIL at 50.00 MHz)
+Warning: Max frequency for clock           '$glbnet$eth_clk': 117.40 MHz (FAIL at 125.00 MHz)
+```
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| logic cells (TRELLIS_COMB) | 66,527 | 83,640 | 79 % |
+| flip-flops | 43,126 | 83,640 | 51 % |
+| distributed-RAM write cells | 842 | 10,455 | 8 % |
+| DP16KD | 165 | 208 | 79 % |
+| PLL | 3 | 4 | |
+| I/O | 114 | 365 | |
+
+| Clock | Target | Routed | Worst path | Logic / routing |
+|---|---|---|---|---|
+| `core_clk` | 50 MHz | 43.41 MHz, fail | `tx_slot` from the packer through scheduler 3's due-list compare, the schedulers' offer blocking, the packer's choice and back into scheduler 2's offer data register (23.03 ns) | 5.18 / 17.85 ns |
+| `tx_sclk` | 150 MHz | 124.64 MHz, fail | release of `tx_reset_n` from its synchronizer at (40,79) to its inverting LUT at (122,81) and back to the TX beat sampler's LSR at (44,85) (8.02 ns) | 0.86 / 7.16 ns |
+| `sdram_clk` | 125 MHz | 101.86 MHz, fail | the controller's `cur_is_sdram` state through `poison_push` and `cur_finishing` to the next command, with hops from x = 11 to x = 69 and back along the top edge (9.82 ns) | 1.84 / 7.98 ns |
+| `eth_clk` | 125 MHz | 117.40 MHz, fail | the transport's send-slot counter to `transmit_start` and back (8.52 ns) | 2.19 / 6.32 ns |
+| `rx_sclk` | 150 MHz | 218.25 MHz, pass | a lane's bit rotation into the delay-line RAM (4.58 ns) | 1.12 / 3.47 ns |
+| `eth_rx_clk` | 125 MHz | 146.09 MHz, pass | receive FIFO's committed-granule compare (6.85 ns) | 2.56 / 4.29 ns |
+
+Routing makes up three quarters or more of every failing path. The `core_clk` path runs across the die: the packer
+sits at x = 65 to 91, scheduler 2's offer logic at x = 111 to 116 and its offer data register at x = 46, and the
+path has one hop from y = 65 to y = 38 and back. It is the scheduler-to-packer offer and take of one cycle, which
+each unit alone times at 75 to 83 MHz (`runs/ooc-units.md`). The `tx_sclk` path is a reset release that crosses the
+die twice because the placer put the reset's inverter next to the TX logic and the beat sampler next to the core
+clock's toggle; a reset synchronizer inside the TX logic would make it one hop. These are the next changes, not
+made in this run.
+
+nextpnr reports the worst routed path of each pair of clocks without checking it. The phase-locked crossings,
+whose budget the specification sets at 10 ns, are well inside it; nextpnr's figure is the data path alone, without
+the skew between the PLL outputs:
+
+```
+Info: Max delay posedge $glbnet$rx_sclk           -> posedge core_clk                 : 1.54 ns
+Info: Max delay posedge core_clk                  -> posedge $glbnet$rx_sclk          : 0.92 ns
+Info: Max delay posedge core_clk                  -> posedge $glbnet$tx_sclk          : 2.88 ns
+Info: Max delay posedge $glbnet$sdram_clock       -> posedge core_clk                 : 3.25 ns
+Info: Max delay posedge core_clk                  -> posedge $glbnet$sdram_clock      : 1.02 ns
+Info: Max delay posedge $glbnet$eth_clk           -> posedge $glbnet$tx_sclk          : 6.80 ns
+```
+
+The last line is the TX divider reset from the clocking logic to the TX I/O cells, a synchronized pulse that the
+clocking sequence holds for many cycles. nextpnr prints no hold analysis for ECP5, so no hold figure exists.
+
+![Placement, seed 2, routed](placement-seed2.png)
+
+Tiles are coloured by the unit with the most cells in them: directory banks blue, schedulers green, link red, SDRAM
+teal, host port brown, tracker yellow, unpacker orange, memory arbiter purple, packer pink, trace grey. The banks
+fill the upper half between the SDRAM pins and the schedulers, the link RX logic sits at the lower left and its TX
+logic at the lower right next to the TX pins.
+
+### What made it route
+
+Every earlier attempt on the synthesis of 48950be or 07b7d9d (below) stopped unfinished. router2's heat maps of
+commit 3056b9c's synthesis showed congestion spread over the whole die in proportion to each unit's size, with no
+single hot spot, so the fix was to take wide buses and logic out rather than to move anything. Commit 3056b9c
+moved each bank's 578-bit write register into one eight-word distributed-RAM buffer in the memory arbiter, so the
+tracker's 512-bit data bus reaches one place instead of eight and the arbiter selects 48 bits instead of 625.
+
+| Figure | d076528 | 3056b9c |
+|---|---|---|
+| LUT4 | 56,260 | 53,105 |
+| flip-flops | 47,870 | 43,246 |
+| distributed-RAM cells | 697 | 842 |
+| logic cells after packing | 68,828 (82 %) | 66,527 (79 %) |
+| router2, overused wires at iteration 7 | 33,715 (48950be) | 22,529 (lowest 21,289 at 9, then rising) |
+| router1, arcs left after about 60 minutes of routing | 100,687 (48950be, seed 4) | 29,937 (seed 2) |
+| router1 | stopped unfinished after 175 minutes | finished in 99 minutes (seed 2) |
+
+router2 still did not converge on 3056b9c and was stopped after 12 iterations. router1 on seeds 1 and 3 of the same
+synthesis and on seed 1 of d076528 were still routing when this record was written.
+
+## Earlier attempts
+
+### Synthesis and packing, commit 48950be
 
 CI synthesized the whole design with `yosys -c flow/synth.tcl` (read_slang, `synth_ecp5 -iopad -nowidelut`) in a
 clean clone and packed it with `flow/pack.sh` (`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only`).
@@ -19,7 +110,7 @@ Synthesis took about 12.5 minutes and `.ci/run` 13 min 26 s in all.
 Without `-nowidelut` an earlier synthesis of the memory arbiter alone mapped its 625-bit 8:1 select into 11,000 to
 23,000 LUT4s, so the flow keeps wide multiplexers in LUT4s.
 
-## Place and route
+### Place and route
 
 Two placers were tried on the design as synthesized from the working tree at about the time of 48950be (the same
 units, before the last reset wiring in `cx_core`).
@@ -58,7 +149,7 @@ is congested at 82 % of the logic cells. The run was still routing when this rec
 | `eth_rx_clk` | 125 MHz | 181.46 MHz | 180.80 MHz |
 
 
-## Routing attempts on the same synthesis
+### Routing attempts on the same synthesis
 
 Five more runs took the synthesis of 48950be (66,164 LUT4s), all with the HeAP placer and `--timing-allow-fail`
 so that each could report although a clock fails.
@@ -73,14 +164,8 @@ the runs were stopped after 13 and 12 iterations (about ten minutes an iteration
 **Placement only, seed 3 (`--no-route`).** HeAP took 1,336 s and the annealer 1,293 s. The placement estimate
 was `core_clk` 35.8 MHz, `tx_sclk` 76.5, `rx_sclk` 141.6, `sdram_clk` 77.0 and `eth_clk` 96.7 MHz. nextpnr prints no
 critical path without routing, and a placed netlist written by `--write` cannot be read back for routing alone
-(packing fails to place the local PLL again), so this run gave the picture below and nothing more.
-
-![Placement, seed 3](placement-seed3.png)
-
-Tiles are coloured by the unit with the most cells in them: directory banks blue, schedulers green, link red (RX
-at the lower left, TX at the right), SDRAM teal at the top, host port brown, tracker yellow, unpacker orange,
-memory arbiter purple, packer pink, trace grey. The banks fill the middle of the die between the SDRAM pins at
-the top and the link, and the schedulers and packer sit next to the TX pins.
+(packing fails to place the local PLL again), so this run gave a placement picture and nothing more; the routed
+picture above replaces it.
 
 **router1, seeds 4 and 5.** Seed 4 placed with estimates of `core_clk` 34.2 MHz, `tx_sclk` 74.4, `rx_sclk` 135.7,
 `sdram_clk` 69.3 and `eth_clk` 88.1 MHz. router1 works through the congestion slowly:
@@ -93,7 +178,7 @@ the top and the link, and the schedulers and packer sit next to the TX pins.
 In its last 35 minutes seed 4 routed about 12,000 arcs, so at that rate it needed about two more hours. Both
 runs were stopped unfinished.
 
-## Synthesis of 07b7d9d
+### Synthesis of 07b7d9d
 
 The same flow on commit 07b7d9d (the reset synchronizers' power-up value, the link's I/O trim and the SDRAM
 capture delay) gave 56,047 LUT4s, 2,966 carry cells, 697 distributed-RAM cells, 47,878 flip-flops and 165 block
@@ -112,16 +197,9 @@ placer) ran on seeds 1 and 2 with `ALLOW_FAIL=1`:
 Both routed the same way as the runs before. After about 100 minutes of routing, seed 1 had 57,897 arcs left and
 seed 2 had 52,612, and both were stopped unfinished.
 
-## What this decided and what is open
+### What those attempts decided
 
-The whole design has not been routed. Every router1 run so far slowed as the arcs left fell below about
-100,000, and router2 did not converge, with 82 % of the logic cells in use. No run has finished in the time
-available. Where the congestion sits was not measured (router2's heat map was not written). Every clock but
-`eth_rx_clk` fails in the placement estimates, `core_clk` by about 30 % although each core unit alone met 67 MHz,
-so the loss is in placement across the die and in congestion, which the out-of-context runs do not see. No routed worst path, hold figure or
-achieved frequency exists, and the placement picture is of a placed, unrouted run.
-
-The next step is to bring utilization down before routing again: the link's 256-bit CRCs (about 1,700 LUT4s
-each), the schedulers (about 2,200 LUT4s and 2,330 flip-flops each), the memory arbiter's 625-bit select (3,386
-LUT4s) and the unpacker's RwD store (15 block RAMs where a 36-bit mapping needs 8). nextpnr's placement estimates
-and router progress are in the tables above.
+None of those runs finished. Every router1 run slowed as the arcs left fell below about 100,000, and router2 did
+not converge, with 82 % of the logic cells in use. The placement estimates failed every clock but `eth_rx_clk`,
+`core_clk` by about 30 % although each core unit alone met 67 MHz, so the loss is in placement across the die and
+in congestion, which the out-of-context runs do not see. That led to the heat maps and the write buffer above.
