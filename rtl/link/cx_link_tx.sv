@@ -27,6 +27,16 @@ module cx_link_tx
   output logic [3:0]    tx_frame
 );
 
+  // Local reset. The synchronizer sits among the TX registers, so the reset's release reaches them, and the beat
+  // sampler beside the core clock's toggle, in one hop instead of crossing the die twice.
+  logic reset_n;
+
+  cx_reset_sync reset_synchronizer (
+    .clock       (tx_sclk),
+    .reset_in_n  (tx_reset_n),
+    .reset_out_n (reset_n)
+  );
+
   // Core phase
   logic [1:0] phase;
   logic       phase_valid;
@@ -35,7 +45,7 @@ module cx_link_tx
   /* verilator lint_off PINCONNECTEMPTY */
   cx_link_beat beat (
     .clock       (tx_sclk),
-    .reset_n     (tx_reset_n),
+    .reset_n     (reset_n),
     .core_beat   (core_beat),
     .phase       (phase),
     .phase_valid (phase_valid),
@@ -53,8 +63,8 @@ module cx_link_tx
   logic [5:0]        delay;
   logic [6:0]        position;
 
-  always_ff @(posedge tx_sclk or negedge tx_reset_n)
-    if (!tx_reset_n) begin
+  always_ff @(posedge tx_sclk or negedge reset_n)
+    if (!reset_n) begin
       take      <= 1'b0;
       hold_load <= '0;
     end else begin
@@ -68,8 +78,8 @@ module cx_link_tx
         hold[h] <= t_data;
   end
 
-  always_ff @(posedge tx_sclk or negedge tx_reset_n)
-    if (!tx_reset_n) begin
+  always_ff @(posedge tx_sclk or negedge reset_n)
+    if (!reset_n) begin
       flit_kind    <= '0;
       flit_slot    <= '0;
       mode_pending <= MODE_OFF;
@@ -120,8 +130,8 @@ module cx_link_tx
   end
 
   // Flags registered a cycle ahead of their use
-  always_ff @(posedge tx_sclk or negedge tx_reset_n)
-    if (!tx_reset_n) begin
+  always_ff @(posedge tx_sclk or negedge reset_n)
+    if (!reset_n) begin
       line           <= LINE_OFF;
       line_timer     <= '0;
       superframe_end <= 1'b0;
@@ -151,8 +161,8 @@ module cx_link_tx
   always_ff @(posedge tx_sclk)
     r1_word <= hold[position[2]][position[1:0] * 64 +: 64];
 
-  always_ff @(posedge tx_sclk or negedge tx_reset_n)
-    if (!tx_reset_n) begin
+  always_ff @(posedge tx_sclk or negedge reset_n)
+    if (!reset_n) begin
       r1_position <= '0;
       r1_kind     <= KIND_IDLE;
       r1_slot     <= '0;
@@ -196,8 +206,8 @@ module cx_link_tx
   always_ff @(posedge tx_sclk)
     r2_word <= r1_word;
 
-  always_ff @(posedge tx_sclk or negedge tx_reset_n)
-    if (!tx_reset_n) begin
+  always_ff @(posedge tx_sclk or negedge reset_n)
+    if (!reset_n) begin
       r2_position <= '0;
       r2_kind     <= KIND_IDLE;
       r2_line     <= LINE_OFF;
@@ -237,8 +247,8 @@ module cx_link_tx
   logic [3:0]        line_frame;
 
   // Each generator starts from l + 1, and its first advance gives the first bits sent
-  always_ff @(posedge tx_sclk or negedge tx_reset_n)
-    if (!tx_reset_n) begin
+  always_ff @(posedge tx_sclk or negedge reset_n)
+    if (!reset_n) begin
       for (int l = 0; l < 17; l++)
         prbs_state[l] <= 7'(l + 1);
       align_count <= '0;
@@ -292,7 +302,7 @@ module cx_link_tx
   for (genvar l = 0; l < 17; l++) begin : lanes
     cx_link_delay_line delay_line (
       .clock         (tx_sclk),
-      .reset_n       (tx_reset_n),
+      .reset_n       (reset_n),
       .data_in       (lane_word[l]),
       .previous_in   (lane_previous[l]),
       .delay         (delay),
@@ -300,8 +310,8 @@ module cx_link_tx
     );
   end
 
-  always_ff @(posedge tx_sclk or negedge tx_reset_n)
-    if (!tx_reset_n) begin
+  always_ff @(posedge tx_sclk or negedge reset_n)
+    if (!reset_n) begin
       tx_word  <= '0;
       tx_frame <= '0;
     end else begin

@@ -17,7 +17,7 @@ library=$(yosys-config --datdir)/ecp5
 } > "$build/dp16kd_blackbox.v"
 yosys -q -l "$build/synth.log" -p "
   read_slang -DSYNTHESIS -v $build/dp16kd_blackbox.v -v $library/cells_bb.v \
-    $root/rtl/ecp5/cx_sram_2p_2clk.sv $root/rtl/ecp5/cx_sram_1r1w.sv \
+    $root/rtl/ecp5/cx_sram_2p_2clk.sv $root/rtl/ecp5/cx_sram_1r1w.sv $root/rtl/ecp5/cx_reset_sync.sv \
     $root/rtl/link/cx_link_pkg.sv $root/rtl/link/cx_link_beat.sv $root/rtl/link/cx_link_delay_line.sv \
     $root/rtl/link/cx_link_rx_lane.sv $root/rtl/link/cx_link_rx.sv $root/rtl/link/cx_link_rx_core.sv \
     $root/rtl/link/cx_link_control.sv $root/rtl/link/cx_link_tx_core.sv $root/rtl/link/cx_link_tx.sv \
