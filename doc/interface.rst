@@ -426,8 +426,10 @@ returns the value held.
 
 A response leaves later than its slot when its data are not ready, when its class has no credit, when the flit
 is full, or when the slot's TX flit is a replay. It then leaves in the first TX flit it can, and is counted late.
-It is counted in ``LATE_RESPONSES`` when its flit begins to leave, so a late response that a reset drops before
-then is not counted, and one in a flit that was already leaving is counted even if the partner ignores it.
+It is counted in ``LATE_RESPONSES`` when the device begins to send its flit, about one flit time before the flit
+reaches the pins, so a late response that a reset drops before then is not counted, and one in a flit that was
+already leaving is counted even if the partner ignores it. A clock loss can cut off the flits on their way, two at
+most, and their late responses are counted although the partner never receives them.
 BISnp is not held to a deadline and leaves as soon as its fence and the credits allow. With no other traffic
 waiting, it leaves no later than four TX flits after the later of the RX flit that carried its request and the TX
 flit of the response it follows.
@@ -444,8 +446,9 @@ Link        The link restarts training. Both ends drop every message not yet ack
             level, every message queued in the core that was not yet sent, and every unanswered snoop.
             Credits restart at the initial grant. After training each bank sends BISnpInv again for
             every entry that is pending, and parked requests are discarded. Their host tags are dead.
-Core        The device sends training flits with ``hold`` set for the whole directory sweep, then
-            the flit stage completes as in training. The partner treats it as a link reset at the flit
+Core        A flit the device has begun to send leaves whole. The device then sends training flits
+            with ``hold`` set for the whole directory sweep, and the flit stage completes as in
+            training, without a new eye search. The partner treats it as a link reset at the flit
             level: both ends cancel outstanding messages and restart credits. The directory is swept to
             invalid, so no snoop is sent again.
 SDRAM       Invisible at the link except that reads it cannot finish return MemData with ``poison``

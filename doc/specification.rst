@@ -283,7 +283,8 @@ Reset       Source                          Effect
 Power-on    pin and PLL locks               everything
 Host port   power-on only                   the host port alone. The core keeps running and its register accesses that
                                             were in flight complete into the void.
-Core        ``CONTROL`` bit 0               tracker, queues, banks, schedulers, packer and the bridge's core side. The
+Core        ``CONTROL`` bit 0               tracker, queues, banks, schedulers and the bridge's core side. The packer
+                                            sees it as a link drop, so the flit being sent leaves whole. The
                                             link sends training flits with ``hold`` set while the directory is swept
                                             to invalid in 4,096 cycles (82 µs), grants no credits and accepts no
                                             messages. The SDRAM controller finishes the commands it accepted and

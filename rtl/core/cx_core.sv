@@ -145,13 +145,23 @@ module cx_core
       .data_out(request_toggle_core)
   );
 
-  always_ff @(posedge core_clk or negedge core_logic_reset_n) begin
-    if (!core_logic_reset_n) request_toggle_last <= 2'b00;
-    else request_toggle_last <= request_toggle_core;
+  // The edge detector takes only the power-on reset and loads the toggles in its first cycle. A core reset that
+  // cleared it would see every toggle left at 1 by an earlier request as a new one, and a retrain there would
+  // start an eye search in place of the held flit stage.
+  logic request_armed;
+
+  always_ff @(posedge core_clk or negedge power_reset_n) begin
+    if (!power_reset_n) begin
+      request_toggle_last <= 2'b00;
+      request_armed       <= 1'b0;
+    end else begin
+      request_toggle_last <= request_toggle_core;
+      request_armed       <= 1'b1;
+    end
   end
 
-  assign link_retrain      = request_toggle_core[0] ^ request_toggle_last[0];
-  assign sdram_reset_pulse = request_toggle_core[1] ^ request_toggle_last[1];
+  assign link_retrain      = request_armed && (request_toggle_core[0] ^ request_toggle_last[0]);
+  assign sdram_reset_pulse = request_armed && (request_toggle_core[1] ^ request_toggle_last[1]);
 
   // The clock-loss flag comes from the oscillator side
   logic clock_loss_core;
@@ -610,10 +620,13 @@ module cx_core
   logic        event_late;
   cx_message_t sent_message;
 
+  // A core reset that cleared the packer would zero the rest of a flit the link is already sending, under a
+  // good CRC. The packer therefore takes only the power-on reset and sees the core reset as a link drop, which
+  // stops its takes and lets the flit in progress leave whole.
   cx_packer packer (
       .clock                (core_clk),
-      .reset_n              (core_logic_reset_n),
-      .link_active          (link_active),
+      .reset_n              (power_reset_n),
+      .link_active          (link_active && core_logic_reset_n),
       .tx_flit_announce     (tx_flit_announce),
       .tx_flit_number       (tx_flit_number),
       .tx_flit_open         (tx_flit_open),

@@ -44,7 +44,8 @@ SHORT_TESTS    := test_link_training test_reads_and_writes test_crc_errors_and_r
 LONG_TESTS     := $(SHORT_TESTS) test_same_line_back_to_back test_directory_evictions \
                   test_writeback_crossing_snoop test_biconflict test_parked_requests_beyond_queue \
                   test_sdram_reset_mid_traffic test_latency_change_mid_traffic \
-                  test_idle_latency_over_retrains_and_resets test_each_reset_mid_traffic
+                  test_idle_latency_over_retrains_and_resets test_each_reset_mid_traffic \
+                  test_core_reset_keeps_training
 LOOPBACK_TESTS := test_loopback_training test_loopback_traffic test_loopback_resets \
                   test_loopback_planted_faults test_loopback_pattern_checks \
                   test_loopback_register_port

@@ -282,6 +282,44 @@ module cx_top_harness;
                  dut.core.packer.chosen_late);
     end
 
+  // +core_reset_debug: the core reset and the register requests as the core sees them, and every restart of
+  // the device's link with the condition that fired. The count of the device's trainings is kept without the
+  // plusarg, because the core reset test reads it.
+  bit core_reset_debug = $test$plusargs("core_reset_debug");
+  logic [31:0] device_trainings /*verilator public_flat_rw*/;
+  logic core_reset_debug_logic_reset_n = 1'b1;
+  int   core_reset_debug_window = 0;
+
+  initial device_trainings = '0;
+
+  always @(posedge dut.core.core_clk) begin
+    if (dut.core.link.control.train_restart)
+      device_trainings <= device_trainings + 32'd1;
+    if (core_reset_debug) begin
+      if (dut.core.core_logic_reset_n != core_reset_debug_logic_reset_n)
+        $display("%0.3f ns core_reset_debug core logic reset_n %b hold %b toggles %b last %b", $realtime,
+                 dut.core.core_logic_reset_n, dut.core.link_hold, dut.core.request_toggle_core,
+                 dut.core.request_toggle_last);
+      core_reset_debug_logic_reset_n = dut.core.core_logic_reset_n;
+      if (!dut.core.core_logic_reset_n)
+        core_reset_debug_window = 96;
+      else if (core_reset_debug_window != 0)
+        core_reset_debug_window--;
+      if (core_reset_debug_window != 0 && dut.core.tx_word_request)
+        $display("%0.3f ns core_reset_debug word request flit %0d word %0d core logic reset_n %b link active %b read_used %0d send_used %0d messages %b",
+                 $realtime, dut.core.tx_word_flit, dut.core.tx_word_index, dut.core.core_logic_reset_n,
+                 dut.core.link_active, dut.core.packer.read_used, dut.core.packer.send_used,
+                 dut.core.tx_flit_messages);
+      if (dut.core.link.control.restart)
+        $display("%0.3f ns core_reset_debug link restart in state %0d: retrain %b (register %b, clock loss %b) rx_failed %b (current %b) rx_loss %b rx_framed %b grid_slip %b crc_failures %0d timer %0d hold %b core logic reset_n %b toggles %b last %b",
+                 $realtime, dut.core.link.control.state, dut.core.link.control.retrain, dut.core.link_retrain,
+                 dut.core.clock_loss_core, dut.core.link.control.rx_failed, dut.core.link.control.rx_current,
+                 dut.core.link.control.rx_loss, dut.core.link.control.rx_framed, dut.core.link.control.grid_slip,
+                 dut.core.link.control.crc_failures, dut.core.link.control.timer, dut.core.link.control.hold,
+                 dut.core.core_logic_reset_n, dut.core.request_toggle_core, dut.core.request_toggle_last);
+    end
+  end
+
   // Phase-locked crossing checks, bound into the RTL by the files in CROSSING_BINDS
   logic [31:0] crossing_violations /*verilator public_flat_rw*/;
   initial crossing_violations = '0;

@@ -9,12 +9,16 @@ from cocotb.triggers import Timer
 from cocotb.utils import get_sim_time
 
 from cxmodel.device import FLOOR_DRS, FLOOR_NDR
+from cxmodel.flit import SLOT_COUNT
 
 from emulated_device import EmulatedDevice, ModelRegisterPort
 from host_agent import (ALIGNMENT_CYCLES, EYE_SEARCH_CYCLES, UI_NS, Checker, HostAgent, HostEndpoint, LinkPhy,
                         Scoreboard, TesterLink, UdpRegisterPort, read_int)
 
 FLIT_NS = 128 * UI_NS
+# The device counts a late response when the link reads word 0 of its flit, about a flit before the pins, and a
+# clock loss is seen 128 ns after the clock stops, so up to two flits already counted can be cut off
+CUT_FLITS = 2
 CONTROL = 0x0008
 CLOCK_STATUS = 0x000C
 CORE_STATUS = 0x1000
@@ -177,6 +181,7 @@ class TopEnvironment(Environment):
         self.scoreboard.data_late_allowed = True
         self.late_counted = None
         self.late_scored = 0
+        self.late_cut = 0
         self.registers = UdpRegisterPort(dut.phy, log)
 
     def extra_checks(self):
@@ -221,12 +226,21 @@ class TopEnvironment(Environment):
         """Every response that the scoreboard saw leave after its slot is counted in LATE_RESPONSES."""
         counted = await self.read_register(LATE_RESPONSES)
         scored = self.scoreboard.late
-        if self.late_counted is not None and (counted - self.late_counted) & 0xFFFFFFFF != scored - self.late_scored:
-            self.checker.error(f"LATE_RESPONSES rose by {(counted - self.late_counted) & 0xFFFFFFFF}, while "
-                               f"{scored - self.late_scored} responses left after their slot")
-        self.late_counted, self.late_scored = counted, scored
+        if self.late_counted is not None:
+            rise = (counted - self.late_counted) & 0xFFFFFFFF
+            # A clock loss may cut off flits whose late responses the device has counted but we never received
+            if not scored - self.late_scored <= rise <= scored - self.late_scored + self.late_cut:
+                self.checker.error(f"LATE_RESPONSES rose by {rise}, while {scored - self.late_scored} responses "
+                                   f"left after their slot" +
+                                   (f" and {self.late_cut} more may be in flits a clock loss cut off"
+                                    if self.late_cut else ""))
+            elif rise != scored - self.late_scored:
+                for _ in range(rise - (scored - self.late_scored)):
+                    self.checker.note("late responses in flits a clock loss cut off")
+        self.late_counted, self.late_scored, self.late_cut = counted, scored, 0
 
     async def clock_loss(self, stop_us=5):
+        self.late_cut += CUT_FLITS * SLOT_COUNT
         self.phy.clock(False)
         self.link._link_down("link", "tester clock stopped")
         await Timer(stop_us * 1000, "ns")

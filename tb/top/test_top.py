@@ -3,9 +3,12 @@
 import logging
 
 import cocotb
+from cocotb.utils import get_sim_time
 
 import scenarios
+from cxmodel.messages import I
 from environment import TopEnvironment
+from host_agent import EYE_SEARCH_CYCLES, UI_NS, read_int
 
 FS_PER_UI = 1_666_667
 
@@ -145,4 +148,55 @@ async def test_each_reset_mid_traffic(dut):
     await scenarios.each_reset_mid_traffic(env, ["tester retrain", "register retrain", "core reset",
                                                  "sdram reset", "clock loss"])
     await scenarios.snoop_pending_across_link_reset(env)
+    env.finish()
+
+
+@cocotb.test()
+async def test_core_reset_keeps_training(dut):
+    """A core reset in mid-traffic holds the link in the flit stage and never starts an eye search, before and
+    after a register retrain."""
+    env = environment(dut)
+    await env.bring_up()
+    lines = scenarios.spread_lines(24, start=0x4000, step=0x531)
+    for line in lines:
+        env.agent.write(line, scenarios.data_for(env, line), I)
+    await env.settle()
+
+    # The second core reset follows a register retrain, so the retrain request is no longer at its reset value
+    for round_name in ("core reset", "core reset after a register retrain"):
+        if round_name != "core reset":
+            await env.retrain_from_register()
+        traffic = scenarios.Traffic(env, lines, rate=0.8)
+        traffic.start()
+        await env.flits(50)
+
+        device_trainings = read_int(dut.device_trainings)
+        partner_retrains = env.link.retrains_seen
+        tester_restarts = env.link.retrains_started
+        activations = env.link.activations
+        started_ns = get_sim_time("ns")
+        await env.core_reset()
+        elapsed_us = (get_sim_time("ns") - started_ns) / 1000
+
+        if env.link.activations == activations:
+            env.checker.error(f"{round_name}: the link never left the active state")
+        if read_int(dut.device_trainings) != device_trainings:
+            env.checker.error(f"{round_name}: the device restarted training "
+                              f"{read_int(dut.device_trainings) - device_trainings} times")
+        if env.link.retrains_seen != partner_retrains:
+            env.checker.error(f"{round_name}: the tester saw the device begin an eye search")
+        if env.link.retrains_started != tester_restarts:
+            env.checker.error(f"{round_name}: the tester restarted its own training")
+        # Without an eye search the link is back after the directory sweep and a short flit stage
+        if elapsed_us >= EYE_SEARCH_CYCLES * 4 * UI_NS / 1000:
+            env.checker.error(f"{round_name}: the link took {elapsed_us:.1f} us to come back, as long as an "
+                              f"eye search")
+        env.log.info("%s: link active again after %.1f us", round_name, elapsed_us)
+
+        await env.flits(60)
+        traffic.stop()
+        await env.settle()
+        for line in lines:
+            env.agent.read(line, I)
+        await env.settle()
     env.finish()
