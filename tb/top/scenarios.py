@@ -512,9 +512,14 @@ async def each_reset_mid_traffic(env, kinds):
             await env.clock_loss()
         if kind != "sdram reset" and env.link.activations == activations:
             env.checker.error(f"{kind}: the link never left the active state")
-        await env.flits(60)
-        traffic.stop()
-        await env.settle()
-        for line in lines:
-            env.agent.read(line, I)
-        await env.settle()
+        await finish_round(env, traffic, lines)
+
+
+async def finish_round(env, traffic, lines):
+    """Traffic runs on after a reset, then every line is read back."""
+    await env.flits(60)
+    traffic.stop()
+    await env.settle()
+    for line in lines:
+        env.agent.read(line, I)
+    await env.settle()

@@ -192,11 +192,5 @@ async def test_core_reset_keeps_training(dut):
             env.checker.error(f"{round_name}: the link took {elapsed_us:.1f} us to come back, as long as an "
                               f"eye search")
         env.log.info("%s: link active again after %.1f us", round_name, elapsed_us)
-
-        await env.flits(60)
-        traffic.stop()
-        await env.settle()
-        for line in lines:
-            env.agent.read(line, I)
-        await env.settle()
+        await scenarios.finish_round(env, traffic, lines)
     env.finish()
