@@ -48,7 +48,7 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
 | `make ooc` | each unit alone out of context, a third faster than its clock | not timed as one target |
-| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 and 13 tests, with the loopback bench | 15 min, 40 min |
+| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 and 14 tests, with the loopback bench | 15 min, 40 min |
 | `make test-ecp5-models` | the behavioural ECP5 primitive models and the cells on them | 4 min |
 | `make model` | both Murphi models, and the old rules and planted faults that must each fail | 6 to 12 min |
 
@@ -58,9 +58,10 @@ when it fails and fails the run when it passes, so the list always matches the k
 
 ## Status
 
-The top-level figures come from commit c602180 (`make test-top-long`) and the synthesis, place-and-route and
-timing figures from commit 3056b9c (`runs/full-design.md`), whose RTL differs from c602180 only in the packer's
-late counting. The run records name their own commits.
+The top-level figures come from commit c6e6fc3 (`make test-top-long`) and the synthesis, place-and-route and
+timing figures from commit 3056b9c (`runs/full-design.md`), whose RTL differs from c6e6fc3 in the packer's late
+counting, the core's request edge detector and packer reset, and the link TX reset synchronizer. The run records
+name their own commits.
 
 Met:
 - The interface document, the specification and the review table exist, and the review table names a covering test
@@ -70,41 +71,45 @@ Met:
 - Both Murphi models pass, and every old rule and planted fault fails for its stated reason (`make model`).
 - Every top-level port has a pin and an I/O standard from the Trellis database, and the check finds all twelve
   planted pin faults.
-- All thirteen top-level tests and the six loopback tests pass on the real top level against the reference model,
-  one seed each (c602180): link training; reads and writes of every class and size; same-line traffic back to
+- All fourteen top-level tests and the six loopback tests pass on the real top level against the reference model,
+  one seed each (c6e6fc3): link training; reads and writes of every class and size; same-line traffic back to
   back; directory evictions with BISnp and BIRsp; CRC errors both ways with replays, including a replay of the full
   32 flits; a writeback crossing a snoop; BIConflict; 17 and more requests parked on one entry; an SDRAM reset in
   mid-traffic; latency decreases and increases in mid-traffic; the idle latency at the floors with drifting
-  clocks; the idle latency over tester retrains, register retrains, clock losses and core resets; and each reset
-  alone in mid-traffic. `LATE_RESPONSES` rises by exactly the number of late responses the testbench sees. The
-  harness's check that the device's flit stage follows a whole eye search fails, as it should, when the link
+  clocks; the idle latency over tester retrains, register retrains, clock losses and core resets; each reset
+  alone in mid-traffic; and a core reset before and after a register retrain, which holds the link in the flit
+  stage without a new eye search (that test fails with the core's old request edge detector). `LATE_RESPONSES`
+  rises by exactly the number of late responses the testbench sees, except for the allowance of known issue 12.
+  The harness's check that the device's flit stage follows a whole eye search fails, as it should, when the link
   control's old restart condition is put back. The idle latency is exactly 128 L + 64 UI at the pins (1,088 UI for
   DRS at 8 slots, 576 UI for NDR at 4), and TX flit k leaves exactly 64 UI after RX flit k in every training.
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design, and catches all five open
-  rows of the planted-fault table, one of them in the LPF. `.ci/run` passed on a clean clone of b3ef325 with an
-  empty HOME in 13 min 46 s.
+  rows of the planted-fault table, one of them in the LPF. `.ci/run` passed on a clean clone of 17e2a81 with an
+  empty HOME in 12 min 40 s.
 - Each core unit meets 67 MHz out of context, the SDRAM controller and the host port 167 MHz, and the link
   200 MHz on both link clocks on three of four seeds (`runs/ooc-units.md`).
 - The whole design synthesizes (53,105 LUT4s, 2,965 carry cells, 842 distributed-RAM cells, 43,246 flip-flops and
   165 block RAMs), packs into 66,527 of the device's 83,640 logic cells (79 %), and was placed and routed to
-  completion once (seed 2, 2 h 10 min), with its run record, worst paths and placement picture in
-  `runs/full-design.md`. `rx_sclk` (218 MHz) and `eth_rx_clk` (146 MHz) meet their clocks, and the routed
-  phase-locked crossings (0.92 to 2.88 ns) are inside their 10 ns budget.
+  completion on three seeds (router1 in 99 to 150 minutes), with the run record, worst paths and placement
+  picture in `runs/full-design.md`. `rx_sclk` (198 to 218 MHz) and `eth_rx_clk` (132 to 162 MHz) meet their
+  clocks, and the routed phase-locked crossings (at most 2.68 to 2.88 ns) are inside their 10 ns budget.
 
-Open: see Known issues. Timing fails on four clocks in the routed run, `core_clk` at 43.4 MHz against 50 MHz.
+Open: see Known issues. Timing fails on four clocks in the routed runs, `core_clk` at 42.8 to 44.5 MHz against
+50 MHz.
 
 ## Known issues
 
 Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
-1. **Timing fails on four clocks in the routed run** (seed 2, synthesis of 3056b9c): `core_clk` 43.41 MHz against
-   50 MHz, `tx_sclk` 124.64 MHz against 150 MHz, `sdram_clk` 101.86 MHz against 125 MHz and `eth_clk` 117.40 MHz
-   against 125 MHz. Routing is three quarters or more of each failing path. The `core_clk` path is the
-   scheduler-to-packer offer and take of one cycle, spread across the die (23.03 ns, 17.85 ns of it routing); the
-   `tx_sclk` path is the release of the TX reset, which crosses the die twice; the `sdram_clk` path runs along the
-   top edge inside the SDRAM controller; the `eth_clk` path is the host transport's send-slot logic. Only this
-   seed has finished routing; no hold figure exists, because nextpnr prints no hold analysis for ECP5
-   (`runs/full-design.md`).
+1. **Timing fails on four clocks in the routed runs** (seeds 1 to 3, synthesis of 3056b9c; best of the three):
+   `core_clk` 44.45 MHz against 50 MHz, `tx_sclk` 131.42 MHz against 150 MHz, `sdram_clk` 101.86 MHz against
+   125 MHz and `eth_clk` 117.40 MHz against 125 MHz. Routing is three quarters or more of each failing path, and
+   each clock's worst path has the same cause on all three seeds. The `core_clk` path is the
+   scheduler-to-packer offer and take of one cycle, spread across the die (22.50 to 23.35 ns, 17.1 to 18.0 ns of
+   it routing); the `tx_sclk` path is the release of the TX reset, which crosses the die twice; the `sdram_clk`
+   path runs along the top edge inside the SDRAM controller; the `eth_clk` paths are in the host port. Commit
+   cdd33e7 gives the TX logic a reset synchronizer of its own for the `tx_sclk` path; it has not been routed yet.
+   No hold figure exists, because nextpnr prints no hold analysis for ECP5 (`runs/full-design.md`).
 2. **Utilization is above the estimates.** 64,087 LUT4 positions (77 %, counting two for each carry cell and six
    for each distributed-RAM cell) and 165 block RAMs (79 %) against the estimates of 53,000 and 148, on the
    synthesis of 3056b9c. The largest overruns, counted on the synthesis of 48950be, are the schedulers (about
@@ -142,15 +147,16 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     only for their late count. Every top-level test has been run with one seed.
 11. **`DROPPED_ON_RESET` misses responses the packer had already taken** when a reset dropped them, while the
     reference model counts them. No top-level test checks this register.
-12. **A clock loss can cut off a flit whose late responses were counted.** A flit the link starts in the
-    130 ns before the loss is detected may be cut off by the stopped clock. The interface document does not bound
-    this and the testbench has no allowance for it; the tests passed because no cut flit held a late response.
+12. **A clock loss can cut off flits whose late responses were counted.** The device counts a late response when
+    it begins to send its flit, about a flit time before the pins, so up to two flits counted before the loss is
+    detected can be cut off. The interface document says so, and the testbench's late-count check allows up to 30
+    more counted than seen in a stretch with a clock loss, so an overcount of that size there would go unseen.
 13. **The I/O trim of the link is taken from our primitive models.** TX flit k leaves 64 UI after RX flit k
     with a trim of 7 UI for DELAYF, IDDRX2F and ODDRX2F; the real cells must be measured on the first board.
 14. **Not built yet:** the long Verilator runs that show the rates, line coverage, the netlist smoke test, the
     four-state Icarus run, the I/O timing budgets, the run at 200 µs latency, and a hold analysis.
 15. **nextpnr only reports paths between clock nets.** It prints the worst routed path of each pair of clocks
     without checking it, and its `set_false_path` does nothing. The phase-locked crossings between `rx_sclk`,
-    `tx_sclk` and `core_clk` were 0.92 to 2.88 ns in the routed run against their 10 ns budget, a figure of the
+    `tx_sclk` and `core_clk` were at most 2.68 to 2.88 ns in the routed runs against their 10 ns budget, a figure of the
     data path alone, without the skew between the PLL outputs; the hold-window assertions check them in
     simulation.

@@ -86,8 +86,27 @@ tracker's 512-bit data bus reaches one place instead of eight and the arbiter se
 | router1, arcs left after about 60 minutes of routing | 100,687 (48950be, seed 4) | 29,937 (seed 2) |
 | router1 | stopped unfinished after 175 minutes | finished in 99 minutes (seed 2) |
 
-router2 still did not converge on 3056b9c and was stopped after 12 iterations. router1 on seeds 1 and 3 of the same
-synthesis and on seed 1 of d076528 were still routing when this record was written.
+router2 still did not converge on 3056b9c and was stopped after 12 iterations. router1 on seed 1 of d076528 was
+stopped with 59,946 arcs left after 87 minutes of routing, once the seeds of 3056b9c had finished.
+
+### Seeds 1 and 3 of the same synthesis
+
+Seeds 1 and 3 also finished, with router1 in 150 and 116 minutes. The worst path of each failing clock has the same
+cause on all three seeds: the offer and take between the schedulers and the packer for `core_clk`, beginning at the
+packer's `tx_slot`; the TX reset release for `tx_sclk`; the SDRAM controller's command choice for `sdram_clk`; and
+host-port logic for `eth_clk` (the transport on seed 2, the frame parser on seed 1, the trace stream's pointer
+crossing on seed 3).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `core_clk` | 50 MHz | 44.45 MHz | 43.41 MHz | 42.83 MHz |
+| `tx_sclk` | 150 MHz | 126.69 MHz | 124.64 MHz | 131.42 MHz |
+| `sdram_clk` | 125 MHz | 98.53 MHz | 101.86 MHz | 99.91 MHz |
+| `eth_clk` | 125 MHz | 111.11 MHz | 117.40 MHz | 109.36 MHz |
+| `rx_sclk` | 150 MHz | 197.98 MHz | 218.25 MHz | 211.82 MHz |
+| `eth_rx_clk` | 125 MHz | 162.28 MHz | 146.09 MHz | 131.98 MHz |
+| phase-locked crossings, worst | 10 ns | 2.77 ns | 2.88 ns | 2.68 ns |
+| router1 | | 150 min | 99 min | 116 min |
 
 ## Earlier attempts
 
