@@ -108,7 +108,8 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
    scheduler-to-packer offer and take of one cycle, spread across the die (22.50 to 23.35 ns, 17.1 to 18.0 ns of
    it routing); the `tx_sclk` path is the release of the TX reset, which crosses the die twice; the `sdram_clk`
    path runs along the top edge inside the SDRAM controller; the `eth_clk` paths are in the host port. Commit
-   cdd33e7 gives the TX logic a reset synchronizer of its own for the `tx_sclk` path; it has not been routed yet.
+   cdd33e7 gives the TX logic a reset synchronizer of its own for the `tx_sclk` path; its two runs were stopped
+   unfinished (35,000 and 40,000 arcs left after 97 minutes of routing), so the fix is not yet confirmed.
    No hold figure exists, because nextpnr prints no hold analysis for ECP5 (`runs/full-design.md`).
 2. **Utilization is above the estimates.** 64,087 LUT4 positions (77 %, counting two for each carry cell and six
    for each distributed-RAM cell) and 165 block RAMs (79 %) against the estimates of 53,000 and 148, on the

@@ -108,6 +108,26 @@ crossing on seed 3).
 | phase-locked crossings, worst | 10 ns | 2.77 ns | 2.88 ns | 2.68 ns |
 | router1 | | 150 min | 99 min | 116 min |
 
+## TX reset synchronizer, synthesis of cdd33e7: not finished
+
+Commit cdd33e7 gives the TX logic a reset synchronizer of its own, the fix for the `tx_sclk` worst path above.
+Its synthesis (53,175 LUT4s, 43,257 flip-flops) was placed and routed with `flow/pnr.sh` on seeds 2 and 5. The
+placement estimates were `core_clk` 32.46 and 35.76 MHz and `tx_sclk` 71.08 and 89.16 MHz, in the range of the
+earlier syntheses. router1 worked more slowly than on 3056b9c (seed 2 there had 29,937 arcs left after 67 minutes) and both
+runs were stopped unfinished:
+
+| Run | Arcs left after about 50 minutes of routing | At the stop |
+|---|---|---|
+| seed 2 | 67,627 (50 min) | 40,272 after 97 minutes |
+| seed 5 | 56,242 (52 min) | 34,741 after 99 minutes |
+
+```
+Info:     907000 |   265136     639436 |  466   533 |     34741|      16.61    5917.69|
+```
+
+So the fix is not yet confirmed by a routed run, and the three routed seeds above remain the design's timing
+record.
+
 ## Earlier attempts
 
 ### Synthesis and packing, commit 48950be
