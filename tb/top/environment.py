@@ -235,8 +235,7 @@ class TopEnvironment(Environment):
                                    (f" and {self.late_cut} more may be in flits a clock loss cut off"
                                     if self.late_cut else ""))
             elif rise != scored - self.late_scored:
-                for _ in range(rise - (scored - self.late_scored)):
-                    self.checker.note("late responses in flits a clock loss cut off")
+                self.checker.note("late responses in flits a clock loss cut off", rise - (scored - self.late_scored))
         self.late_counted, self.late_scored, self.late_cut = counted, scored, 0
 
     async def clock_loss(self, stop_us=5):

@@ -61,8 +61,8 @@ class Checker:
             self.log.error(text)
         self.errors.append(text)
 
-    def note(self, key):
-        self.notes[key] += 1
+    def note(self, key, count=1):
+        self.notes[key] += count
 
     def expect(self, condition, text):
         if not condition:
