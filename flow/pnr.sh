@@ -19,6 +19,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --report "$build/cx_top_seed$seed.report.json" \
     --detailed-timing-report \
     --write "$build/cx_top_seed$seed.routed.json" \
+    --sdf "$build/cx_top_seed$seed.sdf" \
     --log "$build/pnr_seed$seed.log"
 
 python3 "$root/scripts/placement_png.py" "$build/cx_top_seed$seed.routed.json" "$build/placement_seed$seed.png"
