@@ -3,7 +3,7 @@ BUILD   ?= build
 PYTHON  ?= python3
 DOCS    := doc/interface.rst doc/specification.rst doc/design_review.rst
 
-.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models synth pnr model clean
+.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models synth pnr model utilization clean
 
 # CI entry point; synthesis takes longest, so the checks run beside it
 test:
@@ -29,6 +29,7 @@ test-model:
 check-cells:
 	bash scripts/check_cells.sh
 	! bash scripts/check_cells.sh cx_sram_1r1w:36:4096:0:7:9 > /dev/null
+	! bash scripts/check_cells.sh cx_sram_1r1w:256:64:0:15:18 > /dev/null
 
 # The flow scripts build for the one device the documents name, with the recorded synthesis options
 check-flow:
@@ -58,6 +59,11 @@ pnr: synth
 
 pack: synth
 	bash flow/pack.sh
+
+# Utilization by unit beside the requirements' estimates, from the flow's synthesis run flat and with the units kept
+utilization:
+	$(PYTHON) scripts/unit_utilization.py --self-test
+	$(PYTHON) scripts/unit_utilization.py --build $(BUILD)/utilization
 
 # Each unit alone, out of context, on the committed seed (SEED=n for another), against a clock a third faster
 # than its own; the figures go to runs/ooc-units.md

@@ -42,8 +42,8 @@ library=$(yosys-config --datdir)/ecp5
 # Fabric cells must never drive a clock pin of a block RAM, flop, clock
 # buffer or PLL.
 fabric='t:LUT4 t:TRELLIS_FF %u t:CCU2C %u t:L6MUX21 %u t:PFUMX %u t:TRELLIS_DPR16X4 %u'
-clock_check="select -set clocked t:DP16KD t:TRELLIS_FF %u t:DCCA %u t:EHXPLLL %u;
-  select -set clock_nets @clocked %ci1:+[CLKA,CLKB,CLK,CLKI] @clocked %d;
+clock_check="select -set clocked t:DP16KD t:PDPW16KD %u t:TRELLIS_FF %u t:DCCA %u t:EHXPLLL %u;
+  select -set clock_nets @clocked %ci1:+[CLKA,CLKB,CLKW,CLKR,CLK,CLKI] @clocked %d;
   select -set clock_drivers @clock_nets %ci1 @clock_nets %d;
   select -assert-none @clock_drivers $fabric %i"
 
@@ -59,17 +59,25 @@ synthesize() {
   fi
 }
 
-# Memory: exact block count, one DP16KD data width, output registers as
-# asked, no LUT RAM and no fabric on any clock.
+# Memory: exact block count, one DP16KD data width or PDPW16KD for a data
+# width of 36, output registers as asked, no LUT RAM and no fabric on any
+# clock.
 check_memory() {
   local module=$1 width=$2 depth=$3 output_register=$4 blocks=$5 data_width=$6
-  local regmode=NOREG
+  local regmode=NOREG blocks_check
   [ "$output_register" = 1 ] && regmode=OUTREG
+  if [ "$data_width" = 36 ]; then
+    blocks_check="select -assert-count $blocks t:PDPW16KD; select -assert-none t:DP16KD;
+     select -assert-count $blocks t:PDPW16KD r:DATA_WIDTH_W=36 %i r:DATA_WIDTH_R=36 %i;
+     select -assert-count $blocks t:PDPW16KD r:REGMODE=$regmode %i r:GSR=DISABLED %i r:RESETMODE=SYNC %i"
+  else
+    blocks_check="select -assert-count $blocks t:DP16KD; select -assert-none t:PDPW16KD;
+     select -assert-count $blocks t:DP16KD r:DATA_WIDTH_A=$data_width %i r:DATA_WIDTH_B=$data_width %i;
+     select -assert-count $blocks t:DP16KD r:REGMODE_B=$regmode %i r:GSR=DISABLED %i r:RESETMODE=SYNC %i"
+  fi
   synthesize "${module}_${width}x${depth}_reg${output_register}_${blocks}_blocks" "$module" \
     "-G WIDTH=$width -G DEPTH=$depth -G OUTPUT_REGISTER=$output_register" \
-    "select -assert-count $blocks t:DP16KD;
-     select -assert-count $blocks t:DP16KD r:DATA_WIDTH_A=$data_width %i r:DATA_WIDTH_B=$data_width %i;
-     select -assert-count $blocks t:DP16KD r:REGMODE_B=$regmode %i r:GSR=DISABLED %i r:RESETMODE=SYNC %i;
+    "$blocks_check;
      select -assert-none t:TRELLIS_DPR16X4 t:\$mem* %u;
      $clock_check" \
     "$repo/rtl/ecp5/cx_sram_2p_2clk.sv $repo/rtl/ecp5/cx_sram_1r1w.sv"
@@ -99,6 +107,18 @@ check_memory cx_sram_1r1w    18 1024 1 1  18
 check_memory cx_sram_1r1w    18 4096 1 4  9
 check_memory cx_sram_1r1w    29 4096 0 8  4
 check_memory cx_sram_1r1w    5  100  0 1  18
+
+# Wide memories of at most 512 words on PDPW16KD: the unpacker's RwD store,
+# the schedulers' read buffer, the SDRAM bridge's response, command and data
+# FIFOs, and a registered shape. The scheduler entries tie at two blocks and
+# stay on DP16KD.
+check_memory cx_sram_1r1w    256 64  0 8 36
+check_memory cx_sram_1r1w    128 512 0 4 36
+check_memory cx_sram_2p_2clk 72  512 0 2 36
+check_memory cx_sram_2p_2clk 38  512 0 2 36
+check_memory cx_sram_2p_2clk 36  512 0 1 36
+check_memory cx_sram_1r1w    72  512 1 2 36
+check_memory cx_sram_1r1w    36  1024 0 2 18
 
 # Clock gate: one DCCA and nothing else
 synthesize cx_clock_gate cx_clock_gate "" \

@@ -26,7 +26,7 @@ esac
 
 start=$(date +%s)
 yosys -q -l "$build/synth.log" -p "
-  read_slang -DSYNTHESIS -v $build/dp16kd_blackbox.v $sources --top $unit
+  read_slang -DSYNTHESIS -v $build/dp16kd_blackbox.v -v $library/cells_bb.v $sources --top $unit
   synth_ecp5 -nowidelut -top $unit -json $build/$unit.json
   tee -o $build/stat.txt stat"
 

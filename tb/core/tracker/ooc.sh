@@ -16,7 +16,7 @@ library=$(yosys-config --datdir)/ecp5
 } > "$build/dp16kd_blackbox.v"
 
 yosys -q -l "$build/synth.log" -p "
-  read_slang -DSYNTHESIS -v $build/dp16kd_blackbox.v \
+  read_slang -DSYNTHESIS -v $build/dp16kd_blackbox.v -v $library/cells_bb.v \
     $root/rtl/ecp5/cx_sram_2p_2clk.sv $root/rtl/ecp5/cx_sram_1r1w.sv $root/rtl/ecp5/cx_sync.sv \
     $root/rtl/core/cx_pkg.sv $rtl/$unit.sv --top $unit
   synth_ecp5 -top $unit -json $build/$unit.json

@@ -33,7 +33,7 @@ fi
 models="tb/ecp5/CLKDIVF.sv tb/ecp5/DCCA.sv tb/ecp5/DCSC.sv tb/ecp5/DELAYF.sv tb/ecp5/DP16KD.sv
         tb/ecp5/ECLKSYNCB.sv tb/ecp5/EHXPLLL.sv tb/ecp5/IDDRX2F.sv tb/ecp5/ODDRX2F.sv"
 generic_memories="rtl/cells/cx_sram_1r1w.sv rtl/cells/cx_sram_2p_2clk.sv"
-ecp5_memories="rtl/ecp5/cx_sram_1r1w.sv rtl/ecp5/cx_sram_2p_2clk.sv tb/ecp5/DP16KD.sv"
+ecp5_memories="rtl/ecp5/cx_sram_1r1w.sv rtl/ecp5/cx_sram_2p_2clk.sv tb/ecp5/DP16KD.sv tb/ecp5/PDPW16KD.sv"
 generic_cells="rtl/cells/cx_sync.sv rtl/cells/cx_reset_sync.sv rtl/cells/cx_clock_gate.sv rtl/cells/cx_clock_divider.sv"
 ecp5_cells="rtl/ecp5/cx_sync.sv rtl/ecp5/cx_reset_sync.sv rtl/ecp5/cx_clock_gate.sv rtl/ecp5/cx_clock_divider.sv
             tb/ecp5/DCCA.sv tb/ecp5/EHXPLLL.sv"
@@ -132,6 +132,10 @@ plant rtl/cells/cx_sram_1r1w.sv cx_sram_1r1w.sv \
 plant rtl/cells/cx_sram_2p_2clk.sv cx_sram_2p_2clk.sv 'if (SCRAMBLE_ON_COLLISION \&\& ' "if (1'b0 \&\& "
 plant rtl/ecp5/cx_sram_2p_2clk.sv ecp5_cx_sram_2p_2clk.sv \
   "(DATA_WIDTH == 18 ? 14'd3 : 14'd0)" "(DATA_WIDTH == 18 ? 14'd1 : 14'd0)"
+plant rtl/ecp5/cx_sram_2p_2clk.sv ecp5_cx_sram_2p_2clk_unswapped.sv \
+  '= {read_pins\[17:0\], read_pins\[35:18\]};' '= read_pins;'
+plant tb/ecp5/PDPW16KD.sv PDPW16KD_low_half_twice.sv 'word_out\[35:18\];' 'word_out[17:0];'
+plant tb/ecp5/PDPW16KD.sv PDPW16KD_no_byte_enable.sv '{9{byte_enable\[lane\]}}' "{9{1'b1}}"
 plant rtl/cells/cx_reset_sync.sv cx_reset_sync.sv 'always_ff @(posedge clock or negedge reset_in_n)' \
   'always_ff @(posedge clock)'
 plant rtl/cells/cx_clock_gate.sv cx_clock_gate.sv 'assign clock_out = clock_in \& enable_latched;' \
@@ -186,10 +190,29 @@ if build_verilator sram_generic_planted sram_tb "$planted/cx_sram_1r1w.sv" "$pla
 fi
 
 if build_verilator sram_ecp5_planted sram_tb +define+ECP5_MAPPING rtl/ecp5/cx_sram_1r1w.sv \
-    "$planted/ecp5_cx_sram_2p_2clk.sv" tb/ecp5/DP16KD.sv tb/ecp5/test/sram_tb.sv; then
+    "$planted/ecp5_cx_sram_2p_2clk.sv" tb/ecp5/DP16KD.sv tb/ecp5/PDPW16KD.sv tb/ecp5/test/sram_tb.sv; then
   expect_catch "verilator ECP5 memory with one x18 byte lane unwritten" "$build/sram_ecp5_planted.log" \
     "sram_random_traffic sram_two_clock_traffic" "$build/sram_ecp5_planted/sram_ecp5_planted"
 fi
+
+if build_verilator sram_ecp5_unswapped sram_tb +define+ECP5_MAPPING +define+SHORT_SUITE rtl/ecp5/cx_sram_1r1w.sv \
+    "$planted/ecp5_cx_sram_2p_2clk_unswapped.sv" tb/ecp5/DP16KD.sv tb/ecp5/PDPW16KD.sv tb/ecp5/test/sram_tb.sv; then
+  expect_catch "verilator ECP5 memory reading PDPW16KD halves unswapped" "$build/sram_ecp5_unswapped.log" \
+    "1r1w_64x256.sram_random_traffic 1r1w_512x128_reg.sram_random_traffic 2p_512x72.sram_two_clock_traffic" \
+    "$build/sram_ecp5_unswapped/sram_ecp5_unswapped"
+fi
+
+# Verilator, PDPW16KD pins, byte enables, chip selects, reset and output register
+if build_verilator pdpw16kd pdpw16kd_tb tb/ecp5/PDPW16KD.sv tb/ecp5/test/pdpw16kd_tb.sv; then
+  expect_pass "verilator PDPW16KD model" "$build/pdpw16kd.log" "$build/pdpw16kd/pdpw16kd" +ecp5_seed=1
+fi
+for fault in low_half_twice:pdpw_halves_swapped no_byte_enable:pdpw_byte_enable; do
+  name=${fault%%:*}
+  if build_verilator "pdpw16kd_$name" pdpw16kd_tb "$planted/PDPW16KD_$name.sv" tb/ecp5/test/pdpw16kd_tb.sv; then
+    expect_catch "verilator PDPW16KD model planted $name" "$build/pdpw16kd_$name.log" "${fault#*:}" \
+      "$build/pdpw16kd_$name/pdpw16kd_$name" +ecp5_seed=1
+  fi
+done
 
 # Verilator, synchronizers, clock gate and divider
 for mapping in generic ecp5; do
@@ -227,7 +250,8 @@ library=$(yosys-config --datdir)/ecp5
   sed -n '/^module DP16KD(/,/^endmodule/p' "$library/cells_sim.v"
 } > "$build/dp16kd_blackbox.v"
 printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > "$build/fabric_cells.v"
-for shape in "cx_sram_1r1w 36 4096 0 0" "cx_sram_2p_2clk 64 1024 1 1" "cx_sram_1r1w 18 4096 1 0"; do
+for shape in "cx_sram_1r1w 36 4096 0 0" "cx_sram_2p_2clk 64 1024 1 1" "cx_sram_1r1w 18 4096 1 0" \
+    "cx_sram_1r1w 256 64 0 0" "cx_sram_2p_2clk 72 512 1 1"; do
   read -r module width depth output_register two_clocks <<< "$shape"
   name=netlist_${module}_${width}x${depth}
   if ! yosys -q -l "$build/$name.yosys.log" -p "read_slang -v $build/dp16kd_blackbox.v -v $library/cells_bb.v \
@@ -240,7 +264,7 @@ for shape in "cx_sram_1r1w 36 4096 0 0" "cx_sram_2p_2clk 64 1024 1 1" "cx_sram_1
   if build_verilator "$name" sram_netlist_tb -Wno-lint -Wno-style -Wno-SPECIFYIGN -I"$library" +define+NETLIST \
       +define+ECP5_MAPPING +define+NETLIST_WIDTH=$width +define+NETLIST_DEPTH=$depth \
       +define+NETLIST_OUTPUT_REGISTER=$output_register +define+NETLIST_TWO_CLOCKS=$two_clocks \
-      "$build/fabric_cells.v" "$build/$name.v" tb/ecp5/DP16KD.sv tb/ecp5/test/sram_tb.sv; then
+      "$build/fabric_cells.v" "$build/$name.v" tb/ecp5/DP16KD.sv tb/ecp5/PDPW16KD.sv tb/ecp5/test/sram_tb.sv; then
     expect_pass "verilator netlist of $module ${width}x$depth" "$build/$name.log" "$build/$name/$name" +ecp5_seed=1
   fi
 done
@@ -259,6 +283,10 @@ fi
 if build_icarus sram_ecp5_icarus sram_tb -DECP5_MAPPING -DSHORT_SUITE $ecp5_memories tb/ecp5/test/sram_tb.sv; then
   expect_pass "icarus ECP5 memories without the full trace" "$build/sram_ecp5_icarus.log" \
     vvp -n "$build/sram_ecp5_icarus.vvp" +ecp5_seed=1
+fi
+
+if build_icarus pdpw16kd_icarus pdpw16kd_tb tb/ecp5/PDPW16KD.sv tb/ecp5/test/pdpw16kd_tb.sv; then
+  expect_pass "icarus PDPW16KD model" "$build/pdpw16kd_icarus.log" vvp -n "$build/pdpw16kd_icarus.vvp" +ecp5_seed=1
 fi
 
 if build_icarus cells_generic_icarus cells_tb $generic_cells tb/ecp5/test/cells_tb.sv; then

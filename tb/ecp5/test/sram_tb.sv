@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 // Memory cell test, built once on the generic cells and once on the ECP5
-// wrappers with the DP16KD model (define ECP5_MAPPING)
+// wrappers with the DP16KD and PDPW16KD models (define ECP5_MAPPING)
 //
 // Each sram_check instance drives one memory with random traffic checked word
 // by word against a reference array, and planted collisions must return
@@ -9,7 +9,7 @@
 // SHORT_SUITE leaves out the largest memory.
 module sram_tb;
 
-  localparam int CHECKS = 8;
+  localparam int CHECKS = 11;
 
   bit [CHECKS-1:0] done;
   int              passes [CHECKS];
@@ -30,6 +30,12 @@ module sram_tb;
     bridge (.done (done[5]), .passes (passes[5]), .failures (failures[5]));
   sram_check #(.NAME ("1r1w_4096x18_reg"), .WIDTH (18), .DEPTH (4096), .OUTPUT_REGISTER (1'b1))
     calendar (.done (done[7]), .passes (passes[7]), .failures (failures[7]));
+  sram_check #(.NAME ("1r1w_64x256"),      .WIDTH (256), .DEPTH (64))
+    rwd_store (.done (done[8]), .passes (passes[8]), .failures (failures[8]));
+  sram_check #(.NAME ("1r1w_512x128_reg"), .WIDTH (128), .DEPTH (512), .OUTPUT_REGISTER (1'b1))
+    read_lines (.done (done[9]), .passes (passes[9]), .failures (failures[9]));
+  sram_check #(.NAME ("2p_512x72"),        .WIDTH (72), .DEPTH (512), .TWO_CLOCKS (1'b1))
+    responses (.done (done[10]), .passes (passes[10]), .failures (failures[10]));
 `ifndef SHORT_SUITE
   sram_check #(.NAME ("2p_8192x72"),       .WIDTH (72), .DEPTH (8192), .TWO_CLOCKS (1'b1))
     trace_full (.done (done[6]), .passes (passes[6]), .failures (failures[6]));
