@@ -298,8 +298,10 @@ SDRAM       ``CONTROL`` bit 2               the bridge stops taking commands, th
                                             handshake and the SDRAM is initialized again.
 ==========  ==============================  ==========================================================================
 
-After a core or link reset the first message may arrive in the first cycle that the link is active again, and
-the testbench sends one there.
+After a core or link reset the device takes a message in the first flit that the credits allow. Credit counts
+restart at zero when the link becomes active, so that is the flit after the device's first header, and the
+testbench has requests waiting to go there. The SDRAM bridge takes a request in the first cycle it is open
+again, and the host port takes a frame on the first receive edge after its reset.
 
 Clock loss
 ~~~~~~~~~~

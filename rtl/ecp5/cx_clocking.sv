@@ -60,7 +60,7 @@ module cx_clocking #(
   logic tx_eclk_source;
   logic tx_pll_lock;
   logic tx_reference_global, tx_feedback_global;
-  logic select_link;
+  logic select_link = 1'b0;
   logic link_clock_enable;
   logic link_up;
   logic rx_stop, tx_stop;
