@@ -66,7 +66,7 @@ DESIGN_TARGETS = {
     "rtl/sdram/cx_sdram_bridge.sv": "make -C tb/sdram unit",
     "rtl/sdram/cx_sdram.sv": "make -C tb/sdram unit",
     **{f"rtl/link/{name}.sv": "sh tb/link/run.sh" for name in (
-        "cx_link_pkg", "cx_link_beat", "cx_link_delay_line", "cx_link_rx_lane", "cx_link_rx", "cx_link_rx_core",
+        "cx_link_pkg", "cx_link_crc_data", "cx_link_beat", "cx_link_delay_line", "cx_link_rx_lane", "cx_link_rx", "cx_link_rx_core",
         "cx_link_control", "cx_link_tx_core", "cx_link_tx", "cx_link")},
     **{f"rtl/host/{name}.sv": "python3 tb/host/run.py" for name in (
         "cx_host_crc32", "cx_host_mac_rx", "cx_host_parser", "cx_host_registers", "cx_host_transport",

@@ -95,6 +95,7 @@ module cx_link
   logic [255:0]  cross_data;
   logic          cross_framed;
   logic          cross_failed;
+  logic          cross_crc_good;
   logic          cross_loss;
   logic          cross_epoch;
   logic [3:0]    cross_align_delay;
@@ -152,6 +153,7 @@ module cx_link
     .cross_data         (cross_data),
     .cross_framed       (cross_framed),
     .cross_failed       (cross_failed),
+    .cross_crc_good     (cross_crc_good),
     .cross_loss         (cross_loss),
     .cross_epoch        (cross_epoch),
     .cross_align_delay  (cross_align_delay)
@@ -165,6 +167,7 @@ module cx_link
     .cross_data           (cross_data),
     .cross_framed         (cross_framed),
     .cross_failed         (cross_failed),
+    .cross_crc_good       (cross_crc_good),
     .cross_loss           (cross_loss),
     .cross_epoch          (cross_epoch),
     .cross_align_delay    (cross_align_delay),

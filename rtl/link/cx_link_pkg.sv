@@ -34,19 +34,16 @@ package cx_link_pkg;
     return (value >> 1) ^ (value[0] ? CRC_POLY : 32'h0);
   endfunction
 
-  function automatic logic [31:0] crc_zero_unstep(input logic [31:0] value);
-    logic [30:0] shifted;
-    shifted = value[30:0] ^ (value[31] ? CRC_POLY[30:0] : 31'h0);
-    return {shifted, value[31]};
-  endfunction
-
-  // Rows of the 256-bit step. Register bit i meets data bit i, so both share one set of columns.
-  function automatic logic [31:0][255:0] crc_rows_256();
-    logic [31:0][255:0] rows;
+  // Rows of the 64-bit step, one link word, followed by some zero bits. Register bit i meets data bit i, so
+  // both share one set of columns.
+  function automatic logic [31:0][63:0] crc_rows_64(input int ahead);
+    logic [31:0][63:0] rows;
     logic [31:0] column;
     rows = '0;
     column = CRC_POLY;
-    for (int i = 255; i >= 0; i--) begin
+    for (int k = 0; k < ahead; k++)
+      column = crc_zero_step(column);
+    for (int i = 63; i >= 0; i--) begin
       for (int o = 0; o < 32; o++)
         rows[o][i] = column[o];
       column = crc_zero_step(column);
@@ -54,19 +51,13 @@ package cx_link_pkg;
     return rows;
   endfunction
 
-  // Rows of the inverse of 32 zero bits
-  function automatic logic [31:0][31:0] crc_rows_unstep_32();
-    logic [31:0][31:0] rows;
-    logic [31:0] column;
-    rows = '0;
-    for (int i = 0; i < 32; i++) begin
-      column = 32'h1 << i;
-      for (int k = 0; k < 32; k++)
-        column = crc_zero_unstep(column);
-      for (int o = 0; o < 32; o++)
-        rows[o][i] = column[o];
-    end
-    return rows;
+  // 32 zero bits
+  function automatic logic [31:0] crc_zero_32(input logic [31:0] value);
+    logic [31:0] result;
+    result = value;
+    for (int k = 0; k < 32; k++)
+      result = crc_zero_step(result);
+    return result;
   endfunction
 
   // Rows of the CRC change caused by a change of the 64-bit header, over the 2,016 bits the CRC covers
@@ -84,24 +75,21 @@ package cx_link_pkg;
     return rows;
   endfunction
 
-  localparam logic [31:0][255:0] CRC_ROWS_256     = crc_rows_256();
-  localparam logic [31:0][31:0]  CRC_ROWS_UNSTEP  = crc_rows_unstep_32();
-  localparam logic [31:0][63:0]  CRC_ROWS_HEADER  = crc_rows_header();
+  localparam logic [31:0][63:0] CRC_ROWS_64       = crc_rows_64(0);
+  localparam logic [31:0][63:0] CRC_ROWS_64_AHEAD = crc_rows_64(32);
+  localparam logic [31:0][63:0] CRC_ROWS_HEADER   = crc_rows_header();
 
-  function automatic logic [31:0] crc_step_256(input logic [31:0] state, input logic [255:0] data);
-    logic [255:0] bits;
+  // The transmitter keeps its register 32 zero bits ahead, because zero steps commute with every other step
+  // and the CRC then needs no step of its own after word 30
+  localparam logic [31:0] CRC_INIT_AHEAD = crc_zero_32(CRC_INIT);
+
+  function automatic logic [31:0] crc_step_64(input logic [31:0] state, input logic [63:0] data);
+    logic [63:0] bits;
     logic [31:0] result;
     bits = data;
     bits[31:0] = bits[31:0] ^ state;
     for (int o = 0; o < 32; o++)
-      result[o] = ^(bits & CRC_ROWS_256[o]);
-    return result;
-  endfunction
-
-  function automatic logic [31:0] crc_unstep_32(input logic [31:0] state);
-    logic [31:0] result;
-    for (int o = 0; o < 32; o++)
-      result[o] = ^(state & CRC_ROWS_UNSTEP[o]);
+      result[o] = ^(bits & CRC_ROWS_64[o]);
     return result;
   endfunction
 

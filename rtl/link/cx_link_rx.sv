@@ -2,7 +2,8 @@
 // and sets it to the centre of the widest clean window, then aligns bits and words on the 1110 markers and
 // delays each lane to the latest one. On the frame lane the superframe marker then decides a common delay of
 // up to 11 UI (the alignment delay), so that each superframe starts in the link cycle after a core edge, and
-// a marker split across two words, which the peer's own retiming causes, is pulled whole first.
+// a marker split across two words, which the peer's own retiming causes, is pulled whole first. Each flit's
+// CRC-32C is checked here a link word a cycle, and the verdict crosses to core_clk with the flit's word 7.
 module cx_link_rx
   import cx_link_pkg::*;
 #(
@@ -36,6 +37,7 @@ module cx_link_rx
   output logic [255:0]  cross_data,
   output logic          cross_framed,
   output logic          cross_failed,
+  output logic          cross_crc_good,
   output logic          cross_loss,
   output logic          cross_epoch,
   output logic [3:0]    cross_align_delay
@@ -59,6 +61,15 @@ module cx_link_rx
 
   rx_state_t state;
 
+  // Local reset. The lanes take their own copies from rx_reset_n, so every release is one short hop.
+  logic reset_n;
+
+  cx_reset_sync reset_synchronizer (
+    .clock       (rx_sclk),
+    .reset_in_n  (rx_reset_n),
+    .reset_out_n (reset_n)
+  );
+
   // Core phase
   logic [1:0] phase;
   logic       phase_valid;
@@ -66,7 +77,7 @@ module cx_link_rx
 
   cx_link_beat beat (
     .clock       (rx_sclk),
-    .reset_n     (rx_reset_n),
+    .reset_n     (reset_n),
     .core_beat   (core_beat),
     .phase       (phase),
     .phase_valid (phase_valid),
@@ -81,8 +92,8 @@ module cx_link_rx
   logic epoch_first;
   logic restart;
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       epoch_sample <= 1'b0;
       epoch        <= 1'b0;
       epoch_valid  <= 1'b0;
@@ -144,55 +155,39 @@ module cx_link_rx
 
   assign lane_in = {rx_frame, rx_word};
 
-  // Controls to the 17 lanes leave from registers, a cycle late, because they cross the whole receiver
-  logic       lane_tap_start;
-  logic       lane_tap_check;
-  logic       lane_tap_commit;
+  // The lanes register their controls themselves, a cycle late, and the tap goes with them
   logic [6:0] lane_tap;
-  logic       lane_align_start;
-  logic       lane_align_check;
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
-      lane_tap_start   <= 1'b0;
-      lane_tap_check   <= 1'b0;
-      lane_tap_commit  <= 1'b0;
-      lane_tap         <= '0;
-      lane_align_start <= 1'b0;
-      lane_align_check <= 1'b0;
-    end else begin
-      lane_tap_start   <= tap_start;
-      lane_tap_check   <= tap_check;
-      lane_tap_commit  <= tap_commit;
-      lane_tap         <= tap;
-      lane_align_start <= align_start;
-      lane_align_check <= align_check;
-    end
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n)
+      lane_tap <= '0;
+    else
+      lane_tap <= tap;
 
   for (genvar l = 0; l < 17; l++) begin : lanes
     cx_link_rx_lane #(
       .MIN_EYE_TAPS (MIN_EYE_TAPS)
     ) lane (
-      .clock         (rx_sclk),
-      .reset_n       (rx_reset_n),
-      .lane_data     (lane_in[l]),
-      .eye_start     (eye_start),
-      .tap_start     (lane_tap_start),
-      .tap_check     (lane_tap_check),
-      .tap_commit    (lane_tap_commit),
-      .tap           (lane_tap),
-      .centre_step   (centre_step),
-      .centre_move   (lane_centre_move[l]),
-      .eye_found     (lane_eye_found[l]),
-      .prbs_clean    (lane_prbs_clean[l]),
-      .align_start   (lane_align_start),
-      .align_check   (lane_align_check),
-      .aligned       (lane_aligned[l]),
-      .arrival       (lane_arrival[l]),
-      .delay_write   (lane_delay_write[l]),
-      .delay_value   (delay_value),
-      .delay_common  ({delay_extra, bit_offset}),
-      .lane_out      (lane_out[l])
+      .clock               (rx_sclk),
+      .reset_n             (rx_reset_n),
+      .lane_data           (lane_in[l]),
+      .eye_request         (eye_start),
+      .tap_start_request   (tap_start),
+      .tap_check_request   (tap_check),
+      .tap_commit_request  (tap_commit),
+      .tap                 (lane_tap),
+      .centre_step         (centre_step),
+      .centre_move         (lane_centre_move[l]),
+      .eye_found           (lane_eye_found[l]),
+      .prbs_clean          (lane_prbs_clean[l]),
+      .align_start_request (align_start),
+      .align_check_request (align_check),
+      .aligned             (lane_aligned[l]),
+      .arrival             (lane_arrival[l]),
+      .delay_write         (lane_delay_write[l]),
+      .delay_value         (delay_value),
+      .delay_common        ({delay_extra, bit_offset}),
+      .lane_out            (lane_out[l])
     );
   end
 
@@ -238,8 +233,8 @@ module cx_link_rx
 
   assign superframe_found = phase_valid && lane_out[FRAME_LANE] == FRAME_SUPERFRAME;
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       seen_superframe    <= 1'b0;
       seen_early         <= 1'b0;
       seen_shift         <= '0;
@@ -267,8 +262,8 @@ module cx_link_rx
   // The timer restarts one cycle after the state machine asks, to keep its reset shallow
   logic timer_restart;
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n)
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n)
       timer <= '0;
     else
       timer <= timer_restart ? 16'd0 : timer + 16'd1;
@@ -276,14 +271,14 @@ module cx_link_rx
   // The timeout runs only in the two states that wait on the peer, from zero at their entry
   logic timeout_restart;
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n)
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n)
       timeout_restart <= 1'b1;
     else
       timeout_restart <= state != RX_ALIGN && state != RX_SEARCH;
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n)
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n)
       timeout <= '0;
     else if (timeout_restart)
       timeout <= '0;
@@ -322,8 +317,8 @@ module cx_link_rx
     all_aligned   <= &lane_aligned;
   end
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       prbs_run  <= '0;
       prbs_seen <= 1'b0;
     end else begin
@@ -338,8 +333,8 @@ module cx_link_rx
   logic flit_start;
   logic superframe_start;
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       flit_start       <= 1'b0;
       superframe_start <= 1'b0;
     end else begin
@@ -347,8 +342,8 @@ module cx_link_rx
       superframe_start <= state == RX_FRAMED && position == 7'd95;
     end
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       state         <= RX_IDLE;
       timer_restart <= 1'b0;
       bit_offset    <= '0;
@@ -490,8 +485,8 @@ module cx_link_rx
     end
 
   // Counters and positions of the sequence, kept apart from the state register's restart priority
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       tap         <= '0;
       centre_step <= '0;
       lane_index  <= '0;
@@ -526,8 +521,8 @@ module cx_link_rx
 
   assign tap_check = state == RX_SWEEP_CHECK;
   assign tap_commit = state == RX_SWEEP_CHECK && check_end;
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n)
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n)
       lane_delay_write <= '0;
     else
       lane_delay_write <= state == RX_DESKEW_WRITE && timer[2:0] == 3'd7 ? lane_select : '0;
@@ -539,8 +534,8 @@ module cx_link_rx
   logic sweep_move;
   logic centre_move;
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       sweep_move         <= 1'b0;
       centre_move        <= 1'b0;
       rx_delay_load_n    <= '1;
@@ -575,8 +570,8 @@ module cx_link_rx
   end
 
   // The slot enables are decoded a cycle early, since each drives 64 flops
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       gather_write <= 1'b0;
       gather_slot  <= '0;
     end else begin
@@ -590,9 +585,45 @@ module cx_link_rx
         gather[g / 4][g % 4] <= gather_word;
   end
 
+  // Flit CRC, one link word a cycle beside the word assembly. The register starts again on every word that
+  // could open a flit, and its verdict after word 31 is held for the crossing until the next flit's.
+  logic [31:0] crc_data;
+  logic [31:0] crc_state;
+  logic        crc_first;
+  logic        crc_last;
+  logic        crc_good;
+
+  // The data part of the step is taken from the lanes beside link_word, which leaves the register's own loop
+  // three levels of logic. The flag for a flit's first word is set a cycle ahead, and outside framing it only
+  // restarts a register that nothing reads.
+  logic [31:0] crc_lanes;
+
+  cx_link_crc_data #(
+    .AHEAD (1'b0)
+  ) crc_data_tree (
+    .data (lane_out[15:0]),
+    .part (crc_lanes)
+  );
+
+  always_ff @(posedge rx_sclk) begin
+    crc_data  <= crc_lanes;
+    crc_first <= !(framing && word_position[4:0] != 5'd31);
+    crc_state <= crc_step_64(crc_first ? CRC_INIT : crc_state, 64'd0) ^ crc_data;
+  end
+
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
+      crc_last <= 1'b0;
+      crc_good <= 1'b0;
+    end else begin
+      crc_last <= state == RX_FRAMED && position[4:0] == 5'd31;
+      if (crc_last)
+        crc_good <= crc_state == CRC_RESIDUE;
+    end
+
   // Crossing register, loaded at the end of phase 2 by enables registered in phase 1
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       load      <= 1'b0;
       load_word <= 1'b0;
     end else begin
@@ -600,8 +631,8 @@ module cx_link_rx
       load_word <= phase_valid && phase == 2'd1 && (word_ready || (gather_write && gather_position[1:0] == 2'd3));
     end
 
-  always_ff @(posedge rx_sclk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n) begin
       word_ready        <= 1'b0;
       ready_index       <= '0;
       loss_pending      <= 1'b0;
@@ -609,6 +640,7 @@ module cx_link_rx
       cross_index       <= '0;
       cross_framed      <= 1'b0;
       cross_failed      <= 1'b0;
+      cross_crc_good    <= 1'b0;
       cross_loss        <= 1'b0;
       cross_epoch       <= 1'b0;
       cross_align_delay <= '0;
@@ -618,6 +650,7 @@ module cx_link_rx
         cross_index       <= ready_index;
         cross_framed      <= state == RX_FRAMED;
         cross_failed      <= state == RX_FAILED;
+        cross_crc_good    <= crc_good;
         cross_loss        <= loss_pending || loss_event;
         cross_epoch       <= epoch;
         cross_align_delay <= {delay_extra, bit_offset};

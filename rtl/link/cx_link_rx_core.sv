@@ -1,8 +1,7 @@
-// Receive side on core_clk. The crossing register from rx_sclk is taken on every core edge, and each flit's
-// eight core words pass a 256-bit CRC-32C step whose register must equal the residue after word 7. In the
-// active state the words are shown to the unpacker as they arrive and the flit is marked good or dropped one
-// cycle after word 7. The replay receiver keeps the expected sequence number and asks for one replay per
-// error event.
+// Receive side on core_clk. The crossing register from rx_sclk is taken on every core edge, and word 7 of
+// each flit brings the CRC verdict that the link side reached after link word 31. In the active state the
+// words are shown to the unpacker as they arrive and the flit is marked good or dropped one cycle after word 7.
+// The replay receiver keeps the expected sequence number and asks for one replay per error event.
 module cx_link_rx_core
   import cx_link_pkg::*;
 (
@@ -15,6 +14,7 @@ module cx_link_rx_core
   input  logic [255:0]  cross_data,
   input  logic          cross_framed,
   input  logic          cross_failed,
+  input  logic          cross_crc_good,
   input  logic          cross_loss,
   input  logic          cross_epoch,
   input  logic [3:0]    cross_align_delay,
@@ -65,11 +65,13 @@ module cx_link_rx_core
   logic          c_valid;
   logic [4:0]    c_index;
   logic [255:0]  c_data;
+  logic          c_crc_good;
 
   always_ff @(posedge core_clk or negedge core_reset_n)
     if (!core_reset_n) begin
       c_valid        <= 1'b0;
       c_index        <= '0;
+      c_crc_good     <= 1'b0;
       rx_framed      <= 1'b0;
       rx_failed      <= 1'b0;
       rx_loss        <= 1'b0;
@@ -78,6 +80,7 @@ module cx_link_rx_core
     end else begin
       c_valid        <= cross_valid;
       c_index        <= cross_index;
+      c_crc_good     <= cross_crc_good;
       rx_framed      <= cross_framed;
       rx_failed      <= cross_failed;
       rx_loss        <= cross_loss;
@@ -88,10 +91,8 @@ module cx_link_rx_core
   always_ff @(posedge core_clk)
     c_data <= cross_data;
 
-  // CRC and header
+  // Header
   logic [2:0]  c_word;
-  logic [31:0] crc_state;
-  logic [31:0] crc_next;
   logic [1:0]  header_type;
   logic [7:0]  header_seq;
   logic [7:0]  header_ack;
@@ -102,19 +103,15 @@ module cx_link_rx_core
   logic        flit_end;
 
   assign c_word = c_index[2:0];
-  assign crc_next = crc_step_256(c_word == 3'd0 ? CRC_INIT : crc_state, c_data);
 
   always_ff @(posedge core_clk)
-    if (c_valid) begin
-      crc_state <= crc_next;
-      if (c_word == 3'd0) begin
-        header_type     <= c_data[1:0];
-        header_replay   <= c_data[7:4];
-        header_seq      <= c_data[15:8];
-        header_ack      <= c_data[23:16];
-        header_credit   <= c_data[55:32];
-        training_status <= c_data[65:64];
-      end
+    if (c_valid && c_word == 3'd0) begin
+      header_type     <= c_data[1:0];
+      header_replay   <= c_data[7:4];
+      header_seq      <= c_data[15:8];
+      header_ack      <= c_data[23:16];
+      header_credit   <= c_data[55:32];
+      training_status <= c_data[65:64];
     end
 
   // Numbering and presentation
@@ -164,7 +161,7 @@ module cx_link_rx_core
         rx_word_valid <= present_now;
         rx_word_index <= c_word;
         if (c_word == 3'd7) begin
-          crc_good <= crc_next == CRC_RESIDUE;
+          crc_good <= c_crc_good;
           flit_end <= 1'b1;
         end
       end

@@ -11,20 +11,20 @@ module cx_link_rx_lane
   input  logic       reset_n,
   input  logic [3:0] lane_data,
 
-  // eye search
-  input  logic       eye_start,
-  input  logic       tap_start,
-  input  logic       tap_check,
-  input  logic       tap_commit,
+  // eye search, controls taken a cycle late in the lane's own registers
+  input  logic       eye_request,
+  input  logic       tap_start_request,
+  input  logic       tap_check_request,
+  input  logic       tap_commit_request,
   input  logic [6:0] tap,
   input  logic [6:0] centre_step,
   output logic       centre_move,
   output logic       eye_found,
   output logic       prbs_clean,
 
-  // alignment
-  input  logic       align_start,
-  input  logic       align_check,
+  // alignment, controls taken a cycle late like the eye search's
+  input  logic       align_start_request,
+  input  logic       align_check_request,
   output logic       aligned,
   output logic [5:0] arrival,
 
@@ -34,6 +34,41 @@ module cx_link_rx_lane
   input  logic [3:0] delay_common,
   output logic [3:0] lane_out
 );
+
+  // Local reset and controls. Every lane keeps copies of its own beside its logic, because the lanes are
+  // spread along the die's edge and one register cannot be local to all of them. The reset input is already
+  // synchronous to the link clock, so every lane's copy lets go on the same edge and the word counts agree.
+  logic lane_reset_n;
+
+  cx_reset_sync reset_synchronizer (
+    .clock       (clock),
+    .reset_in_n  (reset_n),
+    .reset_out_n (lane_reset_n)
+  );
+
+  logic eye_start;
+  logic tap_start;
+  logic tap_check;
+  logic tap_commit;
+  logic align_start;
+  logic align_check;
+
+  (* keep *) always_ff @(posedge clock or negedge lane_reset_n)
+    if (!lane_reset_n) begin
+      eye_start   <= 1'b0;
+      tap_start   <= 1'b0;
+      tap_check   <= 1'b0;
+      tap_commit  <= 1'b0;
+      align_start <= 1'b0;
+      align_check <= 1'b0;
+    end else begin
+      eye_start   <= eye_request;
+      tap_start   <= tap_start_request;
+      tap_check   <= tap_check_request;
+      tap_commit  <= tap_commit_request;
+      align_start <= align_start_request;
+      align_check <= align_check_request;
+    end
 
   logic [3:0] capture;
   logic [3:0] previous;
@@ -58,8 +93,8 @@ module cx_link_rx_lane
     stream[10:7] = capture;
   end
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge lane_reset_n)
+    if (!lane_reset_n) begin
       history    <= '0;
       bit_wrong  <= '1;
       all_zero   <= 1'b1;
@@ -92,8 +127,8 @@ module cx_link_rx_lane
     eye_found   <= best_length >= 8'(MIN_EYE_TAPS);
   end
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge lane_reset_n)
+    if (!lane_reset_n) begin
       tap_bad     <= 1'b0;
       in_run      <= 1'b0;
       run_start   <= '0;
@@ -143,8 +178,8 @@ module cx_link_rx_lane
   logic [3:0] is_fill;
   logic [3:0] is_marker;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)
+  always_ff @(posedge clock or negedge lane_reset_n)
+    if (!lane_reset_n)
       word_count <= '0;
     else
       word_count <= word_count + 4'd1;
@@ -155,8 +190,8 @@ module cx_link_rx_lane
       is_marker[r] <= candidate[r] == ALIGN_MARKER;
     end
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge lane_reset_n)
+    if (!lane_reset_n) begin
       candidate_bad    <= '1;
       candidate_seen   <= '0;
       candidate_marker <= '0;
@@ -200,8 +235,8 @@ module cx_link_rx_lane
   logic [5:0] delay;
   logic [5:0] total_delay;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)
+  always_ff @(posedge clock or negedge lane_reset_n)
+    if (!lane_reset_n)
       delay <= '0;
     else if (delay_write)
       delay <= delay_value;
@@ -211,7 +246,7 @@ module cx_link_rx_lane
 
   cx_link_delay_line delay_line (
     .clock         (clock),
-    .reset_n       (reset_n),
+    .reset_n       (lane_reset_n),
     .data_in       (capture),
     .previous_in   (previous),
     .delay         (total_delay),

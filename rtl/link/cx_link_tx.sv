@@ -1,8 +1,9 @@
 // Transmit side on tx_sclk. Core words are taken from core_clk into two alternating holding registers and
-// read out a link word a cycle by a position counter that the core's superframe start sets. Protocol flits
-// are stored in the replay buffer as they pass, and a replayed flit is read back with the core's fresh header
-// in word 0 and its CRC corrected for the header change in word 31. Every lane, frame lane included, then
-// passes a delay line that applies the complement of the RX alignment delay.
+// read out a link word a cycle by a position counter that the core's superframe start sets. Each flit's CRC is
+// computed a link word a cycle as the words are read and goes out in word 31. Protocol flits are stored in the
+// replay buffer with their CRC, and a replayed flit is read back with the core's fresh header in word 0 and its
+// CRC corrected for the header change in word 31. Every lane, frame lane included, then passes a delay line
+// that applies the complement of the RX alignment delay.
 module cx_link_tx
   import cx_link_pkg::*;
 #(
@@ -28,7 +29,8 @@ module cx_link_tx
 );
 
   // Local reset. The synchronizer sits among the TX registers, so the reset's release reaches them, and the beat
-  // sampler beside the core clock's toggle, in one hop instead of crossing the die twice.
+  // sampler beside the core clock's toggle, in one hop instead of crossing the die twice. The lanes' delay
+  // lines and output registers beside the pins take copies of their own from it.
   logic reset_n;
 
   cx_reset_sync reset_synchronizer (
@@ -56,6 +58,7 @@ module cx_link_tx
   // Crossing capture. Control is taken on the second link edge after a core edge, and the enables it gives
   // load the data on the third, which is still one eclk ahead of the next core edge.
   logic [1:0][255:0] hold;
+  logic [1:0][4:0]   hold_index;
   logic [1:0]        hold_load;
   logic [2:0][1:0]   flit_kind;
   logic [2:0][4:0]   flit_slot;
@@ -72,10 +75,18 @@ module cx_link_tx
       hold_load <= take && t_valid ? 2'(1) << t_index[0] : 2'd0;
     end
 
+  // Each holding register keeps the index it was loaded with, so that the CRC can tell a flit read out of
+  // step with the core's words. The reset value is no index at all.
   for (genvar h = 0; h < 2; h++) begin : holds
     always_ff @(posedge tx_sclk)
       if (hold_load[h])
         hold[h] <= t_data;
+
+    always_ff @(posedge tx_sclk or negedge reset_n)
+      if (!reset_n)
+        hold_index[h] <= '1;
+      else if (hold_load[h])
+        hold_index[h] <= t_index;
   end
 
   always_ff @(posedge tx_sclk or negedge reset_n)
@@ -152,6 +163,9 @@ module cx_link_tx
   logic [4:0]  r1_slot;
   line_t       r1_line;
   logic        r1_restart;
+  logic        r1_first;
+  logic        r1_last;
+  logic        r1_in_step;
   logic [1:0]  position_flit;
   logic        replay_read;
 
@@ -168,40 +182,31 @@ module cx_link_tx
       r1_slot     <= '0;
       r1_line     <= LINE_OFF;
       r1_restart  <= 1'b0;
+      r1_first    <= 1'b0;
+      r1_last     <= 1'b0;
+      r1_in_step  <= 1'b0;
     end else begin
       r1_position <= position;
       r1_kind     <= flit_kind[position_flit];
       r1_slot     <= flit_slot[position_flit];
       r1_line     <= line;
       r1_restart  <= prbs_start;
+      r1_first    <= position[4:0] == 5'd0;
+      r1_last     <= position[4:0] == 5'd31;
+      r1_in_step  <= hold_index[position[2]] == position[6:2];
     end
-
-  // Replay buffer, 32 flits of 32 link words
-  logic        store_write;
-  logic [63:0] stored;
-
-  assign store_write = r1_line == LINE_FLITS && r1_kind == KIND_PROTOCOL;
-
-  cx_sram_1r1w #(
-    .WIDTH           (64),
-    .DEPTH           (1024),
-    .OUTPUT_REGISTER (1'b1)
-  ) replay_buffer (
-    .clock         (tx_sclk),
-    .write_enable  (store_write),
-    .write_address ({r1_slot, r1_position[4:0]}),
-    .write_data    (r1_word),
-    .read_enable   (replay_read),
-    .read_address  ({flit_slot[position_flit], position[4:0]}),
-    .read_data     (stored)
-  );
 
   // Second stage, level with the buffer's output register
   logic [63:0] r2_word;
   logic [6:0]  r2_position;
   logic [1:0]  r2_kind;
+  logic [4:0]  r2_slot;
   line_t       r2_line;
   logic        r2_restart;
+  logic        r2_first;
+  logic        r2_last;
+  logic        r2_in_step;
+  logic [63:0] stored;
 
   always_ff @(posedge tx_sclk)
     r2_word <= r1_word;
@@ -210,14 +215,51 @@ module cx_link_tx
     if (!reset_n) begin
       r2_position <= '0;
       r2_kind     <= KIND_IDLE;
+      r2_slot     <= '0;
       r2_line     <= LINE_OFF;
       r2_restart  <= 1'b0;
+      r2_first    <= 1'b0;
+      r2_last     <= 1'b0;
+      r2_in_step  <= 1'b0;
     end else begin
       r2_position <= r1_position;
       r2_kind     <= r1_kind;
+      r2_slot     <= r1_slot;
       r2_line     <= r1_line;
       r2_restart  <= r1_restart;
+      r2_first    <= r1_first;
+      r2_last     <= r1_last;
+      r2_in_step  <= r1_in_step;
     end
+
+  // Flit CRC over words 0 to 30. The data part of each word's step is taken in the read stage and the register
+  // follows in the second. The register runs 32 zero bits ahead, for the lower half of word 31 that the core
+  // sends as zero, so after word 30 its complement is the CRC of bytes 0 to 251. A flit that was not read
+  // wholly in step with the core's words, after a core reset or a grid jump, leaves with its CRC
+  // complemented, so that the peer drops it rather than take words the core never put in it.
+  logic [31:0] crc_data;
+  logic [31:0] crc_state;
+  logic        crc_in_step;
+  logic [31:0] crc_value;
+
+  logic [31:0] crc_word;
+
+  cx_link_crc_data #(
+    .AHEAD (1'b1)
+  ) crc_data_tree (
+    .data (r1_word),
+    .part (crc_word)
+  );
+
+  always_ff @(posedge tx_sclk)
+    crc_data <= crc_word;
+
+  always_ff @(posedge tx_sclk) begin
+    crc_state   <= crc_step_64(r2_first ? CRC_INIT_AHEAD : crc_state, 64'd0) ^ crc_data;
+    crc_in_step <= r2_in_step && (r2_first || crc_in_step);
+  end
+
+  assign crc_value = crc_state ^ {32{r2_in_step && crc_in_step}};
 
   // Replayed flits: new header in word 0, CRC corrected in word 31
   logic [63:0] header_change;
@@ -282,6 +324,8 @@ module cx_link_tx
           line_word = stored ^ {crc_change, 32'd0};
         else
           line_word = stored;
+        if (r2_last && r2_kind != KIND_REPLAY)
+          line_word[63:32] = crc_value;
         if (r2_word_number == 5'd0)
           line_frame = r2_position == 7'd0 ? FRAME_SUPERFRAME : FRAME_FLIT;
       end
@@ -299,24 +343,73 @@ module cx_link_tx
     lane_previous <= lane_word;
   end
 
+  // Replay buffer, 32 flits of 32 link words. Protocol flits are stored from the line stage, where word 31 has
+  // its CRC, and a flit is read back no sooner than 29 words after its own writing.
+  logic [6:0] r3_position;
+  logic [1:0] r3_kind;
+  logic [4:0] r3_slot;
+  line_t      r3_line;
+  logic       store_write;
+
+  always_ff @(posedge tx_sclk or negedge reset_n)
+    if (!reset_n) begin
+      r3_position <= '0;
+      r3_kind     <= KIND_IDLE;
+      r3_slot     <= '0;
+      r3_line     <= LINE_OFF;
+    end else begin
+      r3_position <= r2_position;
+      r3_kind     <= r2_kind;
+      r3_slot     <= r2_slot;
+      r3_line     <= r2_line;
+    end
+
+  assign store_write = r3_line == LINE_FLITS && r3_kind == KIND_PROTOCOL;
+
+  cx_sram_1r1w #(
+    .WIDTH           (64),
+    .DEPTH           (1024),
+    .OUTPUT_REGISTER (1'b1)
+  ) replay_buffer (
+    .clock         (tx_sclk),
+    .write_enable  (store_write),
+    .write_address ({r3_slot, r3_position[4:0]}),
+    .write_data    (lane_word[15:0]),
+    .read_enable   (replay_read),
+    .read_address  ({flit_slot[position_flit], position[4:0]}),
+    .read_data     (stored)
+  );
+
   for (genvar l = 0; l < 17; l++) begin : lanes
+    logic       lane_reset_n;
+    logic [3:0] pin_word;
+
+    cx_reset_sync lane_reset_synchronizer (
+      .clock       (tx_sclk),
+      .reset_in_n  (reset_n),
+      .reset_out_n (lane_reset_n)
+    );
+
     cx_link_delay_line delay_line (
       .clock         (tx_sclk),
-      .reset_n       (reset_n),
+      .reset_n       (lane_reset_n),
       .data_in       (lane_word[l]),
       .previous_in   (lane_previous[l]),
       .delay         (delay),
       .data_out      (lane_out[l])
     );
-  end
 
-  always_ff @(posedge tx_sclk or negedge reset_n)
-    if (!reset_n) begin
-      tx_word  <= '0;
-      tx_frame <= '0;
-    end else begin
-      tx_word  <= lane_out[15:0];
-      tx_frame <= lane_out[FRAME_LANE];
+    always_ff @(posedge tx_sclk or negedge lane_reset_n)
+      if (!lane_reset_n)
+        pin_word <= '0;
+      else
+        pin_word <= lane_out[l];
+
+    if (l == FRAME_LANE) begin : frame
+      assign tx_frame = pin_word;
+    end else begin : data
+      assign tx_word[4 * l +: 4] = pin_word;
     end
+  end
 
 endmodule

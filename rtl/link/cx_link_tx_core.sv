@@ -2,7 +2,7 @@
 // superframe three cycles before they cross to tx_sclk, and on a timing slave the grid is set from the RX
 // superframe, so that TX flit k leaves a fixed time after RX flit k arrived. Each flit is planned
 // PACKER_LEAD cycles before its first word as a replay, a flit open to the packer, an idle flit when 32 are
-// unacknowledged, or a training flit, and gets its header in word 0 and its CRC in word 7 on the way out.
+// unacknowledged, or a training flit, and gets its header in word 0 on the way out. The CRC is added on tx_sclk.
 module cx_link_tx_core
   import cx_link_pkg::*;
 #(
@@ -359,18 +359,7 @@ module cx_link_tx_core
   always_ff @(posedge core_clk)
     a_data <= payload;
 
-  // CRC stage and crossing register
-  logic [31:0] crc_state;
-  logic [31:0] crc_next;
-  logic [2:0]  a_word;
-
-  assign a_word = a_index[2:0];
-  assign crc_next = crc_step_256(a_word == 3'd0 ? CRC_INIT : crc_state, a_data);
-
-  always_ff @(posedge core_clk)
-    if (a_valid)
-      crc_state <= crc_next;
-
+  // Crossing register, a stage of its own so that the TX pipeline keeps its length
   always_ff @(posedge core_clk or negedge core_reset_n)
     if (!core_reset_n) begin
       t_valid       <= 1'b0;
@@ -389,10 +378,8 @@ module cx_link_tx_core
         t_mode <= a_mode;
     end
 
-  // Word 7 arrives with bytes 248 to 255 zero, so the register holds the CRC of bytes 0 to 251 followed by
-  // four zero bytes, and one inverse step of 32 zero bits gives the CRC itself.
   always_ff @(posedge core_clk)
-    t_data <= a_word == 3'd7 ? {~crc_unstep_32(crc_next), a_data[223:0]} : a_data;
+    t_data <= a_data;
 
   // Plans and the replay sender
   logic [7:0] ack_progress;

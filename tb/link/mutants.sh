@@ -2,7 +2,7 @@
 # Plant one fault at a time in a copy of the link RTL and require the testbench to report it
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-base=build/link/mutants
+base=${BUILD:-build/link/mutants}
 survivors=0
 
 mutant() {
@@ -42,6 +42,15 @@ mutant tx_crossing_phase cx_link_tx.sv "take      <= phase_valid && phase == 2'd
 mutant no_replay_timeout cx_link_tx_core.sv "replay_timer == 9'(REPLAY_TIMEOUT - 1)" "1'b0" "window replay"
 mutant no_header_patch cx_link_tx.sv "line_word = stored ^ {crc_change, 32'd0};" "line_word = stored;" \
   "bad CRC on flit|window replay|scoreboard"
+mutant crc_init cx_link_pkg.sv "CRC_INIT    = 32'hFFFFFFFF" "CRC_INIT    = 32'hFFFFFFFE" "CRC at the pins"
+mutant rx_crc_ignored cx_link_rx.sv "crc_good <= crc_state == CRC_RESIDUE;" "crc_good <= 1'b1;" \
+  "corrupted|bad CRC on flit|scoreboard"
+mutant rx_crc_flag_unheld cx_link_rx.sv "      if (load) begin" \
+  "      cross_crc_good <= crc_good;
+      if (load) begin" "RX crossing register"
+mutant tx_word_before_crc cx_link_tx.sv "    r1_word <= hold[position[2]][position[1:0] * 64 +: 64];" \
+  "    r1_word <= hold[position[2]][position[1:0] * 64 +: 64] ^ 64'h100_0000_0000;" "not whole"
+mutant tx_crc_out_of_step cx_link_tx.sv "crc_state ^ {32{r2_in_step && crc_in_step}}" "~crc_state" "not whole"
 
 echo "$survivors mutants survived"
 [ "$survivors" -eq 0 ]

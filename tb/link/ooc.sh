@@ -2,7 +2,8 @@
 # Out-of-context synthesis, placement and timing of the flit link alone
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/link/ooc
+build=${BUILD:-$root/build/link/ooc}
+rtl=${RTL:-$root/rtl/link}
 mkdir -p "$build"
 seed=${SEED:-1}
 
@@ -18,10 +19,10 @@ library=$(yosys-config --datdir)/ecp5
 yosys -q -l "$build/synth.log" -p "
   read_slang -DSYNTHESIS -v $build/dp16kd_blackbox.v -v $library/cells_bb.v \
     $root/rtl/ecp5/cx_sram_2p_2clk.sv $root/rtl/ecp5/cx_sram_1r1w.sv $root/rtl/ecp5/cx_reset_sync.sv \
-    $root/rtl/link/cx_link_pkg.sv $root/rtl/link/cx_link_beat.sv $root/rtl/link/cx_link_delay_line.sv \
-    $root/rtl/link/cx_link_rx_lane.sv $root/rtl/link/cx_link_rx.sv $root/rtl/link/cx_link_rx_core.sv \
-    $root/rtl/link/cx_link_control.sv $root/rtl/link/cx_link_tx_core.sv $root/rtl/link/cx_link_tx.sv \
-    $root/rtl/link/cx_link.sv --top cx_link
+    $rtl/cx_link_pkg.sv $rtl/cx_link_beat.sv $rtl/cx_link_delay_line.sv $rtl/cx_link_crc_data.sv \
+    $rtl/cx_link_rx_lane.sv $rtl/cx_link_rx.sv $rtl/cx_link_rx_core.sv \
+    $rtl/cx_link_control.sv $rtl/cx_link_tx_core.sv $rtl/cx_link_tx.sv \
+    $rtl/cx_link.sv --top cx_link
   synth_ecp5 -top cx_link -json $build/cx_link.json
   tee -o $build/stat.txt stat"
 

@@ -10,7 +10,7 @@ mkdir -p "$build"
 verilator --binary --timing -O3 -Wno-fatal -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
   --top-module tb_link -GFAST="$fast" ${GENERICS:-} --Mdir "$build/obj_$fast" -o tb_link \
   rtl/cells/cx_sram_1r1w.sv rtl/cells/cx_reset_sync.sv \
-  $rtl/cx_link_pkg.sv $rtl/cx_link_beat.sv $rtl/cx_link_delay_line.sv \
+  $rtl/cx_link_pkg.sv $rtl/cx_link_beat.sv $rtl/cx_link_delay_line.sv $rtl/cx_link_crc_data.sv \
   $rtl/cx_link_rx_lane.sv $rtl/cx_link_rx.sv $rtl/cx_link_rx_core.sv \
   $rtl/cx_link_control.sv $rtl/cx_link_tx_core.sv $rtl/cx_link_tx.sv $rtl/cx_link.sv \
   tb/link/tb_link_channel.sv tb/link/tb_link.sv > "$build/build_$fast.log" 2>&1 || {

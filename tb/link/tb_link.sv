@@ -297,6 +297,48 @@ module tb_link #(
       b_synced = 0;
   end
 
+  // CRC-32C of bytes 0 to 251 as the interface document defines it, one bit at a time
+  function automatic logic [31:0] reference_crc(input logic [2047:0] bits, input int bytes);
+    logic [31:0] crc;
+    crc = '1;
+    for (int i = 0; i < 8 * bytes; i++)
+      crc = (crc >> 1) ^ (crc[0] ^ bits[i] ? 32'h82F63B78 : 32'h0);
+    return ~crc;
+  endfunction
+
+  // A flit at the pins with a good CRC must be whole: a protocol flit carries its packer's payload, and the
+  // reserved bytes, an idle flit's slots and a training flit's slots beyond its status byte are zero.
+  int crc_checks = 0, crc_wrong_ab = 0, crc_wrong_ba = 0, pin_flits_good = 0, pin_flits_broken = 0;
+
+  task automatic pin_check(input string side, input tb_link_pkg::flit_t f, input bit counted, ref int wrong);
+    logic [2047:0] want;
+    logic [2047:0] mask;
+    if (f.bits[2047:2016] != reference_crc(f.bits, 252)) begin
+      if (counted)
+        wrong++;
+      return;
+    end
+    if (counted)
+      crc_checks++;
+    pin_flits_good++;
+    want = '0;
+    mask = '1;
+    mask[63:0] = '0;
+    mask[2047:2016] = '0;
+    if (f.bits[1:0] == 2'd1) begin
+      for (int c = 0; c < 8; c++)
+        want[256 * c +: 256] = payload(f.bits[95:64], c, f.bits[107:96]);
+      want[2047:1984] = '0;
+    end else if (f.bits[1:0] == 2'd2)
+      mask[71:64] = '0;
+    if ((f.bits & mask) != (want & mask) || f.bits[1:0] == 2'd3) begin
+      pin_flits_broken++;
+      if (pin_flits_broken < 10)
+        fail($sformatf("%s sent a flit of type %0d with a good CRC that is not whole, bytes 8 to 15 %h",
+                       side, f.bits[1:0], f.bits[127:64]));
+    end
+  endtask
+
   // Pin-to-pin offset at B: TX flit k leaves B's pins 64 UI after RX flit k arrived on its latest lane
   longint a_sent_start [int unsigned];
   int     a_sent_times [int unsigned];
@@ -323,6 +365,7 @@ module tb_link #(
       f = a_to_b.sent.pop_front();
       if (!f.framed)
         continue;
+      pin_check("A", f, a_active && b_active, crc_wrong_ab);
       last_rx_flit_start = f.start + max_ab_delay;
       if (f.bits[1:0] == 2'd1) begin
         int unsigned p;
@@ -345,6 +388,7 @@ module tb_link #(
       f = b_to_a.sent.pop_front();
       if (!f.framed)
         continue;
+      pin_check("B", f, a_active && b_active && !b_disturbed, crc_wrong_ba);
       if (b_active && last_rx_flit_start >= 0) begin
         grid_checks++;
         if ((((f.start - last_rx_flit_start) % 128) + 128) % 128 != 64) begin
@@ -402,7 +446,8 @@ module tb_link #(
   int     window_errors = 0, window_checks = 0;
   logic [263:0] h_last, t_last, h_now, t_now;
 
-  assign h_now = {b_link.cross_valid, b_link.cross_index, b_link.cross_data, b_link.cross_framed};
+  assign h_now = {b_link.cross_valid, b_link.cross_index, b_link.cross_data, b_link.cross_framed,
+                  b_link.cross_crc_good};
   assign t_now = {b_link.t_valid, b_link.t_index, b_link.t_data, b_link.t_kind};
 
   // Trace of training states
@@ -496,6 +541,15 @@ module tb_link #(
     int drops_before, crc_before, requested_before, sent_before, seq;
 
     #2;
+    begin
+      logic [2047:0] check_string;
+      check_string = '0;
+      check_string[71:0] = {"9", "8", "7", "6", "5", "4", "3", "2", "1"};
+      if (reference_crc(check_string, 9) == 32'hE3069283)
+        pass("CRC reference: 123456789 gives E3069283");
+      else
+        fail($sformatf("CRC reference: 123456789 gives %h", reference_crc(check_string, 9)));
+    end
     max_ab_delay = 0;
     // Board delays: a common part and up to seven words and three UI of skew per lane
     base_ab = 20 + $urandom_range(200);
@@ -661,6 +715,12 @@ module tb_link #(
       pass($sformatf("flit grid: %0d TX flit starts 64 UI after an RX flit start", grid_checks));
     else
       fail($sformatf("flit grid: %0d checks, %0d wrong", grid_checks, grid_errors));
+    if (crc_checks > 1000 && crc_wrong_ab == a_to_b.corrupted && crc_wrong_ba == 0 && pin_flits_broken == 0)
+      pass($sformatf("CRC at the pins: %0d flits right while active, %0d wrong as planted, %0d whole with a good CRC",
+                     crc_checks, crc_wrong_ab, pin_flits_good));
+    else
+      fail($sformatf("CRC at the pins: %0d right, wrong A to B %0d of %0d planted, wrong B to A %0d, %0d not whole",
+                     crc_checks, crc_wrong_ab, a_to_b.corrupted, crc_wrong_ba, pin_flits_broken));
     if (window_errors == 0 && window_checks > 1000)
       pass($sformatf("crossings: %0d captures inside their hold windows", window_checks));
     else
