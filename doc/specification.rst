@@ -132,15 +132,15 @@ Step                                              MemRd       MemWr
 Request flit received                             213 ns      213 ns
 RX lanes, deskew, gearing, CRC (10 link, 2 core)  107 ns      107 ns
 Unpacker, tracker, bank loop (8 core cycles)      160 ns      160 ns
-Command FIFO to ``sdram_clk`` (3 cycles)          24 ns       24 ns
+Command FIFO to ``sdram_clk`` (4 cycles)          32 ns       32 ns
 One write ahead (26 cycles)                       208 ns
 One refresh (tRFC, 9 cycles)                      72 ns
 Read, closed page (24 cycles)                     192 ns
 Read data FIFO to ``core_clk`` (3 cycles)         60 ns
 Scheduler fill (2 core cycles)                    40 ns       40 ns
 Packer lead and TX pipeline                       320 ns      320 ns
-Total                                             1,396 ns    864 ns
-Less the 64 UI offset of TX flit ``k``            1,289 ns    757 ns
+Total                                             1,404 ns    872 ns
+Less the 64 UI offset of TX flit ``k``            1,297 ns    765 ns
 Slots of 213.3 ns, rounded up                     7           4
 Floor with one slot for drift and crossing        8           4
 ================================================  ==========  ==========
@@ -229,6 +229,17 @@ Commands and write data leave through I/O registers, read data return through on
 ``sdram_clk`` by half a cycle. The controller therefore takes read data five cycles after it issues READ (CAS
 latency plus two), where a bare pin would give four. The SDRAM unit bench runs without the I/O registers and uses
 four.
+
+Every SDRAM output, each DQ output enable and each DQ input sits in the I/O cell of its pin, so no pin is more than
+one hop from a flip-flop, and ``tb/sdram/check_io_registers.py`` checks this on the packed netlist. Each of the 32
+DQ cells has its own active-low enable register. Behind the pins the controller chooses between a refresh, an
+activation and a column from flip-flops only, with one LUT after the column-ready term. The current operation is
+released from flags: the column before the last sets a flag, and the last column always issues in the next cycle,
+so the next operation moves up without waiting for this cycle's column decision. The write-word flag is registered
+in the controller from the bridge's answers with and without a pop, and the command and write-data FIFOs read
+through the block RAM's output register, which adds one ``sdram_clk`` cycle to the command crossing. The command
+sequence on the SDRAM is unchanged: the throughput bench gives 5.25, 4.76 and 3.97 M lines a second at 0, 25 and
+50 % partial writes.
 
 =========================================  =======================
 Figure                                     Value

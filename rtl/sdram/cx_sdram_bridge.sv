@@ -49,7 +49,8 @@ module cx_sdram_bridge #(
   output logic [30:0]                controller_command_line,
   output logic [ID_WIDTH-1:0]        controller_command_id,
 
-  output logic                       controller_write_valid,
+  output logic                       controller_write_valid_if_pop,
+  output logic                       controller_write_valid_if_hold,
   input  logic                       controller_write_pop,
   output logic [63:0]                controller_write_data,
   output logic [7:0]                 controller_write_byte_enable,
@@ -153,7 +154,8 @@ module cx_sdram_bridge #(
   cx_sdram_fifo #(
     .WIDTH         (COMMAND_WIDTH),
     .ADDRESS_WIDTH (ADDRESS_WIDTH),
-    .READ_STEP     (PUBLISH_STEP)
+    .READ_STEP     (PUBLISH_STEP),
+    .READ_REGISTER (1'b1)
   ) u_command_fifo (
     .write_clock   (core_clk),
     .write_reset_n (bridge_reset_n),
@@ -177,7 +179,8 @@ module cx_sdram_bridge #(
   cx_sdram_fifo #(
     .WIDTH         (36),
     .ADDRESS_WIDTH (ADDRESS_WIDTH),
-    .READ_STEP     (PUBLISH_STEP)
+    .READ_STEP     (PUBLISH_STEP),
+    .READ_REGISTER (1'b1)
   ) u_data_fifo (
     .write_clock   (core_clk),
     .write_reset_n (bridge_reset_n),
@@ -195,7 +198,8 @@ module cx_sdram_bridge #(
     .read_count    (half_count)
   );
 
-  // Read words come every other cycle at best, faster than core_clk, so the pointer is published in pairs.
+  // The two FIFOs read on sdram_clk use the block RAM's output register. Read words come every other cycle at
+  // best, faster than core_clk, so the response FIFO's pointer is published in pairs.
   cx_sdram_fifo #(
     .WIDTH         (RESPONSE_WIDTH),
     .ADDRESS_WIDTH (ADDRESS_WIDTH),
@@ -297,8 +301,22 @@ module cx_sdram_bridge #(
   logic [30:0]         held_line;
   logic [ID_WIDTH-1:0] held_id;
 
-  assign request_ready = (core_state == CORE_OPEN) && core_reset_n && !serializer_busy &&
-                         (command_free != '0) && (half_free >= 'd16);
+  // The room flags are a cycle old, so each asks for one more entry than a request needs: at most one entry of
+  // each FIFO is written per cycle. This keeps the FIFOs' free-count arithmetic out of the request handshake.
+  logic command_room;
+  logic half_room;
+
+  always_ff @(posedge core_clk or negedge bridge_reset_n) begin
+    if (!bridge_reset_n) begin
+      command_room <= 1'b0;
+      half_room    <= 1'b0;
+    end else begin
+      command_room <= (command_free >= 'd2);
+      half_room    <= (half_free >= 'd17);
+    end
+  end
+
+  assign request_ready = (core_state == CORE_OPEN) && core_reset_n && !serializer_busy && command_room && half_room;
   assign accept        = request_valid && request_ready;
   assign accept_write  = accept && (request_opcode == OPCODE_WRITE || request_opcode == OPCODE_PARTIAL);
 
@@ -441,22 +459,35 @@ module cx_sdram_bridge #(
     if (word_complete) word_queue[word_tail] <= {half_head[35:32], low_half[35:32], half_head[31:0], low_half[31:0]};
   end
 
-  assign controller_write_valid = (words_held != '0);
+  // Whether a word is at the head in the next cycle, with and without a pop in this one. The controller picks
+  // one with its own pop and registers it, so the pop never travels here and back within a cycle.
+  logic [1:0] words_coming;
+
+  assign words_coming                   = words_held + {1'b0, word_complete};
+  assign controller_write_valid_if_pop  = !sdram_clear && (words_coming >= 2'd2);
+  assign controller_write_valid_if_hold = !sdram_clear && (words_coming != 2'd0);
   assign {controller_write_byte_enable, controller_write_data} = word_queue[word_head];
 
-  // Whole words available, counted from the FIFO, the held half and the queue, and the free read words. Both
-  // are registered, which the controller allows for: it releases a claim or a reservation a cycle after the pop
-  // or push, by which time the registered counts have moved too.
+  // Whole words available, counted from the FIFO, the held half and the queue, and the free read words. The
+  // word count takes two registered steps from one snapshot and the free count one, and the controller releases
+  // a write claim two cycles after its pop and a reservation one cycle after its push, so that each count has
+  // moved by the time its claim goes.
   logic [ADDRESS_WIDTH+1:0] halves_available;
+  logic [ADDRESS_WIDTH+1:0] halves_seen;
+  logic [1:0]               words_seen;
 
   assign halves_available = {1'b0, half_count} + {{(ADDRESS_WIDTH+1){1'b0}}, low_held};
 
   always_ff @(posedge sdram_clk or negedge sdram_reset_n) begin
     if (!sdram_reset_n) begin
+      halves_seen              <= '0;
+      words_seen               <= '0;
       controller_write_count   <= '0;
       controller_response_free <= '0;
     end else begin
-      controller_write_count   <= halves_available[ADDRESS_WIDTH+1:1] + {{(ADDRESS_WIDTH-1){1'b0}}, words_held};
+      halves_seen              <= halves_available;
+      words_seen               <= words_held;
+      controller_write_count   <= halves_seen[ADDRESS_WIDTH+1:1] + {{(ADDRESS_WIDTH-1){1'b0}}, words_seen};
       controller_response_free <= response_free;
     end
   end

@@ -39,7 +39,8 @@ module cx_sdram_ctrl #(
   input  logic [ID_WIDTH-1:0]      command_id,
 
   // write data, eight words a line
-  input  logic                     write_valid,
+  input  logic                     write_valid_if_pop,
+  input  logic                     write_valid_if_hold,
   output logic                     write_pop,
   input  logic [63:0]              write_data,
   input  logic [7:0]               write_byte_enable,
@@ -77,6 +78,25 @@ module cx_sdram_ctrl #(
 );
 
   import cx_secded72_pkg::*;
+
+  // The package's encode is written as a chain, which synthesis keeps as up to ten levels of LUTs. Reduction
+  // XORs over the code's columns give the same bits as balanced trees. Where the encoder has a stage of its own,
+  // it is split into the check bits of each 16-bit quarter, registered, and their XOR.
+  function automatic logic [7:0] check_bits(input logic [63:0] data);
+    logic [63:0] mask;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 64; i++) mask[i] = COLUMN[i][k];
+      check_bits[k] = ^(data & mask);
+    end
+  endfunction
+
+  function automatic logic [3:0][7:0] check_quarters(input logic [63:0] data);
+    for (int q = 0; q < 4; q++) check_quarters[q] = check_bits({48'd0, data[16*q +: 16]} << (16 * q));
+  endfunction
+
+  function automatic logic [7:0] check_of_quarters(input logic [3:0][7:0] quarters);
+    return quarters[0] ^ quarters[1] ^ quarters[2] ^ quarters[3];
+  endfunction
 
   // The issue decision signals carry keep: left to itself, logic optimization folds them into every consumer and
   // the cones grow to eight levels, which cost about 25 MHz at the one-third-faster target.
@@ -253,7 +273,6 @@ module cx_sdram_ctrl #(
   logic                next_active;
 
   logic                cur_valid;
-  kind_t               cur_kind;
   logic [1:0]          cur_bank;
   logic [12:0]         cur_row;
   logic [8:0]          cur_column;
@@ -265,6 +284,10 @@ module cx_sdram_ctrl #(
   logic                cur_last;
   logic                cur_steal_window;
   logic                cur_is_write;
+  logic                cur_is_read;
+  logic                cur_is_partial;
+  logic                next_is_write;
+  logic                next_reading;
   logic                read_then_write;
 
   // tRCD travels with the operation that opened the row, so the column decision reads one flag
@@ -279,11 +302,11 @@ module cx_sdram_ctrl #(
 
   // bank and bus timing
   logic [3:0]                 bank_open;
-  logic [WAIT_WIDTH-1:0]      bank_act_wait [4];
+  logic [WAIT_WIDTH-1:0]      bank_cycle_wait [4];
+  logic [WAIT_WIDTH-1:0]      bank_precharge_wait [4];
   logic [WAIT_WIDTH-1:0]      rrd_wait;
   logic [WAIT_WIDTH-1:0]      global_wait;
   logic [WAIT_WIDTH-1:0]      turnaround_wait;
-  logic [3:0]                 bank_act_ready;
   logic                       global_ready;
   logic                       turnaround_ready;
   logic                       refresh_pending;
@@ -302,7 +325,7 @@ module cx_sdram_ctrl #(
   (* keep *) logic can_act_cur;
   logic act_next_allowed;
   logic act_cur_allowed;
-  (* keep *) logic act_events;
+  logic act_events;
   logic refresh_coming;
 
   // column of the current operation, with its position kept as flags
@@ -311,6 +334,7 @@ module cx_sdram_ctrl #(
   logic        steal_window;
   logic [4:0]  column_offset;
   logic [7:0]  merge_ready;
+  logic        write_valid;
   (* keep *) logic write_column_ok;
   (* keep *) logic column_ready;
 
@@ -330,28 +354,38 @@ module cx_sdram_ctrl #(
 
   // Open the next row by taking a column slot only when waiting longer would delay the next command; a
   // read followed by a write always leaves free slots in the bus turnaround.
-  (* keep *) logic steal;
+  // Whether a ready column would be stolen depends on flops alone, so each decision below is one LUT after
+  // column_ready.
+  logic steal_ok;
+  logic steal;
   (* keep *) logic act_next;
   (* keep *) logic act_cur;
   (* keep *) logic column_issue;
 
-  assign read_then_write = (cur_kind == KIND_READ) && (next_kind == KIND_WRITE);
-  assign steal           = column_ready && can_act_next && steal_window && !read_then_write;
+  assign read_then_write = cur_is_read && next_is_write;
+  assign steal_ok        = can_act_next && steal_window && !read_then_write;
+  assign steal           = column_ready && steal_ok;
   assign act_cur         = can_act_cur;
-  assign column_issue    = column_ready && !steal;
+  assign column_issue    = column_ready && !steal_ok;
   assign act_next        = can_act_next && (steal || (!column_ready && !act_cur));
 
   // poison and drop operations need no SDRAM command
-  logic [2:0] side_count;
+  logic [3:0] side_count;
+  logic       cur_is_poison;
+  logic       cur_is_drop;
   (* keep *) logic return_busy;
   (* keep *) logic poison_push;
   (* keep *) logic drop_pop;
 
-  assign poison_push = cur_valid && cur_kind == KIND_POISON && !return_busy;
-  assign drop_pop    = cur_valid && cur_kind == KIND_DROP && write_valid;
+  assign poison_push = cur_valid && cur_is_poison && !side_count[3] && !return_busy;
+  assign drop_pop    = cur_valid && cur_is_drop && !side_count[3] && write_valid;
 
-  assign cur_finishing = (column_ready && column_is_last) ||
-                         ((poison_push || drop_pop) && side_count == 3'd7);
+  // The slot is released from flags alone, so the next command's choice never waits for this cycle's column
+  // decision. cur_last is set only by the column before the last, and the last column always issues in the next
+  // cycle: its operation is open and past tRCD, the turnaround cannot restart within one operation, it needs no
+  // write word and it is outside the steal window. A poison or drop operation ends one cycle after its eighth
+  // word, which costs nothing on the SDRAM.
+  assign cur_finishing = cur_valid && (cur_last || side_count[3]);
 
   // Position after this column, from compares and increments only. The steal window never includes the last
   // column, so that the end of an operation does not wait for the activation logic. Reads go 16, 17, 0 .. 15 and
@@ -362,16 +396,14 @@ module cx_sdram_ctrl #(
   logic       last_after;
   logic       steal_after;
   logic       to_first_column;
-  logic       next_reading;
 
   assign index_after     = (cur_index == 5'd17) ? 5'd0 : cur_index + 1'b1;
   assign phase_after     = cur_write_phase || (cur_index == 5'd17);
-  assign reading_after   = (cur_kind == KIND_READ) || (cur_kind == KIND_PARTIAL && !phase_after);
-  assign last_after      = (cur_index == 5'd16) && (cur_kind != KIND_PARTIAL || cur_write_phase);
+  assign reading_after   = cur_is_read || (cur_is_partial && !phase_after);
+  assign last_after      = (cur_index == 5'd16) && (!cur_is_partial || cur_write_phase);
   assign steal_after     = (cur_index >= 5'(17 - STEAL_COLUMNS)) && (cur_index <= 5'd15) &&
-                           !(cur_kind == KIND_PARTIAL && !cur_write_phase);
+                           !(cur_is_partial && !cur_write_phase);
   assign to_first_column = cur_reading && (cur_index == 5'd1 || cur_index == 5'd17);
-  assign next_reading    = (next_kind == KIND_READ) || (next_kind == KIND_PARTIAL);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -453,19 +485,24 @@ module cx_sdram_ctrl #(
     if (next_take) begin
       next_kind     <= entry_kind;
       next_is_sdram <= (entry_kind == KIND_READ || entry_kind == KIND_WRITE || entry_kind == KIND_PARTIAL);
+      next_is_write <= (entry_kind == KIND_WRITE);
+      next_reading  <= (entry_kind == KIND_READ || entry_kind == KIND_PARTIAL);
       next_bank     <= map_bank;
       next_row      <= map_row;
       next_column   <= map_column;
       next_id       <= map_id;
     end
     if (next_moving) begin
-      cur_kind     <= next_kind;
-      cur_is_sdram <= next_is_sdram;
-      cur_is_write <= (next_kind == KIND_WRITE);
-      cur_bank     <= next_bank;
-      cur_row      <= next_row;
-      cur_column   <= next_column;
-      cur_id       <= next_id;
+      cur_is_sdram   <= next_is_sdram;
+      cur_is_poison  <= (next_kind == KIND_POISON);
+      cur_is_drop    <= (next_kind == KIND_DROP);
+      cur_is_write   <= (next_kind == KIND_WRITE);
+      cur_is_read    <= (next_kind == KIND_READ);
+      cur_is_partial <= (next_kind == KIND_PARTIAL);
+      cur_bank       <= next_bank;
+      cur_row        <= next_row;
+      cur_column     <= next_column;
+      cur_id         <= next_id;
     end
   end
 
@@ -473,13 +510,35 @@ module cx_sdram_ctrl #(
   // initialization and refresh
   logic [POWER_WIDTH-1:0]   power_timer;
   logic [REFRESH_WIDTH-1:0] refresh_timer;
+  logic                     power_done;
+  logic                     restart_pending;
+  logic                     refresh_due;
   logic [3:0]               init_refreshes_left;
-  (* keep *) logic banks_quiet;
+  logic                     banks_quiet;
+  (* keep *) logic          act_any;
+  (* keep *) logic          last_issue;
+  logic                     mode_issue;
+  logic                     precharge_issue;
+  logic                     refresh_any;
   logic                     init_command;
   logic [3:0]               init_code;
   (* keep *) logic refresh_issue;
 
-  assign banks_quiet = (bank_open == '0) && global_ready && (bank_act_ready == 4'hF);
+  // Registered from the values that the ready flags take next, with every command that could end the quiet
+  // excluded, so it equals the quiet of the banks in the cycle it is used.
+  logic [3:0] banks_counted_out;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      banks_counted_out[b] = (bank_cycle_wait[b] <= 1) && (bank_precharge_wait[b] <= 1);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) banks_quiet <= 1'b0;
+    else banks_quiet <= (bank_open == '0) && (banks_counted_out == 4'hF) && (global_wait <= 1) &&
+                        !act_any && !last_issue && !refresh_any && !precharge_issue && !mode_issue;
+  end
 
   assign refresh_issue = running && refresh_pending && banks_quiet &&
                          !(cur_valid && cur_active) && !(next_valid && next_active);
@@ -488,7 +547,7 @@ module cx_sdram_ctrl #(
     init_command = 1'b0;
     init_code    = COMMAND_NOP;
     case (state)
-      STATE_PRECHARGE: if (power_timer == '0 && banks_quiet) begin
+      STATE_PRECHARGE: if (power_done && banks_quiet) begin
         init_command = 1'b1;
         init_code    = COMMAND_PRECHARGE;
       end
@@ -509,14 +568,19 @@ module cx_sdram_ctrl #(
       state               <= STATE_POWER_UP;
       running             <= 1'b0;
       power_timer         <= POWER_WIDTH'(POWER_UP_CYCLES);
+      power_done          <= (POWER_UP_CYCLES == 0);
       refresh_timer       <= REFRESH_WIDTH'(REFRESH_CYCLES);
+      refresh_due         <= 1'b0;
       refresh_pending     <= 1'b0;
+      restart_pending     <= 1'b0;
       init_refreshes_left <= 4'(INIT_REFRESHES);
     end else begin
+      // each flag is set in the cycle in which its counter reads zero, so no decision compares a whole counter
       if (power_timer != '0) power_timer <= power_timer - 1'b1;
+      power_done <= (power_timer <= 1);
 
       case (state)
-        STATE_POWER_UP: if (power_timer == '0) state <= STATE_PRECHARGE;
+        STATE_POWER_UP: if (power_done) state <= STATE_PRECHARGE;
         STATE_PRECHARGE: if (init_command) begin
           state               <= STATE_REFRESH;
           init_refreshes_left <= 4'(INIT_REFRESHES);
@@ -529,19 +593,28 @@ module cx_sdram_ctrl #(
           state           <= STATE_RUN;
           running         <= 1'b1;
           refresh_timer   <= REFRESH_WIDTH'(REFRESH_CYCLES);
+          refresh_due     <= 1'b0;
           refresh_pending <= 1'b0;
         end
         default: begin
-          // the bridge restarts us only when every command has finished
-          if (restart && idle) begin
-            state   <= STATE_PRECHARGE;
-            running <= 1'b0;
+          // The bridge restarts us only when every command has finished. The request is held until the late idle
+          // flag agrees.
+          if (restart) restart_pending <= 1'b1;
+          if (restart_pending && idle) begin
+            state           <= STATE_PRECHARGE;
+            running         <= 1'b0;
+            restart_pending <= 1'b0;
           end else begin
-            if (refresh_timer != '0) refresh_timer <= refresh_timer - 1'b1;
-            else refresh_pending <= 1'b1;
+            if (refresh_timer != '0) begin
+              refresh_timer <= refresh_timer - 1'b1;
+              refresh_due   <= (refresh_timer == 1);
+            end else begin
+              refresh_pending <= 1'b1;
+            end
             if (refresh_issue) begin
               refresh_pending <= 1'b0;
               refresh_timer   <= REFRESH_WIDTH'(REFRESH_CYCLES);
+              refresh_due     <= 1'b0;
             end
           end
         end
@@ -557,22 +630,23 @@ module cx_sdram_ctrl #(
     return (value == '0) ? '0 : value - 1'b1;
   endfunction
 
-  function automatic logic [WAIT_WIDTH-1:0] at_least(input logic [WAIT_WIDTH-1:0] value, input int cycles);
-    logic [WAIT_WIDTH-1:0] wanted;
-    wanted = WAIT_WIDTH'(cycles);
-    return (value > wanted) ? value : wanted;
-  endfunction
+  assign act_any         = act_cur || (can_act_next && (steal_ok || !column_ready));
 
-  logic [1:0] act_bank;
-  (* keep *) logic act_any;
-  (* keep *) logic last_issue;
-  logic       mode_issue;
-  logic       precharge_issue;
-  logic       refresh_any;
+  // activation per bank, one LUT after column_ready: a ready column means a steal, otherwise the current row
+  // goes first
+  logic [3:0] act_on_bank;
+  logic [3:0] act_if_ready;
+  logic [3:0] act_if_waiting;
 
-  assign act_bank        = act_next ? next_bank : cur_bank;
-  assign act_any         = act_next || act_cur;
-  assign last_issue      = column_issue && column_is_last;
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      act_if_ready[b]   = (can_act_cur && cur_bank == 2'(b)) || (steal_ok && next_bank == 2'(b));
+      act_if_waiting[b] = can_act_cur ? (cur_bank == 2'(b)) : (can_act_next && next_bank == 2'(b));
+      act_on_bank[b]    = column_ready ? act_if_ready[b] : act_if_waiting[b];
+    end
+  end
+
+  assign last_issue      = cur_valid && cur_last;
   assign precharge_issue = init_command && init_code == COMMAND_PRECHARGE;
   assign refresh_any     = (init_command && init_code == COMMAND_REFRESH) || refresh_issue;
   assign mode_issue      = init_command && init_code == COMMAND_MODE;
@@ -587,9 +661,9 @@ module cx_sdram_ctrl #(
       turnaround_wait  <= '0;
       global_ready     <= 1'b1;
       turnaround_ready <= 1'b1;
-      bank_act_ready   <= '1;
       for (int b = 0; b < 4; b++) begin
-        bank_act_wait[b] <= '0;
+        bank_cycle_wait[b]     <= '0;
+        bank_precharge_wait[b] <= '0;
       end
     end else begin
       if (act_any) rrd_wait <= WAIT_WIDTH'(RRD_CYCLES - 1);
@@ -617,22 +691,22 @@ module cx_sdram_ctrl #(
         turnaround_ready <= (turnaround_wait <= 1);
       end
 
+      // A bank may be activated again when both tRC from its activation and its precharge have run out. The
+      // precharge counter is loaded from flags alone, so only the activation reaches the counters late.
       for (int b = 0; b < 4; b++) begin
-        if (act_any && act_bank == 2'(b)) begin
-          bank_open[b]      <= 1'b1;
-          bank_act_wait[b]  <= WAIT_WIDTH'(RC_CYCLES - 1);
-          bank_act_ready[b] <= 1'b0;
+        if (act_on_bank[b]) begin
+          bank_open[b]       <= 1'b1;
+          bank_cycle_wait[b] <= WAIT_WIDTH'(RC_CYCLES - 1);
         end else begin
-          // auto precharge starts one cycle after a read, tWR after a write
-          if (last_issue && cur_bank == 2'(b)) begin
-            bank_open[b]      <= 1'b0;
-            bank_act_wait[b]  <= column_is_read ? at_least(count_down(bank_act_wait[b]), RP_CYCLES) :
-                                                  at_least(count_down(bank_act_wait[b]), WR_CYCLES + RP_CYCLES - 1);
-            bank_act_ready[b] <= 1'b0;
-          end else begin
-            bank_act_wait[b]  <= count_down(bank_act_wait[b]);
-            bank_act_ready[b] <= (bank_act_wait[b] <= 1);
-          end
+          bank_cycle_wait[b] <= count_down(bank_cycle_wait[b]);
+        end
+
+        // auto precharge starts one cycle after a read, tWR after a write
+        if (last_issue && cur_bank == 2'(b)) begin
+          bank_open[b]           <= 1'b0;
+          bank_precharge_wait[b] <= column_is_read ? WAIT_WIDTH'(RP_CYCLES) : WAIT_WIDTH'(WR_CYCLES + RP_CYCLES - 1);
+        end else begin
+          bank_precharge_wait[b] <= count_down(bank_precharge_wait[b]);
         end
       end
     end
@@ -640,7 +714,7 @@ module cx_sdram_ctrl #(
 
   // ------------------------------------------------------------------------------------------------
   // activation permissions for the next cycle
-  assign refresh_coming = refresh_pending || (refresh_timer == '0);
+  assign refresh_coming = refresh_pending || refresh_due;
   assign act_events     = act_any || next_take || next_moving || cur_finishing || refresh_issue || init_command;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -648,19 +722,22 @@ module cx_sdram_ctrl #(
       act_next_allowed <= 1'b0;
       act_cur_allowed  <= 1'b0;
     end else begin
-      act_next_allowed <= !act_events && next_sdram && !next_active && !refresh_coming &&
-                          !bank_open[next_bank] && (bank_act_wait[next_bank] <= 1) &&
+      act_next_allowed <= running && !act_events && next_sdram && !next_active && !refresh_coming &&
+                          !bank_open[next_bank] && (bank_cycle_wait[next_bank] <= 1) &&
+                          (bank_precharge_wait[next_bank] <= 1) &&
                           (rrd_wait <= 1) && (global_wait <= 1) && !(cur_sdram && cur_bank == next_bank);
       // A pending refresh stops new activations, except the current one when the next is already open;
       // otherwise the open next row could never drain and the refresh would wait for ever.
-      act_cur_allowed  <= !act_events && cur_sdram && !cur_active && (!refresh_coming || next_active) &&
-                          !bank_open[cur_bank] && (bank_act_wait[cur_bank] <= 1) &&
+      act_cur_allowed  <= running && !act_events && cur_sdram && !cur_active && (!refresh_coming || next_active) &&
+                          !bank_open[cur_bank] && (bank_cycle_wait[cur_bank] <= 1) &&
+                          (bank_precharge_wait[cur_bank] <= 1) &&
                           (rrd_wait <= 1) && (global_wait <= 1);
     end
   end
 
-  assign can_act_next = running && act_next_allowed;
-  assign can_act_cur  = running && act_cur_allowed;
+  // A restart waits for both slots to empty, so a permission never outlives running.
+  assign can_act_next = act_next_allowed;
+  assign can_act_cur  = act_cur_allowed;
 
   // ------------------------------------------------------------------------------------------------
   // write data for the pins
@@ -669,14 +746,14 @@ module cx_sdram_ctrl #(
   logic [31:0]      column_data;
   logic             merge_pop;
   logic             encode_valid;
-  logic [63:0]      encode_data;
+  logic [3:0][7:0]  encode_quarters;
   logic             encode_poison;
   logic [2:0]       encode_word;
 
   always_comb begin
     if (cur_index >= 5'd16) begin
       column_data = cur_index[0] ? check_bytes[7:4] : check_bytes[3:0];
-    end else if (cur_kind == KIND_WRITE) begin
+    end else if (cur_is_write) begin
       column_data = cur_index[0] ? write_data[63:32] : write_data[31:0];
     end else begin
       column_data = cur_index[0] ? merge_data[cur_index[3:1]][63:32] : merge_data[cur_index[3:1]][31:0];
@@ -689,25 +766,27 @@ module cx_sdram_ctrl #(
   logic [1:0] command_bank;
   logic [12:0] command_address;
 
+  // Bank and address matter only with a command, so they are chosen without the column decision. The bank
+  // must be zero for a mode load.
   always_comb begin
-    command_code    = COMMAND_NOP;
-    command_bank    = '0;
-    command_address = '0;
-    if (init_command) begin
-      command_code    = init_code;
+    command_code = COMMAND_NOP;
+    if (init_command) command_code = init_code;
+    else if (refresh_issue) command_code = COMMAND_REFRESH;
+    else if (act_next || act_cur) command_code = COMMAND_ACTIVE;
+    else if (column_issue) command_code = column_is_read ? COMMAND_READ : COMMAND_WRITE;
+  end
+
+  always_comb begin
+    if (!running) begin
+      command_bank    = '0;
       command_address = (init_code == COMMAND_MODE) ? MODE_VALUE : 13'h0400;
-    end else if (refresh_issue) begin
-      command_code = COMMAND_REFRESH;
     end else if (act_next) begin
-      command_code    = COMMAND_ACTIVE;
       command_bank    = next_bank;
       command_address = next_row;
     end else if (act_cur) begin
-      command_code    = COMMAND_ACTIVE;
       command_bank    = cur_bank;
       command_address = cur_row;
-    end else if (column_issue) begin
-      command_code    = column_is_read ? COMMAND_READ : COMMAND_WRITE;
+    end else begin
       command_bank    = cur_bank;
       command_address = {2'b00, column_is_last, 1'b0, column_address};
     end
@@ -737,25 +816,48 @@ module cx_sdram_ctrl #(
   end
 
   // encode full-write words as they pass
-  assign write_pop = (column_issue && cur_kind == KIND_WRITE && cur_index < 5'd16 && cur_index[0]) ||
+  assign write_pop = (column_issue && cur_is_write && !cur_index[4] && cur_index[0]) ||
                      drop_pop || merge_pop;
 
-  // The word stays at the FIFO head until its second column pops it, so we encode it in the cycle after its
-  // first column and keep the issue decision off the encoder path.
-  logic       head_encode;
-  logic [2:0] head_word;
+  // a word at the bridge's head, registered here from the bridge's two answers
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) write_valid <= 1'b0;
+    else write_valid <= write_pop ? write_valid_if_pop : write_valid_if_hold;
+  end
+
+  // The word stays at the FIFO head until its second column pops it. We copy the head every cycle, take the
+  // check bits of its quarters in the next and combine them in the one after, so neither the issue decision nor
+  // the bridge's word select reaches the encoder. The last word's check byte is then written just in time for
+  // column 17, two cycles after its first column.
+  logic            head_capture;
+  logic            head_encode;
+  logic [2:0]      head_word;
+  logic [2:0]      head_encode_word;
+  logic [63:0]     head_data;
+  logic [3:0][7:0] head_quarters;
 
   always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) head_encode <= 1'b0;
-    else head_encode <= column_issue && cur_kind == KIND_WRITE && !cur_index[4] && !cur_index[0];
+    if (!reset_n) begin
+      head_capture <= 1'b0;
+      head_encode  <= 1'b0;
+    end else begin
+      head_capture <= column_issue && cur_is_write && !cur_index[4] && !cur_index[0];
+      head_encode  <= head_capture;
+    end
   end
 
   always_ff @(posedge clock) begin
-    head_word <= cur_index[3:1];
+    head_word     <= cur_index[3:1];
+    head_data     <= write_data;
+    head_quarters <= check_quarters(head_data);
+    if (head_capture) head_encode_word <= head_word;
+  end
+
+  always_ff @(posedge clock) begin
     if (head_encode) begin
-      check_bytes[head_word] <= encode(write_data);
+      check_bytes[head_encode_word] <= check_of_quarters(head_quarters);
     end else if (encode_valid) begin
-      check_bytes[encode_word] <= encode(encode_data) ^ (encode_poison ? POISON_PATTERN : 8'h00);
+      check_bytes[encode_word] <= check_of_quarters(encode_quarters) ^ (encode_poison ? POISON_PATTERN : 8'h00);
     end
   end
 
@@ -774,7 +876,7 @@ module cx_sdram_ctrl #(
   logic [31:0] dq_captured;
 
   assign tag_in.valid   = column_issue && column_is_read;
-  assign tag_in.partial = (cur_kind == KIND_PARTIAL);
+  assign tag_in.partial = cur_is_partial;
   assign tag_in.offset  = column_offset;
   assign tag_in.id      = cur_id;
   assign tag_out        = tag_pipe[CAPTURE_DELAY];
@@ -796,7 +898,8 @@ module cx_sdram_ctrl #(
   logic [31:0]         low_half;
   logic                word_valid;
   logic [63:0]         word_data;
-  logic [7:0]          word_check;
+  logic [7:0]          word_syndrome_low;
+  logic [7:0]          word_syndrome_high;
   logic [2:0]          word_index;
   logic                word_partial;
   logic [ID_WIDTH-1:0] word_id;
@@ -815,18 +918,18 @@ module cx_sdram_ctrl #(
       if (tag_out.offset == 5'd17) check_high <= dq_captured;
       if (tag_out.offset < 5'd16 && !tag_out.offset[0]) low_half <= dq_captured;
     end
-    word_data    <= {dq_captured, low_half};
-    word_check   <= check_pair[tag_out.offset[3:1] * 8 +: 8];
-    word_index   <= tag_out.offset[3:1];
-    word_partial <= tag_out.partial;
-    word_id      <= tag_out.id;
+    word_data          <= {dq_captured, low_half};
+    word_syndrome_low  <= check_bits({32'd0, low_half}) ^ check_pair[tag_out.offset[3:1] * 8 +: 8];
+    word_syndrome_high <= check_bits({dq_captured, 32'd0});
+    word_index         <= tag_out.offset[3:1];
+    word_partial       <= tag_out.partial;
+    word_id            <= tag_out.id;
   end
 
-  // syndrome in two halves, so that neither stage has more than three levels of logic
+  // The syndrome is taken in halves as the word is assembled, so each stage here stays short even when synthesis
+  // trades depth for area in the XOR trees.
   logic                syndrome_valid;
   logic [63:0]         syndrome_data;
-  logic [7:0]          syndrome_low;
-  logic [7:0]          syndrome_high;
   logic [7:0]          syndrome_value;
   logic [2:0]          syndrome_index;
   logic                syndrome_partial;
@@ -839,14 +942,11 @@ module cx_sdram_ctrl #(
 
   always_ff @(posedge clock) begin
     syndrome_data    <= word_data;
-    syndrome_low     <= encode({32'd0, word_data[31:0]});
-    syndrome_high    <= encode({word_data[63:32], 32'd0}) ^ word_check;
+    syndrome_value   <= word_syndrome_low ^ word_syndrome_high;
     syndrome_index   <= word_index;
     syndrome_partial <= word_partial;
     syndrome_id      <= word_id;
   end
-
-  assign syndrome_value = syndrome_low ^ syndrome_high;
 
   // correction
   logic                fixed_valid;
@@ -892,10 +992,17 @@ module cx_sdram_ctrl #(
     merge_index  <= fixed_index;
   end
 
-  assign encode_valid  = merge_valid;
-  assign encode_data   = merge_word;
-  assign encode_poison = merge_poison;
-  assign encode_word   = merge_index;
+  // the check byte of a merged word follows a cycle later, well before the partial write's check columns
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) encode_valid <= 1'b0;
+    else encode_valid <= merge_valid;
+  end
+
+  always_ff @(posedge clock) begin
+    encode_quarters <= check_quarters(merge_word);
+    encode_poison   <= merge_poison;
+    encode_word     <= merge_index;
+  end
 
   always_ff @(posedge clock) begin
     if (merge_valid) merge_data[merge_index] <= merge_word;
@@ -907,8 +1014,15 @@ module cx_sdram_ctrl #(
     if (!reset_n) begin
       merge_ready <= '0;
     end else begin
-      if (column_issue && cur_kind == KIND_PARTIAL && !cur_write_phase && cur_index == '0) merge_ready <= '0;
-      else if (merge_valid) merge_ready[merge_index] <= 1'b1;
+      if (column_issue && cur_is_partial && !cur_write_phase && cur_index == '0) merge_ready <= '0;
+      else if (encode_valid) merge_ready[encode_word] <= 1'b1;
+    end
+  end
+
+  // the slot release above relies on this
+  always_ff @(posedge clock) begin
+    if (cur_valid && cur_last && !column_issue) begin
+      $error("last column of the current operation did not issue");
     end
   end
 `endif
@@ -917,7 +1031,8 @@ module cx_sdram_ctrl #(
   logic return_busy_next;
 
   always_comb begin
-    return_busy_next = tag_in.valid || word_valid || syndrome_valid || fixed_valid || merge_valid || response_valid;
+    return_busy_next = tag_in.valid || word_valid || syndrome_valid || fixed_valid || merge_valid || encode_valid ||
+                       response_valid;
     for (int i = 0; i < CAPTURE_DELAY; i++) return_busy_next |= tag_pipe[i].valid;
   end
 
@@ -940,25 +1055,33 @@ module cx_sdram_ctrl #(
     response_poison <= poison_push || fixed_uncorrectable;
   end
 
-  // claims and reservations, released a cycle after the pop or push, which only makes the entry check stricter
+  // claims and reservations, released as late as the bridge's counts see the pop or push
   logic popped;
+  logic popped_late;
   logic pushed;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      claimed  <= '0;
-      reserved <= '0;
-      popped   <= 1'b0;
-      pushed   <= 1'b0;
+      claimed     <= '0;
+      reserved    <= '0;
+      popped      <= 1'b0;
+      popped_late <= 1'b0;
+      pushed      <= 1'b0;
     end else begin
-      popped   <= write_pop;
-      pushed   <= response_valid;
-      claimed  <= claimed + ((next_take && entry_needs_data) ? 'd8 : 'd0) - {{COUNT_WIDTH{1'b0}}, popped};
-      reserved <= reserved + ((next_take && !entry_needs_data) ? 'd8 : 'd0) - {{COUNT_WIDTH{1'b0}}, pushed};
+      popped      <= write_pop;
+      popped_late <= popped;
+      pushed      <= response_valid;
+      claimed     <= claimed + ((next_take && entry_needs_data) ? 'd8 : 'd0) - {{COUNT_WIDTH{1'b0}}, popped_late};
+      reserved    <= reserved + ((next_take && !entry_needs_data) ? 'd8 : 'd0) - {{COUNT_WIDTH{1'b0}}, pushed};
     end
   end
 
-  assign idle = !map_busy && !next_valid && !cur_valid && !return_busy;
+  // Registered with the command taken this cycle excluded: an idle controller starts work only through a new
+  // command, so the flag is late but never wrong.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) idle <= 1'b0;
+    else idle <= !map_busy && !next_valid && !cur_valid && !return_busy && !(command_valid && command_ready);
+  end
 
   // ------------------------------------------------------------------------------------------------
   // counters

@@ -1,9 +1,10 @@
-# SDRAM unit tests: make -C tb/sdram [secded|map|fifo|unit|throughput|fails|ooc]
+# SDRAM unit tests: make -C tb/sdram [secded|map|fifo|unit|throughput|fails|ooc|ooc-subsystem]
 
 ROOT     := $(abspath ../..)
-BUILD    := $(ROOT)/build/sdram
+BUILD    ?= $(ROOT)/build/sdram
+JOBS     ?= 4
 CELLS    := $(ROOT)/rtl/cells/cx_sync.sv $(ROOT)/rtl/cells/cx_reset_sync.sv $(ROOT)/rtl/cells/cx_sram_2p_2clk.sv
-VERILATE := verilator --binary --timing --timescale 1ns/1ps -j 8 -Wno-fatal -Wno-lint -Wno-style
+VERILATE := verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
 
 CODES := $(ROOT)/rtl/core/cx_secded72.sv $(ROOT)/rtl/core/cx_secded36.sv
 RTL   := $(ROOT)/rtl/core/cx_secded72.sv $(ROOT)/rtl/sdram/cx_sdram_map.sv $(ROOT)/rtl/sdram/cx_sdram_fifo.sv \
@@ -11,7 +12,7 @@ RTL   := $(ROOT)/rtl/core/cx_secded72.sv $(ROOT)/rtl/sdram/cx_sdram_map.sv $(ROO
 
 SEED ?= 1
 
-.PHONY: all secded map fifo unit throughput fails ooc
+.PHONY: all secded map fifo unit throughput fails ooc ooc-subsystem
 
 all: secded map fifo unit throughput
 
@@ -46,9 +47,16 @@ secded: $(BUILD)/secded/tb_secded
 map: $(BUILD)/map/tb_sdram_map
 	$(BUILD)/map/tb_sdram_map
 
-fifo: $(BUILD)/fifo/fast_to_slow/tb $(BUILD)/fifo/slow_to_fast/tb
+# the bridge's command and write-data FIFOs, read on sdram_clk through the block RAM's output register
+$(BUILD)/fifo/slow_to_fast_registered/tb: $(FIFO_SOURCES)
+	mkdir -p $(dir $@)
+	$(VERILATE) -GREAD_STEP=3 -GWRITE_HALF_NS=10.0 -GREAD_HALF_NS=4.0 -GREAD_REGISTER=1 --top-module tb_sdram_fifo \
+	  -Mdir $(BUILD)/fifo/slow_to_fast_registered -o tb $^
+
+fifo: $(BUILD)/fifo/fast_to_slow/tb $(BUILD)/fifo/slow_to_fast/tb $(BUILD)/fifo/slow_to_fast_registered/tb
 	$(BUILD)/fifo/fast_to_slow/tb +seed=$(SEED) +verilator+seed+$(SEED)
 	$(BUILD)/fifo/slow_to_fast/tb +seed=$(SEED) +verilator+seed+$(SEED)
+	$(BUILD)/fifo/slow_to_fast_registered/tb +seed=$(SEED) +verilator+seed+$(SEED)
 
 # A whole run simulates about 2 ms, so a hang is declared after ten times that rather than the bench's 200 ms
 unit: $(BUILD)/unit/tb_sdram
@@ -61,11 +69,17 @@ throughput: $(BUILD)/unit/tb_sdram
 	$(BUILD)/unit/tb_sdram +test=throughput +share=50 +operations=40000 +seed=$(SEED)
 
 fails:
-	./check_fails.sh
+	BUILD=$(BUILD) JOBS=$(JOBS) ./check_fails.sh
 
+# the controller alone, synthesized as the top-level flow does
 ooc:
 	mkdir -p $(BUILD)/ooc
-	yosys -q -l $(BUILD)/ooc/yosys.log -p "read_slang $(ROOT)/rtl/core/cx_secded72.sv $(ROOT)/rtl/sdram/cx_sdram_map.sv \
-	  $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv --top cx_sdram_ctrl; synth_ecp5 -top cx_sdram_ctrl -json $(BUILD)/ooc/ctrl.json"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 167 --seed 1 \
-	  --json $(BUILD)/ooc/ctrl.json --report $(BUILD)/ooc/report.json -l $(BUILD)/ooc/nextpnr.log
+	yosys -q -l $(BUILD)/ooc/yosys.log -p "read_slang -DSYNTHESIS $(ROOT)/rtl/core/cx_secded72.sv \
+	  $(ROOT)/rtl/sdram/cx_sdram_map.sv $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv --top cx_sdram_ctrl; \
+	  synth_ecp5 -nowidelut -top cx_sdram_ctrl -json $(BUILD)/ooc/ctrl.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 167 --seed $(SEED) \
+	  --json $(BUILD)/ooc/ctrl.json --report $(BUILD)/ooc/report_seed$(SEED).json -l $(BUILD)/ooc/nextpnr_seed$(SEED).log
+
+# bridge and controller together, three seeds
+ooc-subsystem:
+	BUILD=$(BUILD)/ooc_subsystem ./ooc_subsystem.sh

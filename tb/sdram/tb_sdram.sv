@@ -412,7 +412,7 @@ module tb_sdram #(
     end
     if (dut.command_ready) check(dut.initialized, "controller took a command before initialization");
     // a partial write column never goes out before its merged word
-    if (dut.u_controller.column_issue && dut.u_controller.cur_kind == 2 && dut.u_controller.cur_write_phase) begin
+    if (dut.u_controller.column_issue && dut.u_controller.cur_is_partial && dut.u_controller.cur_write_phase) begin
       int index;
       index = dut.u_controller.cur_index;
       if (index < 16) check(dut.u_controller.merge_ready[index / 2], $sformatf("partial write column %0d before its merge", index));
@@ -447,7 +447,7 @@ module tb_sdram #(
       if (dut.u_controller.next_valid && dut.u_controller.next_kind == 0 && dut.u_controller.next_active) begin
         stage_hits[3]++; any = 1'b1;
       end
-      if (dut.u_controller.cur_valid && dut.u_controller.cur_kind == 0) begin stage_hits[4]++; any = 1'b1; end
+      if (dut.u_controller.cur_valid && dut.u_controller.cur_is_read) begin stage_hits[4]++; any = 1'b1; end
       if ((dut.u_controller.tag_out.valid && !dut.u_controller.tag_out.partial) ||
           (dut.u_controller.fixed_valid && !dut.u_controller.fixed_partial) ||
           (dut.u_controller.syndrome_valid && !dut.u_controller.syndrome_partial)) begin

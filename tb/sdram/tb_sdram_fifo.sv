@@ -6,6 +6,7 @@ module tb_sdram_fifo #(
   parameter int  WRITE_STEP    = 1,
   parameter int  READ_STEP     = 1,
   parameter int  WRITE_GRANULE = 0,
+  parameter bit  READ_REGISTER = 1'b0,
   parameter real WRITE_HALF_NS = 4.0,
   parameter real READ_HALF_NS  = 10.0
 );
@@ -37,7 +38,8 @@ module tb_sdram_fifo #(
     .ADDRESS_WIDTH (ADDRESS_WIDTH),
     .WRITE_STEP    (WRITE_STEP),
     .READ_STEP     (READ_STEP),
-    .WRITE_GRANULE (WRITE_GRANULE)
+    .WRITE_GRANULE (WRITE_GRANULE),
+    .READ_REGISTER (READ_REGISTER)
   ) dut (
     .write_clock   (write_clock),
     .write_reset_n (write_reset_n),
@@ -82,7 +84,8 @@ module tb_sdram_fifo #(
         end
         received++;
       end
-      if (read_count > (1 << ADDRESS_WIDTH) + 3) begin
+      // the prefetch ring holds two entries more than the memory's read latency beyond the memory itself
+      if (read_count > (1 << ADDRESS_WIDTH) + (READ_REGISTER ? 4 : 3)) begin
         failures++;
         if (failures <= 10) $display("%t FAIL read count %0d beyond the depth", $realtime, read_count);
       end
