@@ -82,6 +82,28 @@ beyond the word hand-over that the link logic assumes. It is 7 UI on the primiti
 testbench runs, and ``cx_top`` sets it as the link's ``IO_LATENCY_UI``. The real cells may differ, so the trim is
 measured again on the first board.
 
+CRC
+~~~
+
+The flit CRC is computed on the link clocks, one 64-bit link word a cycle, which takes about a quarter of the logic
+of a 256-bit step on ``core_clk``. On the receive side it runs on ``rx_sclk`` beside the word assembly, taking the
+data part of each step from the deskewed lanes. The register starts again on each flit's first word, and after
+word 31 it is compared with the residue 0xB798B438. The verdict is held until the next flit's and is loaded into the
+RX crossing register with the flit's core word 7, so it reaches ``core_clk`` by the same phase-locked capture as the
+data, and the flit is marked good or dropped one core cycle after word 7. For the third flit of a superframe the
+crossing load follows the verdict by one link cycle, so the verdict has no room for another register stage.
+
+On the transmit side the CRC runs on ``tx_sclk`` over the words as they are read from the holding registers. We
+keep the register 32 zero bits ahead, for the zero lower half of word 31, so after word 30 its complement is the
+CRC, and it replaces the upper half of word 31 in the line stage. Protocol flits are written to the replay buffer
+from the line stage, CRC included, and a replayed flit's CRC is corrected for its new header. Each holding
+register keeps the index of the core word it was loaded with. A flit whose words were not all read in step with
+the core's words, after a core reset or a grid jump in training, leaves with its CRC complemented so that the
+partner drops it. No flag crosses from ``core_clk`` to ``tx_sclk`` for the CRC.
+
+Each RX lane, the receiver and each TX lane take their own reset synchronizer, and the lane controls are kept as
+copies in every lane, so no reset or enable of the link clocks crosses the die.
+
 Replay and credits
 ~~~~~~~~~~~~~~~~~~
 
