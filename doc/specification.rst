@@ -304,6 +304,17 @@ Trace capture writes 72-bit entries into 8K entries held in 32 block RAMs (2K×9
 The host port has an RGMII MAC, ARP and IPv4 with a static address, and the reliable transport of the interface
 document. Its retransmission buffer holds eight packets of up to 1,024 bytes in four block RAMs.
 
+The host port is pipelined so that out of context it closes 200 MHz on ``eth_clk``, which leaves room for the
+longer routing of the whole device. The frame parser checks the header in three registered stages and takes its
+decisions from comparisons registered a cycle early. The transport registers the parser's packet events on entry
+and chooses a DATA frame a cycle ahead of its start, never in a cycle in which the window can still move, so a DATA
+start and an acknowledgement's release never meet. The trace stream registers the synchronized write pointer and
+clear toggle together on entry, so both reach it one ``eth_clk`` cycle later and the Gray-code crossing is
+unchanged. Seen at the UDP port, an ARP reply leaves one ``eth_clk`` cycle (8 ns) later than it would without
+these stages, a SYN-ACK two cycles later and a register reply three cycles later. A DATA start can wait up to
+three cycles behind an arriving packet, and a resend that falls due in the cycle of a DATA start follows one
+cycle later.
+
 Resets
 ------
 

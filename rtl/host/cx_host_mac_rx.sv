@@ -30,11 +30,11 @@ module cx_host_mac_rx #(
   localparam logic [10:0] MAXIMUM_LENGTH = 11'd1522;
   localparam logic [31:0] CRC_RESIDUE    = 32'hDEBB_20E3;
 
+  // Each bit is its own XOR reduction, so synthesis builds a tree rather than a chain from the top bit
   function automatic logic [GRANULE_WIDTH-1:0] to_binary(input logic [GRANULE_WIDTH-1:0] gray);
     logic [GRANULE_WIDTH-1:0] binary;
-    binary[GRANULE_WIDTH-1] = gray[GRANULE_WIDTH-1];
-    for (int i = GRANULE_WIDTH - 2; i >= 0; i--)
-      binary[i] = binary[i+1] ^ gray[i];
+    for (int i = 0; i < GRANULE_WIDTH; i++)
+      binary[i] = ^(gray >> i);
     return binary;
   endfunction
 
@@ -276,25 +276,37 @@ module cx_host_mac_rx #(
   logic [2:0]               occupancy;
   logic [POINTER_WIDTH-1:0] head_pointer;
 
+  // occupancy counts the queue and the reads in flight together
+
   // The parser can jump to the end of a frame before all of it is published, so the fetch pointer may run ahead
   // of the committed pointer for a while and the distance is taken as signed. It is a cycle old, so the read made
-  // in that cycle is taken off, and nothing is read in the cycle after a jump.
-  logic [POINTER_WIDTH-1:0] unread;
+  // in that cycle is taken off, and nothing is read in the cycle after a jump. A read in the cycle of the jump is
+  // let through to keep the parser's state off the read enable, and it is dropped with the other reads in flight.
+  // The distance is kept only as the three flags that the read needs.
+  logic [POINTER_WIDTH-1:0] distance;
+  logic                     unread_behind;
+  logic                     unread_several;
+  logic                     unread_one;
   logic                     jumped;
   logic                     available;
 
+  assign distance = committed_seen - fetch_pointer;
+
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      unread <= '0;
-      jumped <= 1'b0;
+      unread_behind  <= 1'b0;
+      unread_several <= 1'b0;
+      unread_one     <= 1'b0;
+      jumped         <= 1'b0;
     end else begin
-      unread <= committed_seen - fetch_pointer;
-      jumped <= jump;
+      unread_behind  <= distance[ADDRESS_WIDTH];
+      unread_several <= distance[ADDRESS_WIDTH-1:1] != '0;
+      unread_one     <= distance[0];
+      jumped         <= jump;
     end
 
-  assign available   = !unread[ADDRESS_WIDTH] && (unread[ADDRESS_WIDTH-1:1] != '0 || (unread[0] && !in_flight[0]));
-  assign occupancy   = queue_count + 3'(in_flight[0]) + 3'(in_flight[1]);
-  assign memory_read = !jump && !jumped && available && occupancy < 3'd4;
+  assign available   = !unread_behind && (unread_several || (unread_one && !in_flight[0]));
+  assign memory_read = !jumped && available && !occupancy[2];
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -304,6 +316,7 @@ module cx_host_mac_rx #(
       queue_head    <= '0;
       queue_tail    <= '0;
       queue_count   <= '0;
+      occupancy     <= '0;
     end else if (jump) begin
       fetch_pointer <= jump_pointer;
       head_pointer  <= jump_pointer;
@@ -311,6 +324,7 @@ module cx_host_mac_rx #(
       queue_head    <= '0;
       queue_tail    <= '0;
       queue_count   <= '0;
+      occupancy     <= '0;
     end else begin
       in_flight <= {in_flight[0], memory_read};
       if (memory_read)
@@ -322,6 +336,7 @@ module cx_host_mac_rx #(
         head_pointer <= head_pointer + POINTER_WIDTH'(1);
       end
       queue_count <= queue_count + 3'(in_flight[1]) - 3'(byte_take);
+      occupancy   <= occupancy + 3'(memory_read) - 3'(byte_take);
     end
 
   always_ff @(posedge clock)
@@ -331,6 +346,13 @@ module cx_host_mac_rx #(
   assign byte_valid   = queue_count != 3'd0;
   assign byte_data    = queue[queue_head];
   assign byte_pointer = head_pointer;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  occupancy_counts_queue: assert property (@(posedge clock) disable iff (!reset_n)
+    occupancy == queue_count + 3'(in_flight[0]) + 3'(in_flight[1]));
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // Release publishing
   logic [GRANULE_WIDTH-1:0] read_granule;

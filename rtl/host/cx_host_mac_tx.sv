@@ -1,7 +1,7 @@
 // Frame builder and RGMII transmit on eth_clk
 //
 // Each frame is built from the fields that the transport latched: preamble, header bytes, payload from the
-// retransmission slot, padding to 60 bytes, FCS and inter-frame gap. Frame bytes come through three registered
+// retransmission slot, padding to 60 bytes, FCS and inter-frame gap. Frame bytes come through four registered
 // stages from a byte index that runs ahead of the wire, so no position arithmetic sits in front of the output.
 // Every byte goes out on both clock edges, low nibble first, with TX_CTL high.
 module cx_host_mac_tx #(
@@ -53,6 +53,7 @@ module cx_host_mac_tx #(
   logic [15:0] frame_seq;
   logic [15:0] frame_ack;
   logic [10:0] frame_length;
+  logic [10:0] read_last;
   logic [2:0]  frame_slot;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
@@ -76,6 +77,7 @@ module cx_host_mac_tx #(
       frame_seq     <= transmit_seq;
       frame_ack     <= transmit_ack;
       frame_length  <= transmit_length;
+      read_last     <= transmit_length - 11'd1;
       frame_slot    <= transmit_slot;
       ip_length     <= 16'(transmit_length) + 16'd40;
       udp_length    <= 16'(transmit_length) + 16'd20;
@@ -227,11 +229,13 @@ module cx_host_mac_tx #(
     endcase
   endfunction
 
-  // The byte index runs five cycles behind the position. Stage one picks a byte from each group of eight by the
-  // low index bits, stage two picks the group and works out the region, and stage three forms the byte, so the
-  // byte for index j is ready as position j + 8 starts.
+  // The byte index runs four cycles behind the position. Stage one picks a byte from each half group of four by
+  // the two low index bits, stage two picks the half, stage three picks the group and works out the region, and
+  // stage four forms the byte, so the byte for index j is ready as position j + 8 starts.
   logic [11:0] build_index;
+  logic [11:0] half_index;
   logic [11:0] group_index;
+  logic [7:0]  half_byte [7][2];
   logic [7:0]  group_byte [7];
   logic [7:0]  header_stage;
   logic        header_region;
@@ -239,15 +243,22 @@ module cx_host_mac_tx #(
 
   always_ff @(posedge clock)
     if (transmit_start)
-      build_index <= 12'd0 - 12'd5;
+      build_index <= 12'd0 - 12'd4;
     else
       build_index <= build_index + 12'd1;
 
   always_ff @(posedge clock) begin
-    group_index <= build_index;
+    half_index <= build_index;
     for (int group = 0; group < 7; group++)
-      group_byte[group] <= frame_arp ? arp_byte({3'(group), build_index[2:0]}) :
-                                       udp_byte({3'(group), build_index[2:0]});
+      for (int half = 0; half < 2; half++)
+        half_byte[group][half] <= frame_arp ? arp_byte({3'(group), 1'(half), build_index[1:0]}) :
+                                              udp_byte({3'(group), 1'(half), build_index[1:0]});
+  end
+
+  always_ff @(posedge clock) begin
+    group_index <= half_index;
+    for (int group = 0; group < 7; group++)
+      group_byte[group] <= half_byte[group][half_index[2]];
   end
 
   always_ff @(posedge clock) begin
@@ -256,29 +267,38 @@ module cx_host_mac_tx #(
     payload_region <= !frame_arp && group_index >= 12'(HEADER_BYTES) && group_index < payload_end;
   end
 
-  // Payload reads start two cycles ahead of stage three
+  // Payload reads start two cycles ahead of stage four. The start is armed by the frame and found a cycle
+  // early from the byte index.
   logic        reading;
+  logic        read_armed;
+  logic        read_due;
   logic [10:0] read_count;
+
+  always_ff @(posedge clock)
+    read_due <= build_index == 12'(HEADER_BYTES - 1) && !transmit_start;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       reading    <= 1'b0;
+      read_armed <= 1'b0;
       read_count <= '0;
     end else if (transmit_start) begin
       reading    <= 1'b0;
+      read_armed <= !transmit_arp && transmit_length != 11'd0;
       read_count <= '0;
     end else if (reading) begin
       read_count <= read_count + 11'd1;
-      if (read_count == frame_length - 11'd1)
+      if (read_count == read_last)
         reading <= 1'b0;
-    end else if (active && !frame_arp && frame_length != 11'd0 && read_count == 11'd0 &&
-                 build_index == 12'(HEADER_BYTES - 1))
-      reading <= 1'b1;
+    end else if (read_armed && read_due) begin
+      reading    <= 1'b1;
+      read_armed <= 1'b0;
+    end
 
   assign slot_read         = reading;
   assign slot_read_address = {frame_slot, read_count[9:0]};
 
-  // Stage three and the output register with the FCS
+  // Stage four and the output register with the FCS
   logic [7:0]  frame_byte;
   logic [31:0] crc;
   logic [31:0] crc_next;

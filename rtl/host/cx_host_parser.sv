@@ -73,10 +73,12 @@ module cx_host_parser #(
     HEADER,
     HEADER_LAST,
     CHECK,
+    COMPARE,
     VERIFY,
     DISPATCH,
     DATA,
     RELEASE,
+    RELEASE_WAIT,
     WAIT_FILL,
     TRANSACTION_START,
     TRANSACTION_HEADER,
@@ -93,6 +95,7 @@ module cx_host_parser #(
   } parser_state_t;
 
   parser_state_t state;
+  logic          intake;
 
   // Frame record and header
   logic [10:0]              frame_length;
@@ -151,13 +154,25 @@ module cx_host_parser #(
   logic        type_arp;
   logic        type_ipv4;
   logic        arp_fields;
+  logic        arp_target_ours;
   logic        ip_fields;
+  logic        ip_destination_ours;
   logic        transport_fields;
-  logic        lengths_match;
-  logic        frame_long_enough;
+  logic [15:0] ip_udp_difference;
+  logic [15:0] udp_transport_difference;
+  logic        ip_long_enough;
+  logic [16:0] frame_surplus;
   logic [16:0] checksum_folded;
 
   // Checks, second stage
+  logic        address_good;
+  logic        arp_match;
+  logic        ip_match;
+  logic        lengths_match;
+  logic        frame_long_enough;
+  logic        checksum_good;
+
+  // Checks, third stage
   logic arp_good;
   logic transport_good;
 
@@ -166,7 +181,7 @@ module cx_host_parser #(
   logic [10:0] write_offset;
   logic [10:0] transaction_offset;
   logic [2:0]  byte_index;
-  logic [7:0]  operation;
+  logic        operation_read;
   logic [7:0]  word_count;
   logic [7:0]  request_status;
   logic [7:0]  word_index;
@@ -175,18 +190,14 @@ module cx_host_parser #(
   logic [10:0] word_bytes;
   logic        operation_good;
   logic        write_fits;
-  logic [11:0] reply_end;
+  logic [11:0] header_end;
+  logic [12:0] reply_room;
+  logic        reply_fits;
+  logic        word_last;
 
-  // Byte intake
-  always_comb begin
-    byte_take = 1'b0;
-    case (state)
-      LENGTH_LOW, LENGTH_HIGH, HEADER, TRANSACTION_HEADER, WRITE_DATA:
-        byte_take = byte_valid;
-      default:
-        byte_take = 1'b0;
-    endcase
-  end
+  // Byte intake. intake is set exactly in the states that take bytes (LENGTH_LOW, LENGTH_HIGH, HEADER,
+  // TRANSACTION_HEADER and WRITE_DATA) and is kept as a register of its own, so the take needs no state decode.
+  assign byte_take = byte_valid && intake;
 
   assign jump         = state == SKIP;
   assign jump_pointer = frame_end;
@@ -195,15 +206,28 @@ module cx_host_parser #(
   always_ff @(posedge clock)
     frame_end <= frame_start + POINTER_WIDTH'(2) + POINTER_WIDTH'(frame_length) + POINTER_WIDTH'(frame_length[0]);
 
-  // The header bytes go through a register first, so the take decision does not drive the 432 shift enables
+  // The header bytes go through a register first, so the take decision does not drive the 432 shift enables or
+  // the IP header checksum, which is summed from the same register
   logic       header_shift;
   logic [7:0] header_byte;
+  logic       checksum_add;
+  logic       checksum_high;
 
   always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)
-      header_shift <= 1'b0;
-    else
-      header_shift <= state == HEADER && byte_take;
+    if (!reset_n) begin
+      header_shift  <= 1'b0;
+      checksum_add  <= 1'b0;
+      checksum_high <= 1'b0;
+      checksum_sum  <= '0;
+    end else begin
+      header_shift  <= state == HEADER && byte_take;
+      checksum_add  <= state == HEADER && byte_take && offset >= 6'd14 && offset <= 6'd33;
+      checksum_high <= !offset[0];
+      if (state == LENGTH_HIGH)
+        checksum_sum <= '0;
+      else if (checksum_add)
+        checksum_sum <= checksum_sum + (checksum_high ? {4'd0, header_byte, 8'd0} : {12'd0, header_byte});
+    end
 
   always_ff @(posedge clock) begin
     header_byte <= byte_data;
@@ -211,14 +235,32 @@ module cx_host_parser #(
       header <= {header[8*HEADER_BYTES-9:0], header_byte};
   end
 
+  // The DATA state's decisions are taken from the header and the connection a cycle early. Neither moves between
+  // the two cycles, because the transport acts on this packet only after the DATA state.
+  logic data_plain;
+  logic data_in_order;
+
+  always_ff @(posedge clock) begin
+    data_plain    <= (packet_flags & (FLAG_DATA | FLAG_SYN | FLAG_RST)) == FLAG_DATA && connected;
+    data_in_order <= packet_seq == expected;
+  end
+
+  // The size of a transaction's words and the room left in the reply are needed only once its header is in, and
+  // the word index is compared in NEXT_WORD, which never follows a change of the index directly
+  always_ff @(posedge clock) begin
+    word_bytes <= {1'b0, word_count, 2'b00} + 11'd4;
+    reply_room <= 13'(PAYLOAD_MAX) - 13'(header_end);
+    word_last  <= word_index == word_count;
+  end
+
   // Parser state
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       state          <= LENGTH_LOW;
+      intake         <= 1'b1;
       frame_length   <= '0;
       frame_start    <= '0;
       offset         <= '0;
-      checksum_sum   <= '0;
       arp_request    <= 1'b0;
       packet_valid   <= 1'b0;
       data_accept    <= 1'b0;
@@ -233,17 +275,17 @@ module cx_host_parser #(
       write_offset   <= '0;
       byte_index     <= '0;
       status         <= '0;
-      operation      <= '0;
+      operation_read <= 1'b0;
       access_write   <= 1'b0;
       word_count     <= '0;
-      word_bytes     <= '0;
       request_status <= '0;
       access_address <= '0;
       word_index     <= '0;
       word           <= '0;
       operation_good <= 1'b0;
       write_fits     <= 1'b0;
-      reply_end      <= '0;
+      header_end     <= '0;
+      reply_fits     <= 1'b0;
       fill_offset    <= '0;
       fill_data      <= '0;
       transaction_offset <= '0;
@@ -269,23 +311,25 @@ module cx_host_parser #(
           if (byte_take) begin
             frame_length[10:8] <= byte_data[2:0];
             offset             <= '0;
-            checksum_sum       <= '0;
             state              <= HEADER;
           end
 
         HEADER:
           if (byte_take) begin
-            if (offset >= 6'd14 && offset <= 6'd33)
-              checksum_sum <= checksum_sum + (offset[0] ? {12'd0, byte_data} : {4'd0, byte_data, 8'd0});
             offset <= offset + 6'd1;
-            if (offset == 6'(HEADER_BYTES - 1))
-              state <= HEADER_LAST;
+            if (offset == 6'(HEADER_BYTES - 1)) begin
+              intake <= 1'b0;
+              state  <= HEADER_LAST;
+            end
           end
 
         HEADER_LAST:
           state <= CHECK;
 
         CHECK:
+          state <= COMPARE;
+
+        COMPARE:
           state <= VERIFY;
 
         VERIFY:
@@ -303,12 +347,10 @@ module cx_host_parser #(
             state          <= SKIP;
           end
 
-        // The transport acts on the packet's SYN, RST and ACK in this cycle, so connected and expected still
-        // hold their values from before it
         DATA:
-          if ((packet_flags & (FLAG_DATA | FLAG_SYN | FLAG_RST)) != FLAG_DATA || !connected)
+          if (!data_plain)
             state <= SKIP;
-          else if (packet_seq != expected) begin
+          else if (!data_in_order) begin
             ack_request <= 1'b1;
             state       <= SKIP;
           end else if (packet_channel) begin
@@ -320,8 +362,12 @@ module cx_host_parser #(
             state        <= RELEASE;
           end
 
-        // The transport applies the packet's acknowledgement in this cycle, before the window is looked at
+        // The transport applies the packet's acknowledgement in the second of these cycles, before the window is
+        // looked at
         RELEASE:
+          state <= RELEASE_WAIT;
+
+        RELEASE_WAIT:
           state <= WAIT_FILL;
 
         // A request is taken only when a slot is free for its reply, and otherwise the host sends it again
@@ -340,8 +386,10 @@ module cx_host_parser #(
 
         TRANSACTION_START: begin
           transaction_offset <= reply_length;
+          header_end         <= 12'(reply_length) + 12'd8;
           write_offset       <= reply_length;
           byte_index         <= '0;
+          intake             <= remaining >= 11'd8;
           state              <= remaining < 11'd8 ? FINISH : TRANSACTION_HEADER;
         end
 
@@ -351,13 +399,10 @@ module cx_host_parser #(
           if (byte_take) begin
             case (byte_index)
               3'd0: begin
-                operation    <= byte_data;
-                access_write <= byte_data == OP_WRITE;
+                operation_read <= byte_data == OP_READ;
+                access_write   <= byte_data == OP_WRITE;
               end
-              3'd1: begin
-                word_count <= byte_data;
-                word_bytes <= {1'b0, byte_data, 2'b00} + 11'd4;
-              end
+              3'd1:    word_count <= byte_data;
               3'd2:    request_status <= byte_data;
               3'd3:    ;
               default: access_address <= {access_address[23:0], byte_data};
@@ -368,14 +413,16 @@ module cx_host_parser #(
             write_offset <= write_offset + 11'd1;
             remaining    <= remaining - 11'd1;
             byte_index   <= byte_index + 3'd1;
-            if (byte_index == 3'd7)
-              state <= TRANSACTION_SIZE;
+            if (byte_index == 3'd7) begin
+              intake <= 1'b0;
+              state  <= TRANSACTION_SIZE;
+            end
           end
 
         TRANSACTION_SIZE: begin
-          operation_good <= (operation == OP_READ || operation == OP_WRITE) && request_status == 8'd0;
-          write_fits     <= operation != OP_WRITE || remaining >= word_bytes;
-          reply_end      <= 12'(transaction_offset) + 12'd8 + (operation == OP_READ ? 12'(word_bytes) : 12'd0);
+          operation_good <= (operation_read || access_write) && request_status == 8'd0;
+          write_fits     <= !access_write || remaining >= word_bytes;
+          reply_fits     <= !reply_room[12] && (operation_read ? 12'(word_bytes) : 12'd0) <= reply_room[11:0];
           state          <= TRANSACTION_CHECK;
         end
 
@@ -383,10 +430,12 @@ module cx_host_parser #(
           status     <= '0;
           word_index <= '0;
           byte_index <= '0;
-          if (!(operation_good && write_fits && reply_end <= 12'(PAYLOAD_MAX)))
+          if (!(operation_good && write_fits && reply_fits))
             state <= FINISH;
-          else
-            state <= operation == OP_WRITE ? WRITE_DATA : ACCESS;
+          else begin
+            intake <= access_write;
+            state  <= access_write ? WRITE_DATA : ACCESS;
+          end
         end
 
         WRITE_DATA:
@@ -396,6 +445,7 @@ module cx_host_parser #(
             byte_index <= byte_index + 3'd1;
             if (byte_index == 3'd3) begin
               byte_index <= '0;
+              intake     <= 1'b0;
               state      <= status == 2'd0 ? ACCESS : NEXT_WORD;
             end
           end
@@ -409,7 +459,7 @@ module cx_host_parser #(
           if (access_done) begin
             status <= access_status;
             word   <= access_status == 2'd0 ? access_read_data : 32'd0;
-            state  <= operation == OP_READ ? READ_OUT : NEXT_WORD;
+            state  <= operation_read ? READ_OUT : NEXT_WORD;
           end
 
         READ_OUT: begin
@@ -430,11 +480,12 @@ module cx_host_parser #(
           access_address <= access_address + 32'd4;
           word_index     <= word_index + 8'd1;
           word           <= '0;
-          if (word_index == word_count)
+          if (word_last)
             state <= STATUS;
-          else if (operation == OP_WRITE)
-            state <= WRITE_DATA;
-          else
+          else if (access_write) begin
+            intake <= 1'b1;
+            state  <= WRITE_DATA;
+          end else
             state <= status == 2'd0 ? ACCESS : READ_OUT;
         end
 
@@ -454,34 +505,53 @@ module cx_host_parser #(
 
         SKIP: begin
           fill_request <= 1'b0;
+          intake       <= 1'b1;
           state        <= LENGTH_LOW;
         end
 
-        default:
-          state <= SKIP;
+        default: begin
+          intake <= 1'b0;
+          state  <= SKIP;
+        end
       endcase
     end
 
   assign access_write_data = word;
 
-  // Header checks
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  intake_follows_state: assert property (@(posedge clock) disable iff (!reset_n)
+    intake == (state inside {LENGTH_LOW, LENGTH_HIGH, HEADER, TRANSACTION_HEADER, WRITE_DATA}));
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
+  // Header checks in three stages, from the CHECK state to DISPATCH
   always_ff @(posedge clock) begin
     mac_ours          <= destination_mac == DEVICE_MAC;
     mac_broadcast     <= destination_mac == 48'hFFFF_FFFF_FFFF;
     type_arp          <= ether_type == 16'h0806;
     type_ipv4         <= ether_type == 16'h0800;
-    arp_fields        <= arp_fixed == 64'h0001_0800_0604_0001 && arp_target_ip == DEVICE_IP;
-    ip_fields         <= ip_version_length == 8'h45 && ip_fragment == 14'd0 && ip_protocol == 8'd17 &&
-                         ip_destination == DEVICE_IP && udp_destination == DEVICE_PORT;
+    arp_fields        <= arp_fixed == 64'h0001_0800_0604_0001;
+    arp_target_ours   <= arp_target_ip == DEVICE_IP;
+    ip_fields         <= ip_version_length == 8'h45 && ip_fragment == 14'd0 && ip_protocol == 8'd17;
+    ip_destination_ours      <= ip_destination == DEVICE_IP && udp_destination == DEVICE_PORT;
     transport_fields  <= transport_version == 8'd1 && transport_flags[7:4] == 4'd0 &&
                          transport_channel[7:1] == 7'd0 && transport_length <= 16'(PAYLOAD_MAX);
-    lengths_match     <= udp_length == ip_total_length - 16'd20 && transport_length == udp_length - 16'd20;
-    frame_long_enough <= ip_total_length >= 16'd40 && 17'(ip_total_length) + 17'd14 <= 17'(frame_length);
+    ip_udp_difference        <= ip_total_length - udp_length;
+    udp_transport_difference <= udp_length - transport_length;
+    ip_long_enough    <= ip_total_length >= 16'd40;
+    frame_surplus     <= 17'(frame_length) - 17'(ip_total_length);
     checksum_folded   <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[19:16]);
 
-    arp_good          <= type_arp && (mac_ours || mac_broadcast) && arp_fields;
-    transport_good    <= type_ipv4 && mac_ours && ip_fields && transport_fields && lengths_match &&
-                         frame_long_enough && checksum_folded[15:0] + 16'(checksum_folded[16]) == 16'hFFFF;
+    address_good      <= mac_ours && type_ipv4;
+    arp_match         <= type_arp && (mac_ours || mac_broadcast) && arp_fields && arp_target_ours;
+    ip_match          <= ip_fields && ip_destination_ours && transport_fields;
+    lengths_match     <= ip_udp_difference == 16'd20 && udp_transport_difference == 16'd20;
+    frame_long_enough <= ip_long_enough && !frame_surplus[16] && frame_surplus[15:0] >= 16'd14;
+    checksum_good     <= checksum_folded[15:0] + 16'(checksum_folded[16]) == 16'hFFFF;
+
+    arp_good          <= arp_match;
+    transport_good    <= address_good && ip_match && lengths_match && frame_long_enough && checksum_good;
   end
 
 endmodule

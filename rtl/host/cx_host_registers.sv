@@ -152,10 +152,12 @@ module cx_host_registers #(
   logic                   launch;
   logic                   orphan;
   logic [TIMER_WIDTH-1:0] timer;
+  logic                   timer_last;
   logic                   answer;
 
+  // timer_last is set exactly when the timer stands at TIMEOUT_CYCLES - 1
   assign answer        = core_pending && bridge_request && !orphan && acknowledge_seen;
-  assign timeout_event = core_pending && !answer && timer == TIMER_WIDTH'(TIMEOUT_CYCLES - 1);
+  assign timeout_event = core_pending && !answer && timer_last;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -163,13 +165,15 @@ module cx_host_registers #(
       launch            <= 1'b0;
       orphan            <= 1'b0;
       timer             <= '0;
+      timer_last        <= 1'b0;
       bridge_request    <= 1'b0;
       bridge_write      <= 1'b0;
       bridge_address    <= '0;
       bridge_write_data <= '0;
     end else begin
       launch <= 1'b0;
-      timer  <= core_pending ? timer + TIMER_WIDTH'(1) : '0;
+      timer      <= core_pending ? timer + TIMER_WIDTH'(1) : '0;
+      timer_last <= core_pending ? timer == TIMER_WIDTH'(TIMEOUT_CYCLES - 2) : TIMEOUT_CYCLES == 1;
 
       if (access_valid && to_core)
         core_pending <= 1'b1;

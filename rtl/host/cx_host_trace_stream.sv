@@ -39,8 +39,8 @@ module cx_host_trace_stream #(
   localparam int          SETTLE_CYCLES = 8;
   localparam int          FLUSH_WIDTH   = $clog2(FLUSH_CYCLES + 1);
 
-  if (READ_LATENCY < 1 || READ_LATENCY > 3) begin : latency_check
-    $error("cx_host_trace_stream needs a read latency of one to three cycles");
+  if (READ_LATENCY < 1 || READ_LATENCY > 2) begin : latency_check
+    $error("cx_host_trace_stream needs a read latency of one or two cycles");
   end
 
   // Write index
@@ -53,17 +53,33 @@ module cx_host_trace_stream #(
   logic        cleared;
   logic        settled;
   logic [18:0] next_lap;
+  logic        lap_carry;
 
+  logic [12:0] pointer_in;
+  logic        toggle_in;
   logic [12:0] pointer_seen;
   logic        wrapped;
 
-  assign settled  = settle == 4'd0;
-  assign next_lap = written[31:13] + 19'(written[12:0] != 13'd0);
+  assign settled = settle == 4'd0;
 
-  // The wrap of the pointer is found a cycle before the lap count takes it
+  // The synchronized pointer and clear toggle are registered together on entry, because the Gray decode in
+  // front of them is a path of its own across the device. Both arrive a cycle later and stay in step.
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      toggle_in <= 1'b0;
+    else
+      toggle_in <= trace_clear_toggle;
+
+  always_ff @(posedge clock)
+    pointer_in <= trace_write_pointer;
+
+  // The wrap of the pointer is found a cycle before the lap count takes it. The lap after a clear is worked out
+  // in two steps while the pointer settles, when the index stands still.
   always_ff @(posedge clock) begin
-    pointer_seen <= trace_write_pointer;
-    wrapped      <= trace_write_pointer < pointer_seen;
+    pointer_seen <= pointer_in;
+    wrapped      <= pointer_in < pointer_seen;
+    lap_carry    <= written[12:0] != 13'd0;
+    next_lap     <= written[31:13] + 19'(lap_carry);
   end
 
   always_ff @(posedge clock or negedge reset_n)
@@ -78,18 +94,18 @@ module cx_host_trace_stream #(
     end else begin
       cleared     <= 1'b0;
       settle_done <= settled;
-      if (toggle_seen != trace_clear_toggle) begin
-        toggle_seen <= trace_clear_toggle;
+      if (toggle_seen != toggle_in) begin
+        toggle_seen <= toggle_in;
         settle      <= 4'(SETTLE_CYCLES);
         clearing    <= 1'b1;
       end else if (!settled) begin
         settle <= settle - 4'd1;
         if (settle == 4'd1) begin
           if (clearing) begin
-            written <= {next_lap, trace_write_pointer};
+            written <= {next_lap, pointer_in};
             origin  <= {next_lap, 13'd0};
           end else
-            written <= {19'd0, trace_write_pointer};
+            written <= {19'd0, pointer_in};
           clearing <= 1'b0;
           cleared  <= clearing;
         end
@@ -106,6 +122,7 @@ module cx_host_trace_stream #(
   logic [31:0]            held_count;
   logic                   held_beyond;
   logic [FLUSH_WIDTH-1:0] flush_timer;
+  logic                   flush_due;
   logic                   start;
   logic [6:0]             entry_count;
   logic                   restart;
@@ -115,8 +132,12 @@ module cx_host_trace_stream #(
   logic                   waiting_full;
   logic                   waiting_over;
 
-  assign restart = connection_open || cleared;
-  assign moved   = move_history != 3'd0;
+  logic move_event;
+  logic abort;
+
+  assign restart    = connection_open || cleared;
+  assign moved      = move_history != 3'd0;
+  assign move_event = restart || (!busy && !moved && waiting_over) || commit;
 
   logic [31:0] difference;
 
@@ -131,29 +152,37 @@ module cx_host_trace_stream #(
     held_beyond      <= held_count > RESUME_LAG;
     restart_position <= held_beyond ? resume_position : origin;
   end
-  // The slow conditions are gathered a cycle early. A move of the position, a restart and the register channel's
-  // claim on the slots still stop a start in their own cycle.
+  // The slow conditions are gathered a cycle early, together with the busy flag and the move history as they
+  // will stand in the next cycle. A restart and the register channel's claim on the slots still stop a start in
+  // their own cycle.
   logic eligible;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n)
       eligible <= 1'b0;
     else
-      eligible <= !moved && connected && settled && !register_fill && filled_count < 4'd7 && !waiting_none &&
-                  !waiting_over && (waiting_full || flush_timer == FLUSH_WIDTH'(FLUSH_CYCLES));
+      eligible <= !moved && move_history[1:0] == 2'd0 && !move_event && !start && !(busy && !abort && !commit) &&
+                  connected && settled && !register_fill && filled_count < 4'd7 && !waiting_none &&
+                  !waiting_over && (waiting_full || flush_due);
 
-  assign start = eligible && !busy && !moved && !restart && !register_fill;
+  assign start = eligible && !restart && !register_fill;
 
+  // flush_due is set exactly when the timer stands at FLUSH_CYCLES
   always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)
+    if (!reset_n) begin
       flush_timer <= '0;
-    else if (waiting_none || start)
+      flush_due   <= FLUSH_CYCLES == 0;
+    end else if (waiting_none || start) begin
       flush_timer <= '0;
-    else if (flush_timer != FLUSH_WIDTH'(FLUSH_CYCLES))
+      flush_due   <= FLUSH_CYCLES == 0;
+    end else if (!flush_due) begin
       flush_timer <= flush_timer + FLUSH_WIDTH'(1);
+      flush_due   <= flush_timer == FLUSH_WIDTH'(FLUSH_CYCLES - 1);
+    end
 
   // Copy engine: four index bytes, then nine bytes an entry, the next entry read during the last bytes. The end
-  // of the copy and the position after it are worked out while the bytes go.
+  // of the copy and the position after it are worked out while the bytes go, and the position moves in the cycle
+  // of the commit, a cycle after its last byte.
   logic [31:0] index;
   logic [2:0]  index_byte;
   logic [3:0]  entry_byte;
@@ -163,7 +192,6 @@ module cx_host_trace_stream #(
   logic [71:0] held;
   logic        in_index;
   logic        finishing;
-  logic        abort;
   logic        stopped;
   logic        issue;
 
@@ -175,12 +203,21 @@ module cx_host_trace_stream #(
     else
       stopped <= !connected || !settled;
 
+  // The read strobe and address are registered on their way to the trace memory, which sits in the core, so a
+  // read is issued a cycle earlier than its latency alone asks
   assign abort = stopped || restart;
-  assign issue = busy && !commit && (in_index ? index_byte == 3'(3 - READ_LATENCY) :
-                                                entry_byte == 4'(8 - READ_LATENCY) && entries_left != 7'd1);
+  assign issue = busy && !commit && (in_index ? index_byte == 3'(2 - READ_LATENCY) :
+                                                entry_byte == 4'(7 - READ_LATENCY) && entries_left != 7'd1);
 
-  assign trace_read_enable  = issue;
-  assign trace_read_address = read_address;
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      trace_read_enable <= 1'b0;
+    else
+      trace_read_enable <= issue;
+
+  always_ff @(posedge clock)
+    if (issue)
+      trace_read_address <= read_address;
 
   always_ff @(posedge clock) begin
     position_after <= position + 32'(entry_count);
@@ -210,9 +247,11 @@ module cx_host_trace_stream #(
       if (issue)
         read_address <= read_address + 13'd1;
 
-      move_history <= {move_history[1:0], restart || (!busy && !moved && waiting_over) || commit};
+      move_history <= {move_history[1:0], move_event};
       if (!busy && !moved && waiting_over)
         position <= resume_position;
+      if (commit)
+        position <= position_after;
 
       // Only the busy flag, the write strobe and the commit see an abort, and the counters may run on
       if (busy && (abort || commit))
@@ -239,16 +278,14 @@ module cx_host_trace_stream #(
           if (index_byte == 3'd3)
             in_index <= 1'b0;
         end else begin
-          fill_data  <= held[71 - 8 * entry_byte -: 8];
+          fill_data  <= held[71:64];
           entry_byte <= entry_byte + 4'd1;
           if (entry_byte == 4'd8) begin
             entry_byte   <= '0;
             entries_left <= entries_left - 7'd1;
           end
-          if (finishing && !abort) begin
-            commit   <= 1'b1;
-            position <= position_after;
-          end
+          if (finishing && !abort)
+            commit <= 1'b1;
         end
       end
 
@@ -259,17 +296,20 @@ module cx_host_trace_stream #(
         position <= restart_position;
     end
 
-  // The entry for the next group of nine bytes is taken as its read completes
+  // The entry for the next group of nine bytes is taken as its read completes, and is shifted a byte at a time
+  // while its bytes go out
   logic [READ_LATENCY-1:0] read_pending;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n)
       read_pending <= '0;
     else
-      read_pending <= READ_LATENCY'({read_pending, issue});
+      read_pending <= READ_LATENCY'({read_pending, trace_read_enable});
 
   always_ff @(posedge clock)
     if (read_pending[READ_LATENCY-1])
       held <= trace_read_data;
+    else if (busy && !commit && !in_index)
+      held <= {held[63:0], 8'd0};
 
 endmodule

@@ -5,6 +5,8 @@
 // whose sequence number ends in i. One timer runs for the oldest packet. It restarts when that packet is first
 // sent, when an acknowledgement releases packets and when a resend starts, and when it reaches RETRANSMIT_CYCLES
 // every packet from base on is sent again. Frames leave in the order ARP reply, RST, SYN-ACK, DATA, pure ACK.
+// Packet events are registered on entry, so SYN and RST act a cycle after the parser's strobe and an
+// acknowledgement two cycles after it.
 module cx_host_transport #(
   parameter int RETRANSMIT_CYCLES = 125_000
 ) (
@@ -89,95 +91,177 @@ module cx_host_transport #(
   logic [TIMER_WIDTH-1:0] timer;
   logic                   timer_expired;
 
-  // Cumulative acknowledgement, applied a cycle after its packet
+  // Packet events
   logic        packet_rst;
   logic        packet_syn;
+  logic        packet_other;
+  logic        packet_acknowledge;
+  logic [15:0] packet_next_seq;
   logic [15:0] ack_distance;
-  logic        release_valid;
-  logic [3:0]  release_count;
 
-  assign packet_rst   = packet_valid && (packet_flags & FLAG_RST) != 4'd0;
-  assign packet_syn   = packet_valid && !packet_rst && (packet_flags & FLAG_SYN) != 4'd0;
-  assign ack_distance = packet_ack - base;
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      packet_rst         <= 1'b0;
+      packet_syn         <= 1'b0;
+      packet_other       <= 1'b0;
+      packet_acknowledge <= 1'b0;
+    end else begin
+      packet_rst         <= packet_valid && (packet_flags & FLAG_RST) != 4'd0;
+      packet_syn         <= packet_valid && (packet_flags & (FLAG_RST | FLAG_SYN)) == FLAG_SYN;
+      packet_other       <= packet_valid && (packet_flags & (FLAG_RST | FLAG_SYN)) == 4'd0;
+      packet_acknowledge <= packet_valid && (packet_flags & (FLAG_RST | FLAG_SYN | FLAG_ACK)) == FLAG_ACK;
+    end
+
+  always_ff @(posedge clock) begin
+    packet_next_seq <= packet_seq + 16'd1;
+    ack_distance    <= packet_ack - base;
+  end
+
+  // Cumulative acknowledgement. No DATA start falls in the two cycles after the packet's strobe, so the offsets
+  // after the release are worked out a cycle ahead from offsets that stand still, or from the resend that may
+  // come between.
+  logic [3:0] acknowledged_count;
+  logic       resend;
+  logic       release_valid;
+  logic [3:0] release_count;
+  logic [3:0] release_next_send;
+  logic [3:0] release_transmitted;
+  logic       release_empty;
+
+  assign acknowledged_count = ack_distance[3:0] + 4'd1;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       release_valid <= 1'b0;
       release_count <= '0;
     end else begin
-      release_valid <= packet_valid && !packet_rst && !packet_syn && connected &&
-                       (packet_flags & FLAG_ACK) != 4'd0 && ack_distance[15:4] == 12'd0 &&
+      release_valid <= packet_acknowledge && connected && ack_distance[15:4] == 12'd0 &&
                        ack_distance[3:0] < transmitted;
-      release_count <= ack_distance[3:0] + 4'd1;
+      release_count <= acknowledged_count;
     end
 
-  // Frame choice, a cycle before the start. A DATA or ACK pick is dropped if a reset or resend overtakes it.
-  typedef enum logic [2:0] {
-    PICK_NONE,
-    PICK_ARP,
-    PICK_RESET,
-    PICK_SYNACK,
-    PICK_DATA,
-    PICK_ACK
-  } pick_t;
+  always_ff @(posedge clock) begin
+    release_next_send   <= resend || next_send <= acknowledged_count ? 4'd0 : next_send - acknowledged_count;
+    release_transmitted <= transmitted - acknowledged_count;
+    release_empty       <= transmitted == acknowledged_count;
+  end
 
-  pick_t pick;
-  logic  send_arp;
-  logic  send_reset;
-  logic  send_synack;
-  logic  send_data;
-  logic  send_ack;
-  logic  resend;
-  logic  commit;
+  // Frame choice, a cycle before the start. A DATA pick is made only when the slot will still hold a packet in
+  // the next cycle, so the start needs no second look at the window. data_waiting says so a cycle ahead, and the
+  // pick is held off wherever the window can still move under it: a packet and its acknowledgement on their way
+  // to a release, the release itself, a connection event and an expired timer. A DATA start and a release
+  // therefore never meet. A resend that falls due in the cycle of a DATA start waits a cycle. A pure ACK is
+  // picked only when the window holds nothing to send, so it never goes ahead of a reply that carries the
+  // acknowledgement. The pick is kept one-hot, with picked set beside any of its flags.
+  logic picked;
+  logic pick_arp;
+  logic pick_reset;
+  logic pick_synack;
+  logic pick_data;
+  logic pick_ack;
+  logic choose_arp;
+  logic choose_reset;
+  logic choose_synack;
+  logic choose_data;
+  logic choose_ack;
+  logic send_arp;
+  logic send_reset;
+  logic send_synack;
+  logic send_data;
+  logic send_ack;
+  logic commit;
+
+  logic data_waiting;
 
   assign commit = reply_commit || trace_commit;
-  assign resend = connected && transmitted != 4'd0 && timer_expired;
+  assign resend = connected && transmitted != 4'd0 && timer_expired && !send_data;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n)
-      pick <= PICK_NONE;
-    else if (pick != PICK_NONE || transmit_busy || transmit_start)
-      pick <= PICK_NONE;
-    else if (arp_pending)
-      pick <= PICK_ARP;
-    else if (reset_pending)
-      pick <= PICK_RESET;
-    else if (synack_pending)
-      pick <= PICK_SYNACK;
-    else if (connected && !resend && next_send != filled)
-      pick <= PICK_DATA;
-    else if (connected && ack_pending)
-      pick <= PICK_ACK;
+      data_waiting <= 1'b0;
+    else
+      data_waiting <= connected && !packet_rst && !packet_syn && next_send != filled &&
+                      !(release_valid && release_count == filled);
 
-  assign send_arp    = pick == PICK_ARP;
-  assign send_reset  = pick == PICK_RESET;
-  assign send_synack = pick == PICK_SYNACK;
-  assign send_data   = pick == PICK_DATA && connected && !resend && next_send != filled;
-  assign send_ack    = pick == PICK_ACK && connected;
+  always_comb begin
+    choose_arp    = 1'b0;
+    choose_reset  = 1'b0;
+    choose_synack = 1'b0;
+    choose_data   = 1'b0;
+    choose_ack    = 1'b0;
+    if (!picked && !transmit_busy && !transmit_start) begin
+      if (arp_pending)
+        choose_arp = 1'b1;
+      else if (reset_pending)
+        choose_reset = 1'b1;
+      else if (synack_pending)
+        choose_synack = 1'b1;
+      else if (data_waiting && !packet_valid && !packet_acknowledge && !release_valid && !packet_rst && !packet_syn &&
+               !timer_expired)
+        choose_data = 1'b1;
+      else if (connected && ack_pending && !data_waiting && next_send == filled && !packet_rst && !packet_syn)
+        choose_ack = 1'b1;
+    end
+  end
 
-  logic [2:0] send_slot;
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      picked      <= 1'b0;
+      pick_arp    <= 1'b0;
+      pick_reset  <= 1'b0;
+      pick_synack <= 1'b0;
+      pick_data   <= 1'b0;
+      pick_ack    <= 1'b0;
+    end else begin
+      picked      <= choose_arp || choose_reset || choose_synack || choose_data || choose_ack;
+      pick_arp    <= choose_arp;
+      pick_reset  <= choose_reset;
+      pick_synack <= choose_synack;
+      pick_data   <= choose_data;
+      pick_ack    <= choose_ack;
+    end
 
-  // The slot being filled only moves on a commit, and the next fill starts cycles later, so it is registered
-  assign send_slot    = base[2:0] + next_send[2:0];
+  assign send_arp    = pick_arp;
+  assign send_reset  = pick_reset;
+  assign send_synack = pick_synack;
+  assign send_data   = pick_data && connected;
+  assign send_ack    = pick_ack && connected;
+
+  // The slot being filled only moves on a commit, and the next fill starts cycles later, so it is registered.
+  // The slot and sequence numbers of a start are registered too, because nothing that moves them can happen in
+  // the cycle of a DATA or ACK pick, and the sum of base and the packets sent does not move with a release.
+  logic [2:0]  send_slot;
+  logic [15:0] send_seq;
+  logic [15:0] acknowledged_seq;
+
   assign filled_count = filled;
 
-  always_ff @(posedge clock)
-    fill_slot <= base[2:0] + filled[2:0];
+  always_ff @(posedge clock) begin
+    fill_slot        <= base[2:0] + filled[2:0];
+    send_slot        <= base[2:0] + next_send[2:0];
+    send_seq         <= base + 16'(next_send);
+    acknowledged_seq <= base + 16'(transmitted);
+  end
 
-  // Window and timer, with both outcomes of a DATA start worked out side by side
+  // Window and timer
   logic [3:0] released;
   logic       first_send;
   logic [3:0] transmitted_next;
+  logic       transmitted_none;
   logic [3:0] next_kept;
   logic [3:0] next_moved;
   logic       timer_restart;
 
+  // A release never exceeds the packets sent, so the window empties exactly when the release takes them all. A
+  // release never meets a DATA start, so the two are worked out apart.
   always_comb begin
     released         = release_valid ? release_count : 4'd0;
     first_send       = next_send == transmitted;
-    transmitted_next = send_data && first_send ? transmitted + 4'd1 - released : transmitted - released;
-    next_kept        = next_send > released ? next_send - released : 4'd0;
-    next_moved       = next_send + 4'd1 > released ? next_send + 4'd1 - released : 4'd0;
+    transmitted_next = send_data && first_send ? transmitted + 4'd1 :
+                       release_valid ? release_transmitted : transmitted;
+    transmitted_none = release_valid ? release_empty : transmitted == 4'd0 && !(send_data && first_send);
+    next_kept        = release_valid ? release_next_send : next_send;
+    next_moved       = next_send + 4'd1;
     timer_restart    = (send_data && transmitted == 4'd0) || release_valid || resend;
   end
 
@@ -237,7 +321,7 @@ module cx_host_transport #(
       if (resend)
         retransmission <= 1'b1;
 
-      if (timer_restart || transmitted_next == 4'd0) begin
+      if (timer_restart || transmitted_none) begin
         timer         <= '0;
         timer_expired <= 1'b0;
       end else if (!timer_expired) begin
@@ -256,7 +340,7 @@ module cx_host_transport #(
       end else if (packet_syn) begin
         connected       <= 1'b1;
         connection_open <= 1'b1;
-        expected        <= packet_seq + 16'd1;
+        expected        <= packet_next_seq;
         first_seq       <= free_count;
         base            <= free_count + 16'd1;
         filled          <= '0;
@@ -267,7 +351,7 @@ module cx_host_transport #(
         peer_port       <= source_port;
         synack_pending  <= 1'b1;
         ack_pending     <= 1'b0;
-      end else if (packet_valid && !connected) begin
+      end else if (packet_other && !connected) begin
         reset_pending <= 1'b1;
         reset_mac     <= source_mac;
         reset_ip      <= source_ip;
@@ -291,18 +375,23 @@ module cx_host_transport #(
 
   // Frame fields, which follow the pick alone because they are used only when a start follows
   always_ff @(posedge clock) begin
-    transmit_arp     <= pick == PICK_ARP;
-    transmit_mac     <= pick == PICK_ARP ? arp_target_mac : pick == PICK_RESET ? reset_mac : peer_mac;
-    transmit_ip      <= pick == PICK_ARP ? arp_target_ip : pick == PICK_RESET ? reset_ip : peer_ip;
-    transmit_port    <= pick == PICK_RESET ? reset_port : peer_port;
-    transmit_flags   <= pick == PICK_RESET ? FLAG_RST : pick == PICK_SYNACK ? FLAG_SYN | FLAG_ACK :
-                        pick == PICK_DATA ? FLAG_DATA | FLAG_ACK : FLAG_ACK;
-    transmit_channel <= pick == PICK_DATA && slot_channel[send_slot];
-    transmit_seq     <= pick == PICK_RESET ? 16'd0 : pick == PICK_SYNACK ? first_seq :
-                        pick == PICK_DATA ? base + 16'(next_send) : base + 16'(transmitted);
-    transmit_ack     <= pick == PICK_RESET ? 16'd0 : expected - 16'd1;
-    transmit_length  <= pick == PICK_DATA ? slot_length[send_slot] : 11'd0;
+    transmit_arp     <= pick_arp;
+    transmit_mac     <= pick_arp ? arp_target_mac : pick_reset ? reset_mac : peer_mac;
+    transmit_ip      <= pick_arp ? arp_target_ip : pick_reset ? reset_ip : peer_ip;
+    transmit_port    <= pick_reset ? reset_port : peer_port;
+    transmit_flags   <= pick_reset ? FLAG_RST : pick_synack ? FLAG_SYN | FLAG_ACK :
+                        pick_data ? FLAG_DATA | FLAG_ACK : FLAG_ACK;
+    transmit_channel <= pick_data && slot_channel[send_slot];
+    transmit_seq     <= pick_reset ? 16'd0 : pick_synack ? first_seq : pick_data ? send_seq : acknowledged_seq;
+    transmit_ack     <= pick_reset ? 16'd0 : expected - 16'd1;
+    transmit_length  <= pick_data ? slot_length[send_slot] : 11'd0;
     transmit_slot    <= send_slot;
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  start_apart_from_release: assert property (@(posedge clock) disable iff (!reset_n) !(send_data && release_valid));
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Out-of-context synthesis, placement and timing of the host port with eth_clk and eth_rx_clk at 167 MHz
+# Out-of-context synthesis, placement and timing of the host port with eth_clk at 200 MHz and eth_rx_clk at 167 MHz
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL:-$root/rtl/host}
@@ -19,7 +19,7 @@ synth_options=${SYNTH_OPTIONS--nowidelut}
 
 start=$(date +%s)
 yosys -q -l "$build/synth.log" -p "
-  read_slang -DSYNTHESIS $build/dp16kd_blackbox.v \
+  read_slang -DSYNTHESIS $build/dp16kd_blackbox.v -v $library/cells_bb.v \
     $root/rtl/ecp5/cx_sram_2p_2clk.sv $root/rtl/ecp5/cx_sram_1r1w.sv $root/rtl/ecp5/cx_sync.sv \
     $rtl/cx_host_crc32.sv $rtl/cx_host_mac_rx.sv $rtl/cx_host_parser.sv $rtl/cx_host_registers.sv \
     $rtl/cx_host_transport.sv $rtl/cx_host_mac_tx.sv $rtl/cx_host_trace_stream.sv $rtl/cx_host_port.sv \
@@ -27,9 +27,10 @@ yosys -q -l "$build/synth.log" -p "
   synth_ecp5 $synth_options -top ooc_host_port -json $build/ooc_host_port.json
   tee -o $build/stat.txt stat"
 
-# eth_clk and eth_rx_clk a third above 125 MHz, core_clk a third above 50 MHz
+# eth_rx_clk a third above 125 MHz and core_clk a third above 50 MHz. eth_clk gets 60 % in hand, because its
+# paths in the whole design spread over the device and came out about a third slower than out of context.
 cat > "$build/clocks.py" <<CLOCKS
-ctx.addClock("eth_clk", 167)
+ctx.addClock("eth_clk", 200)
 ctx.addClock("eth_rx_clk", 167)
 ctx.addClock("core_clk", 67)
 CLOCKS
