@@ -1020,8 +1020,8 @@ module cx_sdram_ctrl #(
   end
 
   // the slot release above relies on this
-  always_ff @(posedge clock) begin
-    if (cur_valid && cur_last && !column_issue) begin
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (reset_n && cur_valid && cur_last && !column_issue) begin
       $error("last column of the current operation did not issue");
     end
   end
