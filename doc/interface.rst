@@ -368,7 +368,11 @@ In-flight table of a bank full                  A Req for that bank waits at the
                                                 entry of each bank is reserved for RwD, so writes always move.
 Several responses due in one TX slot            Packed earliest deadline first, then by scheduler number,
                                                 first fit: a response without data can fill the slots behind
-                                                a MemData that does not fit.
+                                                a MemData that does not fit. The choice is made each core
+                                                cycle among the responses offered in that cycle, and a
+                                                scheduler (banks 2i and 2i + 1) offers at most one response
+                                                every other cycle, so a second response of one scheduler can
+                                                follow another scheduler's response with a later deadline.
                                                 Responses that do not fit leave in the next flits and count as
                                                 late. The order covers the responses whose data are ready, so
                                                 a response can take the room of an earlier one whose data are

@@ -239,6 +239,23 @@ Packer
 The packer fills each TX flit from the four schedulers, due responses first by deadline and then by scheduler
 number, then snoops in the order their fences cleared. A message with data needs five free slots in the flit.
 
+The schedulers sit far from the packer, so every signal between them runs from a register to a register. Each
+scheduler shows, from registers, its offer stage (the next response), the entry behind it (the skid, with its
+deadline and data flag) and its snoop. The packer registers what it sees, chooses from that copy in the next
+cycle, and registers its take (``offer_take`` or ``snoop_take``). The scheduler releases the entry in the cycle
+after the take. Its offer stage still holds the entry then, and the packer reads the message and data from it in
+that cycle. A take therefore shows in the packer's copy only two cycles later, so the packer takes at most one
+response from a scheduler every other cycle, and uses the skid in the offer's place after a take two cycles back
+or when the offer stage is empty. For example, scheduler 1 shows MemData A with Cmp B behind it. The packer takes
+A in cycle t, the scheduler releases A and moves B up in t+1, and the packer takes B in t+2 from its copy of t+1.
+
+The packer decides itself which responses are due and late: one whose deadline is the next slot waits, and one
+whose deadline is not the slot being built is late. The schedulers keep their own copy of the slot, sent a cycle
+ahead (``tx_slot_ahead``), which matches the packer's except at the first flit after the link comes up, when the
+calendar is still empty. ``offer_room`` keeps a release from overflowing the four entries that wait to be marked
+free. A fenced BIConflictAck or BISnp is hidden in a cycle that may allocate the entry its fence names, because
+that allocation holds it again and the packer's copy is a cycle old.
+
 SDRAM
 -----
 
@@ -474,16 +491,20 @@ Port                                    Dir     Width    Meaning
 ``read_valid``, ``read_id`` and ``read_poison`` from the arbiter, shares the 4 × 32-line read buffer
 (``cx_scheduler_buffer``) through ``buffer_write_*`` and ``buffer_load_*``, and offers to the packer.
 
-=====================================  ===  =====  ==================================================
-Port                                   Dir  Width  Meaning
-=====================================  ===  =====  ==================================================
-``latency_ndr``, ``latency_drs``       in   10     clamped class latencies in TX slots
-``tx_slot``, ``tx_slot_start``         in   10, 1  the TX flit the packer is building
-``offer_valid/message/has_data/data``  out         the next response or snoop; ``arrival`` carries
-                                                   the deadline, or the slot a snoop's fence cleared
-``offer_late``, ``offer_tracker``      out  1, 9   past its slot; the tracker entry to release
-``offer_take``                         in   1      the packer took the offer
-=====================================  ===  =====  ==================================================
+===============================================  ===  =========  ==================================================
+Port                                             Dir  Width      Meaning
+===============================================  ===  =========  ==================================================
+``latency_ndr``, ``latency_drs``                 in   10         clamped class latencies in TX slots
+``tx_slot_ahead``, ``tx_slot_start_ahead``       in   10, 1      the TX flit the packer builds in the next cycle
+``offer_valid``, ``offer_present``               out  1, 1       the offer stage holds a response
+``offer_message/has_data/data/tracker``          out             the offer stage; ``arrival`` carries the deadline
+``skid_valid/deadline/has_data``                 out  1, 10, 1   the entry behind the offer stage
+``offer_snoop_valid``, ``offer_snoop_message``   out             the snoop; ``arrival`` carries the slot its
+                                                                 fence cleared
+``offer_room``                                   out  2          at most two, at most three releases waiting
+``offer_take``, ``snoop_take``                   in   1, 1       the packer took the response or the snoop in
+                                                                 the previous cycle
+===============================================  ===  =========  ==================================================
 
 ``cx_packer`` takes the four offers and ``peer_credit``, answers the link's word requests, and releases tracker
 entries. ``cx_memory_arbiter`` serves the eight banks' memory ports round-robin into the SDRAM's one request port

@@ -534,12 +534,17 @@ module cx_core
 
   // Response schedulers, with the read buffer they share
   logic [9:0]          latency_ndr, latency_drs;
-  logic [9:0]          tx_slot;
-  logic                tx_slot_start;
-  logic [3:0]          offer_valid, offer_has_data, offer_late, offer_take;
+  logic [9:0]          tx_slot, tx_slot_ahead;
+  logic                tx_slot_start, tx_slot_start_ahead;
+  logic [3:0]          offer_valid, offer_present, offer_has_data, offer_take;
   cx_message_t [3:0]   offer_message;
   logic [3:0][511:0]   offer_data;
   logic [3:0][8:0]     offer_tracker;
+  logic [3:0]          skid_valid, skid_has_data;
+  logic [3:0][9:0]     skid_deadline;
+  logic [3:0]          offer_snoop_valid, snoop_take;
+  cx_message_t [3:0]   offer_snoop_message;
+  logic [3:0][1:0]     offer_room;
   logic [3:0]          buffer_write_accept, buffer_load_request, buffer_load_grant, buffer_load_strobe;
   logic [3:0][4:0]     buffer_write_line, buffer_load_line;
   logic [1:0]          buffer_load_quarter;
@@ -585,15 +590,22 @@ module cx_core
         .buffer_load_strobe    (buffer_load_strobe[index]),
         .buffer_load_quarter   (buffer_load_quarter),
         .buffer_load_data      (buffer_load_data),
-        .tx_slot               (tx_slot),
-        .tx_slot_start         (tx_slot_start),
+        .tx_slot_ahead         (tx_slot_ahead),
+        .tx_slot_start_ahead   (tx_slot_start_ahead),
         .offer_valid           (offer_valid[index]),
+        .offer_present         (offer_present[index]),
         .offer_message         (offer_message[index]),
         .offer_has_data        (offer_has_data[index]),
         .offer_data            (offer_data[index]),
-        .offer_late            (offer_late[index]),
         .offer_tracker         (offer_tracker[index]),
+        .skid_valid            (skid_valid[index]),
+        .skid_deadline         (skid_deadline[index]),
+        .skid_has_data         (skid_has_data[index]),
+        .offer_snoop_valid     (offer_snoop_valid[index]),
+        .offer_snoop_message   (offer_snoop_message[index]),
+        .offer_room            (offer_room[index]),
         .offer_take            (offer_take[index]),
+        .snoop_take            (snoop_take[index]),
         .event_dropped         (scheduler_dropped[index]),
         .dropped_count         (scheduler_dropped_count[index])
     );
@@ -637,14 +649,23 @@ module cx_core
       .tx_flit_messages     (tx_flit_messages),
       .peer_credit          (peer_credit),
       .offer_valid          (offer_valid),
+      .offer_present        (offer_present),
       .offer_message        (offer_message),
       .offer_has_data       (offer_has_data),
       .offer_data           (offer_data),
-      .offer_late           (offer_late),
       .offer_tracker        (offer_tracker),
+      .skid_valid           (skid_valid),
+      .skid_deadline        (skid_deadline),
+      .skid_has_data        (skid_has_data),
+      .offer_snoop_valid    (offer_snoop_valid),
+      .offer_snoop_message  (offer_snoop_message),
+      .offer_room           (offer_room),
       .offer_take           (offer_take),
+      .snoop_take           (snoop_take),
       .tx_slot              (tx_slot),
       .tx_slot_start        (tx_slot_start),
+      .tx_slot_ahead        (tx_slot_ahead),
+      .tx_slot_start_ahead  (tx_slot_start_ahead),
       .tracker_release_valid(tracker_release_valid),
       .tracker_release_index(tracker_release_index),
       .event_sent           (event_sent),

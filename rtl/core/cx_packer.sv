@@ -4,6 +4,13 @@
 // and scheduler number, first fit, then snoops in the order they became free. The slots go into one of two flit
 // buffers in distributed RAM, and the link reads the finished buffer word by word. A flit that the link does not
 // open to us (a replay, or a full replay window) leaves the content where it is, and the next slot adds to it.
+//
+// The schedulers sit far from us on the die, so every signal between us goes from a register to a register. We
+// choose from offers registered a cycle earlier and register the take, and a scheduler releases what we took in
+// the cycle after the take. A take therefore shows in the offers we choose from two cycles later, so we take at
+// most every other cycle from one scheduler, and judge its skid, the entry behind the offer, in the offer's place
+// in between. The message and data of a take are read in the cycle after it from the scheduler's offer stage,
+// which then holds the entry taken.
 module cx_packer
   import cx_pkg::*;
 #(
@@ -26,14 +33,23 @@ module cx_packer
 
   // offers of the schedulers
   input  logic [3:0]          offer_valid,
+  input  logic [3:0]          offer_present,
   input  cx_message_t [3:0]   offer_message,
   input  logic [3:0]          offer_has_data,
   input  logic [3:0][511:0]   offer_data,
-  input  logic [3:0]          offer_late,
   input  logic [3:0][8:0]     offer_tracker,
+  input  logic [3:0]          skid_valid,
+  input  logic [3:0][9:0]     skid_deadline,
+  input  logic [3:0]          skid_has_data,
+  input  logic [3:0]          offer_snoop_valid,
+  input  cx_message_t [3:0]   offer_snoop_message,
+  input  logic [3:0][1:0]     offer_room,
   output logic [3:0]          offer_take,
+  output logic [3:0]          snoop_take,
   output logic [9:0]          tx_slot,
   output logic                tx_slot_start,
+  output logic [9:0]          tx_slot_ahead,
+  output logic                tx_slot_start_ahead,
 
   // tracker entries of the responses taken
   output logic                tracker_release_valid,
@@ -61,11 +77,13 @@ module cx_packer
   logic        announced_open;
   logic [11:0] announced_number;
   logic [11:0] slot_flit;
+  logic [11:0] ahead_flit;
   logic        data_allowed;
 
   assign closing      = armed && countdown == 4'd1;
   assign data_allowed = !armed || countdown >= 4'd3;
-  assign tx_slot      = slot_flit[9:0];
+  assign tx_slot       = slot_flit[9:0];
+  assign tx_slot_ahead = ahead_flit[9:0];
 
   // Messages sent per class since the link became active (NDR, DRS, BISnp)
   logic [2:0][7:0] sent;
@@ -83,9 +101,46 @@ module cx_packer
 
   assign room = 4'(SLOTS) - used;
 
+  // Offers as the schedulers showed them in the previous cycle
+  logic [3:0]      seen_valid;
+  logic [3:0]      seen_present;
+  logic [3:0][9:0] seen_deadline;
+  logic [3:0]      seen_data;
+  logic [3:0]      seen_skid_valid;
+  logic [3:0][9:0] seen_skid_deadline;
+  logic [3:0]      seen_skid_data;
+  logic [3:0]      seen_snoop_valid;
+  logic [3:0][9:0] seen_snoop_key;
+  logic [3:0][1:0] seen_room;
+  logic [3:0]      offer_take_before;
+  logic [3:0]      snoop_take_before;
+
+  always_ff @(posedge clock) begin
+    seen_valid       <= offer_valid;
+    seen_present     <= offer_present;
+    seen_data        <= offer_has_data;
+    seen_skid_valid  <= skid_valid;
+    seen_skid_data   <= skid_has_data;
+    seen_snoop_valid <= offer_snoop_valid;
+    seen_room        <= offer_room;
+    for (int i = 0; i < 4; i++) begin
+      seen_deadline[i]      <= offer_message[i].arrival;
+      seen_skid_deadline[i] <= skid_deadline[i];
+      seen_snoop_key[i]     <= offer_snoop_message[i].arrival;
+    end
+  end
+
   // Choice of the offer
-  logic [3:0]      legal;
+  logic [3:0]      use_skid;
+  logic [3:0]      response_valid;
+  logic [3:0][9:0] response_age;
+  logic [3:0]      response_data;
+  logic [3:0]      response_room;
+  logic [3:0]      show_response;
+  logic [3:0]      show_snoop;
   logic [3:0]      snoop;
+  logic [3:0]      has_data;
+  logic [3:0]      late;
   logic [3:0][1:0] credit_class;
   logic [3:0][9:0] age;
   logic [3:0]      fits;
@@ -97,25 +152,32 @@ module cx_packer
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      legal[i]        = 1'b1;
-      credit_class[i] = 2'd0;
-      unique case (offer_message[i].code[5:3])
-        CLASS_NDR:   credit_class[i] = 2'd0;
-        CLASS_DRS:   credit_class[i] = 2'd1;
-        CLASS_BISNP: credit_class[i] = 2'd2;
-        default:     legal[i] = 1'b0;
-      endcase
-      snoop[i] = offer_message[i].code[5:3] == CLASS_BISNP;
-      age[i]   = slot_flit[9:0] - offer_message[i].arrival;
-      fits[i]  = (offer_has_data[i] ? room >= 4'd5 && data_allowed : room >= 4'd1) && credit_ok[credit_class[i]];
-      response_ok[i] = offer_valid[i] && legal[i] && !snoop[i] && fits[i];
-      snoop_ok[i]    = offer_valid[i] && snoop[i] && fits[i];
+      // What we took two cycles ago is still shown in the offer stage, and an empty offer stage takes the skid at
+      // that edge. Either way the skid is next. What we took in the last cycle is not shown as gone yet, so that
+      // scheduler waits a cycle.
+      use_skid[i]       = offer_take_before[i] || !seen_present[i];
+      response_valid[i] = !offer_take[i] && (use_skid[i] ? seen_skid_valid[i] : seen_valid[i]);
+      response_data[i]  = use_skid[i] ? seen_skid_data[i] : seen_data[i];
+      response_age[i]   = slot_flit[9:0] - (use_skid[i] ? seen_skid_deadline[i] : seen_deadline[i]);
+      response_room[i]  = seen_room[i][1] || (seen_room[i][0] && !offer_take_before[i]);
+
+      // An offer for the slot after this one was read ahead of its slot and waits for it
+      show_response[i] = response_valid[i] && response_age[i] != 10'h3FF && response_room[i];
+      show_snoop[i]    = seen_snoop_valid[i] && !snoop_take[i] && !snoop_take_before[i] && !show_response[i];
+      snoop[i]         = !show_response[i];
+      has_data[i]      = show_response[i] && response_data[i];
+      late[i]          = response_age[i] != 10'd0;
+      age[i]           = show_response[i] ? response_age[i] : slot_flit[9:0] - seen_snoop_key[i];
+      credit_class[i]  = snoop[i] ? 2'd2 : has_data[i] ? 2'd1 : 2'd0;
+      fits[i]  = (has_data[i] ? room >= 4'd5 && data_allowed : room >= 4'd1) && credit_ok[credit_class[i]];
+      response_ok[i] = show_response[i] && fits[i];
+      snoop_ok[i]    = show_snoop[i] && fits[i];
     end
 
     candidate = response_ok != 4'd0 ? response_ok : snoop_ok;
 
     // Oldest deadline or free slot first, then the lower scheduler number. Schedulers offer only what is due,
-    // so an age is read as up to 1,023 slots in the past.
+    // apart from the next slot's offers held back above, so an age is read as up to 1,023 slots in the past.
     for (int i = 0; i < 4; i++) begin
       chosen[i] = candidate[i];
       for (int j = 0; j < 4; j++)
@@ -126,51 +188,73 @@ module cx_packer
     take = link_active && synced && !stage_busy && candidate != 4'd0;
   end
 
-  assign offer_take = take ? chosen : 4'd0;
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      offer_take        <= '0;
+      snoop_take        <= '0;
+      offer_take_before <= '0;
+      snoop_take_before <= '0;
+    end else begin
+      offer_take        <= take ? chosen & ~snoop : 4'd0;
+      snoop_take        <= take ? chosen & snoop : 4'd0;
+      offer_take_before <= offer_take;
+      snoop_take_before <= snoop_take;
+    end
 
-  // Chosen offer
-  cx_message_t  chosen_message;
+  // Chosen offer, from what decides the slots and the counts
   logic         chosen_data;
-  logic [511:0] chosen_payload;
   logic         chosen_late;
   logic         chosen_snoop;
   logic [1:0]   chosen_class;
-  logic [8:0]   chosen_tracker;
-  logic [63:0]  chosen_header;
 
   always_comb begin
-    chosen_message = '0;
-    chosen_data    = 1'b0;
-    chosen_payload = '0;
-    chosen_late    = 1'b0;
-    chosen_snoop   = 1'b0;
-    chosen_class   = '0;
-    chosen_tracker = '0;
+    chosen_data  = 1'b0;
+    chosen_late  = 1'b0;
+    chosen_snoop = 1'b0;
+    chosen_class = '0;
     for (int i = 0; i < 4; i++)
       if (chosen[i]) begin
-        chosen_message = chosen_message | offer_message[i];
-        chosen_data    = chosen_data | offer_has_data[i];
-        chosen_payload = chosen_payload | offer_data[i];
-        chosen_late    = chosen_late | offer_late[i];
-        chosen_snoop   = chosen_snoop | snoop[i];
-        chosen_class   = chosen_class | credit_class[i];
-        chosen_tracker = chosen_tracker | offer_tracker[i];
+        chosen_data  = chosen_data | has_data[i];
+        chosen_late  = chosen_late | late[i];
+        chosen_snoop = chosen_snoop | snoop[i];
+        chosen_class = chosen_class | credit_class[i];
       end
+  end
+
+  // Offer taken in the previous cycle, from the scheduler's offer stage
+  cx_message_t  taken_message;
+  logic [511:0] taken_payload;
+  logic [8:0]   taken_tracker;
+  logic [63:0]  taken_header;
+
+  always_comb begin
+    taken_message = '0;
+    taken_payload = '0;
+    taken_tracker = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (offer_take[i]) begin
+        taken_message = taken_message | offer_message[i];
+        taken_payload = taken_payload | offer_data[i];
+        taken_tracker = taken_tracker | offer_tracker[i];
+      end
+      if (snoop_take[i])
+        taken_message = taken_message | offer_snoop_message[i];
+    end
 
     // Header slot, the byte enables above it stay zero
-    chosen_header = {1'b0, chosen_message.line, chosen_message.tag, 7'd0,
-                     chosen_message.poison && chosen_message.code == CODE_MEM_DATA,
-                     chosen_message.meta, chosen_message.code};
+    taken_header = {1'b0, taken_message.line, taken_message.tag, 7'd0,
+                    taken_message.poison && taken_message.code == CODE_MEM_DATA,
+                    taken_message.meta, taken_message.code};
   end
 
   // Slot writer. A message is written over one cycle, or three for a header and four data slots, two slots a
-  // cycle into the even and the odd slot memory.
+  // cycle into the even and the odd slot memory. The first cycle is the one after the take, and writes the header
+  // and the first data slot straight from the scheduler.
   logic         stage_valid;
   logic [1:0]   stage_phase;
   logic         stage_data;
   logic [3:0]   stage_slot;
   logic         stage_buffer;
-  logic [63:0]  stage_header;
   logic [511:0] stage_payload;
 
   assign stage_busy = stage_valid && stage_data && stage_phase != 2'd2;
@@ -187,14 +271,15 @@ module cx_packer
     else
       stage_valid <= 1'b0;
 
-  always_ff @(posedge clock)
+  always_ff @(posedge clock) begin
     if (take) begin
-      stage_data    <= chosen_data;
-      stage_slot    <= used;
-      stage_buffer  <= build_buffer;
-      stage_header  <= chosen_header;
-      stage_payload <= chosen_payload;
+      stage_data   <= chosen_data;
+      stage_slot   <= used;
+      stage_buffer <= build_buffer;
     end
+    if (stage_valid && stage_phase == 2'd0)
+      stage_payload <= taken_payload;
+  end
 
   logic [3:0]   write_slot;
   logic [127:0] write_first;
@@ -210,11 +295,11 @@ module cx_packer
   always_comb begin
     write_slot = stage_slot + {1'b0, stage_phase, 1'b0};
     unique case (stage_phase)
-      2'd0:    write_first = {64'd0, stage_header};
+      2'd0:    write_first = {64'd0, taken_header};
       2'd1:    write_first = stage_payload[255:128];
       default: write_first = stage_payload[511:384];
     endcase
-    write_second       = stage_phase == 2'd0 ? stage_payload[127:0] : stage_payload[383:256];
+    write_second       = stage_phase == 2'd0 ? taken_payload[127:0] : stage_payload[383:256];
     write_second_valid = stage_data && stage_phase != 2'd2;
 
     // The first slot of the pair is even or odd with the message's own start
@@ -268,22 +353,24 @@ module cx_packer
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      synced           <= 1'b0;
-      armed            <= 1'b0;
-      countdown        <= '0;
-      announced_open   <= 1'b0;
-      announced_number <= '0;
-      slot_flit        <= '0;
-      tx_slot_start    <= 1'b0;
-      build_buffer     <= 1'b0;
-      used             <= '0;
-      on_time          <= '0;
-      late_building    <= '0;
-      late_sending     <= '0;
-      send_buffer      <= 1'b0;
-      handed_used      <= '0;
-      send_flit        <= '0;
-      sent             <= '0;
+      synced              <= 1'b0;
+      armed               <= 1'b0;
+      countdown           <= '0;
+      announced_open      <= 1'b0;
+      announced_number    <= '0;
+      slot_flit           <= '0;
+      tx_slot_start       <= 1'b0;
+      ahead_flit          <= '0;
+      tx_slot_start_ahead <= 1'b0;
+      build_buffer        <= 1'b0;
+      used                <= '0;
+      on_time             <= '0;
+      late_building       <= '0;
+      late_sending        <= '0;
+      send_buffer         <= 1'b0;
+      handed_used         <= '0;
+      send_flit           <= '0;
+      sent                <= '0;
     end else if (!link_active) begin
       synced        <= 1'b0;
       armed         <= 1'b0;
@@ -294,11 +381,13 @@ module cx_packer
       late_sending  <= '0;
       handed_used   <= '0;
       sent          <= '0;
+      tx_slot_start_ahead <= 1'b0;
     end else begin
       tx_slot_start <= 1'b0;
       used          <= used_after;
       on_time       <= on_time_after;
       late_building <= late_building_after;
+      tx_slot_start_ahead <= 1'b0;
 
       if (handing_over)
         late_sending <= '0;
@@ -313,12 +402,20 @@ module cx_packer
         announced_open   <= tx_flit_open;
         announced_number <= tx_flit_number;
         if (!synced || tx_flit_number != slot_flit) begin
-          synced        <= 1'b1;
-          slot_flit     <= tx_flit_number;
-          tx_slot_start <= 1'b1;
+          synced              <= 1'b1;
+          slot_flit           <= tx_flit_number;
+          tx_slot_start       <= 1'b1;
+          ahead_flit          <= tx_flit_number;
+          tx_slot_start_ahead <= 1'b1;
         end
       end else if (armed)
         countdown <= countdown - 4'd1;
+
+      // The schedulers register the slot, so they get it a cycle ahead. A new numbering reaches them a cycle late.
+      if (!tx_flit_announce && armed && countdown == 4'd2) begin
+        ahead_flit          <= next_flit(slot_flit);
+        tx_slot_start_ahead <= 1'b1;
+      end
 
       // Slot close: hand the content to an open flit, or keep it for the next slot, where its on-time
       // responses have become late
@@ -358,12 +455,12 @@ module cx_packer
       tracker_release_valid <= 1'b0;
       tracker_release_index <= '0;
     end else begin
-      event_sent            <= take;
+      event_sent            <= offer_take != 4'd0 || snoop_take != 4'd0;
       event_late            <= late_backlog != 6'd0;
-      tracker_release_valid <= take && !chosen_snoop;
-      if (take) begin
-        event_message         <= chosen_message;
-        tracker_release_index <= chosen_tracker;
+      tracker_release_valid <= offer_take != 4'd0;
+      if (offer_take != 4'd0 || snoop_take != 4'd0) begin
+        event_message         <= taken_message;
+        tracker_release_index <= taken_tracker;
       end
     end
 
@@ -408,10 +505,14 @@ module cx_packer
         else $error("cx_packer: flit %0d announced before the previous slot closed", tx_flit_number);
       assert (!(tx_flit_announce && synced && tx_flit_number != slot_flit))
         else $error("cx_packer: flit %0d announced while building slot %0d", tx_flit_number, slot_flit);
-      for (int i = 0; i < 4; i++)
-        assert (!(offer_valid[i] && (!legal[i] || offer_has_data[i] != (offer_message[i].code == CODE_MEM_DATA))))
+      for (int i = 0; i < 4; i++) begin
+        assert (!(offer_valid[i] && (offer_message[i].code[5:3] != (offer_has_data[i] ? CLASS_DRS : CLASS_NDR) ||
+                                     offer_has_data[i] != (offer_message[i].code == CODE_MEM_DATA))))
           else $error("cx_packer: scheduler %0d offers code 0x%02x with data %0d", i, offer_message[i].code,
                       offer_has_data[i]);
+        assert (!(offer_snoop_valid[i] && offer_snoop_message[i].code[5:3] != CLASS_BISNP))
+          else $error("cx_packer: scheduler %0d offers code 0x%02x as a snoop", i, offer_snoop_message[i].code);
+      end
     end
 `endif
 

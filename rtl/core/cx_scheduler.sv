@@ -7,6 +7,11 @@
 // to the packer, earliest deadline first. An entry that is not ready goes to the late list and is read again on
 // the next pass. A snoop waits in its own slot until the entry that its fence names no longer holds a response
 // for its line with the named generation.
+//
+// The packer registers our offers and tells us a cycle after its choice what it took, so it chooses from what we
+// showed two cycles earlier. The entry behind the offer is shown too, as a skid, which the packer judges in the
+// offer's place while its last take from us is still to be released. An entry the packer takes is always in the
+// offer stage in the cycle after the take, and we release it then.
 module cx_scheduler
   import cx_pkg::*;
 #(
@@ -56,16 +61,23 @@ module cx_scheduler
   input  logic [1:0]          buffer_load_quarter,
   input  logic [127:0]        buffer_load_data,
 
-  // packer
-  input  logic [9:0]          tx_slot,
-  input  logic                tx_slot_start,
+  // packer: the slot a cycle ahead, the offers from registers, and the takes of the previous cycle
+  input  logic [9:0]          tx_slot_ahead,
+  input  logic                tx_slot_start_ahead,
   output logic                offer_valid,
+  output logic                offer_present,
   output cx_message_t         offer_message,
   output logic                offer_has_data,
   output logic [511:0]        offer_data,
-  output logic                offer_late,
   output logic [8:0]          offer_tracker,
+  output logic                skid_valid,
+  output logic [9:0]          skid_deadline,
+  output logic                skid_has_data,
+  output logic                offer_snoop_valid,
+  output cx_message_t         offer_snoop_message,
+  output logic [1:0]          offer_room,
   input  logic                offer_take,
+  input  logic                snoop_take,
 
   // events
   output logic                event_dropped,
@@ -144,8 +156,17 @@ module cx_scheduler
   logic [9:0] sweep_row;
   logic       synced;
   logic       active;
+  logic [9:0] tx_slot;
+  logic       tx_slot_start;
   logic [9:0] slot_next;
   logic [9:0] walked;
+
+  // The packer sends its slot a cycle early, so our copy matches the slot it builds, except at the first flit after
+  // the link comes up, which we see a cycle late
+  always_ff @(posedge clock) begin
+    tx_slot       <= tx_slot_ahead;
+    tx_slot_start <= reset_n && tx_slot_start_ahead;
+  end
 
   assign flush     = link_reset;
   assign active    = synced && link_active && !sweeping;
@@ -162,7 +183,8 @@ module cx_scheduler
     end
   end
 
-  // The walker starts one slot behind the packer's first flit after the sweep
+  // The walker starts at the packer's first flit after the sweep. The calendar is still empty then, and the packer
+  // may move to the next slot in the cycle after we see the first one.
   logic splice_done;
 
   always_ff @(posedge clock) begin
@@ -170,7 +192,7 @@ module cx_scheduler
       synced <= 1'b0;
     end else if (!synced && !sweeping && tx_slot_start) begin
       synced <= 1'b1;
-      walked <= tx_slot - 10'd1;
+      walked <= tx_slot;
     end else if (splice_done) begin
       walked <= walked + 10'd1;
     end
@@ -320,6 +342,7 @@ module cx_scheduler
   logic [1:0]      freeing_write;
   logic [1:0]      freeing_read;
   logic [2:0]      freeing_count;
+  logic [2:0]      freeing_count_next;
   logic            release_response;
 
   // read buffer lines: the unused ones since the reset, then those returned, in a queue
@@ -837,9 +860,10 @@ module cx_scheduler
   // fence check: the named entry holds, with the named generation, a served response for the line
 
   // An entry is free when it has not been used since the reset, is the one offered to the banks, or has left and
-  // waits to be marked free. One that leaves after the read holds its snoop until the next check.
+  // waits to be marked free. One that leaves after the read holds its snoop until the next check. The entry offered
+  // to the banks is not free in the cycle it is allocated, whose status write the check reads through the bypass.
   function automatic logic entry_free(input logic [8:0] entry);
-    return 10'(entry) >= fresh || (present_valid && present_entry == entry) || freeing_holds(entry);
+    return 10'(entry) >= fresh || (present_valid && !alloc_fire && present_entry == entry) || freeing_holds(entry);
   endfunction
 
   logic           check_bypass;
@@ -952,8 +976,6 @@ module cx_scheduler
   logic        verify_issue;
   logic        poll_issue;
   logic        poll_wanted;
-  logic        show_response;
-  logic        show_snoop;
 
   // A pass reads each late entry once, and starts at a slot boundary when the previous one has ended. What is due
   // is read next, then the next slot's first entries into the offer stages, and in the remaining cycles the late
@@ -1109,7 +1131,7 @@ module cx_scheduler
 
   assign refence_ev  = ev_valid && ev_fenced && (ev_checking || ev_checked) && renamed(ev_aux[9:0], ev_status.line);
   assign refence_n   = n_valid && n_fenced && renamed(n_fence, n_line);
-  assign o_to_rotate = o_valid && o_blocked && !rotate_pending;
+  assign o_to_rotate = o_valid && o_blocked && !rotate_pending && !release_response;
   assign n_to_rotate = n_valid && n_blocked && !rotate_pending && !o_to_rotate;
 
   // Not ready: back to the tail of the late list through the engine
@@ -1329,7 +1351,7 @@ module cx_scheduler
 
   assign snoop_offer_load = active && !snoop_offer_valid &&
                             ((verify_checking && !verify_holds) || (head_turn && !store_read.fenced));
-  assign snoop_taken      = show_snoop && offer_take;
+  assign snoop_taken      = snoop_take;
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -1398,8 +1420,12 @@ module cx_scheduler
         queue_read        <= queue_read + 4'd1;
       end
 
+      // A snoop held again in the cycle the packer took it still leaves, as it would have with the take in that
+      // cycle, and the offer may already hold the next snoop by then. The take goes to few registers only,
+      // because it comes from the far side of the die.
       if (snoop_taken) begin
-        snoop_offer_valid             <= 1'b0;
+        if (!snoop_offer_load)
+          snoop_offer_valid           <= 1'b0;
         snoop_state[snoop_offer_slot] <= SNOOP_EMPTY;
       end else if (snoop_refenced) begin
         snoop_offer_valid             <= 1'b0;
@@ -1411,37 +1437,54 @@ module cx_scheduler
   // ----------------------------------------------------------------------------------------------------------
   // offers
 
-  logic o_due;
+  // A fenced message is hidden in a cycle that may allocate the entry its fence names. The allocation would hold it
+  // again, and the packer chooses from what we showed a cycle before.
+  function automatic logic named_present(input logic [9:0] fence);
+    return op == OP_ALLOC && present_entry == fence[9:1] && present_generation == fence[0];
+  endfunction
 
-  assign o_due            = o_valid && o_deadline != tx_slot + 10'd1;
-  assign show_response    = active && o_due && !o_blocked && freeing_count != 3'd4;
-  assign show_snoop       = active && !show_response && snoop_offer_valid;
-  assign release_response = show_response && offer_take;
+  logic offering;
+
+  assign offering          = synced && !sweeping;
+  assign offer_valid       = offering && o_valid && !o_blocked && !(o_fenced && named_present(o_fence));
+  assign offer_present     = o_valid;
+  assign skid_valid        = offering && n_valid && n_complete && !n_blocked &&
+                             !(n_fenced && named_present(n_fence));
+  assign skid_deadline     = n_deadline;
+  assign skid_has_data     = n_data;
+  assign offer_snoop_valid = offering && snoop_offer_valid &&
+                             !(snoop_offer.fenced && named_present({snoop_offer.named, snoop_offer.named_generation}));
+  assign release_response  = offer_take;
 
   always_comb begin
-    offer_valid    = show_response || show_snoop;
-    offer_message  = '0;
-    offer_has_data = 1'b0;
-    offer_late     = 1'b0;
-    offer_tracker  = '0;
-    offer_data     = o_bits;
-    if (show_response) begin
-      offer_message.code    = is_data(o_kind) ? CODE_MEM_DATA : {4'b1000, o_kind[1:0]};
-      offer_message.meta    = o_kind == KIND_ACK ? STATE_I : o_kind[1:0];
-      offer_message.poison  = o_poison;
-      offer_message.tag     = o_tag;
-      offer_message.line    = unpack_line(o_line);
-      offer_message.arrival = o_deadline;
-      offer_has_data        = o_data;
-      offer_late            = o_deadline != tx_slot;
-      offer_tracker         = o_tracker;
-    end else begin
-      offer_message.code    = snoop_offer.data ? CODE_BI_SNP_DATA : CODE_BI_SNP_INV;
-      offer_message.tag     = {8'd0, snoop_offer.tag};
-      offer_message.line    = unpack_line(snoop_offer.line);
-      offer_message.arrival = snoop_offer_key;
-    end
+    offer_message         = '0;
+    offer_message.code    = is_data(o_kind) ? CODE_MEM_DATA : {4'b1000, o_kind[1:0]};
+    offer_message.meta    = o_kind == KIND_ACK ? STATE_I : o_kind[1:0];
+    offer_message.poison  = o_poison;
+    offer_message.tag     = o_tag;
+    offer_message.line    = unpack_line(o_line);
+    offer_message.arrival = o_deadline;
+    offer_has_data        = o_data;
+    offer_tracker         = o_tracker;
+    offer_data            = o_bits;
+
+    offer_snoop_message         = '0;
+    offer_snoop_message.code    = snoop_offer.data ? CODE_BI_SNP_DATA : CODE_BI_SNP_INV;
+    offer_snoop_message.tag     = {8'd0, snoop_offer.tag};
+    offer_snoop_message.line    = unpack_line(snoop_offer.line);
+    offer_snoop_message.arrival = snoop_offer_key;
   end
+
+  // Room for the releases of the takes to come: bit 1 with up to two entries waiting to be marked free, bit 0 with
+  // up to three. The packer sees these a cycle late, and needs bit 1 when the release of its take before is still
+  // to come.
+  assign freeing_count_next = freeing_count + 3'(release_response) - 3'(grant == OP_FREE);
+
+  always_ff @(posedge clock)
+    if (!reset_n || flush)
+      offer_room <= 2'b11;
+    else
+      offer_room <= {freeing_count_next <= 3'd2, freeing_count_next <= 3'd3};
 
   // Released entries wait here for the engine to mark them free
   always_ff @(posedge clock) begin
@@ -1550,8 +1593,9 @@ module cx_scheduler
       dropped_count <= '0;
     end else begin
       event_dropped <= flush && !sweeping;
+      // the takes of the cycle before the flush have left, although we release them only now
       if (flush)
-        dropped_count <= busy_count + 10'(4'd8 - snoop_empty_count);
+        dropped_count <= busy_count - 10'(release_response) + 10'(4'd8 - snoop_empty_count) - 10'(snoop_taken);
     end
   end
 
@@ -1636,23 +1680,35 @@ module cx_scheduler
     end
   end
 
-  // The walker keeps the lists in step with the slot, and nothing is offered before its slot
+  // The walker keeps the lists in step with the slot, and nothing leaves before its slot. A take is released a
+  // cycle after it, so it is judged against the slot and the fences of that cycle.
+  logic [9:0] slot_taken;
+  logic       snoop_fence_clear;
+
+  always_ff @(posedge clock) begin
+    slot_taken        <= tx_slot;
+    snoop_fence_clear <= !(snoop_offer.fenced && shadow_busy[snoop_offer.named] &&
+                           shadow_generation[snoop_offer.named] == snoop_offer.named_generation &&
+                           shadow_line[snoop_offer.named] == snoop_offer.line &&
+                           served(shadow_kind[snoop_offer.named]));
+  end
+
   always_ff @(posedge clock)
     if (reset_n && !flush && active) begin
       assert (walked == tx_slot || walked == slot_next || walked + 10'd1 == tx_slot || splice_busy)
         else $error("cx_scheduler %0d: walker at %0d while the packer builds %0d", INDEX, walked, tx_slot);
-      if (show_response)
-        assert (o_deadline - tx_slot > 10'd512 || o_deadline == tx_slot)
-          else $error("cx_scheduler %0d: entry %0d offered for slot %0d while %0d is built", INDEX, o_entry,
-                      o_deadline, tx_slot);
+      // A BIConflictAck waits for its fence, so it can leave more than half a calendar lap late. The packer reads
+      // every deadline but the next slot's as past.
+      if (release_response)
+        assert (o_valid && o_deadline != slot_taken + 10'd1)
+          else $error("cx_scheduler %0d: entry %0d taken for slot %0d while %0d is built", INDEX, o_entry,
+                      o_deadline, slot_taken);
     end
 
   // A snoop leaves only once the entry that its fence names holds no served response for its line
   always_ff @(posedge clock)
-    if (reset_n && !flush && snoop_taken && snoop_offer.fenced)
-      assert (!(shadow_busy[snoop_offer.named] &&
-                shadow_generation[snoop_offer.named] == snoop_offer.named_generation &&
-                shadow_line[snoop_offer.named] == snoop_offer.line && served(shadow_kind[snoop_offer.named])))
+    if (reset_n && !flush && snoop_taken)
+      assert (snoop_fence_clear)
         else $error("cx_scheduler %0d: snoop for line %08x offered while entry %0d still holds its response", INDEX,
                     unpack_line(snoop_offer.line), snoop_offer.named);
 

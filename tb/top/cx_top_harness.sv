@@ -186,10 +186,14 @@ module cx_top_harness;
           $display("%0.3f ns bank 0 snoop waits", $realtime);
       end
       for (int index = 0; index < 4; index++)
-        if (dut.core.offer_valid[index] && dut.core.offer_take[index])
+        if (dut.core.offer_take[index])
           $display("%0.3f ns scheduler %0d offer code %h line %h tag %h", $realtime, index,
                    dut.core.offer_message[index].code, dut.core.offer_message[index].line,
                    dut.core.offer_message[index].tag);
+        else if (dut.core.snoop_take[index])
+          $display("%0.3f ns scheduler %0d offer code %h line %h tag %h", $realtime, index,
+                   dut.core.offer_snoop_message[index].code, dut.core.offer_snoop_message[index].line,
+                   dut.core.offer_snoop_message[index].tag);
     end
   end
 
@@ -204,11 +208,12 @@ module cx_top_harness;
                  dut.core.registers.count[4]);
       late_debug_active_before = dut.core.packer.link_active;
       if (dut.core.packer.take)
-        $display("%0.3f ns late_debug take slot %0d code %h tag %h line %h deadline %0d late %b snoop %b used %0d",
-                 $realtime, dut.core.packer.slot_flit, dut.core.packer.chosen_message.code,
-                 dut.core.packer.chosen_message.tag, dut.core.packer.chosen_message.line,
-                 dut.core.packer.chosen_message.arrival, dut.core.packer.chosen_late, dut.core.packer.chosen_snoop,
-                 dut.core.packer.used);
+        $display("%0.3f ns late_debug take slot %0d late %b snoop %b used %0d", $realtime, dut.core.packer.slot_flit,
+                 dut.core.packer.chosen_late, dut.core.packer.chosen_snoop, dut.core.packer.used);
+      if (dut.core.packer.offer_take != 4'd0 || dut.core.packer.snoop_take != 4'd0)
+        $display("%0.3f ns late_debug taken code %h tag %h line %h deadline %0d", $realtime,
+                 dut.core.packer.taken_message.code, dut.core.packer.taken_message.tag,
+                 dut.core.packer.taken_message.line, dut.core.packer.taken_message.arrival);
       if (dut.core.packer.closing)
         $display("%0.3f ns late_debug close slot %0d flit %0d open %b used %0d on_time %0d backlog %0d",
                  $realtime, dut.core.packer.slot_flit, dut.core.packer.announced_number,
@@ -276,10 +281,12 @@ module cx_top_harness;
         $display("%0.3f ns sdram_reset_debug response id %h poison %b slot %0d", $realtime,
                  dut.core.memory_response_id, dut.core.memory_response_poison, dut.core.tx_slot);
       if (dut.core.packer.take && !dut.core.packer.chosen_snoop)
-        $display("%0.3f ns sdram_reset_debug take slot %0d code %h tag %h line %h deadline %0d late %b", $realtime,
-                 dut.core.packer.slot_flit, dut.core.packer.chosen_message.code, dut.core.packer.chosen_message.tag,
-                 dut.core.packer.chosen_message.line, dut.core.packer.chosen_message.arrival,
+        $display("%0.3f ns sdram_reset_debug take slot %0d late %b", $realtime, dut.core.packer.slot_flit,
                  dut.core.packer.chosen_late);
+      if (dut.core.packer.offer_take != 4'd0)
+        $display("%0.3f ns sdram_reset_debug taken code %h tag %h line %h deadline %0d", $realtime,
+                 dut.core.packer.taken_message.code, dut.core.packer.taken_message.tag,
+                 dut.core.packer.taken_message.line, dut.core.packer.taken_message.arrival);
     end
 
   // +core_reset_debug: the core reset and the register requests as the core sees them, and every restart of

@@ -1,4 +1,5 @@
-"""Unit tests of cx_packer: four scheduler models, the link's TX timing, and every flit decoded by the model."""
+"""Unit tests of cx_packer: four scheduler models with the registered offer handshake, the link's TX timing, and every
+flit decoded by the model."""
 
 import os
 import random
@@ -71,35 +72,79 @@ class Item:
 
 
 class Scheduler:
-    """Offers due responses by deadline, then free snoops by free slot, one at a time, held until taken."""
+    """Offers from registers, as the RTL scheduler does: the offer stage, the entry behind it (the skid) and a snoop.
+    A take shows up a cycle after the packer decides it, and the entry taken is in the offer stage in that cycle.
+    Due responses are staged by deadline, including those of the slot after the one being built, then free snoops
+    by free slot."""
 
     def __init__(self, index, rng):
         self.index = index
         self.rng = rng
         self.items = []
-        self.offer = None
+        self.head = None            # offer stage
+        self.head_blocked = False   # shown but not offered, as a held acknowledgement is
+        self.hidden = None          # the held entry, hidden for a cycle, then held for one and then rotated
+        self.rotating = False
+        self.skid = None
+        self.snoop = None
+        self.freeing = 0            # releases waiting to be marked free
         self.gap = 0
         self.gap_rate = 0.0
+        self.block_rate = 0.0
+        self.free_rate = 0.5
+        self.overflow = False
 
-    def update(self, slot, cycle):
+    def staged(self):
+        return [item for item in (self.head, self.skid, self.snoop) if item is not None]
+
+    def update(self, slot, cycle, took_response, took_snoop, active):
+        """The end of a cycle in which the scheduler saw the given takes."""
+        released = None
+        if took_response:
+            released = self.head
+            if self.head in self.items:
+                self.items.remove(self.head)
+            self.head = None
+            if self.rng.random() < self.gap_rate:
+                self.gap = self.rng.randrange(1, 3)
+        elif self.head is not None and self.rotating:
+            self.head = None
+        self.rotating = False
+        if took_snoop:
+            if self.snoop in self.items:
+                self.items.remove(self.snoop)
+            self.snoop = None
+        # a release needs a free place among the four that wait to be marked free
+        self.overflow = released is not None and self.freeing > 3
+        if self.rng.random() < self.free_rate and self.freeing:
+            self.freeing -= 1
+        if released is not None:
+            self.freeing += 1
+
+        if self.skid is not None and self.skid.ready <= cycle and self.head is None:
+            self.head = self.skid
+            self.skid = None
+        # An acknowledgement in the offer stage is held again only after it was hidden for a cycle, and a take made
+        # before that still leaves
+        if self.head is not None and self.head is self.hidden:
+            self.rotating = True
+        else:
+            self.hidden = self.head if self.head is not None and self.rng.random() < self.block_rate else None
+        self.head_blocked = self.head is not None and self.head is self.hidden
+        if not active:
+            return released
         if self.gap:
             self.gap -= 1
-            return
-        if self.offer is not None:
-            return
-        due = [item for item in self.items if not item.snoop and item.key <= slot and item.ready <= cycle]
-        if due:
-            self.offer = min(due, key=Item.order)
-            return
-        free = [item for item in self.items if item.snoop and item.key <= slot]
-        if free:
-            self.offer = min(free, key=Item.order)
-
-    def taken(self):
-        self.items.remove(self.offer)
-        self.offer = None
-        if self.rng.random() < self.gap_rate:
-            self.gap = self.rng.randrange(1, 3)
+        elif self.skid is None:
+            due = [item for item in self.items if not item.snoop and item.key <= slot + 1
+                   and item not in self.staged()]
+            if due:
+                self.skid = min(due, key=Item.order)
+        if self.snoop is None:
+            free = [item for item in self.items if item.snoop and item.key <= slot]
+            if free:
+                self.snoop = min(free, key=Item.order)
+        return released
 
 
 def pack_message(item, rng):
@@ -141,7 +186,16 @@ class Bench:
         self.pending = {}               # flit number -> list of items, handed over
         self.sent = [0, 0, 0]
         self.granted = [0, 0, 0]
-        self.take = None
+        self.take = None                # (index, snoop, late, item) decided in this cycle, seen in the next
+        self.took = [(False, False)] * 4  # (response, snoop) taken in the previous cycle, seen in this one
+        self.took_before = self.took    # the takes seen in the previous cycle, released at its end
+        self.events = []                # (release, message) of the takes seen last cycle, reported in this one
+        self.ahead = None               # (slot ahead, start ahead) of the previous cycle
+        self.shown_taken = None         # the take seen in this cycle, which its scheduler must show
+        self.view = [(None, False, None, False, None, 0)] * 4   # what the schedulers showed in the previous cycle
+        self.view_next = list(self.view)
+        self.decided = None             # what the take of the last cycle was judged against
+        self.decided_view = self.view
         self.late_expected = 0
         self.late_seen = 0
         self.sent_events = 0
@@ -149,8 +203,6 @@ class Bench:
         self.start_expected = False
         self.synced_from = 0
         self.backlog = 0
-        self.offered_message = {}
-        self.late_bits = 0
         self.reset_on_word_0 = False
 
         # Traffic
@@ -163,7 +215,7 @@ class Bench:
         self.capacity = 48
 
         self.stats = {"flits": 0, "protocol": 0, "messages": 0, "full": 0, "late": 0, "closed": 0,
-                      "data": 0, "snoops": 0, "one slot": 0, "most messages": 0}
+                      "data": 0, "snoops": 0, "one slot": 0, "most messages": 0, "skid": 0}
 
     # Reference choice, from what the schedulers show this cycle
     def data_allowed(self):
@@ -180,25 +232,47 @@ class Bench:
             return False
         return (self.granted[CREDIT_CLASS[item.message.name]] - self.sent[CREDIT_CLASS[item.message.name]]) % 256 != 0
 
+    def shown(self):
+        """What the packer judges this cycle: what each scheduler showed in the previous cycle. The response is in the
+        offer stage, or in the skid after a take two cycles back or with an empty offer stage, and counts if it is due
+        and leaves room for its release. A scheduler taken from in the last cycle shows no response, and otherwise
+        its snoop shows when no response does."""
+        shown = []
+        for index, (head, head_blocked, skid, skid_ready, snoop, freeing) in enumerate(self.view):
+            last_response, last_snoop = self.took[index]
+            before_response, before_snoop = self.took_before[index]
+            if before_response or head is None:
+                response = skid if skid_ready else None
+            else:
+                response = None if head_blocked else head
+            room = freeing <= 2 or (freeing <= 3 and not before_response)
+            if response is not None and not last_response and response.key <= self.slot and room:
+                shown.append((index, response))
+            elif snoop is not None and not last_snoop and not before_snoop:
+                shown.append((index, snoop))
+        return shown
+
     def reference_choice(self):
         if not (self.active and self.synced) or self.cycle < self.synced_from or self.cycle <= self.busy_until:
             return None
-        offers = [(s.index, s.offer) for s in self.schedulers if s.offer is not None]
-        responses = [(i, o) for i, o in offers if not o.snoop and o.key <= self.slot and self.fits(o)]
+        offers = self.shown()
+        responses = [(i, o) for i, o in offers if not o.snoop and self.fits(o)]
         snoops = [(i, o) for i, o in offers if o.snoop and self.fits(o)]
         group = responses or snoops
         if not group:
             return None
-        return min(group, key=lambda pair: (pair[1].key, pair[0]))[0]
+        return min(group, key=lambda pair: (pair[1].key, pair[0]))
 
-    def order_rules(self, index, item):
-        """The order rules, judged against every other offer shown in the same cycle."""
-        others = [(s.index, s.offer) for s in self.schedulers if s.offer is not None and s.index != index]
+    def order_rules(self, index, item, shown):
+        """The order rules, judged against every other offer shown in the cycle of the take."""
+        others = [(i, o) for i, o in shown if i != index]
         credit = [(self.granted[c] - self.sent[c]) % 256 != 0 for c in range(3)]
         self.fail.check("credits", credit[CREDIT_CLASS[item.message.name]],
                         f"{item.message.name} taken with {self.granted} granted and {self.sent} sent")
         self.fail.check("five slots", item.size == 1 or self.used <= SLOT_COUNT - 5,
                         f"MemData taken with {self.used} slots used")
+        self.fail.check("due", item.snoop or item.key <= self.slot,
+                        f"response for slot {item.key} taken while slot {self.slot} is built")
         for other_index, other in others:
             other_credit = credit[CREDIT_CLASS[other.message.name]]
             if not item.snoop and not other.snoop and other.key <= self.slot:
@@ -268,14 +342,32 @@ class Bench:
                 self.check_flit(number, self.words.pop(number))
         self.last_request = None
 
-        # The take of the previous cycle
-        release_expected = None
-        message_expected = None
-        if self.take is not None:
-            index, late = self.take
-            self.take = None
-            scheduler = self.schedulers[index]
-            item = scheduler.offer
+        # The take decided in the previous cycle, now in the packer's registers
+        took = int(dut.offer_take.value)
+        took_snoop = int(dut.snoop_take.value)
+        want = self.take
+        self.take = None
+        self.fail.check("choice", (took | took_snoop) == (0 if want is None else 1 << want[0]) and
+                        (want is None or bool(took_snoop) == want[1]),
+                        f"cycle {self.cycle - 1}: offer_take {took:04b} snoop_take {took_snoop:04b}, reference "
+                        f"{want[:3] if want else None}, used {self.used}, slot {self.slot}")
+        if (took | took_snoop) & ((took | took_snoop) - 1):
+            self.fail.check("take", False, f"offer_take {took:04b} snoop_take {took_snoop:04b} take more than one")
+        self.took_before = self.took
+        self.took = [(bool(took >> i & 1), bool(took_snoop >> i & 1)) for i in range(4)]
+        events, self.events = self.events, []
+        taken = took | took_snoop
+        item = None
+        if taken and not taken & (taken - 1):
+            index = taken.bit_length() - 1
+            snoop = bool(took_snoop)
+            item = next((offer for i, offer in self.decided or [] if i == index and offer.snoop == snoop), None)
+            self.fail.check("take", item is not None, f"scheduler {index} taken at cycle {self.cycle - 1} without an "
+                            f"offer {'snoop' if snoop else 'response'} shown")
+        if item is not None:
+            self.order_rules(index, item, self.decided)
+            late = not item.snoop and item.key < self.slot
+            self.shown_taken = (index, snoop, item)
             assert self.slot - item.key <= 1000, "the bench let an offer wait past the 10-bit age horizon"
             self.content.append((item, late))
             self.used += item.size
@@ -283,14 +375,20 @@ class Bench:
             self.sent[credit_class] = (self.sent[credit_class] + 1) % 256
             if item.size == 5:
                 self.busy_until = self.cycle + 1
-            if not item.snoop:
-                release_expected = item.tracker
-                if late:
-                    self.stats["late"] += 1
-            message_expected = self.offered_message[index]
+            if not item.snoop and late:
+                self.stats["late"] += 1
+            self.events.append((None if item.snoop else item.tracker, pack_message(item, self.rng)))
             self.stats["snoops" if item.snoop else "data" if item.size == 5 else "one slot"] += 1
+            if not item.snoop and item is self.decided_view[index][2]:
+                self.stats["skid"] += 1
             self.takes += 1
-            scheduler.taken()
+
+        # Events of the take seen in the previous cycle
+        release_expected = None
+        message_expected = None
+        for release, message in events:
+            release_expected = release
+            message_expected = message
 
         # Slot close at announce + LEAD - 2, seen one cycle later
         if self.announced is not None and self.cycle - 1 == self.announced[0] + LEAD - 2:
@@ -336,6 +434,12 @@ class Bench:
             if self.synced and self.cycle >= self.synced_from:
                 self.fail.check("slot", int(dut.tx_slot.value) == self.slot % 1024,
                                 f"tx_slot {int(dut.tx_slot.value)}, building {self.slot % 1024}")
+            # The schedulers get the slot a cycle early, apart from the first one of a new numbering
+            if self.ahead is not None and self.synced and self.cycle > self.synced_from + 1:
+                self.fail.check("slot ahead", self.ahead == (int(dut.tx_slot.value), int(dut.tx_slot_start.value)),
+                                f"slot {int(dut.tx_slot.value)} start {int(dut.tx_slot_start.value)} at cycle "
+                                f"{self.cycle}, ahead of it {self.ahead}")
+        self.ahead = (int(dut.tx_slot_ahead.value), int(dut.tx_slot_start_ahead.value))
         self.start_expected = False
 
     def drive(self):
@@ -393,49 +497,62 @@ class Bench:
             value |= self.granted[c] << (8 * c)
         dut.peer_credit.value = value
         self.generate()
-        valid = has_data = late = 0
-        messages = data = trackers = 0
-        self.offered_message = {}
+        fields = {name: 0 for name in ("valid", "present", "has_data", "message", "data", "tracker", "skid_valid",
+                                       "skid_deadline", "skid_has_data", "snoop_valid", "snoop_message", "room")}
         for scheduler in self.schedulers:
-            if self.synced and self.active:
-                scheduler.update(self.slot, self.cycle)
-            item = scheduler.offer
-            if item is None:
-                continue
             i = scheduler.index
-            valid |= 1 << i
-            has_data |= int(item.size == 5 or (PLANT == "bad_offer" and self.cycle > 3000)) << i
-            is_late = int(not item.snoop and item.key < self.slot)
-            late |= is_late << i
-            packed = pack_message(item, rng)
-            self.offered_message[i] = packed
-            messages |= packed << (MESSAGE_BITS * i)
-            data |= item.data << (512 * i)
-            trackers |= item.tracker << (9 * i)
-        dut.offer_valid.value = valid
-        dut.offer_has_data.value = has_data
-        dut.offer_late.value = late
-        dut.offer_message.value = messages
-        dut.offer_data.value = data
-        dut.offer_tracker.value = trackers
-        self.late_bits = late
+            took_response, took_snoop = self.took_before[i]
+            scheduler.update(self.slot if self.synced else 0, self.cycle - 1, took_response, took_snoop,
+                             self.synced and self.active)
+            self.fail.check("room", not scheduler.overflow,
+                            f"scheduler {i} released a take with four releases waiting at cycle {self.cycle - 1}")
+            head, skid, snoop = scheduler.head, scheduler.skid, scheduler.snoop
+            if head is not None:
+                fields["present"] |= 1 << i
+                fields["valid"] |= int(not scheduler.head_blocked) << i
+                bad = PLANT == "bad_offer" and self.cycle > 3000
+                fields["has_data"] |= int(head.size == 5 or bad) << i
+                fields["message"] |= pack_message(head, rng) << (MESSAGE_BITS * i)
+                fields["data"] |= head.data << (512 * i)
+                fields["tracker"] |= head.tracker << (9 * i)
+            if skid is not None:
+                fields["skid_valid"] |= int(skid.ready <= self.cycle) << i
+                fields["skid_deadline"] |= (skid.key % 1024) << (10 * i)
+                fields["skid_has_data"] |= int(skid.size == 5) << i
+            if snoop is not None:
+                fields["snoop_valid"] |= 1 << i
+                fields["snoop_message"] |= pack_message(snoop, rng) << (MESSAGE_BITS * i)
+            fields["room"] |= (int(scheduler.freeing <= 2) << 1 | int(scheduler.freeing <= 3)) << (2 * i)
+            self.view_next[i] = (head, scheduler.head_blocked, skid, skid is not None and skid.ready <= self.cycle,
+                                 snoop, scheduler.freeing)
+        if self.shown_taken is not None:
+            index, snoop, item = self.shown_taken
+            scheduler = self.schedulers[index]
+            self.fail.check("take", (scheduler.snoop if snoop else scheduler.head) is item,
+                            f"scheduler {index} does not show the offer taken at cycle {self.cycle - 1}")
+            self.shown_taken = None
+        dut.offer_valid.value = fields["valid"]
+        dut.offer_present.value = fields["present"]
+        dut.offer_has_data.value = fields["has_data"]
+        dut.offer_message.value = fields["message"]
+        dut.offer_data.value = fields["data"]
+        dut.offer_tracker.value = fields["tracker"]
+        dut.skid_valid.value = fields["skid_valid"]
+        dut.skid_deadline.value = fields["skid_deadline"]
+        dut.skid_has_data.value = fields["skid_has_data"]
+        dut.offer_snoop_valid.value = fields["snoop_valid"]
+        dut.offer_snoop_message.value = fields["snoop_message"]
+        dut.offer_room.value = fields["room"]
 
     def after_settle(self):
-        take = int(self.dut.offer_take.value)
-        want = self.reference_choice()
-        self.fail.check("choice", take == (0 if want is None else 1 << want),
-                        f"cycle {self.cycle}: offer_take {take:04b}, reference scheduler {want}, "
-                        f"used {self.used}, slot {self.slot}")
-        if take and take & (take - 1) == 0:
-            index = take.bit_length() - 1
-            item = self.schedulers[index].offer
-            if item is None:
-                self.fail.check("take", False, f"take of scheduler {index} without an offer")
-                return
-            self.order_rules(index, item)
-            self.take = (index, bool(self.late_bits >> index & 1))
-        elif take:
-            self.fail.check("take", False, f"offer_take {take:04b} takes more than one offer")
+        choice = self.reference_choice()
+        self.decided = self.shown()
+        self.decided_view = self.view
+        self.view = list(self.view_next)
+        if choice is None:
+            return
+        index, item = choice
+        self.take = (index, item.snoop, not item.snoop and item.key < self.slot, item)
 
     def check_flit(self, number, words):
         """Compare a flit read by the link with what was handed over, through the model's codec."""
@@ -484,9 +601,25 @@ class Bench:
             self.pending = {number: items for number, items in self.pending.items() if number in self.words}
         self.sent = [0, 0, 0]
         self.granted = [0, 0, 0]
+        # The schedulers flush at the end of this cycle, so an offer taken in the last one is still shown. A core reset
+        # clears the packer's take and event registers at once, and the events of that take never come.
         for scheduler in self.schedulers:
+            took_response, took_snoop = self.took[scheduler.index]
             scheduler.items = []
-            scheduler.offer = None
+            scheduler.head = scheduler.head if took_response and not core else None
+            scheduler.hidden = None
+            scheduler.rotating = False
+            scheduler.head_blocked = False
+            scheduler.snoop = scheduler.snoop if took_snoop and not core else None
+            scheduler.skid = None
+            scheduler.freeing = 0
+            scheduler.gap = 0
+        if core:
+            self.took = [(False, False)] * 4
+            self.took_before = self.took
+            self.shown_taken = None
+            self.takes -= len(self.events)
+            self.events = []
         self.base = self.rng.randrange(0, FLIT_NUMBERS, 3)
 
     async def run(self, cycles, resets=(), core=False):
@@ -539,12 +672,10 @@ async def start(dut, seed):
     dut.tx_word_index.value = 0
     dut.tx_word_flit.value = 0
     dut.peer_credit.value = 0
-    dut.offer_valid.value = 0
-    dut.offer_message.value = 0
-    dut.offer_has_data.value = 0
-    dut.offer_data.value = 0
-    dut.offer_late.value = 0
-    dut.offer_tracker.value = 0
+    for name in ("offer_valid", "offer_present", "offer_message", "offer_has_data", "offer_data", "offer_tracker",
+                 "skid_valid", "skid_deadline", "skid_has_data", "offer_snoop_valid", "offer_snoop_message"):
+        getattr(dut, name).value = 0
+    dut.offer_room.value = 0xFF
     for _ in range(3):
         await RisingEdge(dut.clock)
     dut.reset_n.value = 1
@@ -582,6 +713,8 @@ async def random_offers(dut):
         bench.closed_rate = rng.choice([0.0, 0.05, 0.2])
         for scheduler in bench.schedulers:
             scheduler.gap_rate = rng.choice([0.0, 0.3])
+            scheduler.block_rate = rng.choice([0.0, 0.1])
+            scheduler.free_rate = rng.choice([0.1, 0.5, 1.0])
         await bench.run(2000)
     await bench.drain()
     finish(bench)

@@ -16,7 +16,7 @@ library=$(yosys-config --datdir)/ecp5
 } > "$build/dp16kd_blackbox.v"
 
 yosys -q -l "$build/synth.log" -p "
-  read_slang -DSYNTHESIS $build/dp16kd_blackbox.v \
+  read_slang -DSYNTHESIS $build/dp16kd_blackbox.v -v $library/cells_bb.v \
     $root/rtl/ecp5/cx_sram_2p_2clk.sv $root/rtl/ecp5/cx_sram_1r1w.sv $root/rtl/core/cx_pkg.sv \
     $rtl/cx_scheduler_list.sv $rtl/cx_scheduler_buffer.sv $rtl/cx_scheduler.sv --top $unit
   synth_ecp5 -top $unit -json $build/$unit.json

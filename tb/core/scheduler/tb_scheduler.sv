@@ -1,8 +1,9 @@
 // Unit testbench of one response scheduler with the shared read buffer
 //
 // Two bank models allocate random responses and snoops, a memory model returns read data and write acceptances in
-// bank order, and a packer model walks the TX slots and takes offers. A shadow of every response and snoop judges
-// each offer: its fields and data, its slot and late flag, the deadline order, and the fences.
+// bank order, and a packer model walks the TX slots and takes offers with the registered handshake of the packer.
+// A shadow of every response and snoop judges each take: its fields and data, its slot and late flag, the deadline
+// order, and the fences.
 `timescale 1ns/1ps
 
 module tb_scheduler;
@@ -121,13 +122,22 @@ module tb_scheduler;
 
   logic [9:0]          tx_slot;
   logic                tx_slot_start;
+  logic [9:0]          tx_slot_ahead;
+  logic                tx_slot_start_ahead;
   logic                offer_valid;
+  logic                offer_present;
   cx_message_t         offer_message;
   logic                offer_has_data;
   logic [511:0]        offer_data;
-  logic                offer_late;
   logic [8:0]          offer_tracker;
+  logic                skid_valid;
+  logic [9:0]          skid_deadline;
+  logic                skid_has_data;
+  logic                offer_snoop_valid;
+  cx_message_t         offer_snoop_message;
+  logic [1:0]          offer_room;
   logic                offer_take;
+  logic                snoop_take;
   logic                event_dropped;
   logic [9:0]          dropped_count;
 
@@ -173,15 +183,22 @@ module tb_scheduler;
     .buffer_load_strobe     (load_strobe[INDEX]),
     .buffer_load_quarter    (load_quarter),
     .buffer_load_data       (load_data),
-    .tx_slot                (tx_slot),
-    .tx_slot_start          (tx_slot_start),
+    .tx_slot_ahead          (tx_slot_ahead),
+    .tx_slot_start_ahead    (tx_slot_start_ahead),
     .offer_valid            (offer_valid),
+    .offer_present          (offer_present),
     .offer_message          (offer_message),
     .offer_has_data         (offer_has_data),
     .offer_data             (offer_data),
-    .offer_late             (offer_late),
     .offer_tracker          (offer_tracker),
+    .skid_valid             (skid_valid),
+    .skid_deadline          (skid_deadline),
+    .skid_has_data          (skid_has_data),
+    .offer_snoop_valid      (offer_snoop_valid),
+    .offer_snoop_message    (offer_snoop_message),
+    .offer_room             (offer_room),
     .offer_take             (offer_take),
+    .snoop_take             (snoop_take),
     .event_dropped          (event_dropped),
     .dropped_count          (dropped_count)
   );
@@ -291,7 +308,9 @@ module tb_scheduler;
 
 
   // ------------------------------------------------------------------------------------------------------------
-  // packer: takes what fits in the flit, with a data message keeping it busy for two more cycles
+  // packer: takes what fits in the flit, with a data message keeping it busy for two more cycles. Like the packer
+  // it chooses from the offers of the previous cycle, registers the take, waits a cycle after a take of a response
+  // and then judges the skid in the offer's place.
 
   bit  take_enable;
   int  flit_room;
@@ -299,8 +318,28 @@ module tb_scheduler;
 
   bit  snoop_take_enable;
 
-  assign offer_take = offer_valid && take_enable && (offer_has_data ? flit_room >= 5 : flit_room >= 1) &&
-                      (offer_message.code[5:3] != CLASS_BISNP || snoop_take_enable);
+  // the take of the previous cycle, judged when the offer stage shows it
+  longint take_cycle;
+  longint take_slot_absolute;
+  int     take_slot;
+  bit     take_late;
+  bit     take_from_skid;
+  bit     fence_held_at_take [512];
+  bit     snoop_fence_held_at_take;
+  bit     showing_response;
+  bit     offer_take_before;
+  bit     snoop_take_before;
+  bit         seen_valid;
+  bit         seen_present;
+  logic [9:0] seen_deadline;
+  bit         seen_data;
+  bit         seen_skid_valid;
+  logic [9:0] seen_skid_deadline;
+  bit         seen_skid_data;
+  bit         seen_snoop_valid;
+  logic [1:0] seen_room;
+  longint on_time_slot;
+  int     on_time_in_slot;
 
   // ------------------------------------------------------------------------------------------------------------
   // memory: reads and writes of each bank complete in order, one line every four cycles or more
@@ -565,8 +604,8 @@ module tb_scheduler;
       return;
     r = responses[entry];
     if (tracing())
-      $display("%0d offer entry %0d deadline %0d slot %0d late %0d take %0d", cycle, entry, r.deadline, tx_slot,
-               offer_late, offer_take);
+      $display("%0d take entry %0d deadline %0d slot %0d late %0d skid %0d", take_cycle, entry, r.deadline, take_slot,
+               take_late, take_from_skid);
     check("fields", offer_message.code == r.code && offer_message.meta == r.meta && offer_message.tag == r.tag &&
           offer_message.line == r.line && offer_has_data == r.data && offer_message.poison == (r.data && r.poison) &&
           offer_message.arrival == 10'(r.deadline),
@@ -577,20 +616,27 @@ module tb_scheduler;
                      r.data && r.poison, r.deadline)});
     if (r.data)
       check("data", offer_data == r.bits, $sformatf("entry %0d offered with wrong data", entry));
-    check("early", slot_absolute >= r.deadline_absolute,
-          $sformatf("entry %0d offered in slot %0d before its slot %0d", entry, tx_slot, r.deadline));
-    check("late flag", offer_late == (bad_expect_late ? 1'b1 : slot_absolute != r.deadline_absolute),
-          $sformatf("entry %0d offered in slot %0d for slot %0d with late %0d", entry, tx_slot, r.deadline, offer_late));
-    check("ready", r.ready >= 0 && r.ready <= cycle,
+    check("early", take_slot_absolute >= r.deadline_absolute,
+          $sformatf("entry %0d taken in slot %0d before its slot %0d", entry, take_slot, r.deadline));
+    check("late flag", take_late == (bad_expect_late ? 1'b1 : take_slot_absolute != r.deadline_absolute),
+          $sformatf("entry %0d taken in slot %0d for slot %0d with late %0d", entry, take_slot, r.deadline, take_late));
+    check("ready", r.ready >= 0 && r.ready <= take_cycle,
           $sformatf("entry %0d offered before it is ready", entry));
     if (r.fenced)
-      check("acknowledgement fence", !fence_holds(r.fence_entry, r.fence_generation, r.fence_line),
+      check("acknowledgement fence", !fence_held_at_take[entry],
             $sformatf("BIConflictAck of entry %0d offered while entry %0d holds line %08x", entry, r.fence_entry,
                       r.fence_line));
+    count_case("MemData with zero data", r.data && offer_message.poison && offer_data == '0);
+    count_case("response taken from the skid", take_from_skid);
+    if (!take_late) begin
+      on_time_in_slot = on_time_slot == take_slot_absolute ? on_time_in_slot + 1 : 1;
+      on_time_slot    = take_slot_absolute;
+      count_case("two responses offered in one slot", on_time_in_slot == 2);
+    end
     if (!r.offered) begin
       longint ready_by;
       responses[entry].offered     = 1'b1;
-      responses[entry].first_offer = cycle;
+      responses[entry].first_offer = take_cycle;
       // Entries ready and allocated before the slot ahead of theirs began leave the calendar in deadline order,
       // and in allocation order within a slot.
       ready_by = slot_started[(r.deadline + 1023) % 1024];
@@ -606,9 +652,9 @@ module tb_scheduler;
         // with at most two responses of the slot, one of them with data, and nothing older still waiting
         if (light && slot_load[r.deadline_absolute] <= 2 && slot_data_load[r.deadline_absolute] <= 1 &&
             slot_backlog.exists(r.deadline_absolute) && slot_backlog[r.deadline_absolute] == 0)
-          check("exact slot", slot_absolute == r.deadline_absolute,
+          check("exact slot", take_slot_absolute == r.deadline_absolute,
                 $sformatf("entry %0d, ready before its slot %0d, first offered %0d slots later", entry,
-                          r.deadline, slot_absolute - r.deadline_absolute));
+                          r.deadline, take_slot_absolute - r.deadline_absolute));
       end
     end
   endtask
@@ -625,18 +671,73 @@ module tb_scheduler;
 
   task automatic judge_snoop();
     int tag;
-    tag = int'(offer_message.tag[7:0]);
-    check("snoop", snoops[tag].held && offer_message.line == snoops[tag].line && offer_message.tag[15:8] == 0 &&
-          offer_message.code == snoops[tag].code && !offer_has_data && !offer_late,
-          $sformatf("snoop offer tag %0d code %0d line %08x matches no held snoop", tag, offer_message.code,
-                    offer_message.line));
+    tag = int'(offer_snoop_message.tag[7:0]);
+    check("snoop", snoops[tag].held && offer_snoop_message.line == snoops[tag].line &&
+          offer_snoop_message.tag[15:8] == 0 && offer_snoop_message.code == snoops[tag].code &&
+          offer_snoop_message.code[5:3] == CLASS_BISNP,
+          $sformatf("snoop offer tag %0d code %0d line %08x matches no held snoop", tag, offer_snoop_message.code,
+                    offer_snoop_message.line));
     if (snoops[tag].held && snoops[tag].fenced)
-      check("fence hold", !fence_holds(snoops[tag].named, snoops[tag].named_generation, snoops[tag].line),
+      check("fence hold", !snoop_fence_held_at_take,
             $sformatf("snoop %0d for line %08x offered while entry %0d holds its response", tag, snoops[tag].line,
                       snoops[tag].named));
-    check("snoop key", (int'(tx_slot) - int'(offer_message.arrival) + 1024) % 1024 < 512,
-          $sformatf("snoop %0d offered with key %0d in slot %0d", tag, offer_message.arrival, tx_slot));
+    check("snoop key", (take_slot - int'(offer_snoop_message.arrival) + 1024) % 1024 < 512,
+          $sformatf("snoop %0d offered with key %0d in slot %0d", tag, offer_snoop_message.arrival, take_slot));
     snoops[tag].offered = 1'b1;
+  endtask
+
+  // The packer's choice: the skid after a response take or in place of an empty offer stage, nothing for the slot
+  // after the one being built, the snoop only when no response is shown
+  task automatic decide_take();
+    bit         skid;
+    bit         response;
+    bit         data;
+    logic [9:0] deadline;
+    bit         room;
+    bit         take_response_now;
+    bit         take_snoop_now;
+    skid     = offer_take_before || !seen_present;
+    response = !offer_take && (skid ? seen_skid_valid : seen_valid);
+    data     = skid ? seen_skid_data : seen_data;
+    deadline = skid ? seen_skid_deadline : seen_deadline;
+    room     = seen_room[1] || (seen_room[0] && !offer_take_before);
+    showing_response = response && room && deadline != tx_slot + 10'd1 && link_active;
+    take_response_now = showing_response && take_enable && (data ? flit_room >= 5 : flit_room >= 1);
+    take_snoop_now    = !showing_response && seen_snoop_valid && !snoop_take && !snoop_take_before && link_active &&
+                        take_enable && snoop_take_enable && flit_room >= 1;
+    offer_take_before <= offer_take;
+    snoop_take_before <= snoop_take;
+    offer_take <= take_response_now;
+    snoop_take <= take_snoop_now;
+    seen_valid         <= offer_valid;
+    seen_present       <= offer_present;
+    seen_deadline      <= offer_message.arrival;
+    seen_data          <= offer_has_data;
+    seen_skid_valid    <= skid_valid;
+    seen_skid_deadline <= skid_deadline;
+    seen_skid_data     <= skid_has_data;
+    seen_snoop_valid   <= offer_snoop_valid;
+    seen_room          <= offer_room;
+    if (take_response_now || take_snoop_now) begin
+      take_cycle         = cycle;
+      take_slot_absolute = slot_absolute;
+      take_slot          = int'(tx_slot);
+      take_late          = take_response_now && deadline != tx_slot;
+      take_from_skid     = take_response_now && skid;
+      flit_room         -= take_response_now && data ? 5 : 1;
+      busy_after_data    = take_response_now && data ? 2 : 0;
+      count_case("take in consecutive cycles", offer_take || snoop_take);
+    end
+    if (take_response_now)
+      for (int entry = 0; entry < 512; entry++)
+        fence_held_at_take[entry] = live[entry] && responses[entry].fenced &&
+                                    fence_holds(responses[entry].fence_entry, responses[entry].fence_generation,
+                                                responses[entry].fence_line);
+    if (take_snoop_now) begin
+      automatic int tag = int'(offer_snoop_message.tag[7:0]);
+      snoop_fence_held_at_take = snoops[tag].held && snoops[tag].fenced &&
+                                 fence_holds(snoops[tag].named, snoops[tag].named_generation, snoops[tag].line);
+    end
   endtask
 
   // A snoop whose fence has cleared must leave soon, counting only cycles in which no response is offered because
@@ -645,7 +746,7 @@ module tb_scheduler;
     bit responding;
     int waiting;
     int queued;
-    responding = offer_valid && offer_message.code[5:3] != CLASS_BISNP;
+    responding = showing_response;
     for (int tag = 0; tag < 256; tag++)
       if (snoops[tag].held) begin
         if (snoops[tag].fenced && fence_holds(snoops[tag].named, snoops[tag].named_generation, snoops[tag].line)) begin
@@ -708,6 +809,9 @@ module tb_scheduler;
   int     expected_dropped;
   bit     dropped_expected;
   int     link_resets;
+  bit     restart_pending;
+  bit     slot_stepped;
+  bit     slot_advanced;
   int     offers_taken;
   int     snoops_taken;
   int     late_taken;
@@ -739,30 +843,38 @@ module tb_scheduler;
 
     if (!reset_n || resetting) begin
       // nothing is judged while a reset is held
+      offer_take        <= 1'b0;
+      snoop_take        <= 1'b0;
+      offer_take_before <= 1'b0;
+      snoop_take_before <= 1'b0;
+      seen_valid        <= 1'b0;
+      seen_present      <= 1'b0;
+      seen_skid_valid   <= 1'b0;
+      seen_snoop_valid  <= 1'b0;
     end else begin
-      // -------- what happened at this edge: offers first, judged against the state before this edge's allocations
-      if (offer_valid) begin
-        if (offer_message.code[5:3] == CLASS_BISNP) begin
-          judge_snoop();
-          if (offer_take) begin
-            snoops[int'(offer_message.tag[7:0])].held = 1'b0;
-            snoops_held--;
-            snoops_taken++;
-          end
-        end else begin
-          judge_response();
-          if (offer_take) begin
-            take_response();
-            offers_taken++;
-            if (offer_late)
-              late_taken++;
-          end
-        end
-        if (offer_take) begin
-          flit_room       -= offer_has_data ? 5 : 1;
-          busy_after_data  = offer_has_data ? 2 : 0;
-        end
+      // -------- what happened at this edge: the take of the previous cycle first, which the offer stage shows now,
+      // then this cycle's take, judged against the state before this edge's allocations
+      if (snoop_take) begin
+        judge_snoop();
+        snoops[int'(offer_snoop_message.tag[7:0])].held = 1'b0;
+        snoops_held--;
+        snoops_taken++;
       end
+      if (offer_take) begin
+        judge_response();
+        take_response();
+        offers_taken++;
+        if (take_late)
+          late_taken++;
+      end
+
+      // a link reset drops what the scheduler holds, apart from the take that it releases in the reset cycle
+      if (link_reset) begin
+        expected_dropped = live_count + snoops_held;
+        dropped_expected = 1'b1;
+      end
+
+      decide_take();
 
       for (int p = 0; p < 2; p++) begin
         if (alloc_valid[p] && alloc_ready[p] && link_active) begin
@@ -791,6 +903,10 @@ module tb_scheduler;
         end
       end
 
+      // the reset cancels the accepts of its own cycle too
+      if (link_reset)
+        clear_shadow();
+
       if (event_dropped) begin
         check("dropped count", dropped_expected && int'(dropped_count) == expected_dropped,
               $sformatf("link reset dropped %0d messages, %0d were held", dropped_count, expected_dropped));
@@ -817,10 +933,6 @@ module tb_scheduler;
       count_case("late entry not ready, rotated", dut.ev_to_rotate);
       count_case("read data for another scheduler", read_valid && read_id[15:14] != SCHEDULER);
       count_case("read data after a reset, dropped", read_valid && read_id[15:14] == SCHEDULER && !write_accept[INDEX]);
-      count_case("MemData with zero data", offer_valid && offer_take && offer_has_data && offer_message.poison &&
-            offer_data == '0);
-      count_case("two responses offered in one slot", offer_valid && offer_take && offer_message.code[5:3] != CLASS_BISNP &&
-            !offer_late && dut.o_deadline == tx_slot);
     end
 
     if (tracing() && $test$plusargs("trace_ev") && dut.ev_valid)
@@ -836,7 +948,7 @@ module tb_scheduler;
       $display("%0d   snoops %04x queue %0d/%0d head %0d turn %0d verify %0d/%0d poll %0d/%0d slot %0d offer %0d/%0d show %0d/%0d o %0d due %0d free %0d",
                cycle, dut.snoop_state, dut.queue_write, dut.queue_read, dut.queue_slot, dut.head_turn,
                dut.verify_issue, dut.verify_checking, dut.poll_issue, dut.poll_checking, dut.poll_slot,
-               dut.snoop_offer_valid, dut.snoop_offer_slot, dut.show_response, dut.show_snoop, dut.o_valid, dut.o_due,
+               dut.snoop_offer_valid, dut.snoop_offer_slot, offer_valid, offer_snoop_valid, dut.o_valid, showing_response,
                dut.freeing_count);
     if (tracing() && $test$plusargs("trace_poll") && dut.poll_checking)
       $display("%0d   poll result slot %0d clear %0d status %09x free %0d bypass %0d want gen %0d line %07x state %0d push_accept %0d",
@@ -860,15 +972,32 @@ module tb_scheduler;
         latency_history_end[c] = slot_absolute + 255;
       end
 
-    // -------- packer: TX slots
-    tx_slot_start <= 1'b0;
-    if (--slot_left <= 0) begin
-      slot_phase = (slot_phase + 1) % 3;
-      slot_left  = slot_phase == 1 ? 10 : 11;
-      tx_slot       <= tx_slot + 10'd1;
-      tx_slot_start <= 1'b1;
+    // -------- packer: TX slots, sent to the scheduler a cycle ahead
+    tx_slot             <= tx_slot_ahead;
+    tx_slot_start       <= tx_slot_start_ahead;
+    tx_slot_start_ahead <= 1'b0;
+    slot_advanced = slot_stepped;
+    slot_stepped  = 1'b0;
+    if (restart_pending) begin
+      // like the packer, the first slot after the link comes up starts with its new number
+      restart_pending = 1'b0;
+      slot_left       = 11;
+      slot_stepped    = 1'b1;
+      link_active         <= 1'b1;
+      tx_slot_ahead       <= 10'($urandom);
+      tx_slot_start_ahead <= 1'b1;
+    end else if (--slot_left <= 0) begin
+      // no slot starts while the link is down
+      slot_phase   = (slot_phase + 1) % 3;
+      slot_left    = slot_phase == 1 ? 10 : 11;
+      slot_stepped = 1'b1;
+      tx_slot_ahead       <= tx_slot_ahead + 10'd1;
+      tx_slot_start_ahead <= link_active;
+    end
+    // the slot stepped at the previous edge is the packer's from this one
+    if (slot_advanced) begin
       slot_absolute++;
-      slot_started[(int'(tx_slot) + 1) % 1024] = cycle + 1;
+      slot_started[int'(tx_slot_ahead)] = cycle + 1;
       begin
         automatic int older = 0;
         for (int entry = 0; entry < 512; entry++)
@@ -877,7 +1006,7 @@ module tb_scheduler;
         slot_backlog[slot_absolute] = older;
       end
       if (tracing())
-        $display("%0d slot %0d starts", cycle + 1, (int'(tx_slot) + 1) % 1024);
+        $display("%0d slot %0d starts", cycle + 1, tx_slot_ahead);
       flit_room = slot_capacity;
     end
     if (busy_after_data > 0) begin
@@ -988,17 +1117,12 @@ module tb_scheduler;
 
   task automatic link_restart();
     // the link leaves the active state, then trains again and the packer numbers TX flits afresh
-    expected_dropped = live_count + snoops_held;
-    dropped_expected = 1'b1;
     link_reset <= 1'b1;
     link_active <= 1'b0;
     @(posedge clock);
     link_reset <= 1'b0;
-    clear_shadow();
     repeat ($urandom_range(1100, 1300)) @(posedge clock);
-    tx_slot     <= 10'($urandom);
-    slot_left    = 11;
-    link_active <= 1'b1;
+    restart_pending = 1'b1;
     // the scheduler takes up the new flit numbers at the first slot start, and latency changes wait for that
     link_down_until = cycle + 40;
     link_resets++;
@@ -1148,12 +1272,26 @@ module tb_scheduler;
     noise_line    = '0;
     tx_slot       = 10'($urandom);
     tx_slot_start = 1'b0;
+    tx_slot_ahead = tx_slot;
+    tx_slot_start_ahead = 1'b0;
+    offer_take    = 1'b0;
+    snoop_take    = 1'b0;
+    offer_take_before = 1'b0;
+    snoop_take_before = 1'b0;
+    seen_valid    = 1'b0;
+    seen_present  = 1'b0;
+    seen_skid_valid = 1'b0;
+    seen_snoop_valid = 1'b0;
+    seen_room     = 2'b11;
+    on_time_slot  = -1;
     slot_left     = 11;
     slot_phase    = 0;
     flit_room     = slot_capacity;
     take_enable   = 1'b0;
     traffic       = 1'b0;
     resetting     = 1'b0;
+    restart_pending = 1'b0;
+    slot_stepped  = 1'b0;
     last_read     = 0;
     read_gap      = 4;
     foreach (slot_started[s])

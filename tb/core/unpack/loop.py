@@ -16,8 +16,8 @@ from cxmodel.messages import (CLASS_OF, CODES, NAME_OF, SLOT_BYTES, SLOT_COUNT, 
                               decode_slots, encode_slots)
 from test_unpacker import Host, expected_messages  # noqa: E402
 
-LINK_SOURCES = ["cx_link_pkg.sv", "cx_link_beat.sv", "cx_link_delay_line.sv", "cx_link_rx_lane.sv",
-                "cx_link_rx.sv", "cx_link_rx_core.sv", "cx_link_control.sv", "cx_link_tx_core.sv",
+LINK_SOURCES = ["cx_link_pkg.sv", "cx_link_crc_data.sv", "cx_link_beat.sv", "cx_link_delay_line.sv",
+                "cx_link_rx_lane.sv", "cx_link_rx.sv", "cx_link_rx_core.sv", "cx_link_control.sv", "cx_link_tx_core.sv",
                 "cx_link_tx.sv", "cx_link.sv"]
 RESPONSES = ["Cmp", "Cmp-S", "Cmp-E", "BIConflictAck", "MemData"]
 META = {"Cmp": 0, "Cmp-S": 1, "Cmp-E": 2, "BIConflictAck": 0, "BISnpInv": 0, "BISnpData": 0}
@@ -95,7 +95,7 @@ def main():
             for delay, m, data, tracker in scheduler))
 
     binary = build / "obj" / "tb_link_loop"
-    sources = ([ROOT / "rtl/cells/cx_sram_1r1w.sv", ROOT / "rtl/core/cx_pkg.sv"]
+    sources = ([ROOT / "rtl/cells/cx_sram_1r1w.sv", ROOT / "rtl/cells/cx_reset_sync.sv", ROOT / "rtl/core/cx_pkg.sv"]
                + [ROOT / "rtl/link" / name for name in LINK_SOURCES]
                + [Path(arguments.rtl) / "cx_unpacker.sv", Path(arguments.rtl) / "cx_packer.sv",
                   ROOT / "tb/link/tb_link_channel.sv", ROOT / "tb/core/unpack/tb_link_loop.sv"])

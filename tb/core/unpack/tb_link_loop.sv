@@ -134,12 +134,16 @@ module tb_link_loop;
     .event_malformed (event_malformed), .event_flush (event_flush), .flushed_messages (flushed_messages)
   );
 
-  logic [3:0]        offer_valid, offer_has_data, offer_late, offer_take;
+  logic [3:0]        offer_valid, offer_present, offer_has_data, offer_take;
   cx_message_t [3:0] offer_message;
   logic [3:0][511:0] offer_data;
   logic [3:0][8:0]   offer_tracker;
-  logic [9:0]        tx_slot;
-  logic              tx_slot_start, release_valid, event_sent, event_late;
+  logic [3:0]        skid_valid, skid_has_data, offer_snoop_valid, snoop_take;
+  logic [3:0][9:0]   skid_deadline;
+  cx_message_t [3:0] offer_snoop_message;
+  logic [3:0][1:0]   offer_room;
+  logic [9:0]        tx_slot, tx_slot_ahead;
+  logic              tx_slot_start, tx_slot_start_ahead, release_valid, event_sent, event_late;
   logic [8:0]        release_index;
   cx_message_t       event_message;
 
@@ -148,9 +152,12 @@ module tb_link_loop;
     .tx_flit_announce (b_announce), .tx_flit_number (b_announce_number), .tx_flit_open (b_open),
     .tx_word_request (b_request), .tx_word_index (b_request_index), .tx_word_flit (b_request_flit),
     .tx_word_data (b_packer_data), .tx_flit_messages (b_packer_messages), .peer_credit (b_peer_credit),
-    .offer_valid (offer_valid), .offer_message (offer_message), .offer_has_data (offer_has_data),
-    .offer_data (offer_data), .offer_late (offer_late), .offer_tracker (offer_tracker), .offer_take (offer_take),
-    .tx_slot (tx_slot), .tx_slot_start (tx_slot_start),
+    .offer_valid (offer_valid), .offer_present (offer_present), .offer_message (offer_message),
+    .offer_has_data (offer_has_data), .offer_data (offer_data), .offer_tracker (offer_tracker),
+    .skid_valid (skid_valid), .skid_deadline (skid_deadline), .skid_has_data (skid_has_data),
+    .offer_snoop_valid (offer_snoop_valid), .offer_snoop_message (offer_snoop_message), .offer_room (offer_room),
+    .offer_take (offer_take), .snoop_take (snoop_take), .tx_slot (tx_slot), .tx_slot_start (tx_slot_start),
+    .tx_slot_ahead (tx_slot_ahead), .tx_slot_start_ahead (tx_slot_start_ahead),
     .tracker_release_valid (release_valid), .tracker_release_index (release_index),
     .event_sent (event_sent), .event_late (event_late), .event_message (event_message)
   );
@@ -322,7 +329,9 @@ module tb_link_loop;
       $fdisplay(out_unpacked, "good %0d", b_rx_flit_number);
   end
 
-  // Device schedulers: item k of scheduler i is due delay slots after the first slot, and offered in order
+  // Device schedulers: item k of scheduler i is due delay slots after the first slot, and offered in order. A take
+  // is seen a cycle after the packer decides it, so the item taken is still shown then, and a response behind a
+  // response is shown as the skid.
   int  base_slot [4];
   bit  based = 0;
   int  next_item [4] = '{0, 0, 0, 0};
@@ -336,24 +345,41 @@ module tb_link_loop;
     end
     for (int i = 0; i < 4; i++) begin
       offer_valid[i] = 0;
+      offer_present[i] = 0;
       offer_message[i] = '0;
       offer_has_data[i] = 0;
-      offer_late[i] = 0;
       offer_data[i] = '0;
       offer_tracker[i] = '0;
+      skid_valid[i] = 0;
+      skid_deadline[i] = '0;
+      skid_has_data[i] = 0;
+      offer_snoop_valid[i] = 0;
+      offer_snoop_message[i] = '0;
+      offer_room[i] = 2'b11;
       if (based && b_active && items[i].size() > 0) begin
         int deadline;
         int age;
         deadline = (base_slot[i] + items[i][0].delay) % 1024;
         age = (int'(tx_slot) - deadline + 1024) % 1024;
-        if (age < 512) begin
+        if (age < 512 && items[i][0].message.code[5:3] == CLASS_BISNP) begin
+          offer_snoop_valid[i] = 1;
+          offer_snoop_message[i] = items[i][0].message;
+          offer_snoop_message[i].arrival = 10'(deadline);
+        end else if (age < 512) begin
           offer_valid[i] = 1;
+          offer_present[i] = 1;
           offer_message[i] = items[i][0].message;
           offer_message[i].arrival = 10'(deadline);
           offer_has_data[i] = items[i][0].message.code == CODE_MEM_DATA;
-          offer_late[i] = items[i][0].message.code[5:3] != CLASS_BISNP && age != 0;
           offer_data[i] = items[i][0].data;
           offer_tracker[i] = items[i][0].tracker;
+          if (items[i].size() > 1 && items[i][1].message.code[5:3] != CLASS_BISNP) begin
+            deadline = (base_slot[i] + items[i][1].delay) % 1024;
+            age = (int'(tx_slot) - deadline + 1024) % 1024;
+            skid_valid[i] = age < 512;
+            skid_deadline[i] = 10'(deadline);
+            skid_has_data[i] = items[i][1].message.code == CODE_MEM_DATA;
+          end
         end
       end
     end
@@ -361,8 +387,8 @@ module tb_link_loop;
 
   always @(posedge b_core_clk)
     for (int i = 0; i < 4; i++)
-      if (offer_take[i]) begin
-        if (!offer_valid[i])
+      if (offer_take[i] || snoop_take[i]) begin
+        if (!(offer_take[i] ? offer_valid[i] : offer_snoop_valid[i]))
           fail($sformatf("scheduler %0d taken without an offer", i));
         else begin
           $fdisplay(out_taken, "%0d %0d", i, item_count[i] - items[i].size());
