@@ -145,13 +145,20 @@ module cx_core
       .data_out(request_toggle_core)
   );
 
-  // The edge detector takes only the power-on reset and loads the toggles in its first cycle. A core reset that
-  // cleared it would see every toggle left at 1 by an earlier request as a new one, and a retrain there would
-  // start an eye search in place of the held flit stage.
+  // The edge detector loads the toggles in its first cycle out of reset. A core reset must not clear it, or every
+  // toggle left at 1 by an earlier request would read as a new one and a retrain there would start an eye search
+  // in place of the held flit stage. A host-port reset clears the toggles, so it restarts the detector too.
   logic request_armed;
+  logic request_reset_n;
 
-  always_ff @(posedge core_clk or negedge power_reset_n) begin
-    if (!power_reset_n) begin
+  cx_reset_sync request_reset_synchronizer (
+      .clock      (core_clk),
+      .reset_in_n (core_reset_n && eth_reset_n),
+      .reset_out_n(request_reset_n)
+  );
+
+  always_ff @(posedge core_clk or negedge request_reset_n) begin
+    if (!request_reset_n) begin
       request_toggle_last <= 2'b00;
       request_armed       <= 1'b0;
     end else begin

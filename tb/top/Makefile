@@ -19,8 +19,10 @@ CORE := $(wildcard $(ROOT)/rtl/core/*_pkg.sv $(ROOT)/rtl/link/*_pkg.sv) \
 
 SDRAM_MODEL     := $(wildcard $(ROOT)/tb/sdram/sdram_model.sv)
 CROSSING_BINDS  ?=
+RESET_PORT_BINDS := $(CURDIR)/reset_port_assertions.sv
 TESTBENCH       := $(CURDIR)/crossing_hold_check.sv $(CURDIR)/tester_link.sv $(CURDIR)/rgmii_phy.sv \
-                   $(SDRAM_MODEL) $(CROSSING_BINDS) $(CURDIR)/cx_top_harness.sv
+                   $(SDRAM_MODEL) $(CROSSING_BINDS) $(RESET_PORT_BINDS) $(CURDIR)/domain_faults.sv \
+                   $(CURDIR)/cx_top_harness.sv
 
 TOP_SOURCES      := $(CELLS) $(ECP5_MODELS) $(X1_MODELS) $(CORE) $(FPGA_TOP) $(TESTBENCH)
 LOOPBACK_SOURCES := $(CURDIR)/tester_link.sv $(CURDIR)/rgmii_phy.sv $(CURDIR)/tester_loopback_harness.sv
@@ -45,7 +47,13 @@ LONG_TESTS     := $(SHORT_TESTS) test_same_line_back_to_back test_directory_evic
                   test_writeback_crossing_snoop test_biconflict test_parked_requests_beyond_queue \
                   test_sdram_reset_mid_traffic test_latency_change_mid_traffic \
                   test_idle_latency_over_retrains_and_resets test_each_reset_mid_traffic \
-                  test_core_reset_keeps_training
+                  test_core_reset_keeps_training test_trace_capture_over_udp \
+                  test_host_port_under_loss_and_reset test_host_reset_keeps_control_requests \
+                  test_hung_core_held_in_reset test_hung_core_clock_stopped test_clock_loss_mid_traffic \
+                  test_power_on_first_accesses
+# The long set runs every top-level test on three seeds
+LONG_SEEDS     ?= 1 2 3
+LONG_RUNS      := $(foreach seed,$(LONG_SEEDS),$(addsuffix .s$(seed),$(LONG_TESTS)))
 LOOPBACK_TESTS := test_loopback_training test_loopback_traffic test_loopback_resets \
                   test_loopback_planted_faults test_loopback_pattern_checks \
                   test_loopback_register_port
@@ -58,7 +66,7 @@ LOOPBACK_RUN = $(MAKE) --no-print-directory -f $(CURDIR)/sim.mk \
           TOPLEVEL=tester_loopback_harness COCOTB_TEST_MODULES=test_tester_loopback SIM_BUILD=$(BUILD)/loopback \
           VERILATOR_OPTIONS="$(LOOPBACK_OPTIONS)" COCOTB_PLUSARGS="$(PLUSARGS)"
 
-.PHONY: short long loopback crossing-check build-top build-loopback run clean
+.PHONY: short long loopback crossing-check reset-ports build-top build-loopback run clean
 
 short: crossing-check
 	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix $(RESULTS)/loopback-,$(addsuffix .xml,$(LOOPBACK_TESTS))) \
@@ -67,12 +75,16 @@ short: crossing-check
 
 long: crossing-check
 	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix $(RESULTS)/loopback-,$(addsuffix .xml,$(LOOPBACK_TESTS))) \
-	  $(addprefix $(RESULTS)/top-,$(addsuffix .xml,$(LONG_TESTS)))
-	python3 $(CURDIR)/summary.py $(RESULTS) --known $(CURDIR)/known_misses.txt $(addprefix loopback-,$(LOOPBACK_TESTS)) $(addprefix top-,$(LONG_TESTS))
+	  $(addprefix $(RESULTS)/top-,$(addsuffix .xml,$(LONG_RUNS)))
+	python3 $(CURDIR)/summary.py $(RESULTS) --known $(CURDIR)/known_misses.txt $(addprefix loopback-,$(LOOPBACK_TESTS)) $(addprefix top-,$(LONG_RUNS))
 
 loopback:
 	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix $(RESULTS)/loopback-,$(addsuffix .xml,$(LOOPBACK_TESTS)))
 	python3 $(CURDIR)/summary.py $(RESULTS) $(addprefix loopback-,$(LOOPBACK_TESTS))
+
+# Every reset-port assertion must fire on its planted fault, and none on the unplanted copy
+reset-ports:
+	python3 $(ROOT)/tests/reset_ports/plant.py --build $(BUILD)/reset_ports --jobs $(JOBS)
 
 # The hold-window checker must flag a late source and pass a steady one
 crossing-check:
@@ -91,14 +103,18 @@ build-loopback:
 	$(LOOPBACK_RUN) VERILOG_SOURCES="$(LOOPBACK_SOURCES)" $(BUILD)/loopback/Vtop
 
 # Each test runs in a simulation of its own, so it starts from power-up with its own seed
+# A name ending in .sN is the same test on another seed. An old result file is removed first, because cocotb's
+# makefile would otherwise take it as up to date and the summary would count a run that never happened.
 $(RESULTS)/top-%.xml: build-top
 	mkdir -p $(RESULTS)
-	-$(TOP_RUN) COCOTB_TEST_FILTER='[.]$*$$' COCOTB_RANDOM_SEED=$(TEST_SEED) COCOTB_RESULTS_FILE=$@ $@ \
+	rm -f $@
+	-$(TOP_RUN) COCOTB_TEST_FILTER='[.]$(basename $*)$$' COCOTB_RANDOM_SEED=$(TEST_SEED) COCOTB_RESULTS_FILE=$@ $@ \
 	  > $(RESULTS)/top-$*.log 2>&1
 
 $(RESULTS)/loopback-%.xml: build-loopback
 	mkdir -p $(RESULTS)
-	-$(LOOPBACK_RUN) COCOTB_TEST_FILTER='[.]$*$$' COCOTB_RANDOM_SEED=$(TEST_SEED) COCOTB_RESULTS_FILE=$@ $@ \
+	rm -f $@
+	-$(LOOPBACK_RUN) COCOTB_TEST_FILTER='[.]$(basename $*)$$' COCOTB_RANDOM_SEED=$(TEST_SEED) COCOTB_RESULTS_FILE=$@ $@ \
 	  > $(RESULTS)/loopback-$*.log 2>&1
 
 run:

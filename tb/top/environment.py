@@ -13,7 +13,7 @@ from cxmodel.flit import SLOT_COUNT
 
 from emulated_device import EmulatedDevice, ModelRegisterPort
 from host_agent import (ALIGNMENT_CYCLES, EYE_SEARCH_CYCLES, UI_NS, Checker, HostAgent, HostEndpoint, LinkPhy,
-                        Scoreboard, TesterLink, UdpRegisterPort, read_int)
+                        ReliableHostPort, RgmiiNetwork, Scoreboard, TesterLink, UdpRegisterPort, read_int)
 
 FLIT_NS = 128 * UI_NS
 # The device counts a late response when the link reads word 0 of its flit, about a flit before the pins, and a
@@ -238,14 +238,66 @@ class TopEnvironment(Environment):
                 self.checker.note("late responses in flits a clock loss cut off", rise - (scored - self.late_scored))
         self.late_counted, self.late_scored, self.late_cut = counted, scored, 0
 
-    async def clock_loss(self, stop_us=5):
+    async def clock_loss(self, stop_us=5, during=None):
+        """during, if given, runs while the tester's clock is stopped; the clock returns stop_us after it
+        stopped or when during ends, whichever is later."""
         self.late_cut += CUT_FLITS * SLOT_COUNT
+        stopped_ns = get_sim_time("ns")
         self.phy.clock(False)
         self.link._link_down("link", "tester clock stopped")
-        await Timer(stop_us * 1000, "ns")
+        if during is not None:
+            await during()
+        remaining_ns = stopped_ns + stop_us * 1000 - get_sim_time("ns")
+        if remaining_ns > 0:
+            await Timer(round(remaining_ns), "ns")
         self.phy.clock(True)
         self.link.restart("tester clock restored")
         await self.wait_active(timeout_us=BRING_UP_US)
+
+    # Host port and domain faults
+
+    @property
+    def faults(self):
+        """The domain_faults instance that the testbench binds into the harness."""
+        try:
+            return self.dut.faults
+        except AttributeError as error:
+            raise TestFailure("the harness has no domain_faults instance (tb/top/domain_faults.sv is not in the "
+                              "build)") from error
+
+    async def open_reliable_port(self, seed=None):
+        """Replace the simple register port by the windowed host of the reliable transport, on an RGMII
+        network whose impairments the test sets."""
+        seed = self.random.randrange(1 << 30) if seed is None else seed
+        self.network = RgmiiNetwork(self.dut.phy, self.log, seed=seed)
+        self.host_port = ReliableHostPort(self.network, self.log, self.checker, seed=seed + 1)
+        await self.host_port.open()
+        self.registers = self.host_port
+        return self.host_port
+
+    async def host_port_reset(self, cycles=16, until_frame=None):
+        """Reset the host port alone. With until_frame (a frame), the reset ends as the PHY begins to send the
+        frame, so the port receives it from its first cycle out of reset."""
+        faults = self.faults
+        done = read_int(faults.host_reset_done)
+        faults.host_reset_cycles.value = cycles
+        faults.host_reset_until_frame.value = 1 if until_frame is not None else 0
+        faults.host_reset_count.value = (read_int(faults.host_reset_count) + 1) & 0xFFFFFFFF
+        while not read_int(faults.host_reset_active):
+            await Timer(8, "ns")
+        if until_frame is not None:
+            while not read_int(faults.host_reset_waiting):
+                await Timer(8, "ns")
+            self.network.send_unimpaired(until_frame)
+        while read_int(faults.host_reset_done) == done:
+            await Timer(8, "ns")
+        return read_int(faults.host_reset_end_fs)
+
+    def hold_core_reset(self, held):
+        self.faults.core_reset_hold.value = 1 if held else 0
+
+    def stop_core_clock(self, stopped):
+        self.faults.core_clock_stop.value = 1 if stopped else 0
 
 
 class LoopbackEnvironment(Environment):

@@ -20,7 +20,7 @@ from cxmodel.messages import (CLASS_OF, DATA_SLOTS, HAS_DATA, NAME_OF, SLOT_BYTE
 from cxmodel.sdram import LINES
 from cxmodel.udp import (ACK, CHANNEL_REGISTER, DATA, DEVICE_IP, DEVICE_MAC, DEVICE_PORT, SYN, build_arp,
                          build_frame, decode_register_reply, encode_register_request, pack_transport, parse_arp,
-                         parse_frame, unpack_transport)
+                         parse_frame, unpack_trace_payload, unpack_transport)
 
 UI_NS = 1.0 / 0.6
 FLIT_UI = 128
@@ -1214,3 +1214,339 @@ class UdpRegisterPort:
         reply = (await self.transact([("write", address, [value])]))[0]
         if reply["status"]:
             raise RegisterFailure(f"register write 0x{address:04x} returned status {reply['status']}")
+
+
+# --------------------------------------------------------------------------------------------------------------
+# Reliable UDP host with an impaired network
+
+
+class RgmiiNetwork:
+    """Frames between Python and the RGMII PHY model, one at a time, each of which can be dropped, duplicated
+    or held back behind the next frame in its direction.
+
+    A direction's plan, a list of "pass", "drop", "duplicate" and "reorder", decides its next frames in turn; with
+    the plan empty, the direction's rates decide. Frames that reach the wire towards the device are shown to
+    on_delivered, so the host knows the newest acknowledgement the device can have seen."""
+
+    DIRECTIONS = ("to_device", "from_device")
+
+    def __init__(self, phy_handle, log, seed=1):
+        self.phy = phy_handle
+        self.log = log
+        self.random = random.Random(seed)
+        self.plans = {direction: deque() for direction in self.DIRECTIONS}
+        self.rates = {direction: {"drop": 0.0, "duplicate": 0.0, "reorder": 0.0} for direction in self.DIRECTIONS}
+        self.held = {direction: None for direction in self.DIRECTIONS}
+        self.counts = Counter()
+        self.outgoing = deque()
+        self.receivers = []
+        self.on_delivered = None
+        self.bad_frames = 0
+        cocotb.start_soon(self._feed())
+        cocotb.start_soon(self._collect())
+
+    def _fate(self, direction):
+        plan = self.plans[direction]
+        if plan:
+            return plan.popleft()
+        draw = self.random.random()
+        for action, rate in self.rates[direction].items():
+            if draw < rate:
+                return action
+            draw -= rate
+        return "pass"
+
+    def _impair(self, direction, frame):
+        action = self._fate(direction)
+        self.counts[f"{direction} {action}"] += 1
+        if action == "drop":
+            return []
+        if action == "reorder" and self.held[direction] is None:
+            self.held[direction] = frame
+            return []
+        frames = [frame, frame] if action == "duplicate" else [frame]
+        if self.held[direction] is not None:
+            frames.append(self.held[direction])
+            self.held[direction] = None
+        return frames
+
+    def send(self, frame):
+        self.outgoing.extend(self._impair("to_device", bytes(frame)))
+
+    def send_unimpaired(self, frame):
+        self.outgoing.append(bytes(frame))
+
+    async def _feed(self):
+        while True:
+            if not self.outgoing or read_int(self.phy.sent_count) != read_int(self.phy.send_count):
+                await Timer(40, "ns")
+                continue
+            frame = self.outgoing.popleft()
+            if self.on_delivered is not None:
+                self.on_delivered(frame)
+            frame += zlib.crc32(frame).to_bytes(4, "little")
+            self.phy.send_frame.value = int.from_bytes(frame, "little")
+            self.phy.send_length.value = len(frame)
+            self.phy.send_count.value = (read_int(self.phy.send_count) + 1) & 0xFFFFFFFF
+            await Timer(40, "ns")
+
+    async def _collect(self):
+        while True:
+            await self.phy.received_count.value_change
+            length = read_int(self.phy.received_length)
+            frame = read_int(self.phy.received_frame).to_bytes(1600, "little")[:length]
+            if length < 64 or zlib.crc32(frame[:-4]).to_bytes(4, "little") != frame[-4:]:
+                self.bad_frames += 1
+                continue
+            for copy in self._impair("from_device", frame[:-4]):
+                for receiver in self.receivers:
+                    receiver(copy)
+
+
+class ReliableHostPort:
+    """Host end of the reliable transport: a window of eight DATA packets, cumulative acknowledgements, timed
+    retransmission, register transactions in order, and the trace stream gathered by entry index.
+
+    It also watches the device's side of the protocol: the device must never have more than eight DATA packets
+    beyond the newest acknowledgement that reached it, and must deliver register replies in request order."""
+
+    HOST_MAC = bytes.fromhex("020000000002")
+    HOST_IP = "192.168.10.1"
+
+    def __init__(self, network, log, checker, seed=1, host_port=40001, retransmit_ns=100_000, window=8):
+        self.network = network
+        self.log = log
+        self.checker = checker
+        self.random = random.Random(seed)
+        self.host_port = host_port
+        self.retransmit_ns = retransmit_ns
+        self.window = window
+        self.connected = False
+        self.next_seq = self.random.randrange(1 << 16)
+        self.expected = 0
+        self.unacked = deque()
+        self.backlog = deque()
+        self.awaiting = deque()
+        self.replies = {}
+        self.sent_at = {}
+        self.answered_at = {}
+        self.next_handle = 0
+        self.synack = None
+        self.hold_acks = False
+        self.device_ack = None
+        self.device_highest = None
+        self.device_resends = 0
+        self.retransmissions = 0
+        self.most_unacked = 0
+        self.trace = []
+        self.trace_next = None
+        self.trace_gaps = []
+        self.rst_seen = 0
+        network.receivers.append(self._receive)
+        network.on_delivered = self._delivered
+        cocotb.start_soon(self._retransmit_loop())
+
+    # Frames
+
+    def _frame(self, payload):
+        return build_frame(self.HOST_MAC, DEVICE_MAC, self.HOST_IP, DEVICE_IP, self.host_port, DEVICE_PORT,
+                           payload, pad=True)
+
+    def _send(self, flags, channel=CHANNEL_REGISTER, seq=None, payload=b""):
+        seq = self.next_seq if seq is None else seq
+        ack = (self.expected - 1) % (1 << 16)
+        if self.hold_acks:
+            flags &= ~ACK
+            ack = 0
+        self.network.send(self._frame(pack_transport(flags, channel, seq, ack, payload)))
+
+    def _delivered(self, frame):
+        try:
+            fields = parse_frame(frame)
+            packet = unpack_transport(fields["payload"])
+        except ValueError:
+            return
+        if packet["ack_flag"] and not packet["syn"]:
+            if self.device_ack is None or 0 < (packet["ack"] - self.device_ack) % (1 << 16) < 1 << 15:
+                self.device_ack = packet["ack"]
+
+    # Connection
+
+    async def open(self, timeout_ns=2_000_000, impaired=True):
+        first = self.next_seq
+        self.synack = None
+        deadline = get_sim_time("ns") + timeout_ns
+        while get_sim_time("ns") < deadline:
+            frame = self._frame(pack_transport(SYN, CHANNEL_REGISTER, first, 0))
+            if impaired:
+                self.network.send(frame)
+            else:
+                self.network.send_unimpaired(frame)
+            resend = min(deadline, get_sim_time("ns") + self.retransmit_ns)
+            while self.synack is None and get_sim_time("ns") < resend:
+                await Timer(500, "ns")
+            if self.synack is not None:
+                self.connected = True
+                self.expected = (self.synack + 1) % (1 << 16)
+                self.next_seq = (first + 1) % (1 << 16)
+                self.unacked.clear()
+                self.device_ack = self.synack
+                self.device_highest = None
+                self.trace_next = None
+                self.log.info("UDP connection open, host sequence %d, device sequence %d", first, self.synack)
+                return
+        raise RegisterFailure(f"no SYN-ACK from the device within {timeout_ns / 1000:.0f} us")
+
+    def forget(self):
+        """The device lost the connection (a host-port reset), so nothing outstanding will be answered."""
+        self.connected = False
+        self.unacked.clear()
+        self.backlog.clear()
+        for handle in self.awaiting:
+            self.replies[handle] = None
+        self.awaiting.clear()
+        self.next_seq = self.random.randrange(1 << 16)
+
+    def _receive(self, frame):
+        try:
+            fields = parse_frame(frame)
+        except ValueError:
+            return
+        if fields["dst_port"] != self.host_port:
+            return
+        try:
+            packet = unpack_transport(fields["payload"])
+        except ValueError as error:
+            self.checker.error(f"UDP: the device sent a malformed transport packet ({error})")
+            return
+        if packet["rst"]:
+            self.rst_seen += 1
+            self.log.info("UDP: the device sent RST")
+            return
+        if packet["syn"]:
+            if packet["ack_flag"]:
+                self.synack = packet["seq"]
+            return
+        if not self.connected:
+            return
+
+        if packet["ack_flag"] and self.unacked:
+            released = (packet["ack"] - self.unacked[0][0]) % (1 << 16) + 1
+            if released <= len(self.unacked):
+                for _ in range(released):
+                    self.unacked.popleft()
+                if self.unacked:
+                    self.unacked[0][3] = get_sim_time("ns")
+                self._send_backlog()
+
+        if not packet["data"]:
+            return
+        seq = packet["seq"]
+        if self.device_highest is None or 0 < (seq - self.device_highest) % (1 << 16) < 1 << 15:
+            self.device_highest = seq
+            known = (self.expected - 1) % (1 << 16) if self.device_ack is None else self.device_ack
+            beyond = (seq - known) % (1 << 16)
+            if beyond > self.window:
+                self.checker.error(f"UDP: the device sent DATA {seq}, {beyond} packets beyond the newest "
+                                   f"acknowledgement it can have seen ({known}), more than its window of "
+                                   f"{self.window}")
+        if seq == self.expected:
+            self.expected = (self.expected + 1) % (1 << 16)
+            if packet["channel"] == CHANNEL_REGISTER:
+                self._register_reply(packet["payload"])
+            else:
+                self._trace_payload(packet["payload"])
+        else:
+            self.device_resends += 1
+        if not self.hold_acks:
+            self._send(ACK)
+
+    def _register_reply(self, payload):
+        if not self.awaiting:
+            self.checker.error("UDP: a register reply came with no request outstanding")
+            return
+        handle = self.awaiting.popleft()
+        try:
+            self.replies[handle] = decode_register_reply(payload)
+        except ValueError as error:
+            self.checker.error(f"UDP: register reply {handle} does not decode ({error})")
+            self.replies[handle] = None
+        self.answered_at[handle] = get_sim_time("ns")
+
+    def _trace_payload(self, payload):
+        try:
+            first, entries = unpack_trace_payload(payload)
+        except ValueError as error:
+            self.checker.error(f"UDP: trace payload does not decode ({error})")
+            return
+        if self.trace_next is not None and first != self.trace_next:
+            self.trace_gaps.append((self.trace_next, first))
+        self.trace.extend(((first + offset) & 0xFFFFFFFF, entry) for offset, entry in enumerate(entries))
+        self.trace_next = (first + len(entries)) & 0xFFFFFFFF
+
+    # Sending
+
+    def _send_backlog(self):
+        while self.backlog and len(self.unacked) < self.window:
+            handle, payload = self.backlog.popleft()
+            seq = self.next_seq
+            self.next_seq = (seq + 1) % (1 << 16)
+            now = get_sim_time("ns")
+            self.sent_at[handle] = now
+            self.unacked.append([seq, CHANNEL_REGISTER, payload, now])
+            self.most_unacked = max(self.most_unacked, len(self.unacked))
+            self._send(DATA | ACK, CHANNEL_REGISTER, seq, payload)
+
+    async def _retransmit_loop(self):
+        while True:
+            await Timer(5, "us")
+            if self.unacked and get_sim_time("ns") - self.unacked[0][3] >= self.retransmit_ns:
+                self.retransmissions += 1
+                now = get_sim_time("ns")
+                for entry in self.unacked:
+                    entry[3] = now
+                    self._send(DATA | ACK, entry[1], entry[0], entry[2])
+
+    def submit(self, transactions):
+        if not self.connected:
+            raise RegisterFailure("the UDP connection is not open")
+        handle = self.next_handle
+        self.next_handle += 1
+        self.awaiting.append(handle)
+        self.backlog.append((handle, encode_register_request(transactions)))
+        self._send_backlog()
+        return handle
+
+    async def wait(self, handle, timeout_ns=4_000_000):
+        deadline = get_sim_time("ns") + timeout_ns
+        while handle not in self.replies:
+            if get_sim_time("ns") > deadline:
+                raise RegisterFailure(f"no reply to register request {handle} within {timeout_ns / 1000:.0f} us")
+            await Timer(200, "ns")
+        reply = self.replies.pop(handle)
+        if reply is None:
+            raise RegisterFailure(f"register request {handle} was lost with the connection")
+        return reply
+
+    async def transact(self, transactions, timeout_ns=4_000_000):
+        return await self.wait(self.submit(transactions), timeout_ns)
+
+    async def read(self, address):
+        reply = (await self.transact([("read", address, 1)]))[0]
+        if reply["status"]:
+            raise RegisterFailure(f"register read 0x{address:04x} returned status {reply['status']}")
+        return reply["words"][0]
+
+    async def write(self, address, value):
+        reply = (await self.transact([("write", address, [value])]))[0]
+        if reply["status"]:
+            raise RegisterFailure(f"register write 0x{address:04x} returned status {reply['status']}")
+
+    async def drain(self, timeout_ns=4_000_000):
+        """Wait until every DATA packet of ours is acknowledged."""
+        deadline = get_sim_time("ns") + timeout_ns
+        while self.unacked or self.backlog:
+            if get_sim_time("ns") > deadline:
+                raise RegisterFailure(f"{len(self.unacked)} packets still unacknowledged after "
+                                      f"{timeout_ns / 1000:.0f} us")
+            await Timer(1, "us")

@@ -4,9 +4,11 @@
 Usage: summary.py RESULTS [--known FILE] NAME...
 
 A test named in the known-misses file (one "name  reason" a line, # for comments) that fails is reported as a
-known miss and does not fail the run; one that passes fails it, so that the list is kept current.
+known miss and does not fail the run; one that passes fails it, so that the list is kept current. A name ending
+in .sN is the test on seed N, and a name listed without it stands for every seed.
 """
 
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
@@ -36,6 +38,7 @@ def main():
     failed = 0
     misses = 0
     for name in names:
+        listed = name if name in known else re.sub(r"\.s\d+$", "", name)
         path = results / f"{name}.xml"
         log = results / f"{name}.log"
         try:
@@ -57,13 +60,13 @@ def main():
             if problem is not None or skipped:
                 lines = (problem.get("message") or "").splitlines() if problem is not None else []
                 reason = "skipped" if skipped else (lines[0] if lines else "no message")
-                if name in known and not skipped:
+                if listed in known and not skipped:
                     misses += 1
-                    print(f"KNOWN MISS {name}: {reason} {timing}; listed: {known[name]}")
+                    print(f"KNOWN MISS {name}: {reason} {timing}; listed: {known[listed]}")
                 else:
                     failed += 1
                     print(f"FAIL {name}: {reason} {timing}")
-            elif name in known:
+            elif listed in known:
                 failed += 1
                 print(f"FAIL {name}: passed but is listed as a known miss; take it off the list {timing}")
             else:

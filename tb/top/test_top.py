@@ -6,6 +6,7 @@ import cocotb
 from cocotb.utils import get_sim_time
 
 import scenarios
+import scenarios_host
 from cxmodel.messages import I
 from environment import TopEnvironment
 from host_agent import EYE_SEARCH_CYCLES, UI_NS, read_int
@@ -193,4 +194,68 @@ async def test_core_reset_keeps_training(dut):
                               f"eye search")
         env.log.info("%s: link active again after %.1f us", round_name, elapsed_us)
         await scenarios.finish_round(env, traffic, lines)
+    env.finish()
+
+
+@cocotb.test()
+async def test_trace_capture_over_udp(dut):
+    """Trace capture with a filter, a trigger on MemWr to a masked line and a post-trigger count, wrapping the 8K
+    entries, every entry read over the UDP trace stream while frames are lost, duplicated and reordered."""
+    env = environment(dut)
+    await env.bring_up()
+    await scenarios_host.trace_capture_over_udp(env)
+    env.finish()
+
+
+@cocotb.test()
+async def test_host_port_under_loss_and_reset(dut):
+    """Register access with frames lost, duplicated and reordered and both windows full, then a host-port reset
+    alone in mid-traffic with a frame in the port's first cycle out of reset."""
+    env = environment(dut)
+    await env.bring_up()
+    await scenarios_host.host_port_under_loss_and_reset(env)
+    env.finish()
+
+
+@cocotb.test()
+async def test_host_reset_keeps_control_requests(dut):
+    """A host-port reset after a register retrain and an SDRAM reset starts neither of them again."""
+    env = environment(dut)
+    await env.bring_up()
+    await scenarios_host.host_reset_keeps_control_requests(env)
+    env.finish()
+
+
+@cocotb.test()
+async def test_hung_core_held_in_reset(dut):
+    env = environment(dut)
+    await env.bring_up()
+    await scenarios_host.hung_core(env, "held in reset")
+    env.finish()
+
+
+@cocotb.test()
+async def test_hung_core_clock_stopped(dut):
+    env = environment(dut)
+    await env.bring_up()
+    await scenarios_host.hung_core(env, "clock stopped")
+    env.finish()
+
+
+@cocotb.test()
+async def test_clock_loss_mid_traffic(dut):
+    env = environment(dut)
+    await env.bring_up()
+    await scenarios_host.clock_loss_mid_traffic(env)
+    env.finish()
+
+
+@cocotb.test()
+async def test_power_on_first_accesses(dut):
+    """The first access through each port after power-on, and requests waiting at the end of an SDRAM reset, a
+    core reset, a link retrain and a clock loss."""
+    import scenarios_power
+
+    env = environment(dut)
+    await scenarios_power.power_on_and_first_accesses(env)
     env.finish()
