@@ -54,3 +54,38 @@ figures above (commit fdfe4ba).
   core_clk. Moving them to 64 bits on the link clocks would save about 2,700 LUT4s.
 - Every unit is over its LUT estimate except the register block and trace. The estimates are not targets; the
   figures are recorded as they are.
+
+## Timing and area changes for the whole device
+
+The routed whole design (`runs/full-design.md`) failed four clocks with routing three quarters of every failing
+path, so each unit on a failing path was given more margin or fewer wires. Before is the unit as committed at
+10340eb, after is the commit named; each figure comes from the unit's `ooc.sh` on the seeds shown (run under a load
+average of 40 to 60, which does not change nextpnr's figures but does its run time).
+
+| Unit, clock (target) | Before | After | Commit | Change |
+|---|---|---|---|---|
+| `cx_sdram`, `sdram_clk` (167 MHz) | 151.4 / 151.1 / 144.1 | 181.1 / 179.3 / 177.6 | 01d70a8 | command choice from flags, registered activation permissions, FIFO read register |
+| `cx_sdram`, `core_clk` (67 MHz) | 95.9 / 105.2 / 100.0 | 152.5 / 155.5 / 155.7 | 01d70a8 | |
+| `cx_sdram_ctrl`, `sdram_clk` (167 MHz) | 173.3 / 176.2 / 172.0 | 193.0 / 202.6 / 199.5 | 01d70a8 | |
+| `cx_host_port`, `eth_clk` (200 MHz, was 167) | 180.3 / 174.2 / 173.6 | 209.7 / 200.6 / 215.3 | b24c72d | transport send choice, parser stages, trace-stream pointer |
+| `cx_host_port`, `eth_rx_clk` (167 MHz) | 209.3 / 207.9 / 199.0 | 223.9 / 212.5 / 205.0 | b24c72d | |
+| `cx_link`, `rx_sclk` (200 MHz) | 228.9 / 214.8 / 232.1 | 214.4 / 212.1 / 194.9 | 0883290 | CRC in 64-bit steps on the link clocks, local resets |
+| `cx_link`, `tx_sclk` (200 MHz) | 223.6 / 227.8 / 213.7 | 204.7 / 214.1 / 182.8 | 0883290 | |
+| `cx_link`, `core_clk` (67 MHz) | 101.1 / 106.9 / 103.1 | 107.5 / 104.7 / 101.9 | 0883290 | |
+| `cx_scheduler`, `core_clk` (67 MHz) | 75.6 (seed 1) | 70.7 (seed 1) | 345165d | offer, skid and snoop shown from registers |
+| `cx_packer`, `core_clk` (67 MHz) | 87.8 (seed 1) | 71.4 (seed 1) | 345165d | registered offers and take |
+
+| Unit | LUT4 before | LUT4 after | FF before | FF after |
+|---|---|---|---|---|
+| `cx_link` | 9,050 | 6,455 | 6,524 | 6,795 |
+| `cx_sdram` (logic cells, nextpnr) | 4,332 | 4,563 | 4,643 | 4,923 |
+| `cx_host_port` | 2,372 | 2,359 | 2,844 | 3,153 |
+| `cx_scheduler` (logic cells) | 3,471 | 3,467 | 2,341 | 2,354 |
+| `cx_packer` (logic cells) | 3,448 | 3,865 | 1,053 | 1,048 |
+
+The scheduler and packer figures are lower than before because their worst paths are now inside each unit (the
+scheduler's calendar read to the link-RAM address, the packer's choice from its registered offers at 14.0 ns),
+where before they were the one-cycle offer and take that no out-of-context run could see whole. Both still meet
+67 MHz, the packer with 4 MHz to spare. The link lost margin: on seed 3 it misses 200 MHz on both link clocks
+(`tx_sclk` 182.8 MHz through the CRC data tree with one 2.21 ns hop, `rx_sclk` 194.9 MHz in the training next-state
+logic); seeds 1 and 2 pass. The memory wrappers' PDPW16KD mapping (713d4f0) changed no unit's timing path.
