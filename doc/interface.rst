@@ -458,6 +458,10 @@ Core        A flit the device has begun to send leaves whole. The device then se
 SDRAM       Invisible at the link except that reads it cannot finish return MemData with ``poison``
             set and undefined data, and responses can leave late. The SDRAM keeps its contents.
 Host port   Invisible at the link.
+Core hung   While the core is held in its power-on reset or its clock is stopped, the device's TX
+            flits are not built by the core, so they leave with a bad CRC or a broken frame lane. The
+            partner drops them and, at its CRC or framing limit, restarts training, which completes
+            once the core runs again.
 ==========  ======================================================================================
 
 The clock-loss sequence is a link reset started by the device. It is reported in a status register, a counter
