@@ -277,8 +277,8 @@ released from flags: the column before the last sets a flag, and the last column
 so the next operation moves up without waiting for this cycle's column decision. The write-word flag is registered
 in the controller from the bridge's answers with and without a pop, and the command and write-data FIFOs read
 through the block RAM's output register, which adds one ``sdram_clk`` cycle to the command crossing. The command
-sequence on the SDRAM is unchanged: the throughput bench gives 5.25, 4.76 and 3.97 M lines a second at 0, 25 and
-50 % partial writes.
+sequence on the SDRAM is unchanged: the throughput bench gives 5.25, 4.76 and 3.97 M lines a second with 0, 25 and
+50 % of all accesses partial writes, half of them reads.
 
 =========================================  =======================
 Figure                                     Value
@@ -300,6 +300,15 @@ refresh share taken out, a pair has 61.9 cycles at 4 M lines/s, so the rate hold
 no bank overlap. With the next bank's activation overlapped the column commands dominate (19 command cycles a line
 and 3 for each read-to-write turn), and the limit rises to about 90 % partial writes. The long Verilator run at
 4 M accesses a second uses half of the writes partial.
+
+The long run holds 4 M accesses a second for 1 ms with the lines spread over the whole memory, so nearly every
+access opens a row. The SDRAM model then moves data in 72 % of its cycles, as the budget predicts once a partial
+write is counted as 36 columns, and the controller refreshes every 6.7 µs. Responses wait behind the queued
+commands, so the floors, which are idle figures, do not hold at this load. At 4 and 8 slots about a quarter of the
+Cmp and most MemData leave late, by up to 8 and 9 slots. With each access's kind drawn independently, no response
+left late in 1 ms at 12 slots for NDR and 18 for DRS (2.6 µs and 3.8 µs) on seed 1, and at 12 and 17 on seed 2.
+When the partial writes are spread evenly among the other accesses, 5 and 12 slots suffice. A host that needs
+every response on its slot at the full rate programs at least 12 and 18 (``runs/rates.md``).
 
 The controller runs commands in order, so a read after a write to the same line returns the new data. A partial
 write reads the whole line, corrects it, merges the enabled bytes, encodes it and writes all 18 columns back in

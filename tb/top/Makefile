@@ -117,6 +117,34 @@ $(RESULTS)/loopback-%.xml: build-loopback
 	-$(LOOPBACK_RUN) COCOTB_TEST_FILTER='[.]$(basename $*)$$' COCOTB_RANDOM_SEED=$(TEST_SEED) COCOTB_RESULTS_FILE=$@ $@ \
 	  > $(RESULTS)/loopback-$*.log 2>&1
 
+# Long runs at the stated rates, outside CI: make -C tb/top rates. The probes that the tests read are made public
+# by a Verilator configuration file, which is rewritten only when the probe list changes, and the model is built
+# in a folder of its own.
+RATE_TESTS  := test_link_full_rate test_required_load test_required_load_interleaved test_same_line_each_bank \
+               test_drs_latency_at_maximum
+RATE_PROBES := $(BUILD)/rates/probes.vlt
+RATE_RUN = $(MAKE) --no-print-directory -f $(CURDIR)/sim.mk \
+          TOPLEVEL=cx_top_harness COCOTB_TEST_MODULES=test_rates SIM_BUILD=$(BUILD)/rates \
+          VERILATOR_OPTIONS="$(TOP_OPTIONS)" COCOTB_PLUSARGS="$(PLUSARGS)"
+
+.PHONY: rates build-rates
+
+rates:
+	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix $(RESULTS)/rates-,$(addsuffix .xml,$(RATE_TESTS)))
+	python3 $(CURDIR)/summary.py $(RESULTS) $(addprefix rates-,$(RATE_TESTS))
+
+build-rates:
+	mkdir -p $(BUILD)/rates
+	python3 $(CURDIR)/scenarios_rates.py > $(RATE_PROBES).new
+	if cmp -s $(RATE_PROBES).new $(RATE_PROBES); then rm $(RATE_PROBES).new; else mv $(RATE_PROBES).new $(RATE_PROBES); fi
+	$(RATE_RUN) VERILOG_SOURCES="$(TOP_SOURCES) $(RATE_PROBES)" $(BUILD)/rates/Vtop
+
+$(RESULTS)/rates-%.xml: build-rates
+	mkdir -p $(RESULTS)
+	rm -f $@
+	-$(RATE_RUN) COCOTB_TEST_FILTER='[.]$*$$' COCOTB_RANDOM_SEED=$(TEST_SEED) COCOTB_RESULTS_FILE=$@ $@ \
+	  > $(RESULTS)/rates-$*.log 2>&1
+
 run:
 	rm -f $(RESULTS)/$(BENCH)-$(TEST).xml
 	$(MAKE) --no-print-directory $(RESULTS)/$(BENCH)-$(TEST).xml
