@@ -168,3 +168,119 @@ Plan review
        always completes without a snoop response.
      - Murphi message model: ``old-admission`` hangs. Model test ``test_inflight_reserve_keeps_writes_moving``,
        scenario ``model_messages_inflight_reserve``, bank unit bench (write reserve).
+
+Review of the timing changes
+----------------------------
+
+Four changes made to close the clocks of the whole device were reviewed by a reviewer who had only the
+requirements, the interface document and the specification: the link CRC in 64-bit steps on the link clocks, the
+registered offer and take between the schedulers and the packer, the pipelined SDRAM command choice with its pins
+in the I/O cells, and the pipelined host port. Nothing was found against the host port. Rows marked *open* are in
+the README's known issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Latency floors. With the SDRAM bench's measured read times behind a partial write (960 ns) and a write's
+       17-cycle hold in the bridge, the floor table's arithmetic gives 9 to 10 slots for DRS and 6 to 7 for NDR,
+       against the floors of 8 and 4.
+     - high
+     - *Open.* The floors are the idle completion time, and the idle test at the pins meets them. With writes
+       ahead a response can be late and is counted; at the required load the host needs 12 and 18 slots, which
+       the specification now states. The table's rows are not yet recomputed from the measured figures.
+     - ``test_idle_latency_at_floor_with_drift`` (idle, passes at 4 and 8); ``test_required_load`` in
+       ``runs/rates.md`` (12 and 18 at the required load).
+   * - R2
+     - Clock loss. Between the switch of ``core_clk`` to the local oscillator and the link reset, ``rx_sclk``
+       still runs on the coasting PLL, and the RX crossing register is captured asynchronously. Its CRC verdict is
+       one held bit, so a torn capture can pair garbage words with the previous flit's good verdict. The old CRC on
+       ``core_clk`` ran over the captured words and would have dropped such a flit.
+     - high
+     - *Open.* The fix is to stop taking RX flits on ``core_clk`` before the clock switch (or to carry a parity of
+       each word across and check it on ``core_clk``).
+     - Not yet covered: the top-level clock-loss tests run the primitive models, whose capture is never torn.
+   * - R3
+     - One scheduler holds every due response. The packer takes from one scheduler at most every other cycle, so
+       only five or six of fifteen ready Cmp due in one slot go into that flit, and the rest leave late with room
+       left in it.
+     - medium
+     - The interface document lists this as a cause of a late response. *Open:* showing two entries that the take
+       can name would restore one take a cycle.
+     - Late counting is checked by the top-level scoreboard against ``LATE_RESPONSES``; no test fills one
+       scheduler alone.
+   * - R4
+     - First fit within one scheduler. A Cmp behind a MemData that does not fit waits with it, although the
+       interface document said a response without data fills the room behind such a MemData.
+     - medium
+     - The interface document now limits first fit to other schedulers' responses. This predates the change.
+     - Packer unit bench (order checks per take).
+   * - R5
+     - A core reset in mid-flit. The specification said a flit read out of step after a core reset leaves with its
+       CRC complemented, while the interface document says the flit being sent leaves whole.
+     - medium
+     - The specification now names only a grid jump in training and a hung core; a core reset lets the flit leave
+       whole.
+     - ``test_core_reset_keeps_training`` and ``test_each_reset_mid_traffic`` (flits after a core reset are
+       whole and scored).
+   * - R6
+     - The rule that hides a fenced snoop in a cycle that "may allocate" its named entry, read literally, can hide
+       it for ever on an idle device.
+     - medium
+     - The specification now states the scheduler's condition, an allocation of the named entry and generation in
+       that cycle. Whether that condition can hold under the generation rule was not analysed further.
+     - Scheduler unit bench, fence and refence runs.
+   * - R7
+     - The registered take and skid read the fence state and write it by a release two cycles later, a pipeline of
+       the kind that the requirements ask to be model-checked cycle by cycle.
+     - medium
+     - *Open.* No Murphi model of the scheduler and packer exists.
+     - Scheduler and packer unit benches with their mutant tables only.
+   * - R8
+     - The SDRAM bench's 3.97 M lines a second at "50 % partial writes" read as below the required rate.
+     - medium
+     - The figure is for half of all accesses partial; at the required mix (a quarter) the bench gives 4.76 M, and
+       the specification now says so. The long run holds 4.00 M a second at the top level, with the I/O
+       registers.
+     - SDRAM throughput bench; ``test_required_load``.
+   * - R9
+     - Floor table rows: the closed-page read is at least 25 cycles with a five-cycle capture, and the MemWr column
+       counts the command FIFO but not the write's hold in the bridge.
+     - medium
+     - *Open,* with R1.
+     - As R1.
+   * - R10
+     - The packer's figures that verification needs (its build window, the snoop take rate, whether a snoop can
+       take a cycle in which a due response's scheduler is blocked) are not given, and "offered in that cycle"
+       should be the previous cycle.
+     - low
+     - The interface document now says the previous cycle. *Open:* the build window and snoop rate.
+     - Packer unit bench.
+   * - R11
+     - SDRAM I/O budget: the read capture window and the DQ turnaround are not budgeted in the documents.
+     - low
+     - *Open,* with the I/O timing budgets that are not yet built.
+     - None yet.
+   * - R12
+     - The word-7 load slot of each flit position in the superframe is given only for the third flit.
+     - low
+     - *Open.*
+     - The hold-window assertions in the link bench and ``crossing_hold_check``.
+   * - R13
+     - The read buffer is called 128-line and 4 × 32-line; split per scheduler, 2 M reads a second to one
+       scheduler are covered for 16 µs, not 64 µs.
+     - low
+     - *Open,* with the scheduler read buffer in the README's known issues.
+     - None yet.
+   * - R14
+     - The late rule "not the slot being built" has no modular window, and the 937-slot maximum is given without
+       its derivation.
+     - low
+     - 937 slots is the largest latency under 200 µs (937 × 213.3 ns = 199.9 µs). *Open:* the window.
+     - ``test_drs_latency_at_maximum``.

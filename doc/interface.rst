@@ -367,12 +367,15 @@ Conflict queue of a bank full                   The Req at the head of the Req q
 In-flight table of a bank full                  A Req for that bank waits at the head of the Req queue. One
                                                 entry of each bank is reserved for RwD, so writes always move.
 Several responses due in one TX slot            Packed earliest deadline first, then by scheduler number,
-                                                first fit: a response without data can fill the slots behind
-                                                a MemData that does not fit. The choice is made each core
-                                                cycle among the responses offered in that cycle, and a
-                                                scheduler (banks 2i and 2i + 1) offers at most one response
-                                                every other cycle, so a second response of one scheduler can
-                                                follow another scheduler's response with a later deadline.
+                                                first fit: a response without data from another scheduler
+                                                can fill the slots behind a MemData that does not fit. A
+                                                scheduler (banks 2i and 2i + 1) offers its responses in its
+                                                own order, so one behind a MemData that does not fit waits
+                                                with it. The choice is made each core cycle among the
+                                                responses the schedulers offered in the previous cycle, and
+                                                the packer takes from one scheduler at most every other
+                                                cycle, so a second response of one scheduler can follow
+                                                another scheduler's response with a later deadline.
                                                 Responses that do not fit leave in the next flits and count as
                                                 late. The order covers the responses whose data are ready, so
                                                 a response can take the room of an earlier one whose data are
@@ -429,7 +432,8 @@ floor to 937 slots (199.9 µs). A write below the floor stores the floor, a writ
 returns the value held.
 
 A response leaves later than its slot when its data are not ready, when its class has no credit, when the flit
-is full, or when the slot's TX flit is a replay. It then leaves in the first TX flit it can, and is counted late.
+is full, when the slot's TX flit is a replay, or when its scheduler has more due responses than the packer can
+take from it while it builds the flit (one every other core cycle, so five or six a flit). It then leaves in the first TX flit it can, and is counted late.
 It is counted in ``LATE_RESPONSES`` when the device begins to send its flit, about one flit time before the flit
 reaches the pins, so a late response that a reset drops before then is not counted, and one in a flit that was
 already leaving is counted even if the partner ignores it. A clock loss can cut off the flits on their way, two at

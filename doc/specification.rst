@@ -98,8 +98,8 @@ keep the register 32 zero bits ahead, for the zero lower half of word 31, so aft
 CRC, and it replaces the upper half of word 31 in the line stage. Protocol flits are written to the replay buffer
 from the line stage, CRC included, and a replayed flit's CRC is corrected for its new header. Each holding
 register keeps the index of the core word it was loaded with. A flit whose words were not all read in step with
-the core's words, after a core reset or a grid jump in training, leaves with its CRC complemented so that the
-partner drops it. No flag crosses from ``core_clk`` to ``tx_sclk`` for the CRC.
+the core's words, after a grid jump in training or while the core is hung, leaves with its CRC complemented so
+that the partner drops it. A core reset lets the flit being sent leave whole (the interface document, Resets). No flag crosses from ``core_clk`` to ``tx_sclk`` for the CRC.
 
 Each RX lane, the receiver and each TX lane take their own reset synchronizer, and the lane controls are kept as
 copies in every lane, so no reset or enable of the link clocks crosses the die.
@@ -253,8 +253,9 @@ The packer decides itself which responses are due and late: one whose deadline i
 whose deadline is not the slot being built is late. The schedulers keep their own copy of the slot, sent a cycle
 ahead (``tx_slot_ahead``), which matches the packer's except at the first flit after the link comes up, when the
 calendar is still empty. ``offer_room`` keeps a release from overflowing the four entries that wait to be marked
-free. A fenced BIConflictAck or BISnp is hidden in a cycle that may allocate the entry its fence names, because
-that allocation holds it again and the packer's copy is a cycle old.
+free. A fenced BIConflictAck or BISnp is hidden in a cycle in which the scheduler allocates the entry and
+generation its fence names, because the packer's copy is a cycle old and would not yet show that the entry holds
+a response again.
 
 SDRAM
 -----
