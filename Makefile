@@ -3,12 +3,12 @@ BUILD   ?= build
 PYTHON  ?= python3
 DOCS    := doc/interface.rst doc/specification.rst doc/design_review.rst
 
-.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models synth pnr model utilization clean
+.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models synth pnr model utilization timing-signoff check-timing-scripts clean
 
 # CI entry point; synthesis takes longest, so the checks run beside it
 test:
 	$(MAKE) --no-print-directory -j4 pack test-top-short planted-faults lint check-docs test-model check-cells \
-	  check-pins check-flow
+	  check-pins check-flow check-timing-scripts
 
 # Verilator -Wall on the core and the FPGA top level, with the waivers of flow/lint.vlt; the planted width fault
 # must fail it
@@ -57,8 +57,33 @@ synth:
 pnr: synth
 	bash flow/pnr.sh
 
+# Every SDRAM pin register must land in its I/O cell, and the unpacked netlist, which has none there, must fail
 pack: synth
 	bash flow/pack.sh
+	$(PYTHON) tb/sdram/check_io_registers.py $(BUILD)/top/cx_top_packed.json
+	! $(PYTHON) tb/sdram/check_io_registers.py $(BUILD)/top/cx_top.json > /dev/null
+
+SEED ?= 1
+RUN  ?= build/top
+
+# Hold from the routed SDF, and every clock crossing against constraints/crossings.csv, for one routed run
+timing-signoff:
+	$(PYTHON) scripts/hold_check.py $(RUN)/cx_top_seed$(SEED).sdf $(RUN)/cx_top_seed$(SEED).routed.json
+	$(PYTHON) scripts/crossings.py $(RUN)/cx_top_seed$(SEED).sdf $(RUN)/cx_top_seed$(SEED).routed.json
+
+# The sign-off and floorplan checks on their own cases; the planted hold violation and unlisted crossing must fail
+check-timing-scripts:
+	$(PYTHON) scripts/hold_check.py --self-test
+	$(PYTHON) scripts/crossings.py --self-test
+	$(PYTHON) scripts/floorplan_check.py --self-test
+	bash scripts/route_case.sh bad_hold_gated_clock $(BUILD)/timing-cases
+	! $(PYTHON) scripts/hold_check.py $(BUILD)/timing-cases/bad_hold_gated_clock.sdf > /dev/null
+	bash scripts/route_case.sh crossing_two_clocks $(BUILD)/timing-cases
+	$(PYTHON) scripts/hold_check.py $(BUILD)/timing-cases/crossing_two_clocks.sdf
+	$(PYTHON) scripts/crossings.py --list tests/cases/crossing_two_clocks.csv \
+	  $(BUILD)/timing-cases/crossing_two_clocks.sdf $(BUILD)/timing-cases/crossing_two_clocks.routed.json
+	! $(PYTHON) scripts/crossings.py --list tests/cases/bad_crossing_unlisted.csv \
+	  $(BUILD)/timing-cases/crossing_two_clocks.sdf $(BUILD)/timing-cases/crossing_two_clocks.routed.json > /dev/null
 
 # Utilization by unit beside the requirements' estimates, from the flow's synthesis run flat and with the units kept
 utilization:

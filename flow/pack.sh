@@ -8,4 +8,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$build/cx_top.json" \
     --lpf "$root/constraints/cx_top.lpf" \
     --pack-only \
+    --write "$build/cx_top_packed.json" \
     --log "$build/pack.log"

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Draw a placed ECP5 design as a small PNG, one pixel block per tile.
 
-Usage: placement_png.py DESIGN.json OUT.png      (nextpnr --write output: cells coloured by unit)
+Usage: placement_png.py DESIGN.json OUT.png      (nextpnr --write output: cells coloured by unit, floorplan
+                                                 regions outlined in black)
        placement_png.py DESIGN.config OUT.png    (nextpnr --textcfg output: logic tiles shaded by use)
 """
 import json
@@ -28,6 +29,8 @@ UNITS = [
 ]
 OTHER = (60, 60, 60)
 EMPTY = (250, 250, 250)
+OUTLINE = (0, 0, 0)
+REGION = re.compile(r"^(\S+) (\d+) (\d+) (\d+) (\d+)( tied)?$")
 
 
 def write_png(path, pixels, width, height):
@@ -51,13 +54,20 @@ def unit_of(name):
 
 
 def from_json(path):
-    """Tile colour by the unit with the most cells in the tile."""
+    """Tile colour by the unit with the most cells in the tile, and the floorplan regions as (x0, y0, x1, y1)."""
     with open(path) as source:
         design = json.load(source)
     tiles = defaultdict(Counter)
     placed = Counter()
+    regions = set()
     for module in design["modules"].values():
         for name, cell in module.get("cells", {}).items():
+            region = cell.get("attributes", {}).get("FLOORPLAN_REGION")
+            if region is not None and region != "none tied":
+                match = REGION.match(region)
+                if not match:
+                    raise ValueError(f"{path}: cannot read the region {region!r} of {name}")
+                regions.add(tuple(int(match.group(index)) for index in range(2, 6)))
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
             if not bel:
                 continue
@@ -71,7 +81,7 @@ def from_json(path):
         raise ValueError(f"{path}: no placed cells, is it a placed nextpnr --write file?")
     colours = {unit: rgb for unit, _, rgb in UNITS}
     shades = {tile: colours.get(counts.most_common(1)[0][0], OTHER) for tile, counts in tiles.items()}
-    return shades, placed
+    return shades, placed, sorted(regions)
 
 
 def from_textcfg(path):
@@ -102,7 +112,7 @@ def from_textcfg(path):
         elif "PLC" in kind and count:
             shade = 230 - int(200 * min(count, most) / most)
             shades[tile] = (shade, shade, shade)
-    return shades, Counter(tiles=sum(1 for count in logic if count))
+    return shades, Counter(tiles=sum(1 for count in logic if count)), []
 
 
 def main(arguments):
@@ -110,7 +120,7 @@ def main(arguments):
         print(__doc__.strip().splitlines()[2])
         return 2
     source, target = arguments
-    shades, counts = from_json(source) if source.endswith(".json") else from_textcfg(source)
+    shades, counts, regions = from_json(source) if source.endswith(".json") else from_textcfg(source)
     rows = max(row for row, _ in shades) + 2
     columns = max(column for _, column in shades) + 2
     pixels = [[EMPTY] * (columns * SCALE) for _ in range(rows * SCALE)]
@@ -118,6 +128,12 @@ def main(arguments):
         for y in range(row * SCALE, row * SCALE + SCALE):
             for x in range(column * SCALE, column * SCALE + SCALE):
                 pixels[y][x] = shade
+    for x0, y0, x1, y1 in regions:
+        left, top, right, bottom = x0 * SCALE, y0 * SCALE, (x1 + 1) * SCALE - 1, (y1 + 1) * SCALE - 1
+        for x in range(left, right + 1):
+            pixels[top][x] = pixels[bottom][x] = OUTLINE
+        for y in range(top, bottom + 1):
+            pixels[y][left] = pixels[y][right] = OUTLINE
     write_png(target, pixels, columns * SCALE, rows * SCALE)
     print(f"placement_png: written to {target}; " + ", ".join(f"{unit} {count}" for unit, count in counts.most_common()))
     return 0

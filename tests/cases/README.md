@@ -22,3 +22,8 @@ and the check that must fail on it. Every draw adds its rows after a comment lin
 never rewritten. A status other than `open` (`equivalent: <reason>` or `no build: <reason>`) is set by hand once a
 run has shown it. The run fails unless every open row is caught and each check passes on an unplanted copy of the
 tree. `lint_bad.sv` is the planted width fault that `make lint` must reject.
+
+`crossing_two_clocks.v` and its `.lpf` are routed by `scripts/route_case.sh`. `crossing_two_clocks.csv` lists both
+of its crossings and `bad_crossing_unlisted.csv` leaves the direct one out, so `scripts/crossings.py` must fail on
+it. `bad_hold_gated_clock.v` clocks one register through a fabric gate, so `scripts/hold_check.py` must find a
+negative hold slack.
