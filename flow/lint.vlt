@@ -18,6 +18,10 @@ lint_off -rule PROCASSINIT -file "rtl/ecp5/cx_clocking.sv"
 lint_off -rule PROCASSINIT -file "rtl/cells/cx_reset_sync.sv"
 lint_off -rule PROCASSINIT -file "rtl/ecp5/cx_reset_sync.sv"
 
+// The SDRAM pin registers start from their reset values, as configuration sets them before the SDRAM clock runs
+lint_off -rule PROCASSINIT -file "rtl/top/cx_top.sv" -match "*sdram*"
+lint_off -rule PROCASSINIT -file "rtl/top/cx_top.sv" -match "*_q*"
+
 // Both resets are outputs of reset synchronizers, so their release is synchronous to core_clk; the core also
 // samples them as data to turn the core reset into a one-cycle pulse for the tracker
 lint_off -rule SYNCASYNCNET -file "rtl/core/cx_core.sv" -match "*core_logic_reset_n*"

@@ -108,10 +108,13 @@ module cx_top (
   logic [31:0] memory_dq_out, memory_dq_in;
   logic memory_dq_drive;
 
-  (* syn_useioff *) logic sdram_cke_q, sdram_cs_n_q, sdram_ras_n_q, sdram_cas_n_q, sdram_we_n_q;
-  (* syn_useioff *) logic [1:0] sdram_ba_q;
-  (* syn_useioff *) logic [12:0] sdram_a_q;
-  (* syn_useioff *) logic [3:0] sdram_dqm_q;
+  // Configuration sets these to their reset values before the SDRAM clock runs, so the pins never show a command
+  // before the power-up delay
+  (* syn_useioff *) logic sdram_cke_q = 1'b0;
+  (* syn_useioff *) logic sdram_cs_n_q = 1'b1, sdram_ras_n_q = 1'b1, sdram_cas_n_q = 1'b1, sdram_we_n_q = 1'b1;
+  (* syn_useioff *) logic [1:0] sdram_ba_q = '0;
+  (* syn_useioff *) logic [12:0] sdram_a_q = '0;
+  (* syn_useioff *) logic [3:0] sdram_dqm_q = '1;
 
   always_ff @(posedge sdram_clock or negedge sdram_reset_n) begin
     if (!sdram_reset_n) begin
@@ -145,9 +148,9 @@ module cx_top (
   assign sdram_dqm = sdram_dqm_q;
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_dq_pins
-    (* syn_useioff *) logic out_q;
-    (* syn_useioff *) logic off_q;
-    (* syn_useioff *) logic in_q;
+    (* syn_useioff *) logic out_q = 1'b0;
+    (* syn_useioff *) logic off_q = 1'b1;
+    (* syn_useioff *) logic in_q = 1'b0;
 
     always_ff @(posedge sdram_clock or negedge sdram_reset_n) begin
       if (!sdram_reset_n) begin
