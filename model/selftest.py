@@ -192,7 +192,8 @@ def loopback(seed, loss):
 
 
 PLANTS = {
-    "fence": lambda: setattr(Device, "_fence_holds", lambda self, fence, own_entry=None: False),
+    "fence": lambda: (setattr(Device, "_fence_holds", lambda self, fence, own_entry=None: False),
+                      setattr(Device, "_snoop_fenced", lambda self, snoop: False)),
     "snoop-resend": lambda: setattr(Device, "_link_reset", lambda self: (
         self._count("DROPPED_ON_RESET", self._dropped_messages()), self._restart_link())),
     "stale-read": lambda: setattr(device_module.SdramImage, "write_line", lambda self, line, data: None),

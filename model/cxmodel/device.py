@@ -681,6 +681,12 @@ class Device:
             return False
         return self.schedulers[number].holds(index, line)
 
+    def _snoop_fenced(self, snoop):
+        # Beyond its named response, a snoop waits for every older response of its line, which a latency decrease,
+        # a shorter NDR latency or late data can hold behind the named one
+        return self._fence_holds(snoop.fence) or any(
+            response.message.line == snoop.line and response.serial < snoop.serial for response in self.responses)
+
     def _has_credit(self, message_class):
         return not self.link_mode or self.port.credits[CREDIT_CLASS[message_class]].available() > 0
 
@@ -727,7 +733,7 @@ class Device:
         # Snoops in the order they became free
         for snoop in self.snoops:
             if snoop.tag is None and snoop.free_at is None \
-                    and (snoop.ready is None or snoop.ready <= tx_flit) and not self._fence_holds(snoop.fence):
+                    and (snoop.ready is None or snoop.ready <= tx_flit) and not self._snoop_fenced(snoop):
                 snoop.free_at = tx_flit
         free = sorted((snoop for snoop in self.snoops if snoop.tag is None and snoop.free_at is not None),
                       key=lambda snoop: (snoop.free_at, snoop.serial))

@@ -455,8 +455,12 @@ module cx_core
   end
 
   // The link partner sees training flits with hold set until every bank has swept its directory
-  assign link_hold     = !(&sweep_done);
-  assign core_in_reset = !core_logic_reset_n || link_hold;
+  assign link_hold = !(&sweep_done);
+
+  // Registered before it crosses to eth_clk, so the synchronizer never samples a glitch of the sweep logic
+  always_ff @(posedge core_clk or negedge core_logic_reset_n)
+    if (!core_logic_reset_n) core_in_reset <= 1'b1;
+    else core_in_reset <= link_hold;
 
   // Memory arbiter and SDRAM
   logic              memory_request_valid, memory_request_ready;
@@ -558,6 +562,7 @@ module cx_core
   logic [127:0]        buffer_load_data;
   logic [3:0]          scheduler_dropped;
   logic [3:0][9:0]     scheduler_dropped_count;
+  logic [3:0]          scheduler_early_snoop;
 
   for (genvar index = 0; index < SCHEDULERS; index++) begin : schedulers
     cx_scheduler #(.INDEX(index)) scheduler (
@@ -614,7 +619,8 @@ module cx_core
         .offer_take            (offer_take[index]),
         .snoop_take            (snoop_take[index]),
         .event_dropped         (scheduler_dropped[index]),
-        .dropped_count         (scheduler_dropped_count[index])
+        .dropped_count         (scheduler_dropped_count[index]),
+        .event_early_snoop     (scheduler_early_snoop[index])
     );
   end
 
@@ -637,6 +643,8 @@ module cx_core
   // Packer
   logic        event_sent;
   logic        event_late;
+  logic        packer_dropped;
+  logic [3:0]  packer_dropped_count;
   cx_message_t sent_message;
 
   // A core reset that cleared the packer would zero the rest of a flit the link is already sending, under a
@@ -677,22 +685,28 @@ module cx_core
       .tracker_release_index(tracker_release_index),
       .event_sent           (event_sent),
       .event_late           (event_late),
-      .event_message        (sent_message)
+      .event_message        (sent_message),
+      .event_dropped        (packer_dropped),
+      .dropped_count        (packer_dropped_count)
   );
 
-  // The packer cannot tell a snoop from a response by itself, so the ordering checker's early-snoop input stays
-  // low until the scheduler reports it.
-  assign early_snoop = 1'b0;
+  // Each scheduler reports its own snoops that left ahead of the responses their entries name. The checker's
+  // status bit takes any of them, and the counter counts each.
+  assign early_snoop = scheduler_early_snoop != 4'd0;
 
   // Counters, in the order of the register table from CRC_ERRORS on
-  logic [15:0][9:0] counter_increment;
+  logic [16:0][9:0] counter_increment;
+  logic [5:0]       trace_lost_total;
   logic [9:0]       dropped_total;
 
-  always_comb begin
-    dropped_total = 10'(flushed_messages) + tracker_dropped_count;
-    for (int bank = 0; bank < BANKS; bank++) dropped_total += 10'(bank_dropped_count[bank]);
-    for (int index = 0; index < SCHEDULERS; index++) dropped_total += scheduler_dropped_count[index];
-  end
+  // A reset drops the messages in the class queues, every request that holds a tracker entry (parked, in a bank
+  // or answered by a scheduler's response), and the responses the packer took but could not send. The banks and
+  // schedulers hold only requests that the tracker counts already, and their counts stay out of the sum. Each
+  // count holds its value after its event, so it is added in the event's cycle only.
+  always_comb
+    dropped_total = (event_flush ? 10'(flushed_messages) : 10'd0) +
+                    (tracker_event_dropped ? tracker_dropped_count : 10'd0) +
+                    (packer_dropped ? 10'(packer_dropped_count) : 10'd0);
 
   always_comb begin
     counter_increment     = '0;
@@ -703,7 +717,7 @@ module cx_core
     counter_increment[4]  = 10'(event_late);
     counter_increment[5]  = 10'(event_tag_reuse);
     counter_increment[6]  = 10'($countones(unparked_snooped));
-    counter_increment[7]  = 10'(early_snoop);
+    counter_increment[7]  = 10'($countones(scheduler_early_snoop));
     counter_increment[8]  = 10'(sdram_corrected);
     counter_increment[9]  = 10'(sdram_uncorrectable);
     counter_increment[10] = 10'($countones(bank_directory_corrected));
@@ -712,6 +726,7 @@ module cx_core
     counter_increment[13] = dropped_total;
     counter_increment[14] = 10'(sdram_poisoned);
     counter_increment[15] = 10'($countones(bank_unexpected_birsp));
+    counter_increment[16] = 10'(trace_lost_total);
   end
 
   // Core registers, reached from the host port by a four-phase handshake
@@ -778,8 +793,9 @@ module cx_core
       .trace_write_pointer    (trace_write_pointer)
   );
 
-  // Trace capture: eight sources, one entry each a cycle at most
-  localparam int TRACE_SOURCES = 8;
+  // Trace capture: one source for each event that can fall in the same cycle as another, the busy ones first
+  localparam int TRACE_SOURCES      = 14;
+  localparam int TRACE_DEEP_SOURCES = 4;
 
   logic [TRACE_SOURCES-1:0]       trace_valid;
   logic [TRACE_SOURCES-1:0][5:0]  trace_type, trace_code;
@@ -789,6 +805,37 @@ module cx_core
   logic [12:0]                    trace_read_address, trace_read_write_pointer;
   logic [71:0]                    trace_read_data;
   logic                           trace_clear_toggle;
+  logic [4:0]                     trace_lost;
+
+  // The clock-loss flag is a single eth_clk cycle, too short for core_clk to sample, so it crosses as a toggle
+  logic clock_loss_toggle;
+  logic clock_loss_toggle_core;
+  logic clock_loss_toggle_last;
+  logic clock_loss_armed;
+  logic clock_loss_event;
+
+  always_ff @(posedge eth_clk or negedge eth_reset_n) begin
+    if (!eth_reset_n) clock_loss_toggle <= 1'b0;
+    else if (clock_loss) clock_loss_toggle <= !clock_loss_toggle;
+  end
+
+  cx_sync #(.WIDTH(1)) clock_loss_toggle_synchronizer (
+      .clock   (core_clk),
+      .data_in (clock_loss_toggle),
+      .data_out(clock_loss_toggle_core)
+  );
+
+  always_ff @(posedge core_clk or negedge request_reset_n) begin
+    if (!request_reset_n) begin
+      clock_loss_toggle_last <= 1'b0;
+      clock_loss_armed       <= 1'b0;
+    end else begin
+      clock_loss_toggle_last <= clock_loss_toggle_core;
+      clock_loss_armed       <= 1'b1;
+    end
+  end
+
+  assign clock_loss_event = clock_loss_armed && (clock_loss_toggle_core ^ clock_loss_toggle_last);
 
   logic        bank_event_any;
   logic [5:0]  bank_event_type;
@@ -811,6 +858,26 @@ module cx_core
       end
     end
   end
+
+  // The events that share a source with the one traced in their cycle are counted with the trace's own losses,
+  // if the capture is armed and its filter keeps them
+  logic [4:0] trace_merged_kept;
+
+  always_comb begin
+    trace_merged_kept = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      trace_merged_kept += 5'(bank_parked[bank] && trace_filter[3]);
+      trace_merged_kept += 5'(bank_birsp_matched[bank] && trace_filter[4]);
+      trace_merged_kept += 5'(bank_directory_uncorrectable[bank] && trace_filter[15]);
+    end
+    trace_merged_kept -= 5'(bank_event_any && trace_filter[bank_event_type[4:0]]);
+    if (|unparked_snooped && trace_filter[6])
+      trace_merged_kept += 5'($countones(unparked_snooped) - 1);
+    if (!trace_status[0])
+      trace_merged_kept = '0;
+  end
+
+  assign trace_lost_total = 6'(trace_lost) + 6'(trace_merged_kept);
 
   always_comb begin
     trace_valid = '0;
@@ -837,26 +904,47 @@ module cx_core
     trace_tag[2]   = bank_event_chosen.tag[11:0];
     trace_line[2]  = bank_event_line;
 
-    trace_valid[3] = event_tag_reuse;
-    trace_type[3]  = 6'd5;
-    trace_code[3]  = tag_reuse_message.code;
-    trace_tag[3]   = tag_reuse_message.tag[11:0];
-    trace_line[3]  = tag_reuse_message.line;
+    trace_valid[3] = event_late;
+    trace_type[3]  = 6'd10;
 
-    trace_valid[4] = event_crc_error || event_replay_sent || event_replay_requested;
-    trace_type[4]  = event_crc_error ? 6'd8 : 6'd9;
+    trace_valid[4] = event_tag_reuse;
+    trace_type[4]  = 6'd5;
+    trace_code[4]  = tag_reuse_message.code;
+    trace_tag[4]   = tag_reuse_message.tag[11:0];
+    trace_line[4]  = tag_reuse_message.line;
 
-    trace_valid[5] = event_late;
-    trace_type[5]  = 6'd10;
+    trace_valid[5] = event_crc_error;
+    trace_type[5]  = 6'd8;
 
-    trace_valid[6] = link_reset || clock_loss_core;
-    trace_type[6]  = clock_loss_core ? 6'd12 : 6'd11;
+    trace_valid[6] = event_replay_sent;
+    trace_type[6]  = 6'd9;
 
-    trace_valid[7] = |sdram_uncorrectable || |unparked_snooped;
-    trace_type[7]  = |unparked_snooped ? 6'd6 : 6'd14;
+    trace_valid[7] = event_replay_requested;
+    trace_type[7]  = 6'd9;
+
+    trace_valid[8] = link_reset;
+    trace_type[8]  = 6'd11;
+
+    trace_valid[9] = clock_loss_event;
+    trace_type[9]  = 6'd12;
+
+    trace_valid[10] = core_reset_pulse;
+    trace_type[10]  = 6'd13;
+
+    trace_valid[11] = |sdram_uncorrectable;
+    trace_type[11]  = 6'd14;
+
+    trace_valid[12] = |unparked_snooped;
+    trace_type[12]  = 6'd6;
+
+    trace_valid[13] = early_snoop;
+    trace_type[13]  = 6'd7;
   end
 
-  cx_trace #(.SOURCES(TRACE_SOURCES)) trace (
+  cx_trace #(
+      .SOURCES     (TRACE_SOURCES),
+      .DEEP_SOURCES(TRACE_DEEP_SOURCES)
+  ) trace (
       .clock             (core_clk),
       .reset_n           (power_reset_n),
       .event_valid       (trace_valid),
@@ -864,7 +952,7 @@ module cx_core
       .event_code        (trace_code),
       .event_tag         (trace_tag),
       .event_line        (trace_line),
-      .event_lost        (),
+      .event_lost        (trace_lost),
       .control           (trace_control),
       .control_write     (trace_control_write),
       .filter            (trace_filter),
@@ -875,6 +963,7 @@ module cx_core
       .status            (trace_status),
       .write_pointer     (trace_write_pointer),
       .read_clock        (eth_clk),
+      .read_reset_n      (eth_reset_n),
       .read_enable       (trace_read_enable),
       .read_address      (trace_read_address),
       .read_data         (trace_read_data),

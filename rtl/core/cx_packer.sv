@@ -58,7 +58,9 @@ module cx_packer
   // events
   output logic                event_sent,
   output logic                event_late,
-  output cx_message_t         event_message
+  output cx_message_t         event_message,
+  output logic                event_dropped,
+  output logic [3:0]          dropped_count
 );
 
   if (PACKER_LEAD < 4 || PACKER_LEAD > 9) begin : lead_check
@@ -338,6 +340,7 @@ module cx_packer
   logic [3:0]  handed_used;
   logic [3:0]  send_used;
   logic [11:0] send_flit;
+  logic [3:0]  handed_responses;
 
   assign used_after          = used + (take ? (chosen_data ? 4'd5 : 4'd1) : 4'd0);
   assign on_time_after       = on_time + 4'(take && !chosen_snoop && !chosen_late);
@@ -371,6 +374,7 @@ module cx_packer
       handed_used         <= '0;
       send_flit           <= '0;
       sent                <= '0;
+      handed_responses    <= '0;
     end else if (!link_active) begin
       synced        <= 1'b0;
       armed         <= 1'b0;
@@ -381,6 +385,7 @@ module cx_packer
       late_sending  <= '0;
       handed_used   <= '0;
       sent          <= '0;
+      handed_responses <= '0;
       tx_slot_start_ahead <= 1'b0;
     end else begin
       tx_slot_start <= 1'b0;
@@ -389,8 +394,10 @@ module cx_packer
       late_building <= late_building_after;
       tx_slot_start_ahead <= 1'b0;
 
-      if (handing_over)
-        late_sending <= '0;
+      if (handing_over) begin
+        late_sending     <= '0;
+        handed_responses <= '0;
+      end
 
       if (take)
         sent[chosen_class] <= sent[chosen_class] + 8'd1;
@@ -425,13 +432,14 @@ module cx_packer
         tx_slot_start <= 1'b1;
         on_time       <= '0;
         if (announced_open) begin
-          send_buffer   <= build_buffer;
-          handed_used   <= used_after;
-          send_flit     <= announced_number;
-          late_sending  <= late_building_after;
-          build_buffer  <= !build_buffer;
-          used          <= '0;
-          late_building <= '0;
+          send_buffer      <= build_buffer;
+          handed_used      <= used_after;
+          handed_responses <= on_time_after + late_building_after;
+          send_flit        <= announced_number;
+          late_sending     <= late_building_after;
+          build_buffer     <= !build_buffer;
+          used             <= '0;
+          late_building    <= '0;
         end else
           late_building <= late_building_after + on_time_after;
       end
@@ -445,6 +453,22 @@ module cx_packer
       late_backlog <= '0;
     else
       late_backlog <= late_backlog + (handing_over ? 6'(late_sending) : 6'd0) - 6'(late_backlog != 6'd0);
+
+  // Responses that a link drop or core reset discards after we took them: those of the flit being built, and
+  // those of a flit handed over whose word 0 the link has not read yet. Their schedulers and tracker entries no
+  // longer count them. Snoops are not counted, as nowhere else.
+  logic link_was_active;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      link_was_active <= 1'b0;
+      event_dropped   <= 1'b0;
+      dropped_count   <= '0;
+    end else begin
+      link_was_active <= link_active;
+      event_dropped   <= link_was_active && !link_active;
+      dropped_count   <= link_was_active && !link_active ? on_time + late_building + handed_responses : 4'd0;
+    end
 
   // Events and tracker release
   always_ff @(posedge clock or negedge reset_n)

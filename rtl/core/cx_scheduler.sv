@@ -6,7 +6,7 @@
 // list, and the offer pipeline reads the entries of the due and late lists one at a time and hands the ready ones
 // to the packer, earliest deadline first. An entry that is not ready goes to the late list and is read again on
 // the next pass. A snoop waits in its own slot until the entry that its fence names no longer holds a response
-// for its line with the named generation.
+// for its line with the named generation, and until every older response of its line has left.
 //
 // The packer registers our offers and tells us a cycle after its choice what it took, so it chooses from what we
 // showed two cycles earlier. The entry behind the offer is shown too, as a skid, which the packer judges in the
@@ -81,7 +81,8 @@ module cx_scheduler
 
   // events
   output logic                event_dropped,
-  output logic [9:0]          dropped_count
+  output logic [9:0]          dropped_count,
+  output logic                event_early_snoop
 );
 
   localparam logic [1:0] SCHEDULER    = 2'(INDEX);
@@ -385,6 +386,18 @@ module cx_scheduler
   logic [10:0]    a_aux;
   entry_status_t  a_status;
 
+  // Stage B of an allocation: the line's response named before this one, and the groups below
+  logic           b_served;
+  logic [28:0]    b_line;
+  logic [9:0]     b_previous;
+  logic           b_previous_gone;
+  logic           b_previous_holds;
+  logic           b_member;
+  logic [30:0]    occupancy_data;
+  logic           audit_issue;
+  logic [8:0]     audit_named;
+  logic           epoch;
+
   assign alloc_fire = op == OP_ALLOC && alloc_valid[op_port] && !flush;
 
   always_comb begin
@@ -407,7 +420,7 @@ module cx_scheduler
       a_aux = {alloc_fence_valid[op_port], alloc_fence_entry[op_port], alloc_fence_generation[op_port]};
     else
       a_aux = '0;
-    a_status = '{spare: 2'd0, wait_fill: a_write, generation: present_generation, kind: a_kind,
+    a_status = '{spare: {1'b0, epoch}, wait_fill: a_write, generation: present_generation, kind: a_kind,
                  line: pack_line(a_message.line)};
   end
 
@@ -656,6 +669,8 @@ module cx_scheduler
       entry_write         = 1'b1;
       entry_write_address = b_payload_address;
       entry_write_data    = b_payload;
+      if (b_served)
+        entry_write_data[35] = b_member;
     end
   end
 
@@ -948,6 +963,8 @@ module cx_scheduler
   logic [28:0] n_line;
   logic [8:0]  n_tracker;
   logic        n_poison;
+  logic        n_member;
+  logic        n_epoch;
   logic        n_data;
   logic [4:0]  n_line_index;
   logic        n_loaded;
@@ -966,6 +983,8 @@ module cx_scheduler
   logic [28:0] o_line;
   logic [8:0]  o_tracker;
   logic        o_poison;
+  logic        o_member;
+  logic        o_epoch;
   logic        o_data;
   logic [511:0] o_bits;
 
@@ -1200,6 +1219,8 @@ module cx_scheduler
       n_line_index <= ev_aux[4:0];
       n_fenced     <= ev_fenced;
       n_fence      <= ev_aux[9:0];
+      n_member     <= ev_status.kind != KIND_ACK && ev_aux[10];
+      n_epoch      <= ev_status.spare[0];
     end
   end
 
@@ -1235,10 +1256,189 @@ module cx_scheduler
       o_line       <= n_line;
       o_tracker    <= n_tracker;
       o_poison     <= n_poison;
+      o_member     <= n_member;
+      o_epoch      <= n_epoch;
       o_data       <= n_data;
       o_bits       <= n_bits;
     end
   end
+
+  // ----------------------------------------------------------------------------------------------------------
+  // lines with more than one response outstanding
+
+  // The fence names only a line's last served response, which need not be the last to leave: a latency decrease,
+  // a Cmp-E behind a MemData, or late data can put it ahead of an older one. A response whose predecessor (the
+  // entry that the directory named when it was served) is still outstanding opens a group for its line, and every
+  // later response of that line joins it. A fenced snoop waits until its line's group has drained.
+  localparam int GROUPS = 4;
+
+  logic [GROUPS-1:0]       group_valid;
+  logic [GROUPS-1:0][28:0] group_line;
+  logic [GROUPS-1:0]       group_first_held;
+  logic [GROUPS-1:0][9:0]  group_first;
+  logic [GROUPS-1:0][9:0]  group_count;
+  logic [GROUPS-1:0]       group_hit;
+  logic [2:0]              group_free;
+  logic [1:0]              group_open;
+
+  function automatic logic group_holds(input logic [28:0] line);
+    for (int g = 0; g < GROUPS; g++)
+      if (group_valid[g] && group_line[g] == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Whether each entry holds a served response, with its generation and line, for the predecessor check of an
+  // allocation and the early-snoop check. An acknowledgement is never a predecessor, because it may itself wait
+  // for the group.
+  logic        occupancy_write;
+  logic [8:0]  occupancy_write_entry;
+  logic [30:0] occupancy_write_data;
+
+  assign occupancy_write       = alloc_fire || op == OP_FREE;
+  assign occupancy_write_entry = alloc_fire ? present_entry : op_entry;
+  assign occupancy_write_data  = alloc_fire ? {served(a_kind), present_generation, pack_line(a_message.line)} :
+                                              {1'b0, op_generation, 29'd0};
+
+  cx_sram_1r1w #(
+    .WIDTH (31),
+    .DEPTH (SCHEDULER_ENTRIES)
+  ) u_occupancy (
+    .clock         (clock),
+    .write_enable  (occupancy_write),
+    .write_address (occupancy_write_entry),
+    .write_data    (occupancy_write_data),
+    .read_enable   (op == OP_ALLOC || audit_issue),
+    .read_address  (op == OP_ALLOC ? alloc_fence_entry[op_port] : audit_named),
+    .read_data     (occupancy_data)
+  );
+
+  // Groups count a release a cycle after it, because the take comes from the far side of the die
+  logic        left_valid;
+  logic [9:0]  left_entry;
+  logic        left_member;
+  logic        left_served;
+  logic        left_epoch;
+  logic [28:0] left_line;
+
+  always_ff @(posedge clock) begin
+    left_valid  <= release_response && reset_n && !flush;
+    left_entry  <= {o_entry, o_generation};
+    left_member <= o_member;
+    left_served <= served(o_kind);
+    left_epoch  <= o_epoch;
+    left_line   <= o_line;
+  end
+
+  // A predecessor that is free, is this very entry, or left in stage A does not count. One that leaves in stage B
+  // is counted, and its release is counted a cycle later.
+  always_ff @(posedge clock) begin
+    b_served        <= alloc_fire && served(a_kind);
+    b_line          <= pack_line(a_message.line);
+    b_previous      <= {alloc_fence_entry[op_port], alloc_fence_generation[op_port]};
+    b_previous_gone <= entry_free(alloc_fence_entry[op_port]) || alloc_fence_entry[op_port] == present_entry;
+  end
+
+  always_comb begin
+    b_previous_holds = b_served && occupancy_data[30] && occupancy_data[29] == b_previous[0] && !b_previous_gone &&
+                       !(left_valid && left_entry == b_previous);
+    group_free = '0;
+    group_open = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_hit[g] = b_served && group_valid[g] && group_line[g] == b_line;
+      group_free   = group_free + 3'(!group_valid[g]);
+    end
+    for (int g = GROUPS - 1; g >= 0; g--)
+      if (!group_valid[g])
+        group_open = 2'(g);
+    b_member = group_hit != '0 || (b_previous_holds && group_free != '0);
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || flush) begin
+      group_valid <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        logic       first_leaving;
+        logic       leaving;
+        logic [9:0] count;
+        // the first is forgotten once it leaves, because its entry can come back with the same generation
+        first_leaving = left_valid && group_first_held[g] && group_first[g] == left_entry;
+        leaving       = left_valid && group_valid[g] && ((left_member && group_line[g] == left_line) || first_leaving);
+        count         = group_count[g] + 10'(group_hit[g]) - 10'(leaving);
+        if (group_valid[g]) begin
+          group_count[g] <= count;
+          if (count == '0)
+            group_valid[g] <= 1'b0;
+          if (first_leaving)
+            group_first_held[g] <= 1'b0;
+        end else if (group_hit == '0 && b_previous_holds && group_open == 2'(g)) begin
+          group_valid[g]      <= 1'b1;
+          group_line[g]       <= b_line;
+          group_first_held[g] <= 1'b1;
+          group_first[g]      <= b_previous;
+          group_count[g]      <= 10'd2;
+        end
+      end
+    end
+  end
+
+  // With every group in use, a response whose predecessor is outstanding starts a drain: every snoop accepted by
+  // then waits until all responses outstanding at that moment have left. Each entry records the epoch of its
+  // allocation, and the epoch turns when a drain starts. A second overflow during a drain starts another when the
+  // first ends. A snoop records the drain it must see finish, so it never waits for later ones.
+  logic       draining;
+  logic       drain_again;
+  logic [9:0] drain_count;
+  logic [9:0] drain_start;
+  logic       overflow;
+  logic       drain_leaving;
+  logic       drain_finishing;
+  logic       drain_starting;
+  logic [3:0] drains_started;
+  logic [3:0] drains_finished;
+  logic [3:0] drain_target;
+
+  assign overflow        = b_previous_holds && group_hit == '0 && group_free == '0;
+  assign drain_leaving   = left_valid && draining && left_epoch != epoch;
+  assign drain_finishing = drain_leaving && drain_count == 10'd1;
+  assign drain_starting  = (overflow || drain_again) && (!draining || drain_finishing);
+  // every entry allocated by now, the one released in this cycle too, whose release is counted in the next
+  assign drain_start     = busy_count + 10'(alloc_fire);
+  assign drain_target    = drains_started + 4'(overflow || drain_again);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || flush) begin
+      epoch           <= 1'b0;
+      draining        <= 1'b0;
+      drain_again     <= 1'b0;
+      drains_started  <= '0;
+      drains_finished <= '0;
+    end else begin
+      drains_finished <= drains_finished + 4'(drain_finishing) + 4'(drain_starting && drain_start == '0);
+      if (drain_starting) begin
+        epoch          <= !epoch;
+        draining       <= drain_start != '0;
+        drain_again    <= 1'b0;
+        drain_count    <= drain_start;
+        drains_started <= drains_started + 4'd1;
+      end else begin
+        if (overflow)
+          drain_again <= 1'b1;
+        if (drain_leaving) begin
+          drain_count <= drain_count - 10'd1;
+          if (drain_finishing)
+            draining <= 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic logic order_holds(input logic [28:0] line, input logic [3:0] drain);
+    logic [3:0] ahead;
+    ahead = drain - drains_finished;
+    return group_holds(line) || (ahead != '0 && !ahead[3]);
+  endfunction
 
   // ----------------------------------------------------------------------------------------------------------
   // snoops
@@ -1250,6 +1450,7 @@ module cx_scheduler
     logic        data;
     logic [7:0]  tag;
     logic [28:0] line;
+    logic [3:0]  drain;
   } snoop_record_t;
 
   logic [7:0][1:0] snoop_state;
@@ -1324,14 +1525,20 @@ module cx_scheduler
   logic verify_holds;
   logic poll_clear;
   logic verify_allocation;
+  logic checked_ordered;
+
+  // verify and poll never check in the same cycle, so they share one look-up of the groups
+  assign checked_ordered = verify_checking ? order_holds(verify_held.line, verify_held.drain) :
+                                             order_holds(poll_held.line, poll_held.drain);
 
   assign verify_allocation = alloc_fire && present_entry == verify_held.named &&
                              present_generation == verify_held.named_generation &&
                              pack_line(a_message.line) == verify_held.line && served(a_kind);
   assign verify_holds = fence_holds(checked_status(), verify_held.named_generation, verify_held.line) ||
-                        verify_allocation;
+                        verify_allocation || checked_ordered;
   assign poll_clear   = poll_checking && snoop_state[poll_held_slot] == SNOOP_WAIT && !queue_push_accept &&
-                        !fence_holds(checked_status(), poll_held.named_generation, poll_held.line);
+                        !fence_holds(checked_status(), poll_held.named_generation, poll_held.line) &&
+                        !checked_ordered;
   assign queue_push_poll = poll_clear;
 
   always_ff @(posedge clock) begin
@@ -1339,7 +1546,7 @@ module cx_scheduler
       snoop_store[snoop_free_slot] <= '{fenced: snoop_fence_valid[snoop_port], named: snoop_fence_entry[snoop_port],
                                         named_generation: snoop_fence_generation[snoop_port],
                                         data: snoop_in.code[0], tag: snoop_in.tag[7:0],
-                                        line: pack_line(snoop_in.line)};
+                                        line: pack_line(snoop_in.line), drain: drain_target};
     if (queue_push_accept)
       queue_store[queue_write[2:0]] <= {snoop_free_slot, tx_slot};
     else if (queue_push_poll)
@@ -1582,6 +1789,74 @@ module cx_scheduler
   always_ff @(posedge clock) begin
     for (int p = 0; p < 2; p++)
       alloc_room[p] <= active && available >= 11'(ROOM_ENTRIES) && lines_free >= 6'(ROOM_LINES);
+  end
+
+  // ----------------------------------------------------------------------------------------------------------
+  // early-snoop report for the ordering checker
+
+  // After a fenced snoop leaves, its named entry is looked up once more. The snoop left early if the entry still
+  // holds the named response then, or released it after the snoop's take. An allocation of the named entry from
+  // the cycle before the take on means the response had already left, so the check is dropped.
+  logic        audit_pending;
+  logic        audit_fresh;
+  logic        audit_checking;
+  logic        audit_free;
+  logic        audit_bypass;
+  logic [30:0] audit_bypass_data;
+  logic [30:0] audit_status;
+  logic        audit_released;
+  logic        audit_generation;
+  logic [28:0] audit_line;
+  logic        audit_reallocated;
+  logic        allocated_before;
+  logic [8:0]  allocated_entry;
+
+  // the look-up takes the occupancy memory in any cycle without an allocation
+  assign audit_issue       = active && audit_pending && !audit_checking && op != OP_ALLOC;
+  assign audit_reallocated = alloc_fire && present_entry == audit_named;
+  assign audit_status      = audit_bypass ? audit_bypass_data : occupancy_data;
+
+  always_ff @(posedge clock) begin
+    allocated_before  <= alloc_fire;
+    allocated_entry   <= present_entry;
+    audit_free        <= entry_free(audit_named);
+    audit_bypass      <= occupancy_write && occupancy_write_entry == audit_named;
+    audit_bypass_data <= occupancy_write_data;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || flush) begin
+      audit_pending     <= 1'b0;
+      audit_checking    <= 1'b0;
+      event_early_snoop <= 1'b0;
+    end else begin
+      event_early_snoop <= 1'b0;
+      audit_fresh       <= 1'b0;
+      audit_checking    <= audit_issue;
+      if (snoop_taken && snoop_offer.fenced) begin
+        audit_pending    <= !(alloc_fire && present_entry == snoop_offer.named) &&
+                            !(allocated_before && allocated_entry == snoop_offer.named);
+        audit_fresh      <= 1'b1;
+        audit_released   <= 1'b0;
+        audit_named      <= snoop_offer.named;
+        audit_generation <= snoop_offer.named_generation;
+        audit_line       <= snoop_offer.line;
+      end else if (audit_pending) begin
+        // a release seen in the first cycle was taken before the snoop
+        if (left_valid && !audit_fresh && left_served && left_entry == {audit_named, audit_generation} &&
+            left_line == audit_line)
+          audit_released <= 1'b1;
+        if (audit_reallocated)
+          audit_pending <= 1'b0;
+        if (audit_checking) begin
+          audit_pending     <= 1'b0;
+          event_early_snoop <= !audit_reallocated &&
+                               (audit_released || (!audit_free && audit_status[30] &&
+                                                   audit_status[29] == audit_generation &&
+                                                   audit_status[28:0] == audit_line));
+        end
+      end
+    end
   end
 
   // ----------------------------------------------------------------------------------------------------------

@@ -93,6 +93,7 @@ class EmulatedDevice:
         self.endpoint.faults.add(fault)
         if fault == "fence":
             self.model._fence_holds = lambda fence, own_entry=None: False
+            self.model._snoop_fenced = lambda snoop: False
         if fault == "snoop-late":
             self.model.snoop_delay = 12
         if fault == "grid":
@@ -111,6 +112,7 @@ class EmulatedDevice:
             self.model.latency_drs = self.saved_latency
         self.endpoint.faults.clear()
         self.model.__dict__.pop("_fence_holds", None)
+        self.model.__dict__.pop("_snoop_fenced", None)
         self.model.snoop_delay = 2
         self.model.__dict__.pop("_link_reset", None)
         self.link.grid_shift = 0

@@ -497,6 +497,21 @@ def test_snoop_waits_for_the_named_response():
     assert_no_ordering_faults(link)
 
 
+def test_snoop_waits_for_every_older_response_of_its_line():
+    # A latency decrease between two reads of one line makes the named (newer) response due first
+    link = Link(start=10)
+    link.write_register(LATENCY_DRS, 100)
+    link.cycle([message("MemRd", 1, 0x0, S)])
+    link.write_register(LATENCY_DRS, DRS_FLOOR)
+    link.cycle([message("MemRd", 2, 0x0, S)])
+    link.cycle([message("MemRd", 3, 0x8000, A)])
+    snoop = link.snoop_for(0x0)
+    first = link.one("MemData", 1)
+    assert first.flit == 110
+    assert link.one("MemData", 2).order < first.order
+    assert snoop.order > first.order
+
+
 def test_biconflictack_waits_for_the_named_response():
     link = Link(start=10)
     link.write_register(LATENCY_DRS, 100)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Plant one fault at a time in a copy of the packer and require the named check to report it."""
 
+import os
 import sys
 from pathlib import Path
 
@@ -86,7 +87,12 @@ PACKER = {
     "first_data_from_stage": ("cx_packer.sv", "stage_phase == 2'd0 ? taken_payload[127:0] : stage_payload[383:256];",
                               "stage_phase == 2'd0 ? stage_payload[127:0] : stage_payload[383:256];", "unit",
                               r"FAIL (slot bytes|model decode)"),
+    # responses that a link drop discards after their take
+    "dropped_handed_flit_forgotten": ("cx_packer.sv", "on_time + late_building + handed_responses",
+                                      "on_time + late_building", "unit", r"FAIL dropped"),
+    "dropped_while_down": ("cx_packer.sv", "event_dropped   <= link_was_active && !link_active;",
+                           "event_dropped   <= !link_active;", "unit", r"FAIL dropped"),
 }
 
 if __name__ == "__main__":
-    sys.exit(main(PACKER, ROOT / "build/unpack/mutants/packer"))
+    sys.exit(main(PACKER, Path(os.environ.get("MUTANT_BUILD", ROOT / "build/unpack/mutants/packer"))))

@@ -204,6 +204,8 @@ class Bench:
         self.synced_from = 0
         self.backlog = 0
         self.reset_on_word_0 = False
+        self.dropped_due = None         # responses a link drop discarded after they were taken
+        self.dropped_total = 0
 
         # Traffic
         self.rate = 0.5
@@ -389,6 +391,18 @@ class Bench:
         for release, message in events:
             release_expected = release
             message_expected = message
+
+        # A link drop reports the responses it discarded after their take, a cycle later
+        event = int(dut.event_dropped.value)
+        if self.dropped_due is not None:
+            count = int(dut.dropped_count.value)
+            self.fail.check("dropped", event == 1 and count == self.dropped_due,
+                            f"cycle {self.cycle}: event_dropped {event} count {count}, {self.dropped_due} taken "
+                            f"responses dropped")
+            self.dropped_total += self.dropped_due
+            self.dropped_due = None
+        else:
+            self.fail.check("dropped", event == 0, f"cycle {self.cycle}: event_dropped without a link drop")
 
         # Slot close at announce + LEAD - 2, seen one cycle later
         if self.announced is not None and self.cycle - 1 == self.announced[0] + LEAD - 2:
@@ -585,6 +599,12 @@ class Bench:
                 self.stats["full"] += 1
 
     def link_down(self, core=False):
+        # the responses of the flit being built and of the flits the link has not begun are dropped
+        kept = {number for number in self.pending if number in self.words}
+        dropped = [item for item, _ in self.content] + \
+                  [item for number, items in self.pending.items() if number not in kept for item, _ in items]
+        # a core reset here is a power-on reset of the packer, which clears the count with everything else
+        self.dropped_due = None if core else sum(1 for item in dropped if not item.snoop)
         self.active = False
         self.synced = False
         self.content = []
@@ -696,7 +716,8 @@ def finish(bench):
                f"event_late {bench.late_seen} times, expected {bench.late_expected}")
     fail.check("sent count", bench.sent_events == bench.takes,
                f"event_sent {bench.sent_events} times, {bench.takes} offers taken")
-    bench.dut._log.info("stats %s, takes %d, checks %s", bench.stats, bench.takes, fail.checks)
+    bench.dut._log.info("stats %s, takes %d, dropped after their take %d, checks %s", bench.stats, bench.takes,
+                        bench.dropped_total, fail.checks)
     assert fail.count == 0, f"{fail.count} checks failed"
 
 
@@ -784,4 +805,5 @@ async def link_resets(dut):
     resets = [bench.cycle + rng.randrange(100, 9000) for _ in range(8)]
     await bench.run(10000, resets)
     await bench.drain()
+    bench.fail.check("dropped after take", bench.dropped_total > 0, "no link drop found a taken response")
     finish(bench)

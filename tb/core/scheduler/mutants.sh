@@ -29,6 +29,13 @@ faults=(
   "snoop_codes_swapped@cx_scheduler.sv@s/offer_snoop_message.code    = snoop_offer.data ? CODE_BI_SNP_DATA : CODE_BI_SNP_INV;/offer_snoop_message.code    = snoop_offer.data ? CODE_BI_SNP_INV : CODE_BI_SNP_DATA;/@fence:7:20000@snoop: snoop offer@@on"
   "snoop_key_ahead@cx_scheduler.sv@s/queue_store\[queue_write\[2:0\]\] <= {snoop_free_slot, tx_slot};/queue_store[queue_write[2:0]] <= {snoop_free_slot, tx_slot + 10'd5};/@fence:7:20000@snoop key:@@on"
   "late_pass_restarted@cx_scheduler.sv@s/if (tx_slot_start \&\& !late_pass_left)/if (tx_slot_start)/;s/(!due_now || late_turn)/1'b1/@late:14:20000@late bound:@@on"
+  "line_groups_ignored@cx_scheduler.sv@s/    return group_holds(line) || (ahead != .0 \&\& !ahead\[3\]);/    return ahead != '0 \&\& !ahead[3];/@order_groups:24:40000@line order:@@on"
+  "group_first_kept@cx_scheduler.sv@s/            group_first_held\[g\] <= 1'b0;/            group_first_held[g] <= group_first_held[g];/@order_groups:24:40000@line order:@@on"
+  "overflow_ignored@cx_scheduler.sv@s/  assign overflow        = b_previous_holds \&\& group_hit == '0 \&\& group_free == '0;/  assign overflow        = 1'b0;/@full:12:40000@line order:@@on"
+  "predecessor_ignored@cx_scheduler.sv@s/    b_previous_holds = b_served \&\& occupancy_data\[30\]/    b_previous_holds = 1'b0 \&\& occupancy_data[30]/@order_groups:24:40000@line order:@@on"
+  "early_snoop_unreported@cx_scheduler.sv@s/    return served(status.kind) \&\& status.generation == generation \&\& status.line == line;/    return 1'b0;/;s/          event_early_snoop <= !audit_reallocated \&\&/          event_early_snoop <= 1'b0 \&\&/@fence:7:20000@early report:@@off"
+  "early_snoop_reallocation_kept@cx_scheduler.sv@s/                            !(allocated_before \&\& allocated_entry == snoop_offer.named);/                            1'b1;/@refence:10:80000@early report:@@on"
+  "room_lines_raised@cx_scheduler.sv@s/  localparam int         ROOM_LINES   = 10;/  localparam int         ROOM_LINES   = 14;/@buffer:22:40000@read buffer lines:@@on"
   "bad_fill_order@-@-@random:4:20000@out of order@+bad_fill_order@on"
   "bad_expected_late@-@-@light:1:5000@late flag:@+bad_expect_late@on"
 )

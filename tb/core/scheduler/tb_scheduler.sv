@@ -44,6 +44,13 @@ module tb_scheduler;
   bit    bad_fill_order;
   bit    bad_expect_late;
   int    snoop_grace;
+  int    directory_percent;
+  int    hot_lines;
+  bit    buffer_run;
+  int    lines_peak;
+  longint lines_sum;
+  longint lines_samples;
+  int    reads_settled;
   int    late_grace;
   longint trace_from;
   longint trace_to;
@@ -140,6 +147,7 @@ module tb_scheduler;
   logic                snoop_take;
   logic                event_dropped;
   logic [9:0]          dropped_count;
+  logic                event_early_snoop;
 
   logic [3:0]          noise_request;
   logic [3:0][4:0]     noise_line;
@@ -200,8 +208,16 @@ module tb_scheduler;
     .offer_take             (offer_take),
     .snoop_take             (snoop_take),
     .event_dropped          (event_dropped),
+`ifdef SINGLE_ENTRY_FENCE
     .dropped_count          (dropped_count)
   );
+
+  assign event_early_snoop = 1'b0;
+`else
+    .dropped_count          (dropped_count),
+    .event_early_snoop      (event_early_snoop)
+  );
+`endif
 
   // the other three schedulers only load noise from the buffer, to delay this one's loads
   for (genvar s = 0; s < 4; s++) begin : others
@@ -283,15 +299,30 @@ module tb_scheduler;
     longint      clear_since;
     int          clear_wait;
     bit          offered;
+    bit          directory;
+    longint      created;
   } snoop_t;
 
   snoop_t      snoops [256];
+
+  // the directory's name of each line: the entry and generation of its last response that was not a BIConflictAck
+  int          name_entry [logic [30:0]];
+  bit          name_generation [logic [30:0]];
   int          snoops_held;
   int          snoop_tag_next;
 
   // fence of the interface document: the named entry holds, with the named generation, a served response for the line
   function automatic bit fence_holds(input int named, input bit generation, input logic [30:0] line);
     return live[named] && shadow_generation[named] == generation && shadow_line[named] == line && shadow_served[named];
+  endfunction
+
+  // The scheduler also holds fenced messages of a line while the line has more than one response outstanding
+  function automatic bit group_holds(input logic [30:0] line);
+`ifdef SINGLE_ENTRY_FENCE
+    return 1'b0;
+`else
+    return dut.group_holds({line[30:3], line[0]}) || dut.draining || dut.drain_again;
+`endif
   endfunction
 
   // ------------------------------------------------------------------------------------------------------------
@@ -398,7 +429,7 @@ module tb_scheduler;
     line = {$urandom, $urandom};
     // a few lines often, so that fences meet the same lines
     if (chance(line_reuse_percent))
-      line[30:3] = 28'($urandom_range(7));
+      line[30:3] = 28'($urandom_range(hot_lines - 1));
     line[2:0] = {SCHEDULER, 1'(port)};
     return line;
   endfunction
@@ -465,6 +496,10 @@ module tb_scheduler;
       message.meta = which == 0 ? STATE_I : which == 1 ? STATE_S : STATE_A;
       alloc_ready_now[port] <= 1'b1;
     end
+    if (message.code != CODE_BI_CONFLICT_ACK && name_entry.exists(message.line)) begin
+      alloc_fence_entry[port]      <= 9'(name_entry[message.line]);
+      alloc_fence_generation[port] <= name_generation[message.line];
+    end
     tracker_owner[tracker] = 1000;
     op_valid[port]       = 1'b1;
     alloc_valid[port]   <= 1'b1;
@@ -521,11 +556,24 @@ module tb_scheduler;
       $display("%0d alloc port %0d entry %0d gen %0d code %02x line %08x deadline %0d arrival %0d slot %0d ready %0d fence %0d/%0d/%0d",
                cycle, port, entry, r.generation, r.code, r.line, r.deadline, alloc_message[port].arrival, tx_slot,
                r.ready, r.fenced, r.fence_entry, r.fence_generation);
+    // a response due before the older one its line named, after a latency decrease or across the classes
+    if (!r.ack && name_entry.exists(r.line) && live[name_entry[r.line]] &&
+        responses[name_entry[r.line]].line == r.line && !responses[name_entry[r.line]].ack &&
+        responses[name_entry[r.line]].deadline_absolute > r.deadline_absolute) begin
+      count_case("read due before an older read of its line, after a latency decrease",
+                 r.data && responses[name_entry[r.line]].data);
+      count_case("response due before an older one of its line in the other class",
+                 r.data != responses[name_entry[r.line]].data);
+    end
     responses[entry]         = r;
     live[entry]              = 1'b1;
     shadow_generation[entry] = r.generation;
     shadow_line[entry]       = r.line;
     shadow_served[entry]     = !r.ack;
+    if (!r.ack) begin
+      name_entry[r.line]      = entry;
+      name_generation[r.line] = r.generation;
+    end
     live_count++;
     tracker_owner[r.tracker] = entry;
     slot_load[r.deadline_absolute] = slot_load.exists(r.deadline_absolute) ? slot_load[r.deadline_absolute] + 1 : 1;
@@ -557,8 +605,15 @@ module tb_scheduler;
     snoop_fence_valid[port]      <= 1'b0;
     snoop_fence_entry[port]      <= 9'($urandom);
     snoop_fence_generation[port] <= 1'($urandom);
-    snoops[tag].fenced = 1'b0;
-    if (named >= 0 && chance(85)) begin
+    snoops[tag].fenced    = 1'b0;
+    snoops[tag].directory = 1'b0;
+    snoops[tag].created   = cycle;
+    if (directory_percent > 0 && name_entry.exists(line) && chance(directory_percent)) begin
+      snoops[tag].fenced           = 1'b1;
+      snoops[tag].directory        = 1'b1;
+      snoops[tag].named            = name_entry[line];
+      snoops[tag].named_generation = name_generation[line];
+    end else if (named >= 0 && chance(85)) begin
       // the line's response, or a reused entry with the same generation holding another line, or a stale name
       snoops[tag].fenced           = 1'b1;
       snoops[tag].named            = named;
@@ -678,9 +733,18 @@ module tb_scheduler;
           $sformatf("snoop offer tag %0d code %0d line %08x matches no held snoop", tag, offer_snoop_message.code,
                     offer_snoop_message.line));
     if (snoops[tag].held && snoops[tag].fenced)
+      early_seen += int'(snoop_fence_held_at_take);
+    if (snoops[tag].held && snoops[tag].fenced)
       check("fence hold", !snoop_fence_held_at_take,
             $sformatf("snoop %0d for line %08x offered while entry %0d holds its response", tag, snoops[tag].line,
                       snoops[tag].named));
+    if (snoops[tag].held && snoops[tag].directory)
+      for (int entry = 0; entry < 512; entry++)
+        if (live[entry] && !responses[entry].ack && responses[entry].line == snoops[tag].line &&
+            responses[entry].allocated <= snoops[tag].created)
+          check("line order", 1'b0,
+                $sformatf("snoop %0d for line %08x offered while entry %0d (slot %0d), allocated before it, is still held",
+                          tag, snoops[tag].line, entry, responses[entry].deadline));
     check("snoop key", (take_slot - int'(offer_snoop_message.arrival) + 1024) % 1024 < 512,
           $sformatf("snoop %0d offered with key %0d in slot %0d", tag, offer_snoop_message.arrival, take_slot));
     snoops[tag].offered = 1'b1;
@@ -749,7 +813,8 @@ module tb_scheduler;
     responding = showing_response;
     for (int tag = 0; tag < 256; tag++)
       if (snoops[tag].held) begin
-        if (snoops[tag].fenced && fence_holds(snoops[tag].named, snoops[tag].named_generation, snoops[tag].line)) begin
+        if (snoops[tag].fenced && (fence_holds(snoops[tag].named, snoops[tag].named_generation, snoops[tag].line) ||
+                                   group_holds(snoops[tag].line))) begin
           snoops[tag].clear_since = -1;
           snoops[tag].clear_wait  = 0;
         end else if (snoops[tag].clear_since < 0) begin
@@ -816,6 +881,8 @@ module tb_scheduler;
   int     snoops_taken;
   int     late_taken;
   int     allocations;
+  int     early_seen;
+  int     early_reported;
 
   task automatic clear_shadow();
     for (int entry = 0; entry < 512; entry++)
@@ -915,6 +982,16 @@ module tb_scheduler;
 
       watch();
 
+      if (event_early_snoop) begin
+        early_reported++;
+`ifndef SINGLE_ENTRY_FENCE
+        if ($test$plusargs("trace_early"))
+          $display("%0d early snoop reported: entry %0d/%0d line %07x released %0d live %0d gen %0d line %08x",
+                   cycle, dut.audit_named, dut.audit_generation, dut.audit_line, dut.audit_released,
+                   live[dut.audit_named], shadow_generation[dut.audit_named], shadow_line[dut.audit_named]);
+`endif
+      end
+
       // paths inside the scheduler that the checks above rely on being exercised
       count_case("snoop held again by a new allocation", dut.snoop_refenced);
       count_case("snoop found held when checked before its offer", dut.verify_checking && dut.verify_holds);
@@ -930,11 +1007,40 @@ module tb_scheduler;
       count_case("allocation held for want of entries", |(alloc_valid & ~alloc_ready) && dut.available < 2);
       count_case("allocation held for want of read buffer lines", |(alloc_valid & ~alloc_ready) && !dut.line_any);
       count_case("admission closed", alloc_room != 2'b11 && dut.active);
+
+      // read buffer lines in use, over the second half of the run
+      if (buffer_run && traffic && cycle > cycles / 2) begin
+        if (32 - int'(dut.lines_free) > lines_peak)
+          lines_peak = 32 - int'(dut.lines_free);
+        lines_sum += 32 - int'(dut.lines_free);
+        lines_samples++;
+      end
       count_case("late entry not ready, rotated", dut.ev_to_rotate);
+`ifndef SINGLE_ENTRY_FENCE
+      count_case("line group opened", dut.b_previous_holds && dut.group_hit == '0 && dut.group_free != '0);
+      count_case("response joined its line's group", dut.group_hit != '0);
+      count_case("drain started, every group in use", dut.overflow);
+      count_case("snoop held by its line's group alone", (dut.verify_checking || dut.poll_checking) &&
+                 dut.checked_ordered && !dut.fence_holds(dut.checked_status(), dut.verify_checking ?
+                 dut.verify_held.named_generation : dut.poll_held.named_generation, dut.verify_checking ?
+                 dut.verify_held.line : dut.poll_held.line));
+`endif
       count_case("read data for another scheduler", read_valid && read_id[15:14] != SCHEDULER);
       count_case("read data after a reset, dropped", read_valid && read_id[15:14] == SCHEDULER && !write_accept[INDEX]);
     end
 
+`ifndef SINGLE_ENTRY_FENCE
+    if (tracing() && $test$plusargs("trace_group") && (dut.b_served || dut.release_response))
+      $display("%0d   group: b_served %0d line %07x previous %0d/%0d holds %0d gone %0d occupancy %0d hit %02x free %0d member %0d release %0d/%0d member %0d line %07x valid %02x",
+               cycle, dut.b_served, dut.b_line, dut.b_previous[9:1], dut.b_previous[0], dut.b_previous_holds,
+               dut.b_previous_gone, dut.occupancy_data, dut.group_hit, dut.group_free, dut.b_member,
+               dut.o_entry, dut.o_generation, dut.o_member && dut.release_response, dut.o_line, dut.group_valid);
+    if (tracing() && $test$plusargs("trace_group"))
+      for (int g = 0; g < 4; g++)
+        if (dut.group_valid[g] && $test$plusargs("trace_group_all"))
+          $display("%0d     group %0d line %07x first %0d/%0d count %0d", cycle, g, dut.group_line[g],
+                   dut.group_first[g][9:1], dut.group_first[g][0], dut.group_count[g]);
+`endif
     if (tracing() && $test$plusargs("trace_ev") && dut.ev_valid)
       $display("%0d   ev entry %0d kind %0d fenced %0d checked %0d checking %0d holds %0d aux %03x ready %0d decided %0d rotate %0d pending %0d late %0d/%0d pass %0d",
                cycle, dut.ev_entry, dut.ev_status.kind, dut.ev_fenced, dut.ev_checked, dut.ev_checking, dut.ev_holds,
@@ -1158,8 +1264,11 @@ module tb_scheduler;
     foreign_percent    = 10;
     load_noise_percent = 2;
     light              = 1'b0;
+    buffer_run         = 1'b0;
     honour_room        = 1'b1;
     snoop_grace        = 0;
+    directory_percent  = 0;
+    hot_lines          = 8;
     late_grace         = 0;
     bad_fill_order     = $test$plusargs("bad_fill_order");
     bad_expect_late    = $test$plusargs("bad_expect_late");
@@ -1206,6 +1315,7 @@ module tb_scheduler;
         latency_high  = 600;
         memory_max    = 300;
         honour_room   = 1'b0;
+        directory_percent = 50;
       end
       "refence": begin
         // snoops wait long in the offer stage while their named entries are used again for the same lines
@@ -1216,6 +1326,36 @@ module tb_scheduler;
         line_reuse_percent = 95;
         latency_high       = 12;
         take_percent       = 100;
+      end
+      "order": begin
+        // snoops name their line's last response while latency changes and the two classes put an older
+        // response of the line behind a newer one
+        alloc_percent      = 10;
+        data_percent       = 55;
+        write_percent      = 15;
+        ack_percent        = 10;
+        snoop_percent      = 4;
+        line_reuse_percent = 95;
+        latency_high       = 60;
+        latency_period     = 150;
+        take_percent       = 100;
+        directory_percent  = 80;
+        snoop_grace        = 60;
+      end
+      "order_groups": begin
+        // the same on one line a bank, so that the groups never run out and no drain covers for them
+        alloc_percent      = 2;
+        data_percent       = 55;
+        write_percent      = 15;
+        ack_percent        = 10;
+        snoop_percent      = 3;
+        line_reuse_percent = 90;
+        hot_lines          = 1;
+        latency_high       = 30;
+        latency_period     = 150;
+        take_percent       = 100;
+        directory_percent  = 80;
+        snoop_grace        = 60;
       end
       "late": begin
         // slow memory and old arrivals: most responses are late
@@ -1230,6 +1370,25 @@ module tb_scheduler;
       "link_reset": begin
         link_reset_period = 6000;
         snoop_percent     = 10;
+      end
+      "buffer": begin
+        // reads only at 300 slots (64 us), as fast as admission allows: the lines in use settle where the room
+        // closes, 22 of 32
+        alloc_percent      = 60;
+        data_percent       = 100;
+        write_percent      = 0;
+        ack_percent        = 0;
+        beyond_percent     = 0;
+        old_percent        = 0;
+        snoop_percent      = 0;
+        latency_low        = 300;
+        latency_high       = 300;
+        latency_period     = 0;
+        memory_min         = 20;
+        memory_max         = 60;
+        take_percent       = 100;
+        load_noise_percent = 0;
+        buffer_run         = 1'b1;
       end
       "core_reset": begin
         core_reset_at = cycles / 2;
@@ -1337,9 +1496,33 @@ module tb_scheduler;
     end
     check("drain", live_count == 0 && snoops_held == 0,
           $sformatf("%0d responses and %0d snoops never left", live_count, snoops_held));
+`ifndef SINGLE_ENTRY_FENCE
+    if (live_count != 0 || snoops_held != 0)
+      for (int g = 0; g < 4; g++)
+        if (dut.group_valid[g])
+          $display("  group %0d line %07x first %0d/%0d count %0d", g, dut.group_line[g], dut.group_first[g][9:1],
+                   dut.group_first[g][0], dut.group_count[g]);
+`endif
+    for (int entry = 0; entry < 512; entry++)
+      if (live[entry])
+        $display("  held entry %0d code %02x line %08x slot %0d ready %0d fenced %0d", entry, responses[entry].code,
+                 responses[entry].line, responses[entry].deadline, responses[entry].ready, responses[entry].fenced);
+
+    // every snoop that left while its named entry held the response is reported once, and no other
+    check("early report", early_reported == early_seen,
+          $sformatf("%0d early snoops reported, %0d seen", early_reported, early_seen));
 
     $display("%s seed %0d: %0d allocations, %0d responses taken (%0d late), %0d snoops, %0d link resets",
              test_name, seed, allocations, offers_taken, late_taken, snoops_taken, link_resets);
+    $display("%s seed %0d: %0d early snoops seen, %0d reported", test_name, seed, early_seen, early_reported);
+    if (buffer_run) begin
+      // the derived figure: at most ten reads are admitted after the room closes, so 22 lines stay in use
+      check("read buffer lines", lines_samples > 0 && lines_peak >= 22 && lines_sum >= 22 * lines_samples,
+            $sformatf("read buffer lines in use: peak %0d, mean %0.1f, expected 22 or more", lines_peak,
+                      real'(lines_sum) / real'(lines_samples)));
+      $display("%s seed %0d: read buffer lines in use peak %0d, mean %0.2f, %0d reads in %0d cycles", test_name,
+               seed, lines_peak, real'(lines_sum) / real'(lines_samples), allocations, cycles);
+    end
     foreach (check_count[name])
       $display("  check %-22s %8d%s", name, check_count[name],
                fail_count.exists(name) ? $sformatf("  FAILED %0d", fail_count[name]) : "");
