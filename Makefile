@@ -3,7 +3,7 @@ BUILD   ?= build
 PYTHON  ?= python3
 DOCS    := doc/interface.rst doc/specification.rst doc/design_review.rst
 
-.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models synth pnr model utilization timing-signoff check-timing-scripts clean
+.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models test-top-rates test-reset-ports synth pnr model utilization timing-signoff check-timing-scripts clean
 
 # CI entry point; synthesis takes longest, so the checks run beside it
 test:
@@ -112,6 +112,14 @@ test-top-short:
 
 test-top-long:
 	$(MAKE) -C tb/top long
+
+# Long runs at the stated rates, outside CI (runs/rates.md)
+test-top-rates:
+	$(MAKE) -C tb/top rates
+
+# Every reset-port assertion fires on its planted fault, outside CI
+test-reset-ports:
+	$(MAKE) -C tb/top reset-ports
 
 # Murphi models, run outside CI
 model:

@@ -352,9 +352,11 @@ Write after the write's own Cmp, then MemRd     The read returns the written dat
 MemRd or MemInv to a line with a snoop out      Parked until the BIRsp, then served in parking order.
 MemWr or MemWrPtl crossing a snoop              Written at once. Its Cmp is not held for the snoop.
 BIConflict crossing a snoop                     BIConflictAck after the line's last response (see fence).
-BISnp and the line's last response              The BISnp leaves in a later slot (same or later flit) than the
-                                                response that the directory entry names, ready or not (fence).
-BISnp and other lines' responses                Free. A snoop never waits for another line.
+BISnp and the line's earlier responses          The BISnp leaves in a later slot (same or later flit) than every
+                                                response for its line that was served before it, ready or not
+                                                (fence).
+BISnp and other lines' responses                Free, except that a BISnp can wait for them while its scheduler
+                                                drains (see fence).
 Per-line fence with a reused scheduler entry    The fence holds only while the named scheduler entry holds, with
                                                 the named generation, a served response for the same line.
 Request needing an entry whose snoop is out     Parked. The entry is released by the BIRsp, then the parked
@@ -395,9 +397,16 @@ A read during an SDRAM reset                    Returned with ``poison`` set if 
 The fence is the device's only means of keeping a snoop behind the data for its line, so it is defined exactly.
 A response is allocated a scheduler entry when its request is served, never while it is parked. A line's
 directory entry names the scheduler entry and generation of the line's last served response (MemData, Cmp, Cmp-S
-or Cmp-E). A BISnp or BIConflictAck for line X waits while that scheduler entry is occupied, with that generation,
-by a served response for X. A BIConflictAck is never named, so it never waits for itself or for another
+or Cmp-E). A BIConflictAck for line X waits while that scheduler entry is occupied, with that generation, by a
+served response for X. A BIConflictAck is never named, so it never waits for itself or for another
 acknowledgement.
+
+A BISnp for line X waits for the same named response, and also until every other served response for X that was
+allocated before it has left. The named response need not leave last: a latency decrease between two reads, a
+Cmp-S or Cmp-E behind a MemData (the NDR latency is the shorter), or data that come late can put an older response
+behind it. A BISnp can wait longer, never shorter. It also waits for responses for X that are served after it while
+older ones are still held (a write crossing the snoop). When more than four lines of its scheduler have two or more
+responses outstanding at once, it waits for every response that scheduler held at that moment (a drain).
 
 The host processes the messages of each flit in slot order and the flits in sequence order, whatever their
 class. The fence relies on this: a line's MemData that left before a BIConflictAck for the line is taken by the
@@ -440,7 +449,7 @@ already leaving is counted even if the partner ignores it. A clock loss can cut 
 most, and their late responses are counted although the partner never receives them.
 BISnp is not held to a deadline and leaves as soon as its fence and the credits allow. With no other traffic
 waiting, it leaves no later than four TX flits after the later of the RX flit that carried its request and the TX
-flit of the response it follows.
+flit of the last of the responses it follows.
 
 The flit numbers restart with every training. Only differences between them are observable.
 
@@ -513,9 +522,12 @@ Address  Name                           Access  Reset        Clock  Contents
 0x1048   ``DIRECTORY_CORRECTED``        CNT     0            core   corrected directory entries
 0x104C   ``DIRECTORY_UNCORRECTABLE``    CNT     0            core   uncorrectable directory entries
 0x1050   ``OUT_OF_RANGE``               CNT     0            core   accesses beyond the device memory
-0x1054   ``DROPPED_ON_RESET``           CNT     0            core   messages dropped by a link or core reset
+0x1054   ``DROPPED_ON_RESET``           CNT     0            core   requests and responses dropped by a link or
+                                                                    core reset (snoops are not counted)
 0x1058   ``POISONED_ON_RESET``          CNT     0            core   reads poisoned by an SDRAM reset
 0x105C   ``UNEXPECTED_BIRSP``           CNT     0            core   BIRsp matching no snoop
+0x1060   ``TRACE_LOST``                 CNT     0            core   trace events that the filter kept but that
+                                                                    could not be stored
 0x1100   ``TRACE_CONTROL``              RW      0            core   bit 0 arm, bit 1 stop, bit 2 clear
 0x1104   ``TRACE_STATUS``               RO      0            core   bit 0 armed, bit 1 triggered, bit 2 stopped
 0x1108   ``TRACE_FILTER``               RW      0xFFFFFFFF   core   bit ``e`` stores events of type ``e``
@@ -564,6 +576,13 @@ Event  Meaning
 15     directory uncorrectable entry
 16     trigger
 =====  =========================================================
+
+Events of one type are stored in the order they happened and each carries the cycle in which it happened, but
+events of different types can be stored out of time order by up to a few hundred cycles. An event that the filter
+keeps is stored unless the trace cannot keep up, and then it is counted in ``TRACE_LOST``. Events still waiting
+when the capture stops, ends or is cleared are neither stored nor counted. The trigger fires on the first matching
+event to be stored, which is the earliest match only among events of one type. A power-on reset of the core
+clears the trace.
 
 Reliable UDP
 ------------
@@ -624,6 +643,11 @@ Trace stream
 
 The device sends trace data on channel 1. Each payload starts with the 32-bit index of its first entry, followed
 by up to 113 entries of 9 bytes each, in network byte order (bits [71:64] first).
+
+A new connection starts at the oldest entry held since the last clear, or 7,424 entries behind the newest if more
+are held, so a new host can read the whole capture again, for example while the core is hung. Each payload's
+index continues from the last one on the same connection, and over a new connection indices already sent on an
+older one are sent again.
 
 SDRAM line format
 -----------------

@@ -229,9 +229,31 @@ answers a snoop. Because parked requests hold no entry, the 512 entries are shar
 leave at their deadlines, and a full scheduler stops its banks' requests at admission, never a write or a
 BIConflict. One entry of each scheduler is reserved for RwD for this reason.
 
-Read data wait for their slot in a 128-line buffer. At 2 M reads a second it covers a latency of 64 µs. Longer
-latencies keep more reads waiting than the buffer holds, and the scheduler then stops allocating read entries, so
-the bank and in the end the credits slow the tester down. Nothing is dropped.
+Read data wait for their slot in a 128-line buffer, 32 lines for each scheduler. A read takes a line when it is
+allocated and gives it back when its data move to the offer stage, about at its slot, so a scheduler needs its
+read rate times the DRS latency in lines. The scheduler closes its banks' admission (``alloc_room``) while fewer
+than 10 of its lines are free, because its two banks can still hold up to ten admitted reads without a line, five
+each between the registered ready and the allocation in stage 3. Only 22 lines are therefore sure to be used, and
+between 22 and 32 are in use depending on how many reads the banks hold when admission closes. At 2 M reads a
+second spread evenly over the four schedulers, 22 lines cover a DRS latency of 44 µs (206 slots). At 64 µs they
+cover 0.34 M reads a second for each scheduler, 1.37 M in all. The scheduler bench's buffer test (reads only at
+300 slots, banks that answer admission at once) holds 24.1 to 24.3 lines in use on average. More reads or longer
+latencies keep admission closed, so the bank and in the end the credits slow the tester down. Nothing is dropped.
+
+The directory names only a line's last served response, and that response need not leave last. The scheduler
+therefore keeps groups of lines with more than one response outstanding. With every allocation the bank also
+passes the entry and generation that the line's directory entry named before it (``alloc_fence_entry`` and
+``alloc_fence_generation``, driven for every allocation). If that entry still holds a served response, the new
+response opens a group for the line with a count of two, and every later response of the line joins it until the
+count falls to zero. A fenced snoop waits until its line's group has drained. Four groups are kept per scheduler.
+With all four in use, another line that needs one starts a drain instead: every snoop accepted by then waits until
+all responses outstanding at that moment have left, which an epoch bit in each entry's status word tells apart
+from later ones. A snoop waits for at most the drain under way and the one queued behind it. The predecessor check
+and the early-snoop check read a copy of each entry's occupancy, generation and line in one more 512×36 block RAM,
+because the offer pipeline uses the entry memory's read port. After a fenced snoop leaves, the scheduler looks up
+its named entry and reports the snoop to the ordering checker (``EARLY_SNOOP``) if that entry still holds the named
+response or released it after the snoop. A BIConflictAck keeps the single named fence, so it can still leave ahead
+of an older response of its line.
 
 Packer
 ~~~~~~
@@ -327,6 +349,44 @@ after 10 µs (1,250 ``eth_clk`` cycles).
 
 Trace capture writes 72-bit entries into 8K entries held in 32 block RAMs (2K×9, two clocks), written on
 ``core_clk`` and read on ``eth_clk``. The write pointer crosses in Gray code.
+
+The store writes one entry a core cycle. Every event source has its own place in front of it, and a round-robin
+picker moves one waiting event a cycle into the store stage, so the events of one source stay in order and keep
+the cycle in which they happened. While an event waits it keeps only the low 10 bits of its time stamp, and the
+store rebuilds the full value from the running counter. No event waits 1,024 cycles (at most 16 entries times 14
+sources plus two), so the rebuilt value is exact.
+
+The four busy sources (messages received, messages sent, bank events and late responses) have queues of 16 entries
+in distributed RAM. The ten others (tag reuse, bad CRC, replay sent, replay requested, link reset, clock loss, core
+reset, SDRAM uncorrectable, unparked snooped and snoop before its line's response) hold one event each in a
+register. We size the queues from one flit each way. An RX flit brings at most 15 messages, which the tracker
+passes one a cycle, and each can make one bank entry (parked or BIRsp matched) a few cycles later. A TX flit takes
+at most 15 messages, one a cycle, and each late one also makes a late entry. If received, sent and bank entries all
+arrive at one a cycle for 15 cycles, the picker serves each source every third cycle and each queue grows by at
+most 10, or 11.25 with late entries as a fourth busy source. A queue of 16 therefore holds a whole flit each way
+with a bank and a late entry for every message. A bad CRC, a replay and the link, clock and reset events come at
+most once a flit (10⅔ cycles), and the picker returns to each source within 14 cycles, so a single register loses
+one of them only while nearly every other source is busy. Tag reuse, unparked requests and early snoops are
+ordering errors that can come every cycle, and beyond one in 14 cycles they are lost and counted.
+
+Sustained, the store keeps up while the events that the filter keeps average at most one a core cycle (50 M a
+second). The required traffic of 4 M accesses a second makes at most about 24 M events a second: a request and its
+response, and for an evicting request a BISnp, a BIRsp, a park and a match. The link allows more, so a tester that
+keeps the link full both ways for longer than the queues cover, or a burst of 64 requests that all park while
+responses leave, loses events. Two banks' events in one cycle also share one source, and only the lowest bank's
+is traced. Every lost event is counted in ``TRACE_LOST``, and the filter can leave out the types that are not
+needed so that the rest stay within the store's rate.
+
+The clock-loss flag is a single ``eth_clk`` cycle, so it crosses to ``core_clk`` as a toggle, and the core writes
+the clock-loss entry when the toggle changes. The core-reset entry is written in the first cycle of a core reset
+requested through ``CONTROL``. A power-on reset of the core resets the trace as well, so it writes none.
+
+The write pointer and the clear toggle reach ``eth_clk`` through ``cx_sync``. A reset of the core side returns the
+pointer to zero and changes many bits of its Gray copy at once, and it may leave the toggle where a clear had left
+it. The trace therefore also sends its own running flag across. The read side reports the start of a reset as one
+more step of the toggle and shows a zero pointer until the reset is over, and it takes the Gray copy and the toggle
+two ``eth_clk`` cycles behind the flag, so that no value sampled during the reset reaches the trace stream. The
+stream therefore sees every reset of the core side as a clear, never as a wrap of the pointer.
 
 The host port has an RGMII MAC, ARP and IPv4 with a static address, and the reliable transport of the interface
 document. Its retransmission buffer holds eight packets of up to 1,024 bytes in four block RAMs.

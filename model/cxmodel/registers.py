@@ -28,6 +28,7 @@ REGISTERS = [
     (0x1054, "DROPPED_ON_RESET", "CNT", 0, "core"),
     (0x1058, "POISONED_ON_RESET", "CNT", 0, "core"),
     (0x105C, "UNEXPECTED_BIRSP", "CNT", 0, "core"),
+    (0x1060, "TRACE_LOST", "CNT", 0, "core"),
     (0x1100, "TRACE_CONTROL", "RW", 0, "core"),
     (0x1104, "TRACE_STATUS", "RO", 0, "core"),
     (0x1108, "TRACE_FILTER", "RW", 0xFFFFFFFF, "core"),

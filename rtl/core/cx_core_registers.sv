@@ -24,9 +24,9 @@ module cx_core_registers
   input  logic                              link_active,
   input  logic                              sdram_ready,
 
-  // ordering checker and counter events, counters in address order from CRC_ERRORS to UNEXPECTED_BIRSP
+  // ordering checker and counter events, counters in address order from CRC_ERRORS to TRACE_LOST
   input  logic [2:0]                        order_set,
-  input  logic [15:0][INCREMENT_WIDTH-1:0]  counter_increment,
+  input  logic [16:0][INCREMENT_WIDTH-1:0]  counter_increment,
 
   // latencies for the schedulers
   output logic [9:0]                        latency_ndr,
@@ -44,7 +44,7 @@ module cx_core_registers
   input  logic [12:0]                       trace_write_pointer
 );
 
-  localparam int COUNTERS = 16;
+  localparam int COUNTERS = 17;
 
   localparam logic [15:0] ADDRESS_CORE_STATUS         = 16'h1000;
   localparam logic [15:0] ADDRESS_LATENCY_NDR         = 16'h1004;
@@ -75,13 +75,13 @@ module cx_core_registers
   logic        write;
   logic [15:0] counter_offset;
   logic        counter_hit;
-  logic [3:0]  counter_index;
+  logic [4:0]  counter_index;
   logic        known;
 
   assign write          = register_request_valid && register_request_write;
   assign counter_offset = register_address - ADDRESS_FIRST_COUNTER;
   assign counter_hit    = counter_offset < 16'(4 * COUNTERS) && counter_offset[1:0] == 2'd0;
-  assign counter_index  = counter_offset[5:2];
+  assign counter_index  = counter_offset[6:2];
 
   always_comb
     unique case (register_address)
@@ -137,7 +137,7 @@ module cx_core_registers
     logic        clear;
     logic [32:0] sum;
 
-    assign clear = write && counter_hit && counter_index == 4'(i);
+    assign clear = write && counter_hit && counter_index == 5'(i);
     assign sum   = 33'(count[i]) + 33'(counter_increment[i]);
 
     always_ff @(posedge clock or negedge reset_n)

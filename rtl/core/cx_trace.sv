@@ -1,11 +1,14 @@
 // Trace capture: 8K entries of 72 bits, written on core_clk and read on eth_clk
 //
-// Each source holds one event, stamped with the cycle counter, when the capture is armed and the filter keeps the
-// event or it matches the trigger. A round-robin picker moves one held event a cycle to the store stage, which
-// writes it at the write pointer. The first event that matches the trigger writes a trigger entry ahead of itself
-// and starts the post-trigger count, whose end stops the capture.
+// While the capture is armed, each event that the filter keeps or that matches the trigger waits in its source's
+// queue (distributed RAM for the first DEEP_SOURCES sources, one register for the others), and one that finds
+// the queue full is counted on event_lost. A round-robin picker moves one waiting event a cycle to the store
+// stage, which writes it at the write pointer. The first stored event that matches the trigger writes a trigger
+// entry ahead of itself and starts the post-trigger count, whose end stops the capture.
 module cx_trace #(
-  parameter int SOURCES = 8,
+  parameter int SOURCES      = 14,
+  parameter int DEEP_SOURCES = 4,
+  parameter int DEEP_DEPTH   = 16,
   localparam int SOURCE_BITS = $clog2(SOURCES)
 ) (
   input  logic                      clock,
@@ -17,7 +20,7 @@ module cx_trace #(
   input  logic [SOURCES-1:0][5:0]   event_code,
   input  logic [SOURCES-1:0][11:0]  event_tag,
   input  logic [SOURCES-1:0][30:0]  event_line,
-  output logic                      event_lost,
+  output logic [SOURCE_BITS:0]      event_lost,
 
   // settings from the register block
   input  logic [2:0]                control,
@@ -32,6 +35,7 @@ module cx_trace #(
 
   // host port side
   input  logic                      read_clock,
+  input  logic                      read_reset_n,
   input  logic                      read_enable,
   input  logic [12:0]               read_address,
   output logic [71:0]               read_data,
@@ -39,12 +43,19 @@ module cx_trace #(
   output logic                      read_clear_toggle
 );
 
+  localparam int         DEPTH         = 8192;
+  localparam int         AGE_BITS      = 10;
+  localparam logic [5:0] EVENT_TRIGGER = 6'd16;
+
   if (SOURCES < 2) begin : sources_check
     $error("cx_trace needs at least two sources");
   end
-
-  localparam int         DEPTH         = 8192;
-  localparam logic [5:0] EVENT_TRIGGER = 6'd16;
+  if (DEEP_DEPTH < 2 || (DEEP_DEPTH & (DEEP_DEPTH - 1)) != 0 || DEEP_SOURCES > SOURCES) begin : depth_check
+    $error("cx_trace needs a power-of-two queue depth from 2 up and at most SOURCES deep sources");
+  end
+  if ((DEEP_DEPTH + 2) * SOURCES >= 1 << AGE_BITS) begin : age_check
+    $error("cx_trace queues can hold an event longer than its time stamp's low bits cover");
+  end
 
   typedef struct packed {
     logic [15:0] line;
@@ -86,109 +97,198 @@ module cx_trace #(
       wanted[s] = event_valid[s] && armed && (kept(filter, event_type[s]) || match[s]);
     end
 
-  // Holding registers
-  logic [SOURCES-1:0]         hold_valid;
-  entry_t [SOURCES-1:0]       hold;
-  logic [SOURCES-1:0]         hold_match;
-  logic [SOURCES-1:0]         drain;
-  logic [SOURCES-1:0]         lost;
+  // Source queues. An event keeps only the low bits of its time stamp while it waits, and the store stage
+  // rebuilds the rest from the running counter, because no event waits as long as those bits wrap. A stop, the
+  // end of the capture or a clear empties the queues, since what they hold belongs to the capture that ended.
+  typedef struct packed {
+    logic                match;
+    logic [15:0]         line;
+    logic [11:0]         tag;
+    logic [5:0]          code;
+    logic [5:0]          kind;
+    logic [AGE_BITS-1:0] time_low;
+  } queued_t;
 
-  assign lost = wanted & hold_valid & ~drain;
-
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
-      hold_valid <= '0;
-      event_lost <= 1'b0;
-    end else begin
-      hold_valid <= (hold_valid & ~drain) | wanted;
-      event_lost <= lost != '0;
-    end
-
-  entry_t [SOURCES-1:0] incoming;
+  queued_t [SOURCES-1:0] incoming;
+  queued_t [SOURCES-1:0] queue_head;
+  logic    [SOURCES-1:0] queue_ready;
+  logic    [SOURCES-1:0] queue_full;
+  logic    [SOURCES-1:0] push;
+  logic    [SOURCES-1:0] drain;
+  logic    [SOURCES-1:0] lost;
+  logic                  flush;
 
   always_comb
     for (int s = 0; s < SOURCES; s++)
-      incoming[s] = {16'(event_line[s]), event_tag[s], event_code[s], event_type[s], time_now};
+      incoming[s] = {match[s], 16'(event_line[s]), event_tag[s], event_code[s], event_type[s],
+                     time_now[AGE_BITS-1:0]};
 
-  always_ff @(posedge clock)
-    for (int s = 0; s < SOURCES; s++)
-      if (wanted[s] && (!hold_valid[s] || drain[s])) begin
-        hold[s]       <= incoming[s];
-        hold_match[s] <= match[s];
-      end
+  assign flush = !armed || (control_write && control[2]);
+  assign push  = wanted & (~queue_full | drain);
+  assign lost  = wanted & queue_full & ~drain;
 
-  // Round-robin pick
-  logic [SOURCE_BITS-1:0] last_pick;
-  logic [SOURCE_BITS-1:0] pick;
-  logic                   pick_found;
-  logic                   stage_hold;
-  logic                   advance;
+  for (genvar s = 0; s < SOURCES; s++) begin : queues
+    if (s < DEEP_SOURCES) begin : deep
+      localparam int BITS = $clog2(DEEP_DEPTH);
 
-  always_comb begin
-    pick       = last_pick;
-    pick_found = 1'b0;
-    for (int k = 1; k <= SOURCES; k++) begin
-      logic [SOURCE_BITS:0] position;
-      position = (SOURCE_BITS + 1)'(last_pick) + (SOURCE_BITS + 1)'(k);
-      if (position >= (SOURCE_BITS + 1)'(SOURCES))
-        position = position - (SOURCE_BITS + 1)'(SOURCES);
-      if (!pick_found && hold_valid[position[SOURCE_BITS-1:0]]) begin
-        pick       = position[SOURCE_BITS-1:0];
-        pick_found = 1'b1;
-      end
+      queued_t         memory [DEEP_DEPTH];
+      logic [BITS-1:0] head;
+      logic [BITS-1:0] tail;
+      logic [BITS:0]   count;
+      logic [BITS:0]   count_next;
+
+      always_ff @(posedge clock)
+        if (push[s])
+          memory[tail] <= incoming[s];
+
+      assign count_next = count + (BITS + 1)'(push[s]) - (BITS + 1)'(drain[s]);
+
+      always_ff @(posedge clock or negedge reset_n)
+        if (!reset_n) begin
+          head           <= '0;
+          tail           <= '0;
+          count          <= '0;
+          queue_ready[s] <= 1'b0;
+          queue_full[s]  <= 1'b0;
+        end else if (flush) begin
+          head           <= '0;
+          tail           <= '0;
+          count          <= '0;
+          queue_ready[s] <= 1'b0;
+          queue_full[s]  <= 1'b0;
+        end else begin
+          if (push[s])
+            tail <= tail + BITS'(1);
+          if (drain[s])
+            head <= head + BITS'(1);
+          count          <= count_next;
+          queue_ready[s] <= count_next != '0;
+          queue_full[s]  <= count_next == (BITS + 1)'(DEEP_DEPTH);
+        end
+
+      assign queue_head[s] = memory[head];
+    end else begin : single
+      queued_t held;
+
+      always_ff @(posedge clock)
+        if (push[s])
+          held <= incoming[s];
+
+      always_ff @(posedge clock or negedge reset_n)
+        if (!reset_n)
+          queue_ready[s] <= 1'b0;
+        else if (flush)
+          queue_ready[s] <= 1'b0;
+        else
+          queue_ready[s] <= push[s] || (queue_ready[s] && !drain[s]);
+
+      assign queue_full[s] = queue_ready[s];
+      assign queue_head[s] = held;
     end
-    advance = pick_found && !stage_hold;
-    drain   = advance ? SOURCES'(1) << pick : '0;
   end
 
-  // Store stage
-  logic   stage_valid;
-  entry_t stage;
-  logic   stage_match;
+  // The lost count is registered twice on its way out, to keep the adder off the picker's path
+  logic [SOURCES-1:0] lost_seen;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      lost_seen  <= '0;
+      event_lost <= '0;
+    end else begin
+      lost_seen  <= lost;
+      event_lost <= (SOURCE_BITS + 1)'($countones(lost_seen));
+    end
+
+  // Round-robin pick: the lowest ready source above the last one picked, else the lowest ready source
+  logic [SOURCES-1:0] above_last;
+  logic [SOURCES-1:0] ready_above;
+  logic [SOURCES-1:0] pick;
+  logic               advance;
+  logic               skid_valid;
+
+  assign ready_above = queue_ready & above_last;
+  assign pick        = ready_above != '0 ? ready_above & (~ready_above + SOURCES'(1))
+                                         : queue_ready & (~queue_ready + SOURCES'(1));
+  assign advance     = queue_ready != '0 && !skid_valid;
+  assign drain       = advance ? pick : '0;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      above_last <= '0;
+    else if (advance)
+      above_last <= ~(pick | (pick - SOURCES'(1)));
+
+  queued_t picked;
+
+  always_comb begin
+    picked = '0;
+    for (int s = 0; s < SOURCES; s++)
+      if (pick[s])
+        picked = picked | queue_head[s];
+  end
+
+  // Store stage. A trigger takes the store for one extra cycle, and the event picked in that cycle waits in the
+  // skid register, so that the picker never waits on the trigger decision.
+  logic    stage_valid;
+  queued_t stage;
+  logic    stage_match;
+  logic    stage_hold;
+  queued_t skid;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       stage_valid <= 1'b0;
       stage_match <= 1'b0;
-      last_pick   <= '0;
-    end else if (advance) begin
-      stage_valid <= 1'b1;
-      stage_match <= hold_match[pick];
-      last_pick   <= pick;
+      skid_valid  <= 1'b0;
+    end else if (flush) begin
+      stage_valid <= 1'b0;
+      stage_match <= 1'b0;
+      skid_valid  <= 1'b0;
     end else if (stage_hold) begin
       stage_match <= 1'b0;
+      skid_valid  <= advance;
+    end else if (skid_valid) begin
+      stage_valid <= 1'b1;
+      stage_match <= skid.match;
+      skid_valid  <= 1'b0;
     end else begin
-      stage_valid <= 1'b0;
+      stage_valid <= advance;
+      stage_match <= advance && picked.match;
     end
 
-  always_ff @(posedge clock)
-    if (advance)
-      stage <= hold[pick];
+  always_ff @(posedge clock) begin
+    if (stage_hold && advance)
+      skid <= picked;
+    if (!stage_hold)
+      stage <= skid_valid ? skid : picked;
+  end
 
   // A trigger writes its own entry first and keeps the event for the next cycle
-  logic   fire;
-  logic   write_event;
-  logic   write_enable;
-  entry_t write_entry;
+  logic                fire;
+  logic                write_event;
+  logic                write_enable;
+  logic [AGE_BITS-1:0] age;
+  entry_t              write_entry;
 
   always_comb begin
     fire         = stage_valid && armed && stage_match && trigger_code[31] && !triggered;
     write_event  = stage_valid && armed && !fire && kept(filter, stage.kind);
     stage_hold   = fire && post_count != 13'd0;
     write_enable = fire ? kept(filter, EVENT_TRIGGER) : write_event;
-    write_entry  = stage;
-    if (fire)
-      write_entry.kind = EVENT_TRIGGER;
+    age          = time_now[AGE_BITS-1:0] - stage.time_low;
+    write_entry  = {stage.line, stage.tag, stage.code, fire ? EVENT_TRIGGER : stage.kind, time_now - 32'(age)};
   end
 
   // Pointer, trigger and post-trigger count. A control write takes effect over the store of the same cycle.
   logic [12:0] pointer;
   logic        clear_toggle;
+  logic        started;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       pointer      <= '0;
       clear_toggle <= 1'b0;
+      started      <= 1'b0;
       triggered    <= 1'b0;
       done         <= 1'b0;
       counting     <= 1'b0;
@@ -216,6 +316,8 @@ module cx_trace #(
         done      <= 1'b0;
         counting  <= 1'b0;
       end
+
+      started <= 1'b1;
     end
 
   assign write_pointer = pointer;
@@ -236,7 +338,7 @@ module cx_trace #(
   // its pointer step can be seen. A clear moves the pointer by more than one step, and the toggle tells the
   // reader to let the synchronized value settle.
   logic [12:0] pointer_gray;
-  logic [13:0] read_side;
+  logic [14:0] read_side;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n)
@@ -244,17 +346,44 @@ module cx_trace #(
     else
       pointer_gray <= pointer ^ (pointer >> 1);
 
-  cx_sync #(.WIDTH(14)) pointer_sync (
+  cx_sync #(.WIDTH(15)) pointer_sync (
     .clock    (read_clock),
-    .data_in  ({clear_toggle, pointer_gray}),
+    .data_in  ({started, clear_toggle, pointer_gray}),
     .data_out (read_side)
   );
 
+  // A reset of the write side changes many bits of the Gray copy at once and may leave the toggle where it was.
+  // The reader therefore gets the start of a reset as one more step of the toggle and a zero pointer until the
+  // reset is over. The Gray copy and the toggle are taken two cycles behind the running flag, so no value caught
+  // in the reset gets through.
+  logic [1:0][13:0] late;
+  logic [2:0]       stopped_history;
+  logic             stopped;
+  logic             toggle_last;
+  logic             reported_toggle;
+
+  assign stopped = !read_side[14];
+
+  always_ff @(posedge read_clock)
+    late <= {late[0], read_side[13:0]};
+
+  always_ff @(posedge read_clock or negedge read_reset_n)
+    if (!read_reset_n) begin
+      stopped_history <= '1;
+      toggle_last     <= 1'b0;
+      reported_toggle <= 1'b0;
+    end else begin
+      stopped_history <= {stopped_history[1:0], stopped};
+      toggle_last     <= late[1][13];
+      if (late[1][13] != toggle_last || (stopped && !stopped_history[0]))
+        reported_toggle <= !reported_toggle;
+    end
+
   always_comb
     for (int i = 0; i < 13; i++)
-      read_write_pointer[i] = ^(read_side[12:0] >> i);
+      read_write_pointer[i] = stopped_history != '0 ? 1'b0 : ^(late[1][12:0] >> i);
 
-  assign read_clear_toggle = read_side[13];
+  assign read_clear_toggle = reported_toggle;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clock)

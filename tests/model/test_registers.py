@@ -31,6 +31,7 @@ TABLE = [
     (0x1054, "DROPPED_ON_RESET", "CNT", 0, "core"),
     (0x1058, "POISONED_ON_RESET", "CNT", 0, "core"),
     (0x105C, "UNEXPECTED_BIRSP", "CNT", 0, "core"),
+    (0x1060, "TRACE_LOST", "CNT", 0, "core"),
     (0x1100, "TRACE_CONTROL", "RW", 0, "core"),
     (0x1104, "TRACE_STATUS", "RO", 0, "core"),
     (0x1108, "TRACE_FILTER", "RW", 0xFFFFFFFF, "core"),
@@ -61,7 +62,7 @@ def test_reset_values_on_the_device(address, name, access, reset, clock):
     assert value == reset, name
 
 
-@pytest.mark.parametrize("address", [0x0018, 0x0FFC, 0x1014, 0x1060, 0x10FC, 0x1120, 0x2000, 0xFFFC])
+@pytest.mark.parametrize("address", [0x0018, 0x0FFC, 0x1014, 0x1064, 0x10FC, 0x1120, 0x2000, 0xFFFC])
 def test_other_addresses_read_zero(address):
     device = Device()
     device.write_register(address, 0xFFFFFFFF)

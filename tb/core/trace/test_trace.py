@@ -16,7 +16,9 @@ from cxmodel.device import Device  # noqa: E402
 from cxmodel.messages import CODES, NAME_OF, Message  # noqa: E402
 from cxmodel.trace import EVENT_NAMES, EVENTS, unpack_entry  # noqa: E402
 
-SOURCES = 8
+SOURCES = 14
+DEEP_SOURCES = 4
+DEEP_DEPTH = 16
 DEPTH = 8192
 TIME_MASK = 0xFFFFFFFF
 TRACE = {"control": 0x1100, "filter": 0x1108, "trigger_code": 0x110C, "trigger_line": 0x1110,
@@ -60,6 +62,7 @@ class Bench:
         self.toggle_history = deque(maxlen=64)
         self.clear_toggle = 0
         self.lost_cycles = set()
+        self.lost_total = 0
         self.stats = Counter()
 
     # Settings, as the register block drives them
@@ -85,8 +88,11 @@ class Bench:
     def observe(self):
         """Core-side outputs after the last rising edge."""
         dut = self.dut
-        if int(dut.event_lost.value):
-            self.lost_cycles.add(self.cycle - 1)
+        # event_lost counts the losses of two cycles back
+        lost = int(dut.event_lost.value)
+        if lost:
+            self.lost_cycles.add(self.cycle - 2)
+            self.lost_total += lost
 
     # Events
 
@@ -223,7 +229,9 @@ class Bench:
 
 
 async def start(dut, seed, read_period=8.0):
+    global SOURCES
     rng = random.Random(seed)
+    SOURCES = len(dut.event_valid)
     cocotb.start_soon(Clock(dut.clock, 20, unit="ns").start())
     cocotb.start_soon(Clock(dut.read_clock, read_period, unit="ns").start())
     dut.reset_n.value = 0
@@ -241,9 +249,13 @@ async def start(dut, seed, read_period=8.0):
     dut.post_count.value = 4096
     dut.read_enable.value = 0
     dut.read_address.value = 0
+    if hasattr(dut, "read_reset_n"):
+        dut.read_reset_n.value = 0
     for _ in range(3):
         await RisingEdge(dut.clock)
     dut.reset_n.value = 1
+    if hasattr(dut, "read_reset_n"):
+        dut.read_reset_n.value = 1
     bench = Bench(dut, rng)
     bench.last_toggle = 0
     bench.settle = 0
@@ -383,7 +395,8 @@ async def collisions(dut):
 
     await bench.run(3000, events=lambda b: events(b, 0.1), scored=False)
     await bench.run(800, events=lambda b: events(b, 1.0), scored=False)
-    await bench.idle()
+    saturated_end = int(dut.write_pointer.value)
+    await bench.idle(400)
     stored = int(dut.write_pointer.value)
     data = await bench.read_entries(range(stored))
 
@@ -409,11 +422,207 @@ async def collisions(dut):
             bench.fail.check("loss flagged", event["cycle"] in bench.lost_cycles,
                              f"source {source}: event of cycle {event['cycle']} missing without event_lost")
         bench.stats["lost"] += len(missing)
+    bench.fail.check("loss count", bench.lost_total == bench.stats["lost"],
+                     f"event_lost counted {bench.lost_total}, {bench.stats['lost']} events are missing")
 
     # With every source firing every cycle, each gets an equal share of the stores
-    saturated = [unpack_entry(data[address])["line"] for address in range(stored - 400, stored)]
+    saturated = [unpack_entry(data[address])["line"] for address in range(saturated_end - 400, saturated_end)]
     shares = Counter(saturated)
     bench.fail.check("round robin", max(shares.values()) - min(shares.values()) <= 1 and len(shares) == SOURCES,
                      f"shares {dict(shares)}")
     bench.fail.check("losses happened", bench.stats["lost"] > 100, f"{bench.stats['lost']}")
+    report(bench)
+
+
+def burst_events(plan, sequence):
+    """Events for one cycle from plan, a list of (source, cycles left); each event names its source and number."""
+    chosen = []
+    for index, (source, left) in enumerate(plan):
+        if left > 0:
+            sequence[source] += 1
+            chosen.append({"source": source, "kind": EVENTS["received"], "code": CODES["MemRd"],
+                           "tag": sequence[source] & 0xFFF, "line": source})
+            plan[index] = (source, left - 1)
+    return chosen
+
+
+async def stored_by_source(bench):
+    """Every entry stored so far, read back and sorted by the source named in its line field."""
+    stored = int(bench.dut.write_pointer.value)
+    data = await bench.read_entries(range(stored))
+    entries = {}
+    for address in range(stored):
+        fields = unpack_entry(data[address])
+        entries.setdefault(fields["line"], []).append(fields)
+    return entries
+
+
+@cocotb.test()
+async def bursts_within_queues(dut):
+    """Bursts that the queues cover lose nothing: the four deep sources at one event a cycle for 20 cycles, two
+    of them for 30 cycles, every source at once with the deep ones going on for a queue's depth, and one flit's
+    messages each way with a bank event for each. A longer burst loses events, and event_lost counts exactly the
+    missing ones."""
+    bench = await start(dut, seed_of(4))
+    await bench.write("control", 0x1)
+    sequence = Counter()
+    deep = min(DEEP_SOURCES, SOURCES)
+    cases = [
+        ("deep sources together", [(source, 20) for source in range(deep)]),
+        ("two deep sources", [(0, 30), (1, 30)]),
+        ("every source at once", [(source, DEEP_DEPTH if source < deep else 1) for source in range(SOURCES)]),
+        ("one flit each way with bank events", [(0, 15), (1, 15), (2, 15), (3, 2)]),
+    ]
+    for name, plan in cases:
+        before = Counter(sequence)
+        lost_before = bench.lost_total
+        await bench.run(80, events=lambda b: burst_events(plan, sequence), scored=False)
+        await bench.idle(300)
+        entries = await stored_by_source(bench)
+        for source in range(SOURCES):
+            expected = sequence[source] - before[source]
+            tags = [fields["tag"] for fields in entries.get(source, []) if fields["tag"] > before[source]]
+            bench.fail.check(f"{name}: stored", len(tags) == expected,
+                             f"source {source}: {len(tags)} of {expected} events stored")
+            bench.fail.check(f"{name}: order", tags == sorted(tags), f"source {source} out of order")
+        bench.fail.check(f"{name}: nothing lost", bench.lost_total == lost_before,
+                         f"event_lost counted {bench.lost_total - lost_before}")
+        bench.stats[f"{name} events"] = sum(sequence.values()) - sum(before.values())
+
+    # Beyond the queues: two sources at one a cycle for 200 cycles
+    before = Counter(sequence)
+    lost_before = bench.lost_total
+    plan = [(0, 200), (1, 200)]
+    await bench.run(220, events=lambda b: burst_events(plan, sequence), scored=False)
+    await bench.idle(300)
+    entries = await stored_by_source(bench)
+    missing = 0
+    for source in (0, 1):
+        kept = [fields for fields in entries.get(source, []) if fields["tag"] > before[source]]
+        missing += sequence[source] - before[source] - len(kept)
+    bench.fail.check("overload: losses", missing > 0, "no event was lost at two a cycle for 200 cycles")
+    bench.fail.check("overload: loss count", bench.lost_total - lost_before == missing,
+                     f"event_lost counted {bench.lost_total - lost_before}, {missing} events are missing")
+    bench.stats["overload lost"] = missing
+    report(bench)
+
+
+@cocotb.test()
+async def clear_drops_queued(dut):
+    """A clear with the capture armed again in the same write: events queued before it are never stored after
+    it, and the pointer counts only what came later."""
+    bench = await start(dut, seed_of(5))
+    await bench.write("control", 0x1)
+    sequence = Counter()
+    plan = [(source, 30) for source in range(SOURCES)]
+    await bench.run(30, events=lambda b: burst_events(plan, sequence), scored=False)
+    await bench.idle(1)
+    clear_cycle = bench.cycle
+    await bench.write("control", 0x5)
+    await bench.idle(300)
+    pointer = int(dut.write_pointer.value)
+    bench.fail.check("pointer after clear", pointer == 0, f"{pointer} entries stored after the clear")
+    data = await bench.read_entries(range(pointer))
+    early = [unpack_entry(entry) for entry in data.values()]
+    bench.fail.check("no stale entries", not early, f"entries from before the clear: {early[:3]}")
+
+    # Events after the clear are all stored, from entry 0
+    plan = [(0, 5), (1, 3)]
+    await bench.run(10, events=lambda b: burst_events(plan, sequence), scored=False)
+    await bench.idle(40)
+    pointer = int(dut.write_pointer.value)
+    bench.fail.check("stored after clear", pointer == 8, f"pointer {pointer}, expected 8")
+    bench.stats["clear cycle"] = clear_cycle
+    report(bench)
+
+
+async def sample_read_side(dut, samples):
+    while True:
+        await RisingEdge(dut.read_clock)
+        await ReadOnly()
+        samples.append((int(dut.read_write_pointer.value), int(dut.read_clear_toggle.value)))
+
+
+@cocotb.test()
+async def reset_reads_as_clear(dut):
+    """A reset in mid-capture returns the pointer to zero, and the read side sees the clear toggle move after it
+    whether or not a clear had moved it before, so the reader never takes the drop for a wrap."""
+    bench = await start(dut, seed_of(6))
+    for clears_before in (0, 1, 2):
+        for _ in range(clears_before):
+            await bench.write("control", 0x4)
+        await bench.write("control", 0x1)
+        plan = [(0, 200)]
+        await bench.run(210, events=lambda b: burst_events(plan, Counter()), scored=False)
+        await bench.idle(20)
+        before = int(dut.write_pointer.value)
+        seen = bench.stats["clears seen on the read side"]
+        samples = []
+        watcher = cocotb.start_soon(sample_read_side(dut, samples))
+        await FallingEdge(dut.clock)
+        dut.reset_n.value = 0
+        for _ in range(20):
+            await RisingEdge(dut.clock)
+        await FallingEdge(dut.clock)
+        dut.reset_n.value = 1
+        await bench.idle(20)
+        watcher.cancel()
+
+        # The reader must hear of the clear no later than it sees the pointer drop
+        steps = list(zip(samples, samples[1:]))
+        drop = next((index for index, (old, new) in enumerate(steps) if new[0] < old[0]), None)
+        told = next((index for index, (old, new) in enumerate(steps) if new[1] != old[1]), None)
+        bench.fail.check("clear before drop", drop is not None and told is not None and told <= drop,
+                         f"after {clears_before} clears: the pointer drops at read cycle {drop}, the toggle moves "
+                         f"at {told}")
+        after = int(dut.write_pointer.value)
+        changes = bench.stats["clears seen on the read side"] - seen
+        bench.fail.check("pointer reset", before == 200 and after == 0,
+                         f"pointer {before} before, {after} after")
+        bench.fail.check("reset seen as a clear", changes >= 1,
+                         f"after {clears_before} clears, the read side saw the toggle move {changes} times over a "
+                         f"reset")
+    report(bench)
+
+
+@cocotb.test()
+async def trigger_in_burst(dut):
+    """A trigger among four sources that fire every cycle: the trigger entry sits just ahead of its event, and
+    the event picked while the trigger takes the store is kept like every other."""
+    bench = await start(dut, seed_of(7))
+    await bench.write("control", 0x4)
+    await bench.write("trigger_code", 1 << 31 | EVENTS["parked"] << 8 | CODES["MemRd"])
+    await bench.write("trigger_line", 2)
+    await bench.write("trigger_mask", 0x7FFFFFFF)
+    await bench.write("post_count", 200)
+    await bench.write("control", 0x1)
+    sequence = Counter()
+    cycle = [0]
+
+    def events(bench):
+        chosen = burst_events(plan, sequence) if cycle[0] < 12 else []
+        for event in chosen:
+            if event["source"] == 2 and sequence[2] == 6:
+                event["kind"] = EVENTS["parked"]
+        cycle[0] += 1
+        return chosen
+
+    plan = [(source, 12) for source in range(min(DEEP_SOURCES, SOURCES))]
+    lost_before = bench.lost_total
+    await bench.run(20, events=events, scored=False)
+    await bench.idle(100)
+    stored = int(dut.write_pointer.value)
+    data = await bench.read_entries(range(stored))
+    fields = [unpack_entry(data[address]) for address in range(stored)]
+    triggers = [index for index, item in enumerate(fields) if item["event"] == EVENTS["trigger"]]
+    bench.fail.check("one trigger", len(triggers) == 1, f"{len(triggers)} trigger entries")
+    if triggers:
+        following = fields[triggers[0] + 1] if triggers[0] + 1 < stored else None
+        bench.fail.check("trigger ahead of its event", following is not None
+                         and (following["event"], following["tag"], following["line"]) == (EVENTS["parked"], 6, 2),
+                         f"the entry after the trigger is {following}")
+    for source in range(min(DEEP_SOURCES, SOURCES)):
+        tags = [item["tag"] for item in fields if item["line"] == source and item["event"] != EVENTS["trigger"]]
+        bench.fail.check("all stored", tags == list(range(1, 13)), f"source {source} stored tags {tags}")
+    bench.fail.check("nothing lost", bench.lost_total == lost_before, f"{bench.lost_total - lost_before} lost")
     report(bench)

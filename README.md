@@ -43,12 +43,17 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | the test command that CI runs: lint, documents, model tests and self-test, cell mapping, pin and flow checks, the planted-fault table, synthesis of the whole design and packing, and the short top-level testbench with the loopback bench | about 15 min |
+| `make test` | the test command that CI runs: lint, documents, model tests and self-test, cell mapping, pin and flow checks, the hold and crossing checks on their cases, the planted-fault table, synthesis of the whole design and packing with the I/O-register check, and the short top-level testbench with the loopback bench | about 15 min |
 | `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
 | `make ooc` | each unit alone out of context, a third faster than its clock | not timed as one target |
-| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 and 14 tests, with the loopback bench | 15 min, 40 min |
+| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 21 tests on three seeds each, with the loopback bench | 15 min, about 3 h with 6 jobs |
+| `make test-top-rates` | the long top-level runs at the stated rates (`runs/rates.md`) | 12 min |
+| `make test-reset-ports` | each of the twelve reset-port assertions planted with a fault and required to fire | about 1 h |
+| `make utilization` | utilization by unit beside the requirements' estimates, from a flat and a kept-hierarchy synthesis | 20 min |
+| `make timing-signoff RUN=dir SEED=n` | hold slack per clock from the routed SDF, and every clock crossing against `constraints/crossings.csv` | 2 min |
+| `make check-timing-scripts` | the hold and crossing checks on routed test cases, with a planted hold violation and an unlisted crossing that must fail (in `make test`) | 1 min |
 | `make test-ecp5-models` | the behavioural ECP5 primitive models and the cells on them | 4 min |
 | `make model` | both Murphi models, and the old rules and planted faults that must each fail | 6 to 12 min |
 
