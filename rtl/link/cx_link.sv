@@ -86,6 +86,18 @@ module cx_link
     $error("IO_LATENCY_UI moves the TX grid by more than a superframe");
   end
 
+  // Core-side reset. The link state and flit handling on core_clk are held in reset with the link domains, so a
+  // training starts only once the link clocks run. Left running through a clock loss, the training would time its
+  // stages on the local clock, and the transmitter would leave its reset in the flit stage with no eye search
+  // before it. The counters keep the core's reset.
+  logic          link_core_reset_n;
+
+  cx_reset_sync link_reset_synchronizer (
+    .clock       (core_clk),
+    .reset_in_n  (core_reset_n && rx_reset_n && tx_reset_n),
+    .reset_out_n (link_core_reset_n)
+  );
+
   // Phase-locked crossings
   logic          core_beat;
   logic          train_epoch;
@@ -161,7 +173,7 @@ module cx_link
 
   cx_link_rx_core rx_core (
     .core_clk             (core_clk),
-    .core_reset_n         (core_reset_n),
+    .core_reset_n         (link_core_reset_n),
     .cross_valid          (cross_valid),
     .cross_index          (cross_index),
     .cross_data           (cross_data),
@@ -207,7 +219,7 @@ module cx_link
     .FLIT_TRAIN_TIMEOUT (FLIT_TRAIN_TIMEOUT)
   ) control (
     .core_clk             (core_clk),
-    .core_reset_n         (core_reset_n),
+    .core_reset_n         (link_core_reset_n),
     .retrain              (link_retrain),
     .hold                 (link_hold),
     .core_beat            (core_beat),
@@ -246,7 +258,7 @@ module cx_link
     .INITIAL_CREDIT2   (INITIAL_CREDIT2)
   ) tx_core (
     .core_clk             (core_clk),
-    .core_reset_n         (core_reset_n),
+    .core_reset_n         (link_core_reset_n),
     .train_restart        (train_restart),
     .flit_stage           (flit_stage),
     .link_active          (link_active),

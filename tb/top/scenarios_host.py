@@ -37,6 +37,8 @@ TRACE_ENTRIES = 8192
 TIMEOUT_NS = 10_000
 # A request frame and its reply take about 0.7 us each on the wire, and the port parses and builds them
 TIMEOUT_SLACK_NS = 4_000
+# 1 ms of lock, then the divider alignment, about 1.2 us a try with half of the tries good
+EYE_SEARCH_DUE_US = 1_050
 
 
 def event_mask(*names):
@@ -77,8 +79,8 @@ class LinkEvents:
 
 
 class FlitWatch:
-    """Device flits at the tester from a clock stop until the device begins its next training: a flit cut off
-    in the middle shows as a bad CRC or a word 0 without its frame marker."""
+    """Device flits at the tester from a clock stop until the device begins its next eye search, with the times
+    at which the tester's clock came back and that eye search was seen."""
 
     def __init__(self, env):
         self.env = env
@@ -90,7 +92,9 @@ class FlitWatch:
     def start(self):
         self.watching = True
         self.bad = self.good = 0
-        self.bad_ns = []
+        self.flit_ns = []
+        self.clock_back_ns = None
+        self.training_ns = None
         self.frame_errors = read_int(self.handle.rx_frame_errors)
         self.prbs_starts = read_int(self.handle.rx_prbs_starts)
         self.retrains = read_int(self.handle.rx_retrain_seen)
@@ -101,18 +105,26 @@ class FlitWatch:
                 or read_int(self.handle.rx_retrain_seen) != self.retrains)
 
     async def _watch(self):
+        clock_stopped = False
         while self.watching and not self._training_began():
             count = read_int(self.handle.rx_flit_count)
             await Timer(50, "ns")
-            if read_int(self.handle.rx_flit_count) == count or self._training_began():
+            if not read_int(self.handle.clock_enable):
+                clock_stopped = True
+            elif clock_stopped and self.clock_back_ns is None:
+                self.clock_back_ns = get_sim_time("ns")
+            if self._training_began():
+                self.training_ns = get_sim_time("ns")
                 continue
+            if read_int(self.handle.rx_flit_count) == count:
+                continue
+            self.flit_ns.append(read_int(self.handle.rx_flit_start_fs) / 1e6)
             raw = read_int(self.handle.rx_flit_data).to_bytes(256, "little")
             try:
                 unpack_flit(raw)
                 self.good += 1
             except CrcError:
                 self.bad += 1
-                self.bad_ns.append(get_sim_time("ns"))
         self.frame_errors = read_int(self.handle.rx_frame_errors) - self.frame_errors
         self.watching = False
 
@@ -670,13 +682,18 @@ async def hung_core(env, kind):
         env.checker.error(f"{kind}: REGISTER_TIMEOUTS went from {timeouts} to {counted} over three timed-out "
                           f"accesses")
 
-    # The trace, read over a new connection while the core is hung
+    # The trace, read over a new connection while the core is hung. The first connection's entries are kept
+    # apart, because the new connection starts again from the oldest entry.
     port.forget()
+    streamed = len(port.trace)
     await port.open()
     await wait_stream(env, port)
-    during = [entry for _, entry in port.trace]
-    env.log.info("%s: trace over a new connection during the hang: %s", kind, describe_stream(port.trace))
-    if during != [entry for _, entry in before]:
+    during = [entry for _, entry in port.trace[streamed:]]
+    env.log.info("%s: trace over a new connection during the hang: %s", kind,
+                 describe_stream(port.trace[streamed:]))
+    # A held power-on reset of the core clears the trace with everything else, so nothing is left to stream
+    expected = [] if kind == "held in reset" else [entry for _, entry in before]
+    if during != expected:
         env.checker.error(f"{kind}: a new connection during the hang streamed {len(during)} trace entries, "
                           f"{len(before)} were written before it"
                           + ("" if len(during) != len(before) else " (with different contents)"))
@@ -690,11 +707,12 @@ async def hung_core(env, kind):
         env.stop_core_clock(False)
     await env.wait_active(timeout_us=BRING_UP_US)
 
-    # The documents leave open what a hung core sends on the link. Its flits with a bad CRC or a wrong frame
-    # marker are logged and counted here, not failed; every other error stands.
+    # The interface document lets a hung core's flits leave with a bad CRC or a broken frame lane. Such flits,
+    # and flit starts that the tester finds off the grid in them, are logged and counted here, not failed; every
+    # other error stands.
     hung_errors = env.checker.errors[errors_before_hang:]
     cut = [text for text in hung_errors if text.endswith("the device sent a flit with a bad CRC")
-           or "frame nibble" in text]
+           or "frame nibble" in text or "UI away from 64 UI after TX flit" in text]
     env.checker.errors[errors_before_hang:] = [text for text in hung_errors if text not in cut]
     if cut:
         env.checker.note(f"{kind}: device flits with a bad CRC while hung", len(cut))
@@ -707,7 +725,7 @@ async def hung_core(env, kind):
                           f"the link active")
     if kind == "clock stopped":
         await wait_stream(env, port)
-        kinds = {unpack_entry(entry)["event"] for _, entry in port.trace[len(during):]}
+        kinds = {unpack_entry(entry)["event"] for _, entry in port.trace[streamed + len(during):]}
         if EVENTS["core_reset"] not in kinds:
             env.checker.error(f"{kind}: no core-reset entry in the trace after the core reset (events "
                               f"{sorted(kinds)})")
@@ -749,6 +767,9 @@ async def clock_loss_mid_traffic(env):
     watch.start()
 
     async def while_lost():
+        # The device's forwarded clock stops with ours. A receiver restarts at the eye search on a loss of the
+        # forwarded clock, so the flit that the loss cut off is dropped rather than completed when the clock returns.
+        env.phy.restart_rx()
         deadline = get_sim_time("ns") + 20_000
         status = 0
         while not status & 0x2:
@@ -777,14 +798,22 @@ async def clock_loss_mid_traffic(env):
     stopped_ns = get_sim_time("ns")
     await env.clock_loss(stop_us=60, during=while_lost)
     watch.watching = False
-    # A flit cut off in the middle reaches the tester with a bad CRC, and the next frame marker is then missing.
-    # None is allowed here, although the interface document lets a clock loss cut off up to two flits.
-    env.log.info("between the clock stop and the device's next training: %d whole flits, %d cut (at %s ns after "
-                 "the stop), %d missing frame markers", watch.good, watch.bad,
-                 [round(time - stopped_ns) for time in watch.bad_ns], watch.frame_errors)
-    if watch.bad or watch.frame_errors:
-        env.checker.error(f"{watch.bad} device flits with a bad CRC and {watch.frame_errors} missing frame "
-                          f"markers reached the tester between the clock stop and the device's next training")
+    # The device trains again once its core clock is back on the link PLL, 1 ms after the clock returns, and
+    # sends no flit before that training. EYE_SEARCH_DUE_US adds the divider alignment to the 1 ms.
+    starts = [round(start - stopped_ns) for start in watch.flit_ns]
+    search_us = (None if watch.training_ns is None or watch.clock_back_ns is None
+                 else (watch.training_ns - watch.clock_back_ns) / 1000)
+    env.log.info("device flits at the tester after the clock stop: %d whole and %d with a bad CRC (beginning %s ns "
+                 "after the stop), %d missing frame markers; eye search %s us after the clock returned", watch.good,
+                 watch.bad, starts[:4], watch.frame_errors, "never" if search_us is None else f"{search_us:.1f}")
+    if watch.good or watch.bad or watch.frame_errors:
+        env.checker.error(f"{watch.good} whole device flits, {watch.bad} with a bad CRC and {watch.frame_errors} "
+                          f"missing frame markers reached the tester between the clock stop and the device's next "
+                          f"training")
+    if search_us is None or search_us > EYE_SEARCH_DUE_US:
+        env.checker.error(f"the device's eye search reached the tester "
+                          f"{'never' if search_us is None else f'{search_us:.1f} us'} after the clock returned, "
+                          f"expected within {EYE_SEARCH_DUE_US} us")
 
     status = await env.read_register(CLOCK_STATUS)
     if status & 0x7 != 0x5 or not status & 0x100:
