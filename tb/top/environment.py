@@ -26,6 +26,7 @@ LATENCY_NDR = 0x1004
 LATENCY_DRS = 0x1008
 LATENCY_FLOOR = 0x100C
 LATE_RESPONSES = 0x1030
+DROPPED_ON_RESET = 0x1054
 POISONED_ON_RESET = 0x1058
 CRC_ERRORS = 0x1020
 REPLAYS_SENT = 0x1024
@@ -180,6 +181,7 @@ class TopEnvironment(Environment):
         self.dut = dut
         self.scoreboard.data_late_allowed = True
         self.late_counted = None
+        self.dropped_counted = None
         self.late_scored = 0
         self.late_cut = 0
         self.registers = UdpRegisterPort(dut.phy, log)
@@ -237,6 +239,26 @@ class TopEnvironment(Environment):
             elif rise != scored - self.late_scored:
                 self.checker.note("late responses in flits a clock loss cut off", rise - (scored - self.late_scored))
         self.late_counted, self.late_scored, self.late_cut = counted, scored, 0
+        await self.check_dropped_count()
+
+    async def check_dropped_count(self):
+        """DROPPED_ON_RESET rises by the requests that a link or core reset dropped before their responses left:
+        every request the device took and never answered, less those that arrived just before the reset and may
+        have been cut off."""
+        counted = await self.read_register(DROPPED_ON_RESET)
+        board = self.scoreboard
+        if self.dropped_counted is not None:
+            rise = (counted - self.dropped_counted) & 0xFFFFFFFF
+            least = max(board.dropped_least, 0)
+            if not least <= rise <= board.dropped_most:
+                self.checker.error(f"DROPPED_ON_RESET rose by {rise}, while the resets dropped between {least} "
+                                   f"and {board.dropped_most} requests")
+            elif board.dropped_most:
+                self.log.info("DROPPED_ON_RESET rose by %d, within %d to %d", rise, least, board.dropped_most)
+                self.checker.note("requests dropped on reset", rise)
+        self.dropped_counted = counted
+        board.dropped_least = board.dropped_most = 0
+        board.dropped_tags = {}
 
     async def clock_loss(self, stop_us=5, during=None):
         """during, if given, runs while the tester's clock is stopped; the clock returns stop_us after it

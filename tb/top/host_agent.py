@@ -550,6 +550,11 @@ class ScoredDevice(Device):
         super()._depart(response, tx_flit)
 
 
+# Flit times between a request's arrival and our link going down within which a device reset may have cut the
+# request off before the device took it: the device's reset reaches our receiver a few flits after it starts
+DROPPED_RECENT_FLITS = 8
+
+
 @dataclass(eq=False)
 class Expected:
     message: object
@@ -585,6 +590,12 @@ class Scoreboard:
         self.model = ScoredDevice(latency_ndr=latency_ndr, latency_drs=latency_drs, snoop_delay=0)
         self.bad_crc_flit = None
         self.busy = False
+        # Requests the device held when a reset dropped them, as bounds for DROPPED_ON_RESET. A request that
+        # arrived within DROPPED_RECENT_FLITS of our link going down may have been cut off before the device
+        # took it, so it counts towards the upper bound only.
+        self.dropped_most = 0
+        self.dropped_least = 0
+        self.dropped_tags = {}
         self.max_late = 64
         self.snoop_bound = SNOOP_BOUND_FLITS
         self.latency_window = None
@@ -646,6 +657,10 @@ class Scoreboard:
         self.active = False
         self._feed(float("inf"))
         self.orphans = {tag: flags["deadline"] for tag, flags in self.flags.items() if "deadline" in flags}
+        self.dropped_tags = {tag: flags["arrival"] < self.last_built - DROPPED_RECENT_FLITS
+                             for tag, flags in self.flags.items() if "arrival" in flags}
+        self.dropped_most += len(self.dropped_tags)
+        self.dropped_least += sum(self.dropped_tags.values())
         self.orphan_seq = self.device_next_seq
         for line in self.agent_pending_write_lines():
             self.uncertain_lines.add(line)
@@ -661,6 +676,10 @@ class Scoreboard:
             return
         self.orphan_seq = (self.orphan_seq + 1) % SEQUENCE_MODULO
         for message in decode_slots(flit.slots, "d2h"):
+            # The device sent this response, so the reset did not drop its request
+            if CLASS_OF[message.name] != "BISnp" and message.tag in self.dropped_tags:
+                self.dropped_most -= 1
+                self.dropped_least -= self.dropped_tags.pop(message.tag)
             deadline = self.orphans.get(message.tag)
             if CLASS_OF[message.name] != "BISnp" and deadline is not None and number > deadline:
                 self.late += 1

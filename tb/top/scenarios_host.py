@@ -718,6 +718,7 @@ async def hung_core(env, kind):
         env.checker.note(f"{kind}: device flits with a bad CRC while hung", len(cut))
         env.log.info("%s: %d device flits with a bad CRC while the core was hung", kind, len(cut))
     env.late_counted = None
+    env.dropped_counted = None
     await env.check_late_count()
     core = await env.read_register(CORE_STATUS)
     if core & 0x3 != 0x3:
