@@ -99,6 +99,7 @@ ooc:
 	bash tb/core/tracker/ooc.sh
 	bash tb/core/unpack/ooc.sh
 	bash tb/core/pack/ooc.sh
+	bash tb/core/trace/ooc.sh
 	bash tb/link/ooc.sh
 	bash tb/host/ooc.sh
 

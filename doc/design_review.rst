@@ -276,8 +276,10 @@ the README's known issues.
      - The read buffer is called 128-line and 4 × 32-line; split per scheduler, 2 M reads a second to one
        scheduler are covered for 16 µs, not 64 µs.
      - low
-     - *Open,* with the scheduler read buffer in the README's known issues.
-     - None yet.
+     - The specification now derives the buffer per scheduler: 22 of its 32 lines are sure to be used, which
+       cover 44 µs at 2 M reads a second spread over the four schedulers, and 1.37 M reads a second in all at
+       64 µs. The 64 µs figure at 2 M a second stays unmet (README known issues).
+     - Scheduler unit bench, buffer test (24.1 to 24.3 lines in use on average); ``test_drs_latency_at_maximum``.
    * - R14
      - The late rule "not the slot being built" has no modular window, and the 937-slot maximum is given without
        its derivation.

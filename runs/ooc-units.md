@@ -74,6 +74,8 @@ average of 40 to 60, which does not change nextpnr's figures but does its run ti
 | `cx_link`, `core_clk` (67 MHz) | 101.1 / 106.9 / 103.1 | 107.5 / 104.7 / 101.9 | 0883290 | |
 | `cx_scheduler`, `core_clk` (67 MHz) | 75.6 (seed 1) | 70.7 (seed 1) | 345165d | offer, skid and snoop shown from registers |
 | `cx_packer`, `core_clk` (67 MHz) | 87.8 (seed 1) | 71.4 (seed 1) | 345165d | registered offers and take |
+| `cx_scheduler`, `core_clk` (67 MHz) | 70.7 (seed 1) | 71.8 (seed 1) | 1340303 | line groups and drains for the fence, occupancy copy, early-snoop report |
+| `cx_trace`, `core_clk` / `eth_clk` (67 / 167 MHz) | 110 / 380 | 100.0 / 433.3 (seed 1) | f45c780 | per-source queues, lost count, running flag |
 
 | Unit | LUT4 before | LUT4 after | FF before | FF after |
 |---|---|---|---|---|
@@ -82,6 +84,8 @@ average of 40 to 60, which does not change nextpnr's figures but does its run ti
 | `cx_host_port` | 2,372 | 2,359 | 2,844 | 3,153 |
 | `cx_scheduler` (logic cells) | 3,471 | 3,467 | 2,341 | 2,354 |
 | `cx_packer` (logic cells) | 3,448 | 3,865 | 1,053 | 1,048 |
+| `cx_scheduler` (logic cells), 1340303 | 3,467 | 4,707 | 2,354 | 2,756 |
+| `cx_trace` (logic cells), f45c780 | 1,748 | 2,902 | 777 | 860 |
 
 The scheduler and packer figures are lower than before because their worst paths are now inside each unit (the
 scheduler's calendar read to the link-RAM address, the packer's choice from its registered offers at 14.0 ns),
@@ -89,3 +93,9 @@ where before they were the one-cycle offer and take that no out-of-context run c
 67 MHz, the packer with 4 MHz to spare. The link lost margin: on seed 3 it misses 200 MHz on both link clocks
 (`tx_sclk` 182.8 MHz through the CRC data tree with one 2.21 ns hop, `rx_sclk` 194.9 MHz in the training next-state
 logic); seeds 1 and 2 pass. The memory wrappers' PDPW16KD mapping (713d4f0) changed no unit's timing path.
+
+The fence fix of 1340303 made each scheduler 1,240 logic cells and one block RAM larger (4,707 cells, 5 DP16KD with
+the occupancy copy) and kept it at 71.8 MHz. Its worst path runs from the entry memory's read port (4.26 ns
+clock-to-out) through the snoop store's free check to the snoop offer's enable (13.93 ns, 6.01 ns logic and 7.92 ns
+routing). The trace's queues of f45c780 cost 1,150 cells and stay well clear of both clocks. In the whole design
+the four schedulers now take 16,323 LUT positions against the estimate of 6,000 (`runs/full-design.md`).
