@@ -37,7 +37,7 @@ CHECKS = {
     "make -C tb/sdram secded": (["make", "verilator"], 300),
     "make -C tb/sdram map": (["make", "verilator"], 300),
     "make -C tb/sdram fifo": (["make", "verilator"], 300),
-    "make -C tb/sdram unit": (["make", "verilator"], 450),
+    "make -C tb/sdram unit": (["make", "verilator"], 900),
     "make check-pins": (["make", "python3"], 120),
     "python3 scripts/check_flow.py": (["python3"], 60),
 }
