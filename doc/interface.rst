@@ -644,6 +644,10 @@ Trace stream
 The device sends trace data on channel 1. Each payload starts with the 32-bit index of its first entry, followed
 by up to 113 entries of 9 bytes each, in network byte order (bits [71:64] first).
 
+Indices start at 0 after power-on, and the entry with index ``i`` is held at trace memory address ``i mod 8,192``.
+A clear rounds the index of the next entry up to a multiple of 8,192, so a new capture never reuses an index of an
+older one. A clear before any entry has been written leaves the index at 0.
+
 A new connection starts at the oldest entry held since the last clear, or 7,424 entries behind the newest if more
 are held, so a new host can read the whole capture again, for example while the core is hung. Each payload's
 index continues from the last one on the same connection, and over a new connection indices already sent on an

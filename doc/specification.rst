@@ -383,10 +383,16 @@ requested through ``CONTROL``. A power-on reset of the core resets the trace as 
 
 The write pointer and the clear toggle reach ``eth_clk`` through ``cx_sync``. A reset of the core side returns the
 pointer to zero and changes many bits of its Gray copy at once, and it may leave the toggle where a clear had left
-it. The trace therefore also sends its own running flag across. The read side reports the start of a reset as one
-more step of the toggle and shows a zero pointer until the reset is over, and it takes the Gray copy and the toggle
-two ``eth_clk`` cycles behind the flag, so that no value sampled during the reset reaches the trace stream. The
-stream therefore sees every reset of the core side as a clear, never as a wrap of the pointer.
+it. The trace therefore also sends its own reset across, as a running flag. The read side reports the start of a
+reset as one more step of the toggle and shows a zero pointer until the reset is over, and it takes the Gray copy
+and the toggle two ``eth_clk`` cycles behind the flag, so that no value sampled during the reset reaches the trace
+stream. The stream therefore sees every reset of the core side as a clear, never as a wrap of the pointer.
+
+The flag is the reset itself and not a register behind it, because at power-on the core clock starts only when
+the local PLL has locked, after the host port has left its own reset. Until that clock runs, a simulation keeps
+the registers behind the reset at their random power-up values, and a running flag among them could make the
+power-on reset read as a clear. A toggle change that the read side sees while the flag is low comes from the reset
+and is ignored. The first entry after power-on therefore has index 0 in the stream.
 
 The host port has an RGMII MAC, ARP and IPv4 with a static address, and the reliable transport of the interface
 document. Its retransmission buffer holds eight packets of up to 1,024 bytes in four block RAMs.

@@ -282,13 +282,11 @@ module cx_trace #(
   // Pointer, trigger and post-trigger count. A control write takes effect over the store of the same cycle.
   logic [12:0] pointer;
   logic        clear_toggle;
-  logic        started;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       pointer      <= '0;
       clear_toggle <= 1'b0;
-      started      <= 1'b0;
       triggered    <= 1'b0;
       done         <= 1'b0;
       counting     <= 1'b0;
@@ -316,8 +314,6 @@ module cx_trace #(
         done      <= 1'b0;
         counting  <= 1'b0;
       end
-
-      started <= 1'b1;
     end
 
   assign write_pointer = pointer;
@@ -336,7 +332,9 @@ module cx_trace #(
 
   // Pointer to eth_clk. The Gray copy follows the pointer a cycle later, so an entry is always written before
   // its pointer step can be seen. A clear moves the pointer by more than one step, and the toggle tells the
-  // reader to let the synchronized value settle.
+  // reader to let the synchronized value settle. The reset itself goes along as the running flag. It is low from
+  // power-on, while in simulation the registers behind it keep their random power-up values until the core clock
+  // first runs, which is after the read side has left its own reset.
   logic [12:0] pointer_gray;
   logic [14:0] read_side;
 
@@ -348,14 +346,14 @@ module cx_trace #(
 
   cx_sync #(.WIDTH(15)) pointer_sync (
     .clock    (read_clock),
-    .data_in  ({started, clear_toggle, pointer_gray}),
+    .data_in  ({reset_n, clear_toggle, pointer_gray}),
     .data_out (read_side)
   );
 
   // A reset of the write side changes many bits of the Gray copy at once and may leave the toggle where it was.
   // The reader therefore gets the start of a reset as one more step of the toggle and a zero pointer until the
   // reset is over. The Gray copy and the toggle are taken two cycles behind the running flag, so no value caught
-  // in the reset gets through.
+  // in the reset gets through, and a toggle change seen while the flag is low is the reset's own and no clear.
   logic [1:0][13:0] late;
   logic [2:0]       stopped_history;
   logic             stopped;
@@ -375,7 +373,7 @@ module cx_trace #(
     end else begin
       stopped_history <= {stopped_history[1:0], stopped};
       toggle_last     <= late[1][13];
-      if (late[1][13] != toggle_last || (stopped && !stopped_history[0]))
+      if ((late[1][13] != toggle_last && !stopped) || (stopped && !stopped_history[0]))
         reported_toggle <= !reported_toggle;
     end
 

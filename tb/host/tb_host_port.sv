@@ -414,6 +414,7 @@ module tb_host_port;
     .status              (trace_status),
     .write_pointer       (trace_pointer),
     .read_clock          (eth_clk),
+    .read_reset_n        (eth_reset_n),
     .read_enable         (trace_read_enable),
     .read_address        (trace_read_address),
     .read_data           (trace_read_data),

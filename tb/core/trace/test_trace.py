@@ -8,7 +8,7 @@ from pathlib import Path
 
 import cocotb
 from cocotb.clock import Clock
-from cocotb.triggers import FallingEdge, ReadOnly, RisingEdge
+from cocotb.triggers import FallingEdge, ReadOnly, RisingEdge, Timer
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 
@@ -625,4 +625,73 @@ async def trigger_in_burst(dut):
         tags = [item["tag"] for item in fields if item["line"] == source and item["event"] != EVENTS["trigger"]]
         bench.fail.check("all stored", tags == list(range(1, 13)), f"source {source} stored tags {tags}")
     bench.fail.check("nothing lost", bench.lost_total == lost_before, f"{bench.lost_total - lost_before} lost")
+    report(bench)
+
+
+@cocotb.test()
+async def power_on_reads_no_clear(dut):
+    """Power-up with the core clock still stopped and the core reset low from the start, so no reset edge ever
+    reaches the core side's registers and they keep whatever they powered up with until the clock runs. The read
+    side leaves its reset first. It must show a zero pointer and a steady clear toggle throughout, so that the
+    first entry written after power-on reaches the stream as index 0."""
+    rng = random.Random(seed_of(8))
+    dut.reset_n.value = 0
+    dut.read_reset_n.value = 0
+    dut.event_valid.value = 0
+    dut.control.value = 0
+    dut.control_write.value = 0
+    dut.filter.value = 0xFFFFFFFF
+    dut.trigger_code.value = 0
+    dut.trigger_line.value = 0
+    dut.trigger_mask.value = 0
+    dut.post_count.value = 4096
+    dut.read_enable.value = 0
+    dut.read_address.value = 0
+
+    # An earlier test may have left the reset high, so the power-up contents go in after it has fallen, and no
+    # edge of the reset follows them
+    await Timer(1, unit="ns")
+
+    # Power-up contents of the core side: running where a register says so, toggled, pointer part way round
+    stale = rng.randrange(1, DEPTH)
+    if hasattr(dut, "started"):
+        dut.started.value = 1
+    dut.clear_toggle.value = 1
+    dut.pointer.value = stale
+    dut.pointer_gray.value = stale ^ (stale >> 1)
+
+    samples = []
+    cocotb.start_soon(Clock(dut.read_clock, 8, unit="ns").start())
+    for _ in range(10):
+        await RisingEdge(dut.read_clock)
+    dut.read_reset_n.value = 1
+    watcher = cocotb.start_soon(sample_read_side(dut, samples))
+    for _ in range(40):
+        await RisingEdge(dut.read_clock)
+
+    # The local PLL locks: the core clock starts under reset, then the reset ends and the capture is armed
+    cocotb.start_soon(Clock(dut.clock, 20, unit="ns").start())
+    for _ in range(5):
+        await RisingEdge(dut.clock)
+    await FallingEdge(dut.clock)
+    dut.reset_n.value = 1
+    bench = Bench(dut, rng)
+    await bench.write("control", 0x1)
+    plan = [(0, 10)]
+    await bench.run(12, events=lambda b: burst_events(plan, Counter()), scored=False)
+    await bench.idle(40)
+    watcher.cancel()
+
+    written = int(dut.write_pointer.value)
+    pointers = [pointer for pointer, _ in samples]
+    toggles = sorted({toggle for _, toggle in samples})
+    stray = sorted({pointer for pointer in pointers if pointer > written})
+    bench.fail.check("entries written", written == 10, f"pointer {written} after ten events")
+    bench.fail.check("steady toggle", len(toggles) == 1,
+                     f"the read side's clear toggle took the values {toggles} over power-on")
+    bench.fail.check("no stale pointer", not stray,
+                     f"the read side showed pointers {stray[:4]} (power-up value {stale}) beyond the {written} "
+                     f"entries written")
+    bench.fail.check("pointer reaches the writer", pointers and pointers[-1] == written,
+                     f"the read side ends at {pointers[-1] if pointers else None}, the writer at {written}")
     report(bench)
