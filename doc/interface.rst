@@ -327,7 +327,9 @@ handled by the bank as follows.
 * A write to a line that the entry does not hold, an invalid entry included, does not allocate the entry, and
   its meta is taken as I.
 
-A BIRsp releases the entry to the parked requests. BIRspI records I for the snooped line. BIRspS is the answer to
+A BIRsp releases the entry to the parked requests. BIRspI records I for the snooped line if the entry still carries
+that line's tag. An entry can have been taken by another line meanwhile only after an uncorrectable read lost its
+pending flag (see Error-correcting codes), and the BIRsp then leaves it as it is. BIRspS is the answer to
 BISnpData only, so a BIRspS to BISnpInv is counted in ``UNEXPECTED_BIRSP`` and handled as BIRspI. A BIRsp that
 matches no outstanding snoop is counted there too and dropped. A parked request keeps its arrival, so its response
 leaves in its slot if it is ready by then and late otherwise.
@@ -368,21 +370,12 @@ Conflict queue of a bank full                   The Req at the head of the Req q
                                                 BIRsp still move.
 In-flight table of a bank full                  A Req for that bank waits at the head of the Req queue. One
                                                 entry of each bank is reserved for RwD, so writes always move.
-Several responses due in one TX slot            Packed earliest deadline first, then by scheduler number,
-                                                first fit: a response without data from another scheduler
-                                                can fill the slots behind a MemData that does not fit. A
-                                                scheduler (banks 2i and 2i + 1) offers its responses in its
-                                                own order, so one behind a MemData that does not fit waits
-                                                with it. The choice is made each core cycle among the
-                                                responses the schedulers offered in the previous cycle, and
-                                                the packer takes from one scheduler at most every other
-                                                cycle, so a second response of one scheduler can follow
-                                                another scheduler's response with a later deadline.
-                                                Responses that do not fit leave in the next flits and count as
-                                                late. The order covers the responses whose data are ready, so
-                                                a response can take the room of an earlier one whose data are
-                                                late.
-Responses and snoops competing for a TX flit    Due responses first, then snoops in the order they became free.
+Several responses due in one TX slot            Packed one a core cycle, earliest deadline first, then by
+                                                scheduler number, within the limits of Flit packing (see
+                                                Latency). Responses that do not fit leave in the next flits
+                                                and count as late.
+Responses and snoops competing for a TX flit    Due responses first, then snoops in the order they became free
+                                                (see Flit packing).
 A response whose data are late                  Leaves in the first TX flit after its data are ready, counted late.
 A latency write in mid-traffic                  Applies to requests in RX flits whose CRC passes after the write
                                                 is done. A request arriving while the write is on its way may
@@ -440,18 +433,57 @@ derives it. The floors are 4 slots for NDR and 8 slots for DRS. A latency regist
 floor to 937 slots (199.9 µs). A write below the floor stores the floor, a write above 937 stores 937, and a read
 returns the value held.
 
-A response leaves later than its slot when its data are not ready, when its class has no credit, when the flit
-is full, when the slot's TX flit is a replay, or when its scheduler has more due responses than the packer can
-take from it while it builds the flit (one every other core cycle, so five or six a flit). It then leaves in the first TX flit it can, and is counted late.
-It is counted in ``LATE_RESPONSES`` when the device begins to send its flit, about one flit time before the flit
-reaches the pins, so a late response that a reset drops before then is not counted, and one in a flit that was
-already leaving is counted even if the partner ignores it. A clock loss can cut off the flits on their way, two at
-most, and their late responses are counted although the partner never receives them.
+A response leaves later than its slot when its data are not ready, when its class has no credit, when the limits
+of flit packing below leave it no room, or when the slot's TX flit is not open to the packer. A TX flit is not
+open when it carries a replay, or when 32 protocol flits are unacknowledged and it leaves as an idle flit. The
+messages already taken for it then stay in the packer and lead the next open flit, and that flit's own messages
+fill the slots left behind them. A late response leaves in the first TX flit it can. It is counted in
+``LATE_RESPONSES`` when the device begins to send its flit, about one flit time before the flit reaches the pins,
+so a late response that a reset drops before then is not counted, and one in a flit that was already leaving is
+counted even if the partner ignores it. A clock loss can cut off the flits on their way, two at most, and their
+late responses are counted although the partner never receives them.
 BISnp is not held to a deadline and leaves as soon as its fence and the credits allow. With no other traffic
 waiting, it leaves no later than four TX flits after the later of the RX flit that carried its request and the TX
 flit of the last of the responses it follows.
 
 The flit numbers restart with every training. Only differences between them are observable.
+
+Flit packing
+~~~~~~~~~~~~
+
+The packer builds TX flit ``k`` in the core cycles between the end of the previous flit's build and the end of
+its own. Three flits take 32 core cycles, so the build lasts a number of cycles fixed by the flit's place in its
+superframe.
+
+=============  ============
+``k`` mod 3    Core cycles
+=============  ============
+0              11
+1              11
+2              10
+=============  ============
+
+The packer takes at most one message a cycle. A message with data holds the packer for three cycles and is taken
+only while three cycles of the build are left, because its slots must be written before the flit is read. The
+schedulers offer their messages in parallel. Scheduler ``i`` (banks ``2i`` and ``2i + 1``) offers its due
+responses by deadline and then in the order they were served, one at most every other cycle. It offers its snoops
+in the order they became free, one at most every third cycle, and only in a cycle in which it offers no response.
+In every cycle the packer takes, among the offered responses that fit the flit's free slots, the cycles left and
+the credits, the one with the earliest deadline and then the lowest scheduler number. Only when no offered
+response fits does it take a snoop, the one that became free earliest and then the one of the lowest scheduler
+number. A response of another scheduler can therefore take the room of a MemData that does not fit, while the
+responses behind that MemData in its own scheduler wait with it. Only responses whose data are ready are offered,
+so a response can also take the room of an earlier one whose data are late.
+
+A flit therefore carries at most 11 messages (10 when ``k`` mod 3 is 2), at most three MemData, and at most six
+responses of one scheduler (five when ``k`` mod 3 is 2). For example, 15 MemInv in one RX flit whose lines spread
+over the four schedulers return 11 completions in their TX flit ``k`` when ``k`` mod 3 is 0, and the other four
+in flit ``k + 1``, late. The first flit after the link becomes active is built in two cycles only.
+
+These are the most the device packs, and the reference model packs every flit up to them. A scheduler must have
+read a response from its calendar, and a MemData's data from the read buffer, before it can offer the response,
+so under load the device can take fewer messages than these rules allow. A response left out in this way leaves
+in a later flit and counts as late.
 
 Resets
 ------
@@ -462,7 +494,8 @@ Reset       What the link partner sees
 Link        The link restarts training. Both ends drop every message not yet acknowledged at the flit
             level, every message queued in the core that was not yet sent, and every unanswered snoop.
             Credits restart at the initial grant. After training each bank sends BISnpInv again for
-            every entry that is pending, and parked requests are discarded. Their host tags are dead.
+            every snoop that was outstanding, and parked requests are discarded. Their host tags are
+            dead.
 Core        A flit the device has begun to send leaves whole. The device then sends training flits
             with ``hold`` set for the whole directory sweep, and the flit stage completes as in
             training, without a new eye search. The partner treats it as a link reset at the flit
@@ -690,3 +723,10 @@ in increasing order (``i`` below 29) and check bit ``j`` the column ``1 << j``. 
 [27:19] and its generation bit in [28]. An entry read uncorrectable is counted and traced,
 then treated as invalid. The host may still cache the line it held, so coherence for that line is lost, and the
 firmware learns of it from ``DIRECTORY_UNCORRECTABLE`` and the trace.
+
+Every message that reaches a bank reads its entry and writes it back: a request, a replay of a parked request, a
+write, a BIConflict, and a BIRsp whether or not it matches a snoop. An entry with a single-bit error is written
+back corrected, and an uncorrectable one as invalid, so each error is counted once, in ``DIRECTORY_CORRECTED`` or
+``DIRECTORY_UNCORRECTABLE``, by the first message that reads it. Nothing else reads the directory. There is no
+scrubbing, and a link reset re-sends the outstanding snoops from the banks' in-flight tables, so an entry that no
+message reaches keeps its error and is not counted.

@@ -271,6 +271,17 @@ response from a scheduler every other cycle, and uses the skid in the offer's pl
 or when the offer stage is empty. For example, scheduler 1 shows MemData A with Cmp B behind it. The packer takes
 A in cycle t, the scheduler releases A and moves B up in t+1, and the packer takes B in t+2 from its copy of t+1.
 
+The link asks for word 0 of the three flits of a superframe in core cycles 0, 11 and 21 of its 32-cycle grid and
+announces each flit four cycles earlier (``PACKER_LEAD``). The packer closes a flit two cycles after its
+announcement, so the last slot write lands in the cycle before word 0 is read, and starts the next flit in the
+following cycle. A flit's build therefore lasts as long as the gap between its word 0 and the previous flit's
+word 0: 11 cycles for the first flit of a superframe (cycles 21 to 32), 11 for the second (0 to 11) and 10 for the
+third (11 to 21). A MemData holds the slot writer for three cycles, and ``data_allowed`` refuses it in the last two
+cycles of a build. These are the limits that the interface document gives under Flit packing. The first flit
+after the link becomes active is announced with the packer not yet synchronized, so it has only the two cycles
+between its announcement and its close. A flit that the link does not open keeps its content in the flit buffer,
+its on-time responses are marked late at the close, and the next build adds to it.
+
 The packer decides itself which responses are due and late: one whose deadline is the next slot waits, and one
 whose deadline is not the slot being built is late. The schedulers keep their own copy of the slot, sent a cycle
 ahead (``tx_slot_ahead``), which matches the packer's except at the first flit after the link comes up, when the
@@ -428,7 +439,7 @@ Core        ``CONTROL`` bit 0               tracker, queues, banks, schedulers a
                                             is then reset with the bridge, as for an SDRAM reset.
 Link        training, loss of lock, error   the link domains retrain. The core drops what it cannot deliver and counts
             threshold, ``CONTROL`` bit 1    it, keeps the directory, and after training re-sends BISnpInv for every
-                                            pending entry and discards parked requests.
+                                            outstanding snoop and discards parked requests.
 SDRAM       ``CONTROL`` bit 2               the bridge stops taking commands, the controller finishes every accepted
                                             command, reads it cannot finish return poisoned and are counted, then
                                             both sides of each dual-clock FIFO are reset together through a

@@ -19,6 +19,12 @@ FLOOR_NDR = 4
 FLOOR_DRS = 8
 LATENCY_MAX = 937
 SLOTS_PER_FLIT = 15
+# Core cycles in which the packer builds TX flit k, by k mod 3 (the flit's place in its superframe)
+PACKER_CYCLES = (11, 11, 10)
+# The first flit after the link becomes active has only the cycles between its announcement and its close
+FIRST_FLIT_CYCLES = 2
+DATA_TAKE_CYCLES = 3
+SNOOP_TAKE_GAP = 3
 SNOOP_TAGS = 1 << 16
 TRACKER_ENTRIES = 512
 SNOOP_DELAY = 2
@@ -195,6 +201,9 @@ class Device:
             bank.inflight = {}
         self.port = LinkPort("h2d", INITIAL_CREDITS)
         self.replays_counted = 0
+        self.building = []
+        self.building_slots = 0
+        self.first_flit = True
         self.link_mode = False
         self.last_step = None
         self.now = 0
@@ -214,22 +223,20 @@ class Device:
             raise ValueError(f"reset kind is 'link', 'core' or 'sdram', not {kind!r}")
 
     def _dropped_messages(self):
-        unsent = len(self.responses) + len(self.req_queue) + len(self.rwd_queue)
+        taken = sum(1 for _, response in self.building if response is not None)
+        unsent = taken + len(self.responses) + len(self.req_queue) + len(self.rwd_queue)
         return unsent + sum(len(bank.parked) + len(bank.replays) for bank in self.banks)
 
     def _link_reset(self):
         self._count("DROPPED_ON_RESET", self._dropped_messages())
         self._trace("link_reset")
+        outstanding = sorted((snoop.line for snoop in self.snoops),
+                             key=lambda line: (bank_of(line), entry_index_of(line)))
         self._restart_link()
 
-        # Snoops are sent again for every pending entry
-        for bank_number, bank in enumerate(self.banks):
-            for index in sorted(bank.codewords):
-                entry = self._read_entry(bank_number, index)
-                if entry["pending"]:
-                    victim = line_of(entry["tag"], bank_number, index)
-                    self.snoops.append(Snoop(victim, None, None, self._next_serial()))
-                self._write_entry(bank_number, index, entry)
+        # Every outstanding snoop is sent again from the in-flight tables, and no directory entry is read
+        for victim in outstanding:
+            self.snoops.append(Snoop(victim, None, None, self._next_serial()))
 
     def _core_reset(self):
         self._count("DROPPED_ON_RESET", self._dropped_messages())
@@ -580,9 +587,12 @@ class Device:
             response = Message("MemData", tag=message.tag, line=line, meta=meta, poison=int(poison), data=data)
             self._allocate(request, response, now, FLOOR_DRS, entry, access=line < LINES)
         else:
-            # MemInv with meta I leaves an entry that holds another cached line alone
-            if meta != I or entry["tag"] == tag_of(line) or entry["state"] == I:
+            # MemInv with meta I never touches an entry that holds another line, even one in state I whose snoop
+            # is still outstanding
+            if meta != I:
                 entry["tag"], entry["state"] = tag_of(line), meta
+            elif entry["tag"] == tag_of(line):
+                entry["state"] = I
             response = Message(INVALIDATE_RESPONSE[meta], tag=message.tag, line=line, meta=meta)
             self._allocate(request, response, now, FLOOR_NDR, entry, access=False)
 
@@ -646,22 +656,27 @@ class Device:
             inflight.pop(request.serial, None)
 
     def _snoop_response(self, message, now):
+        # Every BIRsp reads and writes back its line's entry, matched or not
+        line = message.line
+        bank_number, index = bank_of(line), entry_index_of(line)
+        entry = self._read_entry(bank_number, index)
         snoop = next((snoop for snoop in self.snoops
                       if snoop.tag == message.tag and snoop.line == message.line), None)
         if snoop is None:
             self._count("UNEXPECTED_BIRSP")
+            self._write_entry(bank_number, index, entry)
             return
         self.snoops.remove(snoop)
         self._trace("birsp_matched", message)
 
-        line = message.line
-        bank_number, index = bank_of(line), entry_index_of(line)
-        entry = self._read_entry(bank_number, index)
         # The directory only sends BISnpInv, so BIRspS is a wrong answer, counted and taken as BIRspI
         if message.name == "BIRspS":
             self._count("UNEXPECTED_BIRSP")
-        entry["state"] = I
-        entry["pending"] = 0
+
+        # An entry that lost its pending flag to an uncorrectable read may hold another line by now
+        if entry["tag"] == tag_of(line):
+            entry["state"] = I
+            entry["pending"] = 0
         self._write_entry(bank_number, index, entry)
 
         # Parked requests for the entry are replayed in parking order
@@ -695,6 +710,24 @@ class Device:
             self.port.credits[CREDIT_CLASS[message_class]].consume()
 
     def step(self, tx_flit: int) -> list:
+        """The messages of TX flit tx_flit, a protocol flit open to the packer."""
+        self._build(tx_flit)
+        sent = []
+        for message, response in self.building:
+            if response is not None and tx_flit > response.deadline:
+                self._count("LATE_RESPONSES")
+                self._trace("late", message)
+            sent.append(message)
+        self.building = []
+        self.building_slots = 0
+        return sent
+
+    def hold(self, tx_flit: int):
+        """TX flit tx_flit carries a replay or waits for acknowledgements. What the packer takes for it stays in the
+        packer and leads the next open flit, so its responses leave late."""
+        self._build(tx_flit)
+
+    def _build(self, tx_flit):
         if self.last_step is not None and tx_flit <= self.last_step:
             raise ValueError(f"TX flit {tx_flit} does not follow {self.last_step}")
         self.last_step = tx_flit
@@ -707,47 +740,85 @@ class Device:
                 del bank.inflight[serial]
         self._drain_queues(tx_flit)
 
-        sent = []
-        slots = 0
-
-        # Due responses, earliest deadline first, then by scheduler
+        # One take a core cycle. A scheduler shows its due responses by deadline, one at most every other cycle,
+        # and its snoop only while it shows no response.
         due = sorted((response for response in self.responses
                       if response.deadline <= tx_flit and response.ready <= tx_flit),
-                     key=lambda response: (response.deadline, response.scheduler, response.serial))
-        placed = True
-        while placed:
-            placed = False
+                     key=lambda response: (response.deadline, response.serial))
+        cycles = PACKER_CYCLES[tx_flit % 3]
+        if self.first_flit and self.link_mode:
+            cycles = FIRST_FLIT_CYCLES
+        self.first_flit = False
+        gone = set()
+        response_taken = {}
+        snoop_taken = {}
+        busy_until = -1
+        for cycle in range(cycles):
+            if cycle <= busy_until:
+                continue
+            left = cycles - cycle
+            shown = {}
             for response in due:
-                message_class = CLASS_OF[response.message.name]
-                size = message_slots([response.message])
-                if slots + size > SLOTS_PER_FLIT or self._fence_holds(response.fence, response.entry) \
-                        or not self._has_credit(message_class):
-                    continue
-                self._take_credit(message_class)
+                if response.scheduler not in shown and response not in gone \
+                        and not self._fence_holds(response.fence, response.entry):
+                    shown[response.scheduler] = response
+            shown = {number: response for number, response in shown.items()
+                     if response_taken.get(number) != cycle - 1}
+            fitting = [(response.deadline, number, response) for number, response in shown.items()
+                       if self._fits(response.message.name, left)]
+            if fitting:
+                _, number, response = min(fitting, key=lambda choice: choice[:2])
+                self._take_credit(CLASS_OF[response.message.name])
                 self._depart(response, tx_flit)
-                sent.append(response.message)
-                slots += size
-                placed = True
-            due = [response for response in due if response in self.responses]
+                self._place(response.message, response)
+                gone.add(response)
+                response_taken[number] = cycle
+                if message_slots([response.message]) > 1:
+                    busy_until = cycle + DATA_TAKE_CYCLES - 1
+                continue
 
+            self._free_snoops(tx_flit)
+            offers = {}
+            for snoop in sorted(self._free_snoop_list(), key=lambda snoop: (snoop.free_at, snoop.serial)):
+                number = scheduler_of(snoop.line)
+                if number not in offers and number not in shown \
+                        and cycle - snoop_taken.get(number, -SNOOP_TAKE_GAP) >= SNOOP_TAKE_GAP:
+                    offers[number] = snoop
+            fitting = [(snoop.free_at, number, snoop) for number, snoop in offers.items()
+                       if self._fits("BISnpInv", left)]
+            if fitting:
+                _, number, snoop = min(fitting, key=lambda choice: choice[:2])
+                self._take_credit("BISnp")
+                snoop.tag = self.next_snoop_tag
+                self.next_snoop_tag = (self.next_snoop_tag + 1) % SNOOP_TAGS
+                message = Message("BISnpInv", tag=snoop.tag, line=snoop.line)
+                self._trace("sent", message)
+                self._place(message, None)
+                snoop_taken[number] = cycle
+        self._free_snoops(tx_flit)
+
+    def _fits(self, name, cycles_left):
+        # A message with data also needs its three cycles before the flit closes
+        size = 5 if name == "MemData" else 1
+        if self.building_slots + size > SLOTS_PER_FLIT:
+            return False
+        if size > 1 and cycles_left < DATA_TAKE_CYCLES:
+            return False
+        return self._has_credit(CLASS_OF[name])
+
+    def _place(self, message, response):
+        self.building.append((message, response))
+        self.building_slots += message_slots([message])
+
+    def _free_snoops(self, tx_flit):
         # Snoops in the order they became free
         for snoop in self.snoops:
             if snoop.tag is None and snoop.free_at is None \
                     and (snoop.ready is None or snoop.ready <= tx_flit) and not self._snoop_fenced(snoop):
                 snoop.free_at = tx_flit
-        free = sorted((snoop for snoop in self.snoops if snoop.tag is None and snoop.free_at is not None),
-                      key=lambda snoop: (snoop.free_at, snoop.serial))
-        for snoop in free:
-            if slots + 1 > SLOTS_PER_FLIT or not self._has_credit("BISnp"):
-                break
-            self._take_credit("BISnp")
-            snoop.tag = self.next_snoop_tag
-            self.next_snoop_tag = (self.next_snoop_tag + 1) % SNOOP_TAGS
-            message = Message("BISnpInv", tag=snoop.tag, line=snoop.line)
-            self._trace("sent", message)
-            sent.append(message)
-            slots += 1
-        return sent
+
+    def _free_snoop_list(self):
+        return [snoop for snoop in self.snoops if snoop.tag is None and snoop.free_at is not None]
 
     def _depart(self, response, tx_flit):
         self.responses.remove(response)
@@ -757,14 +828,15 @@ class Device:
         self.outstanding_tags[tag] -= 1
         if not self.outstanding_tags[tag]:
             del self.outstanding_tags[tag]
-        if tx_flit > response.deadline:
-            self._count("LATE_RESPONSES")
-            self._trace("late", response.message)
         self._trace("sent", response.message)
 
     def transmit_flit(self, tx_flit: int) -> bytes:
-        """The raw TX flit: replays first, then this flit's messages (late if a replay delays them)."""
-        raw = self.port.transmit(self.step(tx_flit))
+        """The raw TX flit: a replay or an idle flit while the replay window is full, or this flit's messages."""
+        if self.port.sender.opens():
+            raw = self.port.transmit(self.step(tx_flit))
+        else:
+            self.hold(tx_flit)
+            raw = self.port.transmit()
         self._count_replays_sent()
         return raw
 
@@ -778,7 +850,7 @@ class Device:
     # Inspection
 
     def idle(self) -> bool:
-        return not (self.responses or self.req_queue or self.rwd_queue
+        return not (self.responses or self.req_queue or self.rwd_queue or self.building
                     or any(snoop.tag is None for snoop in self.snoops))
 
     def outstanding_snoops(self) -> list:

@@ -38,6 +38,16 @@ class LinkSender:
     def can_send(self) -> bool:
         return len(self.unacked) < self.window
 
+    def opens(self) -> bool:
+        """Whether the next send() can carry new messages: no replay under way or falling due, nothing queued
+        ahead, and room in the window."""
+        if self.replay_queue or self.backlog:
+            return False
+        if self.unacked and self.timeout_flits is not None \
+                and self.flits_without_progress + 1 >= self.timeout_flits:
+            return False
+        return self.can_send()
+
     def _header(self, ack, replay_req, credits):
         return {
             "ack": self.ack if ack is None else ack,

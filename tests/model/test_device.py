@@ -1,15 +1,18 @@
 import random
+from collections import Counter
 
 import pytest
 
 from model_harness import LATENCY_DRS, LATENCY_NDR, Link, message
-from model_reference import A, I, S, columns_to_words, check_bits, H72
+from model_reference import A, I, S, columns_to_words, check_bits, flit_bytes, header_slot, H72
 
 LATE_RESPONSES = 0x1030
 TAG_REUSE = 0x1034
 ORDER_STATUS = 0x1010
 SDRAM_CORRECTED = 0x1040
 SDRAM_UNCORRECTABLE = 0x1044
+DIRECTORY_CORRECTED = 0x1048
+DIRECTORY_UNCORRECTABLE = 0x104C
 OUT_OF_RANGE = 0x1050
 DROPPED_ON_RESET = 0x1054
 POISONED_ON_RESET = 0x1058
@@ -19,6 +22,8 @@ EARLY_SNOOP = 0x103C
 
 NDR_FLOOR = 4
 DRS_FLOOR = 8
+# Core cycles the packer has for TX flit k, by k mod 3
+BUILD_CYCLES = {0: 11, 1: 11, 2: 10}
 COMPLETION = {I: "Cmp", S: "Cmp-S", A: "Cmp-E"}
 
 
@@ -109,10 +114,11 @@ def test_latency_is_the_same_for_every_slot_and_flit(start):
     link.write_register(LATENCY_DRS, 123)
     arrivals = {}
     tag = 0
+    # Ten requests a flit, three of them reads, so that each TX flit stays within the packer's budget
     for flit in range(6):
-        reads = {(flit * 5) % 15, (flit * 5 + 7) % 15, 14 - flit}
+        reads = {(flit * 3) % 10, (flit * 3 + 5) % 10, 9 - flit}
         batch = []
-        for position in range(15):
+        for position in range(10):
             tag += 1
             line = 0x1000 + tag
             batch.append(message("MemRd" if position in reads else "MemInv", tag, line, S))
@@ -168,7 +174,8 @@ def test_random_traffic_meets_every_deadline():
         for line in [line for line, until in busy.items() if until < now]:
             del busy[line]
         batch = []
-        for name, limit in (("MemRd", 2), ("MemInv", 2), ("MemWr", 1), ("MemWrPtl", 1)):
+        # At most two MemData and two other responses fall in one TX flit, which the packer takes in ten cycles
+        for name, limit in (("MemRd", 2), ("MemInv", 1), ("MemWr", 1), ("MemWrPtl", 1)):
             for _ in range(rng.randrange(limit + 1)):
                 free = [line for line in lines if line not in busy]
                 if not free or (name.startswith("MemWr") and any(m.name.startswith("MemWr") for m in batch)):
@@ -239,6 +246,90 @@ def test_due_responses_go_ahead_of_a_snoop():
     assert sorted(item.flit for item in link.find("MemData")) == [60, 60, 60]
     assert snoop.flit == 61
     assert link.read_register(LATE_RESPONSES) == 0
+
+
+@pytest.mark.parametrize("start", [30, 31, 32])
+def test_packer_takes_one_message_a_core_cycle(start):
+    link = Link(start=start)
+    first = link.cycle([message("MemInv", tag, 0x100 + tag, I) for tag in range(15)])
+    link.idle(NDR_FLOOR + 2)
+    due = first + NDR_FLOOR
+    budget = BUILD_CYCLES[due % 3]
+    assert Counter(item.flit for item in link.sent) == {due: budget, due + 1: 15 - budget}
+    assert link.read_register(LATE_RESPONSES) == 15 - budget
+
+
+@pytest.mark.parametrize("start", [30, 31, 32])
+def test_one_scheduler_gives_one_response_every_other_cycle(start):
+    link = Link(start=start)
+    first = link.cycle([message("MemInv", tag, 0x200 + 8 * tag + tag % 2, I) for tag in range(8)])
+    link.idle(NDR_FLOOR + 2)
+    due = first + NDR_FLOOR
+    taken = (BUILD_CYCLES[due % 3] + 1) // 2
+    assert Counter(item.flit for item in link.sent) == {due: taken, due + 1: 8 - taken}
+
+
+@pytest.mark.parametrize("start", [30, 31, 32])
+def test_memdata_starts_three_cycles_before_the_flit_closes(start):
+    # Eight completions of schedulers 0 and 1 fill the first eight cycles, and the MemData of scheduler 3 with
+    # the same deadline follows only if three cycles are left
+    link = Link(start=start)
+    read = link.cycle([message("MemRd", 1, 0x306, A)])
+    link.idle(DRS_FLOOR - NDR_FLOOR - 1)
+    link.cycle([message("MemInv", 10 + index, 0x400 + 8 * index + index % 4, I) for index in range(8)])
+    link.idle(NDR_FLOOR + 2)
+    due = read + DRS_FLOOR
+    assert Counter(item.flit for item in link.find("Cmp")) == {due: 8}
+    data = link.one("MemData", 1)
+    assert data.flit == (due if BUILD_CYCLES[due % 3] == 11 else due + 1)
+
+
+def _host_flit(seq=None, msgs=(), replay_req=0):
+    slots = b"".join(header_slot(code, meta, 0, tag, line) for code, meta, tag, line in msgs)
+    slots += bytes(240 - len(slots))
+    return flit_bytes(1 if msgs else 0, seq=seq or 0, ack=255, replay_req=replay_req, credits=(64, 64, 64),
+                      slots=slots)
+
+
+def test_responses_held_by_a_replay_lead_the_next_flit_late():
+    from cxmodel.device import Device
+    from cxmodel.messages import decode_slots
+    device = Device()
+    device.receive_flit(0, _host_flit())
+    device.receive_flit(1, _host_flit(0, [(0x09, I, 1, 0x10)]))
+    device.receive_flit(2, _host_flit(1, [(0x09, I, 2, 0x11)]))
+    device.receive_flit(3, _host_flit(2, [(0x09, I, 3, 0x12)]))
+    for number in range(1, 6):
+        raw = device.transmit_flit(number)
+    assert [m.tag for m in decode_slots(raw[8:248], "d2h")] == [1]
+
+    # The host asks for a replay, so TX flit 6 repeats flit 5 and the Cmp due in it waits in the packer
+    device.receive_flit(6, _host_flit(replay_req=1))
+    replay = device.transmit_flit(6)
+    assert replay[1] == 0 and [m.tag for m in decode_slots(replay[8:248], "d2h")] == [1]
+    assert device.read_register(LATE_RESPONSES) == 0
+    following = device.transmit_flit(7)
+    assert device.read_register(LATE_RESPONSES) == 1
+    assert following[1] == 1 and [m.tag for m in decode_slots(following[8:248], "d2h")] == [2, 3]
+
+
+def test_first_flit_after_the_link_comes_up_takes_two_messages():
+    from cxmodel.device import Device
+    from cxmodel.messages import decode_slots
+    device = Device()
+    device.receive_flit(0, _host_flit())
+    device.receive_flit(1, _host_flit(0, [(0x08, A, tag, 2 * tag) for tag in range(3)]))
+    device.receive_flit(2, _host_flit(1, [(0x08, A, 10 + tag, 0x8000 + 2 * tag) for tag in range(3)]))
+    for number in range(1, 4 + DRS_FLOOR):
+        device.transmit_flit(number)
+    assert len(device.outstanding_snoops()) == 3
+
+    device.reset("link")
+    device.receive_flit(20, _host_flit())
+    first = decode_slots(device.transmit_flit(20)[8:248], "d2h")
+    device.receive_flit(21, _host_flit())
+    second = decode_slots(device.transmit_flit(21)[8:248], "d2h")
+    assert [m.line for m in first] == [0x0, 0x2] and [m.line for m in second] == [0x4]
 
 
 # Ordering of one line
@@ -731,6 +822,86 @@ def test_poison_pattern_after_a_partial_write():
     write_and_wait(link, 0x40, data)
     read = read_data(link, 0x40)
     assert read.poison == 0 and read.data == data
+
+
+# Directory errors
+def test_directory_error_is_counted_once_by_the_message_that_reads_it():
+    link = Link()
+    hold(link, 0x0, 1, A)
+    link.device.flip_directory_bit(0x0, 20)
+    assert link.read_register(DIRECTORY_CORRECTED) == 0
+    link.cycle([message("MemRd", 2, 0x0, A)])
+    link.cycle([message("MemInv", 3, 0x0, A)])
+    link.idle(DRS_FLOOR + 1)
+    assert link.read_register(DIRECTORY_CORRECTED) == 1
+    assert link.device.directory_entry(0x0)["status"] == "ok"
+
+
+def test_unmatched_birsp_reads_and_corrects_its_entry():
+    link = Link()
+    hold(link, 0x8, 1, S)
+    link.device.flip_directory_bit(0x8, 3)
+    link.cycle([message("BIRspI", 0x55, 0x8)])
+    assert link.read_register(UNEXPECTED_BIRSP) == 1
+    assert link.read_register(DIRECTORY_CORRECTED) == 1
+    entry = link.device.directory_entry(0x8)
+    assert entry["status"] == "ok" and entry["holds"] and entry["state"] == S
+
+
+def test_link_reset_reads_no_directory_entry():
+    link = Link()
+    hold(link, 0x0, 1, A)
+    link.cycle([message("MemRd", 2, 0x8000, A)])
+    link.snoop_for(0x0)
+    hold(link, 0x10, 3, S)
+    link.device.flip_directory_bit(0x0, 5)
+    link.device.flip_directory_bit(0x10, 0)
+    link.device.flip_directory_bit(0x10, 1)
+    link.device.reset("link")
+    marker = len(link.sent)
+    link.idle(3)
+    assert [item.message.line for item in link.sent[marker:] if item.message.name == "BISnpInv"] == [0x0]
+    assert link.read_register(DIRECTORY_CORRECTED) == 0
+    assert link.read_register(DIRECTORY_UNCORRECTABLE) == 0
+    assert link.device.directory_entry(0x0)["status"] == "corrected"
+    assert link.device.directory_entry(0x10)["status"] == "uncorrectable"
+
+
+def test_birsp_leaves_an_entry_that_another_line_took():
+    # The entry's pending flag is lost to an uncorrectable read while its snoop is re-sent after a link reset, so
+    # another line takes the entry before the BIRsp arrives
+    link = Link()
+    hold(link, 0x0, 1, A)
+    link.cycle([message("MemRd", 2, 0x8000, A)])
+    link.snoop_for(0x0)
+    link.device.reset("link")
+    link.sent.clear()
+    resent = link.snoop_for(0x0)
+    link.device.flip_directory_bit(0x0, 0)
+    link.device.flip_directory_bit(0x0, 1)
+    link.cycle([message("MemRd", 3, 0x10000, S)])
+    link.until(lambda m: m.name == "MemData" and m.tag == 3)
+    assert link.read_register(DIRECTORY_UNCORRECTABLE) == 1
+    answer(link, resent)
+    entry = link.device.directory_entry(0x10000)
+    assert entry["holds"] and entry["state"] == S and not entry["pending"]
+    assert link.read_register(UNEXPECTED_BIRSP) == 0
+
+
+def test_meminv_meta_i_leaves_a_pending_entry_of_another_line():
+    # A writeback with meta I leaves the snooped line in state I with its snoop outstanding
+    link = Link()
+    hold(link, 0x0, 1, A)
+    link.cycle([message("MemRd", 2, 0x8000, S)])
+    snoop = link.snoop_for(0x0)
+    write_and_wait(link, 0x0, bytes([0x3C]) * 64, tag=3, meta=I)
+    link.cycle([message("MemInv", 4, 0x10000, I)])
+    link.until(lambda m: m.name == "Cmp" and m.tag == 4)
+    entry = link.device.directory_entry(0x0)
+    assert entry["tag"] == 0 and entry["pending"]
+    answer(link, snoop)
+    link.until(lambda m: m.name == "MemData" and m.tag == 2)
+    assert link.device.directory_entry(0x8000)["holds"]
 
 
 def test_core_reset_restarts_credits():
