@@ -143,6 +143,23 @@ each scheduler's quarter of the read buffer (32 lines), and the buffer would be 
 
 120,000 UI is 128 × 937 + 64 UI, so every response left on its slot.
 
+## Run again on e6b10b0
+
+The five tests were run again on the RTL of e6b10b0 (the scheduler's line groups and drains for the fence, the
+queued trace and the link's core side held in reset with the link domains), `SEED=1`, five at a time, in a
+worktree of that commit with the uncommitted test changes of the day, under a load average of about 16:
+
+| Test | Result | Figures |
+|---|---|---|
+| `test_link_full_rate` | pass | 4,688 flits each way in 1 ms, every one a protocol flit; 2,269 late, all counted |
+| `test_required_load` | pass | 4.00 M/s, SDRAM data cycles 71.5 to 73.2 %, refresh gap at most 7.06 µs; lowest pair NDR 12, DRS 18 (DRS 17 gives 2 late) |
+| `test_required_load_interleaved` | pass | 4.00 M/s, 72.0 %; lowest pair NDR 5, DRS 12 (DRS 11 gives 9 late) |
+| `test_same_line_each_bank` | fail | 167 or 168 operations in 535 cycles in every bank, 0.312 a cycle |
+| `test_drs_latency_at_maximum` | pass | 240 MemData at 120,000 UI each, 0 off their slot |
+
+Every figure is within a few responses of the run on 713d4f0, so the fence's line groups cost nothing at the
+required load, and same-line traffic is still held to the scheduler's allocation rate.
+
 ## Not shown or not checked
 
 - The directory bank's one operation a cycle under same-line traffic is not shown at the top level, because the
