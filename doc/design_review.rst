@@ -149,7 +149,7 @@ Plan review
        until the conflict queue filled and the Req queue stopped.
      - high
      - A link reset cancels unanswered snoops at both ends. After training each bank sends BISnpInv again for every
-       pending entry and discards parked requests.
+       snoop that was outstanding and discards parked requests.
      - Murphi message model: ``no-resend`` fails its liveness check and ``keep-parked`` its message check.
        Model test ``test_link_reset``. Scenarios ``model_messages_reset_resend`` and ``model_messages_reset_parked``.
        Bank unit bench. Top-level test ``test_each_reset_mid_traffic`` passes.

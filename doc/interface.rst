@@ -215,8 +215,9 @@ Slot encoding
 
 Every message begins in a header slot. A message with data takes four more slots for its 64 bytes, in the slots
 directly after its header slot and in the same flit, data byte ``16k + b`` in byte ``b`` of the ``k``-th data
-slot. A flit therefore holds up to 15 messages without data or three with data, and mixes are allowed. Empty slots
-are zero. A header slot is one 128-bit field, byte 0 holding bits [7:0].
+slot. A flit therefore holds up to 15 messages without data or three with data, and mixes are allowed. The
+device packs fewer (see Flit packing). Empty slots are zero. A header slot is one 128-bit field, byte 0 holding
+bits [7:0].
 
 =========  ===========  ==================================================================
 Bits       Field        Meaning

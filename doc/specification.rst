@@ -372,7 +372,7 @@ in distributed RAM. The ten others (tag reuse, bad CRC, replay sent, replay requ
 reset, SDRAM uncorrectable, unparked snooped and snoop before its line's response) hold one event each in a
 register. We size the queues from one flit each way. An RX flit brings at most 15 messages, which the tracker
 passes one a cycle, and each can make one bank entry (parked or BIRsp matched) a few cycles later. A TX flit takes
-at most 15 messages, one a cycle, and each late one also makes a late entry. If received, sent and bank entries all
+at most 11 messages, one a cycle, and each late one also makes a late entry. If received, sent and bank entries all
 arrive at one a cycle for 15 cycles, the picker serves each source every third cycle and each queue grows by at
 most 10, or 11.25 with late entries as a fourth busy source. A queue of 16 therefore holds a whole flit each way
 with a bank and a late entry for every message. A bad CRC, a replay and the link, clock and reset events come at
