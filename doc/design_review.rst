@@ -203,9 +203,13 @@ the README's known issues.
        one held bit, so a torn capture can pair garbage words with the previous flit's good verdict. The old CRC on
        ``core_clk`` ran over the captured words and would have dropped such a flit.
      - high
-     - *Open.* The fix is to stop taking RX flits on ``core_clk`` before the clock switch (or to carry a parity of
-       each word across and check it on ``core_clk``).
-     - Not yet covered: the top-level clock-loss tests run the primitive models, whose capture is never torn.
+     - The link's logic on ``core_clk`` is now held in reset with the link domains, and the clocking sequence drops
+       the link first and switches ``core_clk`` three ``eth_clk`` cycles later, so no RX word is taken on the
+       switched clock. The asynchronous reset path from ``link_up`` to the link's core-side registers is not timed
+       by nextpnr; it must be shorter than those 24 ns.
+     - ``clock_switch_check`` in the top-level testbench: at every switch the link's core-side logic must have
+       been in reset an ``eth_clk`` cycle earlier. It fires in ``test_clock_loss_mid_traffic`` with the old
+       sequence. The primitive models still never tear a capture.
    * - R3
      - One scheduler holds every due response. The packer takes from one scheduler at most every other cycle, so
        only five or six of fifteen ready Cmp due in one slot go into that flit, and the rest leave late with room

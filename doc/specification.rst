@@ -457,10 +457,11 @@ Clock loss
 A detector on ``eth_clk`` counts oscillator cycles since the last edge of a slow copy of the RX forwarded clock.
 After 16 cycles (128 ns) with no edge it declares the clock lost, and the sequence below follows.
 
-1. The link PLL's output to the core is gated and the DCSC switches ``core_clk`` to the local PLL's 50 MHz. The
-   DCSC switches without a glitch because both of its inputs still run at that moment.
-2. The link domains are held in reset. The core quiesces: it stops taking messages, finishes the SDRAM writes it
-   accepted, drops held responses and counts them.
+1. The link domains are held in reset, and with them the link's logic on ``core_clk``, so the core stops taking
+   RX words from the crossing register while ``core_clk`` still runs on the coasting link PLL.
+2. Three ``eth_clk`` cycles (24 ns) later the DCSC switches ``core_clk`` to the local PLL's 50 MHz, without a
+   glitch because both of its inputs still run at that moment. The core quiesces: it stops taking messages,
+   finishes the SDRAM writes it accepted, drops held responses and counts them.
 3. ``CLOCK_STATUS`` bit 1 and bit 8 are set, ``CLOCK_LOSS_COUNT`` increments and a trace entry is written.
 4. When the RX clock returns and the link PLL reports lock for 1 ms, ``core_clk`` is switched back to the link
    PLL while both clocks run, the dividers are aligned again, and the link trains with a new phase measurement.

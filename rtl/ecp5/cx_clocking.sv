@@ -462,13 +462,14 @@ module cx_clocking #(
           if (!link_healthy) begin
             link_up <= 1'b0;
             clock_loss <= 1'b1;
-            select_link <= 1'b0;
             state <= TO_LOCAL;
           end
         end
 
-        // Switched already, wait out the DCSC, then close the link input and stop the edge clocks
+        // The link resets first, so the core no longer takes RX words when core_clk moves off the coasting link
+        // PLL. Then switch, wait out the DCSC, close the link input and stop the edge clocks.
         TO_LOCAL: begin
+          if (step == 5'd2) select_link <= 1'b0;
           if (step == 5'd16) link_clock_enable <= 1'b0;
           if (step == 5'd24) begin
             align_start <= 1'b0;

@@ -21,7 +21,7 @@ SDRAM_MODEL     := $(wildcard $(ROOT)/tb/sdram/sdram_model.sv)
 CROSSING_BINDS  ?=
 RESET_PORT_BINDS := $(CURDIR)/reset_port_assertions.sv
 TESTBENCH       := $(CURDIR)/crossing_hold_check.sv $(CURDIR)/tester_link.sv $(CURDIR)/rgmii_phy.sv \
-                   $(SDRAM_MODEL) $(CROSSING_BINDS) $(RESET_PORT_BINDS) $(CURDIR)/domain_faults.sv \
+                   $(SDRAM_MODEL) $(CROSSING_BINDS) $(RESET_PORT_BINDS) $(CURDIR)/domain_faults.sv $(CURDIR)/clock_switch_check.sv \
                    $(CURDIR)/cx_top_harness.sv
 
 TOP_SOURCES      := $(CELLS) $(ECP5_MODELS) $(X1_MODELS) $(CORE) $(FPGA_TOP) $(TESTBENCH)
