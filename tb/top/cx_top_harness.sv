@@ -327,6 +327,143 @@ module cx_top_harness;
     end
   end
 
+  // Device timing for the scoreboard: each scheduler's allocations, the cycle its read data land in the read
+  // buffer and its write acceptances, and the latency register writes. probe_count moves in every core cycle that
+  // has an event, and the scoreboard reads the vectors on each move.
+  //
+  // Per scheduler, 160 bits: [0] allocation, [1] read data filled, [3:2] write accepted on port 0 and 1, [4] flush
+  // or reset, [5] ready at allocation, [6] data poisoned, [7] write, [8] read, [17:9] allocated entry, [18]
+  // generation, [27:19] filled entry, [36:28] and [45:37] accepted entries, [55:46] TX slot, [65:56] arrival,
+  // [75:66] latency, [81:76] code, [83:82] meta, [99:84] tag, [130:100] line.
+  //
+  // Latency: [0] write, [1] DRS, [11:2] value held, [21:12] TX slot in the scheduler's cycle after the write,
+  // [31:22] last RX flit whose CRC passed before the write's cycle, [32] whether one has, [33] whether another
+  // flit's CRC passed in the write's cycle.
+  //
+  // Packer: [0] a slot closed while a response it could see was not taken, [10:1] that slot.
+  logic [31:0]        probe_count /*verilator public_flat_rw*/;
+  logic [3:0][159:0]  probe_schedulers /*verilator public_flat_rw*/;
+  logic [63:0]        probe_latency /*verilator public_flat_rw*/;
+  logic [15:0]        probe_packer /*verilator public_flat_rw*/;
+  logic [15:0]        probe_packer_now;
+
+  logic [3:0][8:0]    probe_filling_entry;
+  logic [3:0]         probe_filling_poison;
+  logic [3:0]         probe_flushed = '0;
+  logic [3:0]         probe_running;
+  logic [3:0][159:0]  probe_now;
+  logic [63:0]        probe_latency_now;
+  logic               probe_write_before = 1'b0;
+  logic               probe_write_seen = 1'b0;
+  logic               probe_write_drs;
+  logic [9:0]         probe_write_value;
+  logic [9:0]         probe_crc_last = '0;
+  logic               probe_crc_seen = 1'b0;
+  logic [9:0]         probe_write_crc_last;
+  logic               probe_write_crc_seen;
+  logic               probe_write_crc_tie;
+
+  initial probe_count = '0;
+
+  for (genvar index = 0; index < 4; index++) begin : scheduler_probe
+    logic [159:0] word;
+
+    assign probe_now[index] = word;
+
+    // Nothing counts in a cycle whose state the scheduler's reset or flush discards
+    assign probe_running[index] = dut.core.schedulers[index].scheduler.reset_n &&
+                                  !dut.core.schedulers[index].scheduler.flush;
+
+    always_comb begin
+      word          = '0;
+      word[0]       = dut.core.schedulers[index].scheduler.alloc_fire && probe_running[index];
+      word[1]       = dut.core.schedulers[index].scheduler.filling &&
+                      dut.core.schedulers[index].scheduler.filling_count == 2'd2 && probe_running[index];
+      word[2]       = dut.core.schedulers[index].scheduler.fill_valid[0] &&
+                      dut.core.schedulers[index].scheduler.await_count[0] != '0 && probe_running[index];
+      word[3]       = dut.core.schedulers[index].scheduler.fill_valid[1] &&
+                      dut.core.schedulers[index].scheduler.await_count[1] != '0 && probe_running[index];
+      word[4]       = !probe_running[index] && !probe_flushed[index];
+      word[5]       = dut.core.schedulers[index].scheduler.a_ready_now;
+      word[6]       = probe_filling_poison[index];
+      word[7]       = dut.core.schedulers[index].scheduler.a_write;
+      word[8]       = dut.core.schedulers[index].scheduler.a_line;
+      word[17:9]    = dut.core.schedulers[index].scheduler.present_entry;
+      word[18]      = dut.core.schedulers[index].scheduler.present_generation;
+      word[27:19]   = probe_filling_entry[index];
+      word[36:28]   = dut.core.schedulers[index].scheduler.fill_entry[0];
+      word[45:37]   = dut.core.schedulers[index].scheduler.fill_entry[1];
+      word[55:46]   = dut.core.schedulers[index].scheduler.tx_slot;
+      word[65:56]   = dut.core.schedulers[index].scheduler.a_message.arrival;
+      word[75:66]   = dut.core.schedulers[index].scheduler.a_latency;
+      word[81:76]   = dut.core.schedulers[index].scheduler.a_message.code;
+      word[83:82]   = dut.core.schedulers[index].scheduler.a_message.meta;
+      word[99:84]   = dut.core.schedulers[index].scheduler.a_message.tag;
+      word[130:100] = dut.core.schedulers[index].scheduler.a_message.line;
+    end
+
+    // The read buffer takes a line's quarters in the cycle of the acceptance and the next three
+    always @(posedge dut.core.core_clk) begin
+      if (dut.core.schedulers[index].scheduler.buffer_write_accept) begin
+        probe_filling_entry[index]  <= dut.core.schedulers[index].scheduler.order_head[8:0];
+        probe_filling_poison[index] <= dut.core.schedulers[index].scheduler.read_poison;
+      end
+      probe_flushed[index] <= !probe_running[index];
+    end
+  end
+
+  // The scheduler takes a new latency a cycle after the register, so the write is reported with the slot of
+  // that cycle
+  always_comb begin
+    probe_latency_now        = '0;
+    probe_latency_now[0]     = probe_write_seen;
+    probe_latency_now[1]     = probe_write_drs;
+    probe_latency_now[11:2]  = probe_write_drs ? dut.core.latency_drs : dut.core.latency_ndr;
+    probe_latency_now[21:12] = dut.core.schedulers[0].scheduler.tx_slot;
+    probe_latency_now[31:22] = probe_write_crc_last;
+    probe_latency_now[32]    = probe_write_crc_seen;
+    probe_latency_now[33]    = probe_write_crc_tie;
+  end
+
+  always_comb begin
+    probe_packer_now       = '0;
+    probe_packer_now[0]    = dut.core.packer.closing &&
+                             (dut.core.packer.show_response &
+                              ~(dut.core.packer.take ? dut.core.packer.chosen : 4'd0)) != 4'd0;
+    probe_packer_now[10:1] = dut.core.packer.slot_flit[9:0];
+  end
+
+  always @(posedge dut.core.core_clk) begin
+    automatic logic write_now = dut.core.registers.write &&
+                                (dut.core.registers.register_address == 16'h1004 ||
+                                 dut.core.registers.register_address == 16'h1008);
+    automatic logic crc_now = dut.core.link.rx_core.flit_end && dut.core.link.rx_core.crc_good &&
+                              dut.core.link.rx_core.present;
+
+    probe_write_seen <= write_now && !probe_write_before;
+    probe_write_before <= write_now;
+    if (write_now && !probe_write_before) begin
+      probe_write_drs      <= dut.core.registers.register_address == 16'h1008;
+      probe_write_crc_last <= probe_crc_last;
+      probe_write_crc_seen <= probe_crc_seen;
+      probe_write_crc_tie  <= crc_now;
+    end
+    if (crc_now) begin
+      probe_crc_last <= dut.core.link.rx_core.flit_number[9:0];
+      probe_crc_seen <= 1'b1;
+    end
+    if (!dut.core.core_logic_reset_n)
+      probe_crc_seen <= 1'b0;
+
+    if (probe_latency_now[0] || probe_packer_now[0] || probe_now[0][4:0] != '0 || probe_now[1][4:0] != '0 || probe_now[2][4:0] != '0 ||
+        probe_now[3][4:0] != '0) begin
+      probe_schedulers <= probe_now;
+      probe_latency    <= probe_latency_now;
+      probe_packer     <= probe_packer_now;
+      probe_count      <= probe_count + 32'd1;
+    end
+  end
+
   // Phase-locked crossing checks, bound into the RTL by the files in CROSSING_BINDS
   logic [31:0] crossing_violations /*verilator public_flat_rw*/;
   initial crossing_violations = '0;

@@ -165,6 +165,9 @@ class Environment:
         self.log.info("scored %s; %d late, %d poisoned by an SDRAM reset, %d reads ordered freely, notes %s, "
                       "%d activations", dict(board.matched), board.late, board.poisoned_on_reset,
                       board.order_free_reads, dict(self.checker.notes), self.link.activations)
+        if board.ready_lateness:
+            self.log.info("responses ready too late for their slot, by flits from their data to their departure: "
+                          "%s", dict(sorted(board.ready_lateness.items())))
         problems = list(self.checker.errors) + self.extra_checks()
         if self.phy.underruns:
             problems.append(f"the tester could not supply {self.phy.underruns} TX flits in time")
@@ -179,7 +182,7 @@ class TopEnvironment(Environment):
     def __init__(self, dut, log, **settings):
         super().__init__(dut.tester, log, **settings)
         self.dut = dut
-        self.scoreboard.data_late_allowed = True
+        self.scoreboard.device_timing = True
         self.late_counted = None
         self.dropped_counted = None
         self.late_scored = 0
@@ -201,6 +204,31 @@ class TopEnvironment(Environment):
     async def start(self):
         await super().start()
         cocotb.start_soon(self._watch_sdram())
+        cocotb.start_soon(self._watch_schedulers())
+
+    async def _watch_schedulers(self):
+        try:
+            dut = self.dut
+            count, schedulers, latency, packer = (dut.probe_count, dut.probe_schedulers, dut.probe_latency,
+                                                  dut.probe_packer)
+        except AttributeError as error:
+            raise TestFailure("the harness has no scheduler probes, so late responses cannot be judged") from error
+        while True:
+            await count.value_change
+            self.scoreboard.device_events(read_int(schedulers), read_int(latency), read_int(packer))
+
+    async def set_latency(self, name, value):
+        """Write a latency register in mid-traffic. The model takes the new value from the RX flit at which the
+        device applied it, which the harness reports."""
+        new = min(max(value, FLOOR_NDR if name == "NDR" else FLOOR_DRS), 937)
+        self.scoreboard.expect_latency_write(name, new)
+        await self.write_register(LATENCY_NDR if name == "NDR" else LATENCY_DRS, value)
+        await self.flits(2)
+        if name in self.scoreboard.pending_latency and new != self.latency[name]:
+            self.checker.error(f"the device did not apply the write of {value} to LATENCY_{name}")
+        self.scoreboard.pending_latency.pop(name, None)
+        self.latency[name] = new
+        return new
 
     def link_status(self):
         return (f"tester link {self.link.state}, TX stage {self.phy.tx_stage}, RX state {self.phy.rx_state}, "

@@ -31,6 +31,11 @@ ALIGNMENT_CYCLES = 4096
 LOCK_FLITS = 8
 RETRAIN_BAD_FLITS = 8
 SNOOP_BOUND_FLITS = 4
+# A response whose data reach its scheduler before the packer begins the flit ahead of its slot must leave in its
+# slot. One whose data come later may leave late, and then by the second flit after they came.
+READY_LEAD_FLITS = 2
+LATE_LEAD_FLITS = 2
+CALENDAR_SLOTS = 1024
 HOST_CLASS_INDEX = {"Req": 0, "RwD": 1, "BIRsp": 2}
 DEVICE_CLASS_INDEX = {"NDR": 0, "DRS": 1, "BISnp": 2}
 NDR_META = {"Cmp": 0, "Cmp-S": S, "Cmp-E": A, "BIConflictAck": 0}
@@ -575,6 +580,28 @@ class LatencySample:
     latency_ui: float
 
 
+@dataclass(eq=False)
+class DeviceResponse:
+    """A scheduler entry as the device allocated it. Slots are the device's TX flit numbers modulo 1024."""
+    name: str
+    tag: int
+    line: int
+    arrival: int
+    latency: int
+    allocated: int
+    ready: int = None
+    scheduler: int = 0
+    flush: int = 0
+
+    def flit(self, slot, arrival):
+        """The scoreboard's flit number of a device slot, through the request's arrival in both numberings"""
+        return arrival + (slot - self.arrival) % CALENDAR_SLOTS
+
+
+def bits(word, low, width):
+    return word >> low & ((1 << width) - 1)
+
+
 class Scoreboard:
     """Scores every device flit against cxmodel.device at the message level.
 
@@ -605,9 +632,17 @@ class Scoreboard:
         self.late = 0
         self.orphans = {}
         self.orphan_seq = None
-        # The model has no SDRAM timing, so on the real device a response may leave late because its data were
-        # not ready; the device must then count it in LATE_RESPONSES, which the environment checks
-        self.data_late_allowed = False
+        self.orphan_offset = None
+        # The model has no SDRAM timing. On the top level the harness reports when each response became ready in
+        # its scheduler, and a response may leave late only if that was too late for its slot. The device must
+        # then count it in LATE_RESPONSES, which the environment checks.
+        self.device_timing = False
+        self.device_entries = {}
+        self.device_responses = {}
+        self.device_flushes = [0] * 4
+        self.pending_latency = {}
+        self.latency_held = {"NDR": latency_ndr, "DRS": latency_drs}
+        self.ready_lateness = Counter()
         self.poisoned_on_reset = 0
         self.order_free_reads = 0
         self.matched = Counter()
@@ -636,7 +671,13 @@ class Scoreboard:
         self.last_built = -1
         self.missed = set()
         self.congestion = {}
+        self.used_slots = {}
+        self.full = {}
         self.late_in_flit = False
+        self.device_offset = None
+        self.fed_through = None
+        self.time_full = set()
+        self.latency_changes = []
 
     def activate(self, link):
         self.link = link
@@ -656,12 +697,14 @@ class Scoreboard:
         self.settle_bad_crc()
         self.active = False
         self._feed(float("inf"))
-        self.orphans = {tag: flags["deadline"] for tag, flags in self.flags.items() if "deadline" in flags}
+        self.orphans = {tag: (flags["arrival"], flags["deadline"]) for tag, flags in self.flags.items()
+                        if "deadline" in flags}
         self.dropped_tags = {tag: flags["arrival"] < self.last_built - DROPPED_RECENT_FLITS
                              for tag, flags in self.flags.items() if "arrival" in flags}
         self.dropped_most += len(self.dropped_tags)
         self.dropped_least += sum(self.dropped_tags.values())
         self.orphan_seq = self.device_next_seq
+        self.orphan_offset = self.device_offset
         for line in self.agent_pending_write_lines():
             self.uncertain_lines.add(line)
         self.model.reset(kind)
@@ -680,10 +723,31 @@ class Scoreboard:
             if CLASS_OF[message.name] != "BISnp" and message.tag in self.dropped_tags:
                 self.dropped_most -= 1
                 self.dropped_least -= self.dropped_tags.pop(message.tag)
-            deadline = self.orphans.get(message.tag)
-            if CLASS_OF[message.name] != "BISnp" and deadline is not None and number > deadline:
+            if CLASS_OF[message.name] == "BISnp" or message.tag not in self.orphans:
+                continue
+            arrival, deadline = self.orphans[message.tag]
+            if number > deadline:
                 self.late += 1
+            if self.device_timing:
+                self._check_orphan(number, message, arrival, deadline)
         self.checker.note("device flits after our link went down")
+
+    def _check_orphan(self, number, message, arrival, deadline):
+        """The model restarted with our link, so a response after it is held to its own deadline and to its
+        scheduler's events alone"""
+        if number < deadline:
+            self.checker.error(f"RX flit {number} after our link went down: {message} left before its slot "
+                               f"{deadline}")
+        response = self._device_response(message, arrival, take=True, offset=self.orphan_offset)
+        if response is None:
+            self.checker.error(f"RX flit {number} after our link went down: {message} left without an allocation "
+                               f"in its scheduler")
+        elif response.ready is None or number < response.flit(response.ready, arrival):
+            self.checker.error(f"RX flit {number} after our link went down: {message} left before its scheduler "
+                               f"had it ready")
+        elif arrival + response.latency != deadline:
+            self.checker.error(f"RX flit {number} after our link went down: {message} took latency "
+                               f"{response.latency}, its slot was {deadline}")
 
     def agent_pending_write_lines(self):
         return {pending.message.line for pending in self.agent.host.pending.values()
@@ -724,6 +788,7 @@ class Scoreboard:
                 continue
             if number < self.next_model_flit - 1:
                 number = self.next_model_flit - 1
+            self.fed_through = number
             self.model.receive(number, item)
 
     # Model stepping
@@ -751,13 +816,174 @@ class Scoreboard:
                                                          "late": self.busy}))
             self.next_model_flit += 1
 
-    def _data_late(self, expected):
-        return self.data_late_allowed and CLASS_OF[expected.message.name] != "BISnp"
-
     def _relaxed(self, expected):
         flags = expected.flags
-        return (expected.late_in_model or flags.get("late") or flags.get("resent") or bool(self.missed)
-                or self._data_late(expected))
+        return expected.late_in_model or flags.get("late") or flags.get("resent") or bool(self.missed)
+
+    # Device timing
+
+    def device_events(self, schedulers, latency, packer=0):
+        """One core cycle of the harness probes: allocations, read data filled and writes accepted in each
+        scheduler, a write of a latency register, and a slot that the packer closed with a response waiting."""
+        for number in range(4):
+            word = bits(schedulers, 160 * number, 160)
+            if bits(word, 4, 1):
+                self._device_flush(number)
+            slot = bits(word, 46, 10)
+            if bits(word, 0, 1):
+                self._device_allocated(number, word, slot)
+            if bits(word, 1, 1):
+                self._device_filled(number, bits(word, 19, 9), slot)
+            for port in range(2):
+                if bits(word, 2 + port, 1):
+                    self._device_filled(number, bits(word, 28 + 9 * port, 9), slot)
+        if bits(latency, 0, 1):
+            self._device_latency_write(latency)
+        if bits(packer, 0, 1) and self.device_offset is not None:
+            # The packer's time ran out before its slots did, so the flit could not take what it left
+            self.time_full.add(self._our_flit(bits(packer, 1, 10), self.next_model_flit))
+            self.checker.note("flits the packer closed with a response waiting")
+
+    def _our_flit(self, slot, near):
+        """Our flit number of a device slot, the one nearest to a flit of ours"""
+        number = near + (slot + self.device_offset - near) % CALENDAR_SLOTS
+        return number - CALENDAR_SLOTS if number - near > CALENDAR_SLOTS // 2 else number
+
+    def _device_flush(self, number):
+        # Responses taken just before a flush can still reach us, so the entries of the flush before are kept
+        self.device_flushes[number] += 1
+        for key, queue in list(self.device_responses.items()):
+            kept = deque(response for response in queue
+                         if response.scheduler != number or response.flush >= self.device_flushes[number] - 1)
+            if kept:
+                self.device_responses[key] = kept
+            else:
+                del self.device_responses[key]
+        for key in [key for key in self.device_entries if key[0] == number]:
+            del self.device_entries[key]
+
+    def _device_allocated(self, number, word, slot):
+        name = NAME_OF.get(bits(word, 76, 6), "?")
+        tag, line = bits(word, 84, 16), bits(word, 100, 31)
+        arrival, latency = bits(word, 56, 10), bits(word, 66, 10)
+        waits = bits(word, 7, 1) or bits(word, 8, 1)
+        response = DeviceResponse(name, tag, line, arrival, latency, slot, None if waits else slot, number,
+                                  self.device_flushes[number])
+        self.device_entries[(number, bits(word, 9, 9))] = response
+        self.device_responses.setdefault((name, tag, line), deque()).append(response)
+
+        # A request in an RX flit whose CRC passed after a latency write must have the new latency
+        self.latency_changes = [change for change in self.latency_changes
+                                if (slot - change[2]) % CALENDAR_SLOTS < CALENDAR_SLOTS // 4]
+        for change, after, first, old in self.latency_changes:
+            if change == ("DRS" if name == "MemData" else "NDR") and latency == old \
+                    and (arrival - after) % CALENDAR_SLOTS < (first - after) % CALENDAR_SLOTS:
+                self.checker.error(f"{name} tag={tag} line=0x{line:x} in device RX flit {arrival}, whose CRC passed "
+                                   f"after the write of LATENCY_{change}, has the old latency {old}")
+
+        # The device numbers flits from its own training, so the two numberings differ by a constant
+        flags = self.flags.get(tag)
+        if self.active and flags is not None and "arrival" in flags:
+            offset = (flags["arrival"] - arrival) % CALENDAR_SLOTS
+            if self.device_offset is None:
+                self.device_offset = offset
+            elif offset != self.device_offset:
+                self.checker.note("allocations whose arrival differs from our flit by another offset")
+
+    def _device_filled(self, number, entry, slot):
+        response = self.device_entries.get((number, entry))
+        if response is None:
+            self.checker.error(f"scheduler {number} filled entry {entry}, which holds no response")
+        elif response.ready is None:
+            response.ready = slot
+
+    def _device_response(self, message, arrival, take=False, offset=None):
+        offset = self.device_offset if offset is None else offset
+        queue = self.device_responses.get((message.name, message.tag, message.line))
+        if not queue or offset is None:
+            return None
+        for response in queue:
+            if (arrival - response.arrival) % CALENDAR_SLOTS == offset:
+                if take:
+                    queue.remove(response)
+                return response
+        return None
+
+    def _device_view(self, expected):
+        if not self.device_timing or CLASS_OF[expected.message.name] == "BISnp":
+            return ""
+        arrival = self._arrival(expected)
+        response = self._device_response(expected.message, arrival)
+        if response is None:
+            return " (not allocated in its scheduler)"
+        ready = "not ready" if response.ready is None else f"ready in flit {response.flit(response.ready, arrival)}"
+        return (f" (scheduler {response.scheduler} allocated it in flit {response.flit(response.allocated, arrival)} "
+                f"for flit {arrival + response.latency}, {ready})")
+
+    def _arrival(self, expected):
+        return expected.flags.get("arrival", expected.arrival)
+
+    def _ready(self, message, arrival):
+        """Our flit number of the TX slot in which the device had the response ready to leave, or None while it
+        has not"""
+        response = self._device_response(message, arrival)
+        if response is None or response.ready is None:
+            return None
+        return response.flit(response.ready, arrival)
+
+    def _late_by_device(self, message, arrival, deadline):
+        """The response could not be ready for the flit of this deadline, by its scheduler's own events"""
+        if not self.device_timing or CLASS_OF[message.name] == "BISnp":
+            return False
+        ready = self._ready(message, arrival)
+        return ready is None or ready > deadline - READY_LEAD_FLITS
+
+    def _data_late(self, expected):
+        return expected.deadline is not None and self._late_by_device(expected.message, self._arrival(expected),
+                                                                      expected.deadline)
+
+    def expect_latency_write(self, name, value):
+        self.pending_latency[name] = value
+
+    def _device_latency_write(self, word):
+        name = "DRS" if bits(word, 1, 1) else "NDR"
+        value, slot = bits(word, 2, 10), bits(word, 12, 10)
+        pending = self.pending_latency.pop(name, None)
+        if pending is None:
+            # A register write sent again by the transport repeats the value
+            if value != self.latency_held[name]:
+                self.checker.error(f"LATENCY_{name} became {value} without a write from the tester")
+            return
+        if value != pending:
+            self.checker.error(f"LATENCY_{name} became {value}, the tester wrote {pending}")
+        held, self.latency_held[name] = self.latency_held[name], value
+
+        # The scheduler applies a new latency to arrivals from the RX flit before the slot it builds, and every
+        # RX flit whose CRC passes after the write must have it
+        first = (slot - 1) % CALENDAR_SLOTS
+        if bits(word, 32, 1) and value != held:
+            after = (bits(word, 22, 10) + 1 + bits(word, 33, 1)) % CALENDAR_SLOTS
+            if 0 < (first - after) % CALENDAR_SLOTS < CALENDAR_SLOTS // 2:
+                self.log.info("LATENCY_%s applies from device RX flit %d, and RX flit %d passed its CRC after the "
+                              "write", name, first, after)
+                self.latency_changes.append((name, after, first, held))
+
+        address = 0x1004 if name == "NDR" else 0x1008
+        if not self.active or self.device_offset is None:
+            self.checker.error(f"LATENCY_{name} was written with no allocation in this training to place the "
+                               f"write in our flit numbers")
+            self.model.write_register(address, value)
+            return
+        target = self._our_flit(first, self.last_built)
+        if self.fed_through is not None and self.fed_through >= target:
+            self.checker.error(f"LATENCY_{name} applies from RX flit {target}, which the model has already taken")
+        self.log.info("LATENCY_%s = %d applies from RX flit %d (device RX flit %d)", name, value, target, first)
+
+        # In order with our flits, ahead of the first one that takes it
+        items = list(self.arrivals)
+        index = next((index for index, (number, _) in enumerate(items) if number >= target), len(items))
+        items.insert(index, (target - 1, lambda: self.model.write_register(address, value)))
+        self.arrivals = deque(items)
 
     def _check_missing(self, number, congested):
         """A due message may wait only behind a flit that could not take it: a replay, a full flit, or one
@@ -765,12 +991,22 @@ class Scoreboard:
         self.congestion[number] = congested
         for old in [flit for flit in self.congestion if flit < number - 256]:
             del self.congestion[old]
+            self.used_slots.pop(old, None)
+            self.full.pop(old, None)
+            self.time_full.discard(old)
         for expected in list(self.expected):
             if expected.flit > number:
                 continue
             delayed = sum(1 for flit in range(expected.flit, number + 1) if self.congestion.get(flit))
             if self._relaxed(expected):
                 limit = expected.flit + self.max_late + delayed
+            elif self._data_late(expected):
+                # Late data: by the second flit after they came, and later only behind flits that were full in
+                # slots or in the packer's time, or while the device has not served them
+                ready = self._ready(expected.message, self._arrival(expected))
+                full = sum(1 for flit in range(expected.flit, number + 1) if self.full.get(flit))
+                limit = (expected.flit + self.max_late + delayed if ready is None
+                         else max(expected.flit, ready + LATE_LEAD_FLITS) + full)
             elif CLASS_OF[expected.message.name] == "BISnp":
                 limit = expected.flit + self.snoop_bound + delayed
             elif self._latencies(expected.flags, expected.message):
@@ -778,9 +1014,12 @@ class Scoreboard:
                 limit = expected.flit + max(window) - min(window)
             else:
                 limit = expected.flit - 1 if not congested else number
+                if congested and not self.full.get(number):
+                    self.checker.note("due responses passed over by a flit that carried late ones")
             if number > limit:
                 self.checker.error(f"TX flit {number}: {expected.message} was due in TX flit {expected.flit} "
-                                   f"and could have left by now")
+                                   f"and could have left by now{self._device_view(expected)}, flit used "
+                                   f"{self.used_slots.get(number)} slots")
                 self.expected.remove(expected)
 
     # Device flits
@@ -805,6 +1044,9 @@ class Scoreboard:
         congested = False
         if flit.type == PROTOCOL:
             congested = self._protocol_flit(number, raw, flit, position)
+        if number in self.time_full:
+            congested = True
+        self.full[number] = congested
         self._check_missing(number, congested or self.late_in_flit)
 
     def _protocol_flit(self, number, raw, flit, position):
@@ -835,6 +1077,7 @@ class Scoreboard:
         except MalformedSlot as error:
             self.checker.error(f"RX flit {number}: malformed slot {error.slot}: {error}")
             msgs = error.messages
+        self.used_slots[number] = used
         for message in msgs:
             self._score(number, position, message)
         return used > SLOT_COUNT - 1 - DATA_SLOTS
@@ -940,7 +1183,7 @@ class Scoreboard:
             waiting = self._held_with_other_latency(number, message)
             if waiting is None:
                 self.checker.error(f"RX flit {number}: {message} is not due; the model has no such response "
-                                   f"up to this flit")
+                                   f"up to this flit{self._held_view(message)}")
                 return
             candidates = [waiting]
         expected = min(candidates, key=lambda item: item.flit)
@@ -972,6 +1215,8 @@ class Scoreboard:
             self.late += 1
         if number > expected.flit:
             self.late_in_flit = True
+        if self.device_timing:
+            self._check_device_ready(number, message, expected)
 
         # Latency at the pins
         if expected.arrival is not None and self.link is not None:
@@ -1015,6 +1260,23 @@ class Scoreboard:
         self.checker.error(f"RX flit {number}: {message} data differ from the model's and from every value the "
                            f"host's writes allow")
 
+    def _check_device_ready(self, number, message, expected):
+        """The response left no sooner than its scheduler had it ready"""
+        arrival = self._arrival(expected)
+        response = self._device_response(message, arrival, take=True)
+        if response is None:
+            self.checker.error(f"RX flit {number}: {message} left without an allocation in its scheduler")
+            return
+        if response.ready is None:
+            self.checker.error(f"RX flit {number}: {message} left before its scheduler had its data")
+            return
+        ready = response.flit(response.ready, arrival)
+        if number < ready:
+            self.checker.error(f"RX flit {number}: {message} left before TX flit {ready}, in which its scheduler "
+                               f"had it ready")
+        if expected.deadline is not None and ready > expected.deadline - READY_LEAD_FLITS:
+            self.ready_lateness[number - max(ready, expected.deadline)] += 1
+
     def _held_with_other_latency(self, number, message):
         """A response that the model still holds because it took the new latency, while the device took the
         old one for a request that arrived with the latency write on its way, or a late response that the device
@@ -1033,7 +1295,8 @@ class Scoreboard:
                 return expected
             # The device took the other latency of the window and its data came after that deadline, so the
             # response is late by the device's deadline, although the model still holds it for its own
-            if window and self.data_late_allowed:
+            if window and self._late_by_device(held, flags.get("arrival", arrival),
+                                               min(arrival + latency for latency in window)):
                 other = min(arrival + latency for latency in window)
                 if other < number < response.deadline:
                     self.matched_early.add(response)
@@ -1042,24 +1305,39 @@ class Scoreboard:
                     return expected
             # Past its deadline the model sends a response a floor after the bank served it, which is only an
             # upper bound on the device's pipeline; the device may send it sooner, late all the same
-            if self.data_late_allowed and response.deadline < number <= response.ready:
+            if response.deadline < number <= response.ready \
+                    and self._late_by_device(held, flags.get("arrival", arrival), response.deadline):
                 self.matched_early.add(response)
                 expected = Expected(held, number, arrival, response.deadline, True, flags)
                 self.expected.append(expected)
                 return expected
             # The model fills a full flit in its own order with every due response's data ready. When the data
-            # of responses ahead of this one came late on the device, the device fills the room with this one
-            # sooner than the model, and a response that the model sent by this flit is still to come
-            if self.data_late_allowed and response.deadline <= number and self._owed_ahead(number, response):
+            # of a response ahead of this one were not ready for this flit on the device, the device fills the
+            # room with this one sooner than the model
+            if self.device_timing and response.deadline <= number and self._owed_ahead(number, response):
                 self.matched_early.add(response)
                 expected = Expected(held, number, arrival, response.deadline, number > response.deadline, flags)
                 self.expected.append(expected)
                 return expected
         return None
 
+    def _held_view(self, message):
+        held = next((response for response in self.model.responses if (response.message.name, response.message.tag,
+                     response.message.line) == (message.name, message.tag, message.line)), None)
+        if held is None:
+            return ""
+        flags = self.flags.get(message.tag, {})
+        expected = Expected(held.message, None, held.request.arrival, held.deadline, False, flags)
+        owed = [f"{item.message.name} tag={item.message.tag} for flit {item.flit}" for item in self.expected
+                if CLASS_OF[item.message.name] != "BISnp" and item.deadline is not None]
+        return (f", it holds one for flit {held.deadline} ready in {held.ready}{self._device_view(expected)}; owed: "
+                f"{', '.join(owed[:6])}")
+
     def _owed_ahead(self, number, response):
         return any(CLASS_OF[item.message.name] != "BISnp" and item.flit <= number
-                   and item.deadline is not None and item.deadline <= response.deadline for item in self.expected)
+                   and item.deadline is not None and item.deadline <= response.deadline
+                   and (number in self.time_full or self._late_by_device(item.message, self._arrival(item), number))
+                   for item in self.expected)
 
     def _score_snoop(self, number, message):
         candidates = [item for item in self.expected
