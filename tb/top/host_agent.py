@@ -970,8 +970,11 @@ class Scoreboard:
 
         address = 0x1004 if name == "NDR" else 0x1008
         if not self.active or self.device_offset is None:
-            self.checker.error(f"LATENCY_{name} was written with no allocation in this training to place the "
-                               f"write in our flit numbers")
+            # With no request on its way the write applies to every later request, wherever it lands
+            waiting = self.flags or any(not callable(messages) and messages for _, messages in self.arrivals)
+            if waiting:
+                self.checker.error(f"LATENCY_{name} was written with no allocation in this training to place the "
+                                   f"write in our flit numbers, while requests were on their way")
             self.model.write_register(address, value)
             return
         target = self._our_flit(first, self.last_built)
