@@ -23,8 +23,10 @@ Plan review
        always late at 10 µs latency, the conflict queues filled at 64 µs, and the first eviction deadlocked when
        the evicting request's own response was allocated first.
      - high
-     - The directory entry names the scheduler entry of the line's last response, and a snoop waits only for that
-       one. The evicting request's response is allocated when it is replayed after the BIRsp.
+     - The directory entry names the scheduler entry of the line's last response, and a snoop waits for that
+       one and for older responses of its line only, never for other lines (bar a drain of its scheduler when its
+       four line groups are in use). The evicting request's response is allocated when it is replayed after the
+       BIRsp.
      - Murphi message model, where the old fence (``old-fence``) hangs and the final rule passes. Model tests
        ``test_biconflictack_waits_for_the_named_response`` and ``test_fence_ignores_a_reused_scheduler_entry``.
        Scenarios ``model_messages_fence_reuse`` and ``model_messages_snoop_order``. Top-level eviction traffic at the

@@ -63,106 +63,163 @@ when it fails and fails the run when it passes, so the list always matches the k
 
 ## Status
 
-The top-level figures come from commit c6e6fc3 (`make test-top-long`) and the synthesis, place-and-route and
-timing figures from commit 3056b9c (`runs/full-design.md`), whose RTL differs from c6e6fc3 in the packer's late
-counting, the core's request edge detector and packer reset, and the link TX reset synchronizer. The run records
-name their own commits.
+The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
+seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
+which the four clock-loss and reset tests ran again on three seeds, and the scoreboard (d09025f), after which the
+whole set ran again on seed 1. Synthesis, utilization and routing come from the RTL of e6b10b0
+(`runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
 
 Met:
-- The interface document, the specification and the review table exist, and the review table names a covering test
-  or run for every finding. The documents parse without warnings (`make check-docs`).
-- The reference model passes 397 tests written from the interface document, and its co-simulation with a CXL 3 host
+- The interface document, the specification and the review table exist. The review table names a covering test or
+  run for every finding of the plan's review, and marks the open rows of the review of the timing changes. The
+  documents parse without warnings (`make check-docs`).
+- The reference model passes 415 tests written from the interface document, and its co-simulation with a CXL 3 host
   model passes. 36 bugs planted in copies of the model are each caught (`tests/model/mutate.py`).
 - Both Murphi models pass, and every old rule and planted fault fails for its stated reason (`make model`).
 - Every top-level port has a pin and an I/O standard from the Trellis database, and the check finds all twelve
   planted pin faults.
-- All fourteen top-level tests and the six loopback tests pass on the real top level against the reference model,
-  one seed each (c6e6fc3): link training; reads and writes of every class and size; same-line traffic back to
-  back; directory evictions with BISnp and BIRsp; CRC errors both ways with replays, including a replay of the full
-  32 flits; a writeback crossing a snoop; BIConflict; 17 and more requests parked on one entry; an SDRAM reset in
-  mid-traffic; latency decreases and increases in mid-traffic; the idle latency at the floors with drifting
-  clocks; the idle latency over tester retrains, register retrains, clock losses and core resets; each reset
-  alone in mid-traffic; and a core reset before and after a register retrain, which holds the link in the flit
-  stage without a new eye search (that test fails with the core's old request edge detector). `LATE_RESPONSES`
-  rises by exactly the number of late responses the testbench sees, except for the allowance of known issue 12.
-  The harness's check that the device's flit stage follows a whole eye search fails, as it should, when the link
-  control's old restart condition is put back. The idle latency is exactly 128 L + 64 UI at the pins (1,088 UI for
-  DRS at 8 slots, 576 UI for NDR at 4), and TX flit k leaves exactly 64 UI after RX flit k in every training.
-- CI lints, runs the short top-level testbench, synthesizes and packs the whole design, and catches all five open
-  rows of the planted-fault table, one of them in the LPF. `.ci/run` passed on a clean clone of 17e2a81 with an
-  empty HOME in 12 min 40 s.
-- Each core unit meets 67 MHz out of context, the SDRAM controller and the host port 167 MHz, and the link
-  200 MHz on both link clocks on three of four seeds (`runs/ooc-units.md`).
-- The whole design synthesizes (53,105 LUT4s, 2,965 carry cells, 842 distributed-RAM cells, 43,246 flip-flops and
-  165 block RAMs), packs into 66,527 of the device's 83,640 logic cells (79 %), and was placed and routed to
-  completion on three seeds (router1 in 99 to 150 minutes), with the run record, worst paths and placement
-  picture in `runs/full-design.md`. `rx_sclk` (198 to 218 MHz) and `eth_rx_clk` (132 to 162 MHz) meet their
-  clocks, and the routed phase-locked crossings (at most 2.68 to 2.88 ns) are inside their 10 ns budget.
+- The full top-level set passes on three seeds on 22bf263: 63 runs of 21 tests and the six loopback tests, against
+  the reference model, with no known miss. With the narrower scoreboard of d09025f, 20 of the 21 tests pass on
+  seed 1 and `test_latency_change_mid_traffic` fails on two device faults (known issue 20).
+- Trace capture at the top level: arm, filter, a trigger on an event code with a line mask, the post-trigger count,
+  a wrap of all 8K entries and the readout of every entry over the UDP trace stream, with frames dropped and
+  duplicated on the RGMII side, each entry checked against the events the testbench caused
+  (`test_trace_capture_over_udp`).
+- Host port at the top level: register access with frames lost, duplicated and reordered and with the window of 8
+  full; a host-port reset alone in mid-traffic, with the link undisturbed and a frame taken in the first cycle
+  after the reset; the control requests across a host-port reset (a test that failed on the old edge detector);
+  a hung core held in reset and with its clock stopped, with register timeouts after 10 µs, a core reset through
+  the host port and the trace read out; and the first access through each port after power-on.
+- Clock loss in mid-traffic: `CLOCK_STATUS` reports it, registers answer on the local oscillator, no device flit
+  reaches the tester between the clock stop and the next eye search, the link retrains when the clock returns, and
+  every line written before the loss reads back (`test_clock_loss_mid_traffic`).
+- Twelve assertions at the port boundaries (link, register bridge on both clocks, SDRAM bridge, trace stream, host
+  port) check that nothing is accepted while the logic behind it is in reset, and each fires on its planted fault
+  (`make test-reset-ports`).
+- `LATE_RESPONSES` rises by exactly the number of late responses the testbench sees, and `DROPPED_ON_RESET` by the
+  requests that each link or core reset dropped, within the bound the testbench can know (known issue 10).
+- The fence: a BISnp waits for every older response of its line, whatever latency writes fall between them (the
+  scheduler's fence and order-group tests fail on the old RTL, and the model test on the old model). The ordering
+  checker's early-snoop input is connected and the scheduler reports it; `DROPPED_ON_RESET` counts responses the
+  packer had taken. The specification derives the read buffer's usable lines (22 of 32 for each scheduler).
+- The rates at the top level (`runs/rates.md`, 713d4f0 and again e6b10b0 with the same figures): both link directions carried a protocol flit in every
+  flit time for 1 ms; the device carried 4.00 M accesses a second at the required mix for 1 ms with refresh every
+  6.7 µs, and the lowest latencies with no late response at that load are NDR 12 and DRS 18 slots (NDR 5, DRS 12
+  with interleaved partial writes), which the specification states; DRS at its 937-slot maximum left every
+  response on its slot (120,000 UI).
+- CI lints, runs the short top-level testbench, synthesizes and packs the whole design with the I/O-register check,
+  runs the hold and crossing checks on their cases, and catches all five open rows of the planted-fault table.
+  `.ci/run` passed on a clean clone of 65285be with an empty HOME in 11 min 33 s.
+- Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (177.6 to 181.1 MHz), the host port
+  200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
+  (`runs/ooc-units.md`).
+- The whole design synthesizes at full size (RTL of e6b10b0: 55,840 LUT4s, 3,236 carry cells, 885 distributed-RAM
+  cells, 45,648 flip-flops, 154 block RAMs) and packs into 70,250 of the 83,640 logic cells (83 %). The last
+  routed runs, on the synthesis of 3056b9c, meet `rx_sclk` (198 to 218 MHz) and `eth_rx_clk` (132 to 162 MHz),
+  pass hold on every clock with the assumed skew, and keep every phase-locked crossing inside its 10 ns window
+  (`runs/full-design.md`).
 
-Open: see Known issues. Timing fails on four clocks in the routed runs, `core_clk` at 42.8 to 44.5 MHz against
-50 MHz.
+Open: see Known issues. Timing is not closed: no run of the current design has finished routing, and the last
+routed runs (3056b9c) fail four clocks, `core_clk` at 44.45 MHz against 50 MHz at best. Same-line traffic reaches
+0.31 directory operations a cycle in a bank against one, and `test_latency_change_mid_traffic` fails on two device
+faults that the narrower scoreboard found.
 
 ## Known issues
 
 Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
-1. **Timing fails on four clocks in the routed runs** (seeds 1 to 3, synthesis of 3056b9c; best of the three):
-   `core_clk` 44.45 MHz against 50 MHz, `tx_sclk` 131.42 MHz against 150 MHz, `sdram_clk` 101.86 MHz against
-   125 MHz and `eth_clk` 117.40 MHz against 125 MHz. Routing is three quarters or more of each failing path, and
-   each clock's worst path has the same cause on all three seeds. The `core_clk` path is the
-   scheduler-to-packer offer and take of one cycle, spread across the die (22.50 to 23.35 ns, 17.1 to 18.0 ns of
-   it routing); the `tx_sclk` path is the release of the TX reset, which crosses the die twice; the `sdram_clk`
-   path runs along the top edge inside the SDRAM controller; the `eth_clk` paths are in the host port. Commit
-   cdd33e7 gives the TX logic a reset synchronizer of its own for the `tx_sclk` path; its two runs were stopped
-   unfinished (35,000 and 40,000 arcs left after 97 minutes of routing), so the fix is not yet confirmed.
-   No hold figure exists, because nextpnr prints no hold analysis for ECP5 (`runs/full-design.md`).
-2. **Utilization is above the estimates.** 64,087 LUT4 positions (77 %, counting two for each carry cell and six
-   for each distributed-RAM cell) and 165 block RAMs (79 %) against the estimates of 53,000 and 148, on the
-   synthesis of 3056b9c. The largest overruns, counted on the synthesis of 48950be, are the schedulers (about
-   2,200 LUT4s and 2,330 flip-flops each against 1,500), the tracker (3,571), the link (7,745 LUT4s against 4,000,
-   two 256-bit CRC steps of about 1,700 each) and the unpacker's RwD data store (15 block RAMs, because the DP16KD
-   wrapper tiles at 18 bits wide; a 36-bit PDPW16KD mapping would make it 8). At 82 % of the logic cells no run
-   finished routing; the write buffer of 3056b9c brought it to 79 %, and router1 then finished in 99 minutes.
-3. **Out-of-context misses.** The SDRAM subsystem closes 125 MHz but not the third in hand (142 to 155 MHz
-   against 167 MHz). The link's rx_sclk misses 200 MHz on one seed of four by 0.01 ns.
-4. **Responses are late under heavy load.** At the floors and 70 to 80 % of the link rate many responses miss
-   their slot while the SDRAM queue is long (1,082 of 2,818 in `test_latency_change_mid_traffic`). The interface
-   document allows this and the device counts them; the testbench checks that `LATE_RESPONSES` rises by exactly
-   the number it sees. Whether the floors should be higher is not settled.
-5. **Scheduler and packer under load.** A response is guaranteed its exact slot only when at most two responses,
-   one with data, fall in its slot. The packer takes one offer a cycle, so a flit carries at most 11 one-slot
-   messages, against 15 in the reference model. A scheduler's read buffer keeps about 22 of its 32 lines usable, so
-   2 M reads a second at 64 µs is not met for one scheduler's share.
-6. **The fence names only a line's last served response.** With two state-granting requests to one line
-   outstanding and a latency decrease between them, a snoop can leave before the older response. A CXL 3 host
-   keeps one transaction a line; the ordering checker counts the case.
-7. **A poisoned SDRAM word with one more flipped bit can be miscorrected** (measured 22 % of such cases),
+1. **Timing of the whole design is not closed.** The last routed runs (synthesis of 3056b9c, seeds 1 to 3, 79 % of
+   the logic cells) fail four clocks, best of three: `core_clk` 44.45 MHz against 50 MHz, `tx_sclk` 131.42 against
+   150, `sdram_clk` 101.86 against 125 and `eth_clk` 117.40 against 125, with routing three quarters of every
+   failing path. Each of those paths was then taken on in its unit (the TX reset synchronizer, the link CRC on the
+   link clocks, the SDRAM command pipeline with its pins in the I/O cells, the host port's pipelining and the
+   registered offer and take), and every unit meets a third more than its clock out of context but the link on
+   one seed. On the synthesis of e6b10b0 the placement estimates rose by 10 to 20 % on `core_clk`, `sdram_clk` and
+   `eth_clk`, but the fence fix had taken the design to 83 % of the logic cells, and none of four seeds finished
+   routing in 3 h 36 min (20,832 to 67,510 of about 280,000 arcs left, seed 1 nearly stalled). The runs on
+   10340eb and 345165d were lost unfinished with the machine they ran on. So none of the changes, the TX reset fix
+   included, has a routed figure yet. The floorplan script (`FLOORPLAN=1`) cost `core_clk` a third in its trial
+   and is off. The next step is area (issue 2). nextpnr prints no hold analysis for ECP5; `make timing-signoff`
+   derives it from the SDF (`runs/full-design.md`).
+2. **Utilization is above the estimates.** The synthesis of e6b10b0 takes 69,692 LUT positions (counting two for
+   each carry cell and six for each distributed-RAM cell) against the estimate of 53,000, and 154 block RAMs
+   against 148; nextpnr packs it into 70,250 of the 83,640 logic cells (83 %). The largest overruns are the four
+   schedulers (16,323 positions and 24 block RAMs against 6,000 and 12: two 512-bit offer registers each, the line
+   groups and the occupancy copy of the fence fix), the link (7,697 against 4,000) and the directory banks with the
+   arbiter (23,634 against 20,000). The table by unit is in `runs/full-design.md` (`make utilization`). At 82 % no
+   earlier run finished routing.
+3. **Out-of-context misses.** The link misses 200 MHz on seed 3 of three (`tx_sclk` 182.8 MHz through the CRC data
+   tree, `rx_sclk` 194.9 MHz in the training next-state logic) since its CRC moved to the link clocks.
+4. **Responses are late under heavy load at the floors.** At the required load the host needs NDR 12 and DRS 18
+   slots (5 and 12 with interleaved partial writes) for no late response, against floors of 4 and 8; above that,
+   at 70 to 80 % of the link rate, many responses are late and counted. The floor table's rows are not yet
+   recomputed from the SDRAM bench's measured read and write times (review R1 and R9).
+5. **Same-line traffic reaches 0.31 directory operations a cycle in a bank, not one** (`test_same_line_each_bank`,
+   713d4f0). The scheduler runs allocations, frees and calendar splices through one operation port and never
+   grants two allocations in consecutive cycles, so one bank, or one pair of banks, is limited to its scheduler's
+   allocation rate. Spread traffic was not measured this way.
+6. **Scheduler and packer under load.** The packer takes one message a core cycle and a response of one scheduler
+   every other cycle (review R3), so a flit carries at most 11 messages (10 for the third flit of a superframe)
+   and six responses of one scheduler; the interface document gives these limits under Flit packing. A scheduler
+   must also stage each response before offering it, so under load the device can pack fewer, and those responses
+   leave late and are counted. First fit applies only across schedulers (review R4).
+7. **The read buffer covers 44 µs at 2 M reads a second, not 64 µs.** 22 of each scheduler's 32 lines are sure to be
+   used, because admission closes while fewer than 10 are free (the specification derives it); at 64 µs the buffer
+   carries 1.37 M reads a second. Beyond that the credits slow the tester down and nothing is dropped.
+8. **A BIConflictAck keeps the single named fence,** so it can leave ahead of an older response of its line when a
+   latency decrease or late data reorder them; a BISnp waits for all of them. A CXL 3 host keeps one transaction a
+   line.
+9. **A poisoned SDRAM word with one more flipped bit can be miscorrected** (measured 22 % of such cases),
    because the (72,64) code's weight-5 columns collide with the inverted check pattern.
-8. **The ordering checker's early-snoop input is tied low** in `cx_core`; the scheduler does not yet report it.
-   The link's `event_link_reset` output is unused, which makes one planted fault equivalent.
-9. **The reference model differs from the RTL in a few corners:** it counts every directory read's correction
-   where the bank counts only used ones, it invalidates on BIRsp whether or not the entry still holds the line, it
-   does not count responses held back by a flit the link did not open as late, it packs up to 15 messages a
-   flit, and it has no SDRAM timing.
-10. **The top-level scoreboard relaxes three checks where the model cannot know the device's timing.** When a
-    response's data are late on the device, a response behind it in the model's order may take its room first, so
-    a response at or after its deadline is accepted while one the model packed ahead of it is still owed; the
-    packing order among ready responses is therefore checked exactly only by the loopback bench. A request that
-    arrives while a latency write is on its way may take either latency, and one that leaves exactly on the other
-    latency's slot is counted on time. Device flits that arrive after the tester's own link went down are scored
-    only for their late count. Every top-level test has been run with one seed.
-11. **`DROPPED_ON_RESET` misses responses the packer had already taken** when a reset dropped them, while the
-    reference model counts them. No top-level test checks this register.
-12. **A clock loss can cut off flits whose late responses were counted.** The device counts a late response when
-    it begins to send its flit, about a flit time before the pins, so up to two flits counted before the loss is
-    detected can be cut off. The interface document says so, and the testbench's late-count check allows up to 30
-    more counted than seen in a stretch with a clock loss, so an overcount of that size there would go unseen.
-13. **The I/O trim of the link is taken from our primitive models.** TX flit k leaves 64 UI after RX flit k
-    with a trim of 7 UI for DELAYF, IDDRX2F and ODDRX2F; the real cells must be measured on the first board.
-14. **Not built yet:** the long Verilator runs that show the rates, line coverage, the netlist smoke test, the
-    four-state Icarus run, the I/O timing budgets, the run at 200 µs latency, and a hold analysis.
-15. **nextpnr only reports paths between clock nets.** It prints the worst routed path of each pair of clocks
-    without checking it, and its `set_false_path` does nothing. The phase-locked crossings between `rx_sclk`,
-    `tx_sclk` and `core_clk` were at most 2.68 to 2.88 ns in the routed runs against their 10 ns budget, a figure of the
-    data path alone, without the skew between the PLL outputs; the hold-window assertions check them in
-    simulation.
+10. **The top-level scoreboard still relaxes some checks.** It judges late responses from the device's own events
+    (allocation, data in the read buffer, write accepted), but with margins of two flits: a response whose data
+    were ready in the flit before its slot may still leave late, and late data may take two flits to leave, so a
+    ready response held back by one or two flits goes unseen (held three flits, it is caught). A flit carrying
+    older late messages still excuses the on-time responses it leaves out, and the packer closing a flit with a
+    response still waiting counts as a full flit, which the interface document does not list. Device flits that
+    reach the tester after its own link went down are checked against the device's events but not against the
+    model. The packing order among ready responses is checked exactly only by the loopback bench.
+    `DROPPED_ON_RESET` is checked against a bound: requests that arrived within eight flit times of the tester's
+    link going down may have been cut off before the device took them, so they count only towards the upper bound.
+11. **The reference model is exact only in what the interface document fixes.** It packs every flit up to the
+    packer's limits, which the device reaches only when its schedulers have their responses staged (issue 6), and
+    it has no SDRAM timing; the scoreboard's relaxations (issue 10) cover both. The RTL parks a request behind a
+    parked request for the same entry even when the entry is not pending, which only an uncorrectable directory
+    read can reach; the model parks only on a pending entry. The messages a flit carries, the counting of
+    directory corrections, a BIRsp for a line the entry no longer holds and late counting in flits the link does
+    not open are settled in the interface document and agree in the model and the RTL.
+12. **Clock loss.** The clocking sequence now resets the link 24 ns before `core_clk` leaves the link PLL (review
+    R2), and a testbench check requires it at every switch, but the asynchronous reset path that must beat those
+    24 ns is not timed, and the simulation's primitive models never tear a capture. A clock loss can also cut off
+    flits whose late responses were counted; the late-count check allows that many more counted than seen there.
+13. **A hung core's flits.** While the core is held in reset, the device's flits leave with a bad CRC, a broken
+    frame lane or a start off the grid, as the interface document allows; the hung-core tests count them and fail
+    on any other error.
+14. **No Murphi model of the scheduler's take, skid and fence pipeline** (review R7); the scheduler and packer unit
+    benches and their mutant tables cover it. The link bench's planted fault `tx_crc_out_of_step` survives, so
+    `tb/link/mutants.sh` exits 1.
+15. **The I/O trim of the link is taken from our primitive models.** TX flit k leaves 64 UI after RX flit k with a
+    trim of 7 UI for DELAYF, IDDRX2F and ODDRX2F; the real cells must be measured on the first board.
+16. **Hold and crossings use assumed skews.** `scripts/hold_check.py` takes 0.3 ns of clock skew and the crossing
+    report 0.8 ns between the link PLL's and the TX PLL's outputs; neither figure comes from the device's data.
+    nextpnr's `set_false_path` does nothing and it does not time paths between clock nets.
+17. **Trace capture at full rate.** The store takes one event a core cycle. A tester that keeps the link full both
+    ways for longer than the 16-entry queues cover, or a burst of parked requests while responses leave, loses
+    events, which `TRACE_LOST` counts. Two banks' events in one cycle share one source, and only the lower bank's
+    is traced.
+18. **Not built yet:** line coverage, the netlist smoke test, the four-state Icarus run, the I/O timing budgets
+    (review R11), and a floorplan that helps: `FLOORPLAN=1` places the units in their regions but cost `core_clk`
+    about 35 % in its trial, so it is off.
+19. **Testbench gaps.** The top-level bench finds power-up faults only through Verilator's random initial values;
+    the crossings from core registers to `eth_clk` at power-on were not all reviewed for the fault the trace had.
+    The loopback bench's emulated device sends the messages held by a replay in flits of their own instead of
+    leading the next open flit, and the loopback bench does not check `LATE_RESPONSES`. After a host-port reset
+    alone the trace's read side reports one extra clear; it falls in the stream's settling time with the index at
+    0 and changes nothing.
+20. **A latency write takes effect one RX flit late, and a scheduler can leave a ready MemData out of a flit with
+    room** (`test_latency_change_mid_traffic`, a known miss since d09025f). The scheduler applies a new latency
+    from the RX flit numbered `tx_slot - 1`, while the flit whose CRC passes next is `tx_slot - 2`, so requests
+    in that flit take the old latency against the interface document's rule (all six writes of the test). Where
+    two MemData of one scheduler share a slot, the packer took another scheduler's response before the second was
+    offered and closed the flit with five slots free; the interface document allows the device to pack fewer than
+    its limits when a scheduler has not staged a response, but the scoreboard does not excuse it. Neither is fixed.

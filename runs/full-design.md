@@ -1,5 +1,114 @@
 # Whole design at full size
 
+## The timing changes, synthesis of e6b10b0
+
+Between 3056b9c and e6b10b0 each failing path of the routed runs below was taken on in its own unit: the TX logic's
+own reset synchronizer (cdd33e7), the link CRC in 64-bit steps on the link clocks (0883290), the SDRAM command
+choice pipelined with its pins in the I/O cells (01d70a8), the host port's send choice, parser and trace pointer
+registered (b24c72d), and the offer and take between the schedulers and the packer registered both ways
+(345165d). The memory wrappers map 36-bit-wide memories onto PDPW16KD (713d4f0). Two function changes then added
+area: the scheduler's line groups and drains for the fence (1340303) and the trace's per-source queues (f45c780).
+Each unit's out-of-context figures are in `runs/ooc-units.md`.
+
+`flow/synth.tcl` on the RTL of e6b10b0 gave 55,840 LUT4s, 3,236 carry cells, 885 distributed-RAM cells, 45,648
+flip-flops, 133 DP16KD and 21 PDPW16KD, which nextpnr packs into 70,250 of the 83,640 logic cells (83 %) and 154
+block RAMs (74 %). The RTL of the final commit differs from it only in the trace's running flag (one register
+fewer). `make utilization` on the same RTL:
+
+| Unit | Count | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | PDPW16KD | LUT positions | LUT estimate | Block RAMs | Block RAM estimate |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| **Flit link RX and TX** | 1 | 6,251 | 621 | 34 | 6,702 | 4 | 0 | **7,697** | 4,000 | **4** | 6 |
+| cx_top.core.link | | 6,251 | 621 | 34 | 6,702 | 4 | 0 | 7,697 | | 4 | |
+| cx_top.link_io | | 0 | 0 | 0 | 0 | 0 | 0 | 0 | | 0 | |
+| **Flit unpacker and packer** | 1 | 4,102 | 142 | 218 | 2,429 | 0 | 8 | **5,694** | 5,000 | **8** | 8 |
+| cx_top.core.unpacker | | 1,370 | 59 | 154 | 1,453 | 0 | 8 | 2,412 | | 8 | |
+| cx_top.core.packer | | 2,732 | 83 | 64 | 976 | 0 | 0 | 3,282 | | 0 | |
+| **Directory bank** | 8 | 20,492 | 224 | 449 | 15,365 | 64 | 0 | **23,634** | 20,000 | **64** | 64 |
+| cx_top.core.banks[0].directory | | 2,486 | 28 | 38 | 1,842 | 8 | 0 | 2,770 | | 8 | |
+| cx_top.core.banks[1].directory | | 2,498 | 28 | 38 | 1,842 | 8 | 0 | 2,782 | | 8 | |
+| cx_top.core.banks[2].directory | | 2,462 | 28 | 38 | 1,842 | 8 | 0 | 2,746 | | 8 | |
+| cx_top.core.banks[3].directory | | 2,476 | 28 | 38 | 1,842 | 8 | 0 | 2,760 | | 8 | |
+| cx_top.core.banks[4].directory | | 2,493 | 28 | 38 | 1,842 | 8 | 0 | 2,777 | | 8 | |
+| cx_top.core.banks[5].directory | | 2,490 | 28 | 38 | 1,842 | 8 | 0 | 2,774 | | 8 | |
+| cx_top.core.banks[6].directory | | 2,495 | 28 | 38 | 1,842 | 8 | 0 | 2,779 | | 8 | |
+| cx_top.core.banks[7].directory | | 2,492 | 28 | 38 | 1,842 | 8 | 0 | 2,776 | | 8 | |
+| cx_top.core.memory_arbiter | | 600 | 0 | 145 | 629 | 0 | 0 | 1,470 | | 0 | |
+| **Request tracker and ordering checker** | 1 | 3,870 | 17 | 0 | 853 | 9 | 0 | **3,904** | 6,000 | **9** | 10 |
+| **Response scheduler** | 4 | 13,667 | 896 | 144 | 11,007 | 16 | 8 | **16,323** | 6,000 | **24** | 12 |
+| cx_top.core.schedulers[0].scheduler | | 3,289 | 224 | 36 | 2,745 | 4 | 1 | 3,953 | | 5 | |
+| cx_top.core.schedulers[1].scheduler | | 3,269 | 224 | 36 | 2,745 | 4 | 1 | 3,933 | | 5 | |
+| cx_top.core.schedulers[2].scheduler | | 3,306 | 224 | 36 | 2,745 | 4 | 1 | 3,970 | | 5 | |
+| cx_top.core.schedulers[3].scheduler | | 3,316 | 224 | 36 | 2,745 | 4 | 1 | 3,980 | | 5 | |
+| cx_top.core.read_buffer | | 487 | 0 | 0 | 27 | 0 | 4 | 487 | | 4 | |
+| **SDRAM controller and bridge** | 1 | 3,610 | 343 | 0 | 5,035 | 0 | 5 | **4,296** | 2,500 | **5** | 8 |
+| **Trace capture** | 1 | 1,155 | 86 | 40 | 494 | 32 | 0 | **1,567** | 3,000 | **32** | 32 |
+| **Host port** | 1 | 2,305 | 613 | 5 | 3,009 | 8 | 0 | **3,561** | 4,000 | **8** | 8 |
+| **Registers, clocks and resets, cell wrappers** | 1 | 2,222 | 397 | 0 | 1,090 | 0 | 0 | **3,016** | 2,500 | **0** | 0 |
+| cx_top.core.registers | | 1,267 | 347 | 0 | 725 | 0 | 0 | 1,961 | | 0 | |
+| cx_top.core.register_bridge | | 8 | 0 | 0 | 92 | 0 | 0 | 8 | | 0 | |
+| cx_top.clocks | | 171 | 23 | 0 | 124 | 0 | 0 | 217 | | 0 | |
+| rest of cx_core and cx_top | | 776 | 27 | 0 | 149 | 0 | 0 | 830 | | 0 | |
+| Total, units kept | | 57,674 | 3,339 | 890 | 45,984 | 133 | 21 | 69,692 | 53,000 | 154 | 148 |
+| Total, flat synthesis | | 55,840 | 3,236 | 885 | 45,648 | 133 | 21 | 67,622 | 53,000 | 154 | 148 |
+
+Out of context the link went from 9,050 to 6,455 LUT4s with its CRC on the link clocks, and each scheduler from
+3,467 to 4,707 logic cells and from four to five block RAMs with the fence fix (`runs/ooc-units.md`). Each
+scheduler also holds two 512-bit data registers in its offer stages, 4,096 flip-flops in all, and the packer
+selects among four 512-bit offers. No synthesis of 3056b9c was split by unit, so there is no unit-by-unit
+comparison with it.
+
+`flow/pnr.sh` ran seeds 1 to 4 side by side with `ALLOW_FAIL=1`, under a load average of 15 to 20 from the
+testbenches that ran beside them. nextpnr's estimates after placement against those of the synthesis of 10340eb
+(one seed of that synthesis):
+
+| Clock | Target | 10340eb | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 32.11 | 37.27 | 35.29 | 35.80 | 34.44 |
+| `tx_sclk` | 150 MHz | 90.66 | 98.41 | 79.10 | 100.24 | 104.12 |
+| `sdram_clk` | 125 MHz | 70.81 | 80.93 | 83.93 | 83.06 | 84.81 |
+| `eth_clk` | 125 MHz | 93.12 | 114.47 | 114.47 | 102.80 | 93.83 |
+| `rx_sclk` | 150 MHz | | 156.74 | 159.85 | 152.30 | 173.61 |
+| `eth_rx_clk` | 125 MHz | | 173.64 | 171.79 | 190.01 | 159.87 |
+
+The estimates rose by 10 to 20 % on `core_clk`, `sdram_clk` and `eth_clk`, but HeAP and the annealer took 2,000 to
+2,400 s, and router1 works through the congestion of 83 % more slowly than on 3056b9c at 79 %:
+
+| Run | Arcs left after 1 h of routing | 2 h | 3 h | 3 h 36 min |
+|---|---|---|---|---|
+| seed 1 | 89,350 | 52,884 | 31,582 | 20,832 |
+| seed 2 | 131,441 | 94,421 | 75,183 | 67,510 |
+| seed 3 | 117,449 | 78,892 | 57,514 | 46,451 |
+| seed 4 | 96,637 | 59,291 | 35,428 | 24,444 |
+
+The router took about 280,000 arcs on each seed. Seed 1 routed 640 arcs in its last ten minutes, where seed 2 of
+3056b9c had finished 99 minutes into routing with 29,937 arcs left at 67 minutes. No run had finished when this
+record was written, so there is no routed figure for any of the changes above, the TX reset synchronizer
+included, and no hold or crossing figure for their routes. The runs were stopped with the session.
+
+What this decided: the unit changes raised the placement estimates, but the fence fix's area put the design
+back above the utilization at which router1 finishes in the time a run has. The next step is area, not another
+seed: the schedulers' two 512-bit offer registers and the packer's four-way select of them, which a design that
+reads a MemData's line from the shared read buffer at the take would remove.
+
+## Hold and crossings on the routes of 3056b9c
+
+`scripts/hold_check.py` and `scripts/crossings.py` (`make timing-signoff`) ran on the three routed seeds of
+3056b9c. Every clock passes hold, the worst slack +0.017 ns with the assumed clock skew of 0.3 ns. The crossing
+check lists 1,228 endpoints fed from another clock net, all matched by `constraints/crossings.csv` but one, the
+core-in-reset status, which reached its synchronizer through logic and is registered first since 1340303. The
+worst phase-locked crossing is 3.68 ns with 0.8 ns of assumed skew between the link PLL's and the TX PLL's
+outputs, against the window of 10 ns. The skews are assumptions, not figures from the device's data.
+
+
+## Runs lost with the machine
+
+The runs on the syntheses of 10340eb (53,268 LUT4s, 165 block RAMs, 79 % of the logic cells) and 345165d (51,793
+LUT4s, 150 block RAMs) ran on a machine that was replaced before they finished, and their logs went with it. On
+10340eb seeds 2 to 4 had been stopped to free the machine, and seed 1 had stalled at 19,401 arcs left after
+173 minutes of routing under a load average of 30 to 60. On 345165d seed 4 placed with estimates of 34.62 MHz for
+`core_clk`, 93.83 for `tx_sclk`, 85.26 for `sdram_clk` and 116.12 for `eth_clk`; none of its four seeds had
+finished routing.
+
 ## Routed run: synthesis of 3056b9c, seed 2
 
 The whole design was placed and routed once to completion. The run took the synthesis of commit 3056b9c (the

@@ -160,6 +160,10 @@ worktree of that commit with the uncommitted test changes of the day, under a lo
 Every figure is within a few responses of the run on 713d4f0, so the fence's line groups cost nothing at the
 required load, and same-line traffic is still held to the scheduler's allocation rate.
 
+With the scoreboard that judges late responses from the device's own events (d09025f, and b5f58b4 for a latency
+write before the first read), `test_link_full_rate`, both required-load tests and `test_drs_latency_at_maximum`
+pass again on `SEED=1`, and `test_same_line_each_bank` fails with the same 0.312 a cycle.
+
 ## Not shown or not checked
 
 - The directory bank's one operation a cycle under same-line traffic is not shown at the top level, because the
