@@ -48,8 +48,8 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
 | `make ooc` | each unit alone out of context, a third faster than its clock | not timed as one target |
-| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 21 tests on three seeds each, with the loopback bench | 15 min, about 3 h with 6 jobs |
-| `make test-top-rates` | the long top-level runs at the stated rates (`runs/rates.md`) | 12 min |
+| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 21 tests on three seeds each, with the loopback bench | 15 min, about 1 h 40 min with 8 jobs |
+| `make test-top-rates` | the long top-level runs at the stated rates (`runs/rates.md`) | 12 to 20 min |
 | `make test-reset-ports` | each of the twelve reset-port assertions planted with a fault and required to fire | about 1 h |
 | `make utilization` | utilization by unit beside the requirements' estimates, from a flat and a kept-hierarchy synthesis | 20 min |
 | `make timing-signoff RUN=dir SEED=n` | hold slack per clock from the routed SDF, and every clock crossing against `constraints/crossings.csv` | 2 min |
