@@ -109,7 +109,7 @@ Met:
   response on its slot (120,000 UI).
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design with the I/O-register check,
   runs the hold and crossing checks on their cases, and catches all five open rows of the planted-fault table.
-  `.ci/run` passed on a clean clone of 65285be with an empty HOME in 11 min 33 s.
+  `.ci/run` passed on a clean clone of 4becc8c with an empty HOME in 10 min 51 s.
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (177.6 to 181.1 MHz), the host port
   200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
   (`runs/ooc-units.md`).
