@@ -114,13 +114,14 @@ Met:
   200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
   (`runs/ooc-units.md`).
 - The whole design synthesizes at full size (RTL of e6b10b0: 55,840 LUT4s, 3,236 carry cells, 885 distributed-RAM
-  cells, 45,648 flip-flops, 154 block RAMs) and packs into 70,250 of the 83,640 logic cells (83 %). The last
-  routed runs, on the synthesis of 3056b9c, meet `rx_sclk` (198 to 218 MHz) and `eth_rx_clk` (132 to 162 MHz),
-  pass hold on every clock with the assumed skew, and keep every phase-locked crossing inside its 10 ns window
-  (`runs/full-design.md`).
+  cells, 45,648 flip-flops, 154 block RAMs), packs into 70,250 of the 83,640 logic cells (83 %), and routes on
+  the committed seed. That run meets `eth_clk` (166.00 MHz), `rx_sclk` (202.59 MHz) and `eth_rx_clk` (202.92
+  MHz), passes hold on every clock with the assumed skew (worst +0.058 ns), and keeps every phase-locked crossing
+  inside its 10 ns window (3.40 ns at most with the assumed skew); its placement picture and report excerpts are
+  in `runs/full-design.md`.
 
-Open: see Known issues. Timing is not closed: no run of the current design has finished routing, and the last
-routed runs (3056b9c) fail four clocks, `core_clk` at 44.45 MHz against 50 MHz at best. Same-line traffic reaches
+Open: see Known issues. Timing is not closed: the routed run of e6b10b0 on seed 1 fails `core_clk` (46.72 MHz
+against 50), `tx_sclk` (149.57 against 150) and `sdram_clk` (116.92 against 125). Same-line traffic reaches
 0.31 directory operations a cycle in a bank against one, and `test_latency_change_mid_traffic` fails on two device
 faults that the narrower scoreboard found.
 
@@ -128,19 +129,21 @@ faults that the narrower scoreboard found.
 
 Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
-1. **Timing of the whole design is not closed.** The last routed runs (synthesis of 3056b9c, seeds 1 to 3, 79 % of
-   the logic cells) fail four clocks, best of three: `core_clk` 44.45 MHz against 50 MHz, `tx_sclk` 131.42 against
-   150, `sdram_clk` 101.86 against 125 and `eth_clk` 117.40 against 125, with routing three quarters of every
-   failing path. Each of those paths was then taken on in its unit (the TX reset synchronizer, the link CRC on the
+1. **Timing of the whole design is not closed.** The synthesis of e6b10b0 routed on seed 1 (router1, 265 minutes)
+   meets `eth_clk` (166.00 MHz), `rx_sclk` and `eth_rx_clk`, and fails three clocks: `core_clk` 46.72 MHz against
+   50 MHz (21.41 ns inside one scheduler, spread over 72 rows, 17.24 ns of it routing), `tx_sclk` 149.57 MHz
+   against 150 MHz (by 0.02 ns, the TX reset through an inverter placed 50 columns away from its synchronizer) and
+   `sdram_clk` 116.92 MHz against 125 MHz (the controller split between the two top corners). Before, on 3056b9c,
+   they were 44.45, 131.42, 101.86 and 117.40 MHz. The unit changes (the TX reset synchronizer, the link CRC on the
    link clocks, the SDRAM command pipeline with its pins in the I/O cells, the host port's pipelining and the
-   registered offer and take), and every unit meets a third more than its clock out of context but the link on
-   one seed. On the synthesis of e6b10b0 the placement estimates rose by 10 to 20 % on `core_clk`, `sdram_clk` and
-   `eth_clk`, but the fence fix had taken the design to 83 % of the logic cells, and none of four seeds finished
-   routing in 3 h 36 min (20,832 to 67,510 of about 280,000 arcs left, seed 1 nearly stalled). The runs on
-   10340eb and 345165d were lost unfinished with the machine they ran on. So none of the changes, the TX reset fix
-   included, has a routed figure yet. The floorplan script (`FLOORPLAN=1`) cost `core_clk` a third in its trial
-   and is off. The next step is area (issue 2). nextpnr prints no hold analysis for ECP5; `make timing-signoff`
-   derives it from the SDF (`runs/full-design.md`).
+   registered offer and take) account for the gains, and the offer and take no longer show. Seeds 2 to 4 had
+   10,104 to 55,317 arcs left after 270 minutes of routing when this was written, so the committed seed is the
+   only routed figure, and no second seed confirms it. At 83 % of the logic cells router1 nearly stalled on seed 1
+   at 21,000 arcs left. Hold passes on every clock (worst +0.058 ns with the assumed skew). The crossing check
+   lists all 1,243 endpoints but fails on the two reset synchronizers that take an AND of resets (known issue 16).
+   The runs on 10340eb and 345165d were lost unfinished with the machine they ran on. The floorplan script
+   (`FLOORPLAN=1`) cost `core_clk` a third in its trial and is off. Next: the TX reset inverted at its synchronizer,
+   the SDRAM controller kept together, and area out of the schedulers (issue 2) (`runs/full-design.md`).
 2. **Utilization is above the estimates.** The synthesis of e6b10b0 takes 69,692 LUT positions (counting two for
    each carry cell and six for each distributed-RAM cell) against the estimate of 53,000, and 154 block RAMs
    against 148; nextpnr packs it into 70,250 of the 83,640 logic cells (83 %). The largest overruns are the four
@@ -200,8 +203,12 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     `tb/link/mutants.sh` exits 1.
 15. **The I/O trim of the link is taken from our primitive models.** TX flit k leaves 64 UI after RX flit k with a
     trim of 7 UI for DELAYF, IDDRX2F and ODDRX2F; the real cells must be measured on the first board.
-16. **Hold and crossings use assumed skews.** `scripts/hold_check.py` takes 0.3 ns of clock skew and the crossing
-    report 0.8 ns between the link PLL's and the TX PLL's outputs; neither figure comes from the device's data.
+16. **Hold and crossings use assumed skews, and the crossing check fails.** `scripts/hold_check.py` takes 0.3 ns
+    of clock skew and the crossing report 0.8 ns between the link PLL's and the TX PLL's outputs; neither figure
+    comes from the device's data. On the routed run of e6b10b0 the crossing check fails on six findings: the
+    link's reset synchronizer takes the AND of the core, RX and TX resets, and the request edge detector's the AND
+    of the power and host-port resets, so logic feeds both synchronizers. The AND only ever asserts a reset sooner,
+    but the rule is one register into each synchronizer; the fix is one synchronizer per reset.
     nextpnr's `set_false_path` does nothing and it does not time paths between clock nets.
 17. **Trace capture at full rate.** The store takes one event a core cycle. A tester that keeps the link full both
     ways for longer than the 16-entry queues cover, or a burst of parked requests while responses leave, loses

@@ -80,15 +80,60 @@ The estimates rose by 10 to 20 % on `core_clk`, `sdram_clk` and `eth_clk`, but H
 | seed 3 | 117,449 | 78,892 | 57,514 | 46,451 |
 | seed 4 | 96,637 | 59,291 | 35,428 | 24,444 |
 
-The router took about 280,000 arcs on each seed. Seed 1 routed 640 arcs in its last ten minutes, where seed 2 of
-3056b9c had finished 99 minutes into routing with 29,937 arcs left at 67 minutes. No run had finished when this
-record was written, so there is no routed figure for any of the changes above, the TX reset synchronizer
-included, and no hold or crossing figure for their routes. The runs were stopped with the session.
+The router took about 290,000 arcs on each seed. Seed 1 slowed to 640 arcs in ten minutes at about 21,000 left,
+then went on and finished after 265 minutes of routing (1,464,419 iterations, 15,907 s), where seed 2 of 3056b9c
+had finished in 99. The other three seeds were still routing, with 10,104 to 55,317 arcs left after 270 minutes,
+when this record was written.
 
-What this decided: the unit changes raised the placement estimates, but the fence fix's area put the design
-back above the utilization at which router1 finishes in the time a run has. The next step is area, not another
-seed: the schedulers' two 512-bit offer registers and the packer's four-way select of them, which a design that
-reads a MemData's line from the shared read buffer at the take would remove.
+### Seed 1, routed
+
+```
+Info:    1464419 |   519479     940391 |   77   299 |         0|       6.45   15907.49|
+Info: Routing complete.
+Warning: Max frequency for clock       '$glbnet$sdram_clock': 116.92 MHz (FAIL at 125.00 MHz)
+Warning: Max frequency for clock           '$glbnet$tx_sclk': 149.57 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock           '$glbnet$rx_sclk': 202.59 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock '$glbnet$clocks.eth_rx_clk': 202.92 MHz (PASS at 125.00 MHz)
+Warning: Max frequency for clock                  'core_clk': 46.72 MHz (FAIL at 50.00 MHz)
+Info: Max frequency for clock           '$glbnet$eth_clk': 166.00 MHz (PASS at 125.00 MHz)
+```
+
+| Clock | Target | 3056b9c, best of three | e6b10b0, seed 1 | Worst path now | Logic / routing |
+|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 44.45 MHz | 46.72 MHz, fail | inside scheduler 0: the event stage's hold check, the offer block, the payload and verify issue, the pick and the due-list fetch to the link RAM's address (21.41 ns, from y = 5 to y = 77) | 4.17 / 17.24 ns |
+| `tx_sclk` | 150 MHz | 131.42 MHz | 149.57 MHz, fail by 0.02 ns | the TX reset from its synchronizer at (65,69) to an inverter at (117,86) and back to the beat sampler's LSR at (65,87) (6.69 ns) | 0.86 / 5.82 ns |
+| `sdram_clk` | 125 MHz | 101.86 MHz | 116.92 MHz, fail | the controller's `next_take` through `cur_finishing` to `next_is_sdram`, from x = 97 to x = 12 and back to x = 49 along the top edge (8.55 ns) | 1.29 / 7.26 ns |
+| `eth_clk` | 125 MHz | 117.40 MHz | 166.00 MHz, pass | the transport's acknowledgement choice | 1.65 / 4.37 ns |
+| `rx_sclk` | 150 MHz | 218.25 MHz | 202.59 MHz, pass | | |
+| `eth_rx_clk` | 125 MHz | 162.28 MHz | 202.92 MHz, pass | | |
+
+The host port now meets its clock with a third in hand, and `tx_sclk` and `sdram_clk` gained 14 % and 15 %. The TX
+reset synchronizer of cdd33e7 did not fix the `tx_sclk` path: the synchronizer sits next to the TX logic, but the
+beat sampler's reset goes through an inverter that the placer put 50 columns away. `core_clk` gained 5 %, and its
+worst path is now inside one scheduler, spread over 72 rows because the schedulers fill the right half around the
+banks; the offer and take between the schedulers and the packer no longer shows. The SDRAM controller is split
+between the two top corners (teal in the picture), so its command choice crosses the top edge twice. The next
+steps: the TX reset inverted at its synchronizer so no LUT sits on it, the SDRAM controller kept together, and
+area out of the schedulers so that they stay compact.
+
+![Placement, synthesis of e6b10b0, seed 1, routed](placement-e6b10b0-seed1.png)
+
+Colours as in the picture of 3056b9c below. The banks (blue) fill the upper half, the schedulers (green) the right
+side from top to bottom, the link RX logic (red) the lower left and its TX logic the lower right.
+
+`make timing-signoff` on this run:
+
+| Check | Result |
+|---|---|
+| hold, every clock | pass, worst +0.058 ns (`core_clk`, `eth_clk`, `rx_sclk`, `sdram_clk`, `tx_sclk`) with the assumed 0.3 ns skew |
+| crossings listed | 1,243 endpoints, all matched by `constraints/crossings.csv` |
+| phase-locked crossings | worst `core_clk` to `tx_sclk`, 2.60 ns data + 0.80 ns assumed skew = 3.40 ns against 10 ns |
+| synchronizer inputs | fail: the link's reset synchronizer takes the AND of the core, RX and TX resets, and the request edge detector's the AND of the power and host-port resets, so both are fed through logic (six findings) |
+
+The run first also found three unlisted endpoints: the last stages of those two reset synchronizers, named by
+Yosys after their output nets. The crossing list now has rows for them. The AND in front of a reset synchronizer
+only ever asserts it sooner, but the check's rule is one register into every synchronizer, and it stands until the
+two are split into one synchronizer per reset.
 
 ## Hold and crossings on the routes of 3056b9c
 
