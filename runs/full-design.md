@@ -81,9 +81,9 @@ The estimates rose by 10 to 20 % on `core_clk`, `sdram_clk` and `eth_clk`, but H
 | seed 4 | 96,637 | 59,291 | 35,428 | 24,444 |
 
 The router took about 290,000 arcs on each seed. Seed 1 slowed to 640 arcs in ten minutes at about 21,000 left,
-then went on and finished after 265 minutes of routing (1,464,419 iterations, 15,907 s), where seed 2 of 3056b9c
-had finished in 99. The other three seeds were still routing, with 10,104 to 55,317 arcs left after 270 minutes,
-when this record was written.
+then went on and finished after 265 minutes of routing (1,464,419 iterations, 15,907 s), and seed 4 after 289
+minutes (17,315 s), where seed 2 of 3056b9c had finished in 99. Seeds 2 and 3 were still routing, with 51,639 and
+29,241 arcs left after 282 minutes, when this record was written.
 
 ### Seed 1, routed
 
@@ -107,7 +107,21 @@ Info: Max frequency for clock           '$glbnet$eth_clk': 166.00 MHz (PASS at 1
 | `rx_sclk` | 150 MHz | 218.25 MHz | 202.59 MHz, pass | | |
 | `eth_rx_clk` | 125 MHz | 162.28 MHz | 202.92 MHz, pass | | |
 
-The host port now meets its clock with a third in hand, and `tx_sclk` and `sdram_clk` gained 14 % and 15 %. The TX
+Seed 4 finished later and gives the same picture, with `tx_sclk` met:
+
+| Clock | Target | Seed 1 | Seed 4 | Worst path on seed 4 |
+|---|---|---|---|---|
+| `core_clk` | 50 MHz | 46.72 MHz | 44.26 MHz, fail | inside scheduler 3, from the event stage's hold check to the read buffer's address (22.59 ns, 3.27 / 19.32 ns) |
+| `tx_sclk` | 150 MHz | 149.57 MHz | 161.73 MHz, pass | |
+| `sdram_clk` | 125 MHz | 116.92 MHz | 118.37 MHz, fail | the controller's `cur_index` through the column data choice (8.45 ns, 1.48 / 6.97 ns) |
+| `eth_clk` | 125 MHz | 166.00 MHz | 139.90 MHz, pass | |
+| `rx_sclk` | 150 MHz | 202.59 MHz | 215.84 MHz, pass | |
+| `eth_rx_clk` | 125 MHz | 202.92 MHz | 179.34 MHz, pass | |
+| hold, worst | | +0.058 ns | +0.058 ns | |
+| phase-locked crossings, worst with assumed skew | 10 ns | 3.40 ns | 3.47 ns | |
+| crossing check | | 1,243 listed, six findings | 1,243 listed, the same six findings | |
+
+The host port now meets its clock with a third in hand on seed 1, and `tx_sclk` and `sdram_clk` gained 14 % and 15 %. The TX
 reset synchronizer of cdd33e7 did not fix the `tx_sclk` path: the synchronizer sits next to the TX logic, but the
 beat sampler's reset goes through an inverter that the placer put 50 columns away. `core_clk` gained 5 %, and its
 worst path is now inside one scheduler, spread over 72 rows because the schedulers fill the right half around the
