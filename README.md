@@ -120,8 +120,9 @@ Met:
   inside its 10 ns window (3.40 ns at most with the assumed skew); its placement picture and report excerpts are
   in `runs/full-design.md`.
 
-Open: see Known issues. Timing is not closed: the routed run of e6b10b0 on seed 1 fails `core_clk` (46.72 MHz
-against 50), `tx_sclk` (149.57 against 150) and `sdram_clk` (116.92 against 125). Same-line traffic reaches
+Open: see Known issues. Timing is not closed: the routed runs of e6b10b0 fail `core_clk` (46.72 and 44.26 MHz
+against 50 on seeds 1 and 4) and `sdram_clk` (116.92 and 118.37 against 125), and `tx_sclk` on seed 1 (149.57
+against 150). The crossing check fails on two reset synchronizers fed through logic. Same-line traffic reaches
 0.31 directory operations a cycle in a bank against one, and `test_latency_change_mid_traffic` fails on two device
 faults that the narrower scoreboard found.
 
