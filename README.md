@@ -140,8 +140,8 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
    registered offer and take) account for the gains, and the offer and take no longer show. Seed 4 (289 minutes)
    meets `tx_sclk` (161.73 MHz) and `eth_clk` (139.90 MHz) and fails `core_clk` (44.26 MHz, the same kind of path
    inside a scheduler) and `sdram_clk` (118.37 MHz), so `core_clk` and `sdram_clk` fail on both routed seeds.
-   Seeds 2 and 3 had 51,639 and 29,241 arcs left after 282 minutes when this was written. At 83 % of the logic cells router1 nearly stalled on seed 1
-   at 21,000 arcs left. Hold passes on every clock (worst +0.058 ns with the assumed skew). The crossing check
+   Seeds 2 and 3 had 51,639 and 29,241 arcs left after 282 minutes when this was written. At 83 % of the logic
+   cells router1 nearly stalled on seed 1 at 21,000 arcs left. Hold passes on every clock (worst +0.058 ns with the assumed skew). The crossing check
    lists all 1,243 endpoints but fails on the two reset synchronizers that take an AND of resets (known issue 16).
    The runs on 10340eb and 345165d were lost unfinished with the machine they ran on. The floorplan script
    (`FLOORPLAN=1`) cost `core_clk` a third in its trial and is off. Next: the TX reset inverted at its synchronizer,
