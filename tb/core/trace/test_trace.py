@@ -228,13 +228,8 @@ class Bench:
             self.stats["pointer samples"] += 1
 
 
-async def start(dut, seed, read_period=8.0):
-    global SOURCES
-    rng = random.Random(seed)
-    SOURCES = len(dut.event_valid)
-    cocotb.start_soon(Clock(dut.clock, 20, unit="ns").start())
-    cocotb.start_soon(Clock(dut.read_clock, read_period, unit="ns").start())
-    dut.reset_n.value = 0
+def quiet_inputs(dut):
+    """No event, no control write, everything kept and no trigger"""
     dut.event_valid.value = 0
     dut.event_type.value = 0
     dut.event_code.value = 0
@@ -249,6 +244,16 @@ async def start(dut, seed, read_period=8.0):
     dut.post_count.value = 4096
     dut.read_enable.value = 0
     dut.read_address.value = 0
+
+
+async def start(dut, seed, read_period=8.0):
+    global SOURCES
+    rng = random.Random(seed)
+    SOURCES = len(dut.event_valid)
+    cocotb.start_soon(Clock(dut.clock, 20, unit="ns").start())
+    cocotb.start_soon(Clock(dut.read_clock, read_period, unit="ns").start())
+    dut.reset_n.value = 0
+    quiet_inputs(dut)
     if hasattr(dut, "read_reset_n"):
         dut.read_reset_n.value = 0
     for _ in range(3):
@@ -637,16 +642,7 @@ async def power_on_reads_no_clear(dut):
     rng = random.Random(seed_of(8))
     dut.reset_n.value = 0
     dut.read_reset_n.value = 0
-    dut.event_valid.value = 0
-    dut.control.value = 0
-    dut.control_write.value = 0
-    dut.filter.value = 0xFFFFFFFF
-    dut.trigger_code.value = 0
-    dut.trigger_line.value = 0
-    dut.trigger_mask.value = 0
-    dut.post_count.value = 4096
-    dut.read_enable.value = 0
-    dut.read_address.value = 0
+    quiet_inputs(dut)
 
     # An earlier test may have left the reset high, so the power-up contents go in after it has fallen, and no
     # edge of the reset follows them
