@@ -8,7 +8,7 @@ import cocotb
 from cocotb.triggers import Timer
 from cocotb.utils import get_sim_time
 
-from cxmodel.device import FLOOR_DRS, FLOOR_NDR
+from cxmodel.device import FLOOR_DRS, FLOOR_NDR, clamp_latency
 from cxmodel.flit import SLOT_COUNT
 
 from emulated_device import EmulatedDevice, ModelRegisterPort
@@ -114,7 +114,7 @@ class Environment:
         """Write a latency register in mid-traffic; requests that arrive while the write is on its way may see
         either value, because the interface document ties the change to the RX flit of the write's arrival."""
         old = self.latency[name]
-        new = min(max(value, FLOOR_NDR if name == "NDR" else FLOOR_DRS), 937)
+        new = clamp_latency(value, FLOOR_NDR if name == "NDR" else FLOOR_DRS)
         self.scoreboard.write_latency(name, value)
         self.scoreboard.set_latency_window(name, old, new)
         await self.write_register(LATENCY_NDR if name == "NDR" else LATENCY_DRS, value)
@@ -220,7 +220,7 @@ class TopEnvironment(Environment):
     async def set_latency(self, name, value):
         """Write a latency register in mid-traffic. The model takes the new value from the RX flit at which the
         device applied it, which the harness reports."""
-        new = min(max(value, FLOOR_NDR if name == "NDR" else FLOOR_DRS), 937)
+        new = clamp_latency(value, FLOOR_NDR if name == "NDR" else FLOOR_DRS)
         self.scoreboard.expect_latency_write(name, new)
         await self.write_register(LATENCY_NDR if name == "NDR" else LATENCY_DRS, value)
         await self.flits(2)
