@@ -65,7 +65,7 @@ Interface           Cells
 ==================  =========================================================================================
 Link RX, 17 lanes   DELAYF (taps driven by the training logic) into IDDRX2F on ``rx_eclk`` and ``rx_sclk``
 Link TX, 17 lanes   ODDRX2F on the bank's TX edge clock and ``tx_sclk``
-Link TX clock       ODDRX2F sending ``1010`` on an edge clock half a UI after the data, so it is centred
+Link TX clock       ODDRX2F sending ``1010`` on bank 3's TX edge clock, edge-aligned with the data
 SDRAM outputs       output register in the I/O cell on the 125 MHz ``sdram_clk``
 SDRAM data          output, tristate (active low, one per ball) and input registers in the I/O cell
 SDRAM clock         ODDRX1F sending ``10`` on the phase-shifted PLL output
@@ -89,8 +89,8 @@ PLL           Site         VCO          Outputs
 ============  ===========  ===========  =======================================================================
 link          lower left   600 MHz      CLKOP 300 MHz to ``rx_eclk``, CLKOS 300 MHz to the TX PLL, CLKOS2
                                         50 MHz to the core clock switch, CLKOS3 50 MHz divider probe
-TX            lower right  600 MHz      CLKOP 300 MHz to ``tx_eclk`` (banks 2 and 3), CLKOS 300 MHz + 90 degrees
-                                        for the forwarded clock lane
+TX            lower right  600 MHz      CLKOP 300 MHz to ``tx_eclk`` (banks 2 and 3) and the forwarded clock
+                                        lane, the only output enabled
 local         upper left   500 MHz      CLKOP 125 MHz ``sdram_clk``, CLKOS 125 MHz + 180 degrees for the pin,
                                         CLKOS2 50 MHz to the core clock switch
 ============  ===========  ===========  =======================================================================

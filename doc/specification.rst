@@ -78,7 +78,9 @@ The transmitter delays its flits by ``11 - d`` UI, by rotating its lanes' bits i
 the RX superframe. The RX delay plus the TX delay is then a constant, and every stage between them counts core
 cycles, so TX flit ``k`` leaves the pins exactly 64 UI after RX flit ``k`` arrived, as the interface document
 requires. The 64 UI include a fixed trim for the I/O cells, the time that DELAYF, IDDRX2F and ODDRX2F take
-beyond the word hand-over that the link logic assumes. It is 7 UI on the primitive models that the top-level
+beyond the word hand-over that the link logic assumes. With ``IO_LATENCY_UI`` at 0 the link gives 64 UI for cells
+that hand over the four UI before an ``sclk`` edge at that edge and send a word in the four UI after the edge that
+takes it. The trim is 7 UI on the primitive models that the top-level
 testbench runs, and ``cx_top`` sets it as the link's ``IO_LATENCY_UI``. The real cells may differ, so the trim is
 measured again on the first board.
 
@@ -119,12 +121,14 @@ credit loop is about 3 µs long with the same turnaround. A queue of depth ``D``
 ==========  ======  =====================  ============================  ==========================
 Queue       Depth   Sustained by credits   Needed                        Storage
 ==========  ======  =====================  ============================  ==========================
-Req         64      21 M/s                 2 M/s (50 M/s tracker limit)  64 × 128 bits
+Req         64      21 M/s                 2 M/s (47 M/s tracker limit)  64 × 128 bits
 RwD         32      10.7 M/s               2 M/s (14 M/s link limit)     32 × 128 bits + 32 × 64 B
 BIRsp       32      10.7 M/s               at most 4 M/s                 32 × 64 bits
 ==========  ======  =====================  ============================  ==========================
 
-The tracker takes one message a core cycle, 50 M/s. A stream of MemRd alone can reach 70 M/s on the link, so the
+The tracker hands on at most one message a core cycle (50 M/s). Every request also allocates a scheduler entry,
+and a scheduler never grants allocations in consecutive cycles, so MemInv at the full link rate to lines spread
+over all banks, with credits returning fast enough for 64 M/s, measured 0.94 messages a core cycle (47 M/s). A stream of MemRd alone can reach 70 M/s on the link, so the
 Req queue then fills and the credits slow the tester down. Nothing is dropped.
 
 Core data path
@@ -455,7 +459,9 @@ Clock loss
 ~~~~~~~~~~
 
 A detector on ``eth_clk`` counts oscillator cycles since the last edge of a slow copy of the RX forwarded clock.
-After 16 cycles (128 ns) with no edge it declares the clock lost, and the sequence below follows.
+After 16 cycles (128 ns) with no edge it declares the clock lost. A loss of lock of the link PLL or the TX PLL is a
+clock loss too. Either starts the sequence below and is counted in ``CLOCK_LOSS_COUNT``. The testbench's PLL model
+drops its lock on a single missing period of the forwarded clock, so in simulation one lost period is enough.
 
 1. The link domains are held in reset, and with them the link's logic on ``core_clk``, so the core stops taking
    RX words from the crossing register while ``core_clk`` still runs on the coasting link PLL.
@@ -465,6 +471,10 @@ After 16 cycles (128 ns) with no edge it declares the clock lost, and the sequen
 3. ``CLOCK_STATUS`` bit 1 and bit 8 are set, ``CLOCK_LOSS_COUNT`` increments and a trace entry is written.
 4. When the RX clock returns and the link PLL reports lock for 1 ms, ``core_clk`` is switched back to the link
    PLL while both clocks run, the dividers are aligned again, and the link trains with a new phase measurement.
+
+A loss before step 4 opens the link input for the switch back, while the control still waits for lock or for the
+dividers, is part of the loss in progress and is not counted again. A loss in the 8 ``eth_clk`` cycles (64 ns)
+between the opening and the switch is declared after the switch and counted as a new loss.
 
 The FPGA is never reloaded.
 
@@ -500,6 +510,20 @@ number).
 Every core unit takes ``clock`` (``core_clk``) and an active-low ``reset_n``. The tables give the ports that
 carry the design's contracts. Event pulses for counters and the trace are left out, and ``cx_core.sv`` shows
 where each goes.
+
+``cx_core`` takes four clocking signals from ``cx_clocking``, all on ``eth_clk``.
+
+===========================  ===  =====  ==================================================
+Port                         Dir  Width  Meaning
+===========================  ===  =====  ==================================================
+``link_pll_locked``          in   1      shown in ``CLOCK_STATUS`` bit 0
+``core_on_local_clock``      in   1      shown in ``CLOCK_STATUS`` bit 1
+``link_clock_ready``         in   1      not used by the core, because the link domains'
+                                         resets carry it
+``clock_loss``               in   1      one ``eth_clk`` cycle that starts the core's part of
+                                         the clock-loss sequence (count, status flag, trace
+                                         entry and link retrain)
+===========================  ===  =====  ==================================================
 
 ``cx_link`` (``rx_sclk``, ``tx_sclk`` and ``core_clk``)
 
@@ -618,7 +642,10 @@ Port                                      Dir     Width    Meaning
 ``sdram_*``                               out/in           the SDRAM pins, all registered
 ========================================  ======  =======  ==================================================
 
-``cx_host_port`` (``eth_clk`` and ``eth_rx_clk``) takes the RGMII data already split by the I/O cells, drives the
+``cx_host_port`` (``eth_clk`` and ``eth_rx_clk``) takes the RGMII data already split by the I/O cells. In
+``rgmii_rx_data`` the rising-edge nibble, which is the byte's low nibble and first on the wire, is in bits [3:0], and
+``rgmii_rx_control`` holds RX_CTL's rising sample (DV) in bit 0 and its falling sample (DV xor ER) in bit 1.
+``rgmii_tx_data`` and ``rgmii_tx_control`` use the same order. The port drives the
 eth_clk registers, pulses ``core_reset_request``, ``link_retrain_request`` and ``sdram_reset_request``, and reaches
 the core registers through ``bridge_request``, ``bridge_write``, ``bridge_address``, ``bridge_write_data`` and
 ``bridge_acknowledge``, ``bridge_read_data``, ``bridge_status``, a four-phase handshake that
@@ -682,7 +709,8 @@ also leaves out data and the scheduler's deadlines, and its default size (three 
 two) leaves out a third line in a second entry. That configuration (``LINE_COUNT`` 3, ``ENTRY_COUNT`` 2) passes
 in 158,566,630 states and 14 minutes and should be run again whenever forwarding changes.
 
-One weakness was found by reasoning and is not closed. The directory names only a line's last served response. If
-the host has two state-granting requests to one line outstanding and their class latency is lowered between them,
-the older response can leave after a snoop that waited only for the newer one. A CXL 3 host keeps one transaction
-a line, and the ordering checker counts the case in ``EARLY_SNOOP``.
+One weakness was found by reasoning and is closed only for BISnp. The directory names only a line's last served
+response, which need not leave last when the host has two state-granting requests to one line outstanding and their
+class latency is lowered between them. A BISnp waits for every older served response of its line (Response
+scheduler), but a BIConflictAck keeps the single named fence and can still leave ahead of the older response. The
+ordering checker does not count that case. A CXL 3 host keeps one transaction a line.

@@ -23,7 +23,7 @@ SECDED. A gigabit RGMII port carries the registers and a trace stream over relia
 
 | Folder | Contents |
 |---|---|
-| `rtl/cells` | the cell library's generic models (memories, clock gate, divider, synchronizers) |
+| `rtl/cells` | the cell library's generic models (memories, clock gate, divider, synchronizers). The divider's output edges fall on rising edges of its input (its rise on a falling edge for an odd ratio) at a phase that is random after each reset, as the PLL output that it maps onto is after each lock, and logic on it is held in reset until `locked` |
 | `rtl/ecp5` | the ECP5 wrappers of the cells, the FPGA clocking and the link I/O cells |
 | `rtl/link` | flit link: training, alignment, deskew, framing, CRC, replay, credits |
 | `rtl/core` | core: unpacker, tracker, directory banks, arbiter, schedulers, packer, registers, trace, `cx_core` |
@@ -162,7 +162,8 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
 5. **Same-line traffic reaches 0.31 directory operations a cycle in a bank, not one** (`test_same_line_each_bank`,
    713d4f0). The scheduler runs allocations, frees and calendar splices through one operation port and never
    grants two allocations in consecutive cycles, so one bank, or one pair of banks, is limited to its scheduler's
-   allocation rate. Spread traffic was not measured this way.
+   allocation rate. MemInv at the full link rate to lines spread over all banks, with credits returning fast
+   enough for 64 M/s, reaches 0.94 messages a core cycle (47 M/s) at the tracker, against one a cycle.
 6. **Scheduler and packer under load.** The packer takes one message a core cycle and a response of one scheduler
    every other cycle (review R3), so a flit carries at most 11 messages (10 for the third flit of a superframe)
    and six responses of one scheduler; the interface document gives these limits under Flit packing. A scheduler
