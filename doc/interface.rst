@@ -135,7 +135,8 @@ next on fixed durations, so neither end needs to read the other before its own r
 3. *Flit stage*. The transmitter sends training flits back to back with the frame lane as above. The receiver
    finds flit starts on the frame lane and checks the CRC. It sets ``locked`` in its own transmitted training
    flits once it has seen eight consecutive good training flits. A side enters the active state when it has sent
-   at least eight training flits with ``locked`` set and has received one with ``locked`` set and ``hold`` clear.
+   at least eight training flits with ``locked`` set and ``hold`` clear and has received one with ``locked`` set
+   and ``hold`` clear.
 
 When the device's receiver first finds flit framing in the flit stage, the device moves its own TX flit grid once,
 by whole words and a bit shift, to set the 64 UI offset. The partner's receiver must find framing again at any bit
@@ -282,7 +283,8 @@ defined so that the host model can accept it.
 
 A MemWrPtl writes only the bytes whose enable is set. MemWrPtl with every enable set is a full write. A line
 address of 917,504 or more lies beyond the device memory: a MemRd of it returns MemData with ``poison`` set and
-data zero, a write to it is dropped, its Cmp is sent as usual, and both are counted.
+data zero, a write to it is dropped, its Cmp is sent as usual, and both are counted. A MemInv of it is served as
+usual and not counted in ``OUT_OF_RANGE``.
 
 The host
 ~~~~~~~~
@@ -431,8 +433,8 @@ the position of the request in its flit and of the flit in its superframe.
 
 Each class has a floor, the smallest latency at which an idle response is always ready in time. The specification
 derives it. The floors are 4 slots for NDR and 8 slots for DRS. A latency register holds values from its class
-floor to 937 slots (199.9 µs). A write below the floor stores the floor, a write above 937 stores 937, and a read
-returns the value held.
+floor to 937 slots (199.9 µs). The whole 32-bit word written is clamped, not its bits [9:0]: a write below the
+floor stores the floor, a write above 937 stores 937 (0x406 stores 937, not 6), and a read returns the value held.
 
 A response leaves later than its slot when its data are not ready, when its class has no credit, when the limits
 of flit packing below leave it no room, or when the slot's TX flit is not open to the packer. A TX flit is not
@@ -477,9 +479,10 @@ responses behind that MemData in its own scheduler wait with it. Only responses 
 so a response can also take the room of an earlier one whose data are late.
 
 A flit therefore carries at most 11 messages (10 when ``k`` mod 3 is 2), at most three MemData, and at most six
-responses of one scheduler (five when ``k`` mod 3 is 2). For example, 15 MemInv in one RX flit whose lines spread
-over the four schedulers return 11 completions in their TX flit ``k`` when ``k`` mod 3 is 0, and the other four
-in flit ``k + 1``, late. The first flit after the link becomes active is built in two cycles only.
+responses of one scheduler (five when ``k`` mod 3 is 2). For example, with the NDR latency above its floor, 15
+MemInv in one RX flit whose lines spread over the four schedulers return 11 completions in their TX flit ``k`` when
+``k`` mod 3 is 0, and the other four in flit ``k + 1``, late. At the floor the schedulers stage fewer of them in
+time, and fewer leave in flit ``k``. The first flit after the link becomes active is built in two cycles only.
 
 These are the most the device packs, and the reference model packs every flit up to them. A scheduler must have
 read a response from its calendar, and a MemData's data from the read buffer, before it can offer the response,
@@ -537,8 +540,10 @@ Address  Name                           Access  Reset        Clock  Contents
 0x0014   ``REGISTER_TIMEOUTS``          CNT     0            eth    core register accesses that timed out
 0x1000   ``CORE_STATUS``                RO      0            core   bit 0 directory sweep done, bit 1 link
                                                                     active, bit 2 SDRAM ready
-0x1004   ``LATENCY_NDR``                RW      4            core   [9:0] NDR latency in TX slots
-0x1008   ``LATENCY_DRS``                RW      8            core   [9:0] DRS latency in TX slots
+0x1004   ``LATENCY_NDR``                RW      4            core   [9:0] NDR latency in TX slots, the whole
+                                                                    written word clamped (see Latency)
+0x1008   ``LATENCY_DRS``                RW      8            core   [9:0] DRS latency in TX slots, the whole
+                                                                    written word clamped (see Latency)
 0x100C   ``LATENCY_FLOOR``              RO      0x00080004   core   [9:0] NDR floor, [25:16] DRS floor
 0x1010   ``ORDER_STATUS``               W1C     0            core   bit 0 tag reused, bit 1 request reached a
                                                                     snooped line unparked, bit 2 snoop before
@@ -556,9 +561,14 @@ Address  Name                           Access  Reset        Clock  Contents
 0x1048   ``DIRECTORY_CORRECTED``        CNT     0            core   corrected directory entries
 0x104C   ``DIRECTORY_UNCORRECTABLE``    CNT     0            core   uncorrectable directory entries
 0x1050   ``OUT_OF_RANGE``               CNT     0            core   accesses beyond the device memory
-0x1054   ``DROPPED_ON_RESET``           CNT     0            core   requests and responses dropped by a link or
-                                                                    core reset (snoops are not counted)
-0x1058   ``POISONED_ON_RESET``          CNT     0            core   reads poisoned by an SDRAM reset
+0x1054   ``DROPPED_ON_RESET``           CNT     0            core   messages dropped by a link or core reset:
+                                                                    those in the Req and RwD queues, every
+                                                                    request holding a tracker entry, and the
+                                                                    responses the packer took but did not send
+                                                                    (snoops and BIRsp are not counted)
+0x1058   ``POISONED_ON_RESET``          CNT     0            core   reads poisoned by an SDRAM reset, and reads
+                                                                    that the drain of a core reset returns
+                                                                    poisoned although their MemData are dropped
 0x105C   ``UNEXPECTED_BIRSP``           CNT     0            core   BIRsp matching no snoop
 0x1060   ``TRACE_LOST``                 CNT     0            core   trace events that the filter kept but that
                                                                     could not be stored
@@ -568,7 +578,9 @@ Address  Name                           Access  Reset        Clock  Contents
 0x110C   ``TRACE_TRIGGER_CODE``         RW      0            core   [5:0] code, [13:8] event, [31] enable
 0x1110   ``TRACE_TRIGGER_LINE``         RW      0            core   [30:0] line address to match
 0x1114   ``TRACE_TRIGGER_MASK``         RW      0            core   [30:0] line bits that must match
-0x1118   ``TRACE_POST_COUNT``           RW      4096         core   entries stored after the trigger
+0x1118   ``TRACE_POST_COUNT``           RW      4096         core   entries stored after the trigger entry
+                                                                    (event 16), the matching event's own entry
+                                                                    among them
 0x111C   ``TRACE_WRITE_POINTER``        RO      0            core   [12:0] next entry to be written
 =======  =============================  ======  ===========  =====  ==============================================
 
@@ -646,7 +658,8 @@ Bytes     Field         Meaning
 ========  ============  ==============================================================
 
 The host opens a connection with SYN, giving its first sequence number. The device answers SYN and ACK with its
-own. Each direction then numbers its DATA packets by one, per connection, for both channels together. A receiver
+own, and its ``ack`` is the number of the host's SYN. SYN and SYN-ACK each take one sequence number, so each side's
+first DATA packet carries its SYN's number plus one. Each direction then numbers its DATA packets by one, per connection, for both channels together. A receiver
 accepts only the next packet in order, drops others, and acknowledges cumulatively, in a packet of its own or on
 a DATA packet. A sender has at most eight unacknowledged DATA packets and resends all of them, oldest first, when
 the oldest has waited 1 ms without an acknowledgement. RST closes the connection. A payload is at most 1,024
@@ -670,7 +683,10 @@ Bytes    Field        Meaning
 A write is followed by its ``count + 1`` data words. The reply repeats each transaction header with ``op``
 having bit 7 set and ``status`` set (0 done, 1 timeout, 2 bad address), followed for a read by its data words.
 Words travel in network byte order. Transactions are carried out in order, and one that fails stops the words
-after it in that transaction but not later transactions.
+after it in that transaction but not later transactions. The reply to a read that fails part-way still carries all
+``count + 1`` words, zero from the failing word on. A request whose reply would exceed 1,024 bytes (a read of more
+than 254 words) is not allowed. The device carries out and answers only the transactions before the one whose reply
+would not fit.
 
 Trace stream
 ~~~~~~~~~~~~
