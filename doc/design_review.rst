@@ -195,10 +195,11 @@ the README's known issues.
        against the floors of 8 and 4.
      - high
      - *Open.* The floors are the idle completion time, and the idle test at the pins meets them. With writes
-       ahead a response can be late and is counted; at the required load the host needs 12 and 18 slots, which
-       the specification now states. The table's rows are not yet recomputed from the measured figures.
+       ahead a response can be late and is counted. At the required load two draws were clean at 12 and 17 or
+       18 slots and two left one response late at 12 and 18, so the specification gives the host a margin.
+       The table's rows are not yet recomputed from the measured figures.
      - ``test_idle_latency_at_floor_with_drift`` (idle, passes at 4 and 8); ``test_required_load`` in
-       ``runs/rates.md`` (12 and 18 at the required load).
+       ``runs/rates.md`` (12 and 18 at the required load, three draws).
    * - R2
      - Clock loss. Between the switch of ``core_clk`` to the local oscillator and the link reset, ``rx_sclk``
        still runs on the coasting PLL, and the RX crossing register is captured asynchronously. Its CRC verdict is

@@ -659,11 +659,11 @@ Bytes     Field         Meaning
 
 The host opens a connection with SYN, giving its first sequence number. The device answers SYN and ACK with its
 own, and its ``ack`` is the number of the host's SYN. SYN and SYN-ACK each take one sequence number, so each side's
-first DATA packet carries its SYN's number plus one. Each direction then numbers its DATA packets by one, per connection, for both channels together. A receiver
-accepts only the next packet in order, drops others, and acknowledges cumulatively, in a packet of its own or on
-a DATA packet. A sender has at most eight unacknowledged DATA packets and resends all of them, oldest first, when
-the oldest has waited 1 ms without an acknowledgement. RST closes the connection. A payload is at most 1,024
-bytes.
+first DATA packet carries its SYN's number plus one. Each direction then numbers its DATA packets by one, per
+connection, for both channels together. A receiver accepts only the next packet in order, drops others, and
+acknowledges cumulatively, in a packet of its own or on a DATA packet. A sender has at most eight unacknowledged
+DATA packets and resends all of them, oldest first, when the oldest has waited 1 ms without an acknowledgement. RST
+closes the connection. A payload is at most 1,024 bytes.
 
 Register channel
 ~~~~~~~~~~~~~~~~

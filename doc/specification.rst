@@ -128,8 +128,9 @@ BIRsp       32      10.7 M/s               at most 4 M/s                 32 × 6
 
 The tracker hands on at most one message a core cycle (50 M/s). Every request also allocates a scheduler entry,
 and a scheduler never grants allocations in consecutive cycles, so MemInv at the full link rate to lines spread
-over all banks, with credits returning fast enough for 64 M/s, measured 0.94 messages a core cycle (47 M/s). A stream of MemRd alone can reach 70 M/s on the link, so the
-Req queue then fills and the credits slow the tester down. Nothing is dropped.
+over all banks, with credits returning fast enough for 64 M/s, measured 0.94 messages a core cycle (47 M/s). A
+stream of MemRd alone can reach 70 M/s on the link, so the Req queue then fills and the credits slow the tester
+down. Nothing is dropped.
 
 Core data path
 --------------
@@ -343,10 +344,13 @@ The long run holds 4 M accesses a second for 1 ms with the lines spread over the
 access opens a row. The SDRAM model then moves data in 72 % of its cycles, as the budget predicts once a partial
 write is counted as 36 columns, and the controller refreshes every 6.7 µs. Responses wait behind the queued
 commands, so the floors, which are idle figures, do not hold at this load. At 4 and 8 slots about a quarter of the
-Cmp and most MemData leave late, by up to 8 and 9 slots. With each access's kind drawn independently, no response
-left late in 1 ms at 12 slots for NDR and 18 for DRS (2.6 µs and 3.8 µs) on seed 1, and at 12 and 17 on seed 2.
-When the partial writes are spread evenly among the other accesses, 5 and 12 slots suffice. A host that needs
-every response on its slot at the full rate programs at least 12 and 18 (``runs/rates.md``).
+Cmp and most MemData leave late, by up to 8 and 9 slots. With each access's kind drawn independently, the lowest
+latencies that left no response late in 1 ms were 12 slots for NDR and 18 for DRS (2.6 µs and 3.8 µs) on the draw
+of seed 1, and 12 and 17 on seed 2. At 12 and 18 the draw of seed 4 left one Cmp one slot late, and that of seed 3
+one MemData three slots late. When the partial writes are spread evenly among the other accesses, 5 and 12 slots
+left none late on every draw run. These figures are measurements on 1 ms draws, not bounds. A host that needs
+every response on its slot at the full rate adds at least four slots to 12 and 18 (NDR 16, DRS 22) and watches
+``LATE_RESPONSES`` (``runs/rates.md``).
 
 The controller runs commands in order, so a read after a write to the same line returns the new data. A partial
 write reads the whole line, corrects it, merges the enabled bytes, encodes it and writes all 18 columns back in

@@ -104,8 +104,8 @@ Met:
   packer had taken. The specification derives the read buffer's usable lines (22 of 32 for each scheduler).
 - The rates at the top level (`runs/rates.md`, 713d4f0 and again e6b10b0 with the same figures): both link directions carried a protocol flit in every
   flit time for 1 ms; the device carried 4.00 M accesses a second at the required mix for 1 ms with refresh every
-  6.7 µs, and the lowest latencies with no late response at that load are NDR 12 and DRS 18 slots (NDR 5, DRS 12
-  with interleaved partial writes), which the specification states; DRS at its 937-slot maximum left every
+  6.7 µs, and no response was late at NDR 12 and DRS 18 slots on seed 1 and at 12 and 17 on seed 2 (NDR 5,
+  DRS 12 with interleaved partial writes); DRS at its 937-slot maximum left every
   response on its slot (120,000 UI).
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design with the I/O-register check,
   runs the hold and crossing checks on their cases, and catches all five open rows of the planted-fault table.
@@ -155,9 +155,11 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
    earlier run finished routing.
 3. **Out-of-context misses.** The link misses 200 MHz on seed 3 of three (`tx_sclk` 182.8 MHz through the CRC data
    tree, `rx_sclk` 194.9 MHz in the training next-state logic) since its CRC moved to the link clocks.
-4. **Responses are late under heavy load at the floors.** At the required load the host needs NDR 12 and DRS 18
-   slots (5 and 12 with interleaved partial writes) for no late response, against floors of 4 and 8; above that,
-   at 70 to 80 % of the link rate, many responses are late and counted. The floor table's rows are not yet
+4. **Responses are late under heavy load at the floors.** At the required load no response was late at NDR 12 and
+   DRS 18 slots on seed 1 and at 12 and 17 on seed 2 (5 and 12 with interleaved partial writes), against floors
+   of 4 and 8, but at 12 and 18 seed 4 left one Cmp one slot late and seed 3 one MemData three slots late.
+   These are measurements of 1 ms draws, so the specification tells a host to add four slots (NDR 16, DRS 22).
+   Above that, at 70 to 80 % of the link rate, many responses are late and counted. The floor table's rows are not yet
    recomputed from the SDRAM bench's measured read and write times (review R1 and R9).
 5. **Same-line traffic reaches 0.31 directory operations a cycle in a bank, not one** (`test_same_line_each_bank`,
    713d4f0). The scheduler runs allocations, frees and calendar splices through one operation port and never

@@ -164,12 +164,29 @@ With the scoreboard that judges late responses from the device's own events (d09
 write before the first read), `test_link_full_rate`, both required-load tests and `test_drs_latency_at_maximum`
 pass again on `SEED=1`, and `test_same_line_each_bank` fails with the same 0.312 a cycle.
 
+## Two more draws at NDR 12, DRS 18
+
+`test_required_load` was run with `SEED=3` and `SEED=4` (seeds 1850718657 and 1071702091) on the RTL of 7def540,
+whose data path is that of e6b10b0, with `RATE_LATENCIES="12,18"`, so each ran the one pair for 1 ms and no
+search. Each took about 290 s of simulation after a shared model build.
+
+| Seed | Rate | SDRAM data cycles | NDR at the pins | DRS at the pins | `LATE_RESPONSES` |
+|---|---|---|---|---|---|
+| 3 | 4.000 M/s | 72.4 % | 12:2100 | 18:1985 21:1 | +1 |
+| 4 | 4.001 M/s | 72.1 % | 12:2078 13:1 | 18:2007 | +1 |
+
+Neither draw is clean at 12 and 18. Seed 4 left one Cmp of a write one slot late, and seed 3 one MemData three
+slots late, each counted and matched by the scoreboard. The lowest clean pair therefore moves by at least three
+DRS slots between draws of the same traffic, and the specification states the figures as measurements with a
+margin of four slots.
+
 ## Not shown or not checked
 
 - The directory bank's one operation a cycle under same-line traffic is not shown at the top level, because the
   scheduler's allocation rate limits it to 0.31 (see above).
-- Each latency pair was run for 1 ms on two seeds at most. The lowest pair is a sample of the tail, and the two
-  seeds already differ by a slot in DRS, so a longer run could need another. The two mixes differ by 7 slots in
+- Each latency pair was run for 1 ms on three seeds at most (12 and 18 on seeds 1, 3 and 4). The lowest pair is
+  a sample of the tail: seeds 1 and 2 differ by a slot in DRS, and seed 3 left a MemData three slots late at
+  DRS 18. The two mixes differ by 7 slots in
   NDR and 6 in DRS, so the figure depends on how bursty the host's partial writes are.
 - The full-rate test fills about a third of each flit's slots. It shows a protocol flit in every flit time, not
   full flits.
