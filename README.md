@@ -23,7 +23,7 @@ SECDED. A gigabit RGMII port carries the registers and a trace stream over relia
 
 | Folder | Contents |
 |---|---|
-| `rtl/cells` | the cell library's generic models (memories, clock gate, divider, synchronizers) |
+| `rtl/cells` | the cell library's generic models (memories, clock gate, divider, synchronizers). The divider's output edges fall on rising edges of its input (its rise on a falling edge for an odd ratio) at a phase that is random after each reset, as the PLL output that it maps onto is after each lock, and logic on it is held in reset until `locked` |
 | `rtl/ecp5` | the ECP5 wrappers of the cells, the FPGA clocking and the link I/O cells |
 | `rtl/link` | flit link: training, alignment, deskew, framing, CRC, replay, credits |
 | `rtl/core` | core: unpacker, tracker, directory banks, arbiter, schedulers, packer, registers, trace, `cx_core` |
@@ -104,8 +104,8 @@ Met:
   packer had taken. The specification derives the read buffer's usable lines (22 of 32 for each scheduler).
 - The rates at the top level (`runs/rates.md`, 713d4f0 and again e6b10b0 with the same figures): both link directions carried a protocol flit in every
   flit time for 1 ms; the device carried 4.00 M accesses a second at the required mix for 1 ms with refresh every
-  6.7 µs, and the lowest latencies with no late response at that load are NDR 12 and DRS 18 slots (NDR 5, DRS 12
-  with interleaved partial writes), which the specification states; DRS at its 937-slot maximum left every
+  6.7 µs, and no response was late at NDR 12 and DRS 18 slots on seed 1 and at 12 and 17 on seed 2 (NDR 5,
+  DRS 12 with interleaved partial writes); DRS at its 937-slot maximum left every
   response on its slot (120,000 UI).
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design with the I/O-register check,
   runs the hold and crossing checks on their cases, and catches all five open rows of the planted-fault table.
@@ -155,14 +155,17 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
    earlier run finished routing.
 3. **Out-of-context misses.** The link misses 200 MHz on seed 3 of three (`tx_sclk` 182.8 MHz through the CRC data
    tree, `rx_sclk` 194.9 MHz in the training next-state logic) since its CRC moved to the link clocks.
-4. **Responses are late under heavy load at the floors.** At the required load the host needs NDR 12 and DRS 18
-   slots (5 and 12 with interleaved partial writes) for no late response, against floors of 4 and 8; above that,
-   at 70 to 80 % of the link rate, many responses are late and counted. The floor table's rows are not yet
+4. **Responses are late under heavy load at the floors.** At the required load no response was late at NDR 12 and
+   DRS 18 slots on seed 1 and at 12 and 17 on seed 2 (5 and 12 with interleaved partial writes), against floors
+   of 4 and 8, but at 12 and 18 seed 4 left one Cmp one slot late and seed 3 one MemData three slots late.
+   These are measurements of 1 ms draws, so the specification tells a host to add four slots (NDR 16, DRS 22).
+   Above that, at 70 to 80 % of the link rate, many responses are late and counted. The floor table's rows are not yet
    recomputed from the SDRAM bench's measured read and write times (review R1 and R9).
 5. **Same-line traffic reaches 0.31 directory operations a cycle in a bank, not one** (`test_same_line_each_bank`,
    713d4f0). The scheduler runs allocations, frees and calendar splices through one operation port and never
    grants two allocations in consecutive cycles, so one bank, or one pair of banks, is limited to its scheduler's
-   allocation rate. Spread traffic was not measured this way.
+   allocation rate. MemInv at the full link rate to lines spread over all banks, with credits returning fast
+   enough for 64 M/s, reaches 0.94 messages a core cycle (47 M/s) at the tracker, against one a cycle.
 6. **Scheduler and packer under load.** The packer takes one message a core cycle and a response of one scheduler
    every other cycle (review R3), so a flit carries at most 11 messages (10 for the third flit of a superframe)
    and six responses of one scheduler; the interface document gives these limits under Flit packing. A scheduler
