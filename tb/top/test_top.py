@@ -6,6 +6,7 @@ import cocotb
 from cocotb.utils import get_sim_time
 
 import scenarios
+import scenarios_faults
 import scenarios_host
 from cxmodel.messages import I
 from environment import TopEnvironment
@@ -194,6 +195,19 @@ async def test_core_reset_keeps_training(dut):
                               f"eye search")
         env.log.info("%s: link active again after %.1f us", round_name, elapsed_us)
         await scenarios.finish_round(env, traffic, lines)
+    env.finish()
+
+
+@cocotb.test()
+async def test_core_reset_after_write_completions(dut):
+    """Core resets about 0.5 to 4 us after eight MemWrPtl reach the device, while the bridge still works through
+    them: every write whose Cmp reached the host reads back after the reset."""
+    env = environment(dut)
+    await env.bring_up()
+    recorder = scenarios_faults.MessageRecorder(env)
+    jitter = env.random.randrange(125)
+    offsets = [-1500 + 125 * step + jitter for step in range(28)]
+    await scenarios_faults.core_reset_after_write_completions(env, recorder, offsets)
     env.finish()
 
 

@@ -232,3 +232,9 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     two MemData of one scheduler share a slot, the packer took another scheduler's response before the second was
     offered and closed the flit with five slots free; the interface document allows the device to pack fewer than
     its limits when a scheduler has not staged a response, but the scoreboard does not excuse it. Neither is fixed.
+21. **A core reset can lose a write whose Cmp has left** (`test_core_reset_after_write_completions`). The bank
+    releases a write's Cmp when the memory arbiter takes the write into its output register, which the core reset
+    clears before the SDRAM bridge has taken it, against the specification's rule that the Cmp waits until the
+    command and data are in the bridge's FIFOs. A MemWrPtl whose Cmp reached the host about 200 ns before the link
+    went down reads back as zeros after the reset. In some rounds of the same test `DROPPED_ON_RESET` also rose by
+    one more than the requests left without a response (5 against 4), for a cause not yet found.
