@@ -6,11 +6,12 @@ import cocotb
 from cocotb.triggers import Timer
 from cocotb.utils import get_sim_time
 
+from cxmodel.device import FLOOR_NDR
 from cxmodel.host import merge_bytes
-from cxmodel.messages import FULL_BYTE_ENABLES, I
+from cxmodel.messages import FULL_BYTE_ENABLES, A, I, S
 
-from environment import TestFailure
-from scenarios import data_for
+from environment import LATE_RESPONSES, TestFailure
+from scenarios import ENTRY_STRIDE, data_for
 
 ZERO_LINE = bytes(64)
 
@@ -174,3 +175,69 @@ async def core_reset_after_write_completions(env, recorder, offsets_ns, lines_pe
                  hits, len(offsets_ns), len(lost))
     if not hits:
         env.checker.error("no round reset the core between the writes' completions, so the case was not reached")
+
+
+# ---------------------------------------------------------------------------------------------------------------
+# Parked requests served long after their arrival
+
+
+async def parked_requests_served_late(env, recorder, latency, holds, base, bound_flits=FLOOR_NDR + 1):
+    """Line Y in S, then MemInv with meta A for line X of Y's entry: the bank snoops Y and parks X. Our BIRspI for
+    Y reaches the device hold flits after X's MemInv did, one line for each hold. X's Cmp-E is late and must leave
+    by bound_flits after the BIRsp's flit and be counted in LATE_RESPONSES.
+
+    The bound: the NDR floor (the specification, Latency floors) is the idle time from a request's RX flit to a
+    Cmp-E ready for its TX flit. X's replay enters its bank behind the BIRsp, one more pass of the bank loop, which
+    is 160 ns and less than one slot."""
+    agent = env.agent
+    if env.latency["NDR"] != latency:
+        await env.set_latency("NDR", latency)
+    await env.settle()
+
+    # Each pair on its own entry, two entries a bank at most
+    pairs = [(base + 8 * (index // 8) * 0x11 + index % 8, holds[index]) for index in range(len(holds))]
+    for cached, _ in pairs:
+        agent.read(cached, S)
+    await env.settle()
+    late_before = await env.read_register(LATE_RESPONSES)
+
+    # One MemInv a flit, with the line's BIRsp held for its own time
+    cases = []
+    for cached, hold in pairs:
+        recorder.hold_answer(cached)
+        line = cached + ENTRY_STRIDE
+        tag = agent.invalidate(line, A)
+        arrival = await wait_sent(env, recorder, "MemInv", tag)
+        recorder.hold_answer(cached, arrival + hold)
+        cases.append((cached, line, tag, arrival, hold))
+    env.log.info("NDR %d: MemInv in TX flits %d to %d, BIRspI held %d to %d flit times", latency, cases[0][3],
+                 cases[-1][3], min(holds), max(holds))
+
+    # A response that takes a calendar lap too many leaves about 1,024 slots late
+    last_answer = max(arrival + hold for _, _, _, arrival, hold in cases)
+    while (recorder.tx_flit or 0) < last_answer:
+        await env.flits(16)
+    await env.settle(timeout_flits=max(2000, latency + 1200))
+
+    late = 0
+    for cached, line, tag, arrival, hold in cases:
+        answered = recorder.sent_flit("BIRspI", line=cached)
+        departure, _ = recorder.received_flit("Cmp-E", tag)
+        if answered is None or departure is None:
+            env.checker.error(f"NDR {latency}, held {hold}: line 0x{line:x} had "
+                              f"{'no BIRspI sent' if answered is None else 'no Cmp-E'}")
+            continue
+        slot = arrival + latency
+        late += departure > slot
+        text = (f"NDR {latency}, BIRspI held {answered - arrival} flit times: Cmp-E for line 0x{line:x} (arrival "
+                f"{arrival}, slot {slot}) left in TX flit {departure}, {departure - answered} flits after the BIRspI")
+        env.log.info(text)
+        if departure > answered + bound_flits:
+            env.checker.error(f"{text}, the bound is {bound_flits}")
+        if departure <= slot:
+            env.checker.error(f"{text}: the case needs a response served after its slot")
+
+    rise = (await env.read_register(LATE_RESPONSES) - late_before) & 0xFFFFFFFF
+    env.log.info("NDR %d: LATE_RESPONSES rose by %d for %d late Cmp-E", latency, rise, late)
+    if rise != late:
+        env.checker.error(f"NDR {latency}: LATE_RESPONSES rose by {rise}, {late} Cmp-E left after their slots")

@@ -212,6 +212,28 @@ async def test_core_reset_after_write_completions(dut):
 
 
 @cocotb.test()
+async def test_parked_request_served_a_calendar_lap_late(dut):
+    """A parked MemInv served 1,008 to 1,023 flit times after its arrival at NDR 4 and about 1,030 at NDR 600:
+    its Cmp-E leaves a few flits after the BIRsp and is counted late."""
+    env = environment(dut)
+    await env.bring_up()
+    recorder = scenarios_faults.MessageRecorder(env)
+    await scenarios_faults.parked_requests_served_late(env, recorder, 4, list(range(1008, 1024)), base=0x6000)
+    await scenarios_faults.parked_requests_served_late(env, recorder, 600, [1026, 1030, 1040], base=0x6400)
+    env.finish()
+
+
+@cocotb.test()
+async def test_parked_request_served_late_within_a_calendar_lap(dut):
+    """The same at NDR 600 with the BIRsp held about 700 flit times, less than one turn of the calendar."""
+    env = environment(dut)
+    await env.bring_up()
+    recorder = scenarios_faults.MessageRecorder(env)
+    await scenarios_faults.parked_requests_served_late(env, recorder, 600, [650, 700, 750], base=0x6800)
+    env.finish()
+
+
+@cocotb.test()
 async def test_trace_capture_over_udp(dut):
     """Trace capture with a filter, a trigger on MemWr to a masked line and a post-trigger count, wrapping the 8K
     entries, every entry read over the UDP trace stream while frames are lost, duplicated and reordered."""

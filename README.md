@@ -238,3 +238,9 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     command and data are in the bridge's FIFOs. A MemWrPtl whose Cmp reached the host about 200 ns before the link
     went down reads back as zeros after the reset. In some rounds of the same test `DROPPED_ON_RESET` also rose by
     one more than the requests left without a response (5 against 4), for a cause not yet found.
+22. **A request served a calendar lap or more after its arrival is scheduled as if on time**
+    (`test_parked_request_served_a_calendar_lap_late`). The scheduler takes a response's age from its 10-bit
+    arrival, so a parked MemInv served 1,021 to 1,023 flit times after its arrival at NDR 4 leaves a lap after its
+    slot, up to 7 flits after the BIRsp, uncounted in `LATE_RESPONSES`, and one served after 1,026 to 1,040 flit
+    times at NDR 600 leaves about 590 flits after the BIRsp. Held 650 to 750 flit times at NDR 600, it leaves 4
+    flits after the BIRsp and is counted (`test_parked_request_served_late_within_a_calendar_lap`).
