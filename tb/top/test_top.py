@@ -6,6 +6,7 @@ import cocotb
 from cocotb.utils import get_sim_time
 
 import scenarios
+import scenarios_faults
 import scenarios_host
 from cxmodel.messages import I
 from environment import TopEnvironment
@@ -194,6 +195,41 @@ async def test_core_reset_keeps_training(dut):
                               f"eye search")
         env.log.info("%s: link active again after %.1f us", round_name, elapsed_us)
         await scenarios.finish_round(env, traffic, lines)
+    env.finish()
+
+
+@cocotb.test()
+async def test_core_reset_after_write_completions(dut):
+    """Core resets about 0.5 to 4 us after eight MemWrPtl reach the device, while the bridge still works through
+    them: every write whose Cmp reached the host reads back after the reset."""
+    env = environment(dut)
+    await env.bring_up()
+    recorder = scenarios_faults.MessageRecorder(env)
+    jitter = env.random.randrange(125)
+    offsets = [-1500 + 125 * step + jitter for step in range(28)]
+    await scenarios_faults.core_reset_after_write_completions(env, recorder, offsets)
+    env.finish()
+
+
+@cocotb.test()
+async def test_parked_request_served_a_calendar_lap_late(dut):
+    """A parked MemInv served 1,008 to 1,023 flit times after its arrival at NDR 4 and about 1,030 at NDR 600:
+    its Cmp-E leaves a few flits after the BIRsp and is counted late."""
+    env = environment(dut)
+    await env.bring_up()
+    recorder = scenarios_faults.MessageRecorder(env)
+    await scenarios_faults.parked_requests_served_late(env, recorder, 4, list(range(1008, 1024)), base=0x6000)
+    await scenarios_faults.parked_requests_served_late(env, recorder, 600, [1026, 1030, 1040], base=0x6400)
+    env.finish()
+
+
+@cocotb.test()
+async def test_parked_request_served_late_within_a_calendar_lap(dut):
+    """The same at NDR 600 with the BIRsp held about 700 flit times, less than one turn of the calendar."""
+    env = environment(dut)
+    await env.bring_up()
+    recorder = scenarios_faults.MessageRecorder(env)
+    await scenarios_faults.parked_requests_served_late(env, recorder, 600, [650, 700, 750], base=0x6800)
     env.finish()
 
 
