@@ -7,6 +7,7 @@ from cocotb.utils import get_sim_time
 
 import scenarios
 import scenarios_host
+import scenarios_link
 from cxmodel.messages import I
 from environment import TopEnvironment
 from host_agent import EYE_SEARCH_CYCLES, UI_NS, read_int
@@ -38,6 +39,19 @@ async def test_link_training(dut):
     env = environment(dut)
     await env.bring_up()
     await scenarios.link_training(env)
+    env.finish()
+
+
+@cocotb.test()
+async def test_pin_offset_over_lane_phases(dut):
+    """TX flit k leaves 64 UI after RX flit k for several sub-UI phases of the latest lane, each after its own
+    training and after a retrain."""
+    env = environment(dut, skewed=False)
+    skew = scenarios_link.lane_skews(env, scenarios_link.LATEST_PHASES_UI[0])
+    env.phy_settings["skew_fs"] = skew
+    env.log.info("lane skews in UI: %s", [round(value / FS_PER_UI, 3) for value in skew])
+    await env.bring_up()
+    await scenarios_link.pin_offset_over_lane_phases(env)
     env.finish()
 
 
