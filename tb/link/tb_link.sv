@@ -366,6 +366,7 @@ module tb_link #(
       if (!f.framed)
         continue;
       pin_check("A", f, a_active && b_active, crc_wrong_ab);
+      watch_a_flit(f);
       last_rx_flit_start = f.start + max_ab_delay;
       if (f.bits[1:0] == 2'd1) begin
         int unsigned p;
@@ -389,6 +390,7 @@ module tb_link #(
       if (!f.framed)
         continue;
       pin_check("B", f, a_active && b_active && !b_disturbed, crc_wrong_ba);
+      watch_b_flit(f);
       if (b_active && last_rx_flit_start >= 0) begin
         grid_checks++;
         if ((((f.start - last_rx_flit_start) % 128) + 128) % 128 != 64) begin
@@ -450,6 +452,10 @@ module tb_link #(
                   b_link.cross_crc_good};
   assign t_now = {b_link.t_valid, b_link.t_index, b_link.t_data, b_link.t_kind};
 
+  // A reset of both ends clears the crossing registers off the clock edges, so a test that does one stops the
+  // window checks around it
+  bit windows_on = 1;
+
   // Trace of training states
   logic [3:0] a_rx_state_last = 0, b_rx_state_last = 0;
   logic [1:0] a_link_state_last = 0, b_link_state_last = 0;
@@ -473,7 +479,7 @@ module tb_link #(
   always @(posedge b_sclk) begin
     if (b_link.tx.take || b_link.tx.hold_load != 2'd0) begin
       window_checks++;
-      if ($time - t_change < 6 * UI) begin
+      if (windows_on && $time - t_change < 6 * UI) begin
         window_errors++;
         fail("TX crossing register captured within 10 ns of its change");
       end
@@ -481,7 +487,7 @@ module tb_link #(
     end
     #1;
     if (h_now != h_last) begin
-      if ($time - 1 - h_capture < 3 * UI / 2 && h_capture > 0) begin
+      if (windows_on && $time - 1 - h_capture < 3 * UI / 2 && h_capture > 0) begin
         window_errors++;
         fail("RX crossing register changed within one eclk after a core edge");
       end
@@ -492,14 +498,14 @@ module tb_link #(
 
   always @(posedge b_core_clk) begin
     window_checks++;
-    if ($time - h_change < 6 * UI && h_change > 0) begin
+    if (windows_on && $time - h_change < 6 * UI && h_change > 0) begin
       window_errors++;
       fail("RX crossing register captured within 10 ns of its change");
     end
     h_capture = $time;
     #1;
     if (t_now != t_last) begin
-      if ($time - 1 - t_capture < 2 * UI && t_capture > 0) begin
+      if (windows_on && $time - 1 - t_capture < 2 * UI && t_capture > 0) begin
         window_errors++;
         fail("TX crossing register changed within one eclk after its capture");
       end
@@ -535,12 +541,10 @@ module tb_link #(
   endtask
 
   int train_flits;
+  int max_ba_delay;
 
-  initial begin
-    int start_a, start_b, base_ab, base_ba;
-    int drops_before, crc_before, requested_before, sent_before, seq;
-
-    #2;
+  task automatic board_setup();
+    int base_ab, base_ba;
     begin
       logic [2047:0] check_string;
       check_string = '0;
@@ -551,6 +555,7 @@ module tb_link #(
         fail($sformatf("CRC reference: 123456789 gives %h", reference_crc(check_string, 9)));
     end
     max_ab_delay = 0;
+    max_ba_delay = 0;
     // Board delays: a common part and up to seven words and three UI of skew per lane
     base_ab = 20 + $urandom_range(200);
     base_ba = 20 + $urandom_range(200);
@@ -559,20 +564,29 @@ module tb_link #(
       b_to_a.lane_delay[l] = base_ba + $urandom_range(3) + 4 * $urandom_range(7);
       if (a_to_b.lane_delay[l] > max_ab_delay)
         max_ab_delay = a_to_b.lane_delay[l];
+      if (b_to_a.lane_delay[l] > max_ba_delay)
+        max_ba_delay = b_to_a.lane_delay[l];
       a_to_b.eye_centre[l] = 30 + $urandom_range(60);
       b_to_a.eye_centre[l] = 30 + $urandom_range(60);
       a_to_b.eye_half[l] = 18 + $urandom_range(10);
       b_to_a.eye_half[l] = 18 + $urandom_range(10);
     end
     $display("seed %0d: A core offset %0d UI, latest A to B lane %0d UI", seed, a_offset, max_ab_delay);
-
     train_flits = (EYE_SEARCH_CYCLES + 4096) / 32 + 400;
-    start_a = 200 + $urandom_range(3000);
-    start_b = 200 + $urandom_range(3000);
+  endtask
+
+  // Both ends out of reset at random times, in link cycles
+  task automatic release_ends(input int start_a, input int start_b);
     fork
       begin #(start_a * UI + UI / 2); a_reset_n = 1; end
       begin #(start_b * UI + UI / 2); b_reset_n = 1; end
     join
+  endtask
+
+  task automatic regression();
+    int drops_before, crc_before, requested_before, sent_before, seq;
+
+    release_ends(200 + $urandom_range(3000), 200 + $urandom_range(3000));
 
     // Training
     wait_active("training", train_flits);
@@ -731,7 +745,25 @@ module tb_link #(
     else
       fail($sformatf("scoreboard: %0d errors", order_errors));
 
-    $display("seed %0d: %0d passed, %0d failed", seed, checks, failures);
+  endtask
+
+  `include "tb_link_training.svh"
+
+  string test_name;
+
+  initial begin
+    #2;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "regression";
+    board_setup();
+    case (test_name)
+      "regression":                   regression();
+      "flit_reset_locked_clear":      flit_reset_locked_clear();
+      "alignment_stage_whole":        alignment_stage_whole();
+      "partner_restart_in_alignment": partner_restart_in_alignment();
+      default:                        fail($sformatf("no test named %s", test_name));
+    endcase
+    $display("seed %0d test %s: %0d passed, %0d failed", seed, test_name, checks, failures);
     $display("%0d passed, %0d failed", checks, failures);
     $finish;
   end
