@@ -1,9 +1,15 @@
 // Behavioural 512 Mb x32 SDR SDRAM with timing checks
 //
-// The model registers commands on the rising clock, keeps the array sparse and drives read data from CL-1 to CL
-// cycles after the READ. It supports burst length 1 only, which is what the controller programs. Every timing
-// rule below is checked in nanoseconds against the assumed -6 grade figures, and any violation ends the
-// simulation with a message. Locations never written read back as X (a fixed scrambled pattern under Verilator).
+// The model registers commands on the rising clock, keeps the array sparse and drives each read word from tAC
+// after the clock edge CL-1 cycles after the READ until tOH after the next edge. It supports burst length 1
+// only, which is what the controller programs. Every timing rule below is checked in nanoseconds against the
+// assumed -6 grade figures, and any violation ends the simulation with a message. Locations never written read
+// back as X (a fixed scrambled pattern under Verilator).
+//
+// The read timing is seen at the FPGA's pins, so the board's clock and data delays are added to tAC and tOH.
+// Commands and write data are taken as matched to the clock. Outside its valid window a driven word is X (random
+// under Verilator). The defaults are zero, so a word changes exactly on the clock edge; +sdram_tac_ps,
+// +sdram_toh_ps, +sdram_board_clock_ps and +sdram_board_data_ps set them, and so can a test at run time.
 `timescale 1ns / 1ps
 
 module sdram_model #(
@@ -81,10 +87,60 @@ module sdram_model #(
   bit          read_valid_pipe [CAS_LATENCY];
   logic [31:0] read_data_pipe  [CAS_LATENCY];
   logic [31:0] drive_data;
-  bit          drive_enable;
+  logic [3:0]  drive_bytes;
   logic [3:0]  dqm_previous;
 
-  assign dq = drive_enable ? drive_data : 'z;
+  // read timing in picoseconds
+  int access_ps      /*verilator public_flat_rw*/;
+  int hold_ps        /*verilator public_flat_rw*/;
+  int board_clock_ps /*verilator public_flat_rw*/;
+  int board_data_ps  /*verilator public_flat_rw*/;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : dq_lanes
+    assign dq[8*lane +: 8] = drive_bytes[lane] ? drive_data[8*lane +: 8] : 'z;
+  end
+
+  initial begin
+    access_ps      = 0;
+    hold_ps        = 0;
+    board_clock_ps = 0;
+    board_data_ps  = 0;
+    void'($value$plusargs("sdram_tac_ps=%d", access_ps));
+    void'($value$plusargs("sdram_toh_ps=%d", hold_ps));
+    void'($value$plusargs("sdram_board_clock_ps=%d", board_clock_ps));
+    void'($value$plusargs("sdram_board_data_ps=%d", board_data_ps));
+  end
+
+  function automatic logic [31:0] undefined_word();
+`ifdef VERILATOR
+    return $urandom;
+`else
+    return 'x;
+`endif
+  endfunction
+
+  // The previous word turns undefined at tOH and the new one, or high impedance, appears at tAC. tAC below tOH
+  // is no part, so the hold is cut to the access time.
+  task automatic drive_after_edge(input logic [3:0] bytes, input logic [31:0] value);
+    realtime flight, hold, access;
+    flight = (board_clock_ps + board_data_ps) / 1000.0;
+    access = flight + access_ps / 1000.0;
+    hold   = flight + (hold_ps < access_ps ? hold_ps : access_ps) / 1000.0;
+    fork
+      begin
+        if (access > hold) begin
+          #(hold);
+          drive_bytes = drive_bytes | bytes;
+          drive_data  = undefined_word();
+          #(access - hold);
+        end else begin
+          #(access);
+        end
+        drive_bytes = bytes;
+        drive_data  = value;
+      end
+    join_none
+  endtask
 
   initial begin
     init_phase            = 0;
@@ -108,7 +164,7 @@ module sdram_model #(
     count_mode            = 0;
     count_unwritten       = 0;
     max_refresh_gap       = 0.0;
-    drive_enable          = 1'b0;
+    drive_bytes           = '0;
     drive_data            = '0;
     dqm_previous          = '0;
     for (int b = 0; b < 4; b++) begin
@@ -215,6 +271,7 @@ module sdram_model #(
     int       column;
     bit [23:0] location;
     logic [31:0] value;
+    logic [3:0] bytes;
 
     if (time_first_edge < 0.0) time_first_edge = $realtime;
     if (time_last_edge >= 0.0) clock_period = $realtime - time_last_edge;
@@ -234,9 +291,14 @@ module sdram_model #(
       read_data_pipe[i]  = read_data_pipe[i-1];
     end
     read_valid_pipe[0] = 1'b0;
-    drive_enable = read_valid_pipe[CAS_LATENCY-1];
-    drive_data   = read_data_pipe[CAS_LATENCY-1];
-    for (int i = 0; i < 4; i++) if (dqm_previous[i]) drive_data[8*i +: 8] = 'z;
+    value = read_data_pipe[CAS_LATENCY-1];
+    bytes = read_valid_pipe[CAS_LATENCY-1] ? ~dqm_previous : 4'b0000;
+    if (access_ps == 0 && hold_ps == 0 && board_clock_ps == 0 && board_data_ps == 0) begin
+      drive_bytes = bytes;
+      drive_data  = value;
+    end else begin
+      drive_after_edge(bytes, value);
+    end
     dqm_previous = dqm;
 
     if (init_phase >= 1) begin
