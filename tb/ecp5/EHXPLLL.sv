@@ -10,8 +10,10 @@
 // the reference can sit at any of its phases against the input, while the
 // outputs keep the phases between them that CPHASE and FPHASE set. A lost or
 // jumping reference drops LOCK and leaves the outputs free-running until the
-// reference is stable again. Dynamic phase steps, standby and REFCLK are not
-// modelled.
+// reference is stable again. LOCK falls at a jump, or within one and a half
+// reference periods of a stop, unless lock_hold_ns (+ecp5_pll_lock_hold_ns) is
+// set, in which case it stays high that long, as a slower lock detector would.
+// Dynamic phase steps, standby and REFCLK are not modelled.
 module EHXPLLL #(
   parameter integer CLKI_DIV = 1,
   parameter integer CLKFB_DIV = 1,
@@ -157,6 +159,9 @@ module EHXPLLL #(
   logic        lock_level;
   logic        feedback_seen;
   logic        feedback_warned;
+  int          lock_hold_ns /*verilator public_flat_rw*/;
+  bit          lock_holding;
+  realtime     lock_release_time;
 
   // Output grid
   integer      position [4];
@@ -170,6 +175,10 @@ module EHXPLLL #(
     model_random_start($sformatf("%m"));
     lock_cycles = 64;
     void'($value$plusargs("ecp5_pll_lock_cycles=%d", lock_cycles));
+    lock_hold_ns = 0;
+    void'($value$plusargs("ecp5_pll_lock_hold_ns=%d", lock_hold_ns));
+    lock_holding = 1'b0;
+    lock_release_time = 0.0;
     mode = IDLE;
     input_count = model_random_below(CLKI_DIV);
     stable_periods = 0;
@@ -219,6 +228,7 @@ module EHXPLLL #(
     if (RST) begin
       mode = IDLE;
       lock_level = 1'b0;
+      lock_holding = 1'b0;
       stable_periods = 0;
       reference_time = -1.0;
       input_count = model_random_below(CLKI_DIV);
@@ -246,8 +256,7 @@ module EHXPLLL #(
     stable_periods = stable ? stable_periods + 1 : 0;
 
     if (mode == TRACKING && !stable) begin
-      mode = FREE_RUNNING;
-      lock_level = 1'b0;
+      lose_reference();
     end else if (mode == TRACKING) begin
       half_period = reference_period / (2 * vco_per_reference);
       reference_edges = reference_edges + 1;
@@ -265,6 +274,7 @@ module EHXPLLL #(
       choose_phases();
       mode = TRACKING;
       settled_periods = 0;
+      lock_holding = 1'b0;
       reference_edges = reference_edges + 1;
       grid = 4'b0000;
       for (int i = 0; i < 4; i++)
@@ -325,12 +335,32 @@ module EHXPLLL #(
     if (mode == TRACKING) begin
       edges = reference_edges;
       #(1.5 * reference_period);
-      if (mode == TRACKING && reference_edges == edges) begin
-        mode = FREE_RUNNING;
-        lock_level = 1'b0;
-      end
+      if (mode == TRACKING && reference_edges == edges)
+        lose_reference();
     end else
       wait (mode == TRACKING);
+  end
+
+  // A stopped or jumping reference leaves the outputs free-running, and LOCK falls at once or after the hold
+  task automatic lose_reference();
+    mode = FREE_RUNNING;
+    if (lock_hold_ns > 0 && lock_level && !lock_holding) begin
+      lock_release_time = $realtime + lock_hold_ns;
+      lock_holding = 1'b1;
+    end else if (lock_hold_ns <= 0) begin
+      lock_level = 1'b0;
+    end
+  endtask
+
+  // Held LOCK after a loss
+  initial forever begin
+    wait (lock_holding);
+    while (lock_holding && $realtime < lock_release_time)
+      #(lock_release_time - $realtime);
+    if (lock_holding) begin
+      lock_holding = 1'b0;
+      lock_level = 1'b0;
+    end
   end
 
   // Free running, the grid carries on at the last VCO period

@@ -50,7 +50,8 @@ LONG_TESTS     := $(SHORT_TESTS) test_same_line_back_to_back test_directory_evic
                   test_core_reset_keeps_training test_trace_capture_over_udp \
                   test_host_port_under_loss_and_reset test_host_reset_keeps_control_requests \
                   test_hung_core_held_in_reset test_hung_core_clock_stopped test_clock_loss_mid_traffic \
-                  test_power_on_first_accesses
+                  test_power_on_first_accesses test_sdram_read_timing_slow_part test_sdram_read_timing_fast_part \
+                  test_clock_loss_slow_lock_detector
 # The long set runs every top-level test on three seeds
 LONG_SEEDS     ?= 1 2 3
 LONG_RUNS      := $(foreach seed,$(LONG_SEEDS),$(addsuffix .s$(seed),$(LONG_TESTS)))

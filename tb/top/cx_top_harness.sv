@@ -116,6 +116,10 @@ module cx_top_harness;
   assign sdram_errors = '0;
 `endif
 
+  // core_clk edges, counted for the clock-loss tests
+  logic [31:0] core_clock_edges /*verilator public_flat_rw*/ = '0;
+  always @(posedge dut.core.core_clk) core_clock_edges <= core_clock_edges + 32'd1;
+
   // The device's link state in the log: 0 restart, 1 eye search and alignment, 2 flit stage, 3 active. The flit
   // stage can begin only after the eye search and alignment of the same training (901 us).
   realtime training_started = 0.0;

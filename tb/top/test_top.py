@@ -6,6 +6,7 @@ import cocotb
 from cocotb.utils import get_sim_time
 
 import scenarios
+import scenarios_clocking
 import scenarios_host
 from cxmodel.messages import I
 from environment import TopEnvironment
@@ -258,4 +259,33 @@ async def test_power_on_first_accesses(dut):
 
     env = environment(dut)
     await scenarios_power.power_on_and_first_accesses(env)
+    env.finish()
+
+
+async def sdram_read_timing(dut, part, name):
+    env = environment(dut)
+    scenarios_clocking.set_sdram_timing(env, part)
+    await env.bring_up()
+    await scenarios_clocking.sdram_read_timing(env, name)
+    env.finish()
+
+
+@cocotb.test()
+async def test_sdram_read_timing_slow_part(dut):
+    """A line written and read back through an SDRAM at the -6 grade's tAC of 5.4 ns and tOH of 2.5 ns."""
+    await sdram_read_timing(dut, scenarios_clocking.SLOW_PART, "slow part")
+
+
+@cocotb.test()
+async def test_sdram_read_timing_fast_part(dut):
+    """A line written and read back through an SDRAM whose tAC is as short as its minimum tOH of 2.5 ns."""
+    await sdram_read_timing(dut, scenarios_clocking.FAST_PART, "fast part")
+
+
+@cocotb.test()
+async def test_clock_loss_slow_lock_detector(dut):
+    env = environment(dut)
+    scenarios_clocking.set_lock_hold(env)
+    await env.bring_up()
+    await scenarios_clocking.clock_loss_slow_lock_detector(env)
     env.finish()

@@ -7,7 +7,7 @@
 // free-running 47.3 MHz clock. Each check prints PASS or FAIL, the phase lines
 // are compared across seeds by the runner, and +fault= plants a bad input:
 // no_reference, input_jump, output_skew, oddr_order, eclk_ungated, dcsc_mux,
-// dcca_and or delay_direction.
+// dcca_and, delay_direction or lock_hold_unset.
 module ecp5_models_tb;
 
   int    passed = 0;
@@ -21,6 +21,7 @@ module ecp5_models_tb;
   bit    fault_dcsc_mux = 1'b0;
   bit    fault_dcca_and = 1'b0;
   bit    fault_delay_direction = 1'b0;
+  bit    fault_lock_hold_unset = 1'b0;
 
   task automatic check(input bit ok, input string name, input string detail);
     if (ok) begin
@@ -43,8 +44,10 @@ module ecp5_models_tb;
     fault_dcsc_mux = fault == "dcsc_mux";
     fault_dcca_and = fault == "dcca_and";
     fault_delay_direction = fault == "delay_direction";
+    fault_lock_hold_unset = fault == "lock_hold_unset";
     if (fault != "none" && !fault_no_reference && !fault_input_jump && !fault_output_skew && !fault_oddr_order &&
-        !fault_eclk_ungated && !fault_dcsc_mux && !fault_dcca_and && !fault_delay_direction)
+        !fault_eclk_ungated && !fault_dcsc_mux && !fault_dcca_and && !fault_delay_direction &&
+        !fault_lock_hold_unset)
       $fatal(1, "unknown fault %s", fault);
   end
 
@@ -63,6 +66,7 @@ module ecp5_models_tb;
   logic clock_300;
   logic clock_50;
   logic pll_lock;
+  int   edges_300;
 
   EHXPLLL #(
     .CLKI_DIV      (1),
@@ -302,11 +306,7 @@ module ecp5_models_tb;
 
     // Lock
     #50 pll_reset = 1'b0;
-    fork
-      @(posedge pll_lock);
-      #3000;
-    join_any
-    disable fork;
+    wait_lock();
     check(pll_lock === 1'b1, "pll_lock", "LOCK did not rise within 3 us");
     lock_time = $realtime;
     @(posedge clock_50);
@@ -337,21 +337,26 @@ module ecp5_models_tb;
     // Loss of the reference leaves the outputs running with LOCK low.
     link_running = 1'b0;
     #200;
-    edges = 0;
-    fork
-      repeat (20) @(posedge clock_300) edges++;
-      #100;
-    join_any
-    disable fork;
-    check(pll_lock === 1'b0 && edges == 20, "pll_loses_lock",
-          $sformatf("LOCK %b with %0d output edges", pll_lock, edges));
+    count_edges_300();
+    check(pll_lock === 1'b0 && edges_300 == 20, "pll_loses_lock",
+          $sformatf("LOCK %b with %0d output edges", pll_lock, edges_300));
     link_running = 1'b1;
-    fork
-      @(posedge pll_lock);
-      #3000;
-    join_any
-    disable fork;
+    wait_lock();
     check(pll_lock === 1'b1, "pll_relock", "LOCK did not return");
+
+    // A slow lock detector keeps LOCK high for 1 us after a stop, with the outputs running on
+    pll.lock_hold_ns = fault_lock_hold_unset ? 0 : 1000;
+    link_running = 1'b0;
+    #900;
+    count_edges_300();
+    check(pll_lock === 1'b1 && edges_300 == 20, "pll_lock_held",
+          $sformatf("LOCK %b with %0d output edges 900 ns after the stop", pll_lock, edges_300));
+    #200;
+    check(pll_lock === 1'b0, "pll_lock_hold_ends", "LOCK still high 1.2 us after the stop");
+    pll.lock_hold_ns = 0;
+    link_running = 1'b1;
+    wait_lock();
+    check(pll_lock === 1'b1, "pll_relock_after_hold", "LOCK did not return");
 
     // Divider start phase after each reset
     phase_zero = 0;
@@ -463,6 +468,24 @@ module ecp5_models_tb;
       $fatal(1, "ecp5_models: %0d checks failed", failed);
     $finish;
   end
+
+  // Edges of the 300 MHz output in 100 ns, up to 20
+  task automatic count_edges_300();
+    edges_300 = 0;
+    fork
+      repeat (20) @(posedge clock_300) edges_300++;
+      #100;
+    join_any
+    disable fork;
+  endtask
+
+  task automatic wait_lock();
+    fork
+      @(posedge pll_lock);
+      #3000;
+    join_any
+    disable fork;
+  endtask
 
   task automatic probe_move_steps(input logic direction, input int steps);
     probe_direction = direction;

@@ -164,6 +164,7 @@ eclk_ungated eclksyncb_stop
 dcsc_mux dcsc_neg_no_runt dcsc_pos_no_runt
 dcca_and dcca_no_runt
 delay_direction delayf_move_up delayf_move_down delayf_top_flag
+lock_hold_unset pll_lock_held
 FAULTS
 fi
 

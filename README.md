@@ -232,3 +232,15 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     two MemData of one scheduler share a slot, the packer took another scheduler's response before the second was
     offered and closed the flit with five slots free; the interface document allows the device to pack fewer than
     its limits when a scheduler has not staged a response, but the scoreboard does not excuse it. Neither is fixed.
+21. **Read data from a -6 SDRAM are sampled before tAC** (`test_sdram_read_timing_slow_part`, a known miss). With
+    the SDRAM model at tAC 5.4 ns and tOH 2.5 ns and assumed board delays of 0.5 ns each way, the DQ input register
+    samples the pins 4 ns after the part's edge, before the word is valid, so the MemRd of a written line returns
+    every word wrong and poisoned. At tAC 2.5 ns (`test_sdram_read_timing_fast_part`) the line reads back. The
+    model's default timing is still edge-aligned (tAC and tOH of zero), because the other top-level tests fail
+    with the -6 figures on this RTL.
+22. **A clock loss stops `core_clk` when the link PLL's lock detector is slow** (`test_clock_loss_slow_lock_detector`,
+    a known miss). With the link and TX PLLs holding `LOCK` for 1 µs after the forwarded clock stops, the link PLL is
+    put in reset as the loss is detected, before the DCSC has moved `core_clk` to the local PLL, and a glitchless
+    DCSC cannot leave a stopped input. `core_clk` has 7 edges in the 2 µs after the stop against about 100, core
+    registers time out, no clock-loss entry is traced and a core reset through `CONTROL` does not act, while
+    `CLOCK_STATUS` reports the local clock.
