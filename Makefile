@@ -71,19 +71,32 @@ timing-signoff:
 	$(PYTHON) scripts/hold_check.py $(RUN)/cx_top_seed$(SEED).sdf $(RUN)/cx_top_seed$(SEED).routed.json
 	$(PYTHON) scripts/crossings.py $(RUN)/cx_top_seed$(SEED).sdf $(RUN)/cx_top_seed$(SEED).routed.json
 
-# The sign-off and floorplan checks on their own cases; the planted hold violation and unlisted crossing must fail
+# The sign-off and floorplan checks on their own cases; the planted hold violation, the unlisted crossing and the
+# phase-locked paths outside their windows must fail, each for its own reason
+CASES := $(BUILD)/timing-cases
+TWO_CLOCKS := $(CASES)/crossing_two_clocks.sdf $(CASES)/crossing_two_clocks.routed.json
+PHASE_LOCKED := $(CASES)/phase_locked_two_clocks.sdf $(CASES)/phase_locked_two_clocks.routed.json
 check-timing-scripts:
 	$(PYTHON) scripts/hold_check.py --self-test
 	$(PYTHON) scripts/crossings.py --self-test
 	$(PYTHON) scripts/floorplan_check.py --self-test
-	bash scripts/route_case.sh bad_hold_gated_clock $(BUILD)/timing-cases
-	! $(PYTHON) scripts/hold_check.py $(BUILD)/timing-cases/bad_hold_gated_clock.sdf > /dev/null
-	bash scripts/route_case.sh crossing_two_clocks $(BUILD)/timing-cases
-	$(PYTHON) scripts/hold_check.py $(BUILD)/timing-cases/crossing_two_clocks.sdf
-	$(PYTHON) scripts/crossings.py --list tests/cases/crossing_two_clocks.csv \
-	  $(BUILD)/timing-cases/crossing_two_clocks.sdf $(BUILD)/timing-cases/crossing_two_clocks.routed.json
-	! $(PYTHON) scripts/crossings.py --list tests/cases/bad_crossing_unlisted.csv \
-	  $(BUILD)/timing-cases/crossing_two_clocks.sdf $(BUILD)/timing-cases/crossing_two_clocks.routed.json > /dev/null
+	bash scripts/route_case.sh bad_hold_gated_clock $(CASES)
+	! $(PYTHON) scripts/hold_check.py $(CASES)/bad_hold_gated_clock.sdf $(CASES)/bad_hold_gated_clock.routed.json \
+	  > $(CASES)/bad_hold_gated_clock.hold
+	grep -q "FAIL, negative hold slack on gated_clock" $(CASES)/bad_hold_gated_clock.hold
+	bash scripts/route_case.sh crossing_two_clocks $(CASES)
+	$(PYTHON) scripts/hold_check.py --list tests/cases/crossing_two_clocks.csv $(TWO_CLOCKS)
+	$(PYTHON) scripts/crossings.py --list tests/cases/crossing_two_clocks.csv $(TWO_CLOCKS)
+	! $(PYTHON) scripts/crossings.py --list tests/cases/bad_crossing_unlisted.csv $(TWO_CLOCKS) > /dev/null
+	bash scripts/route_case.sh phase_locked_two_clocks $(CASES)
+	$(PYTHON) scripts/crossings.py --list tests/cases/phase_locked_two_clocks.csv $(PHASE_LOCKED)
+	$(PYTHON) scripts/hold_check.py --list tests/cases/phase_locked_two_clocks.csv $(PHASE_LOCKED)
+	! $(PYTHON) scripts/crossings.py --list tests/cases/bad_phase_locked_one_eclk.csv $(PHASE_LOCKED) \
+	  > $(CASES)/one_eclk.crossings
+	grep -q "crossing core_clock -> link_clock at slow_capture.* outside its 3.333 ns window" $(CASES)/one_eclk.crossings
+	! $(PYTHON) scripts/hold_check.py --list tests/cases/bad_phase_locked_same_edge.csv $(PHASE_LOCKED) \
+	  > $(CASES)/same_edge.hold
+	grep -q "FAIL, negative hold slack on link_clock -> core_clock (direct_capture)" $(CASES)/same_edge.hold
 
 # Utilization by unit beside the requirements' estimates, from the flow's synthesis run flat and with the units kept
 utilization:

@@ -17,15 +17,17 @@ ROOT = Path(__file__).resolve().parent.parent
 LIST = ROOT / "constraints" / "crossings.csv"
 KINDS = {"synchronizer", "reset synchronizer", "gray", "handshake", "memory", "phase-locked", "phase detector",
          "quasi-static"}
-COLUMNS = ["source", "destination", "instance", "capture", "kind", "synchronizer", "location"]
+WINDOWED = {"phase-locked", "phase detector"}
+COLUMNS = ["source", "destination", "instance", "capture", "kind", "synchronizer", "location", "setup_window",
+           "hold_window"]
 
-# The specification's window for the phase-locked crossings, and the phase error between the link PLL's and
-# the TX PLL's outputs, which is an assumed figure and no datasheet value.
-WINDOW = 10000.0
+# Allowances beside the routed delays. Neither is a datasheet value.
 ASSUMED = {
-    "PLL output phase error": (500.0, "assumed allowance between two PLLs locked to one reference"),
+    "PLL output phase error": (500.0, "assumed allowance between two outputs of one PLL or of two PLLs locked to one "
+                                      "reference"),
     "primary clock skew": (300.0, "assumed allowance, nextpnr models the global network without skew"),
 }
+LINK_CYCLE = 6667.0
 
 # Synchronizer cells of the cell library, whose first stage must see exactly one register
 SYNCHRONIZERS = ("rtl/ecp5/cx_sync.sv", "rtl/ecp5/cx_reset_sync.sv")
@@ -43,6 +45,19 @@ def read_list(path):
             raise ValueError(f"{path}: row {number}: kind '{row['kind']}' is not one of {sorted(KINDS)}")
         if not all(row[column] for column in COLUMNS):
             raise ValueError(f"{path}: row {number}: empty field")
+        for column in ("setup_window", "hold_window"):
+            value = row[column]
+            if row["kind"] not in WINDOWED:
+                if value != "-":
+                    raise ValueError(f"{path}: row {number}: a {row['kind']} row takes no {column}, '-' expected")
+                row[column] = None
+                continue
+            try:
+                row[column] = float(value) * 1000.0
+            except ValueError:
+                raise ValueError(f"{path}: row {number}: {column} '{value}' is not a time in ns") from None
+            if row[column] < 0:
+                raise ValueError(f"{path}: row {number}: {column} {value} is negative")
         rows.append(row)
     if not rows:
         raise ValueError(f"{path}: no crossings listed")
@@ -136,6 +151,12 @@ def line_of(where):
     return re.sub(r"_\d+(?=\$|$)", "_*", where)
 
 
+def windows_of(row):
+    if row["setup_window"] is None:
+        return "-"
+    return f"setup {row['setup_window'] / 1000:.3f} ns, hold {row['hold_window'] / 1000:.3f} ns"
+
+
 def check(sdf_path, design_path, list_path):
     """Findings and the report lines."""
     rows = read_list(list_path)
@@ -147,13 +168,13 @@ def check(sdf_path, design_path, list_path):
     matched, unlisted = match(found, rows, sources)
     problems, lines = [], []
 
-    lines.append("| Source | Destination | Instance | Capture | Kind | Endpoints | Worst data delay |")
-    lines.append("|---|---|---|---|---|---|---|")
+    lines.append("| Source | Destination | Instance | Capture | Kind | Windows | Endpoints | Worst data delay |")
+    lines.append("|---|---|---|---|---|---|---|---|")
     for index, row in enumerate(rows):
         crossings = matched.get(index, [])
         worst = max((crossing[4] for crossing in crossings), default=0.0)
         lines.append(f"| {row['source']} | {row['destination']} | {row['instance']} | {row['capture']} "
-                     f"| {row['kind']} | {len(crossings)} | {worst / 1000:.2f} ns |")
+                     f"| {row['kind']} | {windows_of(row)} | {len(crossings)} | {worst / 1000:.2f} ns |")
         if not crossings:
             lines.append(f"crossings: listed but not found in the design: {row['source']} -> {row['destination']} "
                          f"at {row['capture']}")
@@ -172,33 +193,50 @@ def check(sdf_path, design_path, list_path):
                 problems.append(f"synchronizer input {capture} is fed through logic from {count}, "
                                 f"first {sorted(registers or [])[:2]}")
 
-    # Phase-locked crossings: data delay, clock insertion difference and the assumed skew and PLL phase error
-    # against the window
+    # Phase-locked crossings and phase detectors: clock-to-output and data delay, clock insertion difference,
+    # the assumed skew and PLL phase error and the capturing register's setup time against the row's setup window
     memo = {}
     phase_error = ASSUMED["PLL output phase error"][0] + ASSUMED["primary clock skew"][0]
+    setups = defaultdict(float)
+    for (instance, data_pin, clock_pin, _), value in design.setup.items():
+        setups[(instance, data_pin, clock_pin)] = max(setups[(instance, data_pin, clock_pin)], value)
     for index, row in enumerate(rows):
-        if row["kind"] != "phase-locked" or not matched.get(index):
+        if row["setup_window"] is None:
             continue
-        worst = None
+        window = row["setup_window"]
+        if not matched.get(index):
+            problems.append(f"{row['kind']} crossing {row['source']} -> {row['destination']} at {row['capture']} "
+                            f"is listed with a {window / 1000:.3f} ns window but has no endpoint, so it is unchecked")
+            continue
+        endpoints = []
         for _, _, capture, start, time, launch_clock, capture_clock in matched[index]:
             launch_roots = sdf_timing.clock_roots(design, launch_clock, memo)
             capture_roots = sdf_timing.clock_roots(design, capture_clock, memo)
             latest = max(high for _, high, _ in launch_roots.values())
             earliest = min(low for low, _, _ in capture_roots.values())
             skew = max(0.0, latest - earliest)
-            total = time + skew + phase_error
-            if worst is None or total > worst[0]:
-                worst = (total, time, skew, start, capture)
-        total, time, skew, start, capture = worst
-        verdict = "within" if total < WINDOW else "OUTSIDE"
-        lines.append(f"crossings: phase-locked {row['source']} -> {row['destination']} ({row['capture']}): "
-                     f"data {time / 1000:.2f} ns + clock insertion difference {skew / 1000:.2f} ns + assumed skew and "
-                     f"PLL phase error {phase_error / 1000:.2f} ns = {total / 1000:.2f} ns, {verdict} the "
-                     f"{WINDOW / 1000:.0f} ns "
-                     f"window, {start} -> {capture}")
-        if total >= WINDOW:
-            problems.append(f"phase-locked crossing {row['source']} -> {row['destination']} at {capture} takes "
-                            f"{total / 1000:.2f} ns, not under {WINDOW / 1000:.0f} ns")
+            instance, data_pin = capture.rsplit("/", 1)
+            setup = setups.get((instance, data_pin, capture_clock.rsplit("/", 1)[1]))
+            if setup is None:
+                raise sdf_timing.SdfError(f"no setup time for {capture} in the SDF")
+            total = time + skew + phase_error + setup
+            endpoints.append((window - total, time, skew, setup, total, start, capture))
+        endpoints.sort()
+        # Every endpoint of a window under one link cycle is listed, the worst of the others
+        shown = endpoints if window < LINK_CYCLE else endpoints[:1]
+        for slack, time, skew, setup, total, start, capture in shown:
+            verdict = "within" if slack >= 0 else "OUTSIDE"
+            lines.append(f"crossings: {row['kind']} {row['source']} -> {row['destination']}: {start} -> {capture}: "
+                         f"data {time / 1000:.3f} + insertion difference {skew / 1000:.3f} + assumed skew and PLL "
+                         f"phase error {phase_error / 1000:.3f} + setup {setup / 1000:.3f} = {total / 1000:.3f} ns, "
+                         f"{verdict} its {window / 1000:.3f} ns window (slack {slack / 1000:.3f} ns)")
+        if len(shown) < len(endpoints):
+            lines.append(f"crossings: {row['kind']} {row['source']} -> {row['destination']} ({row['capture']}): "
+                         f"worst of {len(endpoints)} endpoints shown")
+        for slack, time, skew, setup, total, start, capture in endpoints:
+            if slack < 0:
+                problems.append(f"{row['kind']} crossing {row['source']} -> {row['destination']} at {capture} takes "
+                                f"{total / 1000:.3f} ns, outside its {window / 1000:.3f} ns window")
 
     groups = defaultdict(list)
     for crossing in unlisted:
@@ -235,7 +273,7 @@ def main(arguments=None):
     if problems:
         print(f"crossings: FAIL, {len(problems)} problem(s)")
         return 1
-    print("crossings: PASS, every crossing is listed and every phase-locked one is inside its window")
+    print("crossings: PASS, every crossing is listed and every phase-locked one is inside its setup window")
     return 0
 
 
@@ -295,9 +333,10 @@ SELF_TEST_SDF = """(DELAYFILE
     )
 )
 """
-SELF_TEST_LIST = """source,destination,instance,capture,kind,synchronizer,location
-clk_a,clk_b,sync.,rtl/ecp5/cx_sync.sv,synchronizer,two flip-flops,test
+SELF_TEST_LIST = """source,destination,instance,capture,kind,synchronizer,location,setup_window,hold_window
+clk_a,clk_b,sync.,rtl/ecp5/cx_sync.sv,synchronizer,two flip-flops,test,-,-
 """
+PHASE_LOCKED_LIST = SELF_TEST_LIST.replace("synchronizer,two flip-flops,test,-,-", "phase-locked,two flip-flops,test,{},3.333")
 
 
 def self_test_design():
@@ -318,6 +357,9 @@ def self_test_design():
 def self_test():
     slow = SELF_TEST_SDF.replace("(INTERCONNECT source/Q sync.first/M (400:450:500) (400:450:500))",
                                  "(INTERCONNECT source/Q sync.first/M (400:450:9500) (400:450:9500))")
+    # 4 ns of routing: inside a link cycle, outside one eclk
+    one_eclk = SELF_TEST_SDF.replace("(INTERCONNECT source/Q sync.first/M (400:450:500) (400:450:500))",
+                                     "(INTERCONNECT source/Q sync.first/M (400:450:4000) (400:450:4000))")
     design = self_test_design()
     merged = SELF_TEST_SDF.replace(
         "(INTERCONNECT source/Q sync.first/M (400:450:500) (400:450:500))",
@@ -356,9 +398,20 @@ def self_test():
          r"unlisted crossing clk_a -> clk_b into rtl/ecp5/cx_sync.sv:67"),
         ("logic ahead of a synchronizer", merged, design, SELF_TEST_LIST,
          r"synchronizer input sync.first/M is fed through logic from 2 register"),
-        ("phase-locked path past its window", slow, design,
-         SELF_TEST_LIST.replace("synchronizer,two", "phase-locked,two"),
-         r"phase-locked crossing clk_a -> clk_b at sync.first/M takes 10\.70 ns"),
+        ("phase-locked path past its window", slow, design, PHASE_LOCKED_LIST.format("10.000"),
+         r"phase-locked crossing clk_a -> clk_b at sync.first/M takes 10\.695 ns, outside its 10\.000 ns window"),
+        ("one-eclk path between one eclk and one link cycle", one_eclk, design, PHASE_LOCKED_LIST.format("3.333"),
+         r"phase-locked crossing clk_a -> clk_b at sync.first/M takes 5\.195 ns, outside its 3\.333 ns window"),
+        ("phase detector path past one eclk", one_eclk, design,
+         PHASE_LOCKED_LIST.format("3.333").replace("phase-locked", "phase detector"),
+         r"phase detector crossing clk_a -> clk_b at sync.first/M takes 5\.195 ns"),
+        ("windowed row without endpoints", SELF_TEST_SDF, design,
+         SELF_TEST_LIST + "clk_b,clk_a,*,rtl/other.sv,phase-locked,none,test,3.333,3.333\n",
+         r"listed with a 3\.333 ns window but has no endpoint"),
+        ("phase-locked row without a window", SELF_TEST_SDF, design, PHASE_LOCKED_LIST.format("-"),
+         r"setup_window '-' is not a time"),
+        ("synchronizer row with a window", SELF_TEST_SDF, design, SELF_TEST_LIST.replace(",-,-", ",3.333,-"),
+         r"a synchronizer row takes no setup_window"),
         ("unknown kind", SELF_TEST_SDF, design, SELF_TEST_LIST.replace(",synchronizer,two", ",hope,two"),
          r"kind 'hope'"),
         ("empty list", SELF_TEST_SDF, design, SELF_TEST_LIST.splitlines()[0] + "\n", r"no crossings listed"),
@@ -378,9 +431,12 @@ def self_test():
             except (OSError, ValueError, sdf_timing.SdfError) as error:
                 return [str(error)]
 
-        problems = verdict(SELF_TEST_SDF, design, SELF_TEST_LIST)
-        if problems:
-            failures.append(f"the clean case should pass but gives {problems}")
+        for title, sdf_text, list_text in [("synchronizer", SELF_TEST_SDF, SELF_TEST_LIST),
+                                           ("one-eclk path in a link-cycle window", one_eclk,
+                                            PHASE_LOCKED_LIST.format("6.667"))]:
+            problems = verdict(sdf_text, design, list_text)
+            if problems:
+                failures.append(f"the clean {title} case should pass but gives {problems}")
         for title, sdf_text, design_text, list_text, pattern in cases:
             problems = verdict(sdf_text, design_text, list_text)
             for problem in problems:
@@ -391,7 +447,7 @@ def self_test():
         print(f"crossings: self-test FAIL: {failure}")
     if failures:
         return 1
-    print(f"crossings: self-test PASS, clean case passes, all {len(cases)} bad cases caught")
+    print(f"crossings: self-test PASS, clean cases pass, all {len(cases)} bad cases caught")
     return 0
 
 

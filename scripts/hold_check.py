@@ -11,6 +11,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import crossings  # noqa: E402
 import sdf_timing  # noqa: E402
 
 TRELLIS_CELLS = Path("/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json")
@@ -18,9 +19,8 @@ TRELLIS_CELLS = Path("/usr/local/share/trellis/database/ECP5/timing/speed_8/cell
 # Launch clock, capture clock and data all take the fast corner of the SDF, and the hold time its largest
 # figure. nextpnr gives every load of a global clock net the same zero delay, so the skew between two loads of
 # one primary clock is an assumed allowance, subtracted from every slack. It is not a datasheet figure.
-ASSUMED = {
-    "primary clock skew": (300.0, "assumed allowance, nextpnr models the global network without skew"),
-}
+# A phase-locked crossing's launch and capture clocks also differ by the PLL output phase error.
+ASSUMED = {name: crossings.ASSUMED[name] for name in ("primary clock skew", "PLL output phase error")}
 
 
 def trellis_figures(path):
@@ -57,8 +57,10 @@ def clock_name(root, buffer):
 
 
 def analyse(design, launch_figures, hold_figures, net_names=None):
-    """Per clock: worst slack in ps, its launch and capture pins, endpoints checked; and figure sources.
-    Clocks are named by the net at the capturing clock pin when the routed design is given."""
+    """Per clock: worst slack in ps, its launch and capture pins, endpoints checked; the endpoints fed only from
+    other clock roots, as (launch clock net, capture clock net, capture pin, launch pin, slack before the
+    crossing's hold window) when the routed design is given; and figure sources. Clocks are named by the net at
+    the capturing clock pin when the routed design is given."""
     roots_memo = {}
     sources = defaultdict(int)
 
@@ -83,21 +85,22 @@ def analyse(design, launch_figures, hold_figures, net_names=None):
             for root, (low, _, _) in roots.items():
                 time = low + minimum
                 if root not in arrival[output] or time < arrival[output][root][0]:
-                    arrival[output][root] = (time, output)
+                    arrival[output][root] = (time, output, clock_pin)
     for pin in sdf_timing.topological_order(design):
         here = arrival.get(pin)
         if not here:
             continue
         for target, minimum, _, _ in design.edges.get(pin, []):
             there = arrival[target]
-            for root, (time, start) in here.items():
+            for root, (time, start, launch_clock) in here.items():
                 time += minimum
                 if root not in there or time < there[root][0]:
-                    there[root] = (time, start)
+                    there[root] = (time, start, launch_clock)
 
     skew = ASSUMED["primary clock skew"][0]
+    phase_error = ASSUMED["PLL output phase error"][0]
     clocks = {}
-    crossing = 0
+    crossing = []
     for instance, data_pin, clock_pin, edge, hold in design.checks:
         data = arrival.get(f"{instance}/{data_pin}")
         if not data:
@@ -112,11 +115,16 @@ def analyse(design, launch_figures, hold_figures, net_names=None):
         roots = sdf_timing.clock_roots(design, f"{instance}/{clock_pin}", roots_memo)
         shared = [root for root in data if root in roots]
         if not shared:
-            crossing += 1
+            # The crossing's own hold window is added once its row is known
+            latest = max(high for _, high, _ in roots.values())
+            for root, (time, start, launch_clock) in data.items():
+                names = net_names or {}
+                crossing.append((names.get(launch_clock), names.get(f"{instance}/{clock_pin}"),
+                                 f"{instance}/{data_pin}", start, time - (latest + hold) - skew - phase_error))
             continue
         for root in shared:
             capture, _, buffer = roots[root]
-            time, start = data[root]
+            time, start, _ = data[root]
             slack = time - (capture + hold) - skew
             name = (net_names or {}).get(f"{instance}/{clock_pin}") or clock_name(root, buffer)
             entry = clocks.setdefault(name, {"slack": None, "path": None, "endpoints": set()})
@@ -127,7 +135,32 @@ def analyse(design, launch_figures, hold_figures, net_names=None):
     return clocks, crossing, sources
 
 
-def run(sdf_path, trellis_path, design_path=None):
+def judge_crossings(crossing, design_path, list_path):
+    """Hold slack of each phase-locked crossing endpoint against its row's hold window, as rows of (list row,
+    endpoints, worst slack, its launch and capture pins), with the count of endpoints left to the crossing check."""
+    if not crossing:
+        return [], 0
+    if not design_path:
+        raise sdf_timing.SdfError(f"{len(crossing)} endpoints are fed only from other clock roots, and without the "
+                                  "routed design their phase-locked crossings cannot be judged")
+    rows = crossings.read_list(list_path)
+    _, cell_sources = sdf_timing.read_design(design_path)
+    matched, unlisted = crossings.match(crossing, rows, cell_sources)
+    results, left = [], len(unlisted)
+    for index, row in enumerate(rows):
+        endpoints = matched.get(index, [])
+        if row["hold_window"] is None:
+            left += len(endpoints)
+            continue
+        if not endpoints:
+            results.append((row, 0, None, None))
+            continue
+        slack, start, capture = min((entry[4] + row["hold_window"], entry[3], entry[2]) for entry in endpoints)
+        results.append((row, len(endpoints), slack, (start, capture)))
+    return results, left
+
+
+def run(sdf_path, trellis_path, design_path=None, list_path=crossings.LIST):
     design = sdf_timing.read_sdf(sdf_path)
     net_names = sdf_timing.read_design(design_path)[0] if design_path else None
     if not design.checks:
@@ -138,13 +171,16 @@ def run(sdf_path, trellis_path, design_path=None):
     clocks, crossing, sources = analyse(design, launch, hold, net_names)
     if not clocks:
         raise sdf_timing.SdfError(f"{sdf_path}: no hold check shares a clock with its launching register")
-    return clocks, crossing, sources
+    windows, left = judge_crossings(crossing, design_path, list_path)
+    return clocks, windows, left, sources
 
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdf", nargs="?", help="nextpnr --sdf output")
     parser.add_argument("design", nargs="?", help="nextpnr --write output of the same run, for clock net names")
+    parser.add_argument("--list", default=str(crossings.LIST),
+                        help="intended crossings with their windows (default constraints/crossings.csv)")
     parser.add_argument("--trellis", default=os.environ.get("TRELLIS_CELLS", str(TRELLIS_CELLS)),
                         help="Trellis speed 8 cells.json")
     parser.add_argument("--self-test", action="store_true")
@@ -155,7 +191,7 @@ def main(arguments=None):
         parser.error("an SDF is needed unless --self-test is given")
 
     try:
-        clocks, crossing, sources = run(options.sdf, options.trellis, options.design)
+        clocks, windows, left, sources = run(options.sdf, options.trellis, options.design, options.list)
     except (OSError, KeyError, ValueError, sdf_timing.SdfError) as error:
         print(f"hold_check: FAIL, {error}")
         return 1
@@ -169,7 +205,22 @@ def main(arguments=None):
         print(f"| {name} | {entry['slack'] / 1000:.3f} ns | {len(entry['endpoints'])} | {start} | {end} |")
         if entry["slack"] < 0:
             failing.append(name)
-    print(f"hold_check: {crossing} endpoints fed only from other clocks are left to the crossing check")
+    if windows:
+        print()
+        print("| Crossing | Kind | Hold window | Worst hold slack | Endpoints | Launch | Capture |")
+        print("|---|---|---|---|---|---|---|")
+    for row, count, slack, path in windows:
+        title = f"{row['source']} -> {row['destination']} ({row['location']})"
+        if not count:
+            print(f"| {title} | {row['kind']} | {row['hold_window'] / 1000:.3f} ns | none | 0 | | |")
+            failing.append(f"{title}, listed with a hold window but not found")
+            continue
+        print(f"| {title} | {row['kind']} | {row['hold_window'] / 1000:.3f} ns | {slack / 1000:.3f} ns | {count} "
+              f"| {path[0]} | {path[1]} |")
+        if slack < 0:
+            failing.append(title)
+    print(f"hold_check: {left} endpoints fed only from other clocks, through synchronizers or unlisted, are left to "
+          "the crossing check")
     for kind, count in sorted(sources.items()):
         print(f"hold_check: {kind}: {count}")
     for name, (value, source) in ASSUMED.items():
@@ -177,7 +228,7 @@ def main(arguments=None):
     if failing:
         print(f"hold_check: FAIL, negative hold slack on {', '.join(failing)}")
         return 1
-    print(f"hold_check: PASS, {len(clocks)} clocks, no negative hold slack")
+    print(f"hold_check: PASS, {len(clocks)} clocks and {len(windows)} phase-locked crossings, no negative hold slack")
     return 0
 
 
@@ -279,7 +330,7 @@ def self_test(trellis_path):
             path = Path(folder) / "case.sdf"
             path.write_text(text)
             try:
-                clocks, _, _ = run(str(path), trellis_path)
+                clocks, _, _, _ = run(str(path), trellis_path)
             except (OSError, KeyError, ValueError, sdf_timing.SdfError) as error:
                 return [str(error)], None
             problems = [f"negative hold slack on {name}" for name, entry in clocks.items() if entry["slack"] < 0]
@@ -303,6 +354,43 @@ def self_test(trellis_path):
                 print(f"hold_check: self-test: {title}: {problem}")
             if not any(re.search(pattern, problem) for problem in problems):
                 failures.append(f"{title}: expected a finding matching /{pattern}/")
+
+        # A phase-locked crossing from clk_a to clk_b with 100 ps of routing, launched on the capturing edge
+        # itself (hold window 0) or one eclk ahead of it
+        def crossing_verdict(list_text, with_design=True):
+            paths = [Path(folder) / name for name in ("crossing.sdf", "crossing.json", "crossing.csv")]
+            sdf_text = crossings.SELF_TEST_SDF.replace("source/Q sync.first/M (400:450:500) (400:450:500)",
+                                                       "source/Q sync.first/M (100:150:200) (100:150:200)")
+            for path, text in zip(paths, (sdf_text, crossings.self_test_design(), list_text)):
+                path.write_text(text)
+            try:
+                _, windows, _, _ = run(str(paths[0]), trellis_path, str(paths[1]) if with_design else None,
+                                       str(paths[2]))
+            except (OSError, KeyError, ValueError, sdf_timing.SdfError) as error:
+                return [str(error)]
+            return [f"{row['location']}: {'not found' if slack is None else f'hold slack {slack:.0f} ps'}"
+                    for row, _, slack, _ in windows if slack is None or slack < 0]
+
+        window_list = crossings.SELF_TEST_LIST.replace("synchronizer,two flip-flops,test,-,-",
+                                                       "phase-locked,two flip-flops,test,3.333,{}")
+        problems = crossing_verdict(window_list.format("3.333"))
+        if problems:
+            failures.append(f"the crossing one eclk after its capture should pass but gives {problems}")
+        crossing_cases = [
+            ("crossing launched on its capturing edge", window_list.format("0.000"), True, r"test: hold slack -"),
+            ("crossing listed but not found",
+             window_list.format("3.333") + "clk_b,clk_a,*,rtl/other.sv,phase-locked,none,other,3.333,3.333\n", True,
+             r"other: not found"),
+            ("crossing without the routed design", window_list.format("3.333"), False,
+             r"fed only from other clock roots"),
+        ]
+        for title, list_text, with_design, pattern in crossing_cases:
+            problems = crossing_verdict(list_text, with_design)
+            for problem in problems:
+                print(f"hold_check: self-test: {title}: {problem}")
+            if not any(re.search(pattern, problem) for problem in problems):
+                failures.append(f"{title}: expected a finding matching /{pattern}/")
+        cases += crossing_cases
     for failure in failures:
         print(f"hold_check: self-test FAIL: {failure}")
     if failures:

@@ -54,6 +54,7 @@ class Design:
         self.incoming = defaultdict(list)
         self.launch = defaultdict(list)      # clock pin -> [(output pin, minimum, maximum)]
         self.checks = []                     # (instance, data pin, clock pin, clock edge, hold maximum)
+        self.setup = {}                      # (instance, data pin, clock pin, clock edge) -> setup maximum
         self.lines = 0
 
     def add_edge(self, source, target, minimum, maximum, kind):
@@ -119,6 +120,7 @@ def read_sdf(path):
                 clock_pin = unescape(groups[4] or groups[5])
                 hold_maximum = delay_range(groups[9:12])[1]
                 key = (instance, data_pin, clock_pin, clock_edge)
+                design.setup[key] = max(design.setup.get(key, 0.0), delay_range(groups[6:9])[1])
                 if key in seen:
                     seen[key] = max(seen[key], hold_maximum)
                 else:

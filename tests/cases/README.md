@@ -26,4 +26,8 @@ tree. `lint_bad.sv` is the planted width fault that `make lint` must reject.
 `crossing_two_clocks.v` and its `.lpf` are routed by `scripts/route_case.sh`. `crossing_two_clocks.csv` lists both
 of its crossings and `bad_crossing_unlisted.csv` leaves the direct one out, so `scripts/crossings.py` must fail on
 it. `bad_hold_gated_clock.v` clocks one register through a fabric gate, so `scripts/hold_check.py` must find a
-negative hold slack.
+negative hold slack. `phase_locked_two_clocks.v` takes a 50 MHz and a 150 MHz clock from one PLL, with a path of
+twelve kept gates (about 6.5 ns routed) from the slow clock into the fast one and a direct path back.
+`phase_locked_two_clocks.csv` gives them windows they meet. `bad_phase_locked_one_eclk.csv` gives the slow path a
+setup window of one `eclk` (3.333 ns), so `scripts/crossings.py` must fail on it, and
+`bad_phase_locked_same_edge.csv` gives the direct path a hold window of 0, so `scripts/hold_check.py` must fail.
