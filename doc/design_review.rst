@@ -277,7 +277,8 @@ the README's known issues.
      - The word-7 load slot of each flit position in the superframe is given only for the third flit.
      - low
      - *Open.*
-     - The hold-window assertions in the link bench and ``crossing_hold_check``.
+     - The hold-window assertions in the link bench, and ``crossing_hold_check`` on the RX crossing register in
+       every top-level test.
    * - R13
      - The read buffer is called 128-line and 4 × 32-line; split per scheduler, 2 M reads a second to one
        scheduler are covered for 16 µs, not 64 µs.

@@ -33,10 +33,14 @@ Clock                     Frequency  Source                                     
 each CLKDIVF is held in reset until a phase detector sees its output edges one ``eclk`` period after a
 ``core_clk`` edge, so the link words always enter and leave the core at the same phase. Edge clocks reach only
 the I/O cells on this device, so the detector cannot sample with ``eclk`` itself. The link PLL's spare output
-instead gives a 50 MHz probe clock one ``eclk`` period (3.33 ns) after ``core_clk``, and the probe samples a
-toggle flop on each divided clock. The probe edge never coincides with a divided-clock edge, so its decision is
-stable. The TX PLL runs at 1:1 and adds no phase of its own. Its reference and feedback pass through DCCAs so that
-they stay on the clock network.
+instead gives a 50 MHz probe clock one ``eclk`` period (3.33 ns) after ``core_clk``, and both edges of the probe
+sample a toggle flop on each divided clock. In the accepted phase the probe's rising edge falls on a divided-clock
+edge and its falling edge one ``eclk`` after the divided edge before it. In the rejected phase it is the other way
+round. The rising sample is therefore right only if the toggle changes after the sampler's hold time, and the
+falling sample only if the toggle has settled one ``eclk`` less setup after its edge, or the reverse in the
+rejected phase. The toggle must reach both samplers within that window, and the clock insertion difference
+and the PLL phase error count against both of its ends. The TX PLL runs at 1:1 and adds no phase of its own. Its
+reference and feedback pass through DCCAs so that they stay on the clock network.
 
 The link PLL's 50 MHz passes a DCCA before the DCSC, because the DCSC drives the clock network itself and its
 output cannot reach a DCCA. The DCSC runs in its glitchless mode. On a clock loss the DCSC switches to the local
@@ -44,11 +48,31 @@ clock while the link PLL still runs, and the DCCA then closes. On recovery the D
 and the link domains are released 16 cycles later. The PLLs are placed by name: link lower left, TX lower right,
 local upper left.
 
-Crossings between these three domains are phase-locked. The source register is loaded on one edge and held for
-at least two link cycles (13.3 ns) around the destination edge that samples it, so the routed delay of every such
-path must be below 10 ns. The testbench asserts that the source registers hold still over each capture window.
-The other crossings use dual-clock FIFOs with Gray pointers or a four-phase handshake, as the crossings table of
-the architecture lists.
+Crossings between these three domains are phase-locked. Each source register is loaded on a fixed edge and taken
+on a fixed edge of the destination clock, which gives it a setup window from the launching edge to the capturing
+edge and a hold window from the capturing edge to the next launching edge. The routed delay, the clock insertion
+difference, the assumed primary clock skew (0.3 ns), the assumed PLL phase error (0.5 ns) and the setup time
+must fit in the setup window. The shortest delay plus the hold window, less the same allowances and the hold time,
+must stay above zero. The crossings list gives each crossing its windows:
+
+==========================================  ===========================  ======================  =======  =======
+Crossing                                    Launched                     Captured                Setup    Hold
+==========================================  ===========================  ======================  =======  =======
+``core_beat`` to the RX and TX beat sample  core edge                    next link edge          3.33 ns  3.33 ns
+training epoch to the RX epoch sample       core edge                    second link edge        10 ns    10 ns
+TX control to the TX capture                core edge                    second link edge        10 ns    10 ns
+TX words to the holding registers           core edge                    third link edge         16.7 ns  3.33 ns
+RX crossing register to ``core_clk``        link edge one ``eclk``       next core edge          16.7 ns  3.33 ns
+                                            after a core edge
+divided-clock toggle to the probe samplers  divided-clock edge           probe edge              3.33 ns  0
+==========================================  ===========================  ======================  =======  =======
+
+The TX control and words share one row of the list, with the smaller window of each. In the top-level testbench
+``crossing_hold_check`` is bound to every source register of the first five rows and fails a test when the
+register moves inside its windows less the PLL phase error. The other crossings use dual-clock FIFOs with Gray
+pointers, toggles or a four-phase handshake, as the crossings table of the architecture lists. The input of a
+level synchronizer must hold for two destination edges after every change, which the top-level testbench also
+asserts.
 
 Link
 ----

@@ -18,7 +18,7 @@ CORE := $(wildcard $(ROOT)/rtl/core/*_pkg.sv $(ROOT)/rtl/link/*_pkg.sv) \
                                          $(ROOT)/rtl/host/*.sv))
 
 SDRAM_MODEL     := $(wildcard $(ROOT)/tb/sdram/sdram_model.sv)
-CROSSING_BINDS  ?=
+CROSSING_BINDS  ?= $(CURDIR)/crossing_binds.sv
 RESET_PORT_BINDS := $(CURDIR)/reset_port_assertions.sv
 TESTBENCH       := $(CURDIR)/crossing_hold_check.sv $(CURDIR)/tester_link.sv $(CURDIR)/rgmii_phy.sv \
                    $(SDRAM_MODEL) $(CROSSING_BINDS) $(RESET_PORT_BINDS) $(CURDIR)/domain_faults.sv $(CURDIR)/clock_switch_check.sv \
@@ -66,11 +66,11 @@ LOOPBACK_RUN = $(MAKE) --no-print-directory -f $(CURDIR)/sim.mk \
           TOPLEVEL=tester_loopback_harness COCOTB_TEST_MODULES=test_tester_loopback SIM_BUILD=$(BUILD)/loopback \
           VERILATOR_OPTIONS="$(LOOPBACK_OPTIONS)" COCOTB_PLUSARGS="$(PLUSARGS)"
 
-.PHONY: short long loopback crossing-check reset-ports build-top build-loopback run clean
+.PHONY: short long loopback crossing-check crossing-fault reset-ports build-top build-loopback run clean
 
 short: crossing-check
 	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix $(RESULTS)/loopback-,$(addsuffix .xml,$(LOOPBACK_TESTS))) \
-	  $(addprefix $(RESULTS)/top-,$(addsuffix .xml,$(SHORT_TESTS)))
+	  $(addprefix $(RESULTS)/top-,$(addsuffix .xml,$(SHORT_TESTS))) crossing-fault
 	python3 $(CURDIR)/summary.py $(RESULTS) --known $(CURDIR)/known_misses.txt $(addprefix loopback-,$(LOOPBACK_TESTS)) $(addprefix top-,$(SHORT_TESTS))
 
 long: crossing-check
@@ -93,6 +93,13 @@ crossing-check:
 	  -Mdir $(BUILD)/crossing -o check $(CURDIR)/crossing_hold_check.sv $(CURDIR)/crossing_hold_check_tb.sv \
 	  > $(BUILD)/crossing/build.log 2>&1
 	$(BUILD)/crossing/check
+
+# The phase-locked crossing checks must fire on the RX crossing register loaded one link cycle late
+crossing-fault: build-top
+	rm -rf $(BUILD)/crossing-fault
+	! $(MAKE) --no-print-directory run BENCH=top TEST=test_link_training RESULTS=$(BUILD)/crossing-fault \
+	  EXTRA_PLUSARGS=+crossing_fault_late_load > $(BUILD)/crossing-fault.log 2>&1
+	grep -q "rx_crossing_check: source changed" $(BUILD)/crossing-fault/top-test_link_training.log
 
 build-top:
 	mkdir -p $(BUILD)/top

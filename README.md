@@ -232,3 +232,10 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     two MemData of one scheduler share a slot, the packer took another scheduler's response before the second was
     offered and closed the flit with five slots free; the interface document allows the device to pack fewer than
     its limits when a scheduler has not staged a response, but the scoreboard does not excuse it. Neither is fixed.
+21. **The clock-loss flag also crosses into `core_clk` as a level.** `cx_core` passes the one-cycle `clock_loss`
+    pulse from `eth_clk` through a level synchronizer into the link's retrain input as well as through the toggle
+    beside it. The top-level bench requires the input of every level synchronizer to hold for two destination
+    edges, and the 8 ns pulse holds for none, so every test with a clock loss fails
+    (`test_clock_loss_mid_traffic`, `test_idle_latency_over_retrains_and_resets`, `test_each_reset_mid_traffic`
+    and `test_power_on_first_accesses`, known misses). It changes nothing today, because the link domains' reset
+    restarts training.
