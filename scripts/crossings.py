@@ -336,7 +336,8 @@ SELF_TEST_SDF = """(DELAYFILE
 SELF_TEST_LIST = """source,destination,instance,capture,kind,synchronizer,location,setup_window,hold_window
 clk_a,clk_b,sync.,rtl/ecp5/cx_sync.sv,synchronizer,two flip-flops,test,-,-
 """
-PHASE_LOCKED_LIST = SELF_TEST_LIST.replace("synchronizer,two flip-flops,test,-,-", "phase-locked,two flip-flops,test,{},3.333")
+PHASE_LOCKED_LIST = SELF_TEST_LIST.replace("synchronizer,two flip-flops,test,-,-",
+                                           "phase-locked,two flip-flops,test,{},3.333")
 
 
 def self_test_design():
