@@ -2,8 +2,8 @@
 // begins its eye search and the transmitter its fixed sequence of patterns. In the flit stage the link
 // becomes active once the receiver has taken LOCK_FLITS good training flits in a row, LOCK_FLITS training
 // flits with locked set have been sent, and the peer has sent one with locked set and hold clear. A core
-// reset in progress (hold) or a peer's training flit with hold set returns an active link to the flit
-// stage without a new eye search.
+// reset in progress (hold) or a peer's training flit with hold set or locked clear returns an active link to
+// the flit stage without a new eye search.
 module cx_link_control
   import cx_link_pkg::*;
 #(
@@ -155,7 +155,7 @@ module cx_link_control
             end
 
           LINK_ACTIVE:
-            if (hold || (training_good && flit_hold)) begin
+            if (hold || (training_good && (flit_hold || !flit_locked))) begin
               state       <= LINK_FLIT_TRAIN;
               timer       <= '0;
               locked_sent <= '0;
