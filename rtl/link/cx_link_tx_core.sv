@@ -112,7 +112,8 @@ module cx_link_tx_core
       t_delay   <= 6'(DELAY_BASE);
     end else begin
       grid_slip <= 1'b0;
-      if (!TIMING_MASTER && rx_superframe && !grid_in_step) begin
+      // The grid moves only in the flit stage, so that the pattern stages keep their lengths
+      if (!TIMING_MASTER && rx_superframe && !grid_in_step && flit_stage) begin
         if (link_active)
           grid_slip <= 1'b1;
         else begin
