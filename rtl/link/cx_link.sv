@@ -89,14 +89,32 @@ module cx_link
   // Core-side reset. The link state and flit handling on core_clk are held in reset with the link domains, so a
   // training starts only once the link clocks run. Left running through a clock loss, the training would time its
   // stages on the local clock, and the transmitter would leave its reset in the flit stage with no eye search
-  // before it. The counters keep the core's reset.
+  // before it. The counters keep the core's reset. Each source has a synchronizer of its own and only their
+  // outputs are combined, so no logic sits in front of a first stage.
+  logic          core_reset_synchronized_n;
+  logic          rx_reset_synchronized_n;
+  logic          tx_reset_synchronized_n;
   logic          link_core_reset_n;
 
-  cx_reset_sync link_reset_synchronizer (
+  cx_reset_sync core_reset_synchronizer (
     .clock       (core_clk),
-    .reset_in_n  (core_reset_n && rx_reset_n && tx_reset_n),
-    .reset_out_n (link_core_reset_n)
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (core_reset_synchronized_n)
   );
+
+  cx_reset_sync rx_reset_synchronizer (
+    .clock       (core_clk),
+    .reset_in_n  (rx_reset_n),
+    .reset_out_n (rx_reset_synchronized_n)
+  );
+
+  cx_reset_sync tx_reset_synchronizer (
+    .clock       (core_clk),
+    .reset_in_n  (tx_reset_n),
+    .reset_out_n (tx_reset_synchronized_n)
+  );
+
+  assign link_core_reset_n = core_reset_synchronized_n && rx_reset_synchronized_n && tx_reset_synchronized_n;
 
   // Phase-locked crossings
   logic          core_beat;
