@@ -1,6 +1,7 @@
 // Reset synchronizer, asynchronous assertion and synchronous release
 module cx_reset_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES        = 2,
+  parameter bit ASSERTED_HIGH = 1'b0
 ) (
   input  logic clock,
   input  logic reset_in_n,
@@ -13,14 +14,35 @@ module cx_reset_sync #(
 
   // Powers up in reset, as the FPGA's configuration and a power-on reset make it, so a domain whose clock
   // starts only when its reset input is released still sees its reset
-  (* keep *) logic [STAGES-1:0] stage = '0;
+  (* keep *) logic [STAGES-1:0] stage = {STAGES{ASSERTED_HIGH}};
 
   (* keep *) always_ff @(posedge clock or negedge reset_in_n)
     if (!reset_in_n)
-      stage <= '0;
+      stage <= {STAGES{ASSERTED_HIGH}};
     else
-      stage <= {stage[STAGES-2:0], 1'b1};
+      stage <= {stage[STAGES-2:0], !ASSERTED_HIGH};
 
   assign reset_out_n = stage[STAGES-1];
+
+endmodule
+
+// Active-high output, for flops whose reset pin takes that polarity. The chain is set rather than cleared, so no
+// inverter sits between it and the reset pins it drives.
+module cx_reset_sync_high #(
+  parameter int STAGES = 2
+) (
+  input  logic clock,
+  input  logic reset_in_n,
+  output logic reset_out
+);
+
+  cx_reset_sync #(
+    .STAGES        (STAGES),
+    .ASSERTED_HIGH (1'b1)
+  ) chain (
+    .clock       (clock),
+    .reset_in_n  (reset_in_n),
+    .reset_out_n (reset_out)
+  );
 
 endmodule

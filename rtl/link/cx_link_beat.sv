@@ -1,10 +1,11 @@
 // Core clock phase seen from a link clock
 // The link clocks run three cycles to one core cycle, with their edges one eclk after a core edge. The core
 // toggles core_beat on every edge, and the first link edge that sees the new level starts phase 0. The sample
-// is a phase-locked capture, not a synchronizer, and relies on the toggle reaching it within one eclk.
+// is a phase-locked capture, not a synchronizer, and relies on the toggle reaching it within one eclk. Its reset
+// is active high, as the FPGA's flops take it, so it comes straight from a synchronizer's register.
 module cx_link_beat (
   input  logic       clock,
-  input  logic       reset_n,
+  input  logic       reset,
   input  logic       core_beat,
   output logic [1:0] phase,
   output logic       phase_valid,
@@ -18,8 +19,8 @@ module cx_link_beat (
 
   assign changed = beat_sample != beat_last;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
       beat_sample <= 1'b0;
       beat_last   <= 1'b0;
       phase       <= 2'd0;

@@ -61,13 +61,21 @@ module cx_link_rx
 
   rx_state_t state;
 
-  // Local reset. The lanes take their own copies from rx_reset_n, so every release is one short hop.
+  // Local reset. The lanes take their own copies from rx_reset_n, so every release is one short hop, and the
+  // beat sampler takes an active-high one, which releases on the same edge as the receiver's.
   logic reset_n;
+  logic beat_reset;
 
   cx_reset_sync reset_synchronizer (
     .clock       (rx_sclk),
     .reset_in_n  (rx_reset_n),
     .reset_out_n (reset_n)
+  );
+
+  cx_reset_sync_high beat_reset_synchronizer (
+    .clock       (rx_sclk),
+    .reset_in_n  (rx_reset_n),
+    .reset_out   (beat_reset)
   );
 
   // Core phase
@@ -77,7 +85,7 @@ module cx_link_rx
 
   cx_link_beat beat (
     .clock       (rx_sclk),
-    .reset_n     (reset_n),
+    .reset       (beat_reset),
     .core_beat   (core_beat),
     .phase       (phase),
     .phase_valid (phase_valid),

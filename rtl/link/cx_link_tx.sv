@@ -28,15 +28,23 @@ module cx_link_tx
   output logic [3:0]    tx_frame
 );
 
-  // Local reset. The synchronizer sits among the TX registers, so the reset's release reaches them, and the beat
-  // sampler beside the core clock's toggle, in one hop instead of crossing the die twice. The lanes' delay
-  // lines and output registers beside the pins take copies of their own from it.
+  // Local reset. The synchronizer sits among the TX registers, and the lanes' delay lines and output registers
+  // beside the pins take copies of their own from it. The beat sampler has an active-high synchronizer of its
+  // own, which can sit beside it near the core clock's toggle, and both release on the same edge because
+  // tx_reset_n is already synchronous to tx_sclk.
   logic reset_n;
+  logic beat_reset;
 
   cx_reset_sync reset_synchronizer (
     .clock       (tx_sclk),
     .reset_in_n  (tx_reset_n),
     .reset_out_n (reset_n)
+  );
+
+  cx_reset_sync_high beat_reset_synchronizer (
+    .clock       (tx_sclk),
+    .reset_in_n  (tx_reset_n),
+    .reset_out   (beat_reset)
   );
 
   // Core phase
@@ -47,7 +55,7 @@ module cx_link_tx
   /* verilator lint_off PINCONNECTEMPTY */
   cx_link_beat beat (
     .clock       (tx_sclk),
-    .reset_n     (reset_n),
+    .reset       (beat_reset),
     .core_beat   (core_beat),
     .phase       (phase),
     .phase_valid (phase_valid),
