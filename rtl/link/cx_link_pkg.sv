@@ -14,10 +14,11 @@ package cx_link_pkg;
   localparam logic [1:0] KIND_PROTOCOL = 2'd1;
   localparam logic [1:0] KIND_REPLAY   = 2'd3;
 
-  // TX line modes
+  // TX line modes, MODE_START being the first superframe of a new pattern sequence
   localparam logic [1:0] MODE_OFF     = 2'd0;
   localparam logic [1:0] MODE_PATTERN = 2'd1;
   localparam logic [1:0] MODE_FLITS   = 2'd2;
+  localparam logic [1:0] MODE_START   = 2'd3;
 
   // frame nibbles, bit 0 first in time
   localparam logic [3:0] FRAME_SUPERFRAME = 4'b0011;

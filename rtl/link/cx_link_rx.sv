@@ -325,6 +325,18 @@ module cx_link_rx
     all_aligned   <= &lane_aligned;
   end
 
+  // The partner's eye search usually outlasts ours, so in the alignment state its PRBS-7 marks a new training
+  // only after the frame lane has shown the alignment pattern
+  logic partner_aligning;
+
+  always_ff @(posedge rx_sclk or negedge reset_n)
+    if (!reset_n)
+      partner_aligning <= 1'b0;
+    else if (state != RX_ALIGN)
+      partner_aligning <= 1'b0;
+    else if (window_end && lane_aligned[FRAME_LANE])
+      partner_aligning <= 1'b1;
+
   always_ff @(posedge rx_sclk or negedge reset_n)
     if (!reset_n) begin
       prbs_run  <= '0;
@@ -416,7 +428,9 @@ module cx_link_rx
 
           // A window is one cycle of clearing and ALIGN_WINDOW - 1 of checking
           RX_ALIGN:
-            if (window_end) begin
+            if (prbs_seen && partner_aligning)
+              state <= RX_FAILED;
+            else if (window_end) begin
               timer_restart <= 1'b1;
               if (all_aligned) begin
                 state      <= RX_DESKEW_LATEST;
@@ -428,14 +442,18 @@ module cx_link_rx
 
           // Eight cycles a lane, for the registers on the way
           RX_DESKEW_LATEST:
-            if (timer[2:0] == 3'd7) begin
+            if (prbs_seen)
+              state <= RX_FAILED;
+            else if (timer[2:0] == 3'd7) begin
               if (lane_last)
                 state <= RX_DESKEW_WRITE;
             end
 
           RX_DESKEW_WRITE: begin
             bit_offset <= 2'(-(arrival_frame + latest));
-            if (timer[2:0] == 3'd7) begin
+            if (prbs_seen)
+              state <= RX_FAILED;
+            else if (timer[2:0] == 3'd7) begin
               if (lane_last) begin
                 state         <= RX_SETTLE;
                 timer_restart <= 1'b1;
@@ -444,9 +462,10 @@ module cx_link_rx
           end
 
           RX_SETTLE:
-            if (refill_end) begin
+            if (prbs_seen)
+              state <= RX_FAILED;
+            else if (refill_end)
               state <= RX_SEARCH;
-            end
 
           // Shift the superframe onto phase 0 by whole words
           RX_SEARCH:

@@ -132,20 +132,26 @@ module cx_link_tx
   line_t       line;
   logic [17:0] line_timer;
   line_t       line_next;
+  logic        sequence_start;
   logic        superframe_end;
   logic        prbs_done;
   logic        prbs_start;
 
+  // A new pattern sequence starts at the eye search from any stage, with its timer and generators reset
   always_comb begin
     line_next = line;
+    sequence_start = 1'b0;
     if (superframe_end)
       unique case (mode_pending)
-        MODE_PATTERN: if (line != LINE_PRBS && line != LINE_ALIGN) line_next = LINE_PRBS;
+        MODE_START:   sequence_start = 1'b1;
+        MODE_PATTERN: sequence_start = line == LINE_OFF || line == LINE_FLITS;
         MODE_FLITS:   line_next = LINE_FLITS;
         default:      line_next = LINE_OFF;
       endcase
     if (prbs_done)
       line_next = LINE_ALIGN;
+    if (sequence_start)
+      line_next = LINE_PRBS;
   end
 
   // Flags registered a cycle ahead of their use
@@ -158,10 +164,11 @@ module cx_link_tx
       prbs_start     <= 1'b0;
     end else begin
       line           <= line_next;
-      line_timer     <= line_next != line ? '0 : line_timer + 18'd1;
+      line_timer     <= line_next != line || sequence_start ? '0 : line_timer + 18'd1;
       superframe_end <= take && t_frame_start ? 1'b0 : position == 7'd94;
-      prbs_done      <= line == LINE_PRBS && line_next == LINE_PRBS && line_timer == 18'(EYE_SEARCH_CYCLES - 2);
-      prbs_start     <= line_next == LINE_PRBS && line != LINE_PRBS;
+      prbs_done      <= line == LINE_PRBS && line_next == LINE_PRBS && !sequence_start &&
+                        line_timer == 18'(EYE_SEARCH_CYCLES - 2);
+      prbs_start     <= sequence_start;
     end
 
   // Read stage

@@ -132,6 +132,9 @@ module cx_link_tx_core
   logic [1:0]  mode_next;
   logic [10:0] pattern_count;
   logic        restart_pending;
+  logic        pattern_mode;
+
+  assign pattern_mode = mode_current == MODE_START || mode_current == MODE_PATTERN;
 
   always_ff @(posedge core_clk or negedge core_reset_n)
     if (!core_reset_n) begin
@@ -145,10 +148,10 @@ module cx_link_tx_core
 
       if (grid == 5'(DECIDE_AT)) begin
         if (restart_pending || train_restart) begin
-          mode_next       <= MODE_PATTERN;
+          mode_next       <= MODE_START;
           pattern_count   <= 11'd1;
           restart_pending <= 1'b0;
-        end else if (mode_current == MODE_PATTERN) begin
+        end else if (pattern_mode) begin
           if (pattern_count == 11'(TRAIN_SUPERFRAMES))
             mode_next <= MODE_FLITS;
           else begin
@@ -169,7 +172,7 @@ module cx_link_tx_core
       flit_stage <= 1'b0;
     else if (train_restart)
       flit_stage <= 1'b0;
-    else if (grid == 5'd31 && mode_current == MODE_PATTERN && mode_next == MODE_FLITS)
+    else if (grid == 5'd31 && pattern_mode && mode_next == MODE_FLITS)
       flit_stage <= 1'b1;
 
   // Credits granted to the peer, cumulative
