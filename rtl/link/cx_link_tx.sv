@@ -28,15 +28,23 @@ module cx_link_tx
   output logic [3:0]    tx_frame
 );
 
-  // Local reset. The synchronizer sits among the TX registers, so the reset's release reaches them, and the beat
-  // sampler beside the core clock's toggle, in one hop instead of crossing the die twice. The lanes' delay
-  // lines and output registers beside the pins take copies of their own from it.
+  // Local reset. The synchronizer sits among the TX registers, and the lanes' delay lines and output registers
+  // beside the pins take copies of their own from it. The beat sampler has an active-high synchronizer of its
+  // own, which can sit beside it near the core clock's toggle, and both release on the same edge because
+  // tx_reset_n is already synchronous to tx_sclk.
   logic reset_n;
+  logic beat_reset;
 
   cx_reset_sync reset_synchronizer (
     .clock       (tx_sclk),
     .reset_in_n  (tx_reset_n),
     .reset_out_n (reset_n)
+  );
+
+  cx_reset_sync_high beat_reset_synchronizer (
+    .clock       (tx_sclk),
+    .reset_in_n  (tx_reset_n),
+    .reset_out   (beat_reset)
   );
 
   // Core phase
@@ -47,7 +55,7 @@ module cx_link_tx
   /* verilator lint_off PINCONNECTEMPTY */
   cx_link_beat beat (
     .clock       (tx_sclk),
-    .reset_n     (reset_n),
+    .reset       (beat_reset),
     .core_beat   (core_beat),
     .phase       (phase),
     .phase_valid (phase_valid),
@@ -124,20 +132,26 @@ module cx_link_tx
   line_t       line;
   logic [17:0] line_timer;
   line_t       line_next;
+  logic        sequence_start;
   logic        superframe_end;
   logic        prbs_done;
   logic        prbs_start;
 
+  // A new pattern sequence starts at the eye search from any stage, with its timer and generators reset
   always_comb begin
     line_next = line;
+    sequence_start = 1'b0;
     if (superframe_end)
       unique case (mode_pending)
-        MODE_PATTERN: if (line != LINE_PRBS && line != LINE_ALIGN) line_next = LINE_PRBS;
+        MODE_START:   sequence_start = 1'b1;
+        MODE_PATTERN: sequence_start = line == LINE_OFF || line == LINE_FLITS;
         MODE_FLITS:   line_next = LINE_FLITS;
         default:      line_next = LINE_OFF;
       endcase
     if (prbs_done)
       line_next = LINE_ALIGN;
+    if (sequence_start)
+      line_next = LINE_PRBS;
   end
 
   // Flags registered a cycle ahead of their use
@@ -150,10 +164,11 @@ module cx_link_tx
       prbs_start     <= 1'b0;
     end else begin
       line           <= line_next;
-      line_timer     <= line_next != line ? '0 : line_timer + 18'd1;
+      line_timer     <= line_next != line || sequence_start ? '0 : line_timer + 18'd1;
       superframe_end <= take && t_frame_start ? 1'b0 : position == 7'd94;
-      prbs_done      <= line == LINE_PRBS && line_next == LINE_PRBS && line_timer == 18'(EYE_SEARCH_CYCLES - 2);
-      prbs_start     <= line_next == LINE_PRBS && line != LINE_PRBS;
+      prbs_done      <= line == LINE_PRBS && line_next == LINE_PRBS && !sequence_start &&
+                        line_timer == 18'(EYE_SEARCH_CYCLES - 2);
+      prbs_start     <= sequence_start;
     end
 
   // Read stage
