@@ -149,13 +149,16 @@ module cx_core
   // toggle left at 1 by an earlier request would read as a new one and a retrain there would start an eye search
   // in place of the held flit stage. A host-port reset clears the toggles, so it restarts the detector too.
   logic request_armed;
+  logic host_reset_core_n;
   logic request_reset_n;
 
-  cx_reset_sync request_reset_synchronizer (
+  cx_reset_sync host_reset_synchronizer (
       .clock      (core_clk),
-      .reset_in_n (core_reset_n && eth_reset_n),
-      .reset_out_n(request_reset_n)
+      .reset_in_n (eth_reset_n),
+      .reset_out_n(host_reset_core_n)
   );
+
+  assign request_reset_n = power_reset_n && host_reset_core_n;
 
   always_ff @(posedge core_clk or negedge request_reset_n) begin
     if (!request_reset_n) begin
@@ -169,15 +172,6 @@ module cx_core
 
   assign link_retrain      = request_armed && (request_toggle_core[0] ^ request_toggle_last[0]);
   assign sdram_reset_pulse = request_armed && (request_toggle_core[1] ^ request_toggle_last[1]);
-
-  // The clock-loss flag comes from the oscillator side
-  logic clock_loss_core;
-
-  cx_sync #(.WIDTH(1)) clock_loss_synchronizer (
-      .clock   (core_clk),
-      .data_in (clock_loss),
-      .data_out(clock_loss_core)
-  );
 
   // Link
   logic            link_active;
@@ -229,7 +223,7 @@ module cx_core
       .rx_delay_direction    (rx_delay_direction),
       .tx_word               (tx_word),
       .tx_frame              (tx_frame),
-      .link_retrain          (link_retrain || clock_loss_core),
+      .link_retrain          (link_retrain),
       .link_hold             (link_hold),
       .link_active           (link_active),
       .link_rx_framed        (),

@@ -318,9 +318,9 @@ module cx_top_harness;
                  dut.core.link_active, dut.core.packer.read_used, dut.core.packer.send_used,
                  dut.core.tx_flit_messages);
       if (dut.core.link.control.restart)
-        $display("%0.3f ns core_reset_debug link restart in state %0d: retrain %b (register %b, clock loss %b) rx_failed %b (current %b) rx_loss %b rx_framed %b grid_slip %b crc_failures %0d timer %0d hold %b core logic reset_n %b toggles %b last %b",
+        $display("%0.3f ns core_reset_debug link restart in state %0d: retrain %b (register %b) rx_failed %b (current %b) rx_loss %b rx_framed %b grid_slip %b crc_failures %0d timer %0d hold %b core logic reset_n %b toggles %b last %b",
                  $realtime, dut.core.link.control.state, dut.core.link.control.retrain, dut.core.link_retrain,
-                 dut.core.clock_loss_core, dut.core.link.control.rx_failed, dut.core.link.control.rx_current,
+                 dut.core.link.control.rx_failed, dut.core.link.control.rx_current,
                  dut.core.link.control.rx_loss, dut.core.link.control.rx_framed, dut.core.link.control.grid_slip,
                  dut.core.link.control.crc_failures, dut.core.link.control.timer, dut.core.link.control.hold,
                  dut.core.core_logic_reset_n, dut.core.request_toggle_core, dut.core.request_toggle_last);
