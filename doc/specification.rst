@@ -159,24 +159,28 @@ One write ahead (26 cycles)                       208 ns
 One refresh (tRFC, 9 cycles)                      72 ns
 Read, closed page (24 cycles)                     192 ns
 Read data FIFO to ``core_clk`` (3 cycles)         60 ns
+Bridge takes the write (1 core cycle)                         20 ns
 Scheduler fill (2 core cycles)                    40 ns       40 ns
 Packer lead and TX pipeline                       320 ns      320 ns
-Total                                             1,404 ns    872 ns
-Less the 64 UI offset of TX flit ``k``            1,297 ns    765 ns
+Total                                             1,404 ns    892 ns
+Less the 64 UI offset of TX flit ``k``            1,297 ns    785 ns
 Slots of 213.3 ns, rounded up                     7           4
 Floor with one slot for drift and crossing        8           4
 ================================================  ==========  ==========
 
 The SDRAM unit bench has since measured 500 to 600 ns from a read's acceptance to its response when idle, up to
 760 ns behind a full write and up to 960 ns behind a partial write, against the 276 ns that the read rows of the
-table assume, and a write holds the bridge for 17 core cycles before its Cmp can be released. With those figures
-the arithmetic above gives about 9 slots for DRS and 6 to 7 for NDR. The floors stay at 8 and 4 until the top-level
-idle-latency test measures them at the pins, and the difference is an open item.
+table assume. With those figures the arithmetic above gives about 9 slots for DRS. The DRS floor stays at 8 until
+the top-level idle-latency test measures it at the pins, and the difference is an open item.
 
 The DRS floor carries one spare slot because the SDRAM crossings move with the local oscillator's drift (the
 review fault on idle read latency). The NDR floor covers Cmp for MemWr and MemWrPtl, Cmp-S and Cmp-E for MemInv,
-and BIConflictAck. A write's Cmp is released once its command and data are in the bridge's FIFOs, because the
-controller runs commands in order and every later access to the line sees the write.
+and BIConflictAck. A write's Cmp is released once the bridge has taken the write from the memory arbiter. The bridge
+carries every write it has taken into its FIFOs even across a core reset, and the controller runs commands in
+order, so every later access to the line sees the write. A write still in the arbiter's output register is lost
+by a core reset, but its Cmp has not left, so the host sends it again. An idle bridge takes the write in the cycle
+after the arbiter, and a write behind another one waits up to 17 core cycles while the bridge serializes the
+first into its FIFOs.
 
 Directory bank
 ~~~~~~~~~~~~~~
@@ -203,6 +207,15 @@ the bank number in bits [2:0], the in-flight index in bits [6:3] and a generatio
 
 The conflict queue holds 16 parked requests. A snoop round trip is about 2.6 µs (130 core cycles). At 4 M
 evicting requests a second over eight banks, a bank holds 0.5 M × 2.6 µs, about 1.3 parked requests on average.
+
+A parked request can wait for its BIRsp longer than the 1,024 slots of the calendar, and its 10-bit arrival would
+then make it look on time again. The bank therefore compares one parked request a cycle with the TX slot, so it
+sees each about every one and a half slots, and marks the request overdue once it is 960 slots old, which is beyond
+the longest class latency of 937 slots and well before a turn is over. The scheduler puts the response of an
+overdue request on its late list with the previous slot as its deadline, so it leaves in the first TX flit it can
+and is counted in ``LATE_RESPONSES``. For example, at an NDR latency of 600 a MemInv served 1,030 slots after its
+arrival would otherwise look 6 slots old and wait another 594 slots (127 µs). Marked overdue, its Cmp-E leaves in
+the next flit that has room and is counted late.
 
 Eight banks of 4,096 entries track 32,768 lines (2 MiB) that the host may cache.
 
@@ -562,8 +575,9 @@ Port                                    Dir     Width    Meaning
 ``alloc_room``                          in      1        room is left beyond the scheduler's RwD reserve
 ``alloc_valid/message/tracker``         out              a served request's response
 ``alloc_ready_now``                     out     1        the response needs nothing more
+``alloc_overdue``                       out     1        the request was parked 960 slots or more
 ``alloc_fence_valid/entry/generation``  out              a BIConflictAck's fence
-``fill_valid``, ``fill_entry``          out     1, 9     a write was accepted, its Cmp is ready
+``fill_valid``, ``fill_entry``          out     1, 9     the bridge took a write, its Cmp is ready
 ``snoop_valid/ready/message``           out/in           BISnpInv with tag {generation, slot, bank}
 ``snoop_fence_valid/entry/generation``  out              the snoop's fence
 ``mem_valid/ready/write/line``          out/in           memory command, with ``mem_id`` = {bank,
@@ -571,6 +585,8 @@ Port                                    Dir     Width    Meaning
                                                          data wait in the arbiter's write buffer
 ``read_valid``, ``read_id``             in      1, 16    read data returned, which releases the in-flight
                                                          slot
+``write_taken``                         in      1        the bridge took the bank's write from the arbiter
+``tx_slot``                             in      10       the TX flit the packer builds next
 ``link_reset``, ``link_active``         in      1        discard parked requests, re-send snoops
 ``sweep_done``                          out     1        the directory sweep after reset is over
 ======================================  ======  =======  ==================================================

@@ -362,9 +362,10 @@ module cx_core
 
   // Directory banks, and their ports to the schedulers
   logic [7:0]        sweep_done;
+  logic [9:0]        tx_slot, tx_slot_ahead;
   logic [7:0]        alloc_ready, alloc_room, alloc_generation;
   logic [7:0][8:0]   alloc_entry;
-  logic [7:0]        alloc_valid, alloc_ready_now;
+  logic [7:0]        alloc_valid, alloc_ready_now, alloc_overdue;
   cx_message_t [7:0] alloc_message;
   logic [7:0][8:0]   alloc_tracker;
   logic [7:0]        alloc_fence_valid, alloc_fence_generation;
@@ -376,7 +377,7 @@ module cx_core
   logic [7:0]        snoop_fence_valid, snoop_fence_generation;
   logic [7:0][8:0]   snoop_fence_entry;
 
-  logic [7:0]        mem_valid, mem_ready;
+  logic [7:0]        mem_valid, mem_ready, mem_write_taken;
   logic [7:0]        mem_write;
   logic [7:0][30:0]  mem_line;
   logic [7:0][15:0]  mem_id;
@@ -400,6 +401,7 @@ module cx_core
         .link_reset                   (link_reset),
         .link_active                  (link_active),
         .sweep_done                   (sweep_done[bank]),
+        .tx_slot                      (tx_slot_ahead),
         .message                      (bank_message),
         .tracker                      (bank_tracker),
         .req_valid                    (bank_req_valid[bank]),
@@ -416,6 +418,7 @@ module cx_core
         .alloc_message                (alloc_message[bank]),
         .alloc_tracker                (alloc_tracker[bank]),
         .alloc_ready_now              (alloc_ready_now[bank]),
+        .alloc_overdue                (alloc_overdue[bank]),
         .alloc_fence_valid            (alloc_fence_valid[bank]),
         .alloc_fence_entry            (alloc_fence_entry[bank]),
         .alloc_fence_generation       (alloc_fence_generation[bank]),
@@ -434,6 +437,7 @@ module cx_core
         .mem_id                       (mem_id[bank]),
         .read_valid                   (read_valid),
         .read_id                      (read_id),
+        .write_taken                  (mem_write_taken[bank]),
         .event_parked                 (bank_parked[bank]),
         .event_birsp_matched          (bank_birsp_matched[bank]),
         .event_unexpected_birsp       (bank_unexpected_birsp[bank]),
@@ -482,6 +486,7 @@ module cx_core
       .write_byte_enable   (bank_message.byte_enable),
       .write_data          (bank_data),
       .bank_id             (mem_id),
+      .bank_write_taken    (mem_write_taken),
       .request_valid       (memory_request_valid),
       .request_ready       (memory_request_ready),
       .request_opcode      (memory_request_opcode),
@@ -539,7 +544,6 @@ module cx_core
 
   // Response schedulers, with the read buffer they share
   logic [9:0]          latency_ndr, latency_drs;
-  logic [9:0]          tx_slot, tx_slot_ahead;
   logic                tx_slot_start, tx_slot_start_ahead;
   logic [3:0]          offer_valid, offer_present, offer_has_data, offer_take;
   cx_message_t [3:0]   offer_message;
@@ -574,6 +578,7 @@ module cx_core
         .alloc_message         (alloc_message[2*index +: 2]),
         .alloc_tracker         (alloc_tracker[2*index +: 2]),
         .alloc_ready_now       (alloc_ready_now[2*index +: 2]),
+        .alloc_overdue         (alloc_overdue[2*index +: 2]),
         .alloc_fence_valid     (alloc_fence_valid[2*index +: 2]),
         .alloc_fence_entry     (alloc_fence_entry[2*index +: 2]),
         .alloc_fence_generation(alloc_fence_generation[2*index +: 2]),

@@ -18,6 +18,9 @@ module cx_dir_bank
   input  logic         link_active,
   output logic         sweep_done,
 
+  // the TX slot that the packer builds next
+  input  logic [9:0]   tx_slot,
+
   // from the tracker
   input  cx_message_t  message,
   input  logic [8:0]   tracker,
@@ -37,6 +40,7 @@ module cx_dir_bank
   output cx_message_t  alloc_message,
   output logic [8:0]   alloc_tracker,
   output logic         alloc_ready_now,
+  output logic         alloc_overdue,
   output logic         alloc_fence_valid,
   output logic [8:0]   alloc_fence_entry,
   output logic         alloc_fence_generation,
@@ -57,6 +61,7 @@ module cx_dir_bank
   output logic [15:0]  mem_id,
   input  logic         read_valid,
   input  logic [15:0]  read_id,
+  input  logic         write_taken,
 
   // events
   output logic         event_parked,
@@ -76,6 +81,7 @@ module cx_dir_bank
   localparam int          SLOTS        = INFLIGHT_ENTRIES;
   localparam int          PARK_SLOTS   = CONFLICT_ENTRIES;
   localparam logic [30:0] FIRST_BEYOND = 31'(DEVICE_LINES);
+  localparam int          OVERDUE_AGE  = 960;
 
   localparam logic [1:0] KIND_READ  = 2'd0;
   localparam logic [1:0] KIND_WRITE = 2'd1;
@@ -91,6 +97,7 @@ module cx_dir_bank
     logic        response;
     logic        shared_response;
     logic        replay;
+    logic        overdue;
     logic        beyond;
     logic [1:0]  meta;
     logic [15:0] tag;
@@ -226,6 +233,8 @@ module cx_dir_bank
   logic [27:0]           queue_line [PARK_SLOTS];
   parked_t               queue_storage [PARK_SLOTS];
   parked_t               head_parked;
+  logic [PARK_SLOTS-1:0] queue_overdue;
+  logic                  head_overdue;
   logic [3:0]            queue_head;
   logic [3:0]            queue_tail;
   logic [4:0]            queue_count;
@@ -341,6 +350,7 @@ module cx_dir_bank
     replay_op.read       = !head_parked.invalidate;
     replay_op.invalidate = head_parked.invalidate;
     replay_op.replay     = 1'b1;
+    replay_op.overdue    = head_overdue;
     replay_op.beyond     = head_parked.beyond;
     replay_op.meta       = head_parked.meta;
     replay_op.tag        = head_parked.tag;
@@ -632,6 +642,7 @@ module cx_dir_bank
     end
     alloc_tracker          = decide_op.tracker;
     alloc_ready_now        = decide_op.invalidate || decide_op.conflict || decide_op.beyond;
+    alloc_overdue          = decide_op.overdue;
     alloc_fence_valid      = decide_op.conflict && mine;
     alloc_fence_entry      = entry_now.scheduler_entry;
     alloc_fence_generation = entry_now.generation;
@@ -807,8 +818,48 @@ module cx_dir_bank
       queue_line[queue_tail]    <= decide_op.line;
     end
 
+  always_ff @(posedge clock) begin
+    head_parked  <= queue_storage[queue_head];
+    head_overdue <= queue_overdue[queue_head];
+  end
+
+  // The arrival is only ten bits, so a request parked for a whole turn of the TX slots would look on time again.
+  // We visit one parked request a cycle, each about every one and a half slots, and mark it overdue once it is
+  // OVERDUE_AGE slots old, which is beyond every class latency and comes well before the turn is over.
+  logic [3:0] age_scan;
+  logic [3:0] age_index;
+  logic       age_valid;
+  logic [9:0] age_arrival;
+  logic [9:0] age_slot;
+  logic [9:0] queue_arrival [PARK_SLOTS];
+
   always_ff @(posedge clock)
-    head_parked <= queue_storage[queue_head];
+    if (queue_push)
+      queue_arrival[queue_tail] <= decide_op.arrival;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      age_scan  <= '0;
+      age_valid <= 1'b0;
+    end else begin
+      age_scan  <= age_scan + 1'b1;
+      age_valid <= queue_valid[age_scan] && !(queue_push && queue_tail == age_scan);
+    end
+    age_index   <= age_scan;
+    age_arrival <= queue_arrival[age_scan];
+    age_slot    <= tx_slot;
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || flush) begin
+      queue_overdue <= '0;
+    end else begin
+      if (age_valid && age_slot - age_arrival >= 10'(OVERDUE_AGE))
+        queue_overdue[age_index] <= 1'b1;
+      if (queue_push)
+        queue_overdue[queue_tail] <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -948,12 +999,26 @@ module cx_dir_bank
   assign mem_line        = {mem_command.line, BANK_NUMBER};
   assign mem_id          = {BANK_NUMBER, mem_command.slot, mem_command.entry};
 
+  // A write's Cmp waits until the bridge has taken the write from the arbiter, because a core reset clears the
+  // arbiter but never a write that the bridge has taken. A link reset in between keeps the fill from an entry
+  // that the scheduler may have given to another response.
+  logic       taken_stale;
+  logic [8:0] taken_entry;
+
   always_ff @(posedge clock) begin
-    if (!reset_n)
-      fill_valid <= 1'b0;
-    else
-      fill_valid <= write_accept && !slot_stale[mem_command.slot] && !flush;
-    fill_entry <= mem_command.entry;
+    if (!reset_n) begin
+      fill_valid  <= 1'b0;
+      taken_stale <= 1'b0;
+    end else begin
+      fill_valid <= write_taken && !taken_stale && !flush;
+      if (write_accept)
+        taken_stale <= slot_stale[mem_command.slot] || flush;
+      else if (flush)
+        taken_stale <= 1'b1;
+    end
+    fill_entry <= taken_entry;
+    if (write_accept)
+      taken_entry <= mem_command.entry;
   end
 
   // ----------------------------------------------------------------------------------------------------------
@@ -1008,6 +1073,21 @@ module cx_dir_bank
   // invariants
 
 `ifndef SYNTHESIS
+  // the arbiter holds at most one write, so a bank has at most one waiting for the bridge
+  logic write_held;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      write_held <= 1'b0;
+    else if (write_accept)
+      write_held <= 1'b1;
+    else if (write_taken)
+      write_held <= 1'b0;
+    if (reset_n)
+      assert (!write_taken || write_held)
+        else $error("bank %0d: the bridge took a write that the arbiter did not hold", BANK);
+  end
+
   cx_directory_entry_t shadow [DIRECTORY_ENTRIES];
   logic                lost_entry_seen;
 

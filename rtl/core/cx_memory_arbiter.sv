@@ -19,6 +19,7 @@ module cx_memory_arbiter
   input  logic [BANKS-1:0]         bank_write,
   input  logic [BANKS-1:0][30:0]   bank_line,
   input  logic [BANKS-1:0][15:0]   bank_id,
+  output logic [BANKS-1:0]         bank_write_taken,
 
   // write data of the RwD a bank takes, at most one bank a cycle; partial is MemWrPtl's opcode bit
   input  logic [BANKS-1:0]         write_take,
@@ -146,6 +147,13 @@ module cx_memory_arbiter
       assert ($onehot0(write_take))
         else $error("memory arbiter: write data taken by banks %b in one cycle", write_take);
 `endif
+
+  // the bridge took the write in the output register, named by the bank in its id
+  always_comb begin
+    bank_write_taken = '0;
+    if (request_valid && request_ready && request_opcode != 2'd0)
+      bank_write_taken[request_id[15:13]] = 1'b1;
+  end
 
   assign read_valid  = response_valid;
   assign read_id     = response_id;

@@ -34,6 +34,7 @@ module cx_scheduler
   input  cx_message_t [1:0]   alloc_message,
   input  logic [1:0][8:0]     alloc_tracker,
   input  logic [1:0]          alloc_ready_now,
+  input  logic [1:0]          alloc_overdue,
   input  logic [1:0]          alloc_fence_valid,
   input  logic [1:0][8:0]     alloc_fence_entry,
   input  logic [1:0]          alloc_fence_generation,
@@ -379,6 +380,7 @@ module cx_scheduler
   logic           a_write;
   logic           a_ack;
   logic           a_ready_now;
+  logic           a_overdue;
   logic           a_line;
   logic [9:0]     a_latency;
   logic [9:0]     a_deadline;
@@ -403,6 +405,7 @@ module cx_scheduler
   always_comb begin
     a_message   = alloc_message[op_port];
     a_ready_now = alloc_ready_now[op_port];
+    a_overdue   = alloc_overdue[op_port];
     a_kind      = kind_of(a_message.code, a_message.meta);
     a_data      = is_data(a_kind);
     a_write     = a_kind == KIND_CMP && !a_ready_now;
@@ -411,6 +414,10 @@ module cx_scheduler
     a_latency   = latency_at(a_data, a_message.arrival);
     a_deadline  = a_message.arrival + a_latency;
     a_ahead     = 12'(signed'({2'b00, a_latency})) - 12'(signed'({2'b00, tx_slot - a_message.arrival}));
+    // A request that its bank held for most of a turn of the calendar is late whatever its arrival says. It is
+    // given the slot before this one as its deadline, so the packer sees it late.
+    if (a_overdue)
+      a_ahead = -12'sd1024;
     // a MemData that is ready at allocation has zero data and needs no line
     if (a_data)
       a_aux = {4'd0, a_message.poison, a_ready_now, line_pick};
@@ -685,7 +692,8 @@ module cx_scheduler
     b_payload_address <= {present_entry, 1'b0};
     b_payload         <= '{aux: a_aux, tracker: alloc_tracker[op_port], tag: a_message.tag};
     b_entry           <= op == OP_ALLOC ? present_entry : op_entry;
-    b_deadline        <= op == OP_ALLOC ? a_deadline : op == OP_SPLICE ? walked + 10'd1 : op_deadline;
+    b_deadline        <= op == OP_ALLOC ? (a_overdue ? tx_slot - 10'd1 : a_deadline) :
+                         op == OP_SPLICE ? walked + 10'd1 : op_deadline;
     b_reference       <= tx_slot;
     b_ahead           <= a_ahead;
     b_generation      <= op_generation;
@@ -1925,7 +1933,8 @@ module cx_scheduler
         if (shadow_late.size() != 0)
           void'(shadow_late.pop_front());
       end
-      if (b_op == OP_ALLOC || b_op == OP_SPLICE) begin
+      // an allocation reads its row only to link into it
+      if ((b_op == OP_ALLOC && b_future) || b_op == OP_SPLICE) begin
         automatic int row = int'(b_deadline);
         assert (b_row_empty == (shadow_row[row].size() == 0))
           else $error("cx_scheduler %0d: calendar row %0d reads %s, holds %0d entries", INDEX, row,

@@ -22,6 +22,7 @@ module tb_dir_bank;
   int    room_threshold;
   int    alloc_stall_percent;
   int    snoop_delay_min;
+  int    slot_count;
   int    snoop_delay_max;
   int    memory_latency_max;
   int    request_percent;
@@ -87,6 +88,7 @@ module tb_dir_bank;
   cx_message_t  alloc_message;
   logic [8:0]   alloc_tracker;
   logic         alloc_ready_now;
+  logic         alloc_overdue;
   logic         alloc_fence_valid;
   logic [8:0]   alloc_fence_entry;
   logic         alloc_fence_generation;
@@ -104,6 +106,8 @@ module tb_dir_bank;
   logic [15:0]  mem_id;
   logic         read_valid;
   logic [15:0]  read_id;
+  logic         write_taken;
+  logic [9:0]   tx_slot;
 
   logic         event_parked, event_birsp_matched, event_unexpected_birsp, event_unparked_snooped;
   logic         event_directory_corrected, event_directory_uncorrectable, event_out_of_range, event_dropped;
@@ -152,6 +156,8 @@ module tb_dir_bank;
     logic [9:0]   arrival;
     logic [8:0]   tracker;
     bit           ready;
+    int           age;
+    int           parked_slot;
   } parked_t;
 
   typedef struct {
@@ -260,7 +266,7 @@ module tb_dir_bank;
     value.meta        = meta;
     value.tag         = '0;
     value.line        = line;
-    value.arrival     = 10'($urandom);
+    value.arrival     = 10'(slot_count - int'($urandom % 32));
     value.tracker     = '0;
     value.data        = '0;
     value.byte_enable = '0;
@@ -671,10 +677,17 @@ module tb_dir_bank;
 
   int memory_paused_until;
 
+  // The arbiter holds one command, so while the bridge has not taken a write the bank's next command waits,
+  // and it may move up in the cycle in which the bridge takes the write.
+  bit take_pending;
+  bit take_stale;
+  int take_entry;
+
   task automatic memory_drive();
     if (memory_pause_percent != 0 && cycle >= memory_paused_until && $urandom_range(999) < 10 * memory_pause_percent)
       memory_paused_until = cycle + $urandom_range(80, 20);
-    mem_ready  = cycle >= memory_paused_until && chance(60);
+    write_taken = take_pending && cycle >= memory_paused_until && chance(50);
+    mem_ready   = cycle >= memory_paused_until && chance(60) && (!take_pending || write_taken);
     read_valid = 1'b0;
     read_id    = '0;
     read_token = 0;
@@ -693,6 +706,7 @@ module tb_dir_bank;
   int count_same_line_back_to_back;
   int count_unparked;
   int count_forward_lookup, count_forward_check;
+  int count_overdue;
 
   task automatic reference_fire();
     host_message_t       expected;
@@ -706,8 +720,10 @@ module tb_dir_bank;
     int                  matched_index;
     int                  ecc;
     bit                  allocate;
+    int                  replay_age;
 
     replay        = dut.decide_op.replay;
+    replay_age    = 0;
     line          = {dut.decide_op.line, BANK_BITS};
     index         = line[14:3];
     is_read       = dut.decide_op.read;
@@ -751,6 +767,7 @@ module tb_dir_bank;
           (reference_queue[0].code == CODE_MEM_INV) != is_invalidate)
         fail($sformatf("replay of %h tag %h is not the queue head %h tag %h", line, dut.decide_op.tag,
                        reference_queue[0].line, reference_queue[0].tag));
+      replay_age           = reference_queue[0].age + slot_count - reference_queue[0].parked_slot;
       expected.code        = reference_queue[0].code;
       expected.tag         = reference_queue[0].tag;
       expected.line        = reference_queue[0].line;
@@ -829,6 +846,11 @@ module tb_dir_bank;
       if (alloc_message != want || alloc_tracker != expected.tracker || alloc_ready_now != want_now)
         fail($sformatf("allocation for %h %h: %p now %0d, expected %p now %0d", code, line, alloc_message,
                        alloc_ready_now, want, want_now));
+      // a replay is overdue from 960 slots after its arrival, a few slots later at most
+      if (alloc_overdue) count_overdue++;
+      if (alloc_overdue ? replay_age < 960 : replay_age >= 965)
+        fail($sformatf("allocation for %h %h %0d slots after its arrival: overdue %0d", code, line, replay_age,
+                       alloc_overdue));
       if (alloc_fence_valid != (is_conflict && mine) ||
           (alloc_fence_valid && (alloc_fence_entry != entry.scheduler_entry ||
                                  alloc_fence_generation != entry.generation)))
@@ -924,6 +946,8 @@ module tb_dir_bank;
         parked.arrival = expected.arrival;
         parked.tracker = expected.tracker;
         parked.ready   = park && !entry.pending;
+        parked.age     = int'(10'(slot_count - int'(expected.arrival)));
+        parked.parked_slot = slot_count;
         reference_queue.push_back(parked);
         if (reference_queue.size() > 16) fail("more than 16 requests parked");
         if (reference_queue.size() > count_max_queue) count_max_queue = reference_queue.size();
@@ -997,6 +1021,11 @@ module tb_dir_bank;
 
   task automatic check_memory_port();
     command_t expected;
+    if (write_taken) begin
+      if (!take_pending) fail("the bridge took a write that the bank never sent");
+      else if (!take_stale) expected_fill = take_entry;
+      take_pending = 1'b0;
+    end
     if (!(mem_valid && mem_ready)) return;
     checks++;
     if (expected_commands.size() == 0) begin
@@ -1024,8 +1053,10 @@ module tb_dir_bank;
         if (!scheduler[expected.entry].busy || !scheduler[expected.entry].await_fill)
           fail($sformatf("write to %h accepted for scheduler entry %h that waits for no write", mem_line,
                          expected.entry));
-        expected_fill = expected.entry;
       end
+      take_pending = 1'b1;
+      take_stale   = expected.stale;
+      take_entry   = expected.entry;
     end else begin
       read_return_t item;
       next_token++;
@@ -1115,6 +1146,7 @@ module tb_dir_bank;
       reference_snoops[k].fence_valid = 1'b0;
     end
     foreach (expected_commands[k]) expected_commands[k].stale = 1'b1;
+    take_stale    = 1'b1;
     expected_fill = -1;
     for (int i = 0; i < 512; i++) scheduler[i].busy = 1'b0;
     scheduler_reset();
@@ -1161,6 +1193,7 @@ module tb_dir_bank;
     lost_line.delete();
     presented_class = 0;
     expected_fill = -1;
+    take_pending = 1'b0;
     expected_events = '{default: 0};
     next_events = '{default: 0};
     last_snoop_known = 1'b0;
@@ -1208,6 +1241,8 @@ module tb_dir_bank;
 
   task automatic drive_cycle();
     link_reset = 1'b0;
+    if (cycle % 11 == 0) slot_count++;
+    tx_slot = 10'(slot_count);
     if (link_down && cycle >= link_down_until) begin
       link_down   = 1'b0;
       link_active = 1'b1;
@@ -1388,6 +1423,7 @@ module tb_dir_bank;
     rwd_valid   = 1'b0;
     birsp_valid = 1'b0;
     read_valid  = 1'b0;
+    write_taken = 1'b0;
     everything_reset();
     if (colliding.size() != 0) host_request(CODE_MEM_RD, STATE_S, colliding[0]);
     repeat (5) @(posedge clock);
@@ -1415,6 +1451,23 @@ module tb_dir_bank;
     if (req_ready || request_out.size() == 0)
       fail("the requests beyond the sixteenth do not wait for the conflict queue");
     while (count_full_queue_response == 0 && cycle < 20000) run_cycles(1);
+    snoop_delay_min = 0;
+    snoop_delay_max = 40;
+  endtask
+
+  // A request parked for a whole turn of the TX slots, and one behind it for only part of it. The first must
+  // reach the scheduler overdue although its arrival modulo 1,024 looks on time.
+  task automatic scenario_overdue();
+    logic [11:0] index;
+    index = 12'($urandom);
+    host_request(CODE_MEM_RD, STATE_A, make_line(16'd1, index));
+    run_cycles(200);
+    snoop_delay_min = 11 * 1030;
+    snoop_delay_max = 11 * 1030;
+    host_request(CODE_MEM_INV, STATE_A, make_line(16'd2, index));
+    run_cycles(11 * 500);
+    host_request(CODE_MEM_RD, STATE_S, make_line(16'd3, index));
+    while (count_overdue == 0 && cycle < 11 * 1200) run_cycles(1);
     snoop_delay_min = 0;
     snoop_delay_max = 40;
   endtask
@@ -1565,7 +1618,7 @@ module tb_dir_bank;
         memory_pause_percent = 1;
       end
       "core_reset": core_reset_at = cycles / 2;
-      "park", "burst", "reserve", "lost_entry": begin
+      "park", "burst", "reserve", "lost_entry", "overdue": begin
         request_percent = 0;
         ecc_single_percent = 0;
       end
@@ -1599,6 +1652,9 @@ module tb_dir_bank;
     birsp_valid = 1'b0;
     read_valid  = 1'b0;
     mem_ready   = 1'b0;
+    write_taken = 1'b0;
+    slot_count  = 0;
+    tx_slot     = '0;
     snoop_ready = 1'b0;
     alloc_offer = 1'b0;
     alloc_room  = 1'b0;
@@ -1617,6 +1673,7 @@ module tb_dir_bank;
       "burst":      scenario_burst();
       "reserve":    scenario_reserve();
       "lost_entry": scenario_lost_entry();
+      "overdue":    scenario_overdue();
       default: begin
         if (core_reset_at != 0) begin
           run_cycles(core_reset_at);
@@ -1640,6 +1697,8 @@ module tb_dir_bank;
         if (count_drop_events == 0) fail("no link reset dropped a parked request");
       "park":
         if (count_full_queue_response == 0) fail("no BIRsp arrived with the conflict queue full");
+      "overdue":
+        if (count_overdue == 0) fail("no replay was overdue");
       "burst":
         if (count_same_line_back_to_back < 100) fail("too few same-line operations back to back");
       default: ;

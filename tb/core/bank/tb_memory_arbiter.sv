@@ -11,6 +11,7 @@ module tb_memory_arbiter;
   logic [BANKS-1:0]        bank_write;
   logic [BANKS-1:0][30:0]  bank_line;
   logic [BANKS-1:0][15:0]  bank_id;
+  logic [BANKS-1:0]        bank_write_taken;
   logic [BANKS-1:0]        write_take;
   logic                    write_partial;
   logic [63:0]             write_byte_enable;
@@ -211,6 +212,12 @@ module tb_memory_arbiter;
         fail("read data not passed to the banks unchanged");
       if ($countones(bank_ready) > 1 || (bank_ready & ~bank_valid) != '0)
         fail($sformatf("ready %b for valid %b", bank_ready, bank_valid));
+
+      // the bank whose write the bridge takes is told, and no other
+      if (bank_write_taken != ((request_valid && request_ready && request_opcode != 2'd0) ?
+                               BANKS'(1) << request_id[15:13] : '0))
+        fail($sformatf("write taken %b with valid %0d ready %0d opcode %0d id %h", bank_write_taken, request_valid,
+                       request_ready, request_opcode, request_id));
 
       // bridge side
       if (request_valid && request_ready) begin

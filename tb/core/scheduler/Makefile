@@ -14,7 +14,7 @@ SOURCES := $(ROOT)/rtl/core/cx_pkg.sv $(ROOT)/rtl/cells/cx_sram_1r1w.sv $(RTL)/c
 # test name:seed:cycles
 RUNS := light:1:40000 light:2:40000 light:3:40000 random:4:30000 random:5:30000 random:6:60000 fence:7:30000 \
         fence:8:30000 order:20:40000 order:21:40000 order_groups:24:40000 refence:9:40000 refence:10:40000 \
-        pressure:11:30000 buffer:22:40000 full:12:40000 full:13:40000 late:14:30000 late:15:30000 \
+        pressure:11:30000 buffer:22:40000 full:12:40000 full:13:40000 late:14:30000 late:15:30000 overdue:25:30000 \
         link_reset:16:30000 link_reset:17:30000 core_reset:18:20000 core_reset:19:20000
 
 .PHONY: test mutants ooc

@@ -24,6 +24,7 @@ module tb_scheduler;
   int    ack_percent;
   int    beyond_percent;
   int    old_percent;
+  int    overdue_percent;
   int    snoop_percent;
   int    take_percent;
   int    snoop_take_percent;
@@ -101,6 +102,7 @@ module tb_scheduler;
   cx_message_t [1:0]   alloc_message;
   logic [1:0][8:0]     alloc_tracker;
   logic [1:0]          alloc_ready_now;
+  logic [1:0]          alloc_overdue;
   logic [1:0]          alloc_fence_valid;
   logic [1:0][8:0]     alloc_fence_entry;
   logic [1:0]          alloc_fence_generation;
@@ -169,6 +171,7 @@ module tb_scheduler;
     .alloc_message          (alloc_message),
     .alloc_tracker          (alloc_tracker),
     .alloc_ready_now        (alloc_ready_now),
+    .alloc_overdue          (alloc_overdue),
     .alloc_fence_valid      (alloc_fence_valid),
     .alloc_fence_entry      (alloc_fence_entry),
     .alloc_fence_generation (alloc_fence_generation),
@@ -459,6 +462,12 @@ module tb_scheduler;
     arrival         = int'(tx_slot) - 1 - $urandom_range(2);
     if (chance(old_percent))
       arrival = int'(tx_slot) - 4 - $urandom_range(56);
+    // a request its bank held parked for over a turn of the calendar, whose arrival looks recent or ahead
+    alloc_overdue[port] <= 1'b0;
+    if (overdue_percent != 0 && chance(overdue_percent)) begin
+      arrival = int'(tx_slot) - 1 + $urandom_range(40);
+      alloc_overdue[port] <= 1'b1;
+    end
     message.arrival = 10'((arrival + 1024) % 1024);
     alloc_ready_now[port]        <= 1'b0;
     alloc_fence_valid[port]      <= 1'b0;
@@ -540,6 +549,10 @@ module tb_scheduler;
     latency            = latency_for(r.data, int'(alloc_message[port].arrival));
     r.deadline         = (int'(alloc_message[port].arrival) + latency) % 1024;
     r.deadline_absolute = slot_absolute - (int'(tx_slot) - int'(alloc_message[port].arrival) + 1024) % 1024 + latency;
+    if (alloc_overdue[port]) begin
+      r.deadline          = (int'(tx_slot) + 1023) % 1024;
+      r.deadline_absolute = slot_absolute - 1;
+    end
     r.allocated        = cycle;
     r.ready            = (r.data && !r.beyond) || r.write ? -1 : cycle;
     r.bits             = '0;
@@ -1248,6 +1261,7 @@ module tb_scheduler;
     ack_percent        = 8;
     beyond_percent     = 5;
     old_percent        = 5;
+    overdue_percent    = 0;
     snoop_percent      = 3;
     take_percent       = 85;
     snoop_take_percent = 100;
@@ -1357,6 +1371,13 @@ module tb_scheduler;
         directory_percent  = 80;
         snoop_grace        = 60;
       end
+      "overdue": begin
+        // responses of requests held over a turn of the calendar, among late and on-time ones
+        overdue_percent = 20;
+        old_percent     = 20;
+        take_percent    = 100;
+        late_grace      = 40;
+      end
       "late": begin
         // slow memory and old arrivals: most responses are late
         alloc_percent = 25;
@@ -1413,6 +1434,7 @@ module tb_scheduler;
     alloc_message = '0;
     alloc_tracker = '0;
     alloc_ready_now = '0;
+    alloc_overdue   = '0;
     alloc_fence_valid = '0;
     alloc_fence_entry = '0;
     alloc_fence_generation = '0;
