@@ -22,6 +22,7 @@ faults=(
   "dropped_without_snoops@cx_scheduler.sv@s/dropped_count <= busy_count - 10'(release_response) + 10'(4'd8 - snoop_empty_count) - 10'(snoop_taken);/dropped_count <= busy_count - 10'(release_response);/@link_reset:16:20000@dropped count:@@on"
   "buffer_quarters_swapped@cx_scheduler_buffer.sv@s/.write_data    (read_data\[128\*write_slice +: 128\]),/.write_data    (read_data[128*(2'd3 - write_slice) +: 128]),/@light:1:20000@data:@@on"
   "rotation_lost@cx_scheduler.sv@s/if ((b_op == OP_ALLOC \&\& b_past) || b_op == OP_ROTATE)/if (b_op == OP_ALLOC \&\& b_past)/@late:14:20000@drain:@@off"
+  "overdue_ignored@cx_scheduler.sv@s/    a_overdue   = alloc_overdue\[op_port\];/    a_overdue   = 1'b0;/@overdue:25:20000@fields:@@on"
   "reserve_ignored@cx_scheduler.sv@s/available >= (request ? 11'd2 : 11'd1)/available >= 11'd1/@full:13:20000@reserve:@@on"
   "fresh_entry_reused@cx_scheduler.sv@s/        fresh              <= fresh + 10'd1;/        fresh              <= fresh;/@light:1:5000@allocation:@@off"
   "fresh_entry_reused_asserted@cx_scheduler.sv@s/        fresh              <= fresh + 10'd1;/        fresh              <= fresh;/@light:1:5000@allocated twice@@on"
