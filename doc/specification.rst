@@ -226,7 +226,7 @@ Scheduler ``i`` serves banks ``2i`` and ``2i+1``. It has 512 entries and a calen
 indexed by TX flit number modulo 1,024. Each slot holds the head and tail of a list of entries, in one 1K×18 block
 RAM, and the entries (tag, line, code, meta, slot, ready flag, next pointer) fill two more. An entry is allocated
 when its bank processes the request, so a request's slot is known before the data arrive. It is filled when the
-data or the write acceptance arrive and released in the packer's flit for its slot, or later if not ready.
+data arrive or the bridge takes the write, and released in the packer's flit for its slot, or later if not ready.
 
 Each entry stores the line address of its response and a generation bit that toggles on every allocation.
 An entry is allocated when its request is served, so a parked request holds none. The fence of the interface
@@ -616,6 +616,8 @@ and returns read data to every bank and scheduler. A bank holds at most one writ
 arbiter taking the write's command, so the tracker's write data and byte enables go into the arbiter's write
 buffer, one word a bank in distributed RAM, when the bank takes the RwD, and the granted command reads its data
 there. The data bus thus reaches one place instead of eight, and the arbiter selects 48 bits instead of 625.
+When the bridge takes a write from the arbiter's output register, the arbiter tells the write's bank
+(``bank_write_taken``), which then releases the write's Cmp.
 
 ``cx_sdram`` (``core_clk`` and ``sdram_clk``)
 
