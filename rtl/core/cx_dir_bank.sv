@@ -825,7 +825,9 @@ module cx_dir_bank
 
   // The arrival is only ten bits, so a request parked for a whole turn of the TX slots would look on time again.
   // We visit one parked request a cycle, each about every one and a half slots, and mark it overdue once it is
-  // OVERDUE_AGE slots old, which is beyond every class latency and comes well before the turn is over.
+  // OVERDUE_AGE slots old, which is beyond every class latency and comes well before the turn is over. The ages
+  // at the end of the turn are left out, so that an arrival a slot or two ahead of the TX slot never looks old.
+  logic [9:0] age;
   logic [3:0] age_scan;
   logic [3:0] age_index;
   logic       age_valid;
@@ -850,11 +852,13 @@ module cx_dir_bank
     age_slot    <= tx_slot;
   end
 
+  assign age = age_slot - age_arrival;
+
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
       queue_overdue <= '0;
     end else begin
-      if (age_valid && age_slot - age_arrival >= 10'(OVERDUE_AGE))
+      if (age_valid && age >= 10'(OVERDUE_AGE) && age < 10'(OVERDUE_AGE + 48))
         queue_overdue[age_index] <= 1'b1;
       if (queue_push)
         queue_overdue[queue_tail] <= 1'b0;

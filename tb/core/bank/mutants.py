@@ -88,7 +88,7 @@ FAULTS = [
      "fill_valid <= write_taken && !taken_stale && !flush;", "fill_valid <= write_accept && !flush;",
      "random", 1, 20000, r"fill"),
     ("no-overdue", BANK,
-     "if (age_valid && age_slot - age_arrival >= 10'(OVERDUE_AGE))", "if (1'b0)",
+     "if (age_valid && age >= 10'(OVERDUE_AGE) && age < 10'(OVERDUE_AGE + 48))", "if (1'b0)",
      "overdue", 14, 0, r"overdue"),
     ("stale-admission", BANK,
      "alloc_room && !stale_any;", "alloc_room;",
