@@ -149,13 +149,16 @@ module cx_core
   // toggle left at 1 by an earlier request would read as a new one and a retrain there would start an eye search
   // in place of the held flit stage. A host-port reset clears the toggles, so it restarts the detector too.
   logic request_armed;
+  logic host_reset_core_n;
   logic request_reset_n;
 
-  cx_reset_sync request_reset_synchronizer (
+  cx_reset_sync host_reset_synchronizer (
       .clock      (core_clk),
-      .reset_in_n (core_reset_n && eth_reset_n),
-      .reset_out_n(request_reset_n)
+      .reset_in_n (eth_reset_n),
+      .reset_out_n(host_reset_core_n)
   );
+
+  assign request_reset_n = power_reset_n && host_reset_core_n;
 
   always_ff @(posedge core_clk or negedge request_reset_n) begin
     if (!request_reset_n) begin
@@ -169,15 +172,6 @@ module cx_core
 
   assign link_retrain      = request_armed && (request_toggle_core[0] ^ request_toggle_last[0]);
   assign sdram_reset_pulse = request_armed && (request_toggle_core[1] ^ request_toggle_last[1]);
-
-  // The clock-loss flag comes from the oscillator side
-  logic clock_loss_core;
-
-  cx_sync #(.WIDTH(1)) clock_loss_synchronizer (
-      .clock   (core_clk),
-      .data_in (clock_loss),
-      .data_out(clock_loss_core)
-  );
 
   // Link
   logic            link_active;
@@ -229,7 +223,7 @@ module cx_core
       .rx_delay_direction    (rx_delay_direction),
       .tx_word               (tx_word),
       .tx_frame              (tx_frame),
-      .link_retrain          (link_retrain || clock_loss_core),
+      .link_retrain          (link_retrain),
       .link_hold             (link_hold),
       .link_active           (link_active),
       .link_rx_framed        (),
@@ -368,9 +362,10 @@ module cx_core
 
   // Directory banks, and their ports to the schedulers
   logic [7:0]        sweep_done;
+  logic [9:0]        tx_slot, tx_slot_ahead;
   logic [7:0]        alloc_ready, alloc_room, alloc_generation;
   logic [7:0][8:0]   alloc_entry;
-  logic [7:0]        alloc_valid, alloc_ready_now;
+  logic [7:0]        alloc_valid, alloc_ready_now, alloc_overdue;
   cx_message_t [7:0] alloc_message;
   logic [7:0][8:0]   alloc_tracker;
   logic [7:0]        alloc_fence_valid, alloc_fence_generation;
@@ -382,7 +377,7 @@ module cx_core
   logic [7:0]        snoop_fence_valid, snoop_fence_generation;
   logic [7:0][8:0]   snoop_fence_entry;
 
-  logic [7:0]        mem_valid, mem_ready;
+  logic [7:0]        mem_valid, mem_ready, mem_write_taken;
   logic [7:0]        mem_write;
   logic [7:0][30:0]  mem_line;
   logic [7:0][15:0]  mem_id;
@@ -406,6 +401,7 @@ module cx_core
         .link_reset                   (link_reset),
         .link_active                  (link_active),
         .sweep_done                   (sweep_done[bank]),
+        .tx_slot                      (tx_slot_ahead),
         .message                      (bank_message),
         .tracker                      (bank_tracker),
         .req_valid                    (bank_req_valid[bank]),
@@ -422,6 +418,7 @@ module cx_core
         .alloc_message                (alloc_message[bank]),
         .alloc_tracker                (alloc_tracker[bank]),
         .alloc_ready_now              (alloc_ready_now[bank]),
+        .alloc_overdue                (alloc_overdue[bank]),
         .alloc_fence_valid            (alloc_fence_valid[bank]),
         .alloc_fence_entry            (alloc_fence_entry[bank]),
         .alloc_fence_generation       (alloc_fence_generation[bank]),
@@ -440,6 +437,7 @@ module cx_core
         .mem_id                       (mem_id[bank]),
         .read_valid                   (read_valid),
         .read_id                      (read_id),
+        .write_taken                  (mem_write_taken[bank]),
         .event_parked                 (bank_parked[bank]),
         .event_birsp_matched          (bank_birsp_matched[bank]),
         .event_unexpected_birsp       (bank_unexpected_birsp[bank]),
@@ -488,6 +486,7 @@ module cx_core
       .write_byte_enable   (bank_message.byte_enable),
       .write_data          (bank_data),
       .bank_id             (mem_id),
+      .bank_write_taken    (mem_write_taken),
       .request_valid       (memory_request_valid),
       .request_ready       (memory_request_ready),
       .request_opcode      (memory_request_opcode),
@@ -545,7 +544,6 @@ module cx_core
 
   // Response schedulers, with the read buffer they share
   logic [9:0]          latency_ndr, latency_drs;
-  logic [9:0]          tx_slot, tx_slot_ahead;
   logic                tx_slot_start, tx_slot_start_ahead;
   logic [3:0]          offer_valid, offer_present, offer_has_data, offer_take;
   cx_message_t [3:0]   offer_message;
@@ -580,6 +578,7 @@ module cx_core
         .alloc_message         (alloc_message[2*index +: 2]),
         .alloc_tracker         (alloc_tracker[2*index +: 2]),
         .alloc_ready_now       (alloc_ready_now[2*index +: 2]),
+        .alloc_overdue         (alloc_overdue[2*index +: 2]),
         .alloc_fence_valid     (alloc_fence_valid[2*index +: 2]),
         .alloc_fence_entry     (alloc_fence_entry[2*index +: 2]),
         .alloc_fence_generation(alloc_fence_generation[2*index +: 2]),
