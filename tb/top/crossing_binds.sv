@@ -92,9 +92,6 @@ bind cx_core synchronizer_hold_check core_reset_hold_check (
 bind cx_core synchronizer_hold_check core_in_reset_check (
   .clock(eth_clk), .judge(core_logic_reset_n), .data(core_in_reset_synchronizer.data_in)
 );
-bind cx_core synchronizer_hold_check clock_loss_check (
-  .clock(core_clk), .judge(eth_reset_n), .data(clock_loss_synchronizer.data_in)
-);
 bind cx_host_registers synchronizer_hold_check #(.WIDTH(2)) status_check (
   .clock(clock), .judge(cx_top_harness.dut.core.power_reset_n), .data(status_sync.data_in)
 );

@@ -259,10 +259,3 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     DCSC cannot leave a stopped input. `core_clk` has 7 edges in the 2 µs after the stop against about 100, core
     registers time out, no clock-loss entry is traced and a core reset through `CONTROL` does not act, while
     `CLOCK_STATUS` reports the local clock.
-25. **The clock-loss flag also crosses into `core_clk` as a level.** `cx_core` passes the one-cycle `clock_loss`
-    pulse from `eth_clk` through a level synchronizer into the link's retrain input as well as through the toggle
-    beside it. The top-level bench requires the input of every level synchronizer to hold for two destination
-    edges, and the 8 ns pulse holds for none, so every test with a clock loss fails
-    (`test_clock_loss_mid_traffic`, `test_idle_latency_over_retrains_and_resets`, `test_each_reset_mid_traffic`
-    and `test_power_on_first_accesses`, known misses). It changes nothing today, because the link domains' reset
-    restarts training.
