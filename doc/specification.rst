@@ -466,7 +466,10 @@ After 16 cycles (128 ns) with no edge it declares the clock lost, and the sequen
 4. When the RX clock returns and the link PLL reports lock for 1 ms, ``core_clk`` is switched back to the link
    PLL while both clocks run, the dividers are aligned again, and the link trains with a new phase measurement.
 
-The FPGA is never reloaded.
+A link or TX PLL that reports loss of lock starts the same sequence. The DCCA on the link input closes 14
+``eth_clk`` cycles after the switch, and only once the sequence has ended is the link PLL held in reset until the
+RX clock returns. A glitchless DCSC cannot leave an input that has stopped, so the link PLL must run on until the
+switch is done, whether or not its lock detector has noticed the loss. The FPGA is never reloaded.
 
 Error handling
 --------------

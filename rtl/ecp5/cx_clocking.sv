@@ -344,9 +344,6 @@ module cx_clocking #(
 
   assign lock_stable = lock_count == LOCK_WIDTH'(LOCK_CYCLES);
 
-  // Hold the link PLL in reset while there is nothing to lock to, so it restarts cleanly on the next edge
-  assign link_pll_reset = !rx_clock_present;
-
   // Divider phase
   logic rx_phase_good, rx_phase_bad, tx_phase_good, tx_phase_bad;
   logic rx_good_seen, rx_bad_seen, tx_good_seen, tx_bad_seen;
@@ -424,9 +421,15 @@ module cx_clocking #(
       align_start <= 1'b0;
       link_up <= 1'b0;
       clock_loss <= 1'b0;
+      link_pll_reset <= 1'b1;
     end else begin
       clock_loss <= 1'b0;
       step <= step + 1'b1;
+
+      // Hold the link PLL in reset while there is nothing to lock to, so it restarts cleanly on the next edge,
+      // but only in LOCAL, where core_clk has left it and its DCCA is closed. A glitchless DCSC cannot leave an
+      // input that has stopped.
+      link_pll_reset <= state == LOCAL && !rx_clock_present;
 
       case (state)
         LOCAL: begin
