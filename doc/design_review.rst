@@ -271,7 +271,8 @@ the README's known issues.
    * - R11
      - SDRAM I/O budget: the read capture window and the DQ turnaround are not budgeted in the documents.
      - low
-     - *Open,* with the I/O timing budgets that are not yet built.
+     - The specification's SDRAM I/O timing budget derives the read capture edge, the pin clock phase, the
+       command setup and hold and the turnaround from assumed SDRAM, FPGA and board figures.
      - None yet.
    * - R12
      - The word-7 load slot of each flit position in the superframe is given only for the third flit.

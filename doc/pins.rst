@@ -76,8 +76,8 @@ MDIO, PHY reset     plain fabric outputs, MDIO tristate in the buffer
 Bit ``4l+i`` of a link word is the ``i``-th bit of lane ``l`` in time (``Q0``, ``D0`` first), and lane 16 is the
 frame lane. ALIGNWD stays low because bit and word alignment are done in fabric. The RGMII TX clock leaves
 edge-aligned, which assumes a PHY that delays its TX clock internally (RGMII-ID). The SDRAM pin clock is
-shifted by 180 degrees from the I/O registers' clock (``SDRAM_PIN_CPHASE``, 2 VCO cycles of 2 ns). That is an
-assumed figure until the SDRAM interface has its timing budget.
+shifted by 270 degrees from the I/O registers' clock (``SDRAM_PIN_CPHASE``, 3 VCO cycles of 2 ns), as the
+specification's SDRAM I/O timing budget derives.
 
 Clocking on the FPGA
 --------------------
@@ -91,7 +91,7 @@ link          lower left   600 MHz      CLKOP 300 MHz to ``rx_eclk``, CLKOS 300 
                                         50 MHz to the core clock switch, CLKOS3 50 MHz divider probe
 TX            lower right  600 MHz      CLKOP 300 MHz to ``tx_eclk`` (banks 2 and 3), CLKOS 300 MHz + 90 degrees
                                         for the forwarded clock lane
-local         upper left   500 MHz      CLKOP 125 MHz ``sdram_clk``, CLKOS 125 MHz + 180 degrees for the pin,
+local         upper left   500 MHz      CLKOP 125 MHz ``sdram_clk``, CLKOS 125 MHz + 270 degrees for the pin,
                                         CLKOS2 50 MHz to the core clock switch
 ============  ===========  ===========  =======================================================================
 

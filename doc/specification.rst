@@ -299,9 +299,9 @@ tRFC 66 ns, tREFI 7.8 µs, tMRD 2 cycles. Each line is 18 columns in one row (th
 format), so a row holds 28 lines and the device stores 917,504 lines (56 MiB).
 
 Commands and write data leave through I/O registers, read data return through one, and the pin clock lags
-``sdram_clk`` by half a cycle. The controller therefore takes read data five cycles after it issues READ (CAS
-latency plus two), where a bare pin would give four. The SDRAM unit bench runs without the I/O registers and uses
-four.
+``sdram_clk`` by 6 ns. The controller takes read data six cycles after it issues READ (CAS latency plus three),
+where a bare pin would give four. The SDRAM I/O timing budget below derives both figures. The SDRAM unit bench runs
+without the I/O registers and uses four.
 
 Every SDRAM output, each DQ output enable and each DQ input sits in the I/O cell of its pin, so no pin is more than
 one hop from a flip-flop, and ``tb/sdram/check_io_registers.py`` checks this on the packed netlist. Each of the 32
@@ -350,6 +350,49 @@ one activation. A word that was uncorrectable and is not wholly overwritten gets
 interface document, so later reads keep returning poison.
 
 Reads and writes to lines beyond 917,503 never reach the SDRAM.
+
+SDRAM I/O timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SDRAM pin has its register in the I/O cell on ``sdram_clk``, and the pin clock leaves through an ODDRX1F on
+the local PLL's CLKOS, three VCO cycles (6 ns, 270 degrees) behind ``sdram_clk``. Both clocks reach the bank on
+the primary clock network, so the budget counts from the ``sdram_clk`` edge at the I/O cells. Every figure in the
+table is assumed. The SDRAM's are those of a -6 grade part at CAS latency 3, and the FPGA's and the board's must be
+replaced by the device data sheet's and the board's own when they are known.
+
+=====================================================================  ==============
+Figure                                                                 Value
+=====================================================================  ==============
+SDRAM access time from clock, CL 3 (tAC)                               5.4 ns max
+SDRAM output hold from clock (tOH)                                     2.5 ns min
+SDRAM input setup and hold (tIS, tDS and tIH, tDH)                     1.5 ns, 0.8 ns
+I/O cell clock to ball, pin clock, commands and DQ                     1.0 to 2.5 ns
+Difference of that delay between two outputs of the bank               0.3 ns
+Clock skew between the SDRAM I/O cells                                 ±0.3 ns
+DQ input register, setup and hold at the ball                          0.5 ns, 0.3 ns
+Board trace, pin clock and each DQ line                                0.2 to 0.4 ns
+Difference between the pin clock and a command or DQ trace             0.1 ns
+=====================================================================  ==============
+
+**Read capture.** The controller issues READ at ``sdram_clk`` edge 0, its I/O register drives it from edge 1
+(8 ns), and the SDRAM takes it at its own edge 6 ns later, after the pin clock's delay to the ball and its trace.
+At CAS latency 3 the word is valid from tAC after the SDRAM's third edge to tOH after its fourth. The round trip
+(pin clock to its ball, clock trace, DQ trace) is 1.4 to 3.3 ns, so the word is valid at the FPGA's DQ balls from
+8 + 6 + 16 + 5.4 + 3.3 = 38.7 ns at the latest until 8 + 6 + 24 + 2.5 + 1.4 = 41.9 ns at the earliest. The DQ
+input register takes it at edge 5 (40 ns), and the controller at edge 6. Setup has 40 − 0.3 − 0.5 − 38.7 = 0.5 ns
+of slack and hold 41.9 − 40 − 0.3 − 0.3 = 1.3 ns. The testbench's models have no I/O or board delay, a round trip
+of 0 ns, and the word is then valid from 35.4 to 40.5 ns. That is why the capture is not moved later to even out
+the two slacks. Edge 4 (32 ns) comes before the word at any round trip, and edge 6 (48 ns) after it.
+
+**Commands and write data.** A command or write word leaves its I/O register at edge 1 and the pin clock's edge
+at the SDRAM follows 6 ns later, less the output and trace differences and the clock skew (0.7 ns at most). The
+SDRAM therefore sees 6 − 0.7 = 5.3 ns of setup against 1.5 ns, and 8 − 6 − 0.7 = 1.3 ns of hold against 0.8 ns.
+
+**Bus turnaround.** The SDRAM releases DQ within 5.4 ns of its edge after the last word of a read (tHZ, assumed
+equal to tAC), at its balls 8 + 6 + 2.9 + 24 + 5.4 = 46.3 ns after the READ edge at the latest. The controller
+issues a WRITE five cycles after a READ at the earliest, so its I/O registers drive DQ from edge 6 (48 ns) and
+the FPGA's drivers reach the SDRAM's balls from 49.2 ns. A READ after a write leaves at least one cycle after the
+last write word, and the SDRAM drives its data two of its cycles later, long after the FPGA's drivers are off.
 
 Registers, trace and host port
 ------------------------------

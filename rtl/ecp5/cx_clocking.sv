@@ -10,7 +10,7 @@ module cx_clocking #(
     parameter int SETTLE_CYCLES = 128,
     parameter int PROBE_CPHASE = 2,
     parameter int PROBE_FPHASE = 0,
-    parameter int SDRAM_PIN_CPHASE = 2,
+    parameter int SDRAM_PIN_CPHASE = 3,
     parameter int SDRAM_PIN_FPHASE = 0
 ) (
     input  logic osc_clk,

@@ -42,7 +42,11 @@ module cx_top (
   logic link_pll_locked, core_on_local_clock, link_clock_ready, clock_loss;
 
   // Clocks and resets
-  cx_clocking clocks (
+  // The SDRAM pin clock runs 6 ns (three VCO cycles) behind sdram_clock, which with SDRAM_CAPTURE_DELAY below
+  // puts the read capture inside the part's data window, see the SDRAM I/O timing budget.
+  cx_clocking #(
+      .SDRAM_PIN_CPHASE(3)
+  ) clocks (
       .osc_clk(osc_125),
       .board_reset_n(board_reset_n),
       .link_rx_clock(link_rx_clk),
@@ -233,13 +237,12 @@ module cx_top (
   // The I/O cells take seven UI beyond the word hand-over that the link assumes, from the RX pins through
   // DELAYF and IDDRX2F and from ODDRX2F to the TX pins. This is the link's one fixed trim of the 64 UI offset,
   // taken from the primitive models that the top-level testbench runs.
-  // Read data reach the SDRAM controller one cycle later than on a bare pin, because the commands leave and
-  // the data return through I/O registers and the pin clock lags sdram_clock by half a cycle. READ leaves the
-  // controller at edge 0, the SDRAM takes it half a cycle after edge 1 and drives the data from half a cycle
-  // after edge 3, the input register takes it at edge 4 and the controller at edge 5.
+  // READ leaves the controller at edge 0 and its I/O register at edge 1, and the SDRAM takes it 6 ns later.
+  // The word is valid from 5.4 ns after the SDRAM's third edge to 2.5 ns after its fourth, 35.4 to 40.5 ns
+  // after edge 0 with no board delay, so the input register takes it at edge 5 and the controller at edge 6.
   cx_core #(
       .LINK_IO_LATENCY_UI(7),
-      .SDRAM_CAPTURE_DELAY(5)
+      .SDRAM_CAPTURE_DELAY(6)
   ) core (
       .core_clk(core_clk),
       .core_reset_n(core_reset_n),

@@ -217,8 +217,8 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     events, which `TRACE_LOST` counts. Two banks' events in one cycle share one source, and only the lower bank's
     is traced.
 18. **Not built yet:** line coverage, the netlist smoke test, the four-state Icarus run, the I/O timing budgets
-    (review R11), and a floorplan that helps: `FLOORPLAN=1` places the units in their regions but cost `core_clk`
-    about 35 % in its trial, so it is off.
+    of the link and RGMII ports, and a floorplan that helps: `FLOORPLAN=1` places the units in their regions but
+    cost `core_clk` about 35 % in its trial, so it is off.
 19. **Testbench gaps.** The top-level bench finds power-up faults only through Verilator's random initial values;
     the crossings from core registers to `eth_clk` at power-on were not all reviewed for the fault the trace had.
     The loopback bench's emulated device sends the messages held by a replay in flits of their own instead of
