@@ -365,7 +365,7 @@ Figure                                                                 Value
 =====================================================================  ==============
 SDRAM access time from clock, CL 3 (tAC)                               5.4 ns max
 SDRAM output hold from clock (tOH)                                     2.5 ns min
-SDRAM input setup and hold (tIS, tDS and tIH, tDH)                     1.5 ns, 0.8 ns
+SDRAM input setup (tIS, tDS) and hold (tIH, tDH)                       1.5 ns, 0.8 ns
 I/O cell clock to ball, pin clock, commands and DQ                     1.0 to 2.5 ns
 Difference of that delay between two outputs of the bank               0.3 ns
 Clock skew between the SDRAM I/O cells                                 ±0.3 ns
@@ -376,7 +376,7 @@ Difference between the pin clock and a command or DQ trace             0.1 ns
 
 **Read capture.** The controller issues READ at ``sdram_clk`` edge 0, its I/O register drives it from edge 1
 (8 ns), and the SDRAM takes it at its own edge 6 ns later, after the pin clock's delay to the ball and its trace.
-At CAS latency 3 the word is valid from tAC after the SDRAM's third edge to tOH after its fourth. The round trip
+At CAS latency 3 the word is valid from tAC after the SDRAM's second edge after READ to tOH after its third. The round trip
 (pin clock to its ball, clock trace, DQ trace) is 1.4 to 3.3 ns, so the word is valid at the FPGA's DQ balls from
 8 + 6 + 16 + 5.4 + 3.3 = 38.7 ns at the latest until 8 + 6 + 24 + 2.5 + 1.4 = 41.9 ns at the earliest. The DQ
 input register takes it at edge 5 (40 ns), and the controller at edge 6. Setup has 40 − 0.3 − 0.5 − 38.7 = 0.5 ns
@@ -391,8 +391,8 @@ SDRAM therefore sees 6 − 0.7 = 5.3 ns of setup against 1.5 ns, and 8 − 6 −
 **Bus turnaround.** The SDRAM releases DQ within 5.4 ns of its edge after the last word of a read (tHZ, assumed
 equal to tAC), at its balls 8 + 6 + 2.9 + 24 + 5.4 = 46.3 ns after the READ edge at the latest. The controller
 issues a WRITE five cycles after a READ at the earliest, so its I/O registers drive DQ from edge 6 (48 ns) and
-the FPGA's drivers reach the SDRAM's balls from 49.2 ns. A READ after a write leaves at least one cycle after the
-last write word, and the SDRAM drives its data two of its cycles later, long after the FPGA's drivers are off.
+the FPGA's drivers reach the SDRAM's balls from 49.2 ns. After a write the FPGA's drivers turn off at the next
+edge, and the SDRAM drives data for a later READ no earlier than two of its cycles after taking it.
 
 Registers, trace and host port
 ------------------------------
