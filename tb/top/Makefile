@@ -37,8 +37,10 @@ LOOPBACK_OPTIONS := $(VERILATOR_BASE)
 ERROR_LIMIT ?= 1
 # EXTRA_PLUSARGS turns on debug output, such as +tester_hunt_debug for the tester's flit hunt
 EXTRA_PLUSARGS ?=
+# The SDRAM model reads like a -6 grade part at CAS latency 3 (tAC 5.4 ns, tOH 2.5 ns) with no board delay
+SDRAM_TIMING = +sdram_tac_ps=5400 +sdram_toh_ps=2500
 PLUSARGS = +ecp5_seed=$(TEST_SEED) +verilator+seed+$(TEST_SEED) +verilator+rand+reset+2 \
-           +verilator+error+limit+$(ERROR_LIMIT) $(EXTRA_PLUSARGS)
+           +verilator+error+limit+$(ERROR_LIMIT) $(SDRAM_TIMING) $(EXTRA_PLUSARGS)
 TEST_SEED = $(shell printf '%s-%s' '$(SEED)' '$*' | cksum | awk '{ print $$1 % 2147483646 + 1 }')
 
 SHORT_TESTS    := test_link_training test_reads_and_writes test_crc_errors_and_replays \
