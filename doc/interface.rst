@@ -138,9 +138,10 @@ next on fixed durations, so neither end needs to read the other before its own r
    at least eight training flits with ``locked`` set and ``hold`` clear and has received one with ``locked`` set
    and ``hold`` clear.
 
-Once the device's transmitter is in the flit stage and its receiver has flit framing, the device moves its own TX
-flit grid once, by whole words and a bit shift, to set the 64 UI offset. The eye search and alignment stages before
-it keep their lengths. The partner's receiver must find framing again at any bit offset during the flit stage.
+Once the device's transmitter has sent the first two flits of the flit stage and its receiver has flit framing,
+the device moves its own TX flit grid once, by whole words and a bit shift, to set the 64 UI offset. The eye search
+and alignment stages before it keep their lengths. The partner's receiver must find framing again at any bit
+offset during the flit stage.
 
 A side still in the flit stage drops any idle or protocol flit it receives without requesting a replay, so
 protocol flits that the partner sends before this side is active come back through the partner's 8 µs replay

@@ -104,6 +104,19 @@ module cx_link_tx_core
   assign base_wanted    = flit_add(rx_superframe_number, 12'(3 * SUPERFRAMES_AHEAD));
   assign grid_in_step   = grid_following == 5'(GRID_PRESET) && base_following == base_wanted;
 
+  // The grid and the TX delay move only from the second superframe of the flit stage on. The line takes
+  // each superframe's mode a few cycles after the core grid, so a move in the first one would still cut or
+  // stretch the last alignment pattern.
+  logic grid_free;
+
+  always_ff @(posedge core_clk or negedge core_reset_n)
+    if (!core_reset_n)
+      grid_free <= 1'b0;
+    else if (train_restart)
+      grid_free <= 1'b0;
+    else if (grid == 5'd31 && flit_stage)
+      grid_free <= 1'b1;
+
   always_ff @(posedge core_clk or negedge core_reset_n)
     if (!core_reset_n) begin
       grid      <= '0;
@@ -112,8 +125,7 @@ module cx_link_tx_core
       t_delay   <= 6'(DELAY_BASE);
     end else begin
       grid_slip <= 1'b0;
-      // The grid moves only in the flit stage, so that the pattern stages keep their lengths
-      if (!TIMING_MASTER && rx_superframe && !grid_in_step && flit_stage) begin
+      if (!TIMING_MASTER && rx_superframe && !grid_in_step && grid_free) begin
         if (link_active)
           grid_slip <= 1'b1;
         else begin
