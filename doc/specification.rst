@@ -108,6 +108,13 @@ takes it. The trim is 7 UI on the primitive models that the top-level
 testbench runs, and ``cx_top`` sets it as the link's ``IO_LATENCY_UI``. The real cells may differ, so the trim is
 measured again on the first board.
 
+The receiver's eye search takes about 107,500 link cycles of the partner's 131,072, so a receiver waiting in its
+alignment state normally still sees the tail of the partner's PRBS-7. It takes PRBS-7 on the frame lane as a
+partner's restart only after the lane has carried something else for 63 link cycles in a row. A bit error in the
+PRBS-7 spoils at most three cycles of the checker, while a partner that restarts from reset or from its alignment
+stage leaves a gap of zeros or patterns far longer than that. A partner whose transmitter goes from its eye search
+straight into a new one leaves no gap and is found only by the alignment timeout.
+
 CRC
 ~~~
 

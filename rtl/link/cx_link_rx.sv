@@ -326,16 +326,23 @@ module cx_link_rx
   end
 
   // The partner's eye search usually outlasts ours, so in the alignment state its PRBS-7 marks a new training
-  // only after the frame lane has shown the alignment pattern
-  logic partner_aligning;
+  // only after the frame lane has carried something else for 63 cycles in a row. A partner that restarts
+  // from reset or from its alignment stage shows a gap of zeros or patterns well beyond that, and a bit
+  // error in its eye search spoils at most three cycles.
+  logic [5:0] prbs_gap;
+  logic       partner_left;
 
   always_ff @(posedge rx_sclk or negedge reset_n)
-    if (!reset_n)
-      partner_aligning <= 1'b0;
-    else if (state != RX_ALIGN)
-      partner_aligning <= 1'b0;
-    else if (window_end && lane_aligned[FRAME_LANE])
-      partner_aligning <= 1'b1;
+    if (!reset_n) begin
+      prbs_gap     <= '0;
+      partner_left <= 1'b0;
+    end else begin
+      if (state != RX_ALIGN || lane_prbs_clean[FRAME_LANE])
+        prbs_gap <= '0;
+      else if (prbs_gap != '1)
+        prbs_gap <= prbs_gap + 6'd1;
+      partner_left <= state == RX_ALIGN && (partner_left || prbs_gap == '1);
+    end
 
   always_ff @(posedge rx_sclk or negedge reset_n)
     if (!reset_n) begin
@@ -428,7 +435,7 @@ module cx_link_rx
 
           // A window is one cycle of clearing and ALIGN_WINDOW - 1 of checking
           RX_ALIGN:
-            if (prbs_seen && partner_aligning)
+            if (prbs_seen && partner_left)
               state <= RX_FAILED;
             else if (window_end) begin
               timer_restart <= 1'b1;
