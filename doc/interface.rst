@@ -148,6 +148,9 @@ protocol flits that the partner sends before this side is active come back throu
 timeout. A side that is past its own eye search and not active, and sees the partner's eye-search pattern begin,
 restarts its training. In the active state a training flit with ``locked`` set and ``hold`` clear is ignored
 (the partner is finishing its flit stage), and one with ``hold`` set or ``locked`` clear is a flit-level reset.
+The device fixes the kind of each TX flit when it plans it, before the RX flit two numbers earlier has been
+checked. Its first training flit after a flit-level reset by RX flit ``k`` is therefore TX flit ``k + 3``, which
+starts 448 UI after RX flit ``k`` starts at the RX pins.
 
 In the active state each side sends protocol flits when it has messages and idle flits otherwise, with no gaps.
 Sequence numbers and cumulative credit counts start at zero on entry to the active state, so the first

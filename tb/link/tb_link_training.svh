@@ -4,10 +4,12 @@
   localparam int ALIGNMENT_CYCLES = 4096;
   localparam int LOCK_FLITS = 8;
 
-  // A flit received in RX flit k can change TX flit k + 2 at the earliest, because TX flit k leaves 64 UI after
-  // RX flit k and is planned about one flit time before it reaches the pins. A turn through one end therefore
-  // takes under three flit times.
-  localparam int TURN_FLITS = 3;
+  // A training flit in RX flit k can change TX flit k + 3 at the earliest. Using the pipeline figures of the
+  // specification's Latency floors, flit k is whole at the RX pins 128 UI after it starts and checked 64 UI
+  // later (RX lanes, deskew, gearing and CRC, 107 ns). A TX flit's kind is fixed when it is planned, 192 UI
+  // before it leaves (packer lead and TX pipeline, 320 ns), so the first TX flit that can answer must start
+  // 384 UI or more after RX flit k. TX flit k + 2 starts at 64 + 2 * 128 = 320 UI, TX flit k + 3 at 448 UI.
+  localparam int TURN_UI = 64 + 3 * 128;
 
   // Pin recorders, four bits a link cycle with the frame lane as bit 16, each queue starting at UI index *_record_ui
   bit          record_on = 0;
@@ -224,8 +226,8 @@
       fail("flit-level reset: A sent no training flit with locked clear");
       return;
     end
-    first_bound_ui = a_training_arrival + TURN_FLITS * 128;
-    active_bound_ui = a_training_arrival + 4 * (LOCK_FLITS + TURN_FLITS) * 128 + 2 * (max_ab_delay + max_ba_delay);
+    first_bound_ui = a_training_arrival + TURN_UI;
+    active_bound_ui = a_training_arrival + 4 * (LOCK_FLITS * 128 + TURN_UI) + 2 * (max_ab_delay + max_ba_delay);
     $display("%0t flit-level reset: A's first training flit with locked clear reaches B's pins at UI %0d", $time,
              a_training_arrival);
 
@@ -241,7 +243,7 @@
                      (active_ui - a_training_arrival) / 128, b_active, b_state));
     else if (b_training_start > first_bound_ui)
       fail($sformatf("flit-level reset: B's first training flit starts %0d UI after A's reached B, more than %0d",
-                     b_training_start - a_training_arrival, TURN_FLITS * 128));
+                     b_training_start - a_training_arrival, TURN_UI));
     else
       pass($sformatf("flit-level reset: B's first training flit starts %0d UI after A's reached B",
                      b_training_start - a_training_arrival));
