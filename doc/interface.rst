@@ -138,15 +138,19 @@ next on fixed durations, so neither end needs to read the other before its own r
    at least eight training flits with ``locked`` set and ``hold`` clear and has received one with ``locked`` set
    and ``hold`` clear.
 
-Once the device's transmitter is in the flit stage and its receiver has flit framing, the device moves its own TX
-flit grid once, by whole words and a bit shift, to set the 64 UI offset. The eye search and alignment stages before
-it keep their lengths. The partner's receiver must find framing again at any bit offset during the flit stage.
+Once the device's transmitter has sent the first two flits of the flit stage and its receiver has flit framing,
+the device moves its own TX flit grid once, by whole words and a bit shift, to set the 64 UI offset. The eye search
+and alignment stages before it keep their lengths. The partner's receiver must find framing again at any bit
+offset during the flit stage.
 
 A side still in the flit stage drops any idle or protocol flit it receives without requesting a replay, so
 protocol flits that the partner sends before this side is active come back through the partner's 8 µs replay
 timeout. A side that is past its own eye search and not active, and sees the partner's eye-search pattern begin,
 restarts its training. In the active state a training flit with ``locked`` set and ``hold`` clear is ignored
 (the partner is finishing its flit stage), and one with ``hold`` set or ``locked`` clear is a flit-level reset.
+The device fixes the kind of each TX flit when it plans it, before the RX flit two numbers earlier has been
+checked. Its first training flit after a flit-level reset by RX flit ``k`` is therefore TX flit ``k + 3``, which
+starts 448 UI after RX flit ``k`` starts at the RX pins.
 
 In the active state each side sends protocol flits when it has messages and idle flits otherwise, with no gaps.
 Sequence numbers and cumulative credit counts start at zero on entry to the active state, so the first
