@@ -3,12 +3,12 @@ BUILD   ?= build
 PYTHON  ?= python3
 DOCS    := doc/interface.rst doc/specification.rst doc/design_review.rst
 
-.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long check-docs test-model check-cells check-pins test-ecp5-models test-top-rates test-reset-ports synth pnr model utilization timing-signoff check-timing-scripts clean
+.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long test-link test-link-long check-docs test-model check-cells check-pins test-ecp5-models test-top-rates test-reset-ports synth pnr model utilization timing-signoff check-timing-scripts clean
 
 # CI entry point; synthesis takes longest, so the checks run beside it
 test:
 	$(MAKE) --no-print-directory -j4 pack test-top-short planted-faults lint check-docs test-model check-cells \
-	  check-pins check-flow check-timing-scripts
+	  check-pins check-flow check-timing-scripts test-link
 
 # Verilator -Wall on the core and the FPGA top level, with the waivers of flow/lint.vlt; the planted width fault
 # must fail it
@@ -124,8 +124,15 @@ test-loopback:
 test-top-short:
 	$(MAKE) -C tb/top short
 
-test-top-long:
+test-top-long: test-link-long
 	$(MAKE) -C tb/top long
+
+# The link unit bench: its regression and the training tests; the partner's restart needs the full eye search
+test-link:
+	TESTS="regression flit_reset_locked_clear alignment_stage_whole" sh tb/link/run.sh
+
+test-link-long:
+	FAST=0 TESTS=partner_restart_in_alignment sh tb/link/run.sh
 
 # Long runs at the stated rates, outside CI (runs/rates.md)
 test-top-rates:
