@@ -565,7 +565,10 @@ drops its lock on a single missing period of the forwarded clock, so in simulati
 
 The DCCA on the link input closes 14 ``eth_clk`` cycles after the switch, and only then is the link PLL held in
 reset until the RX clock returns. A glitchless DCSC cannot leave an input that has stopped, so the link PLL must run
-on until the switch is done, whether or not its lock detector has noticed the loss.
+on until the switch is done, whether or not its lock detector has noticed the loss. Between a stop of the forwarded clock and
+its detection (at most 136 ns) the crossings between ``core_clk`` and the link clocks have no fixed phase, so a TX
+word can be torn. The link reset that follows discards the flit, and the testbench's crossing checks judge only
+while the forwarded clock runs.
 
 A loss before step 4 opens the link input for the switch back, while the control still waits for lock or for the
 dividers, is part of the loss in progress and is not counted again. A loss in the 8 ``eth_clk`` cycles (64 ns)

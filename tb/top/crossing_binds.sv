@@ -4,6 +4,9 @@
 // Phase-locked crossings between core_clk and the link clocks. The link edges fall one eclk after a core edge, so
 // each source moves a fixed time before and after the destination edge that captures it. Every window below is
 // that time less the specification's PLL phase error of 0.5 ns.
+// The phase lock holds only while the link PLL follows the forwarded clock. From a stop of that clock until the
+// clock-loss sequence resets the link domains the crossings have no phase relation and their words are dropped, so
+// a change is judged only while the tester's clock runs.
 bind cx_link crossing_hold_check #(
   .WIDTH    (1 + 5 + 256 + 1 + 1 + 1 + 1 + 1 + 4),
   .BEFORE_NS(16.667 - 0.5),
@@ -11,17 +14,17 @@ bind cx_link crossing_hold_check #(
 ) rx_crossing_check (
   .destination_clock(core_clk),
   .enable           (link_core_reset_n),
-  .judge            (rx.reset_n),
+  .judge            (rx.reset_n && cx_top_harness.tester.clock_enable),
   .source           ({cross_valid, cross_index, cross_data, cross_framed, cross_failed, cross_crc_good, cross_loss,
                       cross_epoch, cross_align_delay})
 );
 
 // The core beat is sampled on every link edge
 bind cx_link crossing_hold_check #(.BEFORE_NS(3.333 - 0.5), .AFTER_NS(3.333 - 0.5)) rx_beat_check (
-  .destination_clock(rx_sclk), .enable(rx.reset_n), .judge(link_core_reset_n), .source(core_beat)
+  .destination_clock(rx_sclk), .enable(rx.reset_n), .judge(link_core_reset_n && cx_top_harness.tester.clock_enable), .source(core_beat)
 );
 bind cx_link crossing_hold_check #(.BEFORE_NS(3.333 - 0.5), .AFTER_NS(3.333 - 0.5)) tx_beat_check (
-  .destination_clock(tx_sclk), .enable(tx.reset_n), .judge(link_core_reset_n), .source(core_beat)
+  .destination_clock(tx_sclk), .enable(tx.reset_n), .judge(link_core_reset_n && cx_top_harness.tester.clock_enable), .source(core_beat)
 );
 
 bind cx_link crossing_hold_check #(
@@ -30,7 +33,7 @@ bind cx_link crossing_hold_check #(
 ) rx_epoch_check (
   .destination_clock(rx_sclk),
   .enable           (rx.reset_n && rx.phase_valid && rx.phase == 2'd0),
-  .judge            (link_core_reset_n),
+  .judge            (link_core_reset_n && cx_top_harness.tester.clock_enable),
   .source           (train_epoch)
 );
 
@@ -42,7 +45,7 @@ bind cx_link crossing_hold_check #(
 ) tx_control_check (
   .destination_clock(tx_sclk),
   .enable           (tx.reset_n && tx.take),
-  .judge            (link_core_reset_n),
+  .judge            (link_core_reset_n && cx_top_harness.tester.clock_enable),
   .source           ({t_valid, t_index, t_kind, t_slot, t_frame_start, t_mode, t_delay})
 );
 
@@ -53,7 +56,7 @@ bind cx_link crossing_hold_check #(
 ) tx_data_check (
   .destination_clock(tx_sclk),
   .enable           (tx.reset_n && tx.hold_load != 2'd0),
-  .judge            (link_core_reset_n),
+  .judge            (link_core_reset_n && cx_top_harness.tester.clock_enable),
   .source           (t_data)
 );
 
