@@ -566,8 +566,9 @@ Address  Name                           Access  Reset        Clock  Contents
 0x104C   ``DIRECTORY_UNCORRECTABLE``    CNT     0            core   uncorrectable directory entries
 0x1050   ``OUT_OF_RANGE``               CNT     0            core   accesses beyond the device memory
 0x1054   ``DROPPED_ON_RESET``           CNT     0            core   messages dropped by a link or core reset:
-                                                                    those in the Req and RwD queues, every
-                                                                    request holding a tracker entry, and the
+                                                                    those in the Req and RwD queues, the
+                                                                    requests holding a tracker entry whose
+                                                                    response the packer has not taken, and the
                                                                     responses the packer took but did not send
                                                                     (snoops and BIRsp are not counted)
 0x1058   ``POISONED_ON_RESET``          CNT     0            core   reads poisoned by an SDRAM reset, and reads

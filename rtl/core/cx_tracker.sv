@@ -160,7 +160,13 @@ module cx_tracker
       entries_used <= entries_used + 10'(allocate) - 10'(release_go);
     end
 
-  // Sweep: every entry in use is released through the checker, so that its tag reads free again
+  // Sweep: every entry in use is released through the checker, so that its tag reads free again. The packer
+  // counts a response it took in the cycle before the reset as its own drop, and its release reaches us only in the
+  // reset's cycle, so that entry is left out of our count.
+  logic release_in_flush;
+
+  assign release_in_flush = tracker_release_valid && used[tracker_release_index];
+
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       sweeping      <= 1'b0;
@@ -172,7 +178,7 @@ module cx_tracker
       if (flush && !sweeping && !clearing) begin
         sweeping      <= 1'b1;
         sweep_index   <= '0;
-        dropped_count <= entries_used;
+        dropped_count <= entries_used - 10'(release_in_flush);
       end else if (sweeping) begin
         sweep_index <= sweep_index + 9'd1;
         if (sweep_index == 9'(ENTRIES - 1))

@@ -215,11 +215,15 @@ class Bench:
             self.ready[name] = ready
             getattr(dut, f"bank_{name}_ready").value = ready
 
-        # Releases, never in the cycle of a reset; a stale one is sometimes sent during the sweep
+        # Releases, also in the cycle of a reset, where the packer's release of its take just before the reset
+        # arrives. The packer counts that response as dropped, so the tracker must not. A stale release is
+        # sometimes sent during the sweep.
         self.release = None
-        entry = self.due_release() if self.releasing and not flush and not busy else None
+        entry = self.due_release() if self.releasing and not busy else None
         if entry is not None:
             self.release = entry
+            if flush:
+                self.stats["release in the reset cycle"] += 1
             dut.tracker_release_valid.value = 1
             dut.tracker_release_index.value = entry
         elif busy and rng.random() < 0.05:
@@ -414,6 +418,7 @@ async def random_traffic(dut):
     await bench.run(32000)
     await bench.quiet(400)
     bench.fail.check("resets happened", bench.stats["resets"] == 8, f"{bench.stats['resets']} resets")
+    bench.fail.check("release in a reset cycle", bench.stats["release in the reset cycle"] > 0)
     bench.fail.check("reuse seen", bench.stats["reuse expected"] > 50, f"{bench.stats['reuse expected']}")
     report(bench)
 
