@@ -309,6 +309,7 @@ module cx_core
   logic [7:0]  bank_birsp_valid, bank_birsp_ready;
   logic        tracker_release_valid;
   logic [8:0]  tracker_release_index;
+  logic        tracker_release_next;
   logic [7:0]  unparked_snooped;
   logic        early_snoop;
   logic [2:0]  order_set;
@@ -346,6 +347,7 @@ module cx_core
       .bank_birsp_ready     (bank_birsp_ready),
       .tracker_release_valid(tracker_release_valid),
       .tracker_release_index(tracker_release_index),
+      .tracker_release_next (tracker_release_next),
       .unparked_snooped     (unparked_snooped),
       .early_snoop          (early_snoop),
       .busy                 (),
@@ -561,6 +563,9 @@ module cx_core
   logic [3:0]          scheduler_dropped;
   logic [3:0][9:0]     scheduler_dropped_count;
   logic [3:0]          scheduler_early_snoop;
+
+  // the packer releases the tracker entry of each response a cycle after the take
+  assign tracker_release_next = offer_take != 4'd0;
 
   for (genvar index = 0; index < SCHEDULERS; index++) begin : schedulers
     cx_scheduler #(.INDEX(index)) scheduler (

@@ -36,9 +36,10 @@ module cx_tracker
   output logic [7:0]      bank_birsp_valid,
   input  logic [7:0]      bank_birsp_ready,
 
-  // entries freed by the packer
+  // entries freed by the packer, and a release due in the next cycle
   input  logic            tracker_release_valid,
   input  logic [8:0]      tracker_release_index,
+  input  logic            tracker_release_next,
 
   // checker events found by the banks and the packer
   input  logic [7:0]      unparked_snooped,
@@ -161,11 +162,11 @@ module cx_tracker
     end
 
   // Sweep: every entry in use is released through the checker, so that its tag reads free again. The packer
-  // counts a response it took in the cycle before the reset as its own drop, and its release reaches us only in the
-  // reset's cycle, so that entry is left out of our count.
-  logic release_in_flush;
+  // counts the responses it took in the two cycles before a reset as its own drops, but their releases reach us
+  // only in the reset's cycle and the one after, so those entries are left out of our count.
+  logic [1:0] releases_in_flight;
 
-  assign release_in_flush = tracker_release_valid && used[tracker_release_index];
+  assign releases_in_flight = 2'(tracker_release_valid && used[tracker_release_index]) + 2'(tracker_release_next);
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -178,7 +179,7 @@ module cx_tracker
       if (flush && !sweeping && !clearing) begin
         sweeping      <= 1'b1;
         sweep_index   <= '0;
-        dropped_count <= entries_used - 10'(release_in_flush);
+        dropped_count <= entries_used - 10'(releases_in_flight);
       end else if (sweeping) begin
         sweep_index <= sweep_index + 9'd1;
         if (sweep_index == 9'(ENTRIES - 1))

@@ -215,8 +215,8 @@ class Bench:
             self.ready[name] = ready
             getattr(dut, f"bank_{name}_ready").value = ready
 
-        # Releases, also in the cycle of a reset, where the packer's release of its take just before the reset
-        # arrives. The packer counts that response as dropped, so the tracker must not. A stale release is
+        # Releases, also in the cycle of a reset, where the packer's release of its take two cycles before the
+        # reset arrives. The packer counts that response as dropped, so the tracker must not. A stale release is
         # sometimes sent during the sweep.
         self.release = None
         entry = self.due_release() if self.releasing and not busy else None
@@ -233,6 +233,16 @@ class Bench:
         else:
             dut.tracker_release_valid.value = 0
             dut.tracker_release_index.value = rng.randrange(ENTRIES)
+
+        # A take in the cycle before a reset, whose release comes during the sweep, is the packer's drop too. In
+        # other cycles the announcement changes nothing.
+        self.release_next = None
+        if flush and not busy and rng.random() < 0.5:
+            taken = [entry for entry in self.outstanding if entry != self.release]
+            if taken:
+                self.release_next = rng.choice(taken)
+                self.stats["take in the cycle before a reset"] += 1
+        dut.tracker_release_next.value = int(self.release_next is not None or (not flush and rng.random() < 0.1))
 
         unparked = sum(int(rng.random() < self.unparked_rate) << bank for bank in range(8))
         early = int(rng.random() < self.early_rate)
@@ -320,6 +330,8 @@ class Bench:
             self.outstanding[entry] = (tag, t + self.rng.randint(low, high), t)
 
         if self.flush and not busy:
+            if self.release_next is not None:
+                self.outstanding.pop(self.release_next)
             self.expected_dropped[t + 1] = len(self.outstanding)
             self.outstanding.clear()
             self.tracked.clear()
@@ -344,6 +356,7 @@ class Bench:
         for name in CLASSES:
             getattr(dut, f"{name}_valid").value = 0
         dut.tracker_release_valid.value = 0
+        dut.tracker_release_next.value = 0
         dut.unparked_snooped.value = 0
         dut.early_snoop.value = 0
         await ClockCycles(dut.clock, cycles)
@@ -377,6 +390,7 @@ async def start(dut, seed, bench_setup=None):
         getattr(dut, f"bank_{name}_ready").value = 0
     dut.rwd_data.value = 0
     dut.tracker_release_valid.value = 0
+    dut.tracker_release_next.value = 0
     dut.tracker_release_index.value = 0
     dut.unparked_snooped.value = 0
     dut.early_snoop.value = 0
@@ -419,6 +433,7 @@ async def random_traffic(dut):
     await bench.quiet(400)
     bench.fail.check("resets happened", bench.stats["resets"] == 8, f"{bench.stats['resets']} resets")
     bench.fail.check("release in a reset cycle", bench.stats["release in the reset cycle"] > 0)
+    bench.fail.check("take before a reset", bench.stats["take in the cycle before a reset"] > 0)
     bench.fail.check("reuse seen", bench.stats["reuse expected"] > 50, f"{bench.stats['reuse expected']}")
     report(bench)
 
