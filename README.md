@@ -235,25 +235,19 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     two MemData of one scheduler share a slot, the packer took another scheduler's response before the second was
     offered and closed the flit with five slots free; the interface document allows the device to pack fewer than
     its limits when a scheduler has not staged a response, but the scoreboard does not excuse it. Neither is fixed.
-21. **A core reset can lose a write whose Cmp has left** (`test_core_reset_after_write_completions`). The bank
-    releases a write's Cmp when the memory arbiter takes the write into its output register, which the core reset
-    clears before the SDRAM bridge has taken it, against the specification's rule that the Cmp waits until the
-    command and data are in the bridge's FIFOs. A MemWrPtl whose Cmp reached the host about 200 ns before the link
-    went down reads back as zeros after the reset. In some rounds of the same test `DROPPED_ON_RESET` also rose by
-    one more than the requests left without a response (5 against 4), for a cause not yet found.
-22. **A request served a calendar lap or more after its arrival is scheduled as if on time**
+21. **A request served a calendar lap or more after its arrival is scheduled as if on time**
     (`test_parked_request_served_a_calendar_lap_late`). The scheduler takes a response's age from its 10-bit
     arrival, so a parked MemInv served 1,021 to 1,023 flit times after its arrival at NDR 4 leaves a lap after its
     slot, up to 7 flits after the BIRsp, uncounted in `LATE_RESPONSES`, and one served after 1,026 to 1,040 flit
     times at NDR 600 leaves about 590 flits after the BIRsp. Held 650 to 750 flit times at NDR 600, it leaves 4
     flits after the BIRsp and is counted (`test_parked_request_served_late_within_a_calendar_lap`).
-23. **Read data from a -6 SDRAM are sampled before tAC** (`test_sdram_read_timing_slow_part`, a known miss). With
+22. **Read data from a -6 SDRAM are sampled before tAC** (`test_sdram_read_timing_slow_part`, a known miss). With
     the SDRAM model at tAC 5.4 ns and tOH 2.5 ns and assumed board delays of 0.5 ns each way, the DQ input register
     samples the pins 4 ns after the part's edge, before the word is valid, so the MemRd of a written line returns
     every word wrong and poisoned. At tAC 2.5 ns (`test_sdram_read_timing_fast_part`) the line reads back. The
     model's default timing is still edge-aligned (tAC and tOH of zero), because the other top-level tests fail
     with the -6 figures on this RTL.
-24. **A clock loss stops `core_clk` when the link PLL's lock detector is slow** (`test_clock_loss_slow_lock_detector`,
+23. **A clock loss stops `core_clk` when the link PLL's lock detector is slow** (`test_clock_loss_slow_lock_detector`,
     a known miss). With the link and TX PLLs holding `LOCK` for 1 µs after the forwarded clock stops, the link PLL is
     put in reset as the loss is detected, before the DCSC has moved `core_clk` to the local PLL, and a glitchless
     DCSC cannot leave a stopped input. `core_clk` has 7 edges in the 2 µs after the stop against about 100, core
