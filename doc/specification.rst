@@ -91,8 +91,8 @@ side of the link is busy 75 % of the time at full link rate.
 Training and alignment
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The eye search sweeps the 128 taps of each lane's DELAYF in steps, counting PRBS-7 errors over 512 link cycles
-a step, and loads the centre of the widest error-free window. Word alignment rotates each lane's 4-bit words in
+The eye search sweeps the 128 taps of each lane's DELAYF in steps, counting PRBS-7 errors over 768 link cycles
+after 32 for the tap to settle, and loads the centre of the widest error-free window. Word alignment rotates each lane's 4-bit words in
 fabric until the alignment pattern reads correctly, and lane deskew delays each lane by up to seven words until the
 markers coincide. The receiver then finds the flit start on the frame lane and waits for the next ``core_clk``
 edge. The time from the last bit at the pins to that edge depends on the bit rotation and the core phase and lies

@@ -235,21 +235,20 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     two MemData of one scheduler share a slot, the packer took another scheduler's response before the second was
     offered and closed the flit with five slots free; the interface document allows the device to pack fewer than
     its limits when a scheduler has not staged a response, but the scoreboard does not excuse it. Neither is fixed.
-21. **A request served a calendar lap or more after its arrival is scheduled as if on time**
-    (`test_parked_request_served_a_calendar_lap_late`). The scheduler takes a response's age from its 10-bit
-    arrival, so a parked MemInv served 1,021 to 1,023 flit times after its arrival at NDR 4 leaves a lap after its
-    slot, up to 7 flits after the BIRsp, uncounted in `LATE_RESPONSES`, and one served after 1,026 to 1,040 flit
-    times at NDR 600 leaves about 590 flits after the BIRsp. Held 650 to 750 flit times at NDR 600, it leaves 4
-    flits after the BIRsp and is counted (`test_parked_request_served_late_within_a_calendar_lap`).
-22. **Read data from a -6 SDRAM are sampled before tAC** (`test_sdram_read_timing_slow_part`, a known miss). With
-    the SDRAM model at tAC 5.4 ns and tOH 2.5 ns and assumed board delays of 0.5 ns each way, the DQ input register
-    samples the pins 4 ns after the part's edge, before the word is valid, so the MemRd of a written line returns
-    every word wrong and poisoned. At tAC 2.5 ns (`test_sdram_read_timing_fast_part`) the line reads back. The
-    model's default timing is still edge-aligned (tAC and tOH of zero), because the other top-level tests fail
-    with the -6 figures on this RTL.
-23. **A clock loss stops `core_clk` when the link PLL's lock detector is slow** (`test_clock_loss_slow_lock_detector`,
-    a known miss). With the link and TX PLLs holding `LOCK` for 1 µs after the forwarded clock stops, the link PLL is
-    put in reset as the loss is detected, before the DCSC has moved `core_clk` to the local PLL, and a glitchless
-    DCSC cannot leave a stopped input. `core_clk` has 7 edges in the 2 µs after the stop against about 100, core
-    registers time out, no clock-loss entry is traced and a core reset through `CONTROL` does not act, while
-    `CLOCK_STATUS` reports the local clock.
+21. **A late response can wait several flits behind a long late list.** The scheduler reads one late-list entry
+    every second cycle, and less often while due entries take turns, so a response that becomes ready with L
+    entries ahead of it is offered after about 2L to 4L core cycles (L/5 to L/2.5 flits). Since a write's Cmp
+    waits for the SDRAM bridge to take the write, write Cmps join the late list under write load: on seed 1 of
+    `test_clock_loss_mid_traffic` 43 responses left three or four flits after their data. The interface document
+    says a late response leaves in the first TX flit it can and gives no bound, and the scoreboard's two-flit
+    allowance (issue 10) holds only while the late list is shorter than about eight entries. That test passes on
+    seed 1, where full flits excuse those responses, and can fail on other seeds.
+22. **The SDRAM read capture rests on assumed figures.** With the pin clock 270 degrees behind `sdram_clk` and the
+    capture five cycles after READ, a -6 part reads back with 0.5 ns of setup and 1.3 ns of hold slack at the DQ
+    input registers (specification, SDRAM I/O timing budget), but every FPGA and board figure of that budget is
+    assumed, and the capture sits 0.4 ns ahead of the window's centre so that the zero-delay testbench also reads.
+23. **Between a clock stop and its detection the link crossings have no phase.** For up to 136 ns after the
+    forwarded clock stops, before the clock-loss sequence resets the link domains, `core_clk` and the link clocks
+    run on coasting PLLs, so a TX word can be torn; the link reset discards it. The top-level crossing checks judge
+    only while the forwarded clock runs. A partner that goes from its eye search straight into a new one is found
+    only by the receiver's alignment timeout of 2^19 link cycles.
