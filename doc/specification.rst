@@ -91,12 +91,12 @@ side of the link is busy 75 % of the time at full link rate.
 Training and alignment
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The eye search sweeps the 128 taps of each lane's DELAYF in steps, counting PRBS-7 errors over 768 link cycles
-after 32 for the tap to settle, and loads the centre of the widest error-free window. Word alignment rotates each lane's 4-bit words in
-fabric until the alignment pattern reads correctly, and lane deskew delays each lane by up to seven words until the
-markers coincide. The receiver then finds the flit start on the frame lane and waits for the next ``core_clk``
-edge. The time from the last bit at the pins to that edge depends on the bit rotation and the core phase and lies
-between 0 and 11 UI. The receiver records it as the alignment delay ``d``.
+The eye search sweeps the 128 taps of each lane's DELAYF in steps, counting PRBS-7 errors over 768 link cycles after
+32 for the tap to settle, and loads the centre of the widest error-free window. Word alignment rotates each lane's
+4-bit words in fabric until the alignment pattern reads correctly, and lane deskew delays each lane by up to seven
+words until the markers coincide. The receiver then finds the flit start on the frame lane and waits for the next
+``core_clk`` edge. The time from the last bit at the pins to that edge depends on the bit rotation and the core
+phase and lies between 0 and 11 UI. The receiver records it as the alignment delay ``d``.
 
 The transmitter delays its flits by ``11 - d`` UI, by rotating its lanes' bits in fabric, and counts TX flits from
 the RX superframe. The RX delay plus the TX delay is then a constant, and every stage between them counts core
