@@ -4,7 +4,7 @@
 // crossing_hold_check is bound to the source register of a phase-locked crossing, with enable high on the
 // destination edges that capture it and judge high while the source register is out of reset. The register must
 // not change for before_ns ahead of such an edge and after_ns behind it. A change while judge is low comes from
-// the register's own asynchronous reset and is not judged. synchronizer_hold_check is bound to the input of a
+// the register's own asynchronous reset or a stopped forwarded clock and is judged against neither edge. synchronizer_hold_check is bound to the input of a
 // level synchronizer and requires every change out of reset to hold for two destination edges, so that no pulse
 // can slip between them. Violations of both are counted in crossing_check_pkg::violations, which the testbench reads at
 // the end of every test.
@@ -31,13 +31,15 @@ module crossing_hold_check #(
     last_capture_ns = -1.0e9;
   end
 
-  always @(source) begin
-    if (judge && $realtime - last_capture_ns < AFTER_NS) begin
-      crossing_check_pkg::violations++;
-      $display("%.3f ns %m: source changed %.3f ns after a capture edge", $realtime, $realtime - last_capture_ns);
+  // A change that is not judged is not held against the next capture edge either
+  always @(source)
+    if (judge) begin
+      if ($realtime - last_capture_ns < AFTER_NS) begin
+        crossing_check_pkg::violations++;
+        $display("%.3f ns %m: source changed %.3f ns after a capture edge", $realtime, $realtime - last_capture_ns);
+      end
+      last_change_ns = $realtime;
     end
-    last_change_ns = $realtime;
-  end
 
   always @(posedge destination_clock)
     if (enable) begin

@@ -52,6 +52,14 @@ module crossing_hold_check_tb;
     #40;
     expect_count(0, "source reset");
 
+    // Reset of the source register 2 ns before an edge, with judge still low at that edge
+    @(posedge destination);
+    #18 judge = 1'b0;
+    steady = 8'h5a;
+    #4 judge = 1'b1;
+    #40;
+    expect_count(0, "source reset before an edge");
+
     // Levels held for two edges, then a pulse between two edges on bit 0 and one over a single edge on bit 1
     @(posedge destination);
     #5 level = 2'b11;
