@@ -1,5 +1,30 @@
 # Whole design at full size
 
+## Synthesis of 3aa3bb7 (the fault mends)
+
+`flow/synth.tcl` on 3aa3bb7 gave 56,673 LUT4s, 3,330 carry cells, 909 distributed-RAM cells, 46,005 flip-flops,
+133 DP16KD and 21 PDPW16KD. ABC aborted once (exit 134) during that synthesis and the run went on; the netlist has
+no unmapped cell, and the CI synthesis of a0fb5d1 gave 56,469 LUT4s. The later RTL of main differs in the
+`DROPPED_ON_RESET` count only. `flow/pnr.sh` ran seeds 1 to 4 side by side with `ALLOW_FAIL=1` (router1).
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `core_clk` | 50 MHz | 42.67 FAIL | 41.92 FAIL |
+| `tx_sclk` | 150 MHz | 118.55 FAIL | 130.92 FAIL |
+| `sdram_clk` | 125 MHz | 116.01 FAIL | 109.18 FAIL |
+| `rx_sclk` | 150 MHz | 202.51 | 208.55 |
+| `eth_clk` | 125 MHz | 172.38 | 154.80 |
+| `eth_rx_clk` | 125 MHz | 160.05 | 205.09 |
+
+Seed 1 took 326 minutes in all and seed 2 287. Seeds 3 and 4 had 9,908 and 147,737 arcs left after about 340
+minutes when the session's runs ended. `make timing-signoff` on seeds 1 and 2: hold passes inside every clock
+(worst +0.058 ns with the assumed skew), but the hold check fails on the divider phase detectors
+(`rx_sclk -> clocks.probe_clk` and `tx_sclk -> clocks.probe_clk`), whose hold window is now zero; the crossing
+check therefore did not run. The phase-locked rows that the hold report lists meet their windows on seed 1 (RX
+crossing registers 2.936 ns of 3.333, epoch 10.107 of 10, RX beat 3.464 of 3.333 as slack against the window).
+Nothing here was analysed further: the worst paths of the failing clocks were not read, and `tx_sclk` fell from
+149.57 and 161.73 MHz on e6b10b0. The placement picture is `placement-3aa3bb7-seed1.png`.
+
 ## The timing changes, synthesis of e6b10b0
 
 Between 3056b9c and e6b10b0 each failing path of the routed runs below was taken on in its own unit: the TX logic's
