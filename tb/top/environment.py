@@ -198,7 +198,7 @@ class TopEnvironment(Environment):
             problems.append(f"the SDRAM model reported {errors} timing or protocol errors")
         violations = read_int(self.dut.crossing_violations)
         if violations:
-            problems.append(f"{violations} phase-locked crossing hold-window violations")
+            problems.append(f"{violations} crossing check violations (phase-locked hold windows or level synchronizers)")
         return problems
 
     async def start(self):

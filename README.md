@@ -66,10 +66,10 @@ when it fails and fails the run when it passes, so the list always matches the k
 On a0fb5d1 the long top-level set (`make test-top-long`, 27 tests on three seeds, the loopback bench and the
 link training tests) gave 79 passes, 6 known misses and 5 failures; after the crossing check's mend in the next
 commit the two failures of `test_clock_loss_slow_lock_detector` pass and the three of
-`test_hung_core_held_in_reset` still fail on one crossing check each (known issue 24). `.ci/run` passed on a0fb5d1
+`test_hung_core_held_in_reset` still fail on one level-synchronizer check each (known issue 24). `.ci/run` passed on a0fb5d1
 in 9 min 8 s. The synthesis of 3aa3bb7 routed on seeds 1 and 2 and fails `core_clk` (42.67 and 41.92 MHz),
 `tx_sclk` (118.55, 130.92) and `sdram_clk` (116.01, 109.18); hold fails on the divider phase detectors
-(`runs/full-design.md`). The figures below that name older commits are older.
+(`runs/full-design.md`).
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
@@ -269,9 +269,10 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     run on coasting PLLs, so a TX word can be torn; the link reset discards it. The top-level crossing checks judge
     only while the forwarded clock runs. A partner that goes from its eye search straight into a new one is found
     only by the receiver's alignment timeout of 2^19 link cycles.
-24. **A phase-locked crossing check fires while the core is held in reset** (`test_hung_core_held_in_reset`, a
-    known miss on all three seeds since the checks were bound). A link-side source moves inside its window once
-    in each run; it has not been traced.
+24. **The core reset hold changes faster than its level synchronizer can take it**
+    (`test_hung_core_held_in_reset`, a known miss on all three seeds since the checks were bound). The input of
+    `core_reset_hold_synchronizer` (eth_clk to core_clk) changes again before two core_clk edges once in each run,
+    and the level-synchronizer check fires; it has not been traced further.
 25. **The routed timing of 3aa3bb7 is worse than that of e6b10b0 and its sign-off fails.** `tx_sclk` fell to
     118.55 and 130.92 MHz, and the hold check fails on the phase detectors, whose hold window of zero the routed
     probe paths do not meet with the assumed skew; the crossing check did not run after it. Seeds 3 and 4 did not

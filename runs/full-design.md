@@ -20,8 +20,9 @@ Seed 1 took 326 minutes in all and seed 2 287. Seeds 3 and 4 had 9,908 and 147,7
 minutes when the session's runs ended. `make timing-signoff` on seeds 1 and 2: hold passes inside every clock
 (worst +0.058 ns with the assumed skew), but the hold check fails on the divider phase detectors
 (`rx_sclk -> clocks.probe_clk` and `tx_sclk -> clocks.probe_clk`), whose hold window is now zero; the crossing
-check therefore did not run. The phase-locked rows that the hold report lists meet their windows on seed 1 (RX
-crossing registers 2.936 ns of 3.333, epoch 10.107 of 10, RX beat 3.464 of 3.333 as slack against the window).
+check therefore did not run. On seed 1 the hold report gives the phase-locked rows
+positive hold slack (RX crossing registers 2.936 ns, epoch sample 10.107 ns, RX beat 3.464 ns); seed 2's rows were
+not read.
 Nothing here was analysed further: the worst paths of the failing clocks were not read, and `tx_sclk` fell from
 149.57 and 161.73 MHz on e6b10b0. The placement picture is `placement-3aa3bb7-seed1.png`.
 
