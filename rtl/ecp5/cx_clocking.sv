@@ -8,8 +8,8 @@ module cx_clocking #(
     parameter int LOCK_CYCLES = 125_000,
     parameter int LOSS_CYCLES = 16,
     parameter int SETTLE_CYCLES = 128,
-    parameter int PROBE_CPHASE = 2,
-    parameter int PROBE_FPHASE = 0,
+    parameter int PROBE_CPHASE = 1,
+    parameter int PROBE_FPHASE = 4,
     parameter int SDRAM_PIN_CPHASE = 3,
     parameter int SDRAM_PIN_FPHASE = 0
 ) (
@@ -126,8 +126,9 @@ module cx_clocking #(
   );
 
   // Link PLL, VCO 600 MHz, locked to the forwarded clock on its dedicated input. CLKOS3 is the divider probe,
-  // 50 MHz PROBE_CPHASE VCO cycles after CLKOS2, see cx_divider_phase. The default of two (one eclk period)
-  // assumes that equal CPHASE values align outputs of different dividers, as ecppll writes them.
+  // 50 MHz, PROBE_CPHASE VCO cycles and PROBE_FPHASE eighths of one after CLKOS2, see cx_divider_phase. The
+  // default of one and four (2.5 ns, half a VCO cycle less than one eclk period) assumes that equal CPHASE values
+  // align outputs of different dividers, as ecppll writes them.
   (* BEL = "X2/Y94/EHXPLL_LL", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
       .CLKI_DIV(1),
@@ -518,9 +519,10 @@ endmodule
 
 
 // Phase of a CLKDIVF output against the core clock grid. A toggle on the divided clock is sampled on both edges
-// of the probe clock, half a core period apart, starting one eclk period after a core_clk edge. The samples
-// agree when the divided edges fall one eclk after a core edge and differ when they fall on one, for any lag
-// between 0 and one eclk period (3.3 ns) from the divided clock's edge to the toggle at the samplers.
+// of the probe clock, half a core period apart, starting 2.5 ns (one eclk period less 0.83 ns) after a core_clk
+// edge. The samples agree when the divided edges fall one eclk after a core edge and differ when they fall on
+// one, for any lag from -0.83 ns to 2.5 ns between the divided clock's edge and the toggle at the samplers. No
+// probe edge falls on a divided-clock edge, so neither sample relies on the sampler's hold time alone.
 module cx_divider_phase (
     input  logic divided_clk,
     input  logic probe_clk,
