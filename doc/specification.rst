@@ -33,13 +33,13 @@ Clock                     Frequency  Source                                     
 each CLKDIVF is held in reset until a phase detector sees its output edges one ``eclk`` period after a
 ``core_clk`` edge, so the link words always enter and leave the core at the same phase. Edge clocks reach only
 the I/O cells on this device, so the detector cannot sample with ``eclk`` itself. The link PLL's spare output
-instead gives a 50 MHz probe clock one ``eclk`` period (3.33 ns) after ``core_clk``, and both edges of the probe
-sample a toggle flop on each divided clock. In the accepted phase the probe's rising edge falls on a divided-clock
-edge and its falling edge one ``eclk`` after the divided edge before it. In the rejected phase it is the other way
-round. The rising sample is therefore right only if the toggle changes after the sampler's hold time, and the
-falling sample only if the toggle has settled one ``eclk`` less setup after its edge, or the reverse in the
-rejected phase. The toggle must reach both samplers within that window, and the clock insertion difference
-and the PLL phase error count against both of its ends. The TX PLL runs at 1:1 and adds no phase of its own. Its
+instead gives a 50 MHz probe clock 2.5 ns after ``core_clk`` (one VCO cycle and four eighths), and both edges of
+the probe sample a toggle flop on each divided clock. In the accepted phase the divided clock rises 0.83 ns after
+the probe's rising edge and 2.5 ns before its falling edge, so the two samples straddle two toggles and agree. In
+the rejected phase the distances are reversed and the samples straddle one toggle and differ. The verdict is
+therefore right for any lag from -0.83 ns to 2.5 ns between the divided edge and the toggle at the samplers, and
+the clock insertion difference and the PLL phase error count against both ends. No probe edge falls on a
+divided-clock edge in either phase. The TX PLL runs at 1:1 and adds no phase of its own. Its
 reference and feedback pass through DCCAs so that they stay on the clock network.
 
 The link PLL's 50 MHz passes a DCCA before the DCSC, because the DCSC drives the clock network itself and its
@@ -64,7 +64,7 @@ TX control to the TX capture                core edge                    second 
 TX words to the holding registers           core edge                    third link edge         16.7 ns  3.33 ns
 RX crossing register to ``core_clk``        link edge one ``eclk``       next core edge          16.7 ns  3.33 ns
                                             after a core edge
-divided-clock toggle to the probe samplers  divided-clock edge           probe edge              3.33 ns  0
+divided-clock toggle to the probe samplers  divided-clock edge           next probe edge         2.5 ns   0.83 ns
 ==========================================  ===========================  ======================  =======  =======
 
 The TX control and words share one row of the list, with the smaller window of each. In the top-level testbench
