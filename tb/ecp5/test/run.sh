@@ -142,6 +142,11 @@ plant rtl/cells/cx_clock_gate.sv cx_clock_gate.sv 'assign clock_out = clock_in \
   'assign clock_out = clock_in \& enable;'
 plant rtl/cells/cx_clock_divider.sv cx_clock_divider.sv 'HIGH_CYCLES = (DIVIDE + 1) \/ 2;' 'HIGH_CYCLES = DIVIDE \/ 2;'
 plant rtl/cells/cx_sync.sv cx_sync.sv '\$urandom_range(1) == 1' "1'b0"
+plant rtl/ecp5/cx_clocking.sv cx_clocking_cphase.sv 'PROBE_CPHASE = 1,' 'PROBE_CPHASE = 2,'
+plant "$planted/cx_clocking_cphase.sv" cx_clocking_old_probe.sv 'PROBE_FPHASE = 4,' 'PROBE_FPHASE = 0,'
+plant rtl/ecp5/cx_clocking.sv cx_clocking_inverted.sv 'if (sample_rise == sample_fall)' 'if (sample_rise != sample_fall)'
+plant rtl/ecp5/cx_clocking.sv cx_clocking_good_stuck.sv "phase_good <= agree_count == 4'd15;" "phase_good <= 1'b1;"
+plant rtl/ecp5/cx_clocking.sv cx_clocking_never_good.sv "phase_good <= agree_count == 4'd15;" "phase_good <= 1'b0;"
 
 # Verilator, primitive models
 if build_verilator models ecp5_models_tb $models tb/ecp5/test/ecp5_models_tb.sv; then
@@ -242,6 +247,37 @@ if build_verilator cells_planted cells_tb "$planted/cx_sync.sv" "$planted/cx_res
   expect_catch "verilator generic cells with planted faults" "$build/cells_planted.log" \
     "sync_delay reset_assert_immediate clock_gate divider_clock" "$build/cells_planted/cells_planted"
 fi
+
+# Verilator, divider phase detector over the lag sweep, and the probe phase of cx_clocking on the models
+phase_sources="rtl/ecp5/cx_sync.sv rtl/ecp5/cx_reset_sync.sv tb/ecp5/DCCA.sv tb/ecp5/DCSC.sv tb/ecp5/ECLKSYNCB.sv
+               tb/ecp5/CLKDIVF.sv tb/ecp5/EHXPLLL.sv tb/ecp5/test/divider_phase_tb.sv"
+negative_lags=
+for lag in -800 -750 -500; do
+  negative_lags="$negative_lags accepted_lag_${lag}ps rejected_lag_${lag}ps"
+done
+negative_lags=${negative_lags# }
+if build_verilator divider_phase divider_phase_tb rtl/ecp5/cx_clocking.sv $phase_sources; then
+  for seed in 1 2 3 4; do
+    expect_pass "verilator divider phase seed $seed" "$build/divider_phase_$seed.log" \
+      "$build/divider_phase/divider_phase" +ecp5_seed=$seed
+  done
+  expect_catch "verilator divider phase with the probe at 3.333 ns" "$build/divider_phase_late_probe.log" \
+    "$negative_lags" "$build/divider_phase/divider_phase" +probe_phase_ps=3333
+  expect_catch "verilator divider phase verdict due in 15 probe cycles" "$build/divider_phase_short_settle.log" \
+    "rejected_lag_-800ps rejected_lag_0ps rejected_lag_2400ps" "$build/divider_phase/divider_phase" \
+    +settle_probe_cycles=15
+fi
+while read -r fault probe_ps checks; do
+  if build_verilator "divider_phase_$fault" divider_phase_tb "$planted/cx_clocking_$fault.sv" $phase_sources; then
+    expect_catch "verilator divider phase planted $fault" "$build/divider_phase_$fault.log" "$checks" \
+      "$build/divider_phase_$fault/divider_phase_$fault" +ecp5_seed=1 +probe_phase_ps=$probe_ps
+  fi
+done <<FAULTS
+old_probe 3333 probe_pll_offset probe_core_offset $negative_lags
+inverted 2500 rx_sclk_aligned tx_sclk_aligned accepted_lag_0ps rejected_lag_0ps
+good_stuck 2500 verdicts_exclusive rejected_lag_0ps
+never_good 2500 link_clock_ready rx_sclk_aligned tx_sclk_aligned accepted_lag_0ps
+FAULTS
 
 # Memories synthesized by yosys and simulated as netlists, with the yosys
 # models of the fabric cells and our DP16KD model
