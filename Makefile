@@ -8,7 +8,7 @@ DOCS    := doc/interface.rst doc/specification.rst doc/design_review.rst
 # CI entry point; synthesis takes longest, so the checks run beside it
 test:
 	$(MAKE) --no-print-directory -j4 pack test-top-short planted-faults lint check-docs test-model check-cells \
-	  check-pins check-flow check-timing-scripts test-link
+	  check-pins check-flow check-timing-scripts test-link test-ecp5-models
 
 # Verilator -Wall on the core and the FPGA top level, with the waivers of flow/lint.vlt; the planted width fault
 # must fail it

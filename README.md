@@ -43,7 +43,7 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | the test command that CI runs: lint, documents, model tests and self-test, cell mapping, pin and flow checks, the hold and crossing checks on their cases, the planted-fault table, synthesis of the whole design and packing with the I/O-register check, and the short top-level testbench with the loopback bench | about 15 min |
+| `make test` | the test command that CI runs: lint, documents, model tests and self-test, cell mapping, pin and flow checks, the hold and crossing checks on their cases, the planted-fault table, the ECP5 primitive models with the cells and the divider phase detector on them, the link unit bench, synthesis of the whole design and packing with the I/O-register check, and the short top-level testbench with the loopback bench | about 15 min |
 | `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
@@ -54,7 +54,7 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 | `make utilization` | utilization by unit beside the requirements' estimates, from a flat and a kept-hierarchy synthesis | 20 min |
 | `make timing-signoff RUN=dir SEED=n` | hold slack per clock from the routed SDF, and every clock crossing against `constraints/crossings.csv` | 2 min |
 | `make check-timing-scripts` | the hold and crossing checks on routed test cases, with a planted hold violation and an unlisted crossing that must fail (in `make test`) | 1 min |
-| `make test-ecp5-models` | the behavioural ECP5 primitive models and the cells on them | 4 min |
+| `make test-ecp5-models` | the behavioural ECP5 primitive models, the cells and the divider phase detector on them (in `make test`) | 3 to 6 min |
 | `make model` | both Murphi models, and the old rules and planted faults that must each fail | 6 to 12 min |
 
 Unit benches have their own entry points under `tb/` (`tb/sdram/Makefile`, `tb/core/*/run.py` or `Makefile`,
