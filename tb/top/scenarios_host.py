@@ -737,6 +737,75 @@ async def hung_core(env, kind):
 
 
 # ---------------------------------------------------------------------------------------------------------------
+# Core reset during a sweep
+
+# 4,096 core cycles
+SWEEP_NS = 81_920
+# The reset starts when the host port takes the write, up to a reply frame before the reply reaches us
+WRITE_SLACK_NS = 2_000
+
+
+async def sweep_done(env, want, timeout_us):
+    deadline = get_sim_time("ns") + timeout_us * 1000
+    while bool((await env.read_register(CORE_STATUS)) & 0x1) != want:
+        if get_sim_time("ns") > deadline:
+            return None
+    return get_sim_time("ns")
+
+
+async def core_reset_during_sweep(env):
+    """A core reset written while the directory sweep of an earlier one runs resets the core again: the sweep
+    starts over, and the trace holds a core-reset entry for each write."""
+    port = await env.open_reliable_port()
+    lines = spread_lines(16, start=0x7300, step=0x2B1)
+    for line in lines:
+        env.agent.write(line, data_for(env, line), I)
+    await env.settle()
+
+    await env.write_register(TRACE_CONTROL, 0x4)
+    await env.write_register(TRACE_FILTER, event_mask("core_reset"))
+    await env.write_register(TRACE_CONTROL, 0x1)
+    await wait_stream(env, port)
+    streamed = len(port.trace)
+
+    # First reset
+    env.endpoint.pending_reset_kind = "core"
+    await env.write_register(CONTROL, 0x1)
+    first_ns = get_sim_time("ns")
+    if await sweep_done(env, False, 20) is None:
+        raise TestFailure("CORE_STATUS never showed the directory sweep after a core reset")
+
+    # Second reset, somewhere in the first sweep
+    await Timer(env.random.randrange(8_000, 50_000), "ns")
+    await env.write_register(CONTROL, 0x1)
+    second_ns = get_sim_time("ns")
+    done_ns = await sweep_done(env, True, 200)
+    if done_ns is None:
+        raise TestFailure("the directory sweep did not end within 200 us of the second core reset")
+    env.log.info("core resets written %.1f us apart, sweep done %.1f us after the second",
+                 (second_ns - first_ns) / 1000, (done_ns - second_ns) / 1000)
+    if done_ns - second_ns < SWEEP_NS - WRITE_SLACK_NS:
+        env.checker.error(f"the directory sweep ended {(done_ns - second_ns) / 1000:.1f} us after a core reset "
+                          f"written during it, so the sweep did not start over")
+
+    await env.wait_active(timeout_us=BRING_UP_US)
+    await wait_stream(env, port)
+    resets = [unpack_entry(entry) for _, entry in port.trace[streamed:]]
+    resets = [entry for entry in resets if entry["event"] == EVENTS["core_reset"]]
+    if len(resets) != 2:
+        env.checker.error(f"{len(resets)} core-reset entries in the trace over two core resets")
+    else:
+        apart_ns = ((resets[1]["time"] - resets[0]["time"]) & 0xFFFFFFFF) * 20
+        if abs(apart_ns - (second_ns - first_ns)) > WRITE_SLACK_NS:
+            env.checker.error(f"the core-reset entries are {apart_ns / 1000:.1f} us apart, the writes "
+                              f"{(second_ns - first_ns) / 1000:.1f} us")
+
+    for line in lines:
+        env.agent.read(line, I)
+    await env.settle()
+
+
+# ---------------------------------------------------------------------------------------------------------------
 # Clock loss
 
 

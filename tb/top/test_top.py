@@ -278,6 +278,14 @@ async def test_host_reset_keeps_control_requests(dut):
 
 
 @cocotb.test()
+async def test_core_reset_during_sweep(dut):
+    env = environment(dut)
+    await env.bring_up()
+    await scenarios_host.core_reset_during_sweep(env)
+    env.finish()
+
+
+@cocotb.test()
 async def test_hung_core_held_in_reset(dut):
     env = environment(dut)
     await env.bring_up()
