@@ -769,6 +769,7 @@ async def core_reset_during_sweep(env):
     streamed = len(port.trace)
 
     # First reset
+    activations = env.link.activations
     env.endpoint.pending_reset_kind = "core"
     await env.write_register(CONTROL, 0x1)
     first_ns = get_sim_time("ns")
@@ -788,7 +789,7 @@ async def core_reset_during_sweep(env):
         env.checker.error(f"the directory sweep ended {(done_ns - second_ns) / 1000:.1f} us after a core reset "
                           f"written during it, so the sweep did not start over")
 
-    await env.wait_active(timeout_us=BRING_UP_US)
+    await env.wait_active(timeout_us=BRING_UP_US, activations=activations + 1)
     await wait_stream(env, port)
     resets = [unpack_entry(entry) for _, entry in port.trace[streamed:]]
     resets = [entry for entry in resets if entry["event"] == EVENTS["core_reset"]]
