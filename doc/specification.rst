@@ -487,6 +487,14 @@ The clock-loss flag is a single ``eth_clk`` cycle, so it crosses to ``core_clk``
 the clock-loss entry when the toggle changes. The core-reset entry is written in the first cycle of a core reset
 requested through ``CONTROL``. A power-on reset of the core resets the trace as well, so it writes none.
 
+A core reset request crosses from ``eth_clk`` by a four-phase handshake. The host port raises a hold, the core is
+in reset while its synchronized copy of the hold is high, and the hold falls once that copy has come back through
+a second ``cx_sync``. The hold therefore waits for ``core_clk`` to take it, even while that clock is stopped, and
+the core leaves reset only after the hold has fallen. A request that comes while the hold is high is merged with
+it. One that comes while the copy is still on its way back is kept and raises the hold again when the copy has
+fallen. The hold does not end on the core's in-reset flag, because that flag is already high during a sweep or a
+held power-on reset, and the hold would then be a pulse of one ``eth_clk`` cycle that ``core_clk`` can miss.
+
 The write pointer and the clear toggle reach ``eth_clk`` through ``cx_sync``. A reset of the core side returns the
 pointer to zero and changes many bits of its Gray copy at once, and it may leave the toggle where a clear had left
 it. The trace therefore also sends its own reset across, as a running flag. The read side reports the start of a
@@ -540,6 +548,9 @@ SDRAM       ``CONTROL`` bit 2               the bridge stops taking commands, th
                                             both sides of each dual-clock FIFO are reset together through a
                                             handshake and the SDRAM is initialized again.
 ==========  ==============================  ==========================================================================
+
+A core reset written during the directory sweep of an earlier one resets the core again, and the sweep starts
+over.
 
 After a core or link reset the device takes a message in the first flit that the credits allow. Credit counts
 restart at zero when the link becomes active, so that is the flit after the device's first header, and the

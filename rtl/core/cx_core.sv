@@ -68,8 +68,12 @@ module cx_core
   logic link_retrain_request;
   logic sdram_reset_request;
 
-  // Core reset: the board reset or a register request, held in eth_clk until the core reports it in reset
+  // Core reset: the board reset or a register request. The request crosses as a four-phase handshake: the hold
+  // stays high until the core's copy of it comes back, so it is seen even if core_clk is stopped, and the core
+  // leaves reset only after the hold has fallen. A request while the copy is still returning waits for it.
   logic core_reset_hold;
+  logic core_reset_pending;
+  logic core_reset_acknowledge;
   logic core_reset_seen;
   logic core_reset_hold_sync;
   logic core_logic_reset_n;
@@ -77,15 +81,29 @@ module cx_core
   logic core_in_reset_eth;
 
   always_ff @(posedge eth_clk or negedge eth_reset_n) begin
-    if (!eth_reset_n) core_reset_hold <= 1'b0;
-    else if (core_reset_request) core_reset_hold <= 1'b1;
-    else if (core_in_reset_eth) core_reset_hold <= 1'b0;
+    if (!eth_reset_n) begin
+      core_reset_hold    <= 1'b0;
+      core_reset_pending <= 1'b0;
+    end else if (core_reset_hold) begin
+      if (core_reset_acknowledge) core_reset_hold <= 1'b0;
+    end else if (core_reset_acknowledge) begin
+      if (core_reset_request) core_reset_pending <= 1'b1;
+    end else if (core_reset_request || core_reset_pending) begin
+      core_reset_hold    <= 1'b1;
+      core_reset_pending <= 1'b0;
+    end
   end
 
   cx_sync #(.WIDTH(1)) core_reset_hold_synchronizer (
       .clock   (core_clk),
       .data_in (core_reset_hold),
       .data_out(core_reset_hold_sync)
+  );
+
+  cx_sync #(.WIDTH(1)) core_reset_acknowledge_synchronizer (
+      .clock   (eth_clk),
+      .data_in (core_reset_hold_sync),
+      .data_out(core_reset_acknowledge)
   );
 
   assign core_reset_seen = core_reset_n && !core_reset_hold_sync;

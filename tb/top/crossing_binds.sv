@@ -92,6 +92,9 @@ bind cx_link_rx crossing_fault_late_load late_load_fault (
 bind cx_core synchronizer_hold_check core_reset_hold_check (
   .clock(core_clk), .judge(eth_reset_n), .data(core_reset_hold_synchronizer.data_in)
 );
+bind cx_core synchronizer_hold_check core_reset_acknowledge_check (
+  .clock(eth_clk), .judge(eth_reset_n), .data(core_reset_acknowledge_synchronizer.data_in)
+);
 bind cx_core synchronizer_hold_check core_in_reset_check (
   .clock(eth_clk), .judge(core_logic_reset_n), .data(core_in_reset_synchronizer.data_in)
 );
