@@ -269,11 +269,17 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     run on coasting PLLs, so a TX word can be torn; the link reset discards it. The top-level crossing checks judge
     only while the forwarded clock runs. A partner that goes from its eye search straight into a new one is found
     only by the receiver's alignment timeout of 2^19 link cycles.
-24. **The core reset hold changes faster than its level synchronizer can take it**
-    (`test_hung_core_held_in_reset`, a known miss on all three seeds since the checks were bound). The input of
-    `core_reset_hold_synchronizer` (eth_clk to core_clk) changes again before two core_clk edges once in each run,
-    and the level-synchronizer check fires; it has not been traced further.
+24. **Two control requests of one kind inside two `core_clk` cycles are lost.** The link-retrain and SDRAM-reset
+    requests cross from `eth_clk` to `core_clk` as toggles, so two writes of the same request in one register
+    burst return the toggle to its old level before the core samples it, and neither takes effect. A host-port
+    reset in the middle of the core reset handshake also cuts the hold short, so whether the core resets is then
+    left to chance. Neither case has a test.
 25. **The routed timing of 3aa3bb7 is worse than that of e6b10b0 and its sign-off fails.** `tx_sclk` fell to
     118.55 and 130.92 MHz, and the hold check fails on the phase detectors, whose hold window of zero the routed
     probe paths do not meet with the assumed skew; the crossing check did not run after it. Seeds 3 and 4 did not
     finish. The figures rest on one reading of the reports (`runs/full-design.md`).
+26. **A divider that never restarts is taken as aligned.** The divider phase detector compares two samples of a
+    toggle, and a toggle that does not move always agrees, so `phase_good` rises after 16 probe cycles. The
+    alignment loop reads the verdict only after it has restarted the edge clock, but if the edge clock or the
+    CLKDIVF failed to restart, a dead divider would be marked aligned and the failure would show only as a link
+    that does not train. The detector's testbench prints this case and does not check it.
