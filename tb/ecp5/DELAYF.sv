@@ -3,7 +3,7 @@
 //
 // Written from the ECP5 and ECP5-5G High-Speed I/O Interface technical note
 // and the yosys and nextpnr primitive lists. The delay is 128 taps of 25 ps
-// as a transport delay. LOADN low loads DEL_VALUE, and each falling edge of
+// (an assumed tap size) as a transport delay. LOADN low loads DEL_VALUE, and each falling edge of
 // MOVE steps one tap up with DIRECTION low or down with it high. CFLAG shows
 // that the last step hit the end of the range.
 module DELAYF #(
@@ -49,9 +49,34 @@ module DELAYF #(
         tap = tap - 1;
     end
 
+  // Transport delay. The edges wait in a queue for one process that lands them, because Verilator evaluates
+  // the right-hand side of "delayed <= #d A" only when the delay has run out, which loses every edge still in
+  // flight. An edge never overtakes an earlier one, so after a step down it lands with the one before it.
+  realtime landing_time[$];
+  logic    landing_value[$];
+  event    launched;
+
+  always @(A) begin
+    realtime landing;
+    landing = $realtime + tap * TAP_NS;
+    if (landing_time.size() != 0 && landing < landing_time[landing_time.size() - 1])
+      landing = landing_time[landing_time.size() - 1];
+    landing_time.push_back(landing);
+    landing_value.push_back(A);
+    -> launched;
+  end
+
   /* verilator lint_off ZERODLY */
-  always @(A)
-    delayed <= #(tap * TAP_NS) A;
+  initial forever begin
+    if (landing_time.size() == 0)
+      @(launched);
+    else begin
+      if (landing_time[0] > $realtime)
+        #(landing_time[0] - $realtime);
+      delayed = landing_value.pop_front();
+      void'(landing_time.pop_front());
+    end
+  end
   /* verilator lint_on ZERODLY */
 
   assign Z = delayed;

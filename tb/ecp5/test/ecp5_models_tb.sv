@@ -4,7 +4,8 @@
 // A 150 MHz link clock drives an EHXPLLL (300 MHz and 50 MHz outputs), whose
 // 300 MHz output feeds an ECLKSYNCB, a CLKDIVF and an ODDRX2F to IDDRX2F
 // loopback through a DELAYF. Two DCSCs switch between the 50 MHz output and a
-// free-running 47.3 MHz clock. Each check prints PASS or FAIL, the phase lines
+// free-running 47.3 MHz clock. A second DELAYF checks the transport delay and a
+// second IDDRX2F the sampling window. Each check prints PASS or FAIL, the phase lines
 // are compared across seeds by the runner, and +fault= plants a bad input:
 // no_reference, input_jump, output_skew, oddr_order, eclk_ungated, dcsc_mux,
 // dcca_and, delay_direction or lock_hold_unset.
@@ -143,6 +144,82 @@ module ecp5_models_tb;
     .A (probe_in), .LOADN (probe_loadn), .MOVE (probe_move), .DIRECTION (probe_direction ^ fault_delay_direction),
     .Z (probe_out), .CFLAG (probe_flag)
   );
+
+  // Transport delay check: a tap of 2.5 ns with input edges 0.8 ns to 2 ns apart
+  logic    transport_in = 1'b0;
+  logic    transport_out;
+  bit      transport_watch = 1'b0;
+  realtime transport_sent [$];
+  int      transport_landed = 0;
+  int      transport_wrong = 0;
+
+  DELAYF #(.DEL_VALUE (100)) transport_delay (
+    .A (transport_in), .LOADN (1'b1), .MOVE (1'b0), .DIRECTION (1'b0), .Z (transport_out), .CFLAG ()
+  );
+
+  always @(transport_out)
+    if (transport_watch) begin
+      if (transport_sent.size() == 0)
+        transport_wrong++;
+      else begin
+        realtime error;
+        error = $realtime - transport_sent.pop_front() - 2.5;
+        if (error > 0.001 || error < -0.001)
+          transport_wrong++;
+        transport_landed++;
+      end
+    end
+
+  // Sampling window check: a second IDDRX2F whose data change a set time after every edge clock edge
+  localparam int WINDOW_STREAM = 512;
+  logic        window_data = 1'b0;
+  logic [3:0]  window_word;
+  logic [15:0] window_pattern = 16'h1d0f;
+  realtime     window_offset = 0.833;
+  bit          window_recording = 1'b0;
+  bit          window_sent [WINDOW_STREAM];
+  bit          window_received [WINDOW_STREAM];
+  int          window_sent_count = 0;
+  int          window_received_count = 0;
+
+  IDDRX2F window_receiver (
+    .D (window_data), .SCLK (system_clock), .ECLK (edge_clock), .RST (divider_reset), .ALIGNWD (1'b0),
+    .Q3 (window_word[3]), .Q2 (window_word[2]), .Q1 (window_word[1]), .Q0 (window_word[0])
+  );
+
+  always @(edge_clock)
+    if (window_recording) begin
+      #(window_offset);
+      window_pattern = {window_pattern[14:0],
+                        window_pattern[15] ^ window_pattern[13] ^ window_pattern[12] ^ window_pattern[10]};
+      window_data = window_pattern[0];
+      if (window_sent_count < WINDOW_STREAM) begin
+        window_sent[window_sent_count] = window_data;
+        window_sent_count++;
+      end
+    end
+
+  always @(posedge system_clock)
+    if (window_recording && window_received_count + 4 <= WINDOW_STREAM) begin
+      for (int i = 0; i < 4; i++)
+        window_received[window_received_count + i] = window_word[i];
+      window_received_count += 4;
+    end
+
+  // Fewest wrong bits over the lags that the receiver can add
+  function automatic int window_errors();
+    int fewest, wrong;
+    fewest = WINDOW_STREAM;
+    for (int lag = 0; lag < 16; lag++) begin
+      wrong = 0;
+      for (int i = 0; i + lag < window_received_count && i < window_sent_count - 16; i++)
+        if (window_received[i + lag] != window_sent[i])
+          wrong++;
+      if (wrong < fewest)
+        fewest = wrong;
+    end
+    return fewest;
+  endfunction
 
   // Clock switches and gate
   logic other_clock = 1'b0;
@@ -394,6 +471,27 @@ module ecp5_models_tb;
     if (lag_seen >= 0 && lag_received >= 0)
       $display("loopback lag %0d bits on the line, %0d bits to the IDDRX2F output", lag_seen, lag_received);
 
+    // Samples clean outside the setup and hold window and random inside it, the UI being 1.667 ns
+    for (int trial = 0; trial < 5; trial++) begin
+      int wrong;
+      window_offset = trial == 0 ? 0.1 : trial == 1 ? 0.4 : trial == 2 ? 0.833 : trial == 3 ? 1.267 : 1.567;
+      window_sent_count = 0;
+      window_received_count = 0;
+      @(posedge system_clock);
+      window_recording = 1'b1;
+      wait (window_sent_count >= WINDOW_STREAM && window_received_count + 4 > WINDOW_STREAM);
+      window_recording = 1'b0;
+      #5;
+      wrong = window_errors();
+      $display("iddr_window offset %0.3f ns: %0d of %0d bits wrong", window_offset, wrong, WINDOW_STREAM - 16);
+      if (trial == 0 || trial == 4)
+        check(wrong > WINDOW_STREAM / 10, "iddr_setup_hold_window",
+              $sformatf("data changing %0.3f ns after the edges gave %0d wrong bits", window_offset, wrong));
+      else
+        check(wrong == 0, "iddr_clean_outside_window",
+              $sformatf("data changing %0.3f ns after the edges gave %0d wrong bits", window_offset, wrong));
+    end
+
     // One ALIGNWD pulse moves the divided clock by one edge clock cycle.
     @(posedge system_clock);
     edge_time = $realtime;
@@ -462,6 +560,18 @@ module ecp5_models_tb;
     measure_probe(measured);
     check(probe_flag === 1'b1 && measured > 3.174 && measured < 3.176, "delayf_top_flag",
           $sformatf("CFLAG %b at %0.4f ns", probe_flag, measured));
+
+    // Transport delay with up to three edges in flight
+    transport_watch = 1'b1;
+    for (int i = 0; i < 200; i++) begin
+      #(0.8 + $urandom_range(1200) / 1000.0);
+      transport_sent.push_back($realtime);
+      transport_in = !transport_in;
+    end
+    #5;
+    transport_watch = 1'b0;
+    check(transport_landed == 200 && transport_wrong == 0, "delayf_transport",
+          $sformatf("%0d of 200 edges landed, %0d at the wrong time", transport_landed, transport_wrong));
 
     $display("ecp5_models: %0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -142,6 +142,9 @@ plant rtl/cells/cx_clock_gate.sv cx_clock_gate.sv 'assign clock_out = clock_in \
   'assign clock_out = clock_in \& enable;'
 plant rtl/cells/cx_clock_divider.sv cx_clock_divider.sv 'HIGH_CYCLES = (DIVIDE + 1) \/ 2;' 'HIGH_CYCLES = DIVIDE \/ 2;'
 plant rtl/cells/cx_sync.sv cx_sync.sv '\$urandom_range(1) == 1' "1'b0"
+plant tb/ecp5/DELAYF.sv DELAYF.sv 'landing_time.push_back(landing);' \
+  'landing_time.delete(); landing_value.delete(); landing_time.push_back(landing);'
+plant tb/ecp5/IDDRX2F.sv IDDRX2F.sv 'localparam real \(SETUP\|HOLD\)_NS = 0.32;' 'localparam real \1_NS = 0.0;'
 
 # Verilator, primitive models
 if build_verilator models ecp5_models_tb $models tb/ecp5/test/ecp5_models_tb.sv; then
@@ -166,6 +169,14 @@ dcca_and dcca_no_runt
 delay_direction delayf_move_up delayf_move_down delayf_top_flag
 lock_hold_unset pll_lock_held
 FAULTS
+fi
+
+# Verilator, primitive models with an inertial DELAYF that drops the edges in flight and an IDDRX2F without a
+# sampling window
+models_planted=$(echo "$models" | sed "s#tb/ecp5/DELAYF.sv#$planted/DELAYF.sv#; s#tb/ecp5/IDDRX2F.sv#$planted/IDDRX2F.sv#")
+if build_verilator models_planted ecp5_models_tb $models_planted tb/ecp5/test/ecp5_models_tb.sv; then
+  expect_catch "verilator models with DELAYF and IDDRX2F planted" "$build/models_planted.log" \
+    "delayf_transport iddr_setup_hold_window" "$build/models_planted/models_planted" +ecp5_seed=1
 fi
 
 # Verilator, memories
