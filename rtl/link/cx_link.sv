@@ -11,6 +11,7 @@ module cx_link
   parameter int         EYE_SEARCH_CYCLES  = 131072,
   parameter int         EYE_GUARD_CYCLES   = 4096,
   parameter int         TAPS               = 128,
+  parameter int         TAP_PS             = 25,
   parameter int         TAP_SETTLE_CYCLES  = 32,
   parameter int         TAP_CHECK_CYCLES   = 768,
   parameter int         TRAIN_SUPERFRAMES  = 1408,
@@ -75,11 +76,12 @@ module cx_link
 );
 
   // Pin offset. The transmitter runs TX_ADVANCE UI ahead of an ideal pipeline, as 12 UI a core cycle on the
-  // TX grid less a delay of 11 to 22 UI that leaves room for every RX alignment delay. The 96 UI hold for
-  // I/O cells that hand over the four UI before an sclk edge at that edge and send a word in the four UI
-  // after the edge that takes it, and IO_LATENCY_UI adds what the real cells take beyond that.
+  // TX grid less a delay of 13 to 24 UI that leaves room for every RX alignment delay and capture lag. The
+  // 96 UI hold for I/O cells that hand over the four UI before an sclk edge at that edge and send a word in
+  // the four UI after the edge that takes it, and IO_LATENCY_UI adds what the real cells take beyond that
+  // for a first bit taken on the forwarded-clock edge where its flit starts at the pins.
   localparam int TX_ADVANCE  = 96 + IO_LATENCY_UI;
-  localparam int GRID_PRESET = (TX_ADVANCE + 11 + 11) / 12;
+  localparam int GRID_PRESET = (TX_ADVANCE + 11 + 2 + 11) / 12;
   localparam int DELAY_BASE  = TIMING_MASTER ? 0 : 12 * GRID_PRESET - TX_ADVANCE;
 
   if (GRID_PRESET > 31) begin : advance_check
@@ -129,6 +131,8 @@ module cx_link
   logic          cross_loss;
   logic          cross_epoch;
   logic [3:0]    cross_align_delay;
+  logic [1:0]    cross_capture_lag;
+  logic [1:0]    rx_capture_lag;
 
   logic          t_valid;
   logic [4:0]    t_index;
@@ -166,6 +170,7 @@ module cx_link
   cx_link_rx #(
     .EYE_GUARD_CYCLES  (EYE_GUARD_CYCLES),
     .TAPS              (TAPS),
+    .TAP_PS            (TAP_PS),
     .TAP_SETTLE_CYCLES (TAP_SETTLE_CYCLES),
     .TAP_CHECK_CYCLES  (TAP_CHECK_CYCLES)
   ) rx (
@@ -186,7 +191,8 @@ module cx_link
     .cross_crc_good     (cross_crc_good),
     .cross_loss         (cross_loss),
     .cross_epoch        (cross_epoch),
-    .cross_align_delay  (cross_align_delay)
+    .cross_align_delay  (cross_align_delay),
+    .cross_capture_lag  (cross_capture_lag)
   );
 
   cx_link_rx_core rx_core (
@@ -201,6 +207,7 @@ module cx_link
     .cross_loss           (cross_loss),
     .cross_epoch          (cross_epoch),
     .cross_align_delay    (cross_align_delay),
+    .cross_capture_lag    (cross_capture_lag),
     .link_active          (link_active),
     .active_start         (active_start),
     .rx_word_valid        (rx_word_valid),
@@ -217,6 +224,7 @@ module cx_link
     .rx_loss              (rx_loss),
     .rx_epoch             (rx_epoch),
     .rx_align_delay       (link_align_delay),
+    .rx_capture_lag       (rx_capture_lag),
     .flit_done            (flit_done),
     .flit_crc_good        (flit_crc_good),
     .flit_type            (flit_type),
@@ -289,6 +297,7 @@ module cx_link
     .rx_superframe        (rx_superframe),
     .rx_superframe_number (rx_superframe_number),
     .rx_align_delay       (link_align_delay),
+    .rx_capture_lag       (rx_capture_lag),
     .ack_value            (ack_value),
     .replay_request_value (replay_request_value),
     .peer_header_valid    (peer_header_valid),

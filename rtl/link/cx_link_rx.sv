@@ -4,11 +4,15 @@
 // up to 11 UI (the alignment delay), so that each superframe starts in the link cycle after a core edge, and
 // a marker split across two words, which the peer's own retiming causes, is pulled whole first. Each flit's
 // CRC-32C is checked here a link word a cycle, and the verdict crosses to core_clk with the flit's word 7.
+// The eye centres also tell how many edges after the flit's start at the pins the latest lane's bits are
+// captured, and that capture lag goes to the transmitter with the alignment delay.
 module cx_link_rx
   import cx_link_pkg::*;
 #(
   parameter int EYE_GUARD_CYCLES   = 4096,
   parameter int TAPS               = 128,
+  parameter int TAP_PS             = 25,
+  parameter int EDGE_GUARD_TAPS    = 2,
   parameter int TAP_SETTLE_CYCLES  = 32,
   parameter int TAP_CHECK_CYCLES   = 768,
   parameter int MIN_EYE_TAPS       = 8,
@@ -40,8 +44,17 @@ module cx_link_rx
   output logic          cross_crc_good,
   output logic          cross_loss,
   output logic          cross_epoch,
-  output logic [3:0]    cross_align_delay
+  output logic [3:0]    cross_align_delay,
+  output logic [1:0]    cross_capture_lag
 );
+
+  // Capture lag thresholds. With its eye centred, a lane's bit is taken k edges after the edge at or after its
+  // start at the pins when the centre tap lies between k - 1/2 and k + 1/2 UI. Each threshold sits
+  // EDGE_GUARD_TAPS below its half UI, so a bit that starts exactly on an edge, where the tap steps leave the
+  // measured centre a fraction of a tap short, counts as starting at that edge.
+  localparam int UI_FS       = 1_666_667;
+  localparam int LAG_ONE_TAP = (UI_FS / 2 + TAP_PS * 500) / (TAP_PS * 1000) - EDGE_GUARD_TAPS;
+  localparam int LAG_TWO_TAP = (3 * UI_FS / 2 + TAP_PS * 500) / (TAP_PS * 1000) - EDGE_GUARD_TAPS;
 
   typedef enum logic [3:0] {
     RX_IDLE,
@@ -123,6 +136,7 @@ module cx_link_rx
   logic [4:0]  lane_index;
   logic [5:0]  latest;
   logic [1:0]  bit_offset;
+  logic [1:0]  capture_lag;
   logic [8:0]  prbs_run;
   logic        prbs_seen;
   logic [6:0]  position;
@@ -148,6 +162,7 @@ module cx_link_rx
   logic [16:0]       lane_prbs_clean;
   logic [16:0]       lane_aligned;
   logic [16:0][5:0]  lane_arrival;
+  logic [16:0][1:0]  lane_capture_lag;
   logic [16:0]       lane_delay_write;
 
   logic       eye_start;
@@ -174,7 +189,9 @@ module cx_link_rx
 
   for (genvar l = 0; l < 17; l++) begin : lanes
     cx_link_rx_lane #(
-      .MIN_EYE_TAPS (MIN_EYE_TAPS)
+      .MIN_EYE_TAPS (MIN_EYE_TAPS),
+      .LAG_ONE_TAP  (LAG_ONE_TAP),
+      .LAG_TWO_TAP  (LAG_TWO_TAP)
     ) lane (
       .clock               (rx_sclk),
       .reset_n             (rx_reset_n),
@@ -188,6 +205,7 @@ module cx_link_rx
       .centre_move         (lane_centre_move[l]),
       .eye_found           (lane_eye_found[l]),
       .prbs_clean          (lane_prbs_clean[l]),
+      .capture_lag         (lane_capture_lag[l]),
       .align_start_request (align_start),
       .align_check_request (align_check),
       .aligned             (lane_aligned[l]),
@@ -199,19 +217,31 @@ module cx_link_rx
     );
   end
 
-  // Skew of the indexed lane against the frame lane, as a signed 6-bit value, through four registers
+  // Skew of the indexed lane against the frame lane, as a signed 6-bit value, through four registers. Beside
+  // it, the same skew less the lane's capture lag, which is where its first bit began at the pins.
   logic [5:0]      arrival_frame;
   logic [4:0][5:0] arrival_group;
   logic [5:0]      arrival_selected;
   logic            skew_later;
+  logic [4:0][1:0] lag_group;
+  logic [1:0]      lag_selected;
+  logic [5:0]      pin_skew;
+  logic [5:0]      pin_latest;
+  logic            pin_later;
 
   always_ff @(posedge rx_sclk) begin
     arrival_frame    <= lane_arrival[FRAME_LANE];
-    for (int g = 0; g < 5; g++)
+    for (int g = 0; g < 5; g++) begin
       arrival_group[g] <= g == 4 ? lane_arrival[FRAME_LANE] : lane_arrival[4 * g + int'(lane_index[1:0])];
+      lag_group[g]     <= g == 4 ? lane_capture_lag[FRAME_LANE] :
+                                   lane_capture_lag[4 * g + int'(lane_index[1:0])];
+    end
     arrival_selected <= arrival_group[lane_index[4:2]];
+    lag_selected     <= lag_group[lane_index[4:2]];
     lane_skew        <= arrival_selected - arrival_frame;
+    pin_skew         <= arrival_selected - arrival_frame - {4'd0, lag_selected};
     skew_later       <= $signed(lane_skew) > $signed(latest);
+    pin_later        <= $signed(pin_skew) > $signed(pin_latest);
     delay_value      <= latest - lane_skew;
   end
 
@@ -374,6 +404,7 @@ module cx_link_rx
       state         <= RX_IDLE;
       timer_restart <= 1'b0;
       bit_offset    <= '0;
+      capture_lag   <= '0;
       delay_extra   <= '0;
       flit_missed   <= 1'b0;
       loss_event    <= 1'b0;
@@ -457,7 +488,8 @@ module cx_link_rx
             end
 
           RX_DESKEW_WRITE: begin
-            bit_offset <= 2'(-(arrival_frame + latest));
+            bit_offset  <= 2'(-(arrival_frame + latest));
+            capture_lag <= 2'(latest - pin_latest);
             if (prbs_seen)
               state <= RX_FAILED;
             else if (timer[2:0] == 3'd7) begin
@@ -525,6 +557,7 @@ module cx_link_rx
       centre_step <= '0;
       lane_index  <= '0;
       latest      <= '0;
+      pin_latest  <= 6'h20;
       position    <= '0;
     end else begin
       if (state == RX_GUARD)
@@ -540,9 +573,12 @@ module cx_link_rx
       if (state == RX_ALIGN) begin
         lane_index <= '0;
         latest     <= '0;
+        pin_latest <= 6'h20;
       end else if ((state == RX_DESKEW_LATEST || state == RX_DESKEW_WRITE) && timer[2:0] == 3'd7) begin
         if (state == RX_DESKEW_LATEST && skew_later)
           latest <= lane_skew;
+        if (state == RX_DESKEW_LATEST && pin_later)
+          pin_latest <= pin_skew;
         lane_index <= lane_last ? 5'd0 : lane_index + 5'd1;
       end
 
@@ -678,6 +714,7 @@ module cx_link_rx
       cross_loss        <= 1'b0;
       cross_epoch       <= 1'b0;
       cross_align_delay <= '0;
+      cross_capture_lag <= '0;
     end else begin
       if (load) begin
         cross_valid       <= word_ready && state == RX_FRAMED;
@@ -688,6 +725,7 @@ module cx_link_rx
         cross_loss        <= loss_pending || loss_event;
         cross_epoch       <= epoch;
         cross_align_delay <= {delay_extra, bit_offset};
+        cross_capture_lag <= capture_lag;
         loss_pending      <= 1'b0;
         word_ready        <= 1'b0;
       end else if (loss_event)

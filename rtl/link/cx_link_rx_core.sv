@@ -18,6 +18,7 @@ module cx_link_rx_core
   input  logic          cross_loss,
   input  logic          cross_epoch,
   input  logic [3:0]    cross_align_delay,
+  input  logic [1:0]    cross_capture_lag,
 
   // link state
   input  logic          link_active,
@@ -40,6 +41,7 @@ module cx_link_rx_core
   output logic          rx_loss,
   output logic          rx_epoch,
   output logic [3:0]    rx_align_delay,
+  output logic [1:0]    rx_capture_lag,
 
   // flit results for the link state
   output logic          flit_done,
@@ -77,6 +79,7 @@ module cx_link_rx_core
       rx_loss        <= 1'b0;
       rx_epoch       <= 1'b0;
       rx_align_delay <= '0;
+      rx_capture_lag <= '0;
     end else begin
       c_valid        <= cross_valid;
       c_index        <= cross_index;
@@ -86,6 +89,7 @@ module cx_link_rx_core
       rx_loss        <= cross_loss;
       rx_epoch       <= cross_epoch;
       rx_align_delay <= cross_align_delay;
+      rx_capture_lag <= cross_capture_lag;
     end
 
   always_ff @(posedge core_clk)

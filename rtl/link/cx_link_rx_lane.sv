@@ -1,11 +1,14 @@
 // One receive lane: PRBS-7 checker and eye window tracking for the tap sweep, bit and word alignment against
 // the training pattern, and the lane's delay line. The four rotations of the last two captured words are
 // checked in parallel, and the only one that reads 1000 or 1110 throughout a window gives the lane's bit
-// offset. The lane reports when its 1110 marker arrived, in UI modulo 64, for the deskew.
+// offset. The lane reports when its 1110 marker arrived, in UI modulo 64, for the deskew, and from its eye
+// centre how many forwarded-clock edges after the bit's start at the pins the bit is captured.
 module cx_link_rx_lane
   import cx_link_pkg::*;
 #(
-  parameter int MIN_EYE_TAPS = 8
+  parameter int MIN_EYE_TAPS = 8,
+  parameter int LAG_ONE_TAP  = 31,
+  parameter int LAG_TWO_TAP  = 98
 ) (
   input  logic       clock,
   input  logic       reset_n,
@@ -21,6 +24,7 @@ module cx_link_rx_lane
   output logic       centre_move,
   output logic       eye_found,
   output logic       prbs_clean,
+  output logic [1:0] capture_lag,
 
   // alignment, controls taken a cycle late like the eye search's
   input  logic       align_start_request,
@@ -125,6 +129,7 @@ module cx_link_rx_lane
     centre      <= best_start + 7'((best_length - 8'd1) >> 1);
     centre_move <= centre_step < centre;
     eye_found   <= best_length >= 8'(MIN_EYE_TAPS);
+    capture_lag <= 2'(int'(centre) >= LAG_ONE_TAP) + 2'(int'(centre) >= LAG_TWO_TAP);
   end
 
   always_ff @(posedge clock or negedge lane_reset_n)

@@ -35,6 +35,7 @@ module cx_link_tx_core
   input  logic          rx_superframe,
   input  logic [11:0]   rx_superframe_number,
   input  logic [3:0]    rx_align_delay,
+  input  logic [1:0]    rx_capture_lag,
   input  logic [7:0]    ack_value,
   input  logic [3:0]    replay_request_value,
   input  logic          peer_header_valid,
@@ -131,7 +132,7 @@ module cx_link_tx_core
         else begin
           grid      <= 5'(GRID_PRESET);
           grid_base <= base_wanted;
-          t_delay   <= 6'(DELAY_BASE) - {2'b0, rx_align_delay};
+          t_delay   <= 6'(DELAY_BASE) - {2'b0, rx_align_delay} - {4'b0, rx_capture_lag};
         end
       end else begin
         grid      <= grid_following;

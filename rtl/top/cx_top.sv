@@ -234,15 +234,16 @@ module cx_top (
   assign eth_reset_n = phy_reset_n;
 
   // Core
-  // The I/O cells take seven UI beyond the word hand-over that the link assumes, from the RX pins through
-  // DELAYF and IDDRX2F and from ODDRX2F to the TX pins. This is the link's one fixed trim of the 64 UI offset,
-  // taken from the primitive models that the top-level testbench runs.
+  // The I/O cells take six UI beyond the word hand-over that the link assumes, from the RX pins through
+  // DELAYF and IDDRX2F and from ODDRX2F to the TX pins, for a first bit taken on the forwarded-clock edge where
+  // its flit starts. This is the link's one fixed trim of the 64 UI offset, taken from the primitive models
+  // that the top-level testbench runs. The link adds the capture lag that its eye search finds.
   // READ leaves the controller at edge 0 and its I/O register at edge 1, and the SDRAM takes it 6 ns later.
   // The word is valid from 5.4 ns after the SDRAM's second edge after that to 2.5 ns after its third, 35.4 to
   // 40.5 ns after edge 0 with no board delay, so the input register takes it at edge 5 and the controller at
   // edge 6.
   cx_core #(
-      .LINK_IO_LATENCY_UI(7),
+      .LINK_IO_LATENCY_UI(6),
       .SDRAM_CAPTURE_DELAY(6)
   ) core (
       .core_clk(core_clk),

@@ -521,6 +521,16 @@ module tb_link #(
                                                          $urandom_range(3) == 0} : 3'd0;
 
   // Test sequence
+  // Eye centre of a lane in taps of 25 ps. The receiver takes a bit that starts less than two taps after an
+  // edge as starting on that edge, so centres up to three taps below half a UI are not drawn.
+  function automatic int eye_centre_draw();
+    int centre;
+    do
+      centre = 30 + $urandom_range(60);
+    while (2 * 25 * centre < UI && 2 * 25 * centre >= UI - 6 * 25);
+    return centre;
+  endfunction
+
   task automatic wait_flits(input int flits);
     repeat (flits * 32) @(posedge b_sclk);
   endtask
@@ -566,8 +576,8 @@ module tb_link #(
         max_ab_delay = a_to_b.lane_delay[l];
       if (b_to_a.lane_delay[l] > max_ba_delay)
         max_ba_delay = b_to_a.lane_delay[l];
-      a_to_b.eye_centre[l] = 30 + $urandom_range(60);
-      b_to_a.eye_centre[l] = 30 + $urandom_range(60);
+      a_to_b.eye_centre[l] = eye_centre_draw();
+      b_to_a.eye_centre[l] = eye_centre_draw();
       a_to_b.eye_half[l] = 18 + $urandom_range(10);
       b_to_a.eye_half[l] = 18 + $urandom_range(10);
     end

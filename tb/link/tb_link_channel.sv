@@ -7,9 +7,11 @@ package tb_link_pkg;
 endpackage
 
 // One direction of the link at UI level: ODDRX2F, board skew per lane, DELAYF with an eye, IDDRX2F
-// Time is in ps and every clock edge falls on a UI boundary, so a UI is addressed by time / UI.
+// Time is in ps and every clock edge falls on a UI boundary, so a UI is addressed by time / UI. A lane's bits
+// start at the pins shortly before the edge of their UI, and the eye centre sets on which edge they are taken.
 module tb_link_channel #(
   parameter int UI = 1668,
+  parameter int TAP_PS = 25,
   parameter int TX_EXTRA_UI = 0,
   parameter int RX_EXTRA_UI = 0
 ) (
@@ -109,6 +111,12 @@ module tb_link_channel #(
     frame_history = {frame_history[30:0], frame_bit};
   endtask
 
+  // Capture lag: with the eye centred, a bit is taken on its own edge for a centre below half a UI of delay
+  // and one edge later up to 1.5 UI
+  function automatic int capture_lag(input int l);
+    return (2 * eye_centre[l] * TAP_PS + UI) / (2 * UI);
+  endfunction
+
   // Receiver: DELAYF taps with an eye, IDDRX2F gives Q0..Q3 for the four UIs before its SCLK edge
   initial
     for (int l = 0; l < 17; l++)
@@ -131,7 +139,7 @@ module tb_link_channel #(
     for (int l = 0; l < 17; l++)
       for (int k = 0; k < 4; k++) begin
         longint u;
-        u = last - 3 + k - lane_delay[l];
+        u = last - 3 + k - lane_delay[l] - capture_lag(l);
         b = u >= 0 ? pin[l][u % BUFFER] : 1'b0;
         if (tap[l] < eye_centre[l] - eye_half[l] || tap[l] > eye_centre[l] + eye_half[l])
           b = $urandom_range(1) == 1 ? b : !b;

@@ -8,7 +8,7 @@
 // clock-loss sequence resets the link domains the crossings have no phase relation and their words are dropped, so
 // a change is judged only while the tester's clock runs.
 bind cx_link crossing_hold_check #(
-  .WIDTH    (1 + 5 + 256 + 1 + 1 + 1 + 1 + 1 + 4),
+  .WIDTH    (1 + 5 + 256 + 1 + 1 + 1 + 1 + 1 + 4 + 2),
   .BEFORE_NS(16.667 - 0.5),
   .AFTER_NS (3.333 - 0.5)
 ) rx_crossing_check (
@@ -16,7 +16,7 @@ bind cx_link crossing_hold_check #(
   .enable           (link_core_reset_n),
   .judge            (rx.reset_n && cx_top_harness.tester.clock_enable),
   .source           ({cross_valid, cross_index, cross_data, cross_framed, cross_failed, cross_crc_good, cross_loss,
-                      cross_epoch, cross_align_delay})
+                      cross_epoch, cross_align_delay, cross_capture_lag})
 );
 
 // The core beat is sampled on every link edge
