@@ -67,11 +67,13 @@ module DELAYF #(
   end
 
   /* verilator lint_off ZERODLY */
+  // An edge due within half a picosecond lands at once, because Verilator resumes a process whose delay
+  // rounds to zero only at the next event elsewhere.
   initial forever begin
     if (landing_time.size() == 0)
       @(launched);
     else begin
-      if (landing_time[0] > $realtime)
+      if (landing_time[0] - $realtime >= 0.0005)
         #(landing_time[0] - $realtime);
       delayed = landing_value.pop_front();
       void'(landing_time.pop_front());

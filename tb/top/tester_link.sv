@@ -337,12 +337,14 @@ module tester_link #(
     if (!clock_enable) tx_generated = '0;
   endtask
 
-  // Drive the groups in time order within the UI
+  // Drive the groups in time order within the UI. A group due less than half a femtosecond from now is driven
+  // now: Verilator rounds such a delay to zero and resumes the process only at the next event of the whole
+  // simulation, which held back the pins of some UIs by up to a nanosecond.
   task automatic drive_groups(real start_ns, real length_ns);
     for (int group = 0; group < group_count; group++) begin
       real at;
       at = start_ns + group_offset[group] * length_ns / NOMINAL_UI_NS;
-      if (at > $realtime) #(at - $realtime);
+      if (at - $realtime > 0.5e-6) #(at - $realtime);
       if (group == clock_group) begin
         if (clock_enable) tx_clock_level = ~tx_clock_level;
       end else
