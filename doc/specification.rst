@@ -98,15 +98,46 @@ words until the markers coincide. The receiver then finds the flit start on the 
 ``core_clk`` edge. The time from the last bit at the pins to that edge depends on the bit rotation and the core
 phase and lies between 0 and 11 UI. The receiver records it as the alignment delay ``d``.
 
-The transmitter delays its flits by ``11 - d`` UI, by rotating its lanes' bits in fabric, and counts TX flits from
-the RX superframe. The RX delay plus the TX delay is then a constant, and every stage between them counts core
-cycles, so TX flit ``k`` leaves the pins exactly 64 UI after RX flit ``k`` arrived, as the interface document
-requires. The 64 UI include a fixed trim for the I/O cells, the time that DELAYF, IDDRX2F and ODDRX2F take
-beyond the word hand-over that the link logic assumes. With ``IO_LATENCY_UI`` at 0 the link gives 64 UI for cells
-that hand over the four UI before an ``sclk`` edge at that edge and send a word in the four UI after the edge that
-takes it. The trim is 7 UI on the primitive models that the top-level
-testbench runs, and ``cx_top`` sets it as the link's ``IO_LATENCY_UI``. The real cells may differ, so the trim is
-measured again on the first board.
+Where the eye search centres a lane also decides on which forwarded-clock edge the lane's bits are taken. The
+128 taps cover 1.92 UI, so the widest window can lie on either side of a transition. A bit whose eye is centred
+at a delay of ``t`` is taken ``floor(t / UI + 1/2)`` edges after the edge at which it starts at the pins (the
+first edge at or after its first bit). We call this the lane's capture lag, 0 to 2. For example, the bits of a
+lane 0.25 UI behind its clock edge change at taps 50 and 117 (0.75 and 1.75 UI). Its widest window is taps 63 to
+103, centred at tap 83 (1.25 UI), so its bits are taken one edge late. A centre in the narrower window below, at
+tap 18 (0.27 UI), would take them on their own edge. Each lane derives its lag from its centre tap. During the
+deskew the receiver finds the lane that starts latest at the pins, as the largest marker arrival less capture
+lag, and records how many UI the latest arrival, which the deskew aligns every lane to, comes after it. This is
+the link's capture lag ``c``, and the flit start at the pins is ``c`` UI before the receiver's own view of it.
+
+The transmitter delays its flits by a fixed base less ``d`` and less ``c`` UI, by rotating its lanes' bits in
+fabric, and counts TX flits from the RX superframe. The RX delay plus the TX delay is then a constant, and every
+stage between them counts core cycles, so TX flit ``k`` leaves the pins exactly 64 UI after RX flit ``k``
+arrived, as the interface document requires. The 64 UI include a fixed trim for the I/O cells, the time that
+DELAYF, IDDRX2F and ODDRX2F take beyond the word hand-over that the link logic assumes, for a bit taken on the
+edge at which it starts at the pins. With ``IO_LATENCY_UI`` at 0 the link gives 64 UI for cells that hand over the
+four UI before an ``sclk`` edge at that edge and send a word in the four UI after the edge that takes it. The trim
+is 6 UI on the primitive models that the top-level testbench runs, and ``cx_top`` sets it as the link's
+``IO_LATENCY_UI``. The real cells may differ, so the trim is measured again on the first board.
+
+The capture lag rests on three figures, all assumed:
+
+=====================================  ==========  ========================================================
+Figure                                 Value       Use
+=====================================  ==========  ========================================================
+DELAYF tap                             25 ps       converts the centre tap into UI (``TAP_PS``)
+Sampling edge against the pin clock    0 ns        the IDDRX2F samples on the forwarded clock's own edges
+Edge guard                             2 taps      a bit starting up to 50 ps after an edge counts as on it
+=====================================  ==========  ========================================================
+
+The tap size is not taken from a Lattice document, and the real tap varies with voltage and temperature, so both
+the tap and the sampling edge's offset must be measured on the first board. The primitive models take the
+IDDRX2F's setup and hold as 0.32 ns each, the figures that the ECP5 and ECP5-5G High-Speed I/O Interface
+technical note gives for a centred GDDRX2 receive interface, so a window is about 41 taps wide and its centre
+lies half a UI from the transitions. A lane whose bits start exactly on an edge is then measured with its centre
+a fraction of a tap below half a UI, which would read as a start just after the edge. The edge guard moves each
+threshold two taps down, to tap 31 for a lag of 1 and tap 98 for a lag of 2, which places a bit that starts
+exactly on an edge, and one that starts 0.06 UI (four taps) after it, on the right edges. A bit that starts less
+than about 0.03 UI after an edge is within the receiver's resolution and may be counted on the edge, one UI off.
 
 The receiver's eye search takes about 107,500 link cycles of the partner's 131,072, so a receiver waiting in its
 alignment state normally still sees the tail of the partner's PRBS-7. It takes PRBS-7 on the frame lane as a
