@@ -214,17 +214,17 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
 14. **No Murphi model of the scheduler's take, skid and fence pipeline** (review R7); the scheduler and packer unit
     benches and their mutant tables cover it. The link bench's planted fault `tx_crc_out_of_step` survives, so
     `tb/link/mutants.sh` exits 1.
-15. **The pin-to-pin offset is 63 UI, not 64, for half of the latest lane's sub-UI phases**
-    (`test_pin_offset_over_lane_phases`, a known miss). The link's fixed I/O trim of 7 UI assumes that the first
-    bit is captured on one particular forwarded-clock edge, but which edge takes it depends on where the eye search
-    puts the centre of the widest window. With the latest lane 0.06, 0.25 or 0.46 UI behind its edge the offset is
-    63 UI, at 0.75 UI 64 UI. On our primitive models the eye search cannot see that phase: under Verilator the
-    DELAYF model drops every edge still in flight (it is not the transport delay it claims) and the IDDRX2F model
-    has no setup or hold window, so every lane's widest window is taps 0 to 66 whatever its phase. A correction
-    from each lane's eye centre, with both models mended, gave 64 UI at every phase of that test but 65 UI in
-    `test_idle_latency_at_floor_with_drift` (lanes without skew, eye found at taps 80 to 93 where a lone model
-    sweep shows 80 to 120), for a cause not found, so it is not merged. The 7 UI trim itself comes from the
-    models and must be measured on the first board, and the correction needs the real tap size.
+15. **The pin-to-pin offset rests on assumed I/O figures.** Each lane now derives from its eye centre how many
+    forwarded-clock edges after its start at the pins its first bit is taken, and the transmitter sends that
+    many UI earlier, so `test_pin_offset_over_lane_phases` gives 64.000 UI at every phase on three seeds. The tap
+    of 25 ps, sampling exactly on the pin clock's edges, the 2-tap edge guard, the IDDRX2F window of 0.32 ns and
+    the 6 UI trim are assumed or come from our models, and the real tap varies with voltage and temperature, so
+    all of them must be measured on the first board. A lane whose first bit starts less than about 0.03 UI after
+    a forwarded-clock edge is within the receiver's resolution and may be counted one UI off. The link bench's
+    channel uses the same lag rule as the RTL, so only the top-level bench on the primitive models checks the
+    rule independently. Until the tester's fix in this change, the tester could drive a pin change up to 0.83 ns
+    late when its accumulated edge time fell a fraction of a femtosecond ahead, so earlier top-level results may
+    have run with that jitter. The EHXPLLL model's free-running wait can still round the same way.
 16. **Hold and crossings use assumed skews, and the crossing check fails.** `scripts/hold_check.py` takes 0.3 ns
     of clock skew and the crossing report 0.8 ns between the link PLL's and the TX PLL's outputs; neither figure
     comes from the device's data. On the routed run of e6b10b0 the crossing check fails on six findings: the
