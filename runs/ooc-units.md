@@ -99,3 +99,19 @@ the occupancy copy) and kept it at 71.8 MHz. Its worst path runs from the entry 
 clock-to-out) through the snoop store's free check to the snoop offer's enable (13.93 ns, 6.01 ns logic and 7.92 ns
 routing). The trace's queues of f45c780 cost 1,150 cells and stay well clear of both clocks. In the whole design
 the four schedulers now take 16,323 LUT positions against the estimate of 6,000 (`runs/full-design.md`).
+
+## The link after the capture-lag correction (7049942)
+
+The pin-offset mend adds a capture lag to each lane, a second skew compare (`pin_skew` to `pin_later`) beside the
+deskew compare, and two bits that cross with the alignment delay. `tb/link/ooc.sh` on 7049942, seeds 1 to 3:
+
+| Clock (target) | 0883290 | 7049942 | Worst path on 7049942 |
+|---|---|---|---|
+| `rx_sclk` (200 MHz) | 214.4 / 212.1 / 194.9 | 195.05 / 214.04 / 223.06 | seed 1: RX training next-state logic (`centre_last` to `check_end` to `guard_end`, 1.42 ns logic, 3.25 ns routing); seed 3: the new `pin_skew` compare |
+| `tx_sclk` (200 MHz) | 204.7 / 214.1 / 182.8 | 214.18 / 196.50 / 206.83 | seed 2: from a TX word register (`r1_word`) |
+| `core_clk` (67 MHz) | 107.5 / 104.7 / 101.9 | 107.40 / 104.28 / 110.22 | |
+
+The link is 6,563 LUT4s, 782 carry cells and 6,880 flip-flops (6,455 and 6,795 before). It misses 200 MHz on one
+seed of three on each link clock, as before the change, and the new compare is not the worst path of a failing
+seed. This run was not repeated on the whole design, whose
+layout is of d09e3bb, before the change (`runs/full-design.md`).
