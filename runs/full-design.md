@@ -1,5 +1,36 @@
 # Whole design at full size
 
+## Synthesis of d09e3bb (the divider probe moved off the divided-clock edge)
+
+d09e3bb has every mend of the design faults except the pin-offset correction and the core reset handshake, which
+came later (7049942). Against 3aa3bb7 it moves the divider probe to 2.5 ns after `core_clk`, so that the phase
+detectors get a hold window of 0.83 ns instead of zero, and it has the `DROPPED_ON_RESET` fix. `flow/synth.tcl`
+took 7 min 8 s and gave 56,469 LUT4s, 3,316 carry cells, 909 distributed-RAM cells, 46,005 flip-flops, 133 DP16KD
+and 21 PDPW16KD, with no ABC abort. nextpnr packed 71,257 of the 83,640 logic cells (85 %). Seeds 1 to 4 ran side
+by side with `ALLOW_FAIL=1` (router1). HeAP took 811 to 1,300 s. The estimates after placement were:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 31.14 | 36.71 | 35.21 | 36.19 |
+| `tx_sclk` | 150 MHz | 80.68 | 87.23 | 78.72 | 76.48 |
+| `sdram_clk` | 125 MHz | 84.10 | 82.58 | 80.57 | 79.33 |
+
+No seed finished routing. The runs were stopped after about 3 h 35 min of routing, with the session's time for
+layout spent:
+
+| Seed | Arcs left after 1 h of routing | 2 h | 3 h | At the stop |
+|---|---|---|---|---|
+| 1 | 118,578 | 87,545 | 68,120 | 60,817 |
+| 2 | 131,585 | 88,202 | 61,811 | 53,492 |
+| 3 | 113,105 | 81,801 | 63,692 | 58,147 |
+| 4 | 102,607 | 73,585 | 60,653 | 51,702 |
+
+These are as slow as the slower seeds of e6b10b0 (67,510 and 46,451 left after 3 h 36 min, neither finished after
+282 minutes), where the faster seeds of that synthesis finished after 265 and 289 minutes of routing. With placement
+(about 40 minutes) a layout of this design needs most of six hours or more, so no routed result exists for the new
+probe phase, and the hold and crossing checks with the windows of the crossings list have not run on it. No
+placement picture was written, because nextpnr writes nothing before routing ends.
+
 ## Synthesis of 3aa3bb7 (the fault mends)
 
 `flow/synth.tcl` on 3aa3bb7 gave 56,673 LUT4s, 3,330 carry cells, 909 distributed-RAM cells, 46,005 flip-flops,
