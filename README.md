@@ -128,11 +128,10 @@ Met:
   inside its 10 ns window (3.40 ns at most with the assumed skew); its placement picture and report excerpts are
   in `runs/full-design.md`.
 
-Open: see Known issues. Timing is not closed: the routed runs of e6b10b0 fail `core_clk` (46.72 and 44.26 MHz
-against 50 on seeds 1 and 4) and `sdram_clk` (116.92 and 118.37 against 125), and `tx_sclk` on seed 1 (149.57
-against 150). The crossing check fails on two reset synchronizers fed through logic. Same-line traffic reaches
-0.31 directory operations a cycle in a bank against one, and `test_latency_change_mid_traffic` fails on two device
-faults that the narrower scoreboard found.
+Open: see Known issues. Timing is not closed: the last routed runs (3aa3bb7) fail `core_clk`, `tx_sclk` and
+`sdram_clk`, and no layout of the current RTL exists (known issue 25), so hold and the crossing windows have not been
+signed off on it. Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
+`test_latency_change_mid_traffic` fails on two device faults that the narrower scoreboard found.
 
 ## Known issues
 
@@ -225,13 +224,17 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     rule independently. Until the tester's fix in this change, the tester could drive a pin change up to 0.83 ns
     late when its accumulated edge time fell a fraction of a femtosecond ahead, so earlier top-level results may
     have run with that jitter. The EHXPLLL model's free-running wait can still round the same way.
-16. **Hold and crossings use assumed skews, and the crossing check fails.** `scripts/hold_check.py` takes 0.3 ns
-    of clock skew and the crossing report 0.8 ns between the link PLL's and the TX PLL's outputs; neither figure
-    comes from the device's data. On the routed run of e6b10b0 the crossing check fails on six findings: the
-    link's reset synchronizer takes the AND of the core, RX and TX resets, and the request edge detector's the AND
-    of the power and host-port resets, so logic feeds both synchronizers. The AND only ever asserts a reset sooner,
-    but the rule is one register into each synchronizer; the fix is one synchronizer per reset.
-    nextpnr's `set_false_path` does nothing and it does not time paths between clock nets.
+16. **Hold and crossings use assumed skews, and the crossing check has not passed on a routed run.**
+    `scripts/hold_check.py` takes 0.3 ns of clock skew and 0.5 ns of PLL output phase error; neither figure comes
+    from the device's data. On the routed run of e6b10b0 the crossing check failed on six findings, the AND of
+    resets in front of two reset synchronizers; the RTL has had one synchronizer per reset since 3aa3bb7. On the
+    routed runs of 3aa3bb7 the hold check failed on the divider phase detectors, whose probe edge then fell on a
+    divided-clock edge; since d09e3bb the probe sits 2.5 ns after `core_clk`, which gives them a hold window of
+    0.83 ns. Neither mend has been checked on a routed design, because the layout of d09e3bb did not finish
+    (known issue 25). For a toggle path of no delay the window of 0.83 ns would leave 33 ps beside the two
+    allowances for the clock insertion difference and the sampler's hold time; the path's own clock-to-output and
+    routing delay add to that, by an amount no routed run has measured yet. nextpnr's `set_false_path` does nothing and it does not time paths
+    between clock nets.
 17. **Trace capture at full rate.** The store takes one event a core cycle. A tester that keeps the link full both
     ways for longer than the 16-entry queues cover, or a burst of parked requests while responses leave, loses
     events, which `TRACE_LOST` counts. Two banks' events in one cycle share one source, and only the lower bank's
@@ -274,10 +277,14 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     burst return the toggle to its old level before the core samples it, and neither takes effect. A host-port
     reset in the middle of the core reset handshake also cuts the hold short, so whether the core resets is then
     left to chance. Neither case has a test.
-25. **The routed timing of 3aa3bb7 is worse than that of e6b10b0 and its sign-off fails.** `tx_sclk` fell to
-    118.55 and 130.92 MHz, and the hold check fails on the phase detectors, whose hold window of zero the routed
-    probe paths do not meet with the assumed skew; the crossing check did not run after it. Seeds 3 and 4 did not
-    finish. The figures rest on one reading of the reports (`runs/full-design.md`).
+25. **No layout of the current RTL, and the last routed runs fail.** The synthesis of 3aa3bb7 routed on seeds 1
+    and 2 and failed `core_clk` (42.67 and 41.92 MHz), `tx_sclk` (118.55 and 130.92) and `sdram_clk` (116.01 and
+    109.18), and its hold check failed on the phase detectors. The synthesis of d09e3bb, which moves the probe,
+    packs into 85 % of the logic cells and did not finish routing on any of four seeds: after 3 h 35 min of router1
+    each had 52,000 to 61,000 arcs left, at a pace that needs most of six hours for one layout. The pin-offset
+    correction and the core reset handshake of 7049942 have not been synthesized with the whole design. Routing
+    time at this size is the obstacle to every further layout, and the area of the four schedulers (about 16,000
+    LUT positions against 6,000) is the main lever (`runs/full-design.md`).
 26. **A divider that never restarts is taken as aligned.** The divider phase detector compares two samples of a
     toggle, and a toggle that does not move always agrees, so `phase_good` rises after 16 probe cycles. The
     alignment loop reads the verdict only after it has restarted the edge clock, but if the edge clock or the
