@@ -63,13 +63,16 @@ when it fails and fails the run when it passes, so the list always matches the k
 
 ## Status
 
-On a0fb5d1 the long top-level set (`make test-top-long`, 27 tests on three seeds, the loopback bench and the
-link training tests) gave 79 passes, 6 known misses and 5 failures; after the crossing check's mend in the next
-commit the two failures of `test_clock_loss_slow_lock_detector` pass and the three of
-`test_hung_core_held_in_reset` still fail on one level-synchronizer check each (known issue 24). `.ci/run` passed on a0fb5d1
-in 9 min 8 s. The synthesis of 3aa3bb7 routed on seeds 1 and 2 and fails `core_clk` (42.67 and 41.92 MHz),
-`tx_sclk` (118.55, 130.92) and `sdram_clk` (116.01, 109.18); hold fails on the divider phase detectors
-(`runs/full-design.md`).
+On 7049942 the long top-level set (`make test-top-long`: 29 tests on three seeds, the six loopback tests and
+the link training test on the full eye search) ran 88 of its 93 runs before the session's time for it ran out:
+85 passed and the three runs of `test_latency_change_mid_traffic` are known misses (known issue 20). The
+partner-restart link test passed. `test_idle_latency_over_retrains_and_resets` on seeds 1 to 3 and
+`test_trace_capture_over_udp` on seeds 2 and 3 were still running and have no result on this commit.
+`test_pin_offset_over_lane_phases` and `test_hung_core_held_in_reset` now pass on every seed. `.ci/run` passed on
+35394ad (same RTL as 7049942) in 17 min 35 s under load. The ECP5 model tests, with the divider phase detector's,
+pass (67 checks). No layout of the current RTL exists: the synthesis of d09e3bb did not finish routing on any of
+four seeds, and the last routed runs, of 3aa3bb7, fail `core_clk` (42.67 and 41.92 MHz), `tx_sclk` (118.55,
+130.92) and `sdram_clk` (116.01, 109.18) (`runs/full-design.md`, known issue 25).
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
