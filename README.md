@@ -64,11 +64,9 @@ when it fails and fails the run when it passes, so the list always matches the k
 ## Status
 
 On 7049942 the long top-level set (`make test-top-long`: 29 tests on three seeds, the six loopback tests and
-the link training test on the full eye search) ran 88 of its 93 runs before the session's time for it ran out:
-85 passed and the three runs of `test_latency_change_mid_traffic` are known misses (known issue 20). The
-partner-restart link test passed. `test_idle_latency_over_retrains_and_resets` on seeds 1 to 3 and
-`test_trace_capture_over_udp` on seeds 2 and 3 were still running and have no result on this commit.
-`test_pin_offset_over_lane_phases` and `test_hung_core_held_in_reset` now pass on every seed. `.ci/run` passed on
+the link training test on the full eye search) gave 90 passes and three known misses, the three runs of
+`test_latency_change_mid_traffic` (known issue 20). The partner-restart link test passed. The set ran as one
+make run and then, for its last 62 results, a second one with more jobs. `test_pin_offset_over_lane_phases` and `test_hung_core_held_in_reset` now pass on every seed. `.ci/run` passed on
 35394ad (same RTL as 7049942) in 17 min 35 s under load. The ECP5 model tests, with the divider phase detector's,
 pass (67 checks). No layout of the current RTL exists: the synthesis of d09e3bb did not finish routing on any of
 four seeds, and the last routed runs, of 3aa3bb7, fail `core_clk` (42.67 and 41.92 MHz), `tx_sclk` (118.55,
