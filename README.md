@@ -222,7 +222,7 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     all of them must be measured on the first board. A lane whose first bit starts less than about 0.03 UI after
     a forwarded-clock edge is within the receiver's resolution and may be counted one UI off. The link bench's
     channel uses the same lag rule as the RTL, so only the top-level bench on the primitive models checks the
-    rule independently. Until the tester's fix in this change, the tester could drive a pin change up to 0.83 ns
+    rule independently. Before 830221e the tester could drive a pin change up to 0.83 ns
     late when its accumulated edge time fell a fraction of a femtosecond ahead, so earlier top-level results may
     have run with that jitter. The EHXPLLL model's free-running wait can still round the same way.
 16. **Hold and crossings use assumed skews, and the crossing check has not passed on a routed run.**
