@@ -286,6 +286,7 @@ module cx_core
   logic        rwd_valid, rwd_pop;
   logic        birsp_valid, birsp_pop;
   cx_message_t req_message, rwd_message, birsp_message;
+  logic        req_overdue, rwd_overdue;
   logic [511:0] rwd_data;
   logic        event_malformed;
   logic        event_flush;
@@ -305,9 +306,11 @@ module cx_core
       .credit_return   (credit_return),
       .req_valid       (req_valid),
       .req_message     (req_message),
+      .req_overdue     (req_overdue),
       .req_pop         (req_pop),
       .rwd_valid       (rwd_valid),
       .rwd_message     (rwd_message),
+      .rwd_overdue     (rwd_overdue),
       .rwd_data        (rwd_data),
       .rwd_pop         (rwd_pop),
       .birsp_valid     (birsp_valid),
@@ -320,6 +323,7 @@ module cx_core
 
   // Tracker
   cx_message_t bank_message;
+  logic        bank_overdue;
   logic [511:0] bank_data;
   logic [8:0]  bank_tracker;
   logic [7:0]  bank_req_valid, bank_req_ready;
@@ -346,15 +350,18 @@ module cx_core
       .core_reset           (core_reset_pulse),
       .req_valid            (req_valid),
       .req_message          (req_message),
+      .req_overdue          (req_overdue),
       .req_pop              (req_pop),
       .rwd_valid            (rwd_valid),
       .rwd_message          (rwd_message),
+      .rwd_overdue          (rwd_overdue),
       .rwd_data             (rwd_data),
       .rwd_pop              (rwd_pop),
       .birsp_valid          (birsp_valid),
       .birsp_message        (birsp_message),
       .birsp_pop            (birsp_pop),
       .bank_message         (bank_message),
+      .bank_overdue         (bank_overdue),
       .bank_data            (bank_data),
       .bank_tracker         (bank_tracker),
       .bank_req_valid       (bank_req_valid),
@@ -423,6 +430,7 @@ module cx_core
         .sweep_done                   (sweep_done[bank]),
         .tx_slot                      (tx_slot_ahead),
         .message                      (bank_message),
+        .message_overdue              (bank_overdue),
         .tracker                      (bank_tracker),
         .req_valid                    (bank_req_valid[bank]),
         .req_ready                    (bank_req_ready[bank]),

@@ -23,6 +23,7 @@ module cx_dir_bank
 
   // from the tracker
   input  cx_message_t  message,
+  input  logic         message_overdue,
   input  logic [8:0]   tracker,
   input  logic         req_valid,
   output logic         req_ready,
@@ -309,6 +310,7 @@ module cx_dir_bank
     incoming.tag             = message.tag;
     incoming.line            = message.line[30:3];
     incoming.arrival         = message.arrival;
+    incoming.overdue         = message_overdue;
     incoming.tracker         = tracker;
   end
 
@@ -824,9 +826,10 @@ module cx_dir_bank
   end
 
   // The arrival is only ten bits, so a request parked for a whole turn of the TX slots would look on time again.
-  // We visit one parked request a cycle, each about every one and a half slots, and mark it overdue once it is
-  // OVERDUE_AGE slots old, which is beyond every class latency and comes well before the turn is over. The ages
-  // at the end of the turn are left out, so that an arrival a slot or two ahead of the TX slot never looks old.
+  // A request that was already overdue in its class queue parks with the mark. We visit one parked request a
+  // cycle, each about every one and a half slots, and mark it overdue once it is OVERDUE_AGE slots old, which is
+  // beyond every class latency and comes well before the turn is over. The ages at the end of the turn are left
+  // out, so that an arrival a slot or two ahead of the TX slot never looks old.
   logic [9:0] age;
   logic [3:0] age_scan;
   logic [3:0] age_index;
@@ -861,7 +864,7 @@ module cx_dir_bank
       if (age_valid && age >= 10'(OVERDUE_AGE) && age < 10'(OVERDUE_AGE + 48))
         queue_overdue[age_index] <= 1'b1;
       if (queue_push)
-        queue_overdue[queue_tail] <= 1'b0;
+        queue_overdue[queue_tail] <= decide_op.overdue;
     end
   end
 

@@ -16,9 +16,11 @@ module cx_tracker
   // class queue heads
   input  logic            req_valid,
   input  cx_message_t     req_message,
+  input  logic            req_overdue,
   output logic            req_pop,
   input  logic            rwd_valid,
   input  cx_message_t     rwd_message,
+  input  logic            rwd_overdue,
   input  logic [511:0]    rwd_data,
   output logic            rwd_pop,
   input  logic            birsp_valid,
@@ -27,6 +29,7 @@ module cx_tracker
 
   // shared bus to the banks
   output cx_message_t     bank_message,
+  output logic            bank_overdue,
   output logic [511:0]    bank_data,
   output logic [8:0]      bank_tracker,
   output logic [7:0]      bank_req_valid,
@@ -127,6 +130,7 @@ module cx_tracker
   // Bank bus, a valid only with its ready
   always_comb begin
     bank_message     = birsp_go ? birsp_message : rwd_go ? rwd_message : req_message;
+    bank_overdue     = rwd_go ? rwd_overdue : req_overdue;
     bank_data        = rwd_data;
     bank_tracker     = candidate;
     bank_req_valid   = req_go ? 8'd1 << req_bank : 8'd0;

@@ -3,7 +3,8 @@
 // We parse each received word as it arrives, two slots a cycle, and write the messages found into the class
 // queues behind their committed tails. rx_flit_good then commits the flit's messages and rx_flit_drop takes them
 // back, so the tracker sees a message only after its flit's CRC has passed. A malformed slot stops the parse of
-// its flit and the messages before it stand. Each pop of a head returns one credit to the link.
+// its flit and the messages before it stand. Each pop of a head returns one credit to the link. The Req and RwD
+// heads are marked overdue once they are 961 RX flits old, which their 10-bit arrival cannot show.
 module cx_unpacker
   import cx_pkg::*;
 (
@@ -24,9 +25,11 @@ module cx_unpacker
   // class queue heads to the tracker
   output logic         req_valid,
   output cx_message_t  req_message,
+  output logic         req_overdue,
   input  logic         req_pop,
   output logic         rwd_valid,
   output cx_message_t  rwd_message,
+  output logic         rwd_overdue,
   output logic [511:0] rwd_data,
   input  logic         rwd_pop,
   output logic         birsp_valid,
@@ -234,8 +237,12 @@ module cx_unpacker
   logic [4:0]             rwd_head_position;
   logic [6:0]             req_count;
   logic [5:0]             rwd_count;
+  logic [15:0]            req_written;
+  logic [15:0]            req_read;
+  logic [15:0]            rwd_written;
+  logic [15:0]            rwd_read;
 
-  cx_unpacker_queue #(.WIDTH(REQ_WIDTH), .DEPTH(REQ_DEPTH)) req_queue (
+  cx_unpacker_queue #(.WIDTH(REQ_WIDTH), .DEPTH(REQ_DEPTH), .COUNT_WIDTH(16)) req_queue (
     .clock           (clock),
     .reset_n         (reset_n),
     .clear           (clear),
@@ -253,10 +260,12 @@ module cx_unpacker
     .head_entry      (req_head),
     .head_position   (),
     .pop             (req_pop),
-    .committed_count (req_count)
+    .committed_count (req_count),
+    .write_count     (req_written),
+    .read_count      (req_read)
   );
 
-  cx_unpacker_queue #(.WIDTH(RWD_WIDTH), .DEPTH(RWD_DEPTH)) rwd_queue (
+  cx_unpacker_queue #(.WIDTH(RWD_WIDTH), .DEPTH(RWD_DEPTH), .COUNT_WIDTH(16)) rwd_queue (
     .clock           (clock),
     .reset_n         (reset_n),
     .clear           (clear),
@@ -274,7 +283,9 @@ module cx_unpacker
     .head_entry      (rwd_head),
     .head_position   (rwd_head_position),
     .pop             (rwd_advance),
-    .committed_count (rwd_count)
+    .committed_count (rwd_count),
+    .write_count     (rwd_written),
+    .read_count      (rwd_read)
   );
 
   cx_unpacker_queue #(.WIDTH(BIRSP_WIDTH), .DEPTH(BIRSP_DEPTH)) birsp_queue (
@@ -295,7 +306,9 @@ module cx_unpacker
     .head_entry      (birsp_head),
     .head_position   (),
     .pop             (birsp_pop),
-    .committed_count ()
+    .committed_count (),
+    .write_count     (),
+    .read_count      ()
   );
 
   // Write data. Row 2e of the data memory holds quarters 1 and 0 of RwD entry e, row 2e+1 quarters 3 and 2.
@@ -489,6 +502,49 @@ module cx_unpacker
     birsp_message.arrival   = birsp_head[59:50];
   end
 
+  // Age notes. At each RX flit number that crosses a multiple of 32 we note how many entries the Req and RwD
+  // queues have committed, and a head whose entry number is below the note of 30 crossings before is overdue.
+  // The link's number is compared with our registered copy, so that the note counts exactly the earlier flits.
+  logic        tick;
+  logic [4:0]  tick_last;
+  logic [4:0]  ticks;
+  logic [31:0] notes [32];
+  logic [15:0] req_limit;
+  logic [15:0] rwd_limit;
+  logic [15:0] req_margin;
+  logic [15:0] rwd_margin;
+
+  assign tick = rx_flit_number[9:5] != f_number[9:5];
+
+  always_ff @(posedge clock)
+    if (tick)
+      notes[tick_last + 5'd1] <= {rwd_written, req_written};
+
+  // The limits stay zero for 31 crossings after a clear, because the older notes describe traffic that is gone
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      tick_last <= '0;
+      ticks     <= '0;
+      req_limit <= '0;
+      rwd_limit <= '0;
+    end else if (clear) begin
+      ticks     <= '0;
+      req_limit <= '0;
+      rwd_limit <= '0;
+    end else if (tick) begin
+      tick_last <= tick_last + 5'd1;
+      if (ticks != 5'd31)
+        ticks <= ticks + 5'd1;
+      if (ticks >= 5'd30)
+        {rwd_limit, req_limit} <= notes[tick_last + 5'd3];
+    end
+
+  // The held RwD message has already left its queue, so its entry number is one below the queue's read count
+  assign req_margin  = req_read - req_limit;
+  assign rwd_margin  = rwd_limit - rwd_read;
+  assign req_overdue = req_margin[15];
+  assign rwd_overdue = !rwd_margin[15];
+
 `ifndef SYNTHESIS
   // A host that keeps to its credits never finds a queue full
   logic [2:0] next_index;
@@ -520,6 +576,7 @@ endmodule
 module cx_unpacker_queue #(
   parameter int WIDTH = 60,
   parameter int DEPTH = 64,
+  parameter int COUNT_WIDTH = $clog2(DEPTH) + 1,
   localparam int ADDRESS_WIDTH = $clog2(DEPTH)
 ) (
   input  logic                     clock,
@@ -539,26 +596,30 @@ module cx_unpacker_queue #(
   output logic [WIDTH-1:0]         head_entry,
   output logic [ADDRESS_WIDTH-1:0] head_position,
   input  logic                     pop,
-  output logic [ADDRESS_WIDTH:0]   committed_count
+  output logic [ADDRESS_WIDTH:0]   committed_count,
+  output logic [COUNT_WIDTH-1:0]   write_count,
+  output logic [COUNT_WIDTH-1:0]   read_count
 );
 
-  // Pointers carry one wrap bit
-  logic [ADDRESS_WIDTH:0] head;
-  logic [ADDRESS_WIDTH:0] tail;
-  logic [ADDRESS_WIDTH:0] committed;
-  logic [ADDRESS_WIDTH:0] base;
-  logic [ADDRESS_WIDTH:0] used;
+  // The pointers count entries since the last clear, and their low ADDRESS_WIDTH + 1 bits do the queue's work
+  logic [COUNT_WIDTH-1:0]   head;
+  logic [COUNT_WIDTH-1:0]   tail;
+  logic [COUNT_WIDTH-1:0]   committed;
+  logic [COUNT_WIDTH-1:0]   base;
+  logic [ADDRESS_WIDTH:0]   used;
 
   // A dropped flit gives its entries back before the next flit's first word writes
   assign base            = rebase ? committed : tail;
-  assign used            = base - head;
+  assign used            = base[ADDRESS_WIDTH:0] - head[ADDRESS_WIDTH:0];
   assign room_one        = used < (ADDRESS_WIDTH + 1)'(DEPTH);
   assign room_two        = used < (ADDRESS_WIDTH + 1)'(DEPTH - 1);
   assign a_position      = base[ADDRESS_WIDTH-1:0];
   assign b_position      = a_position + ADDRESS_WIDTH'(a_write);
-  assign head_valid      = head != committed;
+  assign head_valid      = head[ADDRESS_WIDTH:0] != committed[ADDRESS_WIDTH:0];
   assign head_position   = head[ADDRESS_WIDTH-1:0];
-  assign committed_count = committed - head;
+  assign committed_count = committed[ADDRESS_WIDTH:0] - head[ADDRESS_WIDTH:0];
+  assign write_count     = committed;
+  assign read_count      = head;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -570,7 +631,7 @@ module cx_unpacker_queue #(
       tail      <= '0;
       committed <= '0;
     end else begin
-      tail <= base + (ADDRESS_WIDTH + 1)'(a_write) + (ADDRESS_WIDTH + 1)'(b_write);
+      tail <= base + COUNT_WIDTH'(a_write) + COUNT_WIDTH'(b_write);
       if (commit)
         committed <= tail;
       if (pop && head_valid)

@@ -13,7 +13,7 @@ ARBITER_SOURCES := $(ROOT)/rtl/core/cx_pkg.sv $(RTL)/cx_memory_arbiter.sv
 # test name:seed:cycles
 RUNS := random:1:20000 random:2:20000 random:3:20000 random:4:40000 pressure:5:20000 pressure:6:20000 \
         link_reset:7:30000 link_reset:8:30000 core_reset:9:20000 park:10:0 burst:11:0 reserve:12:0 \
-        lost_entry:13:0 overdue:14:0
+        lost_entry:13:0 overdue:14:0 late_park:15:0
 
 .PHONY: test arbiter mutants ooc
 

@@ -6,7 +6,9 @@ module ooc_dir_bank
   input  logic         reset_n,
   input  logic [1:0]   resets_in,
   input  cx_message_t  message_in,
+  input  logic         overdue_in,
   input  logic [8:0]   tracker_in,
+  input  logic [9:0]   tx_slot_in,
   input  logic [2:0]   valid_in,
   input  logic [11:0]  scheduler_in,
   input  logic [2:0]   memory_in,
@@ -29,7 +31,9 @@ module ooc_dir_bank
   // inputs
   logic [1:0]   resets;
   cx_message_t  message;
+  logic         overdue;
   logic [8:0]   tracker;
+  logic [9:0]   tx_slot;
   logic [2:0]   valid;
   logic [11:0]  scheduler;
   logic [2:0]   memory;
@@ -38,7 +42,9 @@ module ooc_dir_bank
   always_ff @(posedge clock) begin
     resets    <= resets_in;
     message   <= message_in;
+    overdue   <= overdue_in;
     tracker   <= tracker_in;
+    tx_slot   <= tx_slot_in;
     valid     <= valid_in;
     scheduler <= scheduler_in;
     memory    <= memory_in;
@@ -47,7 +53,7 @@ module ooc_dir_bank
 
   // bank
   logic         req_ready, rwd_ready, birsp_ready, sweep_done;
-  logic         alloc_valid, alloc_ready_now, alloc_fence_valid, alloc_fence_generation;
+  logic         alloc_valid, alloc_ready_now, alloc_overdue, alloc_fence_valid, alloc_fence_generation;
   cx_message_t  alloc_message;
   logic [8:0]   alloc_tracker, alloc_fence_entry;
   logic         fill_valid;
@@ -70,7 +76,9 @@ module ooc_dir_bank
     .link_reset                    (resets[0]),
     .link_active                   (resets[1]),
     .sweep_done                    (sweep_done),
+    .tx_slot                       (tx_slot),
     .message                       (message),
+    .message_overdue               (overdue),
     .tracker                       (tracker),
     .req_valid                     (valid[0]),
     .req_ready                     (req_ready),
@@ -86,6 +94,7 @@ module ooc_dir_bank
     .alloc_message                 (alloc_message),
     .alloc_tracker                 (alloc_tracker),
     .alloc_ready_now               (alloc_ready_now),
+    .alloc_overdue                 (alloc_overdue),
     .alloc_fence_valid             (alloc_fence_valid),
     .alloc_fence_entry             (alloc_fence_entry),
     .alloc_fence_generation        (alloc_fence_generation),
@@ -123,7 +132,7 @@ module ooc_dir_bank
     sweep_done_out       <= sweep_done;
     alloc_message_out    <= alloc_message;
     alloc_out            <= {alloc_valid, alloc_ready_now, alloc_fence_valid, alloc_fence_generation,
-                             alloc_tracker, alloc_fence_entry, 3'd0};
+                             alloc_tracker, alloc_fence_entry, alloc_overdue, 2'd0};
     snoop_message_out    <= snoop_message;
     snoop_out            <= {snoop_valid, snoop_fence_valid, snoop_fence_generation, snoop_fence_entry};
     mem_valid_out        <= {mem_valid, 1'b0};

@@ -37,6 +37,8 @@ module tb_dir_bank;
   int    snoop_hold_until;
   bit    hold_valid;
   int    drain_limit;
+  int    overdue_percent;
+  bit    mark_overdue;
 
   int    errors;
   int    checks;
@@ -74,6 +76,7 @@ module tb_dir_bank;
   logic         sweep_done;
 
   cx_message_t  message;
+  logic         message_overdue;
   logic [8:0]   tracker;
   logic         req_valid, req_ready;
   logic         rwd_valid, rwd_ready;
@@ -131,6 +134,7 @@ module tb_dir_bank;
     logic [8:0]   tracker;
     logic [511:0] data;
     logic [63:0]  byte_enable;
+    bit           overdue;
   } host_message_t;
 
   function automatic bit is_request_code(input logic [5:0] code);
@@ -158,6 +162,7 @@ module tb_dir_bank;
     bit           ready;
     int           age;
     int           parked_slot;
+    bit           overdue;
   } parked_t;
 
   typedef struct {
@@ -270,6 +275,8 @@ module tb_dir_bank;
     value.tracker     = '0;
     value.data        = '0;
     value.byte_enable = '0;
+    // a request that waited a whole turn in its class queue comes marked
+    value.overdue     = mark_overdue || chance(overdue_percent);
     return value;
   endfunction
 
@@ -562,6 +569,7 @@ module tb_dir_bank;
     message.line        = presented.line;
     message.arrival     = presented.arrival;
     message.byte_enable = presented.code == CODE_MEM_WR_PTL ? presented.byte_enable : '0;
+    message_overdue     = presented_class != 0 ? presented.overdue : 1'($urandom);
     tracker             = presented.tracker;
   endtask
 
@@ -707,6 +715,7 @@ module tb_dir_bank;
   int count_unparked;
   int count_forward_lookup, count_forward_check;
   int count_overdue;
+  int count_carried;
 
   task automatic reference_fire();
     host_message_t       expected;
@@ -768,6 +777,7 @@ module tb_dir_bank;
         fail($sformatf("replay of %h tag %h is not the queue head %h tag %h", line, dut.decide_op.tag,
                        reference_queue[0].line, reference_queue[0].tag));
       replay_age           = reference_queue[0].age + slot_count - reference_queue[0].parked_slot;
+      expected.overdue     = reference_queue[0].overdue;
       expected.code        = reference_queue[0].code;
       expected.tag         = reference_queue[0].tag;
       expected.line        = reference_queue[0].line;
@@ -846,11 +856,13 @@ module tb_dir_bank;
       if (alloc_message != want || alloc_tracker != expected.tracker || alloc_ready_now != want_now)
         fail($sformatf("allocation for %h %h: %p now %0d, expected %p now %0d", code, line, alloc_message,
                        alloc_ready_now, want, want_now));
-      // a replay is overdue from 960 slots after its arrival, a few slots later at most
-      if (alloc_overdue) count_overdue++;
-      if (alloc_overdue ? replay_age < 960 : replay_age >= 965)
-        fail($sformatf("allocation for %h %h %0d slots after its arrival: overdue %0d", code, line, replay_age,
-                       alloc_overdue));
+      // A request marked in its class queue stays overdue, parked or not. An unmarked replay is overdue from 960
+      // slots after its arrival, a few slots later at most.
+      if (alloc_overdue && !expected.overdue) count_overdue++;
+      if (alloc_overdue && expected.overdue && replay) count_carried++;
+      if (expected.overdue ? !alloc_overdue : alloc_overdue ? replay_age < 960 : replay_age >= 965)
+        fail($sformatf("allocation for %h %h %0d slots after its arrival, marked %0d: overdue %0d", code, line,
+                       replay_age, expected.overdue, alloc_overdue));
       if (alloc_fence_valid != (is_conflict && mine) ||
           (alloc_fence_valid && (alloc_fence_entry != entry.scheduler_entry ||
                                  alloc_fence_generation != entry.generation)))
@@ -945,6 +957,7 @@ module tb_dir_bank;
         parked.line    = line;
         parked.arrival = expected.arrival;
         parked.tracker = expected.tracker;
+        parked.overdue = expected.overdue;
         parked.ready   = park && !entry.pending;
         parked.age     = int'(10'(slot_count - int'(expected.arrival)));
         parked.parked_slot = slot_count;
@@ -1455,19 +1468,36 @@ module tb_dir_bank;
     snoop_delay_max = 40;
   endtask
 
-  // A request parked for a whole turn of the TX slots, and one behind it for only part of it. The first must
-  // reach the scheduler overdue although its arrival modulo 1,024 looks on time.
-  task automatic scenario_overdue();
+  // A MemInv that takes the entry of a cached line, whose BIRsp comes snoop_slots later, and a request for a
+  // third line of the entry that parks behind it gap cycles after it
+  task automatic park_behind_eviction(input int snoop_slots, input int gap, input bit marked);
     logic [11:0] index;
     index = 12'($urandom);
     host_request(CODE_MEM_RD, STATE_A, make_line(16'd1, index));
     run_cycles(200);
-    snoop_delay_min = 11 * 1030;
-    snoop_delay_max = 11 * 1030;
+    snoop_delay_min = 11 * snoop_slots;
+    snoop_delay_max = 11 * snoop_slots;
     host_request(CODE_MEM_INV, STATE_A, make_line(16'd2, index));
-    run_cycles(11 * 500);
+    run_cycles(gap);
+    mark_overdue = marked;
     host_request(CODE_MEM_RD, STATE_S, make_line(16'd3, index));
+    mark_overdue = 1'b0;
+  endtask
+
+  // A request parked for a whole turn of the TX slots, and one behind it for only part of it. The first must
+  // reach the scheduler overdue although its arrival modulo 1,024 looks on time.
+  task automatic scenario_overdue();
+    park_behind_eviction(1030, 11 * 500, 1'b0);
     while (count_overdue == 0 && cycle < 11 * 1200) run_cycles(1);
+    snoop_delay_min = 0;
+    snoop_delay_max = 40;
+  endtask
+
+  // A request that waited a whole turn in its class queue, so that its arrival looks recent, parks behind another
+  // for a few hundred slots. It comes marked overdue and must reach the scheduler overdue.
+  task automatic scenario_late_park();
+    park_behind_eviction(300, 50, 1'b1);
+    while (count_carried == 0 && cycle < 11 * 600) run_cycles(1);
     snoop_delay_min = 0;
     snoop_delay_max = 40;
   endtask
@@ -1600,6 +1630,8 @@ module tb_dir_bank;
     snoop_hold_until       = 0;
     hold_valid          = 1'b1;
     drain_limit         = 20000;
+    overdue_percent     = 5;
+    mark_overdue        = 1'b0;
 
     case (test_name)
       "random": ;
@@ -1618,9 +1650,10 @@ module tb_dir_bank;
         memory_pause_percent = 1;
       end
       "core_reset": core_reset_at = cycles / 2;
-      "park", "burst", "reserve", "lost_entry", "overdue": begin
+      "park", "burst", "reserve", "lost_entry", "overdue", "late_park": begin
         request_percent = 0;
         ecc_single_percent = 0;
+        overdue_percent = 0;
       end
       default: begin
         $display("FAIL unknown test %s", test_name);
@@ -1674,6 +1707,7 @@ module tb_dir_bank;
       "reserve":    scenario_reserve();
       "lost_entry": scenario_lost_entry();
       "overdue":    scenario_overdue();
+      "late_park":  scenario_late_park();
       default: begin
         if (core_reset_at != 0) begin
           run_cycles(core_reset_at);
@@ -1699,6 +1733,8 @@ module tb_dir_bank;
         if (count_full_queue_response == 0) fail("no BIRsp arrived with the conflict queue full");
       "overdue":
         if (count_overdue == 0) fail("no replay was overdue");
+      "late_park":
+        if (count_carried == 0) fail("no marked replay was overdue");
       "burst":
         if (count_same_line_back_to_back < 100) fail("too few same-line operations back to back");
       default: ;

@@ -96,6 +96,7 @@ class Bench:
             "byte_enable": rng.getrandbits(64) if code == 0x11 else 0,
             "arrival": rng.getrandbits(10),
             "data": rng.getrandbits(512) if code in (0x10, 0x11) else 0,
+            "overdue": rng.getrandbits(1),
             "shown": self.cycle + rng.randrange(0, 3),
         }
         return message
@@ -208,6 +209,8 @@ class Bench:
                     dut.rwd_data.value = head["data"]
             else:
                 getattr(dut, f"{name}_message").value = rng.getrandbits(MESSAGE_BITS)
+            if name != "birsp":
+                getattr(dut, f"{name}_overdue").value = head["overdue"] if head is not None else rng.getrandbits(1)
 
         self.ready = {}
         for name in CLASSES:
@@ -294,6 +297,11 @@ class Bench:
             message = heads[name]
             fail.check("bank message", int(dut.bank_message.value) == pack_message(message),
                        f"cycle {t}: bus carries a different message than the {name} head")
+            # a bank reads the flag only with a Req or RwD
+            if name != "birsp":
+                fail.check("bank overdue", int(dut.bank_overdue.value) == message["overdue"],
+                           f"cycle {t}: bank_overdue {int(dut.bank_overdue.value)} with the {name} head's "
+                           f"{message['overdue']}")
             if name == "rwd":
                 fail.check("bank data", int(dut.bank_data.value) == message["data"],
                            f"cycle {t}: bus data differ from the RwD head")
@@ -389,6 +397,8 @@ async def start(dut, seed, bench_setup=None):
         getattr(dut, f"{name}_message").value = 0
         getattr(dut, f"bank_{name}_ready").value = 0
     dut.rwd_data.value = 0
+    dut.req_overdue.value = 0
+    dut.rwd_overdue.value = 0
     dut.tracker_release_valid.value = 0
     dut.tracker_release_next.value = 0
     dut.tracker_release_index.value = 0

@@ -3,7 +3,7 @@
 import os
 import random
 import sys
-from collections import deque
+from collections import Counter, deque
 from pathlib import Path
 
 import cocotb
@@ -22,6 +22,10 @@ HOST_MESSAGES = [name for name in CODES if CLASS_OF[name] in CLASSES]
 DEVICE_CODES = [code for name, code in CODES.items() if CLASS_OF[name] not in CLASSES]
 UNKNOWN_CODES = [code for code in range(1, 64) if code not in CODES.values()]
 FLIT_NUMBERS = 3072
+# A Req or RwD head is overdue once it arrived before the multiple of 32 that lies 960 flits below the multiple of 32
+# at or below the last RX flit number, counted only after 31 multiples have passed since the queues were cleared
+OVERDUE_LAG = 960
+ARMING_TICKS = 31
 
 # A bad input for showing that a check can fail: short_flits, skip_word, pop_empty or wrong_number
 PLANT = os.environ.get("UNPACK_PLANT", "")
@@ -81,6 +85,7 @@ class Host:
         self.malformed_rate = 0.1
         self.empty_rate = 0.1
         self.one_slot_only = False
+        self.send_at = None
 
     def available(self, name):
         if not self.respect_credits:
@@ -146,11 +151,18 @@ class Bench:
         self.fail = Failures(dut._log)
         self.host = Host(rng, respect_credits)
         self.expected = {name: deque() for name in CLASSES}
+        self.arrivals = {name: deque() for name in CLASSES}
         self.pop_rate = {name: 0.6 for name in CLASSES}
+        self.pop_age = None
         self.cycle = 0
         self.phase = rng.randrange(3)
         self.word_count = 0
         self.flit_number = rng.randrange(FLIT_NUMBERS)
+        self.unwrapped = self.flit_number
+        self.last_number = 0
+        self.last_unwrapped = 0
+        self.ticks = 0
+        self.overdue_stats = Counter()
         self.current = None
         self.pending_good = None
         self.active = True
@@ -175,10 +187,11 @@ class Bench:
 
     def start_flit(self):
         self.flit_number = (self.flit_number + 1) % FLIT_NUMBERS
+        self.unwrapped += 1
         rng = self.rng
         idle = rng.random() < 0.05
         drop = idle or rng.random() < self.drop_rate
-        if idle:
+        if idle or (self.host.send_at is not None and self.unwrapped % 32 not in self.host.send_at):
             slots, charged, malformed = bytes(SLOT_BYTES * SLOT_COUNT), {c: 0 for c in CLASSES}, None
         else:
             slots, charged, malformed = self.host.build(True)
@@ -192,6 +205,7 @@ class Bench:
             "idle": idle,
             "charged": charged,
             "number": self.flit_number,
+            "unwrapped": self.unwrapped,
             "index": 0,
         }
 
@@ -208,6 +222,10 @@ class Bench:
             dut.rx_flit_number.value = flit["number"]
             if PLANT == "wrong_number" and self.flits["good"] == 20:
                 dut.rx_flit_number.value = (flit["number"] + 1) % FLIT_NUMBERS
+            if flit["number"] >> 5 & 31 != self.last_number >> 5 & 31:
+                self.ticks += 1
+            self.last_number = flit["number"]
+            self.last_unwrapped = flit["unwrapped"]
             if flit["drop"]:
                 dut.rx_flit_drop.value = 1
                 for name in CLASSES:
@@ -222,6 +240,7 @@ class Bench:
                     self.host.outstanding[name] -= flit["charged"][name] - used
                 for message in messages:
                     self.expected[CLASS_OF[message.name]].append(message_fields(message, flit["number"] % 1024))
+                    self.arrivals[CLASS_OF[message.name]].append(flit["unwrapped"])
                 self.full_run = self.full_run + 1 if len(messages) == SLOT_COUNT else 0
                 self.longest_full_run = max(self.longest_full_run, self.full_run)
                 self.flits["good"] += 1
@@ -272,6 +291,7 @@ class Bench:
             "RwD": (dut.rwd_valid, dut.rwd_message, dut.rwd_data),
             "BIRsp": (dut.birsp_valid, dut.birsp_message, None),
         }
+        flags = {"Req": dut.req_overdue, "RwD": dut.rwd_overdue}
         for i, name in enumerate(CLASSES):
             valid, message, data = heads[name]
             self.highest[name] = max(self.highest[name], len(self.expected[name]))
@@ -282,9 +302,16 @@ class Bench:
             if not self.fail.check("head without message", len(self.expected[name]) > 0,
                                    f"{name} head valid with nothing committed"):
                 continue
-            if self.rng.random() < self.pop_rate[name]:
+            if name in flags:
+                self.check_overdue(name, int(flags[name].value))
+            if self.pop_age is not None and name in flags:
+                pop = self.last_unwrapped - self.arrivals[name][0] >= self.pop_age
+            else:
+                pop = self.rng.random() < self.pop_rate[name]
+            if pop:
                 got = decode_message(int(message.value), int(data.value) if data is not None else None)
                 want = self.expected[name].popleft()
+                self.arrivals[name].popleft()
                 if name != "RwD" or want[0] == CODES["BIConflict"]:
                     want = want[:6] + (None,)
                     got = got[:6] + (None,)
@@ -301,19 +328,39 @@ class Bench:
         dut.birsp_pop.value = pops[2]
         self.pending_pops = pops
 
+    def check_overdue(self, name, flag):
+        """The head's overdue flag against its age in RX flits, exactly at the rule's bounds."""
+        arrival = self.arrivals[name][0]
+        age = self.last_unwrapped - arrival
+        limit = (self.last_unwrapped // 32) * 32 - OVERDUE_LAG
+        want = int(self.ticks >= ARMING_TICKS and arrival < limit)
+        self.fail.check("overdue", flag == want,
+                        f"{name} head of RX flit {arrival} is {age} flits old after RX flit {self.last_unwrapped}, "
+                        f"{self.ticks} multiples of 32 since the clear: overdue {flag}, expected {want}")
+        self.fail.check("overdue bounds", (age >= 961) if flag else (age <= 991 or self.ticks < ARMING_TICKS),
+                        f"{name} head {age} flits old: overdue {flag}")
+        if flag:
+            self.overdue_stats[f"{name} overdue"] += 1
+        elif age >= 961:
+            self.overdue_stats[f"{name} on time at 961 or more"] += 1
+
     def link_reset(self):
         """Queued messages are dropped, credits restart."""
         count = len(self.expected["Req"]) + len(self.expected["RwD"])
         self.flushes_expected.append(count)
+        self.ticks = 0
         for name in CLASSES:
             self.expected[name].clear()
+            self.arrivals[name].clear()
             self.host.outstanding[name] = 0
 
     def core_reset(self):
         """Queued messages are dropped without a flush event, and this cycle's pops never happen."""
+        self.ticks = 0
         for i, name in enumerate(CLASSES):
             self.credit_pops[name] -= self.pending_pops[i]
             self.expected[name].clear()
+            self.arrivals[name].clear()
             self.host.outstanding[name] = 0
         self.pending_pops = [0, 0, 0]
         self.dut.req_pop.value = 0
@@ -421,8 +468,9 @@ def finish(bench, drain=True):
                f"credits returned {bench.credit_returns}, pops {bench.credit_pops}")
     fail.check("flush count", bench.flushes_seen == bench.flushes_expected,
                f"flushed_messages {bench.flushes_seen}, model {bench.flushes_expected}")
-    bench.dut._log.info("flits %s, strobes with a word 0: %d, messages checked %d, deepest %s, checks %s",
-                        bench.flits, bench.coincident, bench.messages_checked, bench.highest, fail.checks)
+    bench.dut._log.info("flits %s, strobes with a word 0: %d, messages checked %d, deepest %s, checks %s, ages %s",
+                        bench.flits, bench.coincident, bench.messages_checked, bench.highest, fail.checks,
+                        dict(bench.overdue_stats))
     assert fail.count == 0, f"{fail.count} checks failed"
 
 
@@ -517,6 +565,40 @@ async def core_resets(dut):
         bench.pop_rate[name] = 0.3
     await bench.run(6500, resets, core=True)
     await drain(bench)
+    finish(bench)
+
+
+@cocotb.test()
+async def overdue_heads(dut):
+    """Req and RwD heads held for more than 961 RX flits are overdue, exactly at the rule's bounds, before and
+    after a link reset."""
+    rng = await start(dut, seed_of(7))
+    bench = Bench(dut, rng)
+    bench.host.malformed_rate = 0.02
+    await bench.run(11000)
+    bench.fail.check("armed", bench.ticks >= ARMING_TICKS, f"{bench.ticks} multiples of 32 passed")
+
+    # A trickle of messages waits at the heads for a whole turn, then leaves one at a time
+    for reset in (False, True):
+        bench.host.empty_rate = 0.95
+        bench.pop_rate.update(Req=0.0, RwD=0.0)
+        await bench.run(11500, [bench.cycle + 5] if reset else ())
+        bench.pop_rate.update(Req=0.004, RwD=0.004)
+        await bench.run(6000)
+
+    # Messages only in the flits on either side of a multiple of 32, each held at the head until it is 1,000 flits
+    # old, so that every head passes through the ages where the rule's bounds lie
+    bench.host.send_at = (31, 0)
+    bench.host.empty_rate = 0.9
+    bench.pop_age = 1000
+    await bench.run(22000)
+    bench.pop_age = None
+    bench.host.send_at = None
+    await drain(bench)
+    for name in ("Req", "RwD"):
+        for kind in ("overdue", "on time at 961 or more"):
+            bench.fail.check("overdue reach", bench.overdue_stats[f"{name} {kind}"] > 0,
+                             f"no {name} head seen {kind}: {dict(bench.overdue_stats)}")
     finish(bench)
 
 
