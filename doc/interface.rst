@@ -440,9 +440,12 @@ derives it. The floors are 4 slots for NDR and 8 slots for DRS. A latency regist
 floor to 937 slots (199.9 µs). The whole 32-bit word written is clamped, not its bits [9:0]: a write below the
 floor stores the floor, a write above 937 stores 937 (0x406 stores 937, not 6), and a read returns the value held.
 
-A response leaves later than its slot when its data are not ready, when its class has no credit, when the limits
-of flit packing below leave it no room, or when the slot's TX flit is not open to the packer. A TX flit is not
-open when it carries a replay, or when 32 protocol flits are unacknowledged and it leaves as an idle flit. The
+A response leaves later than its slot when its request is served after the slot, when its data are not ready,
+when its class has no credit, when the limits of flit packing below leave it no room, or when the slot's TX flit
+is not open to the packer. A request is served after its slot when it waits in front of its bank (see Ordering)
+or is parked for a snoop, and its response is then late however long it waited, a whole turn of the 1,024 slot
+numbers or more included. A TX flit is not open when it carries a replay, or when 32 protocol flits are
+unacknowledged and it leaves as an idle flit. The
 messages already taken for it then stay in the packer and lead the next open flit, and that flit's own messages
 fill the slots left behind them. A late response leaves in the first TX flit it can. It is counted in
 ``LATE_RESPONSES`` when the device begins to send its flit, about one flit time before the flit reaches the pins,

@@ -206,6 +206,39 @@ that brought it. The response's TX slot is that number plus the class latency, m
 scheduler's calendar directly. Three flits make one superframe of 32 core cycles, so the core sees flit starts
 at 0, 10⅔ and 21⅓ core cycles into the superframe, but the slot does not depend on that position.
 
+A request can wait longer than one turn of the calendar (1,024 slots, 218 µs) before its response is allocated,
+and its 10-bit arrival then makes it look on time again. It waits at the head of the Req queue while its bank's
+in-flight table or conflict queue is full, in the Req or RwD queue while every tracker entry is in use, and in its
+bank's conflict queue until the host answers a snoop. For example, at an NDR latency of 600 a MemInv served 1,030
+slots after its arrival would look 6 slots old and wait another 594 slots (127 µs). Each request therefore
+carries an overdue flag from its class queue to its scheduler allocation, set once the request is at least 961
+slots old, which is beyond the longest class latency of 937 slots. The scheduler puts the response of an overdue
+request on its late list with the previous slot as its deadline, so it leaves in the first TX flit it can and is
+counted in ``LATE_RESPONSES``. A request allocated without the flag is younger than 1,024 slots, so its 10-bit age
+is exact and the scheduler finds it late from its arrival whenever it is.
+
+The unpacker keeps the flag for the heads of the Req and RwD queues. A queue is in arrival order, so its overdue
+entries are its oldest ones. Its write and read pointers run on as 16-bit counts of the entries committed and
+popped since the queues were last cleared. Whenever the RX flit number that the link reports crosses a multiple of
+32, the unpacker notes both write counts in a 32-entry ring in distributed RAM. The note is taken in the cycle
+before the crossing flit is committed, so it counts exactly the entries of the earlier flits. A head is overdue
+when its entry number is below the note taken 30 crossings before the latest one. With ``n`` the last RX flit
+number and ``m`` the multiple of 32 at or below it, a head from RX flit ``a`` is overdue exactly when
+``a < m - 960``. An overdue head is therefore at least 961 flits older than ``n``, and a head that is not overdue at
+most 991. For 31 crossings after the queues are cleared no head is overdue, because the older notes describe
+traffic that is gone. The RwD head register holds a message that has already left its queue, so its entry number
+is one below the queue's read count. At most 15 messages arrive in a flit, so the counts move by less than 15,000
+over the 31 crossings that the rule looks back across, and 16 bits never wrap within them.
+
+The TX slot that the packer builds next runs two to three flits ahead of the last RX flit number (measured in the
+unpacker's link loop bench), so an overdue request is at least 963 slots old by the TX slot, and one without the
+flag at most 994 when it leaves its class queue. The tracker passes the flag to the bank with the message, and a
+request that parks keeps it. The bank also compares one parked request a cycle with the TX slot, so it sees each
+about every one and a half slots, and marks it once it is 960 slots old. It takes ages of 1,008 to 1,023 for an
+arrival a slot or two ahead of the TX slot and leaves them alone. A request that parks without the flag is at most
+997 slots old when the scan first reaches it, so the scan marks it in time. The mark stays while the request is
+parked, and a replay carries it to the allocation.
+
 Latency floors
 ~~~~~~~~~~~~~~
 
@@ -275,14 +308,8 @@ the bank number in bits [2:0], the in-flight index in bits [6:3] and a generatio
 The conflict queue holds 16 parked requests. A snoop round trip is about 2.6 µs (130 core cycles). At 4 M
 evicting requests a second over eight banks, a bank holds 0.5 M × 2.6 µs, about 1.3 parked requests on average.
 
-A parked request can wait for its BIRsp longer than the 1,024 slots of the calendar, and its 10-bit arrival would
-then make it look on time again. The bank therefore compares one parked request a cycle with the TX slot, so it
-sees each about every one and a half slots, and marks the request overdue once it is 960 slots old, which is beyond
-the longest class latency of 937 slots and well before a turn is over. The scheduler puts the response of an
-overdue request on its late list with the previous slot as its deadline, so it leaves in the first TX flit it can
-and is counted in ``LATE_RESPONSES``. For example, at an NDR latency of 600 a MemInv served 1,030 slots after its
-arrival would otherwise look 6 slots old and wait another 594 slots (127 µs). Marked overdue, its Cmp-E leaves in
-the next flit that has room and is counted late.
+A parked request can wait for its BIRsp longer than a turn of the calendar. The bank keeps its overdue flag and
+marks it once it is 960 slots old, as Arrival and the latency rule describes.
 
 Eight banks of 4,096 entries track 32,768 lines (2 MiB) that the host may cache.
 
@@ -697,6 +724,8 @@ Port                                     Dir     Width   Meaning
                                                          flit's good CRC
 ``rwd_valid/message/data``, ``rwd_pop``  out/in  512     head of the RwD queue (32), data in block RAM
 ``birsp_valid/message``, ``birsp_pop``   out/in          head of the BIRsp queue (32)
+``req_overdue``, ``rwd_overdue``         out     1 each  the head is at least 961 RX flits old (Arrival and
+                                                         the latency rule)
 ``credit_return``                        out     3       to ``cx_link``
 =======================================  ======  ======  ==================================================
 
@@ -707,6 +736,7 @@ Port                               Dir     Width        Meaning
 =================================  ======  ===========  ==================================================
 ``req_*``, ``rwd_*``, ``birsp_*``  in/out               queue heads; the pop is the transfer
 ``bank_message/data/tracker``      out     130, 512, 9  the one message a cycle on the shared bank bus
+``bank_overdue``                   out     1            the overdue flag of a Req or RwD on the bus
 ``bank_req/rwd/birsp_valid``       out     8 each       raised only with the bank's ready, so each is a
                                                         transfer
 ``bank_req/rwd/birsp_ready``       in      8 each       from the banks, registered
@@ -721,12 +751,14 @@ Port                               Dir     Width        Meaning
 Port                                    Dir     Width    Meaning
 ======================================  ======  =======  ==================================================
 ``message``, ``tracker``                in               the shared bank bus
+``message_overdue``                     in      1        the bus's overdue flag, read with a Req or RwD
 ``req/rwd/birsp_valid``, ``_ready``     in/out  1        ready includes the admission rule
 ``alloc_ready/entry/generation``        in      1, 9, 1  the scheduler entry the next allocation takes
 ``alloc_room``                          in      1        room is left beyond the scheduler's RwD reserve
 ``alloc_valid/message/tracker``         out              a served request's response
 ``alloc_ready_now``                     out     1        the response needs nothing more
-``alloc_overdue``                       out     1        the request was parked 960 slots or more
+``alloc_overdue``                       out     1        the request is overdue: flagged in its class
+                                                         queue, or parked until 960 slots old
 ``alloc_fence_valid/entry/generation``  out              a BIConflictAck's fence
 ``fill_valid``, ``fill_entry``          out     1, 9     the bridge took a write, its Cmp is ready
 ``snoop_valid/ready/message``           out/in           BISnpInv with tag {generation, slot, bank}

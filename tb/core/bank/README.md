@@ -18,7 +18,7 @@ take write data in one cycle and must stop on the arbiter's assertion.
 
 | Test | What it drives |
 |---|---|
-| `random` | 2 to 4 colliding lines and random others, writes and partial writes, lines beyond the memory, stray and repeated BIRsp, BIRspS, stray BIConflict, single-bit directory errors |
+| `random` | 2 to 4 colliding lines and random others, writes and partial writes, lines beyond the memory, stray and repeated BIRsp, BIRspS, stray BIConflict, single-bit directory errors, one Req or RwD in 20 flagged overdue by its class queue |
 | `pressure` | a 40-entry scheduler that often refuses allocations, long memory latency with pauses |
 | `link_reset` | link resets every 1,500 cycles or so, pending snoops sent again, stale BIRsp, writes sent again, stale reads and writes |
 | `core_reset` | a core reset in mid-traffic, the 4,096-cycle sweep, a request in the first cycle after it |
@@ -26,6 +26,8 @@ take write data in one cycle and must stop on the arbiter's assertion.
 | `burst` | reads of one line parked behind each other, same-line and same-entry operations every cycle |
 | `reserve` | every in-flight entry wanted by a snoop whose answer needs a writeback |
 | `lost_entry` | entries read back uncorrectable: a pending one (the ordering checker must count the request) and a held one |
+| `overdue` | a request parked for a whole turn of the TX slots, which the bank must mark from its age |
+| `late_park` | a request flagged overdue by its class queue, with an arrival that looks recent, parked behind another for 600 slots |
 
 `make test` runs the set, `make arbiter` the arbiter test and the double take, `make mutants` plants faults in
 copies of the RTL and in the testbench's own models and requires each run to fail on the named check (a fault
