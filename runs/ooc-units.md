@@ -115,3 +115,28 @@ The link is 6,563 LUT4s, 782 carry cells and 6,880 flip-flops (6,455 and 6,795 b
 seed of three on each link clock, as before the change, and the new compare is not the worst path of a failing
 seed. This run was not repeated on the whole design, whose
 layout is of d09e3bb, before the change (`runs/full-design.md`).
+
+## The overdue flag (f046792)
+
+The unpacker now keeps 16-bit entry counts for the Req and RwD queues, a 32 × 32 ring of notes in distributed RAM
+and two limits, the tracker passes one more bit to the banks, and a bank keeps the flag with a parked request.
+`ooc_dir_bank` used to leave `tx_slot` and `alloc_overdue` unconnected, so the bank's age scan was swept away in
+its runs. It now registers both, and the before column is the RTL of 483d277 timed with the same wrapper, without
+the new input. Seeds 1 to 3, post-route figures:
+
+| Unit (target 67 MHz) | Before | After | Cells before | Cells after |
+|---|---|---|---|---|
+| `cx_unpacker` | 96.81 / 99.01 / not run | 98.18 / 93.56 / 90.88 | 1,453 FF, 2,588 comb, 154 RAMW | 1,557 FF, 3,152 comb, 170 RAMW |
+| `cx_tracker` | 85.00 / 85.03 / 89.42 | 90.56 / 89.37 / 91.47 | 978 FF, 4,582 comb | 978 FF, 4,440 comb |
+| `cx_dir_bank`, every port registered | 85.76 / 87.25 / 84.92 | 76.92 / 78.30 / 75.98 | 2,267 FF, 2,912 comb | 2,269 FF, 2,911 comb |
+
+The unit counts move by several hundred LUTs for a change of one gate: with the tracker's flag tied to zero yosys
+maps 4,395 LUT4s, with the flag as committed 4,378, and with the flag also gated off beside a BIRsp 4,888. The
+synthesis of the whole design is the better measure, and there the change costs 117 flip-flops, 16 distributed RAM
+cells and 26 carry cells, with 11 LUT4s fewer (56,798 to 56,787 LUT4s, 46,075 to 46,192 flip-flops).
+
+The bank's worst path is the same before and after, from the stage-3 decision through the stall and the replay
+entry to the admission count and `req_ready` (13.0 ns on seed 1, 4.18 ns of it logic against 3.47 ns before), and
+the flag is not on it. A copy whose park clears the flag as before, with only the new input added, reaches 75.65 and
+80.03 MHz on seeds 1 and 2, so the loss comes from how that path is mapped, not from the flag. The bank still
+meets 67 MHz with 1.8 ns to spare on its worst seed.
