@@ -127,9 +127,10 @@ test-top-short:
 test-top-long: test-link-long
 	$(MAKE) -C tb/top long
 
-# The link unit bench: its regression and the training tests; the partner's restart needs the full eye search
+# The link unit bench: its regression, the training tests and the core clock stops; the partner's restart needs
+# the full eye search
 test-link:
-	TESTS="regression flit_reset_locked_clear alignment_stage_whole" sh tb/link/run.sh
+	TESTS="regression flit_reset_locked_clear alignment_stage_whole core_clock_stop" sh tb/link/run.sh
 
 test-link-long:
 	FAST=0 TESTS=partner_restart_in_alignment sh tb/link/run.sh

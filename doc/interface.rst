@@ -515,7 +515,8 @@ Host port   Invisible at the link.
 Core hung   While the core is held in its power-on reset or its clock is stopped, the device's TX
             flits are not built by the core, so they leave with a bad CRC or a broken frame lane. The
             partner drops them and, at its CRC or framing limit, restarts training, which completes
-            once the core runs again.
+            once the core runs again. A core clock that runs again without a reset makes the device
+            restart training itself, however short the stop, and the partner sees a link reset.
 ==========  ======================================================================================
 
 The clock-loss sequence is a link reset started by the device. It is reported in a status register, a counter

@@ -165,6 +165,18 @@ register keeps the index of the core word it was loaded with. A flit whose words
 the core's words, after a grid jump in training or while the core is hung, leaves with its CRC complemented so
 that the partner drops it. A core reset lets the flit being sent leave whole (the interface document, Resets). No flag crosses from ``core_clk`` to ``tx_sclk`` for the CRC.
 
+The core clock can stop while the link clocks run on, for example when the core hangs. The receiver then goes on
+loading the RX crossing register and the transmitter goes on reading its holding registers, so the core side misses
+RX words and the flits sent meanwhile are dropped by the partner. The RX beat sampler takes a phase 0 without a
+toggle of ``core_beat`` as a missed core edge and passes it to ``core_clk`` with the loss flag of the crossing, so
+the core side restarts the link as soon as its clock runs again, however short the stop. After a stop of one cycle
+the flag arrives with the second capture only, and the capture before it can already have skipped a word. The core
+side therefore shows the unpacker a flit from its word 0 on and always with all eight word indices. After a jump
+in the crossing index, the words that follow take over the missing indices and the flit ends as a CRC failure,
+which drops it. A stop of a whole number of superframes leaves the index in step, and only the missed edge
+reveals it. While the link is active, an RX superframe out of step with the TX grid is reported as a slip and the
+grid runs on, so that the packer sees every flit announced once.
+
 Each RX lane, the receiver and each TX lane take their own reset synchronizer, and the lane controls are kept as
 copies in every lane, so no reset or enable of the link clocks crosses the die.
 

@@ -2,14 +2,16 @@
 // The link clocks run three cycles to one core cycle, with their edges one eclk after a core edge. The core
 // toggles core_beat on every edge, and the first link edge that sees the new level starts phase 0. The sample
 // is a phase-locked capture, not a synchronizer, and relies on the toggle reaching it within one eclk. Its reset
-// is active high, as the FPGA's flops take it, so it comes straight from a synchronizer's register.
+// is active high, as the FPGA's flops take it, so it comes straight from a synchronizer's register. A phase 0
+// without a toggle is a core edge that never came (phase_missed), and the count goes on through it.
 module cx_link_beat (
   input  logic       clock,
   input  logic       reset,
   input  logic       core_beat,
   output logic [1:0] phase,
   output logic       phase_valid,
-  output logic       phase_slip
+  output logic       phase_slip,
+  output logic       phase_missed
 );
 
   logic beat_sample;
@@ -21,16 +23,18 @@ module cx_link_beat (
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      beat_sample <= 1'b0;
-      beat_last   <= 1'b0;
-      phase       <= 2'd0;
-      seen        <= 2'd0;
-      phase_valid <= 1'b0;
-      phase_slip  <= 1'b0;
+      beat_sample  <= 1'b0;
+      beat_last    <= 1'b0;
+      phase        <= 2'd0;
+      seen         <= 2'd0;
+      phase_valid  <= 1'b0;
+      phase_slip   <= 1'b0;
+      phase_missed <= 1'b0;
     end else begin
-      beat_sample <= core_beat;
-      beat_last   <= beat_sample;
-      phase_slip  <= 1'b0;
+      beat_sample  <= core_beat;
+      beat_last    <= beat_sample;
+      phase_slip   <= 1'b0;
+      phase_missed <= phase_valid && phase == 2'd0 && !changed;
 
       // The cycle after the change is phase 1
       if (changed) begin

@@ -95,14 +95,16 @@ module cx_link_rx
   logic [1:0] phase;
   logic       phase_valid;
   logic       phase_slip;
+  logic       phase_missed;
 
   cx_link_beat beat (
-    .clock       (rx_sclk),
-    .reset       (beat_reset),
-    .core_beat   (core_beat),
-    .phase       (phase),
-    .phase_valid (phase_valid),
-    .phase_slip  (phase_slip)
+    .clock        (rx_sclk),
+    .reset        (beat_reset),
+    .core_beat    (core_beat),
+    .phase        (phase),
+    .phase_valid  (phase_valid),
+    .phase_slip   (phase_slip),
+    .phase_missed (phase_missed)
   );
 
   // Control from core_clk, taken on the second link edge after a core edge. After its own reset the
@@ -691,7 +693,8 @@ module cx_link_rx
         crc_good <= crc_state == CRC_RESIDUE;
     end
 
-  // Crossing register, loaded at the end of phase 2 by enables registered in phase 1
+  // Crossing register, loaded at the end of phase 2 by enables registered in phase 1. A core edge that never
+  // came is sent as a loss, so that the core side restarts the link once a stopped core clock runs again.
   always_ff @(posedge rx_sclk or negedge reset_n)
     if (!reset_n) begin
       load      <= 1'b0;
@@ -728,7 +731,7 @@ module cx_link_rx
         cross_capture_lag <= capture_lag;
         loss_pending      <= 1'b0;
         word_ready        <= 1'b0;
-      end else if (loss_event)
+      end else if (loss_event || phase_missed)
         loss_pending <= 1'b1;
 
       if (gather_write && gather_position[1:0] == 2'd3) begin

@@ -1,7 +1,8 @@
 // Receive side on core_clk. The crossing register from rx_sclk is taken on every core edge, and word 7 of
 // each flit brings the CRC verdict that the link side reached after link word 31. In the active state the
 // words are shown to the unpacker as they arrive and the flit is marked good or dropped one cycle after word 7.
-// The replay receiver keeps the expected sequence number and asks for one replay per error event.
+// A flit is shown from its word 0 on and always with all eight word indices. The replay receiver keeps the
+// expected sequence number and asks for one replay per error event.
 module cx_link_rx_core
   import cx_link_pkg::*;
 (
@@ -126,7 +127,22 @@ module cx_link_rx_core
   logic        numbered_now;
 
   assign numbered_now = numbering || c_index == 5'd0;
-  assign present_now = c_word == 3'd0 ? link_active && numbered_now : present;
+
+  // Flit being shown. When the core clock stops while the link clocks run, the crossing index jumps as the
+  // clock returns. The words after the jump take over the missing indices, so that the unpacker still sees the
+  // flit whole, and the flit ends as a CRC failure.
+  logic       flit_open;
+  logic       flit_whole;
+  logic [2:0] word_next;
+  logic [4:0] index_next;
+  logic       word_shown;
+  logic [2:0] word_index;
+  logic       whole_now;
+
+  assign word_shown  = c_valid && numbered_now && (flit_open || c_word == 3'd0);
+  assign word_index  = flit_open ? word_next : 3'd0;
+  assign whole_now   = !flit_open || (flit_whole && c_index == index_next);
+  assign present_now = flit_open ? present : link_active;
 
   always_ff @(posedge core_clk or negedge core_reset_n)
     if (!core_reset_n) begin
@@ -140,6 +156,10 @@ module cx_link_rx_core
       rx_word_flit         <= '0;
       rx_superframe        <= 1'b0;
       rx_superframe_number <= '0;
+      flit_open            <= 1'b0;
+      flit_whole           <= 1'b0;
+      word_next            <= '0;
+      index_next           <= '0;
     end else begin
       rx_superframe <= 1'b0;
       flit_end      <= 1'b0;
@@ -149,7 +169,6 @@ module cx_link_rx_core
         numbering <= 1'b0;
       else if (c_valid && c_word == 3'd0 && numbered_now) begin
         numbering <= 1'b1;
-        present   <= present_now;
         if (!numbering)
           flit_number <= '0;
         else
@@ -161,11 +180,23 @@ module cx_link_rx_core
         end
       end
 
-      if (c_valid && numbered_now) begin
+      if (c_valid)
+        index_next <= c_index == 5'd23 ? '0 : c_index + 5'd1;
+
+      if (!rx_framed)
+        flit_open <= 1'b0;
+      else if (word_shown) begin
+        flit_open  <= word_index != 3'd7;
+        flit_whole <= whole_now;
+        word_next  <= word_index + 3'd1;
+        present    <= present_now;
+      end
+
+      if (word_shown) begin
         rx_word_valid <= present_now;
-        rx_word_index <= c_word;
-        if (c_word == 3'd7) begin
-          crc_good <= c_crc_good;
+        rx_word_index <= word_index;
+        if (word_index == 3'd7) begin
+          crc_good <= c_crc_good && whole_now;
           flit_end <= 1'b1;
         end
       end

@@ -54,12 +54,13 @@ module cx_link_tx
 
   /* verilator lint_off PINCONNECTEMPTY */
   cx_link_beat beat (
-    .clock       (tx_sclk),
-    .reset       (beat_reset),
-    .core_beat   (core_beat),
-    .phase       (phase),
-    .phase_valid (phase_valid),
-    .phase_slip  ()
+    .clock        (tx_sclk),
+    .reset        (beat_reset),
+    .core_beat    (core_beat),
+    .phase        (phase),
+    .phase_valid  (phase_valid),
+    .phase_slip   (),
+    .phase_missed ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

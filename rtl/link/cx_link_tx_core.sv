@@ -118,6 +118,12 @@ module cx_link_tx_core
     else if (grid == 5'd31 && flit_stage)
       grid_free <= 1'b1;
 
+  // An active link only reports a slip and its grid runs on, because a grid that held for a cycle would
+  // announce a flit to the packer twice.
+  logic grid_out_of_step;
+
+  assign grid_out_of_step = !TIMING_MASTER && rx_superframe && !grid_in_step && grid_free;
+
   always_ff @(posedge core_clk or negedge core_reset_n)
     if (!core_reset_n) begin
       grid      <= '0;
@@ -125,15 +131,11 @@ module cx_link_tx_core
       grid_slip <= 1'b0;
       t_delay   <= 6'(DELAY_BASE);
     end else begin
-      grid_slip <= 1'b0;
-      if (!TIMING_MASTER && rx_superframe && !grid_in_step && grid_free) begin
-        if (link_active)
-          grid_slip <= 1'b1;
-        else begin
-          grid      <= 5'(GRID_PRESET);
-          grid_base <= base_wanted;
-          t_delay   <= 6'(DELAY_BASE) - {2'b0, rx_align_delay} - {4'b0, rx_capture_lag};
-        end
+      grid_slip <= grid_out_of_step && link_active;
+      if (grid_out_of_step && !link_active) begin
+        grid      <= 5'(GRID_PRESET);
+        grid_base <= base_wanted;
+        t_delay   <= 6'(DELAY_BASE) - {2'b0, rx_align_delay} - {4'b0, rx_capture_lag};
       end else begin
         grid      <= grid_following;
         grid_base <= base_following;

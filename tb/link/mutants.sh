@@ -6,7 +6,7 @@ base=${BUILD:-build/link/mutants}
 survivors=0
 
 mutant() {
-  local name=$1 file=$2 from=$3 to=$4 expect=$5
+  local name=$1 file=$2 from=$3 to=$4 expect=$5 tests=${6:-regression}
   local dir=$base/$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
@@ -22,7 +22,7 @@ path, old, new = sys.argv[1:4]
 text = open(path).read()
 open(path, "w").write(text.replace(old, new, 1))
 PY
-  RTL=$dir/rtl BUILD=$dir SEEDS=${SEED:-1} tb/link/run.sh > "$dir/run.log" 2>&1
+  RTL=$dir/rtl BUILD=$dir SEEDS=${SEED:-1} TESTS=$tests tb/link/run.sh > "$dir/run.log" 2>&1
   if grep -qE "FAIL.*($expect)" "$dir/run.log"; then
     echo "$name: caught: $(grep -m1 -E "FAIL.*($expect)" "$dir/run.log")"
   else
@@ -51,6 +51,12 @@ mutant rx_crc_flag_unheld cx_link_rx.sv "      if (load) begin" \
 mutant tx_word_before_crc cx_link_tx.sv "    r1_word <= hold[position[2]][position[1:0] * 64 +: 64];" \
   "    r1_word <= hold[position[2]][position[1:0] * 64 +: 64] ^ 64'h100_0000_0000;" "not whole"
 mutant tx_crc_out_of_step cx_link_tx.sv "crc_state ^ {32{r2_in_step && crc_in_step}}" "~crc_state" "not whole"
+mutant gap_not_filled cx_link_rx_core.sv "assign word_index  = flit_open ? word_next : 3'd0;" \
+  "assign word_index  = c_word;" "B shows word" core_clock_stop
+mutant missed_edge_ignored cx_link_rx.sv "end else if (loss_event || phase_missed)" "end else if (loss_event)" \
+  "stays in state|corrupted" core_clock_stop
+mutant grid_held_on_slip cx_link_tx_core.sv "grid      <= grid_following;" \
+  "grid      <= grid_out_of_step ? grid : grid_following;" "before the previous slot closed" core_clock_stop
 
 echo "$survivors mutants survived"
 [ "$survivors" -eq 0 ]

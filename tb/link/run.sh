@@ -13,9 +13,9 @@ verilator --binary --timing -O3 -Wno-fatal -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-UNU
   $rtl/cx_link_pkg.sv $rtl/cx_link_beat.sv $rtl/cx_link_delay_line.sv $rtl/cx_link_crc_data.sv \
   $rtl/cx_link_rx_lane.sv $rtl/cx_link_rx.sv $rtl/cx_link_rx_core.sv \
   $rtl/cx_link_control.sv $rtl/cx_link_tx_core.sv $rtl/cx_link_tx.sv $rtl/cx_link.sv \
-  tb/link/tb_link_channel.sv tb/link/tb_link.sv > "$build/build_$fast.log" 2>&1 || {
+  tb/link/tb_link_channel.sv tb/link/tb_stoppable_clock.sv tb/link/tb_link.sv > "$build/build_$fast.log" 2>&1 || {
   tail -40 "$build/build_$fast.log"; exit 1; }
-# Tests: regression (the default), flit_reset_locked_clear, alignment_stage_whole, and
+# Tests: regression (the default), flit_reset_locked_clear, alignment_stage_whole, core_clock_stop, and
 # partner_restart_in_alignment, which needs FAST=0 for the full eye search
 status=0
 for test in ${TESTS:-regression}; do

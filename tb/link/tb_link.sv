@@ -32,7 +32,7 @@ module tb_link #(
   endtask
 
   // Clocks: every link edge one eclk (2 UI) after a core edge, all edges on UI boundaries
-  logic a_core_clk = 0, a_sclk = 0, b_core_clk = 0, b_sclk = 0;
+  logic a_core_clk = 0, a_sclk = 0, b_core_clk, b_sclk = 0;
   int   a_offset, b_offset;
 
   initial begin
@@ -53,11 +53,9 @@ module tb_link #(
     #((26 + a_offset) * UI);
     forever begin a_sclk = 1; #(2 * UI); a_sclk = 0; #(2 * UI); end
   end
-  initial begin
-    #1;
-    #((24 + b_offset) * UI);
-    forever begin b_core_clk = 1; #(6 * UI); b_core_clk = 0; #(6 * UI); end
-  end
+  // B's core clock can be stopped, and starts at 24 UI because b_offset is 0
+  tb_stoppable_clock #(.START(24 * UI + 1), .HALF(6 * UI)) b_core_clock (.clock(b_core_clk));
+
   initial begin
     #1;
     #((26 + b_offset) * UI);
@@ -295,6 +293,33 @@ module tb_link #(
       b_words[b_rx_word_index] = b_rx_word_data;
     if (!b_active)
       b_synced = 0;
+  end
+
+  // B's flit streams as the unpacker and packer check them: the words of each flit in order from word 0, and no
+  // flit announced within two cycles of the one before (PACKER_LEAD of 4), while the link is active
+  logic [2:0] b_word_next = '0;
+  int         b_armed = 0;
+  int         stream_errors = 0;
+
+  always @(posedge b_core_clk) begin
+    if (!b_active)
+      b_word_next <= '0;
+    else if (b_rx_word_valid) begin
+      if (b_rx_word_index != b_word_next) begin
+        stream_errors++;
+        fail($sformatf("B shows word %0d after word %0d", b_rx_word_index, b_word_next - 3'd1));
+      end
+      b_word_next <= b_rx_word_index + 3'd1;
+    end
+    if (!b_active)
+      b_armed = 0;
+    else begin
+      if (b_announce && b_armed > 0) begin
+        stream_errors++;
+        fail($sformatf("B announces flit %0d before the previous slot closed", b_announce_number));
+      end
+      b_armed = b_announce ? 2 : b_armed > 0 ? b_armed - 1 : 0;
+    end
   end
 
   // CRC-32C of bytes 0 to 251 as the interface document defines it, one bit at a time
@@ -754,10 +779,19 @@ module tb_link #(
                      b_good, a_good, b_drops, a_drops));
     else
       fail($sformatf("scoreboard: %0d errors", order_errors));
+    streams_check();
 
   endtask
 
+  task automatic streams_check();
+    if (stream_errors == 0)
+      pass("B's flit streams: every flit's words in order, every announce after the previous slot closed");
+    else
+      fail($sformatf("B's flit streams: %0d errors", stream_errors));
+  endtask
+
   `include "tb_link_training.svh"
+  `include "tb_link_clock_stop.svh"
 
   string test_name;
 
@@ -771,6 +805,7 @@ module tb_link #(
       "flit_reset_locked_clear":      flit_reset_locked_clear();
       "alignment_stage_whole":        alignment_stage_whole();
       "partner_restart_in_alignment": partner_restart_in_alignment();
+      "core_clock_stop":              core_clock_stop();
       default:                        fail($sformatf("no test named %s", test_name));
     endcase
     $display("seed %0d test %s: %0d passed, %0d failed", seed, test_name, checks, failures);

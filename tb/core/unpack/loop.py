@@ -98,7 +98,8 @@ def main():
     sources = ([ROOT / "rtl/cells/cx_sram_1r1w.sv", ROOT / "rtl/cells/cx_reset_sync.sv", ROOT / "rtl/core/cx_pkg.sv"]
                + [ROOT / "rtl/link" / name for name in LINK_SOURCES]
                + [Path(arguments.rtl) / "cx_unpacker.sv", Path(arguments.rtl) / "cx_packer.sv",
-                  ROOT / "tb/link/tb_link_channel.sv", ROOT / "tb/core/unpack/tb_link_loop.sv"])
+                  ROOT / "tb/link/tb_link_channel.sv", ROOT / "tb/link/tb_stoppable_clock.sv",
+                  ROOT / "tb/core/unpack/tb_link_loop.sv"])
     command = ["verilator", "--binary", "--timing", "--assert", "-O3", "-Wno-fatal", "-Wno-WIDTH",
                "-Wno-UNUSEDSIGNAL", "-Wno-PINCONNECTEMPTY", "--top-module", "tb_link_loop",
                "--Mdir", str(build / "obj"), "-o", "tb_link_loop"] + [str(s) for s in sources]

@@ -21,7 +21,7 @@ module tb_link_loop;
   endtask
 
   // Clocks, every link edge one eclk after a core edge
-  logic a_core_clk = 0, a_sclk = 0, b_core_clk = 0, b_sclk = 0;
+  logic a_core_clk = 0, a_sclk = 0, b_core_clk, b_sclk = 0;
   int   a_offset;
 
   initial begin
@@ -33,8 +33,10 @@ module tb_link_loop;
 
   initial begin #1; #((24 + a_offset) * UI); forever begin a_core_clk = 1; #(6 * UI); a_core_clk = 0; #(6 * UI); end end
   initial begin #1; #((26 + a_offset) * UI); forever begin a_sclk = 1; #(2 * UI); a_sclk = 0; #(2 * UI); end end
-  initial begin #1; #(24 * UI); forever begin b_core_clk = 1; #(6 * UI); b_core_clk = 0; #(6 * UI); end end
   initial begin #1; #(26 * UI); forever begin b_sclk = 1; #(2 * UI); b_sclk = 0; #(2 * UI); end end
+
+  // The device's core clock can be stopped
+  tb_stoppable_clock #(.START(24 * UI + 1), .HALF(6 * UI)) b_core_clock (.clock(b_core_clk));
 
   logic a_reset_n = 0, b_reset_n = 0;
 
@@ -225,6 +227,7 @@ module tb_link_loop;
   end
 
   // Tester TX: the next host flit when B's credits cover it, an idle flit otherwise
+  bit       traffic = 0;
   int       host_sent = 0;
   int       a_used [3];
   bit       a_was_active = 0;
@@ -238,7 +241,7 @@ module tb_link_loop;
     if (a_request) begin
       if (a_request_index == 3'd0) begin
         a_flit_real = 0;
-        if (a_active && host_flits.size() > 0) begin
+        if (a_active && traffic && host_flits.size() > 0) begin
           bit room;
           room = 1;
           for (int c = 0; c < 3; c++)
@@ -338,7 +341,7 @@ module tb_link_loop;
   int  taken = 0;
 
   always @(negedge b_core_clk) begin
-    if (!based && b_active && tx_slot_start) begin
+    if (!based && traffic && b_active && tx_slot_start) begin
       based = 1;
       for (int i = 0; i < 4; i++)
         base_slot[i] = int'(tx_slot);
@@ -400,6 +403,7 @@ module tb_link_loop;
   // Sequence
   int total_items;
   int lane_base;
+  int core_stops [6] = '{1, 7, 45, 32, 64, 150};
 
   initial begin
     #2;
@@ -420,6 +424,23 @@ module tb_link_loop;
 
     wait (a_active && b_active);
     $display("%0t both ends active", $time);
+
+    // The device's core clock stopped and restarted without a reset, on an idle link so that the flits lost
+    // to the retrain carry no messages. The link must train again each time.
+    foreach (core_stops[k]) begin
+      repeat (32 + $urandom_range(200)) @(posedge b_sclk);
+      b_core_clock.stop_for(core_stops[k]);
+      $display("%0t device core clock stopped for %0d cycles", $time, core_stops[k]);
+      fork
+        wait (!b_active);
+        repeat (200 * 32) @(posedge b_sclk);
+      join_any
+      disable fork;
+      if (b_active)
+        fail($sformatf("the link stayed active over a core clock stop of %0d cycles", core_stops[k]));
+      wait (a_active && b_active);
+    end
+    traffic = 1;
 
     // Bad CRCs both ways, so that each side replays while the units keep working. The tester's flits are
     // corrupted one at a time, the device's by bit errors, because its rotated words hide the flit start.
