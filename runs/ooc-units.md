@@ -115,3 +115,20 @@ The link is 6,563 LUT4s, 782 carry cells and 6,880 flip-flops (6,455 and 6,795 b
 seed of three on each link clock, as before the change, and the new compare is not the worst path of a failing
 seed. This run was not repeated on the whole design, whose
 layout is of d09e3bb, before the change (`runs/full-design.md`).
+
+## The link after the core clock stop mend (4fdabb1)
+
+The mend adds a missed-edge flag to the RX beat sampler, which joins the crossing's loss flag, a word counter and
+an index compare on the core side of RX, and lets the TX grid run on through a slip. `tb/link/ooc.sh` on 483d277
+and on 4fdabb1, seeds 1 to 3, one synthesis each:
+
+| Clock (target) | 483d277 | 4fdabb1 | Worst path on 4fdabb1 |
+|---|---|---|---|
+| `rx_sclk` (200 MHz) | 195.05 / 214.04 / 223.06 | 206.48 / 207.60 / 205.80 | seed 1: RX training timers (`guard_end` to `refill_end`, 1.48 ns logic, 3.37 ns routing); seed 3: a lane's delay line to `crc_data` |
+| `tx_sclk` (200 MHz) | 214.18 / 196.50 / 206.83 | 200.64 / 211.19 / 207.77 | `r2_position` through the line-word mux to `lane_word` (1.42 ns logic, 3.3 to 3.6 ns routing) |
+| `core_clk` (67 MHz) | 107.40 / 104.28 / 110.22 | 111.73 / 108.87 / 113.25 | `flit_end` through the replay receiver to `replay_next` (8.8 to 9.2 ns) |
+
+The link is 6,544 LUT4s, 786 carry cells and 6,891 flip-flops (6,563, 782 and 6,880 before). All three seeds
+meet every clock, against one miss on each link clock before. No worst path runs through the changed logic, so the
+differences are placement noise. Seed 1 on `tx_sclk` passes by 0.64 MHz. The figures on 483d277 match those
+recorded above for 7049942, whose link RTL is the same. The whole design was not placed again.
