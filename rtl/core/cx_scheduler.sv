@@ -1394,7 +1394,7 @@ module cx_scheduler
   // With every group in use, a response whose predecessor is outstanding starts a drain: every snoop accepted by
   // then waits until all responses outstanding at that moment have left. Each entry records the epoch of its
   // allocation, and the epoch turns when a drain starts. A second overflow during a drain starts another when the
-  // first ends. A snoop records the drain it must see finish, so it never waits for later ones.
+  // first ends. Each snoop counts down the drains it must still see finish, so it never waits for later ones.
   logic       draining;
   logic       drain_again;
   logic [9:0] drain_count;
@@ -1406,6 +1406,8 @@ module cx_scheduler
   logic [3:0] drains_started;
   logic [3:0] drains_finished;
   logic [3:0] drain_target;
+  logic [1:0] drains_ending;
+  logic [1:0] drains_owed;
 
   assign overflow        = b_previous_holds && group_hit == '0 && group_free == '0;
   assign drain_leaving   = left_valid && draining && left_epoch != epoch;
@@ -1414,6 +1416,9 @@ module cx_scheduler
   // every entry allocated by now, the one released in this cycle too, whose release is counted in the next
   assign drain_start     = busy_count + 10'(alloc_fire);
   assign drain_target    = drains_started + 4'(overflow || drain_again);
+  assign drains_ending   = 2'(drain_finishing) + 2'(drain_starting && drain_start == '0);
+  // what a snoop accepted now must see finish: the drain under way and the one queued, less those ending now
+  assign drains_owed     = 2'(drain_target - drains_finished) - drains_ending;
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -1423,7 +1428,7 @@ module cx_scheduler
       drains_started  <= '0;
       drains_finished <= '0;
     end else begin
-      drains_finished <= drains_finished + 4'(drain_finishing) + 4'(drain_starting && drain_start == '0);
+      drains_finished <= drains_finished + 4'(drains_ending);
       if (drain_starting) begin
         epoch          <= !epoch;
         draining       <= drain_start != '0;
@@ -1442,10 +1447,8 @@ module cx_scheduler
     end
   end
 
-  function automatic logic order_holds(input logic [28:0] line, input logic [3:0] drain);
-    logic [3:0] ahead;
-    ahead = drain - drains_finished;
-    return group_holds(line) || (ahead != '0 && !ahead[3]);
+  function automatic logic order_holds(input logic [28:0] line, input logic [1:0] drains);
+    return group_holds(line) || drains != '0;
   endfunction
 
   // ----------------------------------------------------------------------------------------------------------
@@ -1458,10 +1461,10 @@ module cx_scheduler
     logic        data;
     logic [7:0]  tag;
     logic [28:0] line;
-    logic [3:0]  drain;
   } snoop_record_t;
 
   logic [7:0][1:0] snoop_state;
+  logic [7:0][1:0] snoop_drains;
   snoop_record_t   snoop_store [8];
   logic [2:0]      snoop_free_slot;
   logic [3:0]      snoop_empty_count;
@@ -1536,8 +1539,8 @@ module cx_scheduler
   logic checked_ordered;
 
   // verify and poll never check in the same cycle, so they share one look-up of the groups
-  assign checked_ordered = verify_checking ? order_holds(verify_held.line, verify_held.drain) :
-                                             order_holds(poll_held.line, poll_held.drain);
+  assign checked_ordered = verify_checking ? order_holds(verify_held.line, snoop_drains[verify_held_slot]) :
+                                             order_holds(poll_held.line, snoop_drains[poll_held_slot]);
 
   assign verify_allocation = alloc_fire && present_entry == verify_held.named &&
                              present_generation == verify_held.named_generation &&
@@ -1554,7 +1557,12 @@ module cx_scheduler
       snoop_store[snoop_free_slot] <= '{fenced: snoop_fence_valid[snoop_port], named: snoop_fence_entry[snoop_port],
                                         named_generation: snoop_fence_generation[snoop_port],
                                         data: snoop_in.code[0], tag: snoop_in.tag[7:0],
-                                        line: pack_line(snoop_in.line), drain: drain_target};
+                                        line: pack_line(snoop_in.line)};
+    for (int s = 0; s < 8; s++)
+      if (|snoop_accept && snoop_free_slot == 3'(s))
+        snoop_drains[s] <= drains_owed;
+      else
+        snoop_drains[s] <= snoop_drains[s] > drains_ending ? snoop_drains[s] - drains_ending : 2'd0;
     if (queue_push_accept)
       queue_store[queue_write[2:0]] <= {snoop_free_slot, tx_slot};
     else if (queue_push_poll)
