@@ -567,17 +567,19 @@ module cx_core
   logic                tx_slot_start, tx_slot_start_ahead;
   logic [3:0]          offer_valid, offer_present, offer_has_data, offer_take;
   cx_message_t [3:0]   offer_message;
-  logic [3:0][511:0]   offer_data;
+  logic [3:0][4:0]     offer_data_line;
+  logic [3:0]          offer_data_zero;
   logic [3:0][8:0]     offer_tracker;
   logic [3:0]          skid_valid, skid_has_data;
   logic [3:0][9:0]     skid_deadline;
   logic [3:0]          offer_snoop_valid, snoop_take;
   cx_message_t [3:0]   offer_snoop_message;
   logic [3:0][1:0]     offer_room;
-  logic [3:0]          buffer_write_accept, buffer_load_request, buffer_load_grant, buffer_load_strobe;
-  logic [3:0][4:0]     buffer_write_line, buffer_load_line;
-  logic [1:0]          buffer_load_quarter;
-  logic [127:0]        buffer_load_data;
+  logic [3:0]          buffer_write_accept;
+  logic [3:0][4:0]     buffer_write_line;
+  logic                buffer_read_enable;
+  logic [7:0]          buffer_read_address;
+  logic [255:0]        buffer_read_data;
   logic [3:0]          scheduler_dropped;
   logic [3:0][9:0]     scheduler_dropped_count;
   logic [3:0]          scheduler_early_snoop;
@@ -618,19 +620,14 @@ module cx_core
         .read_poison           (read_poison),
         .buffer_write_accept   (buffer_write_accept[index]),
         .buffer_write_line     (buffer_write_line[index]),
-        .buffer_load_request   (buffer_load_request[index]),
-        .buffer_load_line      (buffer_load_line[index]),
-        .buffer_load_grant     (buffer_load_grant[index]),
-        .buffer_load_strobe    (buffer_load_strobe[index]),
-        .buffer_load_quarter   (buffer_load_quarter),
-        .buffer_load_data      (buffer_load_data),
         .tx_slot_ahead         (tx_slot_ahead),
         .tx_slot_start_ahead   (tx_slot_start_ahead),
         .offer_valid           (offer_valid[index]),
         .offer_present         (offer_present[index]),
         .offer_message         (offer_message[index]),
         .offer_has_data        (offer_has_data[index]),
-        .offer_data            (offer_data[index]),
+        .offer_data_line       (offer_data_line[index]),
+        .offer_data_zero       (offer_data_zero[index]),
         .offer_tracker         (offer_tracker[index]),
         .skid_valid            (skid_valid[index]),
         .skid_deadline         (skid_deadline[index]),
@@ -647,19 +644,16 @@ module cx_core
   end
 
   cx_scheduler_buffer read_buffer (
-      .clock       (core_clk),
-      .reset_n     (core_logic_reset_n),
-      .read_valid  (read_valid),
-      .read_id     (read_id),
-      .read_data   (read_data),
-      .write_accept(buffer_write_accept),
-      .write_line  (buffer_write_line),
-      .load_request(buffer_load_request),
-      .load_line   (buffer_load_line),
-      .load_grant  (buffer_load_grant),
-      .load_strobe (buffer_load_strobe),
-      .load_quarter(buffer_load_quarter),
-      .load_data   (buffer_load_data)
+      .clock              (core_clk),
+      .reset_n            (core_logic_reset_n),
+      .read_valid         (read_valid),
+      .read_id            (read_id),
+      .read_data          (read_data),
+      .write_accept       (buffer_write_accept),
+      .write_line         (buffer_write_line),
+      .packer_read_enable (buffer_read_enable),
+      .packer_read_address(buffer_read_address),
+      .packer_read_data   (buffer_read_data)
   );
 
   // Packer
@@ -689,7 +683,8 @@ module cx_core
       .offer_present        (offer_present),
       .offer_message        (offer_message),
       .offer_has_data       (offer_has_data),
-      .offer_data           (offer_data),
+      .offer_data_line      (offer_data_line),
+      .offer_data_zero      (offer_data_zero),
       .offer_tracker        (offer_tracker),
       .skid_valid           (skid_valid),
       .skid_deadline        (skid_deadline),
@@ -703,6 +698,9 @@ module cx_core
       .tx_slot_start        (tx_slot_start),
       .tx_slot_ahead        (tx_slot_ahead),
       .tx_slot_start_ahead  (tx_slot_start_ahead),
+      .buffer_read_enable   (buffer_read_enable),
+      .buffer_read_address  (buffer_read_address),
+      .buffer_read_data     (buffer_read_data),
       .tracker_release_valid(tracker_release_valid),
       .tracker_release_index(tracker_release_index),
       .event_sent           (event_sent),

@@ -9,8 +9,9 @@
 // choose from offers registered a cycle earlier and register the take, and a scheduler releases what we took in
 // the cycle after the take. A take therefore shows in the offers we choose from two cycles later, so we take at
 // most every other cycle from one scheduler, and judge its skid, the entry behind the offer, in the offer's place
-// in between. The message and data of a take are read in the cycle after it from the scheduler's offer stage,
-// which then holds the entry taken.
+// in between. The message of a take is read in the cycle after it from the scheduler's offer stage, which then
+// holds the entry taken. A MemData's data stay in the schedulers' read buffer, and we read its line there in that
+// cycle and the next.
 module cx_packer
   import cx_pkg::*;
 #(
@@ -36,7 +37,8 @@ module cx_packer
   input  logic [3:0]          offer_present,
   input  cx_message_t [3:0]   offer_message,
   input  logic [3:0]          offer_has_data,
-  input  logic [3:0][511:0]   offer_data,
+  input  logic [3:0][4:0]     offer_data_line,
+  input  logic [3:0]          offer_data_zero,
   input  logic [3:0][8:0]     offer_tracker,
   input  logic [3:0]          skid_valid,
   input  logic [3:0][9:0]     skid_deadline,
@@ -50,6 +52,11 @@ module cx_packer
   output logic                tx_slot_start,
   output logic [9:0]          tx_slot_ahead,
   output logic                tx_slot_start_ahead,
+
+  // the schedulers' read buffer, {scheduler, line, half}
+  output logic                buffer_read_enable,
+  output logic [7:0]          buffer_read_address,
+  input  logic [255:0]        buffer_read_data,
 
   // tracker entries of the responses taken
   output logic                tracker_release_valid,
@@ -225,18 +232,21 @@ module cx_packer
 
   // Offer taken in the previous cycle, from the scheduler's offer stage
   cx_message_t  taken_message;
-  logic [511:0] taken_payload;
+  logic [6:0]   taken_line;
+  logic         taken_zero;
   logic [8:0]   taken_tracker;
   logic [63:0]  taken_header;
 
   always_comb begin
     taken_message = '0;
-    taken_payload = '0;
+    taken_line    = '0;
+    taken_zero    = 1'b0;
     taken_tracker = '0;
     for (int i = 0; i < 4; i++) begin
       if (offer_take[i]) begin
         taken_message = taken_message | offer_message[i];
-        taken_payload = taken_payload | offer_data[i];
+        taken_line    = taken_line | {2'(i), offer_data_line[i]};
+        taken_zero    = taken_zero | offer_data_zero[i];
         taken_tracker = taken_tracker | offer_tracker[i];
       end
       if (snoop_take[i])
@@ -249,17 +259,26 @@ module cx_packer
                     taken_message.meta, taken_message.code};
   end
 
-  // Slot writer. A message is written over one cycle, or three for a header and four data slots, two slots a
-  // cycle into the even and the odd slot memory. The first cycle is the one after the take, and writes the header
-  // and the first data slot straight from the scheduler.
+  // Slot writer. A message is written over one cycle, or three for a header and four data slots, into the even
+  // and the odd slot memory. The first cycle is the one after the take, and writes the header straight from the
+  // scheduler while the first half of the line is read. The next two write two data slots each from the read
+  // buffer's output, so the last slot lands three cycles after the take.
   logic         stage_valid;
   logic [1:0]   stage_phase;
   logic         stage_data;
   logic [3:0]   stage_slot;
   logic         stage_buffer;
-  logic [511:0] stage_payload;
+  logic [6:0]   stage_line;
+  logic         stage_zero;
+  logic [255:0] line_half;
 
   assign stage_busy = stage_valid && stage_data && stage_phase != 2'd2;
+
+  assign buffer_read_enable  = stage_busy && !(stage_phase == 2'd0 ? taken_zero : stage_zero);
+  assign buffer_read_address = stage_phase == 2'd0 ? {taken_line, 1'b0} : {stage_line, 1'b1};
+
+  // a MemData whose data were ready at allocation has no line and is sent as zeros
+  assign line_half = stage_zero ? 256'd0 : buffer_read_data;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -279,8 +298,10 @@ module cx_packer
       stage_slot   <= used;
       stage_buffer <= build_buffer;
     end
-    if (stage_valid && stage_phase == 2'd0)
-      stage_payload <= taken_payload;
+    if (stage_valid && stage_phase == 2'd0) begin
+      stage_line <= taken_line;
+      stage_zero <= taken_zero;
+    end
   end
 
   logic [3:0]   write_slot;
@@ -295,14 +316,10 @@ module cx_packer
   logic [127:0] odd_data;
 
   always_comb begin
-    write_slot = stage_slot + {1'b0, stage_phase, 1'b0};
-    unique case (stage_phase)
-      2'd0:    write_first = {64'd0, taken_header};
-      2'd1:    write_first = stage_payload[255:128];
-      default: write_first = stage_payload[511:384];
-    endcase
-    write_second       = stage_phase == 2'd0 ? taken_payload[127:0] : stage_payload[383:256];
-    write_second_valid = stage_data && stage_phase != 2'd2;
+    write_slot         = stage_phase == 2'd0 ? stage_slot : stage_slot + {1'b0, stage_phase, 1'b0} - 4'd1;
+    write_first        = stage_phase == 2'd0 ? {64'd0, taken_header} : line_half[127:0];
+    write_second       = line_half[255:128];
+    write_second_valid = stage_phase != 2'd0;
 
     // The first slot of the pair is even or odd with the message's own start
     even_write = stage_valid && (write_slot[0] ? write_second_valid : 1'b1);

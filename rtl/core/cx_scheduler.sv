@@ -11,7 +11,8 @@
 // The packer registers our offers and tells us a cycle after its choice what it took, so it chooses from what we
 // showed two cycles earlier. The entry behind the offer is shown too, as a skid, which the packer judges in the
 // offer's place while its last take from us is still to be released. An entry the packer takes is always in the
-// offer stage in the cycle after the take, and we release it then.
+// offer stage in the cycle after the take, and we release it then. A MemData offers the read buffer line that
+// holds its data, and the packer reads the line itself.
 module cx_scheduler
   import cx_pkg::*;
 #(
@@ -55,12 +56,6 @@ module cx_scheduler
   // shared read buffer
   output logic                buffer_write_accept,
   output logic [4:0]          buffer_write_line,
-  output logic                buffer_load_request,
-  output logic [4:0]          buffer_load_line,
-  input  logic                buffer_load_grant,
-  input  logic                buffer_load_strobe,
-  input  logic [1:0]          buffer_load_quarter,
-  input  logic [127:0]        buffer_load_data,
 
   // packer: the slot a cycle ahead, the offers from registers, and the takes of the previous cycle
   input  logic [9:0]          tx_slot_ahead,
@@ -69,7 +64,8 @@ module cx_scheduler
   output logic                offer_present,
   output cx_message_t         offer_message,
   output logic                offer_has_data,
-  output logic [511:0]        offer_data,
+  output logic [4:0]          offer_data_line,
+  output logic                offer_data_zero,
   output logic [8:0]          offer_tracker,
   output logic                skid_valid,
   output logic [9:0]          skid_deadline,
@@ -975,12 +971,8 @@ module cx_scheduler
   logic        n_epoch;
   logic        n_data;
   logic [4:0]  n_line_index;
-  logic        n_loaded;
-  logic        n_granted;
-  logic [511:0] n_bits;
-  logic        n_complete;
+  logic        n_zero;
   logic        n_to_o;
-  logic        load_at_entry;
 
   logic        o_valid;
   logic [8:0]  o_entry;
@@ -994,7 +986,8 @@ module cx_scheduler
   logic        o_member;
   logic        o_epoch;
   logic        o_data;
-  logic [511:0] o_bits;
+  logic [4:0]  o_line_index;
+  logic        o_zero;
 
   logic        late_pass_left;
   logic [9:0]  late_count;
@@ -1076,7 +1069,7 @@ module cx_scheduler
     else
       ev_ready = 1'b1;
     ev_decided     = ev_valid && (!ev_fenced || ev_checked);
-    ev_to_next     = ev_decided && ev_ready && (!n_valid || (n_complete && !n_blocked && !o_valid));
+    ev_to_next     = ev_decided && ev_ready && (!n_valid || (!n_blocked && !o_valid));
     ev_to_rotate   = ev_decided && !ev_ready && !rotate_pending && !o_to_rotate && !n_to_rotate;
     ev_leaving     = ev_to_next || ev_to_rotate;
     ev_check_issue = ev_valid && ev_fenced && !ev_checked && !ev_checking;
@@ -1181,16 +1174,12 @@ module cx_scheduler
     end
   end
 
-  // Next offer, with its data loaded from the read buffer
-  assign n_complete          = !n_data || n_loaded;
-  assign n_to_o              = n_valid && n_complete && !n_blocked && (!o_valid || release_response);
-  // the load is asked for in the cycle the entry moves into staging
-  assign load_at_entry       = ev_to_next && is_data(ev_status.kind) && !ev_aux[5];
-  assign buffer_load_request = active && ((n_valid && n_data && !n_loaded && !n_granted) || load_at_entry);
-  assign buffer_load_line    = load_at_entry ? ev_aux[4:0] : n_line_index;
-  assign line_release        = n_valid && n_data && !n_loaded && n_granted && buffer_load_strobe &&
-                               buffer_load_quarter == 2'd3;
-  assign line_release_index  = n_line_index;
+  // Next offer. A MemData offers its read buffer line, and the packer reads the line in the cycle we release the
+  // take and in the next. A line given back then reaches an allocation two cycles later at the earliest, and its
+  // new data come after that, so the reads always end first.
+  assign n_to_o             = n_valid && !n_blocked && (!o_valid || release_response);
+  assign line_release       = release_response && o_data && !o_zero;
+  assign line_release_index = o_line_index;
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -1204,15 +1193,6 @@ module cx_scheduler
         n_blocked <= refence_ev;
       else if (refence_n)
         n_blocked <= 1'b1;
-      if (ev_to_next) begin
-        n_loaded  <= !is_data(ev_status.kind) || ev_aux[5];
-        n_granted <= load_at_entry && buffer_load_grant;
-      end else begin
-        if (buffer_load_grant)
-          n_granted <= 1'b1;
-        if (n_valid && n_granted && buffer_load_strobe && buffer_load_quarter == 2'd3)
-          n_loaded <= 1'b1;
-      end
     end
     if (ev_to_next) begin
       n_entry      <= ev_entry;
@@ -1225,20 +1205,13 @@ module cx_scheduler
       n_data       <= is_data(ev_status.kind);
       n_poison     <= is_data(ev_status.kind) && (ev_aux[5] ? ev_aux[6] : line_poison[ev_aux[4:0]]);
       n_line_index <= ev_aux[4:0];
+      n_zero       <= ev_aux[5];
       n_fenced     <= ev_fenced;
       n_fence      <= ev_aux[9:0];
       n_member     <= ev_status.kind != KIND_ACK && ev_aux[10];
       n_epoch      <= ev_status.spare[0];
     end
   end
-
-  // A line whose data are zero clears the staging instead of loading it
-  always_ff @(posedge clock)
-    for (int q = 0; q < 4; q++)
-      if (ev_to_next && is_data(ev_status.kind) && ev_aux[5])
-        n_bits[128*q +: 128] <= '0;
-      else if (buffer_load_strobe && buffer_load_quarter == 2'(q))
-        n_bits[128*q +: 128] <= buffer_load_data;
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -1267,7 +1240,8 @@ module cx_scheduler
       o_member     <= n_member;
       o_epoch      <= n_epoch;
       o_data       <= n_data;
-      o_bits       <= n_bits;
+      o_line_index <= n_line_index;
+      o_zero       <= n_zero;
     end
   end
 
@@ -1671,7 +1645,7 @@ module cx_scheduler
   assign offering          = synced && !sweeping;
   assign offer_valid       = offering && o_valid && !o_blocked && !(o_fenced && named_present(o_fence));
   assign offer_present     = o_valid;
-  assign skid_valid        = offering && n_valid && n_complete && !n_blocked &&
+  assign skid_valid        = offering && n_valid && !n_blocked &&
                              !(n_fenced && named_present(n_fence));
   assign skid_deadline     = n_deadline;
   assign skid_has_data     = n_data;
@@ -1689,7 +1663,8 @@ module cx_scheduler
     offer_message.arrival = o_deadline;
     offer_has_data        = o_data;
     offer_tracker         = o_tracker;
-    offer_data            = o_bits;
+    offer_data_line       = o_line_index;
+    offer_data_zero       = o_zero;
 
     offer_snoop_message         = '0;
     offer_snoop_message.code    = snoop_offer.data ? CODE_BI_SNP_DATA : CODE_BI_SNP_INV;

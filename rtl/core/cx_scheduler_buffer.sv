@@ -1,9 +1,9 @@
 // Read data buffer of the four response schedulers, 32 lines for each
 //
-// A line from the memory bridge holds on read_data for four cycles, and we write it in those cycles as four
-// 128-bit quarters. A scheduler loads a line back into its offer staging the same way, one load at a time, with
-// the quarters on one shared bus and a strobe to the scheduler that asked. Lines are addressed as
-// {scheduler, line, quarter}.
+// A line from the memory bridge holds on read_data for four cycles, and we write it in the first two as two 256-bit
+// halves. The packer reads a line back the same way, half 0 in the cycle after its take and half 1 in the next,
+// and its slot writer takes the halves straight from the memory's output. Lines are addressed as
+// {scheduler, line, half}.
 module cx_scheduler_buffer (
   input  logic                clock,
   input  logic                reset_n,
@@ -17,132 +17,51 @@ module cx_scheduler_buffer (
   input  logic [3:0]          write_accept,
   input  logic [3:0][4:0]     write_line,
 
-  // loads into the schedulers' staging
-  input  logic [3:0]          load_request,
-  input  logic [3:0][4:0]     load_line,
-  output logic [3:0]          load_grant,
-  output logic [3:0]          load_strobe,
-  output logic [1:0]          load_quarter,
-  output logic [127:0]        load_data
+  // reads of the packer
+  input  logic                packer_read_enable,
+  input  logic [7:0]          packer_read_address,
+  output logic [255:0]        packer_read_data
 );
 
   // Writes
   logic       writing;
-  logic [1:0] write_quarter;
   logic [1:0] write_owner;
   logic [4:0] write_held_line;
   logic [1:0] arriving;
+  logic       accepted;
   logic       write_enable;
-  logic [8:0] write_address;
-  logic [1:0] write_slice;
+  logic [7:0] write_address;
 
-  assign arriving    = read_id[15:14];
-  assign write_slice = writing ? write_quarter : 2'd0;
-
-  always_comb begin
-    write_enable  = 1'b0;
-    write_address = {write_owner, write_held_line, write_quarter};
-    if (read_valid && write_accept[arriving]) begin
-      write_enable  = 1'b1;
-      write_address = {arriving, write_line[arriving], 2'd0};
-    end else if (writing) begin
-      write_enable = 1'b1;
-    end
-  end
+  assign arriving      = read_id[15:14];
+  assign accepted      = read_valid && write_accept[arriving];
+  assign write_enable  = accepted || writing;
+  assign write_address = accepted ? {arriving, write_line[arriving], 1'b0} : {write_owner, write_held_line, 1'b1};
 
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      writing       <= 1'b0;
-      write_quarter <= '0;
-    end else if (read_valid && write_accept[arriving]) begin
-      writing         <= 1'b1;
-      write_quarter   <= 2'd1;
+    if (!reset_n)
+      writing <= 1'b0;
+    else
+      writing <= accepted;
+    if (accepted) begin
       write_owner     <= arriving;
       write_held_line <= write_line[arriving];
-    end else if (writing) begin
-      write_quarter <= write_quarter + 2'd1;
-      if (write_quarter == 2'd3)
-        writing <= 1'b0;
     end
   end
 
-  // Loads, round robin over the schedulers that ask
-  logic       loading;
-  logic [1:0] load_quarter_next;
-  logic [1:0] load_owner;
-  logic [4:0] load_held_line;
-  logic [1:0] last_owner;
-  logic       start;
-  logic [1:0] chosen;
-  logic       reading;
-  logic [8:0] read_address;
-  logic       returning;
-  logic [1:0] return_owner;
-
-  always_comb begin
-    chosen = last_owner;
-    for (int step = 4; step >= 1; step--)
-      if (load_request[2'(last_owner + 2'(step))])
-        chosen = 2'(last_owner + 2'(step));
-  end
-
-  assign start = (!loading || load_quarter_next == 2'd0) && |load_request;
-
-  always_comb begin
-    load_grant = '0;
-    if (start)
-      load_grant[chosen] = 1'b1;
-  end
-
-  assign reading      = start || loading;
-  assign read_address = start ? {chosen, load_line[chosen], 2'd0} : {load_owner, load_held_line, load_quarter_next};
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      loading           <= 1'b0;
-      load_quarter_next <= '0;
-      last_owner        <= '0;
-      returning         <= 1'b0;
-    end else begin
-      returning <= reading;
-      if (reading) begin
-        return_owner <= start ? chosen : load_owner;
-        load_quarter <= start ? 2'd0 : load_quarter_next;
-      end
-      if (start) begin
-        loading           <= 1'b1;
-        load_quarter_next <= 2'd1;
-        load_owner        <= chosen;
-        load_held_line    <= load_line[chosen];
-        last_owner        <= chosen;
-      end else if (loading) begin
-        load_quarter_next <= load_quarter_next + 2'd1;
-        if (load_quarter_next == 2'd3)
-          loading <= 1'b0;
-      end
-    end
-  end
-
-  always_comb begin
-    load_strobe = '0;
-    if (returning)
-      load_strobe[return_owner] = 1'b1;
-  end
-
-  // A line is loaded only after its last quarter is written, and is not written again before its load ends, so
-  // the two ports never meet on one word.
+  // A scheduler frees a line in the cycle of the packer's first read and can give it to new read data no sooner
+  // than two cycles later, so the two ports never meet on one word.
   cx_sram_1r1w #(
-    .WIDTH                 (128),
-    .DEPTH                 (512),
+    .WIDTH                 (256),
+    .DEPTH                 (256),
     .SCRAMBLE_ON_COLLISION (1'b1)
   ) u_lines (
     .clock         (clock),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (read_data[128*write_slice +: 128]),
-    .read_enable   (reading),
-    .read_address  (read_address),
-    .read_data     (load_data)
+    .write_data    (writing ? read_data[511:256] : read_data[255:0]),
+    .read_enable   (packer_read_enable),
+    .read_address  (packer_read_address),
+    .read_data     (packer_read_data)
   );
 
 `ifndef SYNTHESIS
@@ -150,13 +69,17 @@ module cx_scheduler_buffer (
   logic [511:0] held_data;
   always_ff @(posedge clock)
     if (reset_n) begin
-      if (read_valid && write_accept[arriving])
+      if (accepted)
         held_data <= read_data;
       if (writing)
         assert (read_data == held_data)
-          else $error("cx_scheduler_buffer: read data changed while quarter %0d was written", write_quarter);
+          else $error("cx_scheduler_buffer: read data changed while its second half was written");
       assert (!(read_valid && writing))
         else $error("cx_scheduler_buffer: read data arrived while the previous line was being written");
+      // a line is never written while the packer reads it
+      assert (!(write_enable && packer_read_enable && write_address[7:1] == packer_read_address[7:1]))
+        else $error("cx_scheduler_buffer: line %0d of scheduler %0d written while the packer reads it",
+                    write_address[5:1], write_address[7:6]);
     end
 `endif
 

@@ -84,9 +84,14 @@ PACKER = {
                           "!snoop_take[i] && !show_response[i];", "unit", r"FAIL (choice|take)"),
     "slot_ahead_late": ("cx_packer.sv", "if (!tx_flit_announce && armed && countdown == 4'd2) begin",
                         "if (!tx_flit_announce && armed && countdown == 4'd1) begin", "unit", r"FAIL slot ahead"),
-    "first_data_from_stage": ("cx_packer.sv", "stage_phase == 2'd0 ? taken_payload[127:0] : stage_payload[383:256];",
-                              "stage_phase == 2'd0 ? stage_payload[127:0] : stage_payload[383:256];", "unit",
-                              r"FAIL (slot bytes|model decode)"),
+    # the line read from the schedulers' read buffer
+    "line_halves_swapped": ("cx_packer.sv", "{stage_line, 1'b1}", "{stage_line, 1'b0}", "unit",
+                            r"FAIL (slot bytes|model decode)"),
+    "zero_line_read": ("cx_packer.sv", "assign line_half = stage_zero ? 256'd0 : buffer_read_data;",
+                       "assign line_half = buffer_read_data;", "unit", r"FAIL (slot bytes|model decode)"),
+    "line_read_late": ("cx_packer.sv", "assign buffer_read_enable  = stage_busy && ",
+                       "assign buffer_read_enable  = stage_valid && stage_data && stage_phase != 2'd0 && ", "unit",
+                       r"FAIL (slot bytes|model decode)"),
     # responses that a link drop discards after their take
     "dropped_handed_flit_forgotten": ("cx_packer.sv", "on_time + late_building + handed_responses",
                                       "on_time + late_building", "unit", r"FAIL dropped"),

@@ -1,5 +1,5 @@
-"""Unit tests of cx_packer: four scheduler models with the registered offer handshake, the link's TX timing, and every
-flit decoded by the model."""
+"""Unit tests of cx_packer: four scheduler models with the registered offer handshake and their read buffer lines, the
+link's TX timing, and every flit decoded by the model."""
 
 import os
 import random
@@ -23,6 +23,7 @@ SNOOPS = ["BISnpInv", "BISnpData"]
 META = {"Cmp": 0, "Cmp-S": 1, "Cmp-E": 2, "BIConflictAck": 0, "BISnpInv": 0, "BISnpData": 0}
 CREDIT_CLASS = {"Cmp": 0, "Cmp-S": 0, "Cmp-E": 0, "BIConflictAck": 0, "MemData": 1, "BISnpInv": 2, "BISnpData": 2}
 MESSAGE_BITS = 130
+BUFFER_LINES = 32
 
 # A bad input for showing that a check can fail: wrong_flit, double_announce, number_jump or bad_offer
 PLANT = os.environ.get("PACK_PLANT", "")
@@ -55,15 +56,16 @@ class Failures:
 class Item:
     serial = 0
 
-    def __init__(self, message, snoop, key, ready, data, tracker):
+    def __init__(self, message, snoop, key, ready, tracker, buffer_line, zero):
         Item.serial += 1
         self.serial = Item.serial
         self.message = message
         self.snoop = snoop
         self.key = key          # deadline of a response, free slot of a snoop, absolute
         self.ready = ready      # cycle from which a response's data are there
-        self.data = data
         self.tracker = tracker
+        self.buffer_line = buffer_line  # read buffer line of a MemData, any value on other messages
+        self.zero = zero                # a MemData with no line, sent as zeros
         self.size = 5 if message.name == "MemData" else 1
         self.junk = None
 
@@ -93,6 +95,14 @@ class Scheduler:
         self.block_rate = 0.0
         self.free_rate = 0.5
         self.overflow = False
+        self.cooling = []           # (line, cycle) released lines, free again from that cycle
+
+    def lines_held(self):
+        held = {line for line, _ in self.cooling}
+        for item in self.items + self.staged():
+            if item.message.name == "MemData" and not item.zero:
+                held.add(item.buffer_line)
+        return held
 
     def staged(self):
         return [item for item in (self.head, self.skid, self.snoop) if item is not None]
@@ -102,6 +112,10 @@ class Scheduler:
         released = None
         if took_response:
             released = self.head
+            # The packer reads the line in the cycle of the release and the next, and new read data can reach it
+            # from the cycle after that
+            if released is not None and released.message.name == "MemData" and not released.zero:
+                self.cooling.append((released.buffer_line, cycle + 2))
             if self.head in self.items:
                 self.items.remove(self.head)
             self.head = None
@@ -217,7 +231,10 @@ class Bench:
         self.capacity = 48
 
         self.stats = {"flits": 0, "protocol": 0, "messages": 0, "full": 0, "late": 0, "closed": 0,
-                      "data": 0, "snoops": 0, "one slot": 0, "most messages": 0, "skid": 0}
+                      "data": 0, "snoops": 0, "one slot": 0, "most messages": 0, "skid": 0, "line reads": 0,
+                      "zero lines": 0}
+        self.buffer = {}
+        self.read_result = 0
 
     # Reference choice, from what the schedulers show this cycle
     def data_allowed(self):
@@ -303,24 +320,44 @@ class Bench:
         tracker = rng.getrandbits(9)
         line = rng.getrandbits(31)
         tag = rng.getrandbits(16)
+        junk_line = rng.randrange(BUFFER_LINES)
         if rng.random() < self.snoop_share:
             name = rng.choice(SNOOPS)
             message = Message(name, tag=tag, line=line)
-            item = Item(message, True, self.slot, 0, rng.getrandbits(512), tracker)
+            item = Item(message, True, self.slot, 0, tracker, junk_line, rng.getrandbits(1))
         else:
             name = "MemData" if rng.random() < self.data_share else rng.choice(RESPONSES[:4])
-            if name == "MemData":
-                data = rng.randbytes(64)
-                message = Message(name, tag=tag, line=line, meta=rng.randrange(3), poison=rng.getrandbits(1),
-                                  data=data)
-                payload = int.from_bytes(data, "little")
-            else:
-                message = Message(name, tag=tag, line=line, meta=META[name])
-                payload = rng.getrandbits(512)
             deadline = self.slot + rng.randrange(self.deadline_spread + 1)
             ready = self.cycle + rng.randrange(self.ready_spread + 1)
-            item = Item(message, False, deadline, ready, payload, tracker)
+            if name == "MemData":
+                # a line of its own, or none when the data were ready at allocation or every line is held
+                free = sorted(set(range(BUFFER_LINES)) - scheduler.lines_held())
+                zero = rng.random() < 0.15 or not free
+                data = bytes(64) if zero else rng.randbytes(64)
+                message = Message(name, tag=tag, line=line, meta=rng.randrange(3), poison=rng.getrandbits(1),
+                                  data=data)
+                item = Item(message, False, deadline, ready, tracker, junk_line if zero else rng.choice(free), zero)
+                if not zero:
+                    self.fill_line(scheduler.index, item.buffer_line, int.from_bytes(data, "little"))
+            else:
+                message = Message(name, tag=tag, line=line, meta=META[name])
+                item = Item(message, False, deadline, ready, tracker, junk_line, rng.getrandbits(1))
         scheduler.items.append(item)
+
+    # Read buffer: {scheduler, line, half} as the packer addresses it, one read a cycle with the data a cycle later
+    def fill_line(self, scheduler, line, value):
+        for half in range(2):
+            self.buffer[scheduler << 6 | line << 1 | half] = value >> (256 * half) & (1 << 256) - 1
+
+    def buffer_read(self):
+        """After the inputs settle: the read the packer asks for, whose data it gets in the next cycle. Without a read
+        the output is junk, which the packer must not use."""
+        if int(self.dut.buffer_read_enable.value):
+            address = int(self.dut.buffer_read_address.value)
+            self.read_result = self.buffer.get(address, self.rng.getrandbits(256))
+            self.stats["line reads"] += 1
+        else:
+            self.read_result = self.rng.getrandbits(256)
 
     def grant(self):
         for c in range(3):
@@ -381,6 +418,8 @@ class Bench:
                 self.stats["late"] += 1
             self.events.append((None if item.snoop else item.tracker, pack_message(item, self.rng)))
             self.stats["snoops" if item.snoop else "data" if item.size == 5 else "one slot"] += 1
+            if item.size == 5 and item.zero:
+                self.stats["zero lines"] += 1
             if not item.snoop and item is self.decided_view[index][2]:
                 self.stats["skid"] += 1
             self.takes += 1
@@ -511,10 +550,16 @@ class Bench:
             value |= self.granted[c] << (8 * c)
         dut.peer_credit.value = value
         self.generate()
-        fields = {name: 0 for name in ("valid", "present", "has_data", "message", "data", "tracker", "skid_valid",
-                                       "skid_deadline", "skid_has_data", "snoop_valid", "snoop_message", "room")}
+        fields = {name: 0 for name in ("valid", "present", "has_data", "message", "data_line", "data_zero", "tracker",
+                                       "skid_valid", "skid_deadline", "skid_has_data", "snoop_valid", "snoop_message",
+                                       "room")}
+        dut.buffer_read_data.value = self.read_result
         for scheduler in self.schedulers:
             i = scheduler.index
+            # lines that the packer has read for the last time may take new data, here junk
+            for line, free_at in [entry for entry in scheduler.cooling if entry[1] <= self.cycle]:
+                scheduler.cooling.remove((line, free_at))
+                self.fill_line(i, line, rng.getrandbits(512))
             took_response, took_snoop = self.took_before[i]
             scheduler.update(self.slot if self.synced else 0, self.cycle - 1, took_response, took_snoop,
                              self.synced and self.active)
@@ -527,7 +572,8 @@ class Bench:
                 bad = PLANT == "bad_offer" and self.cycle > 3000
                 fields["has_data"] |= int(head.size == 5 or bad) << i
                 fields["message"] |= pack_message(head, rng) << (MESSAGE_BITS * i)
-                fields["data"] |= head.data << (512 * i)
+                fields["data_line"] |= head.buffer_line << (5 * i)
+                fields["data_zero"] |= int(head.zero) << i
                 fields["tracker"] |= head.tracker << (9 * i)
             if skid is not None:
                 fields["skid_valid"] |= int(skid.ready <= self.cycle) << i
@@ -549,7 +595,8 @@ class Bench:
         dut.offer_present.value = fields["present"]
         dut.offer_has_data.value = fields["has_data"]
         dut.offer_message.value = fields["message"]
-        dut.offer_data.value = fields["data"]
+        dut.offer_data_line.value = fields["data_line"]
+        dut.offer_data_zero.value = fields["data_zero"]
         dut.offer_tracker.value = fields["tracker"]
         dut.skid_valid.value = fields["skid_valid"]
         dut.skid_deadline.value = fields["skid_deadline"]
@@ -559,6 +606,7 @@ class Bench:
         dut.offer_room.value = fields["room"]
 
     def after_settle(self):
+        self.buffer_read()
         choice = self.reference_choice()
         self.decided = self.shown()
         self.decided_view = self.view
@@ -692,8 +740,9 @@ async def start(dut, seed):
     dut.tx_word_index.value = 0
     dut.tx_word_flit.value = 0
     dut.peer_credit.value = 0
-    for name in ("offer_valid", "offer_present", "offer_message", "offer_has_data", "offer_data", "offer_tracker",
-                 "skid_valid", "skid_deadline", "skid_has_data", "offer_snoop_valid", "offer_snoop_message"):
+    for name in ("offer_valid", "offer_present", "offer_message", "offer_has_data", "offer_data_line",
+                 "offer_data_zero", "offer_tracker", "skid_valid", "skid_deadline", "skid_has_data",
+                 "offer_snoop_valid", "offer_snoop_message", "buffer_read_data"):
         getattr(dut, name).value = 0
     dut.offer_room.value = 0xFF
     for _ in range(3):
@@ -738,6 +787,7 @@ async def random_offers(dut):
             scheduler.free_rate = rng.choice([0.1, 0.5, 1.0])
         await bench.run(2000)
     await bench.drain()
+    bench.fail.check("zero lines", bench.stats["zero lines"] > 0, "no MemData without a line was taken")
     finish(bench)
 
 

@@ -9,8 +9,8 @@ mkdir -p "$build"
 
 # name @ file @ sed expression @ test:seed:cycles @ text the run must print @ plusargs @ assertions on or off
 faults=(
-  "skid_shown_unloaded@cx_scheduler.sv@s/skid_valid        = offering \&\& n_valid \&\& n_complete \&\& !n_blocked/skid_valid        = offering \&\& n_valid \&\& !n_blocked/@light:1:20000@matches no live response@@off"
-  "skid_shown_unloaded_asserted@cx_scheduler.sv@s/skid_valid        = offering \&\& n_valid \&\& n_complete \&\& !n_blocked/skid_valid        = offering \&\& n_valid \&\& !n_blocked/@light:1:20000@is built@@on"
+  "zero_line_flag_lost@cx_scheduler.sv@s/    offer_data_zero       = o_zero;/    offer_data_zero       = 1'b0;/@random:4:20000@zero line:@@on"
+  "line_of_next_entry@cx_scheduler.sv@s/    offer_data_line       = o_line_index;/    offer_data_line       = n_line_index;/@random:4:20000@data:@@on"
   "dropped_with_last_take@cx_scheduler.sv@s/busy_count - 10'(release_response) + /busy_count + /@link_reset:16:20000@dropped count:@@on"
   "walker_not_ahead@cx_scheduler.sv@s/want_splice   = active \&\& walked != slot_next \&\& !splice_busy;/want_splice   = active \&\& walked != tx_slot \&\& !splice_busy;/@light:1:20000@exact slot:@@on"
   "calendar_lifo@cx_scheduler.sv@s/calendar_write_data = b_row_empty ? {b_entry, b_entry} : {b_row_head, b_entry};/calendar_write_data = b_row_empty ? {b_entry, b_entry} : {b_entry, b_row_tail};/@light:2:20000@deadline order:@@off"
@@ -20,7 +20,7 @@ faults=(
   "fence_without_line@cx_scheduler.sv@s/return served(status.kind) \&\& status.generation == generation \&\& status.line == line;/return served(status.kind) \&\& status.generation == generation;/@fence:7:20000@fence clear:@@on"
   "acknowledgement_unfenced@cx_scheduler.sv@s/ev_fenced = ev_status.kind == KIND_ACK \&\& ev_aux\[10\];/ev_fenced = 1'b0;/@fence:8:20000@acknowledgement fence:@@on"
   "dropped_without_snoops@cx_scheduler.sv@s/dropped_count <= busy_count - 10'(release_response) + 10'(4'd8 - snoop_empty_count) - 10'(snoop_taken);/dropped_count <= busy_count - 10'(release_response);/@link_reset:16:20000@dropped count:@@on"
-  "buffer_quarters_swapped@cx_scheduler_buffer.sv@s/.write_data    (read_data\[128\*write_slice +: 128\]),/.write_data    (read_data[128*(2'd3 - write_slice) +: 128]),/@light:1:20000@data:@@on"
+  "buffer_halves_swapped@cx_scheduler_buffer.sv@s/(writing ? read_data\[511:256\] : read_data\[255:0\])/(writing ? read_data[255:0] : read_data[511:256])/@light:1:20000@data:@@on"
   "rotation_lost@cx_scheduler.sv@s/if ((b_op == OP_ALLOC \&\& b_past) || b_op == OP_ROTATE)/if (b_op == OP_ALLOC \&\& b_past)/@late:14:20000@drain:@@off"
   "overdue_ignored@cx_scheduler.sv@s/    a_overdue   = alloc_overdue\[op_port\];/    a_overdue   = 1'b0;/@overdue:25:20000@fields:@@on"
   "reserve_ignored@cx_scheduler.sv@s/available >= (request ? 11'd2 : 11'd1)/available >= 11'd1/@full:13:20000@reserve:@@on"
@@ -30,7 +30,7 @@ faults=(
   "snoop_codes_swapped@cx_scheduler.sv@s/offer_snoop_message.code    = snoop_offer.data ? CODE_BI_SNP_DATA : CODE_BI_SNP_INV;/offer_snoop_message.code    = snoop_offer.data ? CODE_BI_SNP_INV : CODE_BI_SNP_DATA;/@fence:7:20000@snoop: snoop offer@@on"
   "snoop_key_ahead@cx_scheduler.sv@s/queue_store\[queue_write\[2:0\]\] <= {snoop_free_slot, tx_slot};/queue_store[queue_write[2:0]] <= {snoop_free_slot, tx_slot + 10'd5};/@fence:7:20000@snoop key:@@on"
   "late_pass_restarted@cx_scheduler.sv@s/if (tx_slot_start \&\& !late_pass_left)/if (tx_slot_start)/;s/(!due_now || late_turn)/1'b1/@late:14:20000@late bound:@@on"
-  "line_groups_ignored@cx_scheduler.sv@s/    return group_holds(line) || (ahead != .0 \&\& !ahead\[3\]);/    return ahead != '0 \&\& !ahead[3];/@order_groups:24:40000@line order:@@on"
+  "line_groups_ignored@cx_scheduler.sv@s/    return group_holds(line) || drains != '0;/    return drains != '0;/@order_groups:24:40000@line order:@@on"
   "group_first_kept@cx_scheduler.sv@s/            group_first_held\[g\] <= 1'b0;/            group_first_held[g] <= group_first_held[g];/@order_groups:24:40000@line order:@@on"
   "overflow_ignored@cx_scheduler.sv@s/  assign overflow        = b_previous_holds \&\& group_hit == '0 \&\& group_free == '0;/  assign overflow        = 1'b0;/@full:12:40000@line order:@@on"
   "predecessor_ignored@cx_scheduler.sv@s/    b_previous_holds = b_served \&\& occupancy_data\[30\]/    b_previous_holds = 1'b0 \&\& occupancy_data[30]/@order_groups:24:40000@line order:@@on"
@@ -39,6 +39,7 @@ faults=(
   "room_lines_raised@cx_scheduler.sv@s/  localparam int         ROOM_LINES   = 10;/  localparam int         ROOM_LINES   = 14;/@buffer:22:40000@read buffer lines:@@on"
   "bad_fill_order@-@-@random:4:20000@out of order@+bad_fill_order@on"
   "bad_expected_late@-@-@light:1:5000@late flag:@+bad_expect_late@on"
+  "bad_stray_read@-@-@light:1:5000@written while the packer reads it@+bad_stray_read@on"
 )
 
 caught=0

@@ -1,9 +1,9 @@
 // Unit testbench of one response scheduler with the shared read buffer
 //
 // Two bank models allocate random responses and snoops, a memory model returns read data and write acceptances in
-// bank order, and a packer model walks the TX slots and takes offers with the registered handshake of the packer.
-// A shadow of every response and snoop judges each take: its fields and data, its slot and late flag, the deadline
-// order, and the fences.
+// bank order, and a packer model walks the TX slots, takes offers with the registered handshake of the packer and
+// reads each MemData's line from the buffer as the packer does. A shadow of every response and snoop judges each
+// take: its fields and data, its slot and late flag, the deadline order, and the fences.
 `timescale 1ns/1ps
 
 module tb_scheduler;
@@ -39,11 +39,11 @@ module tb_scheduler;
   int    link_reset_period;
   int    core_reset_at;
   int    foreign_percent;
-  int    load_noise_percent;
   bit    light;
   bit    honour_room;
   bit    bad_fill_order;
   bit    bad_expect_late;
+  bit    bad_stray_read;
   int    snoop_grace;
   int    directory_percent;
   int    hot_lines;
@@ -122,12 +122,9 @@ module tb_scheduler;
 
   logic [3:0]          write_accept;
   logic [3:0][4:0]     write_line;
-  logic [3:0]          load_request;
-  logic [3:0][4:0]     load_line;
-  logic [3:0]          load_grant;
-  logic [3:0]          load_strobe;
-  logic [1:0]          load_quarter;
-  logic [127:0]        load_data;
+  logic                packer_read_enable;
+  logic [7:0]          packer_read_address;
+  logic [255:0]        packer_read_data;
 
   logic [9:0]          tx_slot;
   logic                tx_slot_start;
@@ -137,7 +134,8 @@ module tb_scheduler;
   logic                offer_present;
   cx_message_t         offer_message;
   logic                offer_has_data;
-  logic [511:0]        offer_data;
+  logic [4:0]          offer_data_line;
+  logic                offer_data_zero;
   logic [8:0]          offer_tracker;
   logic                skid_valid;
   logic [9:0]          skid_deadline;
@@ -150,9 +148,6 @@ module tb_scheduler;
   logic                event_dropped;
   logic [9:0]          dropped_count;
   logic                event_early_snoop;
-
-  logic [3:0]          noise_request;
-  logic [3:0][4:0]     noise_line;
 
   always #10 clock = ~clock;
 
@@ -188,19 +183,14 @@ module tb_scheduler;
     .read_poison            (read_poison),
     .buffer_write_accept    (write_accept[INDEX]),
     .buffer_write_line      (write_line[INDEX]),
-    .buffer_load_request    (load_request[INDEX]),
-    .buffer_load_line       (load_line[INDEX]),
-    .buffer_load_grant      (load_grant[INDEX]),
-    .buffer_load_strobe     (load_strobe[INDEX]),
-    .buffer_load_quarter    (load_quarter),
-    .buffer_load_data       (load_data),
     .tx_slot_ahead          (tx_slot_ahead),
     .tx_slot_start_ahead    (tx_slot_start_ahead),
     .offer_valid            (offer_valid),
     .offer_present          (offer_present),
     .offer_message          (offer_message),
     .offer_has_data         (offer_has_data),
-    .offer_data             (offer_data),
+    .offer_data_line        (offer_data_line),
+    .offer_data_zero        (offer_data_zero),
     .offer_tracker          (offer_tracker),
     .skid_valid             (skid_valid),
     .skid_deadline          (skid_deadline),
@@ -222,14 +212,28 @@ module tb_scheduler;
   );
 `endif
 
-  // the other three schedulers only load noise from the buffer, to delay this one's loads
   for (genvar s = 0; s < 4; s++) begin : others
     if (s != INDEX) begin : other
       assign write_accept[s] = 1'b0;
       assign write_line[s]   = '0;
-      assign load_request[s] = noise_request[s];
-      assign load_line[s]    = noise_line[s];
     end
+  end
+
+  // The packer reads half 0 of a taken MemData's line in the cycle after the take and half 1 in the next, and
+  // writes zeros for a line flagged zero. The bad input reads the line that the buffer is writing.
+  logic         read_second;
+  logic [4:0]   read_second_line;
+  logic         reading_first;
+
+  assign reading_first       = offer_take && offer_has_data && !offer_data_zero;
+  assign packer_read_enable  = reading_first || read_second || (bad_stray_read && write_accept[INDEX]);
+  assign packer_read_address = bad_stray_read && write_accept[INDEX] ? {SCHEDULER, write_line[INDEX], 1'b0} :
+                               reading_first ? {SCHEDULER, offer_data_line, 1'b0} :
+                               {SCHEDULER, read_second_line, 1'b1};
+
+  always @(posedge clock) begin
+    read_second      <= reading_first && reset_n;
+    read_second_line <= offer_data_line;
   end
 
   cx_scheduler_buffer u_buffer (
@@ -240,12 +244,9 @@ module tb_scheduler;
     .read_data    (read_data),
     .write_accept (write_accept),
     .write_line   (write_line),
-    .load_request (load_request),
-    .load_line    (load_line),
-    .load_grant   (load_grant),
-    .load_strobe  (load_strobe),
-    .load_quarter (load_quarter),
-    .load_data    (load_data)
+    .packer_read_enable  (packer_read_enable),
+    .packer_read_address (packer_read_address),
+    .packer_read_data    (packer_read_data)
   );
 
   // ------------------------------------------------------------------------------------------------------------
@@ -374,6 +375,12 @@ module tb_scheduler;
   logic [1:0] seen_room;
   longint on_time_slot;
   int     on_time_in_slot;
+
+  // the MemData taken last, whose line halves come from the buffer at the next two edges
+  int           data_pending;
+  int           data_entry;
+  bit           data_zero;
+  logic [511:0] data_bits;
 
   // ------------------------------------------------------------------------------------------------------------
   // memory: reads and writes of each bank complete in order, one line every four cycles or more
@@ -682,8 +689,14 @@ module tb_scheduler;
                      offer_has_data, offer_message.poison, offer_message.arrival),
            $sformatf("expected %02x %0d %04x %08x %0d %0d %0d", r.code, r.meta, r.tag, r.line, r.data,
                      r.data && r.poison, r.deadline)});
-    if (r.data)
-      check("data", offer_data == r.bits, $sformatf("entry %0d offered with wrong data", entry));
+    if (r.data) begin
+      check("zero line", offer_data_zero == r.beyond,
+            $sformatf("entry %0d offered with zero line flag %0d", entry, offer_data_zero));
+      data_pending = 2;
+      data_entry   = entry;
+      data_zero    = offer_data_zero;
+      data_bits    = r.bits;
+    end
     check("early", take_slot_absolute >= r.deadline_absolute,
           $sformatf("entry %0d taken in slot %0d before its slot %0d", entry, take_slot, r.deadline));
     check("late flag", take_late == (bad_expect_late ? 1'b1 : take_slot_absolute != r.deadline_absolute),
@@ -694,7 +707,7 @@ module tb_scheduler;
       check("acknowledgement fence", !fence_held_at_take[entry],
             $sformatf("BIConflictAck of entry %0d offered while entry %0d holds line %08x", entry, r.fence_entry,
                       r.fence_line));
-    count_case("MemData with zero data", r.data && offer_message.poison && offer_data == '0);
+    count_case("MemData with zero data", r.data && offer_message.poison && offer_data_zero);
     count_case("response taken from the skid", take_from_skid);
     if (!take_late) begin
       on_time_in_slot = on_time_slot == take_slot_absolute ? on_time_in_slot + 1 : 1;
@@ -931,7 +944,18 @@ module tb_scheduler;
       seen_present      <= 1'b0;
       seen_skid_valid   <= 1'b0;
       seen_snoop_valid  <= 1'b0;
+      data_pending      = 0;
     end else begin
+      // the line of the MemData taken before, half 0 at the first edge after its judgement and half 1 at the next
+      if (data_pending != 0) begin
+        automatic int           half = 2 - data_pending;
+        automatic logic [255:0] value = data_zero ? 256'd0 : packer_read_data;
+        check("data", value == data_bits[256*half +: 256],
+              $sformatf("entry %0d: half %0d of its line reads %064x, expected %064x", data_entry, half, value,
+                        data_bits[256*half +: 256]));
+        data_pending--;
+      end
+
       // -------- what happened at this edge: the take of the previous cycle first, which the offer stage shows now,
       // then this cycle's take, judged against the state before this edge's allocations
       if (snoop_take) begin
@@ -1075,11 +1099,11 @@ module tb_scheduler;
                dut.poll_held.named_generation, dut.poll_held.line, dut.snoop_state[dut.poll_held_slot],
                dut.queue_push_accept);
     if (tracing() && $test$plusargs("trace_inside"))
-      $display("%0d   op %0d walked %0d slot_now %0d due %0d/%0d/%0d late %0d/%0d pick %0d rd %0d%0d ev %0d/%0d n %0d/%0d/%0d/%0d o %0d/%0d req %0d grant %0d strobe %0d filled %08x",
+      $display("%0d   op %0d walked %0d slot_now %0d due %0d/%0d/%0d late %0d/%0d pick %0d rd %0d%0d ev %0d/%0d n %0d/%0d/%0d/%0d o %0d/%0d release %0d/%0d read %0d filled %08x",
                cycle, dut.op, dut.walked, dut.tx_slot, dut.u_due.valid, dut.u_due.head, dut.due_head_deadline,
                dut.u_late.valid, dut.u_late.head, dut.pick, dut.asked_valid | dut.held_valid, dut.payload_valid, dut.ev_valid, dut.ev_entry,
-               dut.n_valid, dut.n_entry, dut.n_loaded, dut.n_granted, dut.o_valid, dut.o_entry,
-               dut.buffer_load_request, dut.buffer_load_grant, dut.buffer_load_strobe, dut.line_filled);
+               dut.n_valid, dut.n_entry, dut.n_zero, dut.n_line_index, dut.o_valid, dut.o_entry,
+               dut.line_release, dut.line_release_index, packer_read_enable, dut.line_filled);
 
     for (int c = 0; c < 2; c++)
       if (latency_pending[c] && cycle > latency_changed_at[c]) begin
@@ -1188,17 +1212,6 @@ module tb_scheduler;
         fills[p].delete(which);
       end
 
-    // -------- other schedulers' loads from the shared buffer
-    for (int s = 0; s < 4; s++)
-      if (s != INDEX) begin
-        if (load_grant[s])
-          noise_request[s] <= 1'b0;
-        else if (!noise_request[s] && chance(load_noise_percent)) begin
-          noise_request[s] <= 1'b1;
-          noise_line[s]    <= 5'($urandom);
-        end
-      end
-
     // -------- banks: new allocations and snoops, held until taken
     if (reset_n && !resetting && traffic && link_active) begin
       for (int p = 0; p < 2; p++) begin
@@ -1276,7 +1289,6 @@ module tb_scheduler;
     link_reset_period  = 0;
     core_reset_at      = 0;
     foreign_percent    = 10;
-    load_noise_percent = 2;
     light              = 1'b0;
     buffer_run         = 1'b0;
     honour_room        = 1'b1;
@@ -1286,6 +1298,7 @@ module tb_scheduler;
     late_grace         = 0;
     bad_fill_order     = $test$plusargs("bad_fill_order");
     bad_expect_late    = $test$plusargs("bad_expect_late");
+    bad_stray_read     = $test$plusargs("bad_stray_read");
 
     case (test_name)
       "light": begin
@@ -1297,7 +1310,6 @@ module tb_scheduler;
         memory_max     = 40;
         fill_max       = 10;
         latency_low    = 10;
-        load_noise_percent = 0;
         light          = 1'b1;
         snoop_grace    = 60;
         late_grace     = 60;
@@ -1317,7 +1329,6 @@ module tb_scheduler;
         latency_low   = 300;
         latency_high  = 937;
         memory_max    = 400;
-        load_noise_percent = 5;
         take_percent  = 60;
         slot_capacity = 8;
       end
@@ -1408,7 +1419,6 @@ module tb_scheduler;
         memory_min         = 20;
         memory_max         = 60;
         take_percent       = 100;
-        load_noise_percent = 0;
         buffer_run         = 1'b1;
       end
       "core_reset": begin
@@ -1449,8 +1459,7 @@ module tb_scheduler;
     read_id       = '0;
     read_data     = '0;
     read_poison   = 1'b0;
-    noise_request = '0;
-    noise_line    = '0;
+    data_pending  = 0;
     tx_slot       = 10'($urandom);
     tx_slot_start = 1'b0;
     tx_slot_ahead = tx_slot;

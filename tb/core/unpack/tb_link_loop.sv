@@ -136,7 +136,11 @@ module tb_link_loop;
 
   logic [3:0]        offer_valid, offer_present, offer_has_data, offer_take;
   cx_message_t [3:0] offer_message;
-  logic [3:0][511:0] offer_data;
+  logic [3:0][4:0]   offer_data_line;
+  logic [3:0]        offer_data_zero;
+  logic              buffer_read_enable;
+  logic [7:0]        buffer_read_address;
+  logic [255:0]      buffer_read_data;
   logic [3:0][8:0]   offer_tracker;
   logic [3:0]        skid_valid, skid_has_data, offer_snoop_valid, snoop_take;
   logic [3:0][9:0]   skid_deadline;
@@ -153,11 +157,14 @@ module tb_link_loop;
     .tx_word_request (b_request), .tx_word_index (b_request_index), .tx_word_flit (b_request_flit),
     .tx_word_data (b_packer_data), .tx_flit_messages (b_packer_messages), .peer_credit (b_peer_credit),
     .offer_valid (offer_valid), .offer_present (offer_present), .offer_message (offer_message),
-    .offer_has_data (offer_has_data), .offer_data (offer_data), .offer_tracker (offer_tracker),
+    .offer_has_data (offer_has_data), .offer_data_line (offer_data_line), .offer_data_zero (offer_data_zero),
+    .offer_tracker (offer_tracker),
     .skid_valid (skid_valid), .skid_deadline (skid_deadline), .skid_has_data (skid_has_data),
     .offer_snoop_valid (offer_snoop_valid), .offer_snoop_message (offer_snoop_message), .offer_room (offer_room),
     .offer_take (offer_take), .snoop_take (snoop_take), .tx_slot (tx_slot), .tx_slot_start (tx_slot_start),
     .tx_slot_ahead (tx_slot_ahead), .tx_slot_start_ahead (tx_slot_start_ahead),
+    .buffer_read_enable (buffer_read_enable), .buffer_read_address (buffer_read_address),
+    .buffer_read_data (buffer_read_data),
     .tracker_release_valid (release_valid), .tracker_release_index (release_index),
     .event_sent (event_sent), .event_late (event_late), .event_message (event_message)
   );
@@ -331,7 +338,14 @@ module tb_link_loop;
 
   // Device schedulers: item k of scheduler i is due delay slots after the first slot, and offered in order. A take
   // is seen a cycle after the packer decides it, so the item taken is still shown then, and a response behind a
-  // response is shown as the skid.
+  // response is shown as the skid. Item k's data wait in read buffer line k modulo 32 of its scheduler, which no
+  // later item takes before the packer has read it.
+  logic [255:0] buffer_lines [256];
+
+  always @(posedge b_core_clk)
+    if (buffer_read_enable)
+      buffer_read_data <= buffer_lines[buffer_read_address];
+
   int  base_slot [4];
   bit  based = 0;
   int  next_item [4] = '{0, 0, 0, 0};
@@ -348,7 +362,8 @@ module tb_link_loop;
       offer_present[i] = 0;
       offer_message[i] = '0;
       offer_has_data[i] = 0;
-      offer_data[i] = '0;
+      offer_data_line[i] = '0;
+      offer_data_zero[i] = 0;
       offer_tracker[i] = '0;
       skid_valid[i] = 0;
       skid_deadline[i] = '0;
@@ -371,7 +386,9 @@ module tb_link_loop;
           offer_message[i] = items[i][0].message;
           offer_message[i].arrival = 10'(deadline);
           offer_has_data[i] = items[i][0].message.code == CODE_MEM_DATA;
-          offer_data[i] = items[i][0].data;
+          offer_data_line[i] = 5'(item_count[i] - items[i].size());
+          buffer_lines[{2'(i), offer_data_line[i], 1'b0}] = items[i][0].data[255:0];
+          buffer_lines[{2'(i), offer_data_line[i], 1'b1}] = items[i][0].data[511:256];
           offer_tracker[i] = items[i][0].tracker;
           if (items[i].size() > 1 && items[i][1].message.code[5:3] != CLASS_BISNP) begin
             deadline = (base_slot[i] + items[i][1].delay) % 1024;
