@@ -489,8 +489,7 @@ MemInv in one RX flit whose lines spread over the four schedulers return 11 comp
 time, and fewer leave in flit ``k``. The first flit after the link becomes active is built in two cycles only.
 
 These are the most the device packs, and the reference model packs every flit up to them. A scheduler must have
-read a response from its calendar, and a MemData's data from the read buffer, before it can offer the response,
-so under load the device can take fewer messages than these rules allow. A response left out in this way leaves
+read a response from its calendar before it can offer the response, so under load the device can take fewer messages than these rules allow. A response left out in this way leaves
 in a later flit and counts as late.
 
 Resets

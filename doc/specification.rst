@@ -309,9 +309,12 @@ answers a snoop. Because parked requests hold no entry, the 512 entries are shar
 leave at their deadlines, and a full scheduler stops its banks' requests at admission, never a write or a
 BIConflict. One entry of each scheduler is reserved for RwD for this reason.
 
-Read data wait for their slot in a 128-line buffer, 32 lines for each scheduler. A read takes a line when it is
-allocated and gives it back when its data move to the offer stage, about at its slot, so a scheduler needs its
-read rate times the DRS latency in lines. The scheduler closes its banks' admission (``alloc_room``) while fewer
+Read data wait for their slot in a 128-line buffer, 32 lines for each scheduler, in eight 512×36 block RAMs that
+hold a line as two 256-bit halves. The memory bridge holds a line on its data bus for four cycles, and the buffer
+writes it in the first two, half 0 and then half 1. The buffer's only read port is the packer's. A read takes a
+line when it is allocated and gives it back when the packer takes its MemData, about at its slot, so a scheduler
+needs its read rate times the DRS latency in lines. A MemData whose data were ready at allocation (a poisoned
+response with zero data) takes no line. The scheduler closes its banks' admission (``alloc_room``) while fewer
 than 10 of its lines are free, because its two banks can still hold up to ten admitted reads without a line, five
 each between the registered ready and the allocation in stage 3. Only 22 lines are therefore sure to be used, and
 between 22 and 32 are in use depending on how many reads the banks hold when admission closes. At 2 M reads a
@@ -345,11 +348,18 @@ The schedulers sit far from the packer, so every signal between them runs from a
 scheduler shows, from registers, its offer stage (the next response), the entry behind it (the skid, with its
 deadline and data flag) and its snoop. The packer registers what it sees, chooses from that copy in the next
 cycle, and registers its take (``offer_take`` or ``snoop_take``). The scheduler releases the entry in the cycle
-after the take. Its offer stage still holds the entry then, and the packer reads the message and data from it in
-that cycle. A take therefore shows in the packer's copy only two cycles later, so the packer takes at most one
+after the take. Its offer stage still holds the entry then, and the packer reads the message from it in that
+cycle, with a MemData's read buffer line. A take therefore shows in the packer's copy only two cycles later, so the packer takes at most one
 response from a scheduler every other cycle, and uses the skid in the offer's place after a take two cycles back
 or when the offer stage is empty. For example, scheduler 1 shows MemData A with Cmp B behind it. The packer takes
 A in cycle t, the scheduler releases A and moves B up in t+1, and the packer takes B in t+2 from its copy of t+1.
+
+The packer writes a message into its flit buffer two slots a cycle from the cycle after the take. A MemData's data
+stay in the read buffer until then. In cycle t+1 the packer writes A's header and reads half 0 of A's line, in
+t+2 it writes data slots 1 and 2 from the buffer's output and reads half 1, and in t+3 it writes data slots 3 and
+4. A line flagged zero is not read, and its slots are written as zeros. The scheduler gives the line back in t+1.
+The line reaches a new allocation no sooner than t+3, and its new data arrive after that, so the packer's reads
+always end first, which the buffer asserts.
 
 The link asks for word 0 of the three flits of a superframe in core cycles 0, 11 and 21 of its 32-cycle grid and
 announces each flit four cycles earlier (``PACKER_LEAD``). The packer closes a flit two cycles after its
@@ -743,8 +753,9 @@ Port                                    Dir     Width    Meaning
 ======================================  ======  =======  ==================================================
 
 ``cx_scheduler`` serves two banks through two copies of the bank's scheduler ports (indices 0 and 1), takes
-``read_valid``, ``read_id`` and ``read_poison`` from the arbiter, shares the 4 × 32-line read buffer
-(``cx_scheduler_buffer``) through ``buffer_write_*`` and ``buffer_load_*``, and offers to the packer.
+``read_valid``, ``read_id`` and ``read_poison`` from the arbiter, names the line of the 4 × 32-line read buffer
+(``cx_scheduler_buffer``) that takes each read's data through ``buffer_write_accept`` and ``buffer_write_line``,
+and offers to the packer.
 
 ===============================================  ===  =========  ==================================================
 Port                                             Dir  Width      Meaning
@@ -752,7 +763,9 @@ Port                                             Dir  Width      Meaning
 ``latency_ndr``, ``latency_drs``                 in   10         clamped class latencies in TX slots
 ``tx_slot_ahead``, ``tx_slot_start_ahead``       in   10, 1      the TX flit the packer builds in the next cycle
 ``offer_valid``, ``offer_present``               out  1, 1       the offer stage holds a response
-``offer_message/has_data/data/tracker``          out             the offer stage; ``arrival`` carries the deadline
+``offer_message/has_data/tracker``               out             the offer stage; ``arrival`` carries the deadline
+``offer_data_line``, ``offer_data_zero``         out  5, 1       a MemData's read buffer line, or the flag that it
+                                                                 has none and its data are zero
 ``skid_valid/deadline/has_data``                 out  1, 10, 1   the entry behind the offer stage
 ``offer_snoop_valid``, ``offer_snoop_message``   out             the snoop; ``arrival`` carries the slot its
                                                                  fence cleared
@@ -761,8 +774,20 @@ Port                                             Dir  Width      Meaning
                                                                  the previous cycle
 ===============================================  ===  =========  ==================================================
 
-``cx_packer`` takes the four offers and ``peer_credit``, answers the link's word requests, and releases tracker
-entries. ``cx_memory_arbiter`` serves the eight banks' memory ports round-robin into the SDRAM's one request port
+``cx_packer`` takes the four offers and ``peer_credit``, answers the link's word requests, reads MemData lines
+through ``buffer_read_enable``, ``buffer_read_address`` and ``buffer_read_data``, and releases tracker entries.
+``cx_scheduler_buffer`` holds the schedulers' read data.
+
+================================  ===  ==========  ==================================================
+Port                              Dir  Width       Meaning
+================================  ===  ==========  ==================================================
+``read_valid/id/data``            in   1, 16, 512  read data from the arbiter, held four cycles
+``write_accept``, ``write_line``  in   4, 4 × 5    each scheduler's line for the data addressed to it
+``packer_read_enable/address``    in   1, 8        the packer's read, ``{scheduler, line, half}``
+``packer_read_data``              out  256         the half read in the previous cycle
+================================  ===  ==========  ==================================================
+
+``cx_memory_arbiter`` serves the eight banks' memory ports round-robin into the SDRAM's one request port
 and returns read data to every bank and scheduler. A bank holds at most one write between taking its RwD and the
 arbiter taking the write's command, so the tracker's write data and byte enables go into the arbiter's write
 buffer, one word a bank in distributed RAM, when the bank takes the RwD, and the granted command reads its data
