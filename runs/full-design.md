@@ -1,5 +1,31 @@
 # Whole design at full size
 
+## Synthesis of 9056961 (read data out of the offers)
+
+The widest buses left in the core were the response data: each scheduler copied a line from the read buffer into
+a 512-bit staging register and then a 512-bit offer register, and the packer ORed the four offers into a 512-bit
+payload register. Commit 9056961 keeps the data in the buffer. A scheduler offers the line's index, and the packer
+reads the line in two 256-bit halves while it writes the header, so the last slot write lands in the same cycle as
+before. `flow/synth.tcl` took 11 min 55 s and `make test`'s synthesis of the same RTL 25 min under a load average
+of 40 to 50, and both gave the figures below. The tree before is 483d277, synthesized the same way beside it.
+
+| Figure | d09e3bb | 483d277 | 9056961 |
+|---|---|---|---|
+| LUT4 | 56,469 | 56,798 | 54,906 |
+| CCU2C | 3,316 | 3,442 | 3,422 |
+| TRELLIS_DPR16X4 | 909 | 909 | 905 |
+| flip-flops | 46,005 | 46,075 | 41,592 |
+| DP16KD | 133 | 133 | 133 |
+| PDPW16KD | 21 | 21 | 25 |
+| logic cells after packing (TRELLIS_COMB) | 71,257 (85 %) | 72,014 (86 %) | 70,022 (84 %) |
+| block RAMs after packing | 154 | 154 | 158 (76 %) |
+
+The change removes 4,483 flip-flops and 1,892 LUT4s against 483d277, and 1,992 logic cells. The buffer takes four
+more block RAMs because it is now 256 bits wide. 483d277 is larger than d09e3bb by the capture-lag correction in
+the link and the core reset handshake. No layout of 9056961 was run, so whether router1 now finishes, and the
+timing of the two new cross-unit paths (a scheduler's offer stage to the buffer's read address, and the buffer's
+output to the packer's flit buffer), are not known. The unit figures are in `runs/ooc-units.md`.
+
 ## Synthesis of d09e3bb (the divider probe moved off the divided-clock edge)
 
 d09e3bb has every mend of the design faults except the pin-offset correction and the core reset handshake, which

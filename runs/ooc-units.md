@@ -115,3 +115,29 @@ The link is 6,563 LUT4s, 782 carry cells and 6,880 flip-flops (6,455 and 6,795 b
 seed of three on each link clock, as before the change, and the new compare is not the worst path of a failing
 seed. This run was not repeated on the whole design, whose
 layout is of d09e3bb, before the change (`runs/full-design.md`).
+
+## Read data out of the offers (9056961)
+
+The schedulers now offer a MemData's read buffer line instead of its 512 bits, and the packer reads the line from
+the buffer in two 256-bit halves, so the staging and offer data registers, the load handshake and the packer's
+payload register are gone. The buffer grew from 128 to 256 bits a word (eight PDPW16KD instead of four) and lost
+its load arbiter. The figures before are of 483d277 on the same scripts and seeds; the packer's seeds 2 and 3 and
+the scheduler's were run for both where shown.
+
+| Unit, clock (target) | 483d277 | 9056961 | Worst path on 9056961 |
+|---|---|---|---|
+| `cx_scheduler`, `core_clk` (67 MHz) | 72.97 (seed 1) | 73.92 / 73.39 / 74.16 | due-list tail through the pick and the entry read address to `check_free` (13.53 ns) |
+| `cx_packer`, `core_clk` (67 MHz) | 72.84 / 68.56 / 74.32 | 68.92 / 69.14 / 71.88 | the flit's used count through the fit compare and the choice to the stage registers, as before |
+| `cx_scheduler_buffer`, `core_clk` (67 MHz) | 200.04 (seed 1) | 334.56 (seed 1) | |
+
+| Unit | Cells before | Cells after | FF before | FF after | Block RAMs before | after |
+|---|---|---|---|---|---|---|
+| `cx_scheduler` (logic cells) | 4,531 | 4,487 | 2,756 | 1,734 | 5 | 5 |
+| `cx_packer` (logic cells) | 3,845 | 2,471 | 1,058 | 682 | 0 | 0 |
+| `cx_scheduler_buffer` | 612 | 296 | 27 | 8 | 4 | 8 |
+
+Each scheduler loses its two 512-bit data registers (1,022 flip-flops with the load state) but hardly any logic
+cells, because those registers shared slices with other logic. The packer loses its 512-bit payload register and
+the four-way OR of the offers' data, 1,374 cells. Both still meet 67 MHz on every seed, the packer by 2 MHz at
+worst. An out-of-context run sees neither the path from a scheduler's offer stage to the buffer's read address nor
+the one from the buffer's output to the packer's flit buffer, because each crosses two units.
