@@ -75,7 +75,7 @@ four seeds, and the last routed runs, of 3aa3bb7, fail `core_clk` (42.67 and 41.
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
 which the four clock-loss and reset tests ran again on three seeds, and the scoreboard (d09025f), after which the
-whole set ran again on seed 1. Synthesis, utilization and routing come from the RTL of e6b10b0
+whole set ran again on seed 1. Synthesis and utilization come from the RTL of 9056961 and routing from e6b10b0
 (`runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
 
 Met:
@@ -154,13 +154,13 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
    The runs on 10340eb and 345165d were lost unfinished with the machine they ran on. The floorplan script
    (`FLOORPLAN=1`) cost `core_clk` a third in its trial and is off. Next: the TX reset inverted at its synchronizer,
    the SDRAM controller kept together, and area out of the schedulers (issue 2) (`runs/full-design.md`).
-2. **Utilization is above the estimates.** The synthesis of e6b10b0 takes 69,692 LUT positions (counting two for
-   each carry cell and six for each distributed-RAM cell) against the estimate of 53,000, and 154 block RAMs
-   against 148; nextpnr packs it into 70,250 of the 83,640 logic cells (83 %). The largest overruns are the four
-   schedulers (16,323 positions and 24 block RAMs against 6,000 and 12: two 512-bit offer registers each, the line
-   groups and the occupancy copy of the fence fix), the link (7,697 against 4,000) and the directory banks with the
-   arbiter (23,634 against 20,000). The table by unit is in `runs/full-design.md` (`make utilization`). At 82 % no
-   earlier run finished routing.
+2. **Utilization is above the estimates.** The synthesis of 9056961 takes 69,349 LUT positions with the units kept
+   (counting two for each carry cell and six for each distributed-RAM cell) against the estimate of 53,000, and 158
+   block RAMs against 148; nextpnr packs it into 70,022 of the 83,640 logic cells (84 %). The largest overruns are
+   the four schedulers with their read buffer (16,284 positions and 28 block RAMs against 6,000 and 12: the line
+   groups and the occupancy copy of the fence fix, and a buffer 256 bits wide), the link (8,019 against 4,000) and
+   the directory banks with the arbiter (24,512 against 20,000). The table by unit is in `runs/full-design.md`
+   (`make utilization`). At 82 % no earlier run finished routing.
 3. **Out-of-context misses.** The link misses 200 MHz on seed 3 of three (`tx_sclk` 182.8 MHz through the CRC data
    tree, `rx_sclk` 194.9 MHz in the training next-state logic) since its CRC moved to the link clocks.
 4. **Responses are late under heavy load at the floors.** At the required load no response was late at NDR 12 and

@@ -26,6 +26,46 @@ the link and the core reset handshake. No layout of 9056961 was run, so whether 
 timing of the two new cross-unit paths (a scheduler's offer stage to the buffer's read address, and the buffer's
 output to the packer's flit buffer), are not known. The unit figures are in `runs/ooc-units.md`.
 
+`make utilization` on the same RTL took 8 min 53 s. Against the table of e6b10b0 further down, the schedulers keep
+their LUT positions and lose 4,107 flip-flops, because the data registers shared slices with other logic, and the
+packer falls from 3,282 to 1,778 positions without the four-way OR of the offers' data:
+
+| Unit | Count | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | PDPW16KD | LUT positions | LUT estimate | Block RAMs | Block RAM estimate |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| **Flit link RX and TX** | 1 | 6,343 | 736 | 34 | 6,785 | 4 | 0 | **8,019** | 4,000 | **4** | 6 |
+| cx_top.core.link | | 6,343 | 736 | 34 | 6,785 | 4 | 0 | 8,019 | | 4 | |
+| cx_top.link_io | | 0 | 0 | 0 | 0 | 0 | 0 | 0 | | 0 | |
+| **Flit unpacker and packer** | 1 | 2,603 | 142 | 218 | 2,053 | 0 | 8 | **4,195** | 5,000 | **8** | 8 |
+| cx_top.core.unpacker | | 1,375 | 59 | 154 | 1,453 | 0 | 8 | 2,417 | | 8 | |
+| cx_top.core.packer | | 1,228 | 83 | 64 | 600 | 0 | 0 | 1,778 | | 0 | |
+| **Directory bank** | 8 | 21,098 | 288 | 473 | 15,837 | 64 | 0 | **24,512** | 20,000 | **64** | 64 |
+| cx_top.core.banks[0].directory | | 2,571 | 36 | 41 | 1,901 | 8 | 0 | 2,889 | | 8 | |
+| cx_top.core.banks[1].directory | | 2,584 | 36 | 41 | 1,901 | 8 | 0 | 2,902 | | 8 | |
+| cx_top.core.banks[2].directory | | 2,586 | 36 | 41 | 1,901 | 8 | 0 | 2,904 | | 8 | |
+| cx_top.core.banks[3].directory | | 2,560 | 36 | 41 | 1,901 | 8 | 0 | 2,878 | | 8 | |
+| cx_top.core.banks[4].directory | | 2,522 | 36 | 41 | 1,901 | 8 | 0 | 2,840 | | 8 | |
+| cx_top.core.banks[5].directory | | 2,539 | 36 | 41 | 1,901 | 8 | 0 | 2,857 | | 8 | |
+| cx_top.core.banks[6].directory | | 2,569 | 36 | 41 | 1,901 | 8 | 0 | 2,887 | | 8 | |
+| cx_top.core.banks[7].directory | | 2,558 | 36 | 41 | 1,901 | 8 | 0 | 2,876 | | 8 | |
+| cx_top.core.memory_arbiter | | 609 | 0 | 145 | 629 | 0 | 0 | 1,479 | | 0 | |
+| **Request tracker and ordering checker** | 1 | 3,866 | 22 | 0 | 853 | 9 | 0 | **3,910** | 6,000 | **9** | 10 |
+| **Response scheduler** | 4 | 13,652 | 896 | 140 | 6,900 | 16 | 12 | **16,284** | 6,000 | **28** | 12 |
+| cx_top.core.schedulers[0].scheduler | | 3,361 | 224 | 35 | 1,723 | 4 | 1 | 4,019 | | 5 | |
+| cx_top.core.schedulers[1].scheduler | | 3,331 | 224 | 35 | 1,723 | 4 | 1 | 3,989 | | 5 | |
+| cx_top.core.schedulers[2].scheduler | | 3,349 | 224 | 35 | 1,723 | 4 | 1 | 4,007 | | 5 | |
+| cx_top.core.schedulers[3].scheduler | | 3,327 | 224 | 35 | 1,723 | 4 | 1 | 3,985 | | 5 | |
+| cx_top.core.read_buffer | | 284 | 0 | 0 | 8 | 0 | 8 | 284 | | 8 | |
+| **SDRAM controller and bridge** | 1 | 3,627 | 342 | 0 | 5,058 | 0 | 5 | **4,311** | 2,500 | **5** | 8 |
+| **Trace capture** | 1 | 1,157 | 86 | 40 | 493 | 32 | 0 | **1,569** | 3,000 | **32** | 32 |
+| **Host port** | 1 | 2,305 | 613 | 5 | 3,009 | 8 | 0 | **3,561** | 4,000 | **8** | 8 |
+| **Registers, clocks and resets, cell wrappers** | 1 | 2,194 | 397 | 0 | 1,092 | 0 | 0 | **2,988** | 2,500 | **0** | 0 |
+| cx_top.core.registers | | 1,233 | 347 | 0 | 725 | 0 | 0 | 1,927 | | 0 | |
+| cx_top.core.register_bridge | | 8 | 0 | 0 | 92 | 0 | 0 | 8 | | 0 | |
+| cx_top.clocks | | 175 | 23 | 0 | 125 | 0 | 0 | 221 | | 0 | |
+| rest of cx_core and cx_top | | 778 | 27 | 0 | 150 | 0 | 0 | 832 | | 0 | |
+| Total, units kept | | 56,845 | 3,522 | 910 | 42,080 | 133 | 25 | 69,349 | 53,000 | 158 | 148 |
+| Total, flat synthesis | | 54,906 | 3,422 | 905 | 41,592 | 133 | 25 | 67,180 | 53,000 | 158 | 148 |
+
 ## Synthesis of d09e3bb (the divider probe moved off the divided-clock edge)
 
 d09e3bb has every mend of the design faults except the pin-offset correction and the core reset handshake, which
