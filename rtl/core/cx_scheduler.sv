@@ -11,7 +11,8 @@
 // The packer registers our offers and tells us a cycle after its choice what it took, so it chooses from what we
 // showed two cycles earlier. The entry behind the offer is shown too, as a skid, which the packer judges in the
 // offer's place while its last take from us is still to be released. An entry the packer takes is always in the
-// offer stage in the cycle after the take, and we release it then.
+// offer stage in the cycle after the take, and we release it then. A MemData offers the read buffer line that
+// holds its data, and the packer reads the line itself.
 module cx_scheduler
   import cx_pkg::*;
 #(
@@ -55,12 +56,6 @@ module cx_scheduler
   // shared read buffer
   output logic                buffer_write_accept,
   output logic [4:0]          buffer_write_line,
-  output logic                buffer_load_request,
-  output logic [4:0]          buffer_load_line,
-  input  logic                buffer_load_grant,
-  input  logic                buffer_load_strobe,
-  input  logic [1:0]          buffer_load_quarter,
-  input  logic [127:0]        buffer_load_data,
 
   // packer: the slot a cycle ahead, the offers from registers, and the takes of the previous cycle
   input  logic [9:0]          tx_slot_ahead,
@@ -69,7 +64,8 @@ module cx_scheduler
   output logic                offer_present,
   output cx_message_t         offer_message,
   output logic                offer_has_data,
-  output logic [511:0]        offer_data,
+  output logic [4:0]          offer_data_line,
+  output logic                offer_data_zero,
   output logic [8:0]          offer_tracker,
   output logic                skid_valid,
   output logic [9:0]          skid_deadline,
@@ -975,12 +971,8 @@ module cx_scheduler
   logic        n_epoch;
   logic        n_data;
   logic [4:0]  n_line_index;
-  logic        n_loaded;
-  logic        n_granted;
-  logic [511:0] n_bits;
-  logic        n_complete;
+  logic        n_zero;
   logic        n_to_o;
-  logic        load_at_entry;
 
   logic        o_valid;
   logic [8:0]  o_entry;
@@ -994,7 +986,8 @@ module cx_scheduler
   logic        o_member;
   logic        o_epoch;
   logic        o_data;
-  logic [511:0] o_bits;
+  logic [4:0]  o_line_index;
+  logic        o_zero;
 
   logic        late_pass_left;
   logic [9:0]  late_count;
@@ -1076,7 +1069,7 @@ module cx_scheduler
     else
       ev_ready = 1'b1;
     ev_decided     = ev_valid && (!ev_fenced || ev_checked);
-    ev_to_next     = ev_decided && ev_ready && (!n_valid || (n_complete && !n_blocked && !o_valid));
+    ev_to_next     = ev_decided && ev_ready && (!n_valid || (!n_blocked && !o_valid));
     ev_to_rotate   = ev_decided && !ev_ready && !rotate_pending && !o_to_rotate && !n_to_rotate;
     ev_leaving     = ev_to_next || ev_to_rotate;
     ev_check_issue = ev_valid && ev_fenced && !ev_checked && !ev_checking;
@@ -1181,16 +1174,12 @@ module cx_scheduler
     end
   end
 
-  // Next offer, with its data loaded from the read buffer
-  assign n_complete          = !n_data || n_loaded;
-  assign n_to_o              = n_valid && n_complete && !n_blocked && (!o_valid || release_response);
-  // the load is asked for in the cycle the entry moves into staging
-  assign load_at_entry       = ev_to_next && is_data(ev_status.kind) && !ev_aux[5];
-  assign buffer_load_request = active && ((n_valid && n_data && !n_loaded && !n_granted) || load_at_entry);
-  assign buffer_load_line    = load_at_entry ? ev_aux[4:0] : n_line_index;
-  assign line_release        = n_valid && n_data && !n_loaded && n_granted && buffer_load_strobe &&
-                               buffer_load_quarter == 2'd3;
-  assign line_release_index  = n_line_index;
+  // Next offer. A MemData offers its read buffer line, and the packer reads the line in the cycle we release the
+  // take and in the next. A line given back then reaches an allocation two cycles later at the earliest, and its
+  // new data come after that, so the reads always end first.
+  assign n_to_o             = n_valid && !n_blocked && (!o_valid || release_response);
+  assign line_release       = release_response && o_data && !o_zero;
+  assign line_release_index = o_line_index;
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -1204,15 +1193,6 @@ module cx_scheduler
         n_blocked <= refence_ev;
       else if (refence_n)
         n_blocked <= 1'b1;
-      if (ev_to_next) begin
-        n_loaded  <= !is_data(ev_status.kind) || ev_aux[5];
-        n_granted <= load_at_entry && buffer_load_grant;
-      end else begin
-        if (buffer_load_grant)
-          n_granted <= 1'b1;
-        if (n_valid && n_granted && buffer_load_strobe && buffer_load_quarter == 2'd3)
-          n_loaded <= 1'b1;
-      end
     end
     if (ev_to_next) begin
       n_entry      <= ev_entry;
@@ -1225,20 +1205,13 @@ module cx_scheduler
       n_data       <= is_data(ev_status.kind);
       n_poison     <= is_data(ev_status.kind) && (ev_aux[5] ? ev_aux[6] : line_poison[ev_aux[4:0]]);
       n_line_index <= ev_aux[4:0];
+      n_zero       <= ev_aux[5];
       n_fenced     <= ev_fenced;
       n_fence      <= ev_aux[9:0];
       n_member     <= ev_status.kind != KIND_ACK && ev_aux[10];
       n_epoch      <= ev_status.spare[0];
     end
   end
-
-  // A line whose data are zero clears the staging instead of loading it
-  always_ff @(posedge clock)
-    for (int q = 0; q < 4; q++)
-      if (ev_to_next && is_data(ev_status.kind) && ev_aux[5])
-        n_bits[128*q +: 128] <= '0;
-      else if (buffer_load_strobe && buffer_load_quarter == 2'(q))
-        n_bits[128*q +: 128] <= buffer_load_data;
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -1267,7 +1240,8 @@ module cx_scheduler
       o_member     <= n_member;
       o_epoch      <= n_epoch;
       o_data       <= n_data;
-      o_bits       <= n_bits;
+      o_line_index <= n_line_index;
+      o_zero       <= n_zero;
     end
   end
 
@@ -1394,7 +1368,7 @@ module cx_scheduler
   // With every group in use, a response whose predecessor is outstanding starts a drain: every snoop accepted by
   // then waits until all responses outstanding at that moment have left. Each entry records the epoch of its
   // allocation, and the epoch turns when a drain starts. A second overflow during a drain starts another when the
-  // first ends. A snoop records the drain it must see finish, so it never waits for later ones.
+  // first ends. Each snoop counts down the drains it must still see finish, so it never waits for later ones.
   logic       draining;
   logic       drain_again;
   logic [9:0] drain_count;
@@ -1406,6 +1380,8 @@ module cx_scheduler
   logic [3:0] drains_started;
   logic [3:0] drains_finished;
   logic [3:0] drain_target;
+  logic [1:0] drains_ending;
+  logic [1:0] drains_owed;
 
   assign overflow        = b_previous_holds && group_hit == '0 && group_free == '0;
   assign drain_leaving   = left_valid && draining && left_epoch != epoch;
@@ -1414,6 +1390,9 @@ module cx_scheduler
   // every entry allocated by now, the one released in this cycle too, whose release is counted in the next
   assign drain_start     = busy_count + 10'(alloc_fire);
   assign drain_target    = drains_started + 4'(overflow || drain_again);
+  assign drains_ending   = 2'(drain_finishing) + 2'(drain_starting && drain_start == '0);
+  // what a snoop accepted now must see finish: the drain under way and the one queued, less those ending now
+  assign drains_owed     = 2'(drain_target - drains_finished) - drains_ending;
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -1423,7 +1402,7 @@ module cx_scheduler
       drains_started  <= '0;
       drains_finished <= '0;
     end else begin
-      drains_finished <= drains_finished + 4'(drain_finishing) + 4'(drain_starting && drain_start == '0);
+      drains_finished <= drains_finished + 4'(drains_ending);
       if (drain_starting) begin
         epoch          <= !epoch;
         draining       <= drain_start != '0;
@@ -1442,10 +1421,8 @@ module cx_scheduler
     end
   end
 
-  function automatic logic order_holds(input logic [28:0] line, input logic [3:0] drain);
-    logic [3:0] ahead;
-    ahead = drain - drains_finished;
-    return group_holds(line) || (ahead != '0 && !ahead[3]);
+  function automatic logic order_holds(input logic [28:0] line, input logic [1:0] drains);
+    return group_holds(line) || drains != '0;
   endfunction
 
   // ----------------------------------------------------------------------------------------------------------
@@ -1458,10 +1435,10 @@ module cx_scheduler
     logic        data;
     logic [7:0]  tag;
     logic [28:0] line;
-    logic [3:0]  drain;
   } snoop_record_t;
 
   logic [7:0][1:0] snoop_state;
+  logic [7:0][1:0] snoop_drains;
   snoop_record_t   snoop_store [8];
   logic [2:0]      snoop_free_slot;
   logic [3:0]      snoop_empty_count;
@@ -1536,8 +1513,8 @@ module cx_scheduler
   logic checked_ordered;
 
   // verify and poll never check in the same cycle, so they share one look-up of the groups
-  assign checked_ordered = verify_checking ? order_holds(verify_held.line, verify_held.drain) :
-                                             order_holds(poll_held.line, poll_held.drain);
+  assign checked_ordered = verify_checking ? order_holds(verify_held.line, snoop_drains[verify_held_slot]) :
+                                             order_holds(poll_held.line, snoop_drains[poll_held_slot]);
 
   assign verify_allocation = alloc_fire && present_entry == verify_held.named &&
                              present_generation == verify_held.named_generation &&
@@ -1554,7 +1531,12 @@ module cx_scheduler
       snoop_store[snoop_free_slot] <= '{fenced: snoop_fence_valid[snoop_port], named: snoop_fence_entry[snoop_port],
                                         named_generation: snoop_fence_generation[snoop_port],
                                         data: snoop_in.code[0], tag: snoop_in.tag[7:0],
-                                        line: pack_line(snoop_in.line), drain: drain_target};
+                                        line: pack_line(snoop_in.line)};
+    for (int s = 0; s < 8; s++)
+      if (|snoop_accept && snoop_free_slot == 3'(s))
+        snoop_drains[s] <= drains_owed;
+      else
+        snoop_drains[s] <= snoop_drains[s] > drains_ending ? snoop_drains[s] - drains_ending : 2'd0;
     if (queue_push_accept)
       queue_store[queue_write[2:0]] <= {snoop_free_slot, tx_slot};
     else if (queue_push_poll)
@@ -1663,7 +1645,7 @@ module cx_scheduler
   assign offering          = synced && !sweeping;
   assign offer_valid       = offering && o_valid && !o_blocked && !(o_fenced && named_present(o_fence));
   assign offer_present     = o_valid;
-  assign skid_valid        = offering && n_valid && n_complete && !n_blocked &&
+  assign skid_valid        = offering && n_valid && !n_blocked &&
                              !(n_fenced && named_present(n_fence));
   assign skid_deadline     = n_deadline;
   assign skid_has_data     = n_data;
@@ -1681,7 +1663,8 @@ module cx_scheduler
     offer_message.arrival = o_deadline;
     offer_has_data        = o_data;
     offer_tracker         = o_tracker;
-    offer_data            = o_bits;
+    offer_data_line       = o_line_index;
+    offer_data_zero       = o_zero;
 
     offer_snoop_message         = '0;
     offer_snoop_message.code    = snoop_offer.data ? CODE_BI_SNP_DATA : CODE_BI_SNP_INV;
