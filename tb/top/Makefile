@@ -55,6 +55,8 @@ LONG_TESTS     := $(SHORT_TESTS) test_same_line_back_to_back test_directory_evic
                   test_clock_loss_mid_traffic \
                   test_power_on_first_accesses test_core_reset_after_write_completions \
                   test_parked_request_served_a_calendar_lap_late test_parked_request_served_late_within_a_calendar_lap \
+                  test_reads_behind_full_inflight_table_served_late \
+                  test_requests_behind_full_conflict_queue_served_late test_write_behind_full_tracker_served_late \
                   test_pin_offset_over_lane_phases \
                   test_sdram_read_timing_slow_part test_sdram_read_timing_fast_part \
                   test_clock_loss_slow_lock_detector

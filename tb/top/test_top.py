@@ -10,6 +10,7 @@ import scenarios_clocking
 import scenarios_faults
 import scenarios_host
 import scenarios_link
+import scenarios_overdue
 from cxmodel.messages import I
 from environment import TopEnvironment
 from host_agent import EYE_SEARCH_CYCLES, UI_NS, read_int
@@ -246,6 +247,36 @@ async def test_parked_request_served_late_within_a_calendar_lap(dut):
     recorder = scenarios_faults.MessageRecorder(env)
     await scenarios_faults.parked_requests_served_late(env, recorder, 600, [650, 700, 750], base=0x6800)
     env.finish()
+
+
+async def overdue_case(dut, scenario):
+    env = environment(dut)
+    await env.bring_up()
+    recorder = scenarios_faults.MessageRecorder(env)
+    credits = scenarios_overdue.CreditReturns(env, recorder)
+    await scenario(env, recorder, credits)
+    env.finish()
+
+
+@cocotb.test()
+async def test_reads_behind_full_inflight_table_served_late(dut):
+    """Two MemRd wait in the Req queue behind a bank whose in-flight table is full of snoops for more than a
+    calendar turn: their MemData leave a few flits after the first BIRsp and are counted late."""
+    await overdue_case(dut, scenarios_overdue.reads_behind_full_inflight_table)
+
+
+@cocotb.test()
+async def test_requests_behind_full_conflict_queue_served_late(dut):
+    """A MemInv and a MemRd of another bank wait in the Req queue behind a full conflict queue for more than a
+    calendar turn: their responses leave a few flits after the BIRsp and are counted late."""
+    await overdue_case(dut, scenarios_overdue.requests_behind_full_conflict_queue)
+
+
+@cocotb.test()
+async def test_write_behind_full_tracker_served_late(dut):
+    """A MemWr waits in the RwD queue for more than a calendar turn while the tracker is full of Cmp that have no
+    NDR credit: its Cmp leaves with the held ones once the credits return and is counted late."""
+    await overdue_case(dut, scenarios_overdue.write_behind_full_tracker)
 
 
 @cocotb.test()
