@@ -2,7 +2,7 @@
 
 from cocotb.utils import get_sim_time
 
-from cxmodel.device import FLOOR_DRS, FLOOR_NDR
+from cxmodel.device import FLOOR_DRS, FLOOR_NDR, TRACKER_ENTRIES
 from cxmodel.messages import CLASS_OF, A, I, S
 
 from environment import LATE_RESPONSES, TestFailure
@@ -299,7 +299,7 @@ async def requests_behind_full_conflict_queue(env, recorder, credits, bank=3, en
 # A write behind a full tracker
 
 
-async def write_behind_full_tracker(env, recorder, credits, entries=512):
+async def write_behind_full_tracker(env, recorder, credits, entries=TRACKER_ENTRIES):
     """We keep back every NDR credit. After the device has spent those it holds, 512 MemInv with meta I fill the
     tracker with Cmp that cannot leave, and a MemWr waits in the RwD queue. We return the credits more than a
     calendar turn after the write's arrival. The held Cmp were all due before the write's, so they may go first:
@@ -332,8 +332,8 @@ async def write_behind_full_tracker(env, recorder, credits, entries=512):
     taken -= len(spent)
     env.log.info("%s: the device took %d of %d MemInv from its Req queue", name, taken, entries)
     if taken != entries:
-        env.checker.error(f"{name}: the device took {taken} MemInv from its Req queue with its NDR credits spent, "
-                          f"its tracker has {entries} entries")
+        env.checker.error(f"{name}: with its NDR credits spent the device took {taken} of our {entries} MemInv "
+                          f"from its Req queue, and its tracker has {TRACKER_ENTRIES} entries")
 
     line = line_of(6, 0xC00)
     write = agent.write(line, data_for(env, line), I)
