@@ -52,6 +52,7 @@ LONG_TESTS     := $(SHORT_TESTS) test_same_line_back_to_back test_directory_evic
                   test_core_reset_keeps_training test_trace_capture_over_udp \
                   test_host_port_under_loss_and_reset test_host_reset_keeps_control_requests \
                   test_core_reset_during_sweep test_hung_core_held_in_reset test_hung_core_clock_stopped \
+                  test_core_clock_stop_and_return \
                   test_clock_loss_mid_traffic \
                   test_power_on_first_accesses test_core_reset_after_write_completions \
                   test_parked_request_served_a_calendar_lap_late test_parked_request_served_late_within_a_calendar_lap \
