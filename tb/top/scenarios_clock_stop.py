@@ -1,6 +1,6 @@
 """Top-level scenario: the core clock stopped and started again, with no reset."""
 
-from cocotb.triggers import Timer
+from cocotb.triggers import First, Timer
 from cocotb.utils import get_sim_time
 
 from cxmodel.flit import SLOT_COUNT
@@ -29,8 +29,11 @@ class CoreEdges:
     def __init__(self, env):
         self.handle = env.dut.core_clock_edges
 
-    async def next(self):
-        await self.handle.value_change
+    async def next(self, label, timeout_ns=1000):
+        count = read_int(self.handle)
+        await First(self.handle.value_change, Timer(timeout_ns, "ns"))
+        if read_int(self.handle) == count:
+            raise TestFailure(f"{label}: no core_clk edge within {timeout_ns} ns")
         return get_sim_time("fs"), read_int(self.handle)
 
     def count(self):
@@ -116,7 +119,7 @@ async def stop_and_return(env, edges, window, reference, stop_ns, lines, label):
     """One stop of core_clk, begun at a random core edge against the flit grid. Returns whether the link
     trained again."""
     await Timer(env.random.randrange(GRID_NS), "ns")
-    stopped_fs, stopped_count = await edges.next()
+    stopped_fs, stopped_count = await edges.next(label)
     period_fs = (stopped_fs - reference[0]) / (stopped_count - reference[1])
 
     # Stop after this edge
@@ -132,7 +135,7 @@ async def stop_and_return(env, edges, window, reference, stop_ns, lines, label):
 
     # Return at the old phase
     env.stop_core_clock(False)
-    returned_fs, returned_count = await edges.next()
+    returned_fs, returned_count = await edges.next(f"{label}, after the return")
     gap_fs = returned_fs - stopped_fs
     cycles = round(gap_fs / period_fs)
     slip_fs = gap_fs - cycles * period_fs
@@ -176,7 +179,7 @@ async def core_clock_stop_and_return(env):
     retrains = 0
     for index, stop_ns in enumerate(stops):
         label = f"stop {index + 1} of {len(stops)}"
-        reference = await edges.next()
+        reference = await edges.next(label)
         traffic = Traffic(env, lines, rate=0.3)
         traffic.start()
         await env.flits(env.random.randrange(20, 60))
