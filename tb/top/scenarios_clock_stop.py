@@ -10,7 +10,7 @@ from host_agent import read_int
 from scenarios import Traffic, data_for, finish_round, spread_lines
 
 # Stop lengths in us, one drawn from each band. The tester restarts training after eight device flits in a row
-# fail their CRC (1.7 us), so the first four bands end before the tester gives up on the link.
+# fail their CRC (1.7 us), so after a stop in the first four bands only the device can start the retrain.
 STOP_BANDS_US = [(0.3, 0.5), (0.5, 0.8), (0.8, 1.2), (1.2, 1.7), (1.7, 2.5), (2.5, 3.5), (3.5, 4.8), (4.8, 6.0)]
 # Three flits take 32 core cycles, so a start drawn over that span lands on any core edge against the flit grid
 GRID_NS = 640
@@ -116,8 +116,7 @@ async def wait_link_steady(env, label):
 
 
 async def stop_and_return(env, edges, window, reference, stop_ns, lines, label):
-    """One stop of core_clk, begun at a random core edge against the flit grid. Returns whether the link
-    trained again."""
+    """One stop of core_clk, begun at a random core edge against the flit grid"""
     await Timer(env.random.randrange(GRID_NS), "ns")
     stopped_fs, stopped_count = await edges.next(label)
     period_fs = (stopped_fs - reference[0]) / (stopped_count - reference[1])
@@ -155,18 +154,18 @@ async def stop_and_return(env, edges, window, reference, stop_ns, lines, label):
                                           if text not in broken]
     await wait_link_steady(env, label)
     window.close()
-    retrained = env.link.activations != activations
+    if env.link.activations == activations:
+        env.checker.error(f"{label}: the link stayed active across the stop and did not train again")
     if broken:
         env.checker.note("device flits broken by a core clock stop", len(broken))
-    env.log.info("%s: link active again %s, %d device flits broken", label,
-                 "after a retrain" if retrained else "without a retrain", len(broken))
-    return retrained
+    env.log.info("%s: link active again after %d trainings, %d device flits broken", label,
+                 env.link.activations - activations, len(broken))
 
 
 async def core_clock_stop_and_return(env):
     """Light traffic while core_clk stops for 0.3 to 6 us at a time and comes back at its old phase, with no
-    reset. After each return the link is active again, every request is answered or, across a retrain,
-    dropped as a link reset allows, and every line reads back."""
+    reset. After each return the link trains again, every request is answered or dropped as a link reset
+    allows, and every line reads back."""
     lines = spread_lines(24, start=0x5100, step=0x2F3)
     for line in lines:
         env.agent.write(line, data_for(env, line), I)
@@ -176,19 +175,17 @@ async def core_clock_stop_and_return(env):
     window = StopWindow(env)
     stops = [env.random.uniform(low, high) * 1000 for low, high in STOP_BANDS_US]
     env.random.shuffle(stops)
-    retrains = 0
     for index, stop_ns in enumerate(stops):
         label = f"stop {index + 1} of {len(stops)}"
         reference = await edges.next(label)
         traffic = Traffic(env, lines, rate=0.3)
         traffic.start()
         await env.flits(env.random.randrange(20, 60))
-        retrains += await stop_and_return(env, edges, window, reference, stop_ns, lines, label)
+        await stop_and_return(env, edges, window, reference, stop_ns, lines, label)
 
         await finish_round(env, traffic, lines)
         core = await env.read_register(CORE_STATUS)
         if core & 0x3 != 0x3:
             env.checker.error(f"{label}: CORE_STATUS 0x{core:x}, expected the sweep done and the link active")
 
-    env.log.info("%d stops of %s us, %d of them followed by a retrain", len(stops),
-                 ", ".join(f"{stop / 1000:.2f}" for stop in stops), retrains)
+    env.log.info("%d stops of %s us", len(stops), ", ".join(f"{stop / 1000:.2f}" for stop in stops))

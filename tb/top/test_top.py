@@ -305,7 +305,7 @@ async def test_hung_core_clock_stopped(dut):
 @cocotb.test()
 async def test_core_clock_stop_and_return(dut):
     """core_clk stops for 0.3 to 6 us at a time in light traffic and returns at its old phase, with no reset of
-    any kind: the core's own checks hold, the link is active again and every request is answered."""
+    any kind: the core's own checks hold, the link trains again and every request is answered."""
     env = environment(dut)
     await env.bring_up()
     await scenarios_clock_stop.core_clock_stop_and_return(env)
