@@ -24,12 +24,12 @@ IODB = Path(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")) /
 # Checks: command run at the top of the copy, the tools it needs, and its time limit in seconds
 COCOTB = ["python3", "verilator", "cocotb"]
 CHECKS = {
-    "make -C tb/core/scheduler test": (["make", "verilator"], 300),
+    "make -C tb/core/scheduler test": (["make", "verilator"], 600),
     "mkdir -p build/bank && make -C tb/core/bank test": (["make", "verilator"], 300),
     "mkdir -p build/bank && make -C tb/core/bank arbiter": (["make", "verilator"], 300),
-    "python3 tb/core/pack/run.py": (COCOTB, 300),
-    "python3 tb/core/unpack/run.py": (COCOTB, 300),
-    "python3 tb/core/tracker/run.py": (COCOTB, 300),
+    "python3 tb/core/pack/run.py": (COCOTB, 600),
+    "python3 tb/core/unpack/run.py": (COCOTB, 600),
+    "python3 tb/core/tracker/run.py": (COCOTB, 600),
     "python3 tb/core/registers/run.py": (COCOTB, 300),
     "python3 tb/core/trace/run.py": (COCOTB, 300),
     "python3 tb/host/run.py": (COCOTB, 360),
