@@ -291,3 +291,22 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     alignment loop reads the verdict only after it has restarted the edge clock, but if the edge clock or the
     CLKDIVF failed to restart, a dead divider would be marked aligned and the failure would show only as a link
     that does not train. The detector's testbench prints this case and does not check it.
+27. **A stopped core clock always costs a retrain, and the packer relies on the link for its announces.** After
+    `core_clk` stops and runs again without a reset, the RX beat sampler reports the missed core edge and the device
+    restarts training itself, however short the stop (the interface document's Core hung row). Keeping the link up
+    instead would need the TX replay buffer mended: while the core clock is stopped on an active link, the flits
+    sent meanwhile overwrite its copies, which no path reaches now. The packer does not restart its slot handling on
+    an announce it did not expect; its check holds because the TX grid runs on through a slip, and the one test of
+    that slip forces it in the link bench. `test_core_clock_stop_and_return` turns the RTL's checks into failures
+    only through Verilator's error limit of 1, and it samples the stops' phases at random rather than sweeping them.
+    It takes about 37 minutes a seed.
+28. **Limits of the overdue flag.** The flag of a Req or RwD is exact in the class queues and sticky once set, but
+    two cases rest on reasoning alone. While a bank's stage 3 waits for a scheduler entry, a request without the
+    flag ages unwatched; the admission rule keeps that wait short, and nothing checks it. A jump of 32 or more in
+    the RX flit number on an active link would skip a note of the unpacker's ring and could stretch the 991-flit
+    bound; the link never makes one. The lead of the TX slot over the last RX flit number (two to three flits) was
+    measured in the unpacker's link loop bench only. The top-level tests of the flag allow 7 core cycles for each
+    parked request replayed ahead of a response, a figure measured on the bank, not stated in the documents.
+29. **Two scheduler mutants depend on their seeds.** Since the read data left the offers, the planted faults on the
+    reserved entry and on the early report after a reallocation are caught only on the bench seeds that reach those
+    cases (`full` seed 12, `refence` seed 27), which `tb/core/scheduler/mutants.sh` names.
