@@ -1,5 +1,127 @@
 # Whole design at full size
 
+## Where the scheduler's cells go
+
+At 59f223c the whole design packs into 70,503 of the 83,640 logic cells (84 %), and the four `cx_scheduler`
+instances are its largest overrun against the requirements' estimate. To find where one scheduler's cells go we
+synthesized it alone with the options of `flow/synth.tcl` (`synth_ecp5 -nowidelut`), packed it with
+`nextpnr-ecp5 --pack-only`, and then did the same with scratch copies in which one function at a time is tied off.
+The scheduler's RTL at 59f223c is that of 9056961. Synthesized this way one scheduler is 4,211 logic cells.
+`tb/core/scheduler/ooc.sh` maps with wide LUTs and gives 4,487, the figure in the out-of-context record. Each
+synthesis took 20 to 30 seconds.
+
+### Breakdown of one scheduler
+
+| Function cut from the copy | LUT4 | FF | CCU2C | DPR16X4 | Block RAMs | Logic cells |
+|---|---|---|---|---|---|---|
+| none (as committed) | 3,321 | 1,734 | 231 | 35 | 4 DP16KD, 1 PDPW16KD | 4,211 |
+| line groups and drains, with the groups' look-up in the snoop checks | −825 | −287 | −35 | 0 | 0 | −923 |
+| of which the drains | −99 | −39 | −10 | 0 | 0 | −127 |
+| snoop store and queue, verify, poll and snoop offer | −716 | −213 | −2 | −17 | 0 | −826 |
+| read buffer lines, await and order queues | −341 | −154 | −52 | −18 | 0 | −625 |
+| of which the filled and poison flags of the lines | −170 | −73 | 0 | 0 | 0 | −170 |
+| of which the await queues and the fill check | −46 | −24 | −20 | −6 | 0 | −150 |
+| of which the order queues | −57 | −28 | −18 | −8 | 0 | −165 |
+| fence checks: entry-free look-ups and renaming compares | −261 | −14 | −15 | 0 | 0 | −303 |
+| of which the five renaming compares | −214 | −2 | 0 | 0 | 0 | −214 |
+| of which the three entry-free look-ups | −61 | −2 | −15 | 0 | 0 | −103 |
+| early-snoop report | −167 | −79 | −5 | 0 | 0 | −181 |
+| occupancy copy, once the groups and the report are cut | −90 | −40 | 0 | 0 | −1 PDPW16KD | −90 |
+| free stack | −62 | −20 | −11 | 0 | 0 | −92 |
+| skid stage (n) | −75 | −94 | 0 | 0 | 0 | −75 |
+| class latency history | −32 | −42 | −15 | 0 | 0 | −74 |
+| dropped count | +7 | −10 | −7 | 0 | 0 | −15 |
+| all of the above but the free stack and the skid stage, cut together | −2,125 | −828 | −124 | −35 | −1 PDPW16KD | −2,715 |
+
+A cut removes the function and whatever only it feeds, so the rows overlap. The snoop checks' group look-up and
+fence compares fall under both their own rows and the snoops. Cut one at a time, the main rows without the free
+stack and the skid stage add up to 3,037 cells, and cut together they remove 2,715. The 1,496 cells left after
+that cut are the engine with the calendar, the due and late lists, the free entries, the offer stages, the sweep
+and the counters. Two encodings of the same group number in copy A to C below gave 3,958 and 3,903 cells, so a
+difference of less than about 50 cells is within what the mapping moves by itself.
+
+The groups cost most because every group keeps a 29-bit line that is compared three times: with each allocation
+in stage B, with each release, and in the snoop checks, where the verify and the poll each had a look-up of their
+own. The snoops keep eight 50-bit records in LUT RAM, three 50-bit copies of a record (verify, poll and offer), and
+two compares of 29 bits against each allocation. The read buffer lines keep two 32-bit flag vectors, each read
+through a 32-to-1 multiplexer, and four 16-entry queues.
+
+### Changes that keep the ports and the timing
+
+| Scratch copy | LUT4 | FF | DPR16X4 | Logic cells | Saving |
+|---|---|---|---|---|---|
+| as committed | 3,321 | 1,734 | 35 | 4,211 | |
+| A: each group member's entry records its group | 3,200 | 1,736 | 35 | 4,090 | 121 |
+| B: one look-up and one fence compare serve the three checks | 3,214 | 1,734 | 35 | 4,104 | 107 |
+| A and B | 3,062 | 1,736 | 35 | 3,952 | 259 |
+| A, B and C: one held snoop record for verify and poll | 3,013 | 1,703 | 35 | 3,903 | 308 |
+| D: free lines queued during the sweep, poison flags in LUT RAM | 3,278 | 1,697 | 37 | 4,170 | 41 |
+| A to D | 2,935 | 1,666 | 37 | 3,827 | 384 |
+| A to C with two groups instead of four (changes the timing) | 2,787 | 1,601 | 35 | 3,649 | 562 |
+
+A, for the groups. A response that opens or joins a group writes the group's number into two spare bits of its
+payload word, beside the member flag, and carries it through the offer stages. A release then counts its group
+down by that number instead of comparing its line with all four groups. This holds because a line has at most one
+group and a group stays open until each of its members has left. If a later change broke either rule, a group
+would close early and let a snoop out ahead of an older response, or never close and hold the line's snoops.
+
+B, for the groups and the snoops. The acknowledgement check, the verify and the poll read the entry memory in
+different cycles, so one compare of the status word and one group look-up serve all three, on a line chosen by
+which check is in flight. The look-up for the verify and the poll had been built twice. The compare moves behind a
+multiplexer of registered lines, which settles long before the memory's read data. B must be undone if two checks
+are ever given the same cycle.
+
+C, for the snoops. A verify and a poll are never issued in the same cycle, so they can share one held copy of the
+snoop record. The saving is near the noise. The rest of the snoop logic follows from eight slots that are polled,
+and only fewer slots would cut it much, which changes when snoops leave.
+
+D, for the read buffer lines. The 32 free lines are written into the free-line queue during the calendar sweep,
+which comes before the first allocation after every reset and flush, so the count of lines never used goes. The
+poison flags are written only when a fill ends, so they fit in LUT RAM. The filled flags have two writers and stay
+in flip-flops. The saving is also near the noise. The queues themselves are needed, because reads and write
+acceptances come back in bank order and are matched against them.
+
+Each copy was checked with the scheduler's unit bench (`make -C tb/core/scheduler test RTL=...`): all 24 runs
+pass on A to C and on A to D. Every run was then traced (`+trace_from=0 +trace_snoop`) on the committed RTL and
+on the copy, and the port events were compared cycle by cycle: allocations, takes, snoop acceptances, slot starts
+and the shown response and snoop offers. They are the same on 24 of 24 runs for A to C and for A to D. With two groups, the bench still passes but
+the events differ on 22 of the 24 runs, and the allocations and takes alone differ on 22 as well, so the comparison
+does see a change of timing, and two groups are not a candidate under this rule. Before any of these changes lands
+the unit bench and its planted faults (`make -C tb/core/scheduler test mutants`) must pass again, with the
+top-level short set and, from the long set, `test_same_line_back_to_back`, `test_writeback_crossing_snoop`,
+`test_biconflict`, `test_latency_change_mid_traffic`, `test_each_reset_mid_traffic` (which ends with a snoop
+pending across a link reset) and, for D, `test_core_reset_during_sweep`. The scheduler's out-of-context timing and
+the whole design's synthesis and layout follow.
+
+### Whole design and timing
+
+`flow/synth.tcl` and `flow/pack.sh` on copies of 59f223c with the scheduler replaced, 12 to 15 minutes each under a
+load average of 10 to 16:
+
+| Figure | 59f223c | A to C | A to D |
+|---|---|---|---|
+| LUT4 | 55,141 | 53,823 | 53,850 |
+| CCU2C | 3,478 | 3,466 | 3,456 |
+| TRELLIS_DPR16X4 | 921 | 921 | 929 |
+| flip-flops | 41,720 | 41,596 | 41,448 |
+| logic cells after packing (TRELLIS_COMB) | 70,503 (84 %) | 69,145 (83 %) | 69,190 (83 %) |
+
+A to C take 1,358 logic cells out of the whole design, a little more than four times their saving in one
+scheduler. D saves 76 cells in the unit but nothing here, where A to D pack into 45 cells more than A to C, so its
+saving is noise and D is not worth making.
+
+`tb/core/scheduler/ooc.sh` on the copy with A to D gives 4,065 logic cells (4,487 committed) and 73.76, 75.84 and
+74.35 MHz on seeds 1 to 3, against 73.92, 73.39 and 74.16 MHz for 9056961. The worst path of seed 1 is in the
+engine, from the calendar's read port through the splice and the due list's fetch to the link memory's address
+(13.56 ns, 6.29 ns logic and 7.27 ns routing), so none of the changed logic is on it.
+
+### What was not run
+
+The changes were made only in scratch copies and none has landed. No layout of the whole design was run with
+them. The synthesis that routed, 3056b9c, packed into 66,527 logic cells (79 %), so A to C alone, at 69,145, do not
+bring the design back there. The top-level tests and the scheduler's planted faults were not run on the copies, and
+no equivalence proof was attempted. The trace comparison covers only what the bench's stimulus reaches.
+
 ## Synthesis of 9056961 (read data out of the offers)
 
 The widest buses left in the core were the response data: each scheduler copied a line from the read buffer into
