@@ -81,17 +81,23 @@ poison flags are written only when a fill ends, so they fit in LUT RAM. The fill
 in flip-flops. The saving is also near the noise. The queues themselves are needed, because reads and write
 acceptances come back in bank order and are matched against them.
 
-Each copy was checked with the scheduler's unit bench (`make -C tb/core/scheduler test RTL=...`): all 24 runs
-pass on A to C and on A to D. Every run was then traced (`+trace_from=0 +trace_snoop`) on the committed RTL and
-on the copy, and the port events were compared cycle by cycle: allocations, takes, snoop acceptances, slot starts
-and the shown response and snoop offers. They are the same on 24 of 24 runs for A to C and for A to D. With two groups, the bench still passes but
-the events differ on 22 of the 24 runs, and the allocations and takes alone differ on 22 as well, so the comparison
-does see a change of timing, and two groups are not a candidate under this rule. Before any of these changes lands
-the unit bench and its planted faults (`make -C tb/core/scheduler test mutants`) must pass again, with the
-top-level short set and, from the long set, `test_same_line_back_to_back`, `test_writeback_crossing_snoop`,
-`test_biconflict`, `test_latency_change_mid_traffic`, `test_each_reset_mid_traffic` (which ends with a snoop
-pending across a link reset) and, for D, `test_core_reset_during_sweep`. The scheduler's out-of-context timing and
-the whole design's synthesis and layout follow.
+Each copy was checked with the scheduler's unit bench (`make -C tb/core/scheduler test RTL=...`): all 24 runs pass
+on A to C and on A to D. Every run was then traced (`+trace_from=0 +trace_snoop`) on the committed RTL and on the
+copy, and the port events were compared cycle by cycle: allocations, takes, snoop acceptances, slot starts and the
+shown response and snoop offers. They are the same on 24 of 24 runs for A to C and for A to D. With two groups, the
+bench still passes but the events differ on 22 of the 24 runs, and the allocations and takes alone differ on 22 as
+well, so the comparison does see a change of timing, and two groups are not a candidate under this rule.
+
+Twelve of the bench's planted faults, those in the fence checks, the groups, the drains, the snoop offer and the
+early-snoop report, were planted in the copy with A to C and all twelve were caught. Two faults in the new logic
+were caught as well: the group number dropped in the skid stage (8 snoops never leave) and the acknowledgement check
+given the snoop's line (a BIConflictAck offered while its fence holds).
+
+Before any of these changes lands the unit bench and its planted faults (`make -C tb/core/scheduler test mutants`)
+must pass again, with the top-level short set and, from the long set, `test_same_line_back_to_back`,
+`test_writeback_crossing_snoop`, `test_biconflict`, `test_latency_change_mid_traffic`, `test_each_reset_mid_traffic`
+(which ends with a snoop pending across a link reset) and, for D, `test_core_reset_during_sweep`. The scheduler's
+out-of-context timing and the whole design's synthesis and layout follow.
 
 ### Whole design and timing
 
@@ -107,8 +113,8 @@ load average of 10 to 16:
 | logic cells after packing (TRELLIS_COMB) | 70,503 (84 %) | 69,145 (83 %) | 69,190 (83 %) |
 
 A to C take 1,358 logic cells out of the whole design, a little more than four times their saving in one
-scheduler. D saves 76 cells in the unit but nothing here, where A to D pack into 45 cells more than A to C, so its
-saving is noise and D is not worth making.
+scheduler. D saves 41 cells in the unit alone and 76 on top of A to C, but nothing here, where A to D pack into 45
+cells more than A to C, so its saving is noise and D is not worth making.
 
 `tb/core/scheduler/ooc.sh` on the copy with A to D gives 4,065 logic cells (4,487 committed) and 73.76, 75.84 and
 74.35 MHz on seeds 1 to 3, against 73.92, 73.39 and 74.16 MHz for 9056961. The worst path of seed 1 is in the
@@ -119,8 +125,9 @@ engine, from the calendar's read port through the splice and the due list's fetc
 
 The changes were made only in scratch copies and none has landed. No layout of the whole design was run with
 them. The synthesis that routed, 3056b9c, packed into 66,527 logic cells (79 %), so A to C alone, at 69,145, do not
-bring the design back there. The top-level tests and the scheduler's planted faults were not run on the copies, and
-no equivalence proof was attempted. The trace comparison covers only what the bench's stimulus reaches.
+bring the design back there. The top-level tests and 20 of the scheduler's 32 planted faults were not run on the
+copies, the planted faults not at all on A to D, and no equivalence proof was attempted. The trace comparison
+covers only what the bench's stimulus reaches.
 
 ## Synthesis of 9056961 (read data out of the offers)
 
