@@ -47,8 +47,9 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 | `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
+| `DIR=dir ALLOW_FAIL=1 bash flow/layout.sh` | one synthesis, then place, route and the timing sign-off on seeds 1 to 4 side by side (`SEEDS=` for others) | over 5 h at 84 % of the logic cells |
 | `make ooc` | each unit alone out of context, a third faster than its clock | not timed as one target |
-| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 21 tests on three seeds each, with the loopback bench | 15 min, about 1 h 40 min with 8 jobs |
+| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 33 tests on three seeds each, with the loopback bench | 15 min, about 2 h 35 min with 9 jobs (538e315) |
 | `make test-top-rates` | the long top-level runs at the stated rates (`runs/rates.md`) | 12 to 20 min |
 | `make test-reset-ports` | each of the twelve reset-port assertions planted with a fault and required to fire | about 1 h |
 | `make utilization` | utilization by unit beside the requirements' estimates, from a flat and a kept-hierarchy synthesis | 20 min |
@@ -63,19 +64,21 @@ when it fails and fails the run when it passes, so the list always matches the k
 
 ## Status
 
-On 7049942 the long top-level set (`make test-top-long`: 29 tests on three seeds, the six loopback tests and
-the link training test on the full eye search) gave 90 passes and three known misses, the three runs of
-`test_latency_change_mid_traffic` (known issue 20). The partner-restart link test passed. The set ran as one
-make run and then, for its last 62 results, a second one with more jobs. `test_pin_offset_over_lane_phases` and `test_hung_core_held_in_reset` now pass on every seed. `.ci/run` passed on
-35394ad (same RTL as 7049942) in 17 min 35 s under load. The ECP5 model tests, with the divider phase detector's,
-pass (67 checks). No layout of the current RTL exists: the synthesis of d09e3bb did not finish routing on any of
-four seeds, and the last routed runs, of 3aa3bb7, fail `core_clk` (42.67 and 41.92 MHz), `tx_sclk` (118.55,
-130.92) and `sdram_clk` (116.01, 109.18) (`runs/full-design.md`, known issue 25).
+The RTL of 1a4dcce has the mends of every design fault found so far: a request's overdue flag from the class
+queues to the scheduler, the link's recovery from a core clock that stops and returns without a reset, and the read
+data kept in the read buffer instead of the schedulers' offers, with the drain countdown that the last change
+exposed. On that RTL (538e315, which adds only tests) the long top-level set (`make test-top-long`: 32 tests on
+three seeds, the six loopback tests and the link's partner-restart test) gave 99 passes and three known misses, the
+three runs of `test_latency_change_mid_traffic` (known issue 20). `test_core_clock_stop_and_return` passed on seeds
+1 to 3 on f86eef3. `.ci/run` passed on 59f223c in 22 min 19 s under load. The synthesis of 1a4dcce packs into
+70,503 of the 83,640 logic cells (84 %). Its layout on four seeds stopped unfinished
+(known issue 25), so no routed timing, hold or crossing sign-off exists for the current RTL; the last routed runs,
+of 3aa3bb7, fail `core_clk` (42.67 and 41.92 MHz), `tx_sclk` (118.55, 130.92) and `sdram_clk` (116.01, 109.18).
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
 which the four clock-loss and reset tests ran again on three seeds, and the scoreboard (d09025f), after which the
-whole set ran again on seed 1. Synthesis and utilization come from the RTL of 9056961 and routing from e6b10b0
+whole set ran again on seed 1. Synthesis and utilization come from the RTL of 9056961 (1a4dcce for the packed total) and routing from e6b10b0
 (`runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
 
 Met:
@@ -118,7 +121,7 @@ Met:
   response on its slot (120,000 UI).
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design with the I/O-register check,
   runs the hold and crossing checks on their cases, and catches all five open rows of the planted-fault table.
-  `.ci/run` passed on a clean clone of 4becc8c with an empty HOME in 10 min 51 s.
+  `.ci/run` passed on a clean clone of 59f223c with an empty HOME in 22 min 19 s under load.
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (177.6 to 181.1 MHz), the host port
   200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
   (`runs/ooc-units.md`).
@@ -130,8 +133,8 @@ Met:
   in `runs/full-design.md`.
 
 Open: see Known issues. Timing is not closed: the last routed runs (3aa3bb7) fail `core_clk`, `tx_sclk` and
-`sdram_clk`, and no layout of the current RTL exists (known issue 25), so hold and the crossing windows have not been
-signed off on it. Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
+`sdram_clk`, and no routed layout of the current RTL (1a4dcce) exists (known issue 25), so hold and the crossing
+windows have not been signed off on it. Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
 `test_latency_change_mid_traffic` fails on two device faults that the narrower scoreboard found.
 
 ## Known issues
@@ -231,8 +234,8 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     resets in front of two reset synchronizers; the RTL has had one synchronizer per reset since 3aa3bb7. On the
     routed runs of 3aa3bb7 the hold check failed on the divider phase detectors, whose probe edge then fell on a
     divided-clock edge; since d09e3bb the probe sits 2.5 ns after `core_clk`, which gives them a hold window of
-    0.83 ns. Neither mend has been checked on a routed design, because the layout of d09e3bb did not finish
-    (known issue 25). For a toggle path of no delay the window of 0.83 ns would leave 33 ps beside the two
+    0.83 ns. Neither mend has been checked on a routed design, because the layouts of d09e3bb and 1a4dcce did not
+    finish (known issue 25). For a toggle path of no delay the window of 0.83 ns would leave 33 ps beside the two
     allowances for the clock insertion difference and the sampler's hold time; the path's own clock-to-output and
     routing delay add to that, by an amount no routed run has measured yet. nextpnr's `set_false_path` does nothing and it does not time paths
     between clock nets.
@@ -249,13 +252,12 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     leading the next open flit, and the loopback bench does not check `LATE_RESPONSES`. After a host-port reset
     alone the trace's read side reports one extra clear; it falls in the stream's settling time with the index at
     0 and changes nothing.
-20. **A latency write takes effect one RX flit late, and a scheduler can leave a ready MemData out of a flit with
-    room** (`test_latency_change_mid_traffic`, a known miss since d09025f). The scheduler applies a new latency
-    from the RX flit numbered `tx_slot - 1`, while the flit whose CRC passes next is `tx_slot - 2`, so requests
-    in that flit take the old latency against the interface document's rule (all six writes of the test). Where
-    two MemData of one scheduler share a slot, the packer took another scheduler's response before the second was
-    offered and closed the flit with five slots free; the interface document allows the device to pack fewer than
-    its limits when a scheduler has not staged a response, but the scoreboard does not excuse it. Neither is fixed.
+20. **A latency write takes effect one RX flit late** (`test_latency_change_mid_traffic`, a known miss since
+    d09025f). The scheduler applies a new latency from the RX flit numbered `tx_slot - 1`, while the flit whose CRC
+    passes next is `tx_slot - 2`, so requests in that flit take the old latency against the interface document's
+    rule. This is not fixed. The test's second fault, a scheduler's second MemData of a slot missing a flit with
+    room, did not appear on any of three seeds since the read data left the offers (RTL of 1a4dcce), because a
+    MemData no longer waits for its staging load before it is offered; no test targets that case directly.
 21. **A late response can wait several flits behind a long late list.** The scheduler reads one late-list entry
     every second cycle, and less often while due entries take turns, so a response that becomes ready with L
     entries ahead of it is offered after about 2L to 4L core cycles (L/5 to L/2.5 flits). Since a write's Cmp
@@ -278,14 +280,17 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     burst return the toggle to its old level before the core samples it, and neither takes effect. A host-port
     reset in the middle of the core reset handshake also cuts the hold short, so whether the core resets is then
     left to chance. Neither case has a test.
-25. **No layout of the current RTL, and the last routed runs fail.** The synthesis of 3aa3bb7 routed on seeds 1
-    and 2 and failed `core_clk` (42.67 and 41.92 MHz), `tx_sclk` (118.55 and 130.92) and `sdram_clk` (116.01 and
-    109.18), and its hold check failed on the phase detectors. The synthesis of d09e3bb, which moves the probe,
-    packs into 85 % of the logic cells and did not finish routing on any of four seeds: after 3 h 35 min of router1
-    each had 52,000 to 61,000 arcs left, at a pace that needs most of six hours for one layout. The pin-offset
-    correction and the core reset handshake of 7049942 have not been synthesized with the whole design. Routing
-    time at this size is the obstacle to every further layout, and the area of the four schedulers (about 16,000
-    LUT positions against 6,000) is the main lever (`runs/full-design.md`).
+25. **No routed layout of the current RTL, and the last routed runs fail.** The synthesis of 3aa3bb7 routed on
+    seeds 1 and 2 and failed `core_clk` (42.67 and 41.92 MHz), `tx_sclk` (118.55 and 130.92) and `sdram_clk`
+    (116.01 and 109.18), and its hold check failed on the phase detectors. The synthesis of 1a4dcce, the current
+    RTL, packs into 84 % of the logic cells; taking the read data out of the offers removed 4,483 flip-flops and
+    about 5 % of the placed wire, and router1 went faster than on d09e3bb (85 %), but its four seeds stopped
+    unfinished after about 2 h 10 min of routing, with 20,624 to 75,786 arcs left, when the machine running them
+    stopped.
+    Routing time at this size is the obstacle to every layout. The design last routed within two and a half hours
+    at 79 %, and the three changes to the scheduler that the area record measures take it only to 83 %
+    (`runs/full-design.md`). Until a layout routes, the timing figures against e6b10b0's, hold and the crossing
+    windows of the current RTL are unknown.
 26. **A divider that never restarts is taken as aligned.** The divider phase detector compares two samples of a
     toggle, and a toggle that does not move always agrees, so `phase_good` rises after 16 probe cycles. The
     alignment loop reads the verdict only after it has restarted the edge clock, but if the edge clock or the

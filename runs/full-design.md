@@ -1,5 +1,36 @@
 # Whole design at full size
 
+## Layout of 1a4dcce (the overdue flag, the core clock stop and the read data out of the offers)
+
+1a4dcce carries every mend of the design faults found so far. `flow/layout.sh` synthesized it once (55,141 LUT4s,
+3,478 carry cells, 921 distributed-RAM cells, 41,720 flip-flops, 133 DP16KD and 25 PDPW16KD) and ran seeds 1 to 4
+side by side with `ALLOW_FAIL=1` (router1), beside the long top-level set and CI, under a load average of 13 to 30.
+nextpnr packed 70,503 of the 83,640 logic cells (84 %) and 158 block RAMs. HeAP took 957 to 1,168 s. The estimates
+after placement were below those of d09e3bb on every failing clock, and they are only estimates:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 30.71 | 33.10 | 37.47 | 35.30 |
+| `tx_sclk` | 150 MHz | 66.95 | 69.55 | 75.40 | 68.08 |
+| `sdram_clk` | 125 MHz | 55.83 | 73.69 | 57.22 | 72.36 |
+| `eth_clk` | 125 MHz | 93.28 | 99.01 | 96.64 | 106.88 |
+
+The annealer ended with 502,920 to 529,511 units of wire, against 544,302 for 80db8ee (483d277's RTL, placed alone
+for comparison without routing), so the wide offer buses took out about 5 % of the wire. Router1 went faster than
+on d09e3bb (52,000 to 61,000 arcs left after 3 h 35 min) but still slowly:
+
+| Seed | Arcs left after 1 h of routing | At the stop, after about 2 h 10 min |
+|---|---|---|
+| 1 | 115,759 | 75,786 |
+| 2 | 106,043 | 64,292 |
+| 3 | 157,391 | 51,694 |
+| 4 | 61,922 | 20,624 |
+
+Seed 4 slowed to about 130 arcs a minute at 61,000 left, and then went on at 500 to 800 a minute; after 2 h it had
+30,945 left and seed 1 83,149. All four runs ended unfinished when the machine running them stopped, so this
+synthesis has no routed result, no critical path and no hold or crossing figure. At seed 4's last pace it needed
+roughly another hour.
+
 ## Where the scheduler's cells go
 
 At 59f223c the whole design packs into 70,503 of the 83,640 logic cells (84 %), and the four `cx_scheduler`
