@@ -1373,6 +1373,7 @@ module cx_scheduler
   logic       drain_again;
   logic [9:0] drain_count;
   logic [9:0] drain_start;
+  logic       drain_empty;
   logic       overflow;
   logic       drain_leaving;
   logic       drain_finishing;
@@ -1390,7 +1391,10 @@ module cx_scheduler
   // every entry allocated by now, the one released in this cycle too, whose release is counted in the next
   assign drain_start     = busy_count + 10'(alloc_fire);
   assign drain_target    = drains_started + 4'(overflow || drain_again);
-  assign drains_ending   = 2'(drain_finishing) + 2'(drain_starting && drain_start == '0);
+  // an empty drain: busy_count holds at most 512 entries, so the sum is zero only when both terms are, and the
+  // allocation need not pass the adder on its way to the snoops' countdowns
+  assign drain_empty     = busy_count == '0 && !alloc_fire;
+  assign drains_ending   = 2'(drain_finishing) + 2'(drain_starting && drain_empty);
   // what a snoop accepted now must see finish: the drain under way and the one queued, less those ending now
   assign drains_owed     = 2'(drain_target - drains_finished) - drains_ending;
 
@@ -1405,7 +1409,7 @@ module cx_scheduler
       drains_finished <= drains_finished + 4'(drains_ending);
       if (drain_starting) begin
         epoch          <= !epoch;
-        draining       <= drain_start != '0;
+        draining       <= !drain_empty;
         drain_again    <= 1'b0;
         drain_count    <= drain_start;
         drains_started <= drains_started + 4'd1;
@@ -1992,6 +1996,9 @@ module cx_scheduler
             else $error("cx_scheduler %0d: fill of entry %0d from port %0d out of order", INDEX, fill_entry[p], p);
       assert (!(alloc_fire && a_line && !line_any))
         else $error("cx_scheduler %0d: MemData allocated with no read buffer line", INDEX);
+      // drain_empty relies on it
+      assert (busy_count <= 10'd512)
+        else $error("cx_scheduler %0d: %0d entries counted busy", INDEX, busy_count);
     end
 `endif
 

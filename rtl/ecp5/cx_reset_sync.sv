@@ -46,3 +46,30 @@ module cx_reset_sync_high #(
   );
 
 endmodule
+
+// Local copy of a reset that is already active high and synchronous to the clock, for flops far from its
+// synchronizer: it asserts with its input and releases STAGES cycles after it, and its input drives the chain's
+// reset pins with no inverter between.
+module cx_reset_copy #(
+  parameter int STAGES = 2
+) (
+  input  logic clock,
+  input  logic reset_in,
+  output logic reset_out
+);
+
+  if (STAGES < 2) begin : stages_check
+    $error("cx_reset_copy needs at least two stages");
+  end
+
+  (* keep, async_reg = "true" *) logic [STAGES-1:0] stage = '1;
+
+  (* keep, async_reg = "true" *) always_ff @(posedge clock or posedge reset_in)
+    if (reset_in)
+      stage <= '1;
+    else
+      stage <= {stage[STAGES-2:0], 1'b0};
+
+  assign reset_out = stage[STAGES-1];
+
+endmodule

@@ -97,15 +97,18 @@ module cx_link_rx
   logic       phase_slip;
   logic       phase_missed;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   cx_link_beat beat (
     .clock        (rx_sclk),
     .reset        (beat_reset),
     .core_beat    (core_beat),
     .phase        (phase),
     .phase_valid  (phase_valid),
+    .last_phase   (),
     .phase_slip   (phase_slip),
     .phase_missed (phase_missed)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Control from core_clk, taken on the second link edge after a core edge. After its own reset the
   // receiver trains at once, whatever the epoch, because the core may have restarted the link meanwhile.

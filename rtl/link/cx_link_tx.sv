@@ -28,17 +28,18 @@ module cx_link_tx
   output logic [3:0]    tx_frame
 );
 
-  // Local reset. The synchronizer sits among the TX registers, and the lanes' delay lines and output registers
-  // beside the pins take copies of their own from it. The beat sampler has an active-high synchronizer of its
-  // own, which can sit beside it near the core clock's toggle, and both release on the same edge because
-  // tx_reset_n is already synchronous to tx_sclk.
-  logic reset_n;
+  // Local reset, active high as the FPGA's flops take it, so that it goes from the synchronizer's register to
+  // their reset pins with no inverter between. The synchronizer sits among the TX registers, and the lanes' delay
+  // lines and output registers beside the pins take copies of their own from it. The beat sampler has a
+  // synchronizer of its own, which can sit beside it near the core clock's toggle, and both release on the same
+  // edge because tx_reset_n is already synchronous to tx_sclk.
+  logic reset;
   logic beat_reset;
 
-  cx_reset_sync reset_synchronizer (
+  cx_reset_sync_high reset_synchronizer (
     .clock       (tx_sclk),
     .reset_in_n  (tx_reset_n),
-    .reset_out_n (reset_n)
+    .reset_out   (reset)
   );
 
   cx_reset_sync_high beat_reset_synchronizer (
@@ -48,8 +49,7 @@ module cx_link_tx
   );
 
   // Core phase
-  logic [1:0] phase;
-  logic       phase_valid;
+  logic       last_phase;
   logic       take;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -57,8 +57,9 @@ module cx_link_tx
     .clock        (tx_sclk),
     .reset        (beat_reset),
     .core_beat    (core_beat),
-    .phase        (phase),
-    .phase_valid  (phase_valid),
+    .phase        (),
+    .phase_valid  (),
+    .last_phase   (last_phase),
     .phase_slip   (),
     .phase_missed ()
   );
@@ -72,15 +73,14 @@ module cx_link_tx
   logic [2:0][1:0]   flit_kind;
   logic [2:0][4:0]   flit_slot;
   logic [1:0]        mode_pending;
-  logic [5:0]        delay;
   logic [6:0]        position;
 
-  always_ff @(posedge tx_sclk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge tx_sclk or posedge reset)
+    if (reset) begin
       take      <= 1'b0;
       hold_load <= '0;
     end else begin
-      take      <= phase_valid && phase == 2'd2;
+      take      <= last_phase;
       hold_load <= take && t_valid ? 2'(1) << t_index[0] : 2'd0;
     end
 
@@ -91,19 +91,18 @@ module cx_link_tx
       if (hold_load[h])
         hold[h] <= t_data;
 
-    always_ff @(posedge tx_sclk or negedge reset_n)
-      if (!reset_n)
+    always_ff @(posedge tx_sclk or posedge reset)
+      if (reset)
         hold_index[h] <= '1;
       else if (hold_load[h])
         hold_index[h] <= t_index;
   end
 
-  always_ff @(posedge tx_sclk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge tx_sclk or posedge reset)
+    if (reset) begin
       flit_kind    <= '0;
       flit_slot    <= '0;
       mode_pending <= MODE_OFF;
-      delay        <= '0;
       position     <= '0;
     end else begin
       if (take && t_valid && t_index[2:0] == 3'd0) begin
@@ -112,7 +111,6 @@ module cx_link_tx
       end
       if (take) begin
         mode_pending <= t_mode;
-        delay        <= t_delay;
       end
 
       // Word 0 of the superframe is read two cycles after the capture that carries its start
@@ -156,8 +154,8 @@ module cx_link_tx
   end
 
   // Flags registered a cycle ahead of their use
-  always_ff @(posedge tx_sclk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge tx_sclk or posedge reset)
+    if (reset) begin
       line           <= LINE_OFF;
       line_timer     <= '0;
       superframe_end <= 1'b0;
@@ -191,8 +189,8 @@ module cx_link_tx
   always_ff @(posedge tx_sclk)
     r1_word <= hold[position[2]][position[1:0] * 64 +: 64];
 
-  always_ff @(posedge tx_sclk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge tx_sclk or posedge reset)
+    if (reset) begin
       r1_position <= '0;
       r1_kind     <= KIND_IDLE;
       r1_slot     <= '0;
@@ -227,8 +225,8 @@ module cx_link_tx
   always_ff @(posedge tx_sclk)
     r2_word <= r1_word;
 
-  always_ff @(posedge tx_sclk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge tx_sclk or posedge reset)
+    if (reset) begin
       r2_position <= '0;
       r2_kind     <= KIND_IDLE;
       r2_slot     <= '0;
@@ -305,8 +303,8 @@ module cx_link_tx
   logic [3:0]        line_frame;
 
   // Each generator starts from l + 1, and its first advance gives the first bits sent
-  always_ff @(posedge tx_sclk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge tx_sclk or posedge reset)
+    if (reset) begin
       for (int l = 0; l < 17; l++)
         prbs_state[l] <= 7'(l + 1);
       align_count <= '0;
@@ -367,8 +365,8 @@ module cx_link_tx
   line_t      r3_line;
   logic       store_write;
 
-  always_ff @(posedge tx_sclk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge tx_sclk or posedge reset)
+    if (reset) begin
       r3_position <= '0;
       r3_kind     <= KIND_IDLE;
       r3_slot     <= '0;
@@ -396,27 +394,36 @@ module cx_link_tx
     .read_data     (stored)
   );
 
+  // Each lane keeps its own reset copy and its own copy of the delay, taken with the crossing capture, so that
+  // neither reaches the pins from a register with a fanout of 17 lanes
   for (genvar l = 0; l < 17; l++) begin : lanes
-    logic       lane_reset_n;
+    logic       lane_reset;
+    logic [5:0] delay;
     logic [3:0] pin_word;
 
-    cx_reset_sync lane_reset_synchronizer (
-      .clock       (tx_sclk),
-      .reset_in_n  (reset_n),
-      .reset_out_n (lane_reset_n)
+    cx_reset_copy lane_reset_copy (
+      .clock     (tx_sclk),
+      .reset_in  (reset),
+      .reset_out (lane_reset)
     );
+
+    always_ff @(posedge tx_sclk or posedge lane_reset)
+      if (lane_reset)
+        delay <= '0;
+      else if (take)
+        delay <= t_delay;
 
     cx_link_delay_line delay_line (
       .clock         (tx_sclk),
-      .reset_n       (lane_reset_n),
+      .reset_n       (!lane_reset),
       .data_in       (lane_word[l]),
       .previous_in   (lane_previous[l]),
       .delay         (delay),
       .data_out      (lane_out[l])
     );
 
-    always_ff @(posedge tx_sclk or negedge lane_reset_n)
-      if (!lane_reset_n)
+    always_ff @(posedge tx_sclk or posedge lane_reset)
+      if (lane_reset)
         pin_word <= '0;
       else
         pin_word <= lane_out[l];
