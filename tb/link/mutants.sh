@@ -37,8 +37,8 @@ mutant accept_duplicate cx_link_rx_core.sv "header_seq == expected;" \
   "(header_seq == expected || behind == 8'd1);" "received flit"
 mutant rx_crossing_phase cx_link_rx.sv "load      <= phase_valid && phase == 2'd1;" \
   "load      <= phase_valid && phase == 2'd0;" "RX crossing register"
-mutant tx_crossing_phase cx_link_tx.sv "take      <= phase_valid && phase == 2'd2;" \
-  "take      <= phase_valid && phase == 2'd1;" "TX crossing register"
+mutant tx_crossing_phase cx_link_beat.sv "last_phase   <= phase_valid && phase == 2'd1 && !changed;" \
+  "last_phase   <= phase_valid && phase == 2'd0 && changed;" "TX crossing register"
 mutant no_replay_timeout cx_link_tx_core.sv "replay_timer == 9'(REPLAY_TIMEOUT - 1)" "1'b0" "window replay"
 mutant no_header_patch cx_link_tx.sv "line_word = stored ^ {crc_change, 32'd0};" "line_word = stored;" \
   "bad CRC on flit|window replay|scoreboard"

@@ -33,6 +33,7 @@ faults=(
   "line_groups_ignored@cx_scheduler.sv@s/    return group_holds(line) || drains != '0;/    return drains != '0;/@order_groups:24:40000@line order:@@on"
   "group_first_kept@cx_scheduler.sv@s/            group_first_held\[g\] <= 1'b0;/            group_first_held[g] <= group_first_held[g];/@order_groups:24:40000@line order:@@on"
   "overflow_ignored@cx_scheduler.sv@s/  assign overflow        = b_previous_holds \&\& group_hit == '0 \&\& group_free == '0;/  assign overflow        = 1'b0;/@full:12:40000@line order:@@on"
+  "busy_count_not_released@cx_scheduler.sv@s/busy_count <= busy_count + 10'(alloc_fire) - 10'(release_response);/busy_count <= busy_count + 10'(alloc_fire);/@light:1:20000@entries counted busy@@on"
   "snoop_drains_kept@cx_scheduler.sv@s/        snoop_drains\[s\] <= snoop_drains\[s\] > drains_ending ? snoop_drains\[s\] - drains_ending : 2'd0;/        snoop_drains[s] <= snoop_drains[s];/@full:12:40000@drain:@@on"
   "predecessor_ignored@cx_scheduler.sv@s/    b_previous_holds = b_served \&\& occupancy_data\[30\]/    b_previous_holds = 1'b0 \&\& occupancy_data[30]/@order_groups:24:40000@line order:@@on"
   "early_snoop_unreported@cx_scheduler.sv@s/    return served(status.kind) \&\& status.generation == generation \&\& status.line == line;/    return 1'b0;/;s/          event_early_snoop <= !audit_reallocated \&\&/          event_early_snoop <= 1'b0 \&\&/@fence:7:20000@early report:@@off"
