@@ -24,7 +24,7 @@ bind cx_link crossing_hold_check #(.BEFORE_NS(3.333 - 0.5), .AFTER_NS(3.333 - 0.
   .destination_clock(rx_sclk), .enable(rx.reset_n), .judge(link_core_reset_n && cx_top_harness.tester.clock_enable), .source(core_beat)
 );
 bind cx_link crossing_hold_check #(.BEFORE_NS(3.333 - 0.5), .AFTER_NS(3.333 - 0.5)) tx_beat_check (
-  .destination_clock(tx_sclk), .enable(tx.reset_n), .judge(link_core_reset_n && cx_top_harness.tester.clock_enable), .source(core_beat)
+  .destination_clock(tx_sclk), .enable(!tx.reset), .judge(link_core_reset_n && cx_top_harness.tester.clock_enable), .source(core_beat)
 );
 
 bind cx_link crossing_hold_check #(
@@ -44,7 +44,7 @@ bind cx_link crossing_hold_check #(
   .AFTER_NS (10.0 - 0.5)
 ) tx_control_check (
   .destination_clock(tx_sclk),
-  .enable           (tx.reset_n && tx.take),
+  .enable           (!tx.reset && tx.take),
   .judge            (link_core_reset_n && cx_top_harness.tester.clock_enable),
   .source           ({t_valid, t_index, t_kind, t_slot, t_frame_start, t_mode, t_delay})
 );
@@ -55,7 +55,7 @@ bind cx_link crossing_hold_check #(
   .AFTER_NS (3.333 - 0.5)
 ) tx_data_check (
   .destination_clock(tx_sclk),
-  .enable           (tx.reset_n && tx.hold_load != 2'd0),
+  .enable           (!tx.reset && tx.hold_load != 2'd0),
   .judge            (link_core_reset_n && cx_top_harness.tester.clock_enable),
   .source           (t_data)
 );
