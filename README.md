@@ -47,9 +47,9 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 | `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
-| `DIR=dir ALLOW_FAIL=1 bash flow/layout.sh` | one synthesis, then place, route and the timing sign-off on seeds 1 to 4 side by side (`SEEDS=` for others) | over 5 h at 84 % of the logic cells |
+| `DIR=dir ALLOW_FAIL=1 bash flow/layout.sh` | one synthesis, then place, route and the timing sign-off on seeds 1 to 4 side by side (`SEEDS=` for others) | 1 h 25 min to 2 h for a seed at 84 % of the logic cells (f35cd25), slower under load |
 | `make ooc` | each unit alone out of context, a third faster than its clock | not timed as one target |
-| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 33 tests on three seeds each, with the loopback bench | 15 min, about 2 h 35 min with 9 jobs (538e315) |
+| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 33 tests on three seeds each, with the loopback bench | 15 min, about 2 h with 7 jobs (fa7c3dc) |
 | `make test-top-rates` | the long top-level runs at the stated rates (`runs/rates.md`) | 12 to 20 min |
 | `make test-reset-ports` | each of the twelve reset-port assertions planted with a fault and required to fire | about 1 h |
 | `make utilization` | utilization by unit beside the requirements' estimates, from a flat and a kept-hierarchy synthesis | 20 min |
@@ -64,22 +64,21 @@ when it fails and fails the run when it passes, so the list always matches the k
 
 ## Status
 
-The RTL of 1a4dcce has the mends of every design fault found so far: a request's overdue flag from the class
-queues to the scheduler, the link's recovery from a core clock that stops and returns without a reset, and the read
-data kept in the read buffer instead of the schedulers' offers, with the drain countdown that the last change
-exposed. On that RTL (538e315, which adds only tests) the long top-level set (`make test-top-long`: 32 tests on
-three seeds, the six loopback tests and the link's partner-restart test) gave 99 passes and three known misses, the
-three runs of `test_latency_change_mid_traffic` (known issue 20). `test_core_clock_stop_and_return` passed on seeds
-1 to 3 on f86eef3. `.ci/run` passed on 59f223c in 22 min 19 s under load. The synthesis of 1a4dcce packs into
-70,503 of the 83,640 logic cells (84 %). Its layout on four seeds stopped unfinished
-(known issue 25), so no routed timing, hold or crossing sign-off exists for the current RTL; the last routed runs,
-of 3aa3bb7, fail `core_clk` (42.67 and 41.92 MHz), `tx_sclk` (118.55, 130.92) and `sdram_clk` (116.01, 109.18).
+The RTL of f35cd25 has the mends of every design fault found so far and the TX and drain changes that its layout
+needed; later commits change tests, checks and documents only. On that RTL (fa7c3dc) the long top-level set
+(`make test-top-long`: 33 tests on three seeds, the six loopback tests and the link's partner-restart test) gave 102
+passes and three known misses, the three runs of `test_latency_change_mid_traffic` (known issue 20), in 1 h 53 min
+with 7 jobs. The link bench (`make test-link`), the scheduler bench and all 33 of its planted faults pass on it.
+The layout of f35cd25 routed on seeds 2, 3 and 4 and passes the hold and crossing sign-off on each; `tx_sclk` now
+meets its clock (180.57 to 194.44 MHz), and `core_clk` (41.21 to 43.85 MHz) and `sdram_clk` (106.67 to 112.88
+MHz) fail, below the figures of e6b10b0 on seed 4 (known issues 1 and 25, `runs/full-design.md`). `.ci/run`
+passed on 661c3ea in 8 min 5 s on an idle machine.
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
 which the four clock-loss and reset tests ran again on three seeds, and the scoreboard (d09025f), after which the
-whole set ran again on seed 1. Synthesis and utilization come from the RTL of 9056961 (1a4dcce for the packed total) and routing from e6b10b0
-(`runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
+whole set ran again on seed 1. Synthesis and utilization come from the RTL of 9056961 (f35cd25 for the packed
+total), routing from f35cd25 and e6b10b0 (`runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
 
 Met:
 - The interface document, the specification and the review table exist. The review table names a covering test or
@@ -106,8 +105,10 @@ Met:
   reaches the tester between the clock stop and the next eye search, the link retrains when the clock returns, and
   every line written before the loss reads back (`test_clock_loss_mid_traffic`).
 - Twelve assertions at the port boundaries (link, register bridge on both clocks, SDRAM bridge, trace stream, host
-  port) check that nothing is accepted while the logic behind it is in reset, and each fires on its planted fault
-  (`make test-reset-ports`).
+  port) check that nothing is accepted while the logic behind it is in reset (`make test-reset-ports`). Three of
+  the planted faults no longer found their lines and ran again on fa7c3dc's RTL with their lines mended: the link
+  hold and the trace write are caught, the TX one is not (known issue 30). The other nine were not run again on
+  this RTL.
 - `LATE_RESPONSES` rises by exactly the number of late responses the testbench sees, and `DROPPED_ON_RESET` by the
   requests that each link or core reset dropped, within the bound the testbench can know (known issue 10).
 - The fence: a BISnp waits for every older response of its line, whatever latency writes fall between them (the
@@ -132,31 +133,27 @@ Met:
   inside its 10 ns window (3.40 ns at most with the assumed skew); its placement picture and report excerpts are
   in `runs/full-design.md`.
 
-Open: see Known issues. Timing is not closed: the last routed runs (3aa3bb7) fail `core_clk`, `tx_sclk` and
-`sdram_clk`, and no routed layout of the current RTL (1a4dcce) exists (known issue 25), so hold and the crossing
-windows have not been signed off on it. Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
-`test_latency_change_mid_traffic` fails on two device faults that the narrower scoreboard found.
+Open: see Known issues. Timing is not closed: the routed runs of f35cd25 fail `core_clk` and `sdram_clk`, below
+e6b10b0's figures on seed 4 (known issues 1 and 25); hold and the crossing windows pass on them with assumed skews
+(known issue 16). Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
+`test_latency_change_mid_traffic` fails on the late latency write (known issue 20).
 
 ## Known issues
 
 Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
-1. **Timing of the whole design is not closed.** The synthesis of e6b10b0 routed on seed 1 (router1, 265 minutes)
-   meets `eth_clk` (166.00 MHz), `rx_sclk` and `eth_rx_clk`, and fails three clocks: `core_clk` 46.72 MHz against
-   50 MHz (21.41 ns inside one scheduler, spread over 72 rows, 17.24 ns of it routing), `tx_sclk` 149.57 MHz
-   against 150 MHz (by 0.02 ns, the TX reset through an inverter placed 50 columns away from its synchronizer) and
-   `sdram_clk` 116.92 MHz against 125 MHz (the controller split between the two top corners). Before, on 3056b9c,
-   they were 44.45, 131.42, 101.86 and 117.40 MHz. The unit changes (the TX reset synchronizer, the link CRC on the
-   link clocks, the SDRAM command pipeline with its pins in the I/O cells, the host port's pipelining and the
-   registered offer and take) account for the gains, and the offer and take no longer show. Seed 4 (289 minutes)
-   meets `tx_sclk` (161.73 MHz) and `eth_clk` (139.90 MHz) and fails `core_clk` (44.26 MHz, the same kind of path
-   inside a scheduler) and `sdram_clk` (118.37 MHz), so `core_clk` and `sdram_clk` fail on both routed seeds.
-   Seeds 2 and 3 had 51,639 and 29,241 arcs left after 282 minutes when this was written. At 83 % of the logic
-   cells router1 nearly stalled on seed 1 at 21,000 arcs left. Hold passes on every clock (worst +0.058 ns with the assumed skew). The crossing check
-   lists all 1,243 endpoints but fails on the two reset synchronizers that take an AND of resets (known issue 16).
-   The runs on 10340eb and 345165d were lost unfinished with the machine they ran on. The floorplan script
-   (`FLOORPLAN=1`) cost `core_clk` a third in its trial and is off. Next: the TX reset inverted at its synchronizer,
-   the SDRAM controller kept together, and area out of the schedulers (issue 2) (`runs/full-design.md`).
+1. **Timing of the whole design is not closed.** The synthesis of f35cd25 routed on seeds 2, 3 and 4 (router1, 69
+   to 95 minutes) meets `tx_sclk` (184.33, 194.44 and 180.57 MHz), `eth_clk`, `rx_sclk` and `eth_rx_clk`, and fails
+   `core_clk` (43.08, 43.85 and 41.21 MHz against 50) and `sdram_clk` (106.67, 108.60 and 112.88 MHz against 125).
+   On seed 4 e6b10b0 gave 44.26 and 118.37 MHz, so both are below the earlier figures (known issue 25).
+   `core_clk`'s worst path on every seed runs from a directory bank's decision register through the bank's stall
+   into a scheduler's allocation and on to one of its counters (22.8 to 24.3 ns, about 19 ns of it routing across
+   50 to 60 columns); cutting it needs a register between the banks' decision and the schedulers' allocation, which
+   moves every response's ready time by a core cycle and has not been tried. `sdram_clk` fails inside the SDRAM
+   controller, whose cells lie at both ends of the top edge, by the address and command pins and by the DQ pins;
+   its RTL is unchanged since e6b10b0. The TX reset, `take` and delay paths that limited `tx_sclk` (110.79 and
+   115.09 MHz on 2232a61) were taken out by f35cd25. The floorplan script (`FLOORPLAN=1`) cost `core_clk` a third
+   in its trial and is off (`runs/full-design.md`).
 2. **Utilization is above the estimates.** The synthesis of 9056961 takes 69,349 LUT positions with the units kept
    (counting two for each carry cell and six for each distributed-RAM cell) against the estimate of 53,000, and 158
    block RAMs against 148; nextpnr packs it into 70,022 of the 83,640 logic cells (84 %). The largest overruns are
@@ -228,17 +225,13 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     rule independently. Before 830221e the tester could drive a pin change up to 0.83 ns
     late when its accumulated edge time fell a fraction of a femtosecond ahead, so earlier top-level results may
     have run with that jitter. The EHXPLLL model's free-running wait can still round the same way.
-16. **Hold and crossings use assumed skews, and the crossing check has not passed on a routed run.**
-    `scripts/hold_check.py` takes 0.3 ns of clock skew and 0.5 ns of PLL output phase error; neither figure comes
-    from the device's data. On the routed run of e6b10b0 the crossing check failed on six findings, the AND of
-    resets in front of two reset synchronizers; the RTL has had one synchronizer per reset since 3aa3bb7. On the
-    routed runs of 3aa3bb7 the hold check failed on the divider phase detectors, whose probe edge then fell on a
-    divided-clock edge; since d09e3bb the probe sits 2.5 ns after `core_clk`, which gives them a hold window of
-    0.83 ns. Neither mend has been checked on a routed design, because the layouts of d09e3bb and 1a4dcce did not
-    finish (known issue 25). For a toggle path of no delay the window of 0.83 ns would leave 33 ps beside the two
-    allowances for the clock insertion difference and the sampler's hold time; the path's own clock-to-output and
-    routing delay add to that, by an amount no routed run has measured yet. nextpnr's `set_false_path` does nothing and it does not time paths
-    between clock nets.
+16. **Hold and crossings use assumed skews.** `scripts/hold_check.py` takes 0.3 ns of clock skew and 0.5 ns of PLL
+    output phase error; neither figure comes from the device's data. With them, the hold and crossing checks pass on
+    the routed seeds 2, 3 and 4 of f35cd25 and 4 and 5 of 2232a61: hold worst +0.058 ns in every clock, the divider
+    phase detectors 0.436 to 0.841 ns inside their 0.833 ns hold windows, and all 1,342 crossing endpoints listed
+    (1,246 on 2232a61). The mends of the two reset synchronizers that took an AND of resets (six findings on
+    e6b10b0) and of the phase detectors' probe edge (hold failed on 3aa3bb7) hold on these runs. nextpnr's
+    `set_false_path` does nothing and it does not time paths between clock nets.
 17. **Trace capture at full rate.** The store takes one event a core cycle. A tester that keeps the link full both
     ways for longer than the 16-entry queues cover, or a burst of parked requests while responses leave, loses
     events, which `TRACE_LOST` counts. Two banks' events in one cycle share one source, and only the lower bank's
@@ -280,17 +273,16 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     burst return the toggle to its old level before the core samples it, and neither takes effect. A host-port
     reset in the middle of the core reset handshake also cuts the hold short, so whether the core resets is then
     left to chance. Neither case has a test.
-25. **No routed layout of the current RTL, and the last routed runs fail.** The synthesis of 3aa3bb7 routed on
-    seeds 1 and 2 and failed `core_clk` (42.67 and 41.92 MHz), `tx_sclk` (118.55 and 130.92) and `sdram_clk`
-    (116.01 and 109.18), and its hold check failed on the phase detectors. The synthesis of 1a4dcce, the current
-    RTL, packs into 84 % of the logic cells; taking the read data out of the offers removed 4,483 flip-flops and
-    about 5 % of the placed wire, and router1 went faster than on d09e3bb (85 %), but its four seeds stopped
-    unfinished after about 2 h 10 min of routing, with 20,624 to 75,786 arcs left, when the machine running them
-    stopped.
-    Routing time at this size is the obstacle to every layout. The design last routed within two and a half hours
-    at 79 %, and the three changes to the scheduler that the area record measures take it only to 83 %
-    (`runs/full-design.md`). Until a layout routes, the timing figures against e6b10b0's, hold and the crossing
-    windows of the current RTL are unknown.
+25. **The layout of the current RTL falls short of e6b10b0's figures on `core_clk` and `sdram_clk`.** The mends of
+    the design faults had to be laid out once and reach at least the figures of e6b10b0 (seed 1: `core_clk` 46.72,
+    `tx_sclk` 149.57, `sdram_clk` 116.92 MHz; seed 4: 44.26, 161.73, 118.37). On seed 4 f35cd25 gives 41.21, 180.57
+    and 112.88 MHz; its seed 1 had not finished routing when this was written. `tx_sclk` passes both; `core_clk`
+    and `sdram_clk` do not (known issue 1 gives the paths). The RTL of 1a4dcce (2232a61) had routed on seeds 4 and
+    5 at 46.24 and 46.25 MHz for `core_clk`, above seed 4's old figure, but failed `tx_sclk` at 115.09 and 110.79
+    MHz, which led to f35cd25. Routing time is no longer the obstacle: at 84 % of the logic cells a seed routes in
+    52 to 95 minutes when the machine is not also running the long testbench sets; under a load of 13 to 30 no
+    seed of 1a4dcce's synthesis had finished after 2 h 10 min. The scheduler changes that the area record measures
+    (1,358 cells) are not applied.
 26. **A divider that never restarts is taken as aligned.** The divider phase detector compares two samples of a
     toggle, and a toggle that does not move always agrees, so `phase_good` rises after 16 probe cycles. The
     alignment loop reads the verdict only after it has restarted the edge clock, but if the edge clock or the
@@ -315,3 +307,8 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
 29. **Two scheduler mutants depend on their seeds.** Since the read data left the offers, the planted faults on the
     reserved entry and on the early report after a reallocation are caught only on the bench seeds that reach those
     cases (`full` seed 12, `refence` seed 27), which `tb/core/scheduler/mutants.sh` names.
+30. **The reset-port check of the link TX is not seen to fire.** With both TX reset synchronizers tied off,
+    `test_power_on_first_accesses` counts the same 16,851 TX takes and 1,031 cycles of TX domain reset as the
+    unplanted control and no take of a valid word inside the reset, because the core offers no valid word while the
+    TX domain is in reset at power-on. The check stands unproven until a test resets the TX domain under traffic;
+    `make test-reset-ports` reports the miss.

@@ -1,6 +1,111 @@
 # Whole design at full size
 
-## Layout of 1a4dcce (the overdue flag, the core clock stop and the read data out of the offers)
+## Layout of f35cd25 (TX reset, take and delay near their users), routed
+
+f35cd25 carries the TX and scheduler changes that the layout of 2232a61 below decided; its RTL is that of the
+later commits up to this record. `flow/layout.sh` ran seeds 1 to 6 side by side, beside the long top-level set
+(7 jobs) and the reset-port plants, under a load average of about 13. The synthesis has 55,471 LUT4s, 3,496 carry
+cells, 921 distributed-RAM cells, 41,817 flip-flops, 133 DP16KD and 25 PDPW16KD, which nextpnr packs into 70,901 of
+the 83,640 logic cells (84 %) and 158 block RAMs: 330 LUT4s more than 2232a61, and 97 flip-flops more, nearly
+all of them the lanes' own delay registers. HeAP took 355 to 525 s and the annealer 543 to 712 s. The `tx_sclk` estimate after
+placement rose from 66 to 75 MHz on 2232a61 to 119 to 165 MHz.
+
+router1 finished seed 3 in 69 minutes (4,115 s), seed 2 in 81 (4,867 s) and seed 4 in 95 (5,672 s). Seed 1 was
+still routing when this record was written; seeds 5 and 6 finished after it and are not read here.
+
+| Clock | Target | e6b10b0, seed 1 | e6b10b0, seed 4 | f35cd25, seed 4 | f35cd25, seed 2 | f35cd25, seed 3 |
+|---|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 46.72 | 44.26 | 41.21 | 43.08 | 43.85 |
+| `tx_sclk` | 150 MHz | 149.57 | 161.73 | 180.57 | 184.33 | 194.44 |
+| `sdram_clk` | 125 MHz | 116.92 | 118.37 | 112.88 | 106.67 | 108.60 |
+| `eth_clk` | 125 MHz | 166.00 | 139.90 | 151.61 | 156.94 | 163.08 |
+| `rx_sclk` | 150 MHz | 202.59 | 215.84 | 218.44 | 200.28 | 199.00 |
+| `eth_rx_clk` | 125 MHz | 202.92 | 179.34 | 184.57 | 173.70 | 193.72 |
+
+On seed 4, the one of e6b10b0's two recorded seeds that finished here, `tx_sclk` meets its clock with 20 % in hand and
+passes e6b10b0's figure, and `core_clk` and `sdram_clk` fall short of it. `core_clk` also fell against the two
+routed seeds of 2232a61 (46.24 and 46.25 MHz), on a path of the same kind with about 2 ns more routing; the TX and
+drain changes do not touch that path, and a change of 330 LUT4s places the whole design anew, so the fall is most
+likely placement, which three and two seeds cannot show.
+
+The TX changes did what they were for: `tx_sclk`'s worst path is now inside the TX logic beside the pins (the read
+stage's position to a lane word, 5.43 ns on seed 2; the pattern mode to the line stage, 5.14 ns on seed 3), and
+no path of the TX reset, `take` or the delay shows. `core_clk` and `sdram_clk` did not gain:
+
+- `core_clk`: every routed seed's worst path starts at a directory bank's decision register and ends inside a
+  scheduler, through the bank's stall and the scheduler's allocation (`alloc_fire`): to the read-buffer line count
+  on seeds 2 and 4 (23.21 and 24.3 ns, 19 ns and more of it routing, the path's scheduler cells between rows 14
+  and 84), to the offer room on seed 3 (22.81 ns). The drain countdown no longer shows. A bank's decision reaches a scheduler's allocation in
+  the same cycle by design, and the banks and schedulers fill most of the die, so this path crosses 50 to 60
+  columns whatever the placement; cutting it means a register between the banks' decision and the schedulers'
+  allocation, which moves every response's ready time by one core cycle and was not attempted.
+- `sdram_clk`: the same families as on 2232a61, inside the controller between the address and command pins
+  (x = 6 to 54) and the DQ pins (x = 69 to 116): a busy flag to the next command's choice (9.38 ns on seed 2) and
+  `cur_index` to a DQ output register (9.21 ns on seed 3, from (42,4) to (122,16)). The SDRAM RTL is unchanged
+  since e6b10b0.
+
+`make timing-signoff` passed on seeds 2, 3 and 4: hold in every clock, worst +0.058 ns with the assumed skew, and
+in the divider phase detectors' 0.833 ns windows 0.436 to 0.570 ns (TX) and 0.564 to 0.731 ns (RX); 1,342
+crossing endpoints, all listed in `constraints/crossings.csv`; the worst phase-locked crossing `core_clk` to
+`tx_sclk`, 3.77 to 3.85 ns with the assumed skew against 10 ns. The lanes' delay registers are new endpoints of that
+crossing and are inside its window.
+
+![Placement, synthesis of f35cd25, seed 4, routed](placement-f35cd25-seed4.png)
+
+Colours as in the picture of 3056b9c below.
+
+## Layout of 2232a61 (the RTL of 1a4dcce), routed
+
+2232a61 has the RTL of 1a4dcce. `flow/layout.sh` ran on seeds 1 to 6 on a machine that ran nothing else for the
+first hour (load average about 6). The synthesis is the same as that of 1a4dcce below (55,141 LUT4s, 41,720
+flip-flops, 70,503 logic cells after packing, 84 %), and seeds 1 to 4 placed exactly as they did there. HeAP took
+357 to 485 s and the annealer about 510 s, against 957 to 1,168 s for HeAP under a load of 13 to 30, and router1
+finished seed 5 in 52 minutes (3,150 s) and seed 4 in 75 minutes (4,508 s), where under that load no seed had
+finished after 2 h 10 min. So the load beside the runs, not the size alone, made the earlier layouts of this size
+so slow. Seeds 1, 2, 3 and 6 had 44,725, 41,633, 20,036 and 34,644 arcs left after 80 to 95 minutes when they were
+stopped to free the cores for the next layout.
+
+| Clock | Target | e6b10b0, seed 1 | e6b10b0, seed 4 | 2232a61, seed 4 | 2232a61, seed 5 |
+|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 46.72 | 44.26 | 46.24 | 46.25 |
+| `tx_sclk` | 150 MHz | 149.57 | 161.73 | 115.09 | 110.79 |
+| `sdram_clk` | 125 MHz | 116.92 | 118.37 | 106.02 | 111.99 |
+| `eth_clk` | 125 MHz | 166.00 | 139.90 | 162.31 | 147.62 |
+| `rx_sclk` | 150 MHz | 202.59 | 215.84 | 212.72 | 219.54 |
+| `eth_rx_clk` | 125 MHz | 202.92 | 179.34 | 184.88 | 189.00 |
+
+The worst paths, read from nextpnr's report and, for every failing endpoint of a clock, from the routed SDF with
+the timing graph of `scripts/sdf_timing.py`:
+
+- `tx_sclk`, 62 failing endpoints on seed 5 in three families. The TX reset went from its synchronizer's register
+  at (27,63) through the inverter that every active-low reset needs in front of the FPGA's reset pins, placed at
+  (115,77) among the lanes, and back to `take` at (32,72) (9.03 ns, 8.16 ns of it routing), and to the lanes'
+  reset synchronizers (7.5 to 7.7 ns). `take`, placed beside the beat sampler, fed the flit kind and replay
+  address registers next to the pins (7.1 ns). The one delay register at (78,76) fed the delay lines of the 17
+  lanes (7.2 ns). Seed 4 has the same first path (8.69 ns).
+- `core_clk`: on both seeds from a bank's decision register through its event, the banks' stall, the scheduler's
+  allocation (`alloc_fire`), the adder of the drain's start count and the drain countdown to a snoop's
+  `snoop_drains` (21.62 and 21.63 ns, 4.7 ns of logic), across 70 to 80 columns.
+- `sdram_clk`: inside the SDRAM controller and bridge, between the address and command pins at x = 6 to 54 and the
+  DQ pins at x = 69 to 116 on the top edge: the write-data pop to the bridge's `words_held` (8.93 ns on seed 5), a
+  busy flag to the read-or-write choice (9.43 ns on seed 4), and `cur_index` to the DQ output registers. The SDRAM
+  RTL is unchanged since e6b10b0, where the worst paths were in the same command and column choice, so the loss is placement: the
+  controller's cells lie at both ends of the top edge.
+
+`make timing-signoff` passed on both seeds. Hold: worst +0.058 ns in every clock with the assumed skew; the divider
+phase detectors, which failed hold on 3aa3bb7, have 0.607 ns (TX) and 0.841 ns (RX) of slack in their 0.833 ns
+windows on seed 4. Crossings: 1,246 endpoints, all listed; the worst phase-locked one is `core_clk` to `tx_sclk`,
+3.86 ns with the assumed skew against 10 ns (seed 5), and the beat samplers 1.77 ns against 3.33 ns.
+
+What this decided: commit f35cd25 takes on the `tx_sclk` families and the `core_clk` path inside the scheduler,
+each with flops that take the same values on the same cycles as before. The TX logic takes an active-high reset
+straight from its synchronizer's register, each lane a copy of it (`cx_reset_copy`), the beat sampler gives
+`last_phase` (phase 2 with the phase valid, from a register of its own) so that `take` is one register away from
+it, and each lane keeps its own delay register, loaded with `take` as the one register was. The scheduler tests for
+an empty drain with `busy_count == 0 && !alloc_fire` instead of the adder's sum, equal because `busy_count` never
+exceeds 512, which a new assertion checks. Nothing was changed for `sdram_clk`.
+
+## Layout of 1a4dcce under load (the overdue flag, the core clock stop and the read data out of the offers)
 
 1a4dcce carries every mend of the design faults found so far. `flow/layout.sh` synthesized it once (55,141 LUT4s,
 3,478 carry cells, 921 distributed-RAM cells, 41,720 flip-flops, 133 DP16KD and 25 PDPW16KD) and ran seeds 1 to 4
