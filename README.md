@@ -161,8 +161,9 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
    groups and the occupancy copy of the fence fix, and a buffer 256 bits wide), the link (8,019 against 4,000) and
    the directory banks with the arbiter (24,512 against 20,000). The table by unit is in `runs/full-design.md`
    (`make utilization`). At 82 % no earlier run finished routing.
-3. **Out-of-context misses.** The link misses 200 MHz on seed 3 of three (`tx_sclk` 182.8 MHz through the CRC data
-   tree, `rx_sclk` 194.9 MHz in the training next-state logic) since its CRC moved to the link clocks.
+3. **Out-of-context misses.** On f35cd25 the link misses 200 MHz on seed 3 of three (`tx_sclk` 197.01 MHz, the
+   read stage's position through the line-word mux; `rx_sclk` passes at 201.37), and meets both link clocks on
+   seeds 1 and 2 (`runs/ooc-units.md`).
 4. **Responses are late under heavy load at the floors.** At the required load no response was late at NDR 12 and
    DRS 18 slots on seed 1 and at 12 and 17 on seed 2 (5 and 12 with interleaved partial writes), against floors
    of 4 and 8, but at 12 and 18 seed 4 left one Cmp one slot late and seed 3 one MemData three slots late.

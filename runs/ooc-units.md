@@ -183,3 +183,25 @@ cells, because those registers shared slices with other logic. The packer loses 
 the four-way OR of the offers' data, 1,374 cells. Both still meet 67 MHz on every seed, the packer by 2 MHz at
 worst. An out-of-context run sees neither the path from a scheduler's offer stage to the buffer's read address nor
 the one from the buffer's output to the packer's flit buffer, because each crosses two units.
+
+## TX reset, take and delay near their users, and the drain's empty test (f35cd25)
+
+f35cd25 gives the TX logic an active-high reset straight from its synchronizer, a reset copy and a delay register
+in each lane, and `take` one register away from the beat sampler's new `last_phase`; the scheduler tests an empty
+drain without the adder. `tb/link/ooc.sh` (one synthesis, seeds 1 to 3) and `tb/core/scheduler/ooc.sh` (seeds 1 to
+3, each with its own synthesis) on f35cd25, beside the whole-design layout:
+
+| Unit, clock (target) | Before (4fdabb1, 9056961) | f35cd25 | Worst path on f35cd25 |
+|---|---|---|---|
+| `cx_link`, `rx_sclk` (200 MHz) | 206.48 / 207.60 / 205.80 | 221.14 / 209.16 / 201.37 | seed 3: the RX reset through an inverter to `rx_delay_move` (0.86 ns logic, 4.10 ns routing) |
+| `cx_link`, `tx_sclk` (200 MHz) | 200.64 / 211.19 / 207.77 | 214.50 / 210.93 / 197.01 | `r2_position` through the line-word mux to `lane_word` (5.08 ns on seed 3), as before |
+| `cx_link`, `core_clk` (67 MHz) | 111.73 / 108.87 / 113.25 | 103.89 / 110.96 / 109.70 | |
+| `cx_scheduler`, `core_clk` (67 MHz) | 73.92 / 73.39 / 74.16 | 71.39 / 70.54 / 73.55 | the entry RAM through the snoop check to `snoop_offer` (14.0 to 14.2 ns); seed 3: the calendar RAM to the link RAM's address |
+
+The link is 6,566 LUT4s, 787 carry cells and 6,988 flip-flops (6,544, 786 and 6,891 before; the 97 more
+flip-flops are the lanes' delay registers). Out of context the TX reset and `take` paths never showed, because the
+placer keeps the whole link together; they limited `tx_sclk` only in the whole design. Seed 3 misses 200 MHz on
+`tx_sclk` by 3 MHz on the read stage's mux, which the change does not touch, so that is placement; the whole
+design's `tx_sclk` on f35cd25 is 180.57 to 194.44 MHz against 150. The scheduler passes 67 MHz on every seed, 2 to
+4 % below before, on paths the change does not touch.
+
