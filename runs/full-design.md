@@ -39,6 +39,12 @@ no path of the TX reset, `take` or the delay shows. `core_clk` and `sdram_clk` d
   the same cycle by design, and the banks and schedulers fill most of the die, so this path crosses 50 to 60
   columns whatever the placement; cutting it means a register between the banks' decision and the schedulers'
   allocation, which moves every response's ready time by one core cycle and was not attempted.
+  Against e6b10b0's seed-4 period (22.6 ns), 76 endpoints of seed 4 fail (the routed SDF through
+  `scripts/sdf_timing.py`): 66 of them start at one bank's `decide_use_last` register, the bypass of the previous
+  decision's entry, and end in the scheduler's read-buffer line allocation (`line_filled`, `lines_free`,
+  `lines_fresh`, `line_store_read`, `stack_top`). The bypass decides the hit, the hit decides whether the bank
+  allocates a response (`allocate_scheduler`, hence `alloc_valid`), and the allocation drives the line counters
+  in the same cycle; that is where a next change would act.
 - `sdram_clk`: the same families as on 2232a61, inside the controller between the address and command pins
   (x = 6 to 54) and the DQ pins (x = 69 to 116): a busy flag to the next command's choice (9.38 ns on seed 2) and
   `cur_index` to a DQ output register (9.21 ns on seed 3, from (42,4) to (122,16)). The SDRAM RTL is unchanged
