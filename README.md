@@ -69,9 +69,10 @@ needed; later commits change tests, checks and documents only. On that RTL (fa7c
 (`make test-top-long`: 33 tests on three seeds, the six loopback tests and the link's partner-restart test) gave 102
 passes and three known misses, the three runs of `test_latency_change_mid_traffic` (known issue 20), in 1 h 53 min
 with 7 jobs. The link bench (`make test-link`), the scheduler bench and all 33 of its planted faults pass on it.
-The layout of f35cd25 routed on seeds 2, 3 and 4 and passes the hold and crossing sign-off on each; `tx_sclk` now
-meets its clock (180.57 to 194.44 MHz), and `core_clk` (41.21 to 43.85 MHz) and `sdram_clk` (106.67 to 112.88
-MHz) fail, below the figures of e6b10b0 on seed 4 (known issues 1 and 25, `runs/full-design.md`). `.ci/run`
+The layout of f35cd25 routed on seeds 2 to 6 and passes the hold and crossing sign-off on seeds 2, 3 and 4, the
+ones read; `tx_sclk` now meets its clock (162.05 to 194.44 MHz), and `core_clk` (39.78 to 43.85 MHz) and
+`sdram_clk` (100.64 to 112.88 MHz) fail, below the figures of e6b10b0 on seed 4 (known issues 1 and 25,
+`runs/full-design.md`). `.ci/run`
 passed on 661c3ea in 8 min 5 s on an idle machine.
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
@@ -105,10 +106,9 @@ Met:
   reaches the tester between the clock stop and the next eye search, the link retrains when the clock returns, and
   every line written before the loss reads back (`test_clock_loss_mid_traffic`).
 - Twelve assertions at the port boundaries (link, register bridge on both clocks, SDRAM bridge, trace stream, host
-  port) check that nothing is accepted while the logic behind it is in reset (`make test-reset-ports`). Three of
-  the planted faults no longer found their lines and ran again on fa7c3dc's RTL with their lines mended: the link
-  hold and the trace write are caught, the TX one is not (known issue 30). The other nine were not run again on
-  this RTL.
+  port) check that nothing is accepted while the logic behind it is in reset. On 2053974 (the RTL of f35cd25)
+  `make test-reset-ports` catches 11 of the 12 planted faults, and the unplanted control fires none; the TX one is
+  not caught (known issue 30). Three of the faults had stopped finding their lines and were mended first.
 - `LATE_RESPONSES` rises by exactly the number of late responses the testbench sees, and `DROPPED_ON_RESET` by the
   requests that each link or core reset dropped, within the bound the testbench can know (known issue 10).
 - The fence: a BISnp waits for every older response of its line, whatever latency writes fall between them (the
@@ -144,7 +144,8 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
 
 1. **Timing of the whole design is not closed.** The synthesis of f35cd25 routed on seeds 2, 3 and 4 (router1, 69
    to 95 minutes) meets `tx_sclk` (184.33, 194.44 and 180.57 MHz), `eth_clk`, `rx_sclk` and `eth_rx_clk`, and fails
-   `core_clk` (43.08, 43.85 and 41.21 MHz against 50) and `sdram_clk` (106.67, 108.60 and 112.88 MHz against 125).
+   `core_clk` (43.08, 43.85 and 41.21 MHz against 50) and `sdram_clk` (106.67, 108.60 and 112.88 MHz against 125);
+   seeds 5 and 6 give `core_clk` 43.05 and 39.78 and `sdram_clk` 100.64 and 105.41 MHz.
    On seed 4 e6b10b0 gave 44.26 and 118.37 MHz, so both are below the earlier figures (known issue 25).
    `core_clk`'s worst path on every seed runs from a directory bank's decision register through the bank's stall
    into a scheduler's allocation and on to one of its counters (22.8 to 24.3 ns, about 19 ns of it routing across

@@ -11,7 +11,9 @@ all of them the lanes' own delay registers. HeAP took 355 to 525 s and the annea
 placement rose from 66 to 75 MHz on 2232a61 to 119 to 165 MHz.
 
 router1 finished seed 3 in 69 minutes (4,115 s), seed 2 in 81 (4,867 s) and seed 4 in 95 (5,672 s). Seed 1 was
-still routing when this record was written; seeds 5 and 6 finished after it and are not read here.
+still routing when this record was written. Seeds 5 and 6 finished later (131 and 104 minutes): `core_clk` 43.05
+and 39.78 MHz, `tx_sclk` 162.05 and 182.22 MHz, `sdram_clk` 100.64 and 105.41 MHz; their paths and sign-off were
+not read.
 
 | Clock | Target | e6b10b0, seed 1 | e6b10b0, seed 4 | f35cd25, seed 4 | f35cd25, seed 2 | f35cd25, seed 3 |
 |---|---|---|---|---|---|---|
