@@ -73,7 +73,7 @@ The layout of f35cd25 routed on seeds 2 to 6 and passes the hold and crossing si
 ones read; `tx_sclk` now meets its clock (162.05 to 194.44 MHz), and `core_clk` (39.78 to 43.85 MHz) and
 `sdram_clk` (100.64 to 112.88 MHz) fail, below the figures of e6b10b0 on seed 4 (known issues 1 and 25,
 `runs/full-design.md`). `.ci/run`
-passed on 661c3ea in 8 min 5 s on an idle machine.
+passed on eb74c23 in 6 min 10 s, beside two layout seeds.
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
@@ -122,7 +122,7 @@ Met:
   response on its slot (120,000 UI).
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design with the I/O-register check,
   runs the hold and crossing checks on their cases, and catches all five open rows of the planted-fault table.
-  `.ci/run` passed on a clean clone of 59f223c with an empty HOME in 22 min 19 s under load.
+  `.ci/run` passed on a clean clone of eb74c23 with an empty HOME in 6 min 10 s.
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (177.6 to 181.1 MHz), the host port
   200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
   (`runs/ooc-units.md`).
