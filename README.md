@@ -47,7 +47,7 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 | `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
-| `DIR=dir ALLOW_FAIL=1 bash flow/layout.sh` | one synthesis, then place, route and the timing sign-off on seeds 1 to 4 side by side (`SEEDS=` for others) | 1 h 25 min to 2 h for a seed at 84 % of the logic cells (f35cd25), slower under load |
+| `DIR=dir ALLOW_FAIL=1 bash flow/layout.sh` | one synthesis, then place, route and the timing sign-off on seeds 1 to 4 side by side (`SEEDS=` for others) | 1 h 25 min to 3 h 10 min a seed at 84 % of the logic cells (f35cd25, beside the long set) |
 | `make ooc` | each unit alone out of context, a third faster than its clock | not timed as one target |
 | `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 33 tests on three seeds each, with the loopback bench | 15 min, about 2 h with 7 jobs (fa7c3dc) |
 | `make test-top-rates` | the long top-level runs at the stated rates (`runs/rates.md`) | 12 to 20 min |
@@ -69,10 +69,10 @@ needed; later commits change tests, checks and documents only. On that RTL (fa7c
 (`make test-top-long`: 33 tests on three seeds, the six loopback tests and the link's partner-restart test) gave 102
 passes and three known misses, the three runs of `test_latency_change_mid_traffic` (known issue 20), in 1 h 53 min
 with 7 jobs. The link bench (`make test-link`), the scheduler bench and all 33 of its planted faults pass on it.
-The layout of f35cd25 routed on seeds 2 to 6 and passes the hold and crossing sign-off on seeds 2, 3 and 4, the
-ones read; `tx_sclk` now meets its clock (162.05 to 194.44 MHz), and `core_clk` (39.78 to 43.85 MHz) and
-`sdram_clk` (100.64 to 112.88 MHz) fail, below the figures of e6b10b0 on seed 4 (known issues 1 and 25,
-`runs/full-design.md`). `.ci/run`
+The layout of f35cd25 routed on seeds 1 to 6 and passes the hold and crossing sign-off on seeds 1 to 4, the ones
+read. `tx_sclk` now meets its clock (162.05 to 194.44 MHz); `core_clk` (39.78 to 48.38 MHz) and `sdram_clk`
+(93.63 to 112.88 MHz) fail. Against e6b10b0 on the same seeds, `core_clk` and `tx_sclk` pass its figures on seed
+1 and `sdram_clk` does not, and on seed 4 only `tx_sclk` does (known issues 1 and 25, `runs/full-design.md`). `.ci/run`
 passed on eb74c23 in 6 min 10 s, beside two layout seeds.
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
@@ -142,11 +142,11 @@ e6b10b0's figures on seed 4 (known issues 1 and 25); hold and the crossing windo
 
 Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
-1. **Timing of the whole design is not closed.** The synthesis of f35cd25 routed on seeds 2, 3 and 4 (router1, 69
-   to 95 minutes) meets `tx_sclk` (184.33, 194.44 and 180.57 MHz), `eth_clk`, `rx_sclk` and `eth_rx_clk`, and fails
-   `core_clk` (43.08, 43.85 and 41.21 MHz against 50) and `sdram_clk` (106.67, 108.60 and 112.88 MHz against 125);
-   seeds 5 and 6 give `core_clk` 43.05 and 39.78 and `sdram_clk` 100.64 and 105.41 MHz.
-   On seed 4 e6b10b0 gave 44.26 and 118.37 MHz, so both are below the earlier figures (known issue 25).
+1. **Timing of the whole design is not closed.** The synthesis of f35cd25 routed on seeds 1 to 4 (router1, 69 to
+   167 minutes) meets `tx_sclk` (192.83, 184.33, 194.44 and 180.57 MHz), `eth_clk`, `rx_sclk` and `eth_rx_clk`, and
+   fails `core_clk` (48.38, 43.08, 43.85 and 41.21 MHz against 50) and `sdram_clk` (93.63, 106.67, 108.60 and
+   112.88 MHz against 125); seeds 5 and 6 give `core_clk` 43.05 and 39.78 and `sdram_clk` 100.64 and 105.41 MHz.
+   e6b10b0 gave 46.72 and 116.92 MHz on seed 1 and 44.26 and 118.37 on seed 4 (known issue 25).
    `core_clk`'s worst path on every seed runs from a directory bank's decision register through the bank's stall
    into a scheduler's allocation and on to one of its counters (22.8 to 24.3 ns, about 19 ns of it routing across
    50 to 60 columns); cutting it needs a register between the banks' decision and the schedulers' allocation, which
@@ -229,8 +229,8 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     have run with that jitter. The EHXPLLL model's free-running wait can still round the same way.
 16. **Hold and crossings use assumed skews.** `scripts/hold_check.py` takes 0.3 ns of clock skew and 0.5 ns of PLL
     output phase error; neither figure comes from the device's data. With them, the hold and crossing checks pass on
-    the routed seeds 2, 3 and 4 of f35cd25 and 4 and 5 of 2232a61: hold worst +0.058 ns in every clock, the divider
-    phase detectors 0.436 to 0.841 ns inside their 0.833 ns hold windows, and all 1,342 crossing endpoints listed
+    the routed seeds 1 to 4 of f35cd25 and 4 and 5 of 2232a61: hold worst +0.017 ns, the divider
+    phase detectors 0.434 to 0.841 ns inside their 0.833 ns hold windows, and all 1,342 crossing endpoints listed
     (1,246 on 2232a61). The mends of the two reset synchronizers that took an AND of resets (six findings on
     e6b10b0) and of the phase detectors' probe edge (hold failed on 3aa3bb7) hold on these runs. nextpnr's
     `set_false_path` does nothing and it does not time paths between clock nets.
@@ -277,12 +277,12 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     left to chance. Neither case has a test.
 25. **The layout of the current RTL falls short of e6b10b0's figures on `core_clk` and `sdram_clk`.** The mends of
     the design faults had to be laid out once and reach at least the figures of e6b10b0 (seed 1: `core_clk` 46.72,
-    `tx_sclk` 149.57, `sdram_clk` 116.92 MHz; seed 4: 44.26, 161.73, 118.37). On seed 4 f35cd25 gives 41.21, 180.57
-    and 112.88 MHz; its seed 1 had not finished routing when this was written. `tx_sclk` passes both; `core_clk`
-    and `sdram_clk` do not (known issue 1 gives the paths). The RTL of 1a4dcce (2232a61) had routed on seeds 4 and
+    `tx_sclk` 149.57, `sdram_clk` 116.92 MHz; seed 4: 44.26, 161.73, 118.37). f35cd25 gives 48.38, 192.83 and 93.63
+    MHz on seed 1 and 41.21, 180.57 and 112.88 MHz on seed 4: `tx_sclk` passes on both, `core_clk` on seed 1 only,
+    and `sdram_clk` on neither (known issue 1 gives the paths). The RTL of 1a4dcce (2232a61) had routed on seeds 4 and
     5 at 46.24 and 46.25 MHz for `core_clk`, above seed 4's old figure, but failed `tx_sclk` at 115.09 and 110.79
     MHz, which led to f35cd25. Routing time is no longer the obstacle: at 84 % of the logic cells a seed routes in
-    52 to 95 minutes when the machine is not also running the long testbench sets; under a load of 13 to 30 no
+    52 to 167 minutes, faster when the machine is not also running the long testbench sets; under a load of 13 to 30 no
     seed of 1a4dcce's synthesis had finished after 2 h 10 min. The scheduler changes that the area record measures
     (1,358 cells) are not applied.
 26. **A divider that never restarts is taken as aligned.** The divider phase detector compares two samples of a

@@ -10,25 +10,24 @@ the 83,640 logic cells (84 %) and 158 block RAMs: 330 LUT4s more than 2232a61, a
 all of them the lanes' own delay registers. HeAP took 355 to 525 s and the annealer 543 to 712 s. The `tx_sclk` estimate after
 placement rose from 66 to 75 MHz on 2232a61 to 119 to 165 MHz.
 
-router1 finished seed 3 in 69 minutes (4,115 s), seed 2 in 81 (4,867 s) and seed 4 in 95 (5,672 s). Seed 1 was
-still routing when this record was written. Seeds 5 and 6 finished later (131 and 104 minutes): `core_clk` 43.05
-and 39.78 MHz, `tx_sclk` 162.05 and 182.22 MHz, `sdram_clk` 100.64 and 105.41 MHz; their paths and sign-off were
-not read.
+router1 finished seed 3 in 69 minutes (4,115 s), seed 2 in 81 (4,867 s), seed 4 in 95 (5,672 s) and seed 1 in
+167 (9,999 s). Seeds 5 and 6 finished in 131 and 104 minutes: `core_clk` 43.05 and 39.78 MHz, `tx_sclk` 162.05
+and 182.22 MHz, `sdram_clk` 100.64 and 105.41 MHz; their paths and sign-off were not read.
 
-| Clock | Target | e6b10b0, seed 1 | e6b10b0, seed 4 | f35cd25, seed 4 | f35cd25, seed 2 | f35cd25, seed 3 |
-|---|---|---|---|---|---|---|
-| `core_clk` | 50 MHz | 46.72 | 44.26 | 41.21 | 43.08 | 43.85 |
-| `tx_sclk` | 150 MHz | 149.57 | 161.73 | 180.57 | 184.33 | 194.44 |
-| `sdram_clk` | 125 MHz | 116.92 | 118.37 | 112.88 | 106.67 | 108.60 |
-| `eth_clk` | 125 MHz | 166.00 | 139.90 | 151.61 | 156.94 | 163.08 |
-| `rx_sclk` | 150 MHz | 202.59 | 215.84 | 218.44 | 200.28 | 199.00 |
-| `eth_rx_clk` | 125 MHz | 202.92 | 179.34 | 184.57 | 173.70 | 193.72 |
+| Clock | Target | e6b10b0, seed 1 | e6b10b0, seed 4 | f35cd25, seed 1 | f35cd25, seed 4 | f35cd25, seed 2 | f35cd25, seed 3 |
+|---|---|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 46.72 | 44.26 | 48.38 | 41.21 | 43.08 | 43.85 |
+| `tx_sclk` | 150 MHz | 149.57 | 161.73 | 192.83 | 180.57 | 184.33 | 194.44 |
+| `sdram_clk` | 125 MHz | 116.92 | 118.37 | 93.63 | 112.88 | 106.67 | 108.60 |
+| `eth_clk` | 125 MHz | 166.00 | 139.90 | 181.52 | 151.61 | 156.94 | 163.08 |
+| `rx_sclk` | 150 MHz | 202.59 | 215.84 | 197.43 | 218.44 | 200.28 | 199.00 |
+| `eth_rx_clk` | 125 MHz | 202.92 | 179.34 | 201.53 | 184.57 | 173.70 | 193.72 |
 
-On seed 4, the one of e6b10b0's two recorded seeds that finished here, `tx_sclk` meets its clock with 20 % in hand and
-passes e6b10b0's figure, and `core_clk` and `sdram_clk` fall short of it. `core_clk` also fell against the two
-routed seeds of 2232a61 (46.24 and 46.25 MHz), on a path of the same kind with about 2 ns more routing; the TX and
-drain changes do not touch that path, and a change of 330 LUT4s places the whole design anew, so the fall is most
-likely placement, which three and two seeds cannot show.
+Against e6b10b0 on the same seeds: on seed 1 `core_clk` (48.38 MHz) and `tx_sclk` pass its figures and
+`sdram_clk` (93.63 MHz) falls far short; on seed 4 `tx_sclk` passes and `core_clk` and `sdram_clk` fall short.
+Across the six routed seeds `core_clk` runs from 39.78 to 48.38 MHz on paths of one kind, and the two routed seeds
+of 2232a61 gave 46.24 and 46.25, so the spread between seeds is larger than any difference between the two
+syntheses; the TX and drain changes do not touch that path.
 
 The TX changes did what they were for: `tx_sclk`'s worst path is now inside the TX logic beside the pins (the read
 stage's position to a lane word, 5.43 ns on seed 2; the pattern mode to the line stage, 5.14 ns on seed 3), and
@@ -37,7 +36,7 @@ no path of the TX reset, `take` or the delay shows. `core_clk` and `sdram_clk` d
 - `core_clk`: every routed seed's worst path starts at a directory bank's decision register and ends inside a
   scheduler, through the bank's stall and the scheduler's allocation (`alloc_fire`): to the read-buffer line count
   on seeds 2 and 4 (23.21 and 24.3 ns, 19 ns and more of it routing, the path's scheduler cells between rows 14
-  and 84), to the offer room on seed 3 (22.81 ns). The drain countdown no longer shows. A bank's decision reaches a scheduler's allocation in
+  and 84), to the offer room on seeds 3 and 1 (22.81 and 20.67 ns). The drain countdown no longer shows. A bank's decision reaches a scheduler's allocation in
   the same cycle by design, and the banks and schedulers fill most of the die, so this path crosses 50 to 60
   columns whatever the placement; cutting it means a register between the banks' decision and the schedulers'
   allocation, which moves every response's ready time by one core cycle and was not attempted.
@@ -48,14 +47,15 @@ no path of the TX reset, `take` or the delay shows. `core_clk` and `sdram_clk` d
   allocates a response (`allocate_scheduler`, hence `alloc_valid`), and the allocation drives the line counters
   in the same cycle; that is where a next change would act.
 - `sdram_clk`: the same families as on 2232a61, inside the controller between the address and command pins
-  (x = 6 to 54) and the DQ pins (x = 69 to 116): a busy flag to the next command's choice (9.38 ns on seed 2) and
+  (x = 6 to 54) and the DQ pins (x = 69 to 116): a busy flag to the next command's choice (9.38 ns on seed 2,
+  10.68 ns on seed 1 from (10,2) to (84,2), 9.21 ns of it routing) and
   `cur_index` to a DQ output register (9.21 ns on seed 3, from (42,4) to (122,16)). The SDRAM RTL is unchanged
   since e6b10b0.
 
-`make timing-signoff` passed on seeds 2, 3 and 4: hold in every clock, worst +0.058 ns with the assumed skew, and
-in the divider phase detectors' 0.833 ns windows 0.436 to 0.570 ns (TX) and 0.564 to 0.731 ns (RX); 1,342
-crossing endpoints, all listed in `constraints/crossings.csv`; the worst phase-locked crossing `core_clk` to
-`tx_sclk`, 3.77 to 3.85 ns with the assumed skew against 10 ns. The lanes' delay registers are new endpoints of that
+`make timing-signoff` passed on seeds 1 to 4: hold in every clock, worst +0.017 ns (seed 1) and +0.058 ns (seeds 2
+to 4) with the assumed skew, and in the divider phase detectors' 0.833 ns windows 0.434 to 0.570 ns (TX) and 0.564
+to 0.731 ns (RX); 1,342 crossing endpoints, all listed in `constraints/crossings.csv`; the worst phase-locked
+crossing `core_clk` to `tx_sclk`, 3.57 to 3.85 ns with the assumed skew against 10 ns. The lanes' delay registers are new endpoints of that
 crossing and are inside its window.
 
 ![Placement, synthesis of f35cd25, seed 4, routed](placement-f35cd25-seed4.png)
