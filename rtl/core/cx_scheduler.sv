@@ -396,7 +396,10 @@ module cx_scheduler
   logic [8:0]     audit_named;
   logic           epoch;
 
-  assign alloc_fire = op == OP_ALLOC && alloc_valid[op_port] && !flush;
+  // An allocation is granted only to a port that asked in the cycle before and got no answer, so its bank
+  // has held its decision since and still asks. The fire therefore leaves out alloc_valid, which comes
+  // late out of the bank's decision logic; an assertion below checks that it is set.
+  assign alloc_fire = op == OP_ALLOC && !flush;
 
   always_comb begin
     a_message   = alloc_message[op_port];
@@ -1994,6 +1997,8 @@ module cx_scheduler
           assert (await_count[p] != '0 &&
                   (p != 0 ? await_entries_1[await_read[1][3:0]] : await_entries_0[await_read[0][3:0]]) == fill_entry[p])
             else $error("cx_scheduler %0d: fill of entry %0d from port %0d out of order", INDEX, fill_entry[p], p);
+      assert (!alloc_fire || alloc_valid[op_port])
+        else $error("cx_scheduler %0d: allocation granted to port %0d, which no longer asks", INDEX, op_port);
       assert (!(alloc_fire && a_line && !line_any))
         else $error("cx_scheduler %0d: MemData allocated with no read buffer line", INDEX);
       // drain_empty relies on it

@@ -39,6 +39,7 @@ faults=(
   "early_snoop_unreported@cx_scheduler.sv@s/    return served(status.kind) \&\& status.generation == generation \&\& status.line == line;/    return 1'b0;/;s/          event_early_snoop <= !audit_reallocated \&\&/          event_early_snoop <= 1'b0 \&\&/@fence:7:20000@early report:@@off"
   "early_snoop_reallocation_kept@cx_scheduler.sv@s/                            !(allocated_before \&\& allocated_entry == snoop_offer.named);/                            1'b1;/@refence:27:80000@early report:@@on"
   "room_lines_raised@cx_scheduler.sv@s/  localparam int         ROOM_LINES   = 10;/  localparam int         ROOM_LINES   = 14;/@buffer:22:40000@read buffer lines:@@on"
+  "grant_without_request@cx_scheduler.sv@s/      asking_alloc\[p\] = alloc_valid\[p\] \&\& !(alloc_fire/      asking_alloc[p] = 1'b1 \&\& !(alloc_fire/@light:1:5000@no longer asks@@on"
   "bad_fill_order@-@-@random:4:20000@out of order@+bad_fill_order@on"
   "bad_expected_late@-@-@light:1:5000@late flag:@+bad_expect_late@on"
   "bad_stray_read@-@-@light:1:5000@written while the packer reads it@+bad_stray_read@on"
