@@ -10,6 +10,14 @@ REGIONS = [
     ("sdram", ("core.sdram.",), "top", "sdram_"),
 ]
 
+# FLOORPLAN_REGIONS=<name>,... keeps only the named regions
+if os.environ.get("FLOORPLAN_REGIONS"):
+    CHOSEN = os.environ["FLOORPLAN_REGIONS"].split(",")
+    UNKNOWN = set(CHOSEN) - {region for region, _, _, _ in REGIONS}
+    if UNKNOWN:
+        raise RuntimeError(f"floorplan: no region named {', '.join(sorted(UNKNOWN))}")
+    REGIONS = [entry for entry in REGIONS if entry[0] in CHOSEN]
+
 CONSTRAINED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 TILE_FILL = 0.9
 ATTRIBUTE = "FLOORPLAN_REGION"

@@ -6,6 +6,7 @@
 #   ALLOW_FAIL=1 let an exploratory run finish and write its report although a clock fails; a release run
 #                never sets it
 #   FLOORPLAN=1  place the link, SDRAM and host-port units in the regions of flow/floorplan.py
+#   FLOORPLAN_REGIONS=sdram,...  with FLOORPLAN=1, only the named regions
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${RUN:-$root/build/top}
