@@ -96,7 +96,8 @@ module cx_host_mac_tx #(
     checksum        <= ~(checksum_folded[15:0] + 16'(checksum_folded[16]));
   end
 
-  // Position on the wire and its phases
+  // Position on the wire and its phases. The end positions settle a cycle after the start, so each one is
+  // compared only in its own phase, which begins no earlier than the preamble's last byte.
   typedef enum logic [1:0] {
     PREAMBLE,
     FRAME,
@@ -121,13 +122,13 @@ module cx_host_mac_tx #(
       transmit_busy <= 1'b1;
     end else if (active) begin
       position <= position + 12'd1;
-      if (position == 12'(PREAMBLE_BYTES - 1))
+      if (phase == PREAMBLE && position == 12'(PREAMBLE_BYTES - 1))
         phase <= FRAME;
-      if (position == frame_last_position)
+      if (phase == FRAME && position == frame_last_position)
         phase <= FCS;
-      if (position == fcs_last_position)
+      if (phase == FCS && position == fcs_last_position)
         phase <= GAP;
-      if (position == last_position) begin
+      if (phase == GAP && position == last_position) begin
         active        <= 1'b0;
         transmit_busy <= 1'b0;
       end
