@@ -1,5 +1,6 @@
-"""Unit tests of the host port: ARP, frame filtering, the transport against the reference model, register
-access through the host library, core timeouts, retransmission, the window, and the trace stream."""
+"""Unit tests of the host port: ARP, frame filtering, the transmitter from power-up, the transport against the
+reference model, register access through the host library, core timeouts, retransmission, the window, and the
+trace stream."""
 
 import os
 import random
@@ -8,9 +9,9 @@ from pathlib import Path
 
 import cocotb
 from cocotb.task import bridge
-from cocotb.triggers import RisingEdge, Timer
+from cocotb.triggers import FallingEdge, RisingEdge, Timer
 
-from bench import HOST_IP, HOST_MAC, HOST_PORT, Bench, RtlTransport, read_int
+from bench import HOST_IP, HOST_MAC, HOST_PORT, Bench, RtlTransport, read_int, with_fcs
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
@@ -212,6 +213,146 @@ async def test_arp(dut):
         after = bench.counters()
         if after["dropped"] != before["dropped"] + 1:
             bench.problem(f"ARP frame with {label}: dropped count {before['dropped']} -> {after['dropped']}")
+    bench.finish()
+
+
+class TransmitMonitor:
+    """Every frame start of the transmitter, with the frame_bytes value it found, the cycles transmit_busy then
+    stayed high, and the bytes sent with TX_CTL high until the next start."""
+
+    def __init__(self, bench):
+        self.bench = bench
+        self.dut = bench.dut
+        self.mac = bench.dut.dut.transmit
+        self.starts = []
+        cocotb.start_soon(self._watch())
+
+    async def _watch(self):
+        dut, mac = self.dut, self.mac
+        latest = None
+        counting = False
+        while True:
+            await FallingEdge(dut.eth_clk)
+            busy = read_int(mac.transmit_busy)
+            sending = read_int(dut.rgmii_tx_control) & 1
+            if latest is None:
+                if busy or sending:
+                    self.bench.problem("transmitter active with no frame started")
+            else:
+                if counting and busy:
+                    latest["busy_cycles"] += 1
+                    if latest["frame_bytes"] is None:
+                        latest["frame_bytes"] = read_int(mac.frame_bytes)
+                else:
+                    counting = False
+                if sending:
+                    latest["wire"].append(read_int(dut.rgmii_tx_data))
+            if read_int(mac.transmit_start):
+                latest = {"stale": read_int(mac.frame_bytes), "stale_last": read_int(mac.frame_last_position),
+                          "frame_bytes": None, "busy_cycles": 0, "wire": bytearray()}
+                counting = True
+                self.starts.append(latest)
+
+
+@cocotb.test(timeout_time=150, timeout_unit="ms")
+async def test_first_frame_after_power_up(dut):
+    """Whatever frame_bytes holds before a start, as after power-on, the frame leaves with its whole preamble, SFD,
+    contents and FCS, and transmit_busy stays high through the inter-frame gap."""
+    bench = Bench(dut)
+    monitor = TransmitMonitor(bench)
+    await bench.start()
+    rng = random.Random(SEED * 1000 + 13)
+    mac = dut.dut.transmit
+    if monitor.starts:
+        bench.problem("the device sent a frame before it was asked to")
+
+    # These three values end the preamble, the frame or the whole transmission at the first byte
+    values = [4089, 4085, 4073] + [rng.randrange(4096) for _ in range(3)]
+
+    async def power_up_value(label, value):
+        if read_int(mac.transmit_busy) or read_int(mac.transmit_start):
+            bench.problem(f"{label}: transmitter busy before the deposit")
+        mac.frame_bytes.value = value
+        await FallingEdge(dut.eth_clk)
+        await FallingEdge(dut.eth_clk)
+        if (read_int(mac.frame_bytes), read_int(mac.frame_last_position)) != (value, (value + 7) % 4096):
+            bench.problem(f"{label}: deposit of {value} into frame_bytes did not take")
+
+    async def exchange(label, value, send, queue):
+        await power_up_value(label, value)
+        first = len(monitor.starts)
+        await send()
+        entry = await bench.wait_for(queue, 50_000)
+        await Timer(1, "us")
+        if entry is None:
+            bench.problem(f"{label}: no answer")
+        return entry, monitor.starts[first:]
+
+    def check_starts(label, value, records, frame_length, frame=None):
+        if len(records) != 1:
+            bench.problem(f"{label}: {len(records)} frame starts, expected one")
+            return
+        record = records[0]
+        if (record["stale"], record["stale_last"]) != (value, (value + 7) % 4096):
+            bench.problem(f"{label}: the start found frame_bytes {record['stale']}")
+        wire_length = 8 + frame_length + 4
+        if record["frame_bytes"] != frame_length:
+            bench.problem(f"{label}: frame_bytes {record['frame_bytes']}, expected {frame_length}")
+        if len(record["wire"]) != wire_length:
+            bench.problem(f"{label}: {len(record['wire'])} bytes with TX_CTL high, expected {wire_length}")
+        if record["busy_cycles"] != wire_length + 12:
+            bench.problem(f"{label}: transmit_busy high for {record['busy_cycles']} cycles, expected "
+                          f"{wire_length + 12}")
+        if frame is not None:
+            expected = bytes([0x55] * 7 + [0xD5]) + with_fcs(frame)
+            got = bytes(record["wire"])
+            if got != expected:
+                bench.problem(f"{label}: wire bytes {got[:16].hex()}... expected {expected[:16].hex()}...")
+
+    def device_frame(payload):
+        return build_frame(DEVICE_MAC, HOST_MAC, DEVICE_IP, HOST_IP, DEVICE_PORT, HOST_PORT, payload, pad=True)
+
+    arp_reply = build_arp(2, DEVICE_MAC, DEVICE_IP, HOST_MAC, HOST_IP)
+    arp_reply += bytes(60 - len(arp_reply))
+
+    for index, value in enumerate(values):
+        label = f"frame_bytes {value} before the start"
+
+        # ARP reply
+        entry, records = await exchange(f"{label}, ARP reply", value, bench.arp_request, bench.arp)
+        if entry is not None and entry[1] != arp_reply:
+            bench.problem(f"{label}: ARP reply {entry[1].hex()}")
+        check_starts(f"{label}, ARP reply", value, records, 60, arp_reply)
+
+        # SYN-ACK, whose sequence number comes from the device
+        host_seq = rng.randrange(SEQUENCE_MODULO)
+        syn = pack_transport(SYN, CHANNEL_REGISTER, host_seq, 0)
+        packet, records = await exchange(f"{label}, SYN-ACK", value, lambda: bench.send_transport(syn),
+                                         bench.packets)
+        if packet is None:
+            check_starts(f"{label}, SYN-ACK", value, records, 60)
+            continue
+        device_seq = packet["seq"]
+        model = DeviceTransport(RegisterEndpoint(DeviceSpace()), lambda: 0.0, first_seq=device_seq)
+        answer = model.receive(syn)[0]
+        if packet["raw"] != answer:
+            bench.problem(f"{label}: SYN-ACK {packet['raw'].hex()} expected {answer.hex()}")
+        check_starts(f"{label}, SYN-ACK", value, records, 60, device_frame(answer))
+
+        # Register reply, long enough to come from a retransmission slot
+        count = rng.randint(1, 64)
+        request = pack_transport(DATA | ACK, CHANNEL_REGISTER, (host_seq + 1) % SEQUENCE_MODULO, device_seq,
+                                 encode_register_request([("read", 0x1000 + 4 * index, count)]))
+        answer = model.receive(request)[0]
+        packet, records = await exchange(f"{label}, register reply", value, lambda: bench.send_transport(request),
+                                         bench.packets)
+        if packet is not None and packet["raw"] != answer:
+            bench.problem(f"{label}: register reply {packet['raw'].hex()} expected {answer.hex()}")
+        check_starts(f"{label}, register reply", value, records, max(60, 42 + len(answer)),
+                     device_frame(answer))
+        await bench.send_transport(pack_transport(ACK, CHANNEL_REGISTER, 0, (device_seq + 1) % SEQUENCE_MODULO))
+        await bench.idle()
+        await Timer(2, "us")
     bench.finish()
 
 
