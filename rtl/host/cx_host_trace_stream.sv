@@ -139,6 +139,8 @@ module cx_host_trace_stream #(
   assign moved      = move_history != 3'd0;
   assign move_event = restart || (!busy && !moved && waiting_over) || commit;
 
+  // The restart point trails the index by three cycles, so for the first of them after a clear it would still
+  // name an entry before the clear. Fewer than RESUME_LAG entries can be held by then, so the origin is used.
   logic [31:0] difference;
 
   always_ff @(posedge clock) begin
@@ -149,8 +151,8 @@ module cx_host_trace_stream #(
     waiting_over     <= difference > LAG_LIMIT;
     resume_position  <= written - RESUME_LAG;
     held_count       <= written - origin;
-    held_beyond      <= held_count > RESUME_LAG;
-    restart_position <= held_beyond ? resume_position : origin;
+    held_beyond      <= held_count > RESUME_LAG && !cleared;
+    restart_position <= held_beyond && !cleared ? resume_position : origin;
   end
   // The slow conditions are gathered a cycle early, together with the busy flag and the move history as they
   // will stand in the next cycle. A restart and the register channel's claim on the slots still stop a start in
