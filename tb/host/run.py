@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Build the host port testbench with Verilator, run its cocotb tests, and with --mutants check the planted
-faults: each one must make at least one test fail."""
+"""Build the host port testbench and the trace stream's unit bench with Verilator, run their cocotb tests, and with
+--mutants check the planted faults: each one must make at least one test fail."""
 
 import argparse
 import copy
@@ -19,6 +19,16 @@ HERE = Path(__file__).resolve().parent
 RTL_FILES = ["cx_host_crc32.sv", "cx_host_mac_rx.sv", "cx_host_parser.sv", "cx_host_registers.sv",
              "cx_host_transport.sv", "cx_host_mac_tx.sv", "cx_host_trace_stream.sv", "cx_host_port.sv",
              "cx_register_bridge_core.sv"]
+
+# Benches: top level, test module, build folder under --build, files from outside rtl/host, host port files. The
+# trace stream has a bench of its own because the whole port cannot place a connection on a chosen stream cycle.
+BENCHES = [
+    ("tb_host_port", "test_host_port", ".",
+     ["rtl/cells/cx_sync.sv", "rtl/cells/cx_reset_sync.sv", "rtl/cells/cx_sram_1r1w.sv",
+      "rtl/cells/cx_sram_2p_2clk.sv", "rtl/core/cx_trace.sv"], RTL_FILES),
+    ("tb_trace_stream", "test_trace_stream", "trace_stream", ["rtl/cells/cx_sram_2p_2clk.sv"],
+     ["cx_host_trace_stream.sv"]),
+]
 
 # eth_rx_clk against eth_clk: odd seeds run it fast, even seeds slow
 RX_PPM = (-150, 100)
@@ -116,6 +126,11 @@ MUTANTS = [
     ("trace_resume_too_far", "cx_host_trace_stream.sv",
      "localparam logic [31:0] RESUME_LAG    = 32'd7424;",
      "localparam logic [31:0] RESUME_LAG    = 32'd8100;"),
+    ("trace_restart_before_clear", "cx_host_trace_stream.sv",
+     "    held_beyond      <= held_count > RESUME_LAG && !cleared;\n"
+     "    restart_position <= held_beyond && !cleared ? resume_position : origin;",
+     "    held_beyond      <= held_count > RESUME_LAG;\n"
+     "    restart_position <= held_beyond ? resume_position : origin;"),
     ("trace_byte_order", "cx_host_trace_stream.sv",
      "held <= {held[63:0], 8'd0};",
      "held <= {8'd0, held[71:8]};"),
@@ -141,19 +156,19 @@ def results(xml_path):
     return passed, failed, names
 
 
-def test_names():
-    """The cocotb tests in test_host_port.py, in file order."""
-    text = (HERE / "test_host_port.py").read_text()
+def test_names(module):
+    """The cocotb tests in a test module, in file order."""
+    text = (HERE / f"{module}.py").read_text()
     return re.findall(r"@cocotb\.test\([^)]*\)\nasync def (test_\w+)", text)
 
 
-def run_one(built, build, seed, name):
+def run_one(built, top, module, build, seed, name):
     """One test in a simulation of its own, so that it starts from power-up."""
     xml_path = build / f"results_{seed}_{name}.xml"
     xml_path.unlink(missing_ok=True)
     runner = copy.deepcopy(built)
     try:
-        runner.test(test_module="test_host_port", hdl_toplevel="tb_host_port", build_dir=build, test_dir=HERE,
+        runner.test(test_module=module, hdl_toplevel=top, build_dir=build, test_dir=HERE,
                     results_xml=str(xml_path), testcase=name, extra_env={"HOST_SEED": seed},
                     plusargs=[f"+verilator+seed+{seed}", "+verilator+rand+reset+2",
                               f"+rx_ppm={RX_PPM[int(seed) % 2]}"],
@@ -164,25 +179,33 @@ def run_one(built, build, seed, name):
 
 
 def run_suite(rtl, build, seeds, tests=None, jobs=6):
-    runner = get_runner("verilator")
-    sources = [ROOT / "rtl/cells" / name for name in ("cx_sync.sv", "cx_reset_sync.sv", "cx_sram_1r1w.sv",
-                                                       "cx_sram_2p_2clk.sv")]
-    sources += [ROOT / "rtl/core/cx_trace.sv"] + [rtl / name for name in RTL_FILES] + [HERE / "tb_host_port.sv"]
-    runner.build(
-        sources=sources,
-        hdl_toplevel="tb_host_port",
-        build_dir=build,
-        build_args=["--timing", "--assert", "-Wno-fatal", "-Wno-WIDTH", "-Wno-UNUSEDSIGNAL", "-Wno-lint",
-                    "-Wno-style", "--x-assign", "unique", "--x-initial", "unique"],
-        timescale=("1ns", "1ps"),
-        log_file=build / "build.log",
-    )
-    names = tests or test_names()
+    runs = []
+    for top, module, folder, others, host_files in BENCHES:
+        names = [name for name in test_names(module) if tests is None or name in tests]
+        if not names:
+            continue
+        bench_build = (build / folder).resolve()
+        runner = get_runner("verilator")
+        runner.build(
+            sources=[ROOT / name for name in others] + [rtl / name for name in host_files] + [HERE / f"{top}.sv"],
+            hdl_toplevel=top,
+            build_dir=bench_build,
+            build_args=["--timing", "--assert", "-Wno-fatal", "-Wno-WIDTH", "-Wno-UNUSEDSIGNAL", "-Wno-lint",
+                        "-Wno-style", "--x-assign", "unique", "--x-initial", "unique"],
+            timescale=("1ns", "1ps"),
+            log_file=bench_build / "build.log",
+        )
+        runs += [(runner, top, module, bench_build, name) for name in names]
+    unknown = set(tests or []) - {run[4] for run in runs}
+    if unknown:
+        print(f"  no such test: {' '.join(sorted(unknown))}")
+        return 0, len(unknown), sorted(unknown)
+
     total_passed, total_failed, failures = 0, 0, []
     for seed in seeds:
         start = time.time()
         with ThreadPoolExecutor(max_workers=jobs) as pool:
-            outcomes = list(pool.map(lambda name: (name, run_one(runner, build, seed, name)), names))
+            outcomes = list(pool.map(lambda run: (run[4], run_one(*run[:4], seed, run[4])), runs))
         passed = sum(outcome[0] for _, outcome in outcomes)
         failed = sum(outcome[1] for _, outcome in outcomes)
         names_failed = [name for name, outcome in outcomes if outcome[1]]
