@@ -47,9 +47,9 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 | `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
-| `DIR=dir ALLOW_FAIL=1 bash flow/layout.sh` | one synthesis, then place, route and the timing sign-off on seeds 1 to 4 side by side (`SEEDS=` for others) | 1 h 25 min to 3 h 10 min a seed at 84 % of the logic cells (f35cd25, beside the long set) |
+| `DIR=dir ALLOW_FAIL=1 bash flow/layout.sh` | one synthesis, then place, route and the timing sign-off on seeds 1 to 4 side by side (`SEEDS=` for others) | 1 h 30 min to 2 h 20 min a seed at 84 % of the logic cells (49cde5a, beside the long set) |
 | `make ooc` | each unit alone out of context, a third faster than its clock | not timed as one target |
-| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 33 tests on three seeds each, with the loopback bench | 15 min, about 2 h with 7 jobs (fa7c3dc) |
+| `make test-top-short`, `make test-top-long` | the top-level testbench on the real top level, 4 tests, or 33 tests on three seeds each, with the loopback bench | 15 min, 2 h 7 min with 5 jobs (49cde5a) |
 | `make test-top-rates` | the long top-level runs at the stated rates (`runs/rates.md`) | 12 to 20 min |
 | `make test-reset-ports` | each of the twelve reset-port assertions planted with a fault and required to fire | about 1 h |
 | `make utilization` | utilization by unit beside the requirements' estimates, from a flat and a kept-hierarchy synthesis | 20 min |
@@ -64,22 +64,24 @@ when it fails and fails the run when it passes, so the list always matches the k
 
 ## Status
 
-The RTL of f35cd25 has the mends of every design fault found so far and the TX and drain changes that its layout
-needed; later commits change tests, checks and documents only. On that RTL (fa7c3dc) the long top-level set
-(`make test-top-long`: 33 tests on three seeds, the six loopback tests and the link's partner-restart test) gave 102
-passes and three known misses, the three runs of `test_latency_change_mid_traffic` (known issue 20), in 1 h 53 min
-with 7 jobs. The link bench (`make test-link`), the scheduler bench and all 33 of its planted faults pass on it.
-The layout of f35cd25 routed on seeds 1 to 6 and passes the hold and crossing sign-off on seeds 1 to 4, the ones
-read. `tx_sclk` now meets its clock (162.05 to 194.44 MHz); `core_clk` (39.78 to 48.38 MHz) and `sdram_clk`
-(93.63 to 112.88 MHz) fail. Against e6b10b0 on the same seeds, `core_clk` and `tx_sclk` pass its figures on seed
-1 and `sdram_clk` does not, and on seed 4 only `tx_sclk` does (known issues 1 and 25, `runs/full-design.md`). `.ci/run`
-passed on eb74c23 in 6 min 10 s, beside two layout seeds.
+The RTL of 49cde5a has the mends of every design fault found so far, the scheduler's allocation on its grant alone,
+and the host port's power-up mends; later commits change tests, checks and documents only. On it the long
+top-level set (`make test-top-long`: 33 tests on three seeds, the six loopback tests and the link's
+partner-restart test) gave 102 passes and three known misses, the three runs of `test_latency_change_mid_traffic`
+(known issue 20), in 2 h 7 min with 5 jobs. The scheduler bench with all 34 of its planted faults and the host
+bench (11 tests) pass on it. The layout of 49cde5a routed on seeds 1, 4 and 2 and passes the hold and crossing
+sign-off on seeds 1 and 4; on seed 2 the TX phase detector's setup window fails (known issue 16). `tx_sclk`
+meets its clock (164.47 to 183.52 MHz); `core_clk` (43.91 to 47.20 MHz) and `sdram_clk` (103.33 to 120.61 MHz)
+fail. Against e6b10b0 on the same seeds, seed 4 passes its figures on `core_clk` and `tx_sclk` and seed 1 on
+`tx_sclk` only, and `sdram_clk` passes on neither, so the layout target is still missed after three layouts of the
+mended RTL (known issues 1 and 25, `runs/full-design.md`). `.ci/run` passed on eb74c23 in 6 min 10 s, beside two
+layout seeds.
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
 which the four clock-loss and reset tests ran again on three seeds, and the scoreboard (d09025f), after which the
-whole set ran again on seed 1. Synthesis and utilization come from the RTL of 9056961 (f35cd25 for the packed
-total), routing from f35cd25 and e6b10b0 (`runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
+whole set ran again on seed 1. Synthesis and utilization come from the RTL of 9056961 (49cde5a for the packed
+total), routing from 49cde5a, f35cd25 and e6b10b0 (`runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
 
 Met:
 - The interface document, the specification and the review table exist. The review table names a covering test or
@@ -102,6 +104,10 @@ Met:
   after the reset; the control requests across a host-port reset (a test that failed on the old edge detector);
   a hung core held in reset and with its clock stopped, with register timeouts after 10 µs, a core reset through
   the host port and the trace read out; and the first access through each port after power-on.
+- Host port from power-up: the transmitter sends every frame with its preamble, SFD and FCS whatever its latched
+  frame size held before the start, 4,089, 4,085 and 4,073 included (`test_first_frame_after_power_up`, which fails
+  on the MAC before be8c498), and a connection opened within two cycles of a trace clear streams from the new
+  origin (`test_open_around_clear` in the trace stream's unit bench, which fails before 49cde5a).
 - Clock loss in mid-traffic: `CLOCK_STATUS` reports it, registers answer on the local oscillator, no device flit
   reaches the tester between the clock stop and the next eye search, the link retrains when the clock returns, and
   every line written before the loss reads back (`test_clock_loss_mid_traffic`).
@@ -133,28 +139,31 @@ Met:
   inside its 10 ns window (3.40 ns at most with the assumed skew); its placement picture and report excerpts are
   in `runs/full-design.md`.
 
-Open: see Known issues. Timing is not closed: the routed runs of f35cd25 fail `core_clk` and `sdram_clk`, below
-e6b10b0's figures on seed 4 (known issues 1 and 25); hold and the crossing windows pass on them with assumed skews
-(known issue 16). Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
+Open: see Known issues. Timing is not closed: the routed runs of 49cde5a fail `core_clk` and `sdram_clk`, below
+e6b10b0's figures on seed 1 for both and on seed 4 for `sdram_clk` (known issues 1 and 25); hold and the crossing
+windows pass on seeds 1 and 4 with assumed skews, and seed 2 fails the TX phase detector's setup window (known
+issue 16). Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
 `test_latency_change_mid_traffic` fails on the late latency write (known issue 20).
 
 ## Known issues
 
 Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
-1. **Timing of the whole design is not closed.** The synthesis of f35cd25 routed on seeds 1 to 4 (router1, 69 to
-   167 minutes) meets `tx_sclk` (192.83, 184.33, 194.44 and 180.57 MHz), `eth_clk`, `rx_sclk` and `eth_rx_clk`, and
-   fails `core_clk` (48.38, 43.08, 43.85 and 41.21 MHz against 50) and `sdram_clk` (93.63, 106.67, 108.60 and
-   112.88 MHz against 125); seeds 5 and 6 give `core_clk` 43.05 and 39.78 and `sdram_clk` 100.64 and 105.41 MHz.
-   e6b10b0 gave 46.72 and 116.92 MHz on seed 1 and 44.26 and 118.37 on seed 4 (known issue 25).
-   `core_clk`'s worst path on every seed runs from a directory bank's decision register through the bank's stall
-   into a scheduler's allocation and on to one of its counters (22.8 to 24.3 ns, about 19 ns of it routing across
-   50 to 60 columns); cutting it needs a register between the banks' decision and the schedulers' allocation, which
-   moves every response's ready time by a core cycle and has not been tried. `sdram_clk` fails inside the SDRAM
-   controller, whose cells lie at both ends of the top edge, by the address and command pins and by the DQ pins;
-   its RTL is unchanged since e6b10b0. The TX reset, `take` and delay paths that limited `tx_sclk` (110.79 and
-   115.09 MHz on 2232a61) were taken out by f35cd25. The floorplan script (`FLOORPLAN=1`) cost `core_clk` a third
-   in its trial and is off (`runs/full-design.md`).
+1. **Timing of the whole design is not closed.** The synthesis of 49cde5a routed on seeds 1, 4 and 2 (router1, 68
+   to 125 minutes) meets `tx_sclk` (183.52, 177.18 and 164.47 MHz), `eth_clk`, `rx_sclk` and `eth_rx_clk`, and
+   fails `core_clk` (43.91, 45.46 and 47.20 MHz against 50) and `sdram_clk` (112.65, 103.33 and 120.61 MHz against
+   125). e6b10b0 gave 46.72 and 116.92 MHz on seed 1 and 44.26 and 118.37 on seed 4 (known issue 25); f35cd25 gave
+   `core_clk` 39.78 to 48.38 and `sdram_clk` 93.63 to 112.88 MHz on six seeds. The path that limited `core_clk`
+   on f35cd25, a bank's decision into a scheduler's allocation, is gone since the allocation fires on its grant
+   alone. The worst paths are now spread over several units, each crossing 40 rows or more: inside a scheduler's
+   event engine (22.78 ns on seed 1), the unpacker's BIRsp queue to the banks' readies (22.00 ns on seed 4) and a
+   bank's events to the trace's count (21.19 ns on seed 2). Which of them is worst, and by how much, changes with
+   the seed. `sdram_clk` fails because single kept decision LUTs of the controller (`poison_push`, `next_take`)
+   feed logic by the address and command pins (x = 6 to 54) and by the bridge and DQ pins (x = 69 to 116), so
+   each lands at one end and its path crosses the top edge twice (8.88 to 9.68 ns, nearly all routing). A copy of
+   each for each side, or a region for the controller alone, has not been tried. A region for the whole SDRAM
+   subsystem (`FLOORPLAN_REGIONS=sdram`) raised the `sdram_clk` estimate from 68 to 70 MHz to 96 to 103 MHz but
+   cut the `core_clk` estimate to 21 MHz, so it is off (`runs/full-design.md`).
 2. **Utilization is above the estimates.** The synthesis of 9056961 takes 69,349 LUT positions with the units kept
    (counting two for each carry cell and six for each distributed-RAM cell) against the estimate of 53,000, and 158
    block RAMs against 148; nextpnr packs it into 70,022 of the 83,640 logic cells (84 %). The largest overruns are
@@ -164,7 +173,10 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
    (`make utilization`). At 82 % no earlier run finished routing.
 3. **Out-of-context misses.** On f35cd25 the link misses 200 MHz on seed 3 of three (`tx_sclk` 197.01 MHz, the
    read stage's position through the line-word mux; `rx_sclk` passes at 201.37), and meets both link clocks on
-   seeds 1 and 2 (`runs/ooc-units.md`).
+   seeds 1 and 2. On 49cde5a the host port misses the 200 MHz that its script asks of `eth_clk` (180.70 and 191.86
+   MHz on seeds 1 and 2, against 209.73 on 1916fd4), though it keeps more than a third above 125 MHz; seed 2's
+   path runs through the MAC's end-of-frame logic, which now also checks the phase, and seed 1's through neither
+   change (`runs/ooc-units.md`).
 4. **Responses are late under heavy load at the floors.** At the required load no response was late at NDR 12 and
    DRS 18 slots on seed 1 and at 12 and 17 on seed 2 (5 and 12 with interleaved partial writes), against floors
    of 4 and 8, but at 12 and 18 seed 4 left one Cmp one slot late and seed 3 one MemData three slots late.
@@ -229,9 +241,11 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     have run with that jitter. The EHXPLLL model's free-running wait can still round the same way.
 16. **Hold and crossings use assumed skews.** `scripts/hold_check.py` takes 0.3 ns of clock skew and 0.5 ns of PLL
     output phase error; neither figure comes from the device's data. With them, the hold and crossing checks pass on
-    the routed seeds 1 to 4 of f35cd25 and 4 and 5 of 2232a61: hold worst +0.017 ns, the divider
+    the routed seeds 1 and 4 of 49cde5a, 1 to 4 of f35cd25 and 4 and 5 of 2232a61: hold worst +0.017 ns, the divider
     phase detectors 0.434 to 0.841 ns inside their 0.833 ns hold windows, and all 1,342 crossing endpoints listed
-    (1,246 on 2232a61). The mends of the two reset synchronizers that took an AND of resets (six findings on
+    (1,246 on 2232a61). On seed 2 of 49cde5a the crossing check fails: the TX phase detector's toggle and its
+    sampler were placed apart, and the sample takes 2.714 ns with the assumed allowances against its 2.5 ns setup
+    window. Nothing in the RTL or the constraints keeps those two registers together. The mends of the two reset synchronizers that took an AND of resets (six findings on
     e6b10b0) and of the phase detectors' probe edge (hold failed on 3aa3bb7) hold on these runs. nextpnr's
     `set_false_path` does nothing and it does not time paths between clock nets.
 17. **Trace capture at full rate.** The store takes one event a core cycle. A tester that keeps the link full both
@@ -240,9 +254,14 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     is traced.
 18. **Not built yet:** line coverage, the netlist smoke test, the four-state Icarus run, the I/O timing budgets
     of the link and RGMII ports, and a floorplan that helps: `FLOORPLAN=1` places the units in their regions but
-    cost `core_clk` about 35 % in its trial, so it is off.
+    cost `core_clk` about 35 % in its trial, and the SDRAM region alone halved the `core_clk` estimate, so it is
+    off.
 19. **Testbench gaps.** The top-level bench finds power-up faults only through Verilator's random initial values;
     the crossings from core registers to `eth_clk` at power-on were not all reviewed for the fault the trace had.
+    The host-port units were read for compares against fields that settle a cycle or more after the event that
+    uses them, which found the MAC's and the trace stream's faults; only those two have tests. The trace stream's
+    unit bench moves the write pointer and the clear toggle in the same cycle, while in the device the pointer
+    arrives a cycle before the toggle.
     The loopback bench's emulated device sends the messages held by a replay in flits of their own instead of
     leading the next open flit, and the loopback bench does not check `LATE_RESPONSES`. After a host-port reset
     alone the trace's read side reports one extra clear; it falls in the stream's settling time with the index at
@@ -277,14 +296,17 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     left to chance. Neither case has a test.
 25. **The layout of the current RTL falls short of e6b10b0's figures on `core_clk` and `sdram_clk`.** The mends of
     the design faults had to be laid out once and reach at least the figures of e6b10b0 (seed 1: `core_clk` 46.72,
-    `tx_sclk` 149.57, `sdram_clk` 116.92 MHz; seed 4: 44.26, 161.73, 118.37). f35cd25 gives 48.38, 192.83 and 93.63
-    MHz on seed 1 and 41.21, 180.57 and 112.88 MHz on seed 4: `tx_sclk` passes on both, `core_clk` on seed 1 only,
-    and `sdram_clk` on neither (known issue 1 gives the paths). The RTL of 1a4dcce (2232a61) had routed on seeds 4 and
-    5 at 46.24 and 46.25 MHz for `core_clk`, above seed 4's old figure, but failed `tx_sclk` at 115.09 and 110.79
-    MHz, which led to f35cd25. Routing time is no longer the obstacle: at 84 % of the logic cells a seed routes in
-    52 to 167 minutes, faster when the machine is not also running the long testbench sets; under a load of 13 to 30 no
-    seed of 1a4dcce's synthesis had finished after 2 h 10 min. The scheduler changes that the area record measures
-    (1,358 cells) are not applied.
+    `tx_sclk` 149.57, `sdram_clk` 116.92 MHz; seed 4: 44.26, 161.73, 118.37). Three layouts of the mended RTL, each
+    with changes drawn from the one before, missed it. 2232a61 (the RTL of 1a4dcce, seeds 4 and 5) failed `tx_sclk`
+    at 115.09 and 110.79 MHz. f35cd25 took the TX reset, `take` and delay paths out and gave 48.38, 192.83 and 93.63
+    MHz on seed 1 and 41.21, 180.57 and 112.88 on seed 4. 49cde5a took the banks' decisions out of the schedulers'
+    allocations and gives 43.91, 183.52 and 112.65 MHz on seed 1 and 45.46, 177.18 and 103.33 on seed 4: `tx_sclk`
+    passes on both seeds and `core_clk` on seed 4, and `sdram_clk` on neither. The best figures of the mended RTL on
+    the two seeds are `core_clk` 48.38 (seed 1, f35cd25) and 45.46 MHz (seed 4, 49cde5a) and `sdram_clk` 112.65
+    (seed 1, 49cde5a) and 112.88 MHz (seed 4, f35cd25). The causes are in known issue 1: `core_clk` varies with the
+    seed by more than any change has gained (39.78 to 48.38 MHz on one synthesis), and the SDRAM controller's kept
+    decision LUTs land at one end of the top edge. At 84 % of the logic cells a seed routes in 52 to 167 minutes.
+    The scheduler changes that the area record measures (1,358 cells) are not applied.
 26. **A divider that never restarts is taken as aligned.** The divider phase detector compares two samples of a
     toggle, and a toggle that does not move always agrees, so `phase_good` rises after 16 probe cycles. The
     alignment loop reads the verdict only after it has restarted the edge clock, but if the edge clock or the

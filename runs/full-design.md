@@ -1,5 +1,86 @@
 # Whole design at full size
 
+## Layout of 49cde5a (allocation on its grant, host-port power-up mends), routed
+
+49cde5a adds three changes to the RTL of f35cd25: a scheduler's allocation fires on its grant alone, without the
+bank's `alloc_valid` (19a54b3, the same values on the same cycles), the host MAC's end-of-phase compares count only
+in their own phase (be8c498), and the trace stream restarts at the new origin after a clear (49cde5a). The later
+commits up to this record change tests and documents only. `flow/layout.sh` ran seeds 1, 4 and 2 side by side,
+beside the long top-level set (5 jobs) and, for the first hour, the two seeds of the floorplan trial below. The
+synthesis has 55,249 LUT4s, 3,468 carry cells, 921 distributed-RAM cells, 41,818 flip-flops, 133 DP16KD and 25
+PDPW16KD, packed into 70,583 of the 83,640 logic cells (84 %). HeAP took 292 to 385 s, the annealer 597 to 722 s,
+and router1 125 minutes on seed 1, 119 on seed 4 and 68 on seed 2.
+
+| Clock | Target | e6b10b0, seed 1 | e6b10b0, seed 4 | 49cde5a, seed 1 | 49cde5a, seed 4 | 49cde5a, seed 2 | f35cd25, seed 1 | f35cd25, seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 46.72 | 44.26 | 43.91 | 45.46 | 47.20 | 48.38 | 41.21 |
+| `tx_sclk` | 150 MHz | 149.57 | 161.73 | 183.52 | 177.18 | 164.47 | 192.83 | 180.57 |
+| `sdram_clk` | 125 MHz | 116.92 | 118.37 | 112.65 | 103.33 | 120.61 | 93.63 | 112.88 |
+| `eth_clk` | 125 MHz | 166.00 | 139.90 | 159.34 | 166.33 | 148.15 | 181.52 | 151.61 |
+| `rx_sclk` | 150 MHz | 202.59 | 215.84 | 213.36 | 210.97 | 219.44 | 197.43 | 218.44 |
+| `eth_rx_clk` | 125 MHz | 202.92 | 179.34 | 176.30 | 193.57 | 183.99 | 201.53 | 184.57 |
+
+Against e6b10b0 on the same seeds, seed 4 now passes `core_clk` (45.46 against 44.26 MHz) and `tx_sclk`, and seed 1
+passes `tx_sclk` only: its `core_clk` fell from 48.38 to 43.91 MHz. `sdram_clk` passes on neither seed. Seed 2,
+which the target does not name, gives the best `core_clk` and `sdram_clk` of any routed run of the mended RTL.
+
+The allocation change did what it was for. No worst path on any seed runs from a bank's decision into a
+scheduler's allocation any more; the worst paths are the second tier that f35cd25's seed 4 showed between 22.0 and
+22.8 ns:
+
+- seed 1: inside one scheduler's event engine, `ev_payload` at (108,24) to `check_free` at (102,65), 22.78 ns, 17.74
+  ns of it routing;
+- seed 4: the unpacker's BIRsp queue head at (55,63) to bank 3's `req_ready` at (66,24), 22.00 ns, 17.14 ns routing;
+- seed 2: bank 5's `event_parked` to the trace's event count, 21.19 ns.
+
+Each crosses 40 rows or more, and which of them is worst changes with the seed, so the spread between seeds is
+still larger than the gain.
+
+`sdram_clk` fails on the same families as before, and the routes show why. A one-LUT decision whose net is kept
+(`(* keep *)`) in the controller feeds logic at both ends of the top edge, so the LUT is placed at one end and the
+path crosses the edge twice:
+
+- seed 4: `cur_is_poison` at (15,13), the `poison_push` LUT at (103,9), the side count's enable at (16,3), 9.68 ns,
+  8.92 ns of it routing;
+- seed 1: a return-side register at (16,5), the `next_take` LUT at (77,5), the next slot's input at (19,5), back to
+  (77,5), 8.88 ns, 7.94 ns routing;
+- seed 2: `next_is_write` to the bridge's `words_held`, 8.29 ns.
+
+`poison_push` drives the side count by the address pins and the response registers by the bridge, and `next_take`
+drives the next slot and the bridge-side word claims. A copy of each for each side (one that yosys does not merge
+back into one cell) or a region for the controller alone is the next change; neither was tried.
+
+`make timing-signoff` passed on seeds 1 and 4: hold in every clock, worst +0.058 ns with the assumed skew; the
+divider phase detectors 0.566 and 0.571 ns (RX) and 0.587 and 0.639 ns (TX) inside their 0.833 ns hold windows;
+1,342 crossing endpoints, all listed; the worst phase-locked crossing `core_clk` to `tx_sclk` 3.17 and 3.00 ns
+against 10 ns. On seed 2 hold passes but the crossing check fails: the TX phase detector's sample of the toggle
+takes 2.714 ns with the assumed allowances, outside its 2.5 ns setup window, because the toggle and its sampler
+were placed apart. Nothing in the RTL keeps those two registers together.
+
+![Placement, synthesis of 49cde5a, seed 4, routed](placement-49cde5a-seed4.png)
+
+Colours as in the picture of 3056b9c below.
+
+### SDRAM region trial
+
+`FLOORPLAN=1 FLOORPLAN_REGIONS=sdram` ran on the same synthesis for seeds 1 and 4. The script placed the SDRAM
+subsystem in X57..95, Y2..38 (4,474 of the region's 10,608 LUT positions) and moved 1,037 and 1,018 tile blocks into
+it. After the refining placement the estimates were:
+
+| Seed | `sdram_clk`, plain | `sdram_clk`, region | `core_clk`, plain | `core_clk`, region |
+|---|---|---|---|---|
+| 1 | 69.80 | 95.50 | 34.32 | 21.06 |
+| 4 | 67.72 | 103.40 | 38.53 | 21.54 |
+
+On every earlier run the routed `core_clk` came out at most about 11 MHz above the placement estimate (f35cd25:
+40.11 to 48.38, 30.05 to 41.21), so the region could not reach the target on `core_clk`. Both seeds were stopped
+before routing to leave the machine to the plain seeds. As in the earlier trial with four regions, the region
+costs `core_clk` far more than it gains on `sdram_clk`.
+
+### What was not run
+
+Seeds 3, 5 and 6, the reset-port plants on 49cde5a, and the routing of the region trial.
+
 ## Layout of f35cd25 (TX reset, take and delay near their users), routed
 
 f35cd25 carries the TX and scheduler changes that the layout of 2232a61 below decided; its RTL is that of the

@@ -205,3 +205,22 @@ placer keeps the whole link together; they limited `tx_sclk` only in the whole d
 design's `tx_sclk` on f35cd25 is 180.57 to 194.44 MHz against 150. The scheduler passes 67 MHz on every seed, 2 to
 4 % below before, on paths the change does not touch.
 
+
+## Allocation on its grant, and the host-port power-up mends (49cde5a)
+
+49cde5a fires a scheduler's allocation on its grant alone, compares each of the host MAC's end positions only in its
+own phase, and holds the trace stream's restart point at the origin for two cycles after a clear.
+`tb/core/scheduler/ooc.sh` and `tb/host/ooc.sh` ran on seed 1, and the host port also on seed 2, beside the
+whole-design layout; the host port of 1916fd4 ran on seed 1 beside them for comparison.
+
+| Unit, clock (target) | Before | 49cde5a | Worst path on 49cde5a |
+|---|---|---|---|
+| `cx_scheduler`, `core_clk` (67 MHz) | 71.39 (f35cd25, seed 1) | 76.06 (seed 1) | |
+| `cx_host_port`, `eth_clk` (200 MHz) | 209.73 (1916fd4, seed 1) | 180.70 / 191.86 | seed 1: the trace stream's `commit` to the transport's `send_seq` (5.53 ns, 4.06 ns routing); seed 2: the MAC's `fcs_last_position` through the end-of-frame logic to the transport's choice (5.21 ns) |
+| `cx_host_port`, `eth_rx_clk` (167 MHz) | 223.91 | 201.25 / 208.81 | |
+
+The host port grew by 20 LUT positions (4,015 against 3,995) and one flip-flop. It now misses the 200 MHz that
+`tb/host/ooc.sh` asks of `eth_clk`, though it keeps more than the third above 125 MHz (167 MHz) that the other
+units are held to, and the whole design's `eth_clk` is 148.15 to 166.33 MHz on 49cde5a. The phase terms sit in
+the MAC's end-of-frame logic on seed 2's path; seed 1's path does not pass through either change, and whether
+the miss there is placement alone was not studied.
