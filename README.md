@@ -74,8 +74,8 @@ sign-off on seeds 1 and 4; on seed 2 the TX phase detector's setup window fails 
 meets its clock (164.47 to 183.52 MHz); `core_clk` (43.91 to 47.20 MHz) and `sdram_clk` (103.33 to 120.61 MHz)
 fail. Against e6b10b0 on the same seeds, seed 4 passes its figures on `core_clk` and `tx_sclk` and seed 1 on
 `tx_sclk` only, and `sdram_clk` passes on neither, so the layout target is still missed after three layouts of the
-mended RTL (known issues 1 and 25, `runs/full-design.md`). `.ci/run` passed on eb74c23 in 6 min 10 s, beside two
-layout seeds.
+mended RTL (known issues 1 and 25, `runs/full-design.md`). `.ci/run` passed on 8482b3d in 7 min 18 s, beside the
+reset-port plants.
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
@@ -128,7 +128,7 @@ Met:
   response on its slot (120,000 UI).
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design with the I/O-register check,
   runs the hold and crossing checks on their cases, and catches all five open rows of the planted-fault table.
-  `.ci/run` passed on a clean clone of eb74c23 with an empty HOME in 6 min 10 s.
+  `.ci/run` passed on a clean clone of 8482b3d with an empty HOME in 7 min 18 s.
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (177.6 to 181.1 MHz), the host port
   200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
   (`runs/ooc-units.md`).
