@@ -112,7 +112,7 @@ Met:
   reaches the tester between the clock stop and the next eye search, the link retrains when the clock returns, and
   every line written before the loss reads back (`test_clock_loss_mid_traffic`).
 - Twelve assertions at the port boundaries (link, register bridge on both clocks, SDRAM bridge, trace stream, host
-  port) check that nothing is accepted while the logic behind it is in reset. On 2053974 (the RTL of f35cd25)
+  port) check that nothing is accepted while the logic behind it is in reset. On 49cde5a, as on 2053974,
   `make test-reset-ports` catches 11 of the 12 planted faults, and the unplanted control fires none; the TX one is
   not caught (known issue 30). Three of the faults had stopped finding their lines and were mended first.
 - `LATE_RESPONSES` rises by exactly the number of late responses the testbench sees, and `DROPPED_ON_RESET` by the

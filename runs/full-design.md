@@ -79,7 +79,8 @@ costs `core_clk` far more than it gains on `sdram_clk`.
 
 ### What was not run
 
-Seeds 3, 5 and 6, the reset-port plants on 49cde5a, and the routing of the region trial.
+Seeds 3, 5 and 6 and the routing of the region trial. The reset-port plants ran on 49cde5a after the layout and
+catch 11 of 12 with a clean control, as on 2053974 (README known issue 30).
 
 ## Layout of f35cd25 (TX reset, take and delay near their users), routed
 
