@@ -3,12 +3,12 @@ BUILD   ?= build
 PYTHON  ?= python3
 DOCS    := doc/interface.rst doc/specification.rst doc/design_review.rst
 
-.PHONY: test lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long test-link test-link-long check-docs test-model check-cells check-pins test-ecp5-models test-top-rates test-reset-ports synth pnr model utilization timing-signoff check-timing-scripts clean
+.PHONY: test test-host test-registers lint check-flow planted-faults ooc pack test-loopback test-top-short test-top-long test-link test-link-long check-docs test-model check-cells check-pins test-ecp5-models test-top-rates test-reset-ports synth pnr model utilization timing-signoff check-timing-scripts clean
 
 # CI entry point; synthesis takes longest, so the checks run beside it
 test:
 	$(MAKE) --no-print-directory -j4 pack test-top-short planted-faults lint check-docs test-model check-cells \
-	  check-pins check-flow check-timing-scripts test-link test-ecp5-models
+	  check-pins check-flow check-timing-scripts test-link test-ecp5-models test-host test-registers
 
 # Verilator -Wall on the core and the FPGA top level, with the waivers of flow/lint.vlt; the planted width fault
 # must fail it
@@ -115,6 +115,13 @@ ooc:
 	bash tb/core/trace/ooc.sh
 	bash tb/link/ooc.sh
 	bash tb/host/ooc.sh
+
+# The host port's unit bench with the trace stream's bench (11 tests), and the core registers' bench (7 tests)
+test-host:
+	$(PYTHON) tb/host/run.py --build $(abspath $(BUILD))/host/sim --jobs 6
+
+test-registers:
+	$(PYTHON) tb/core/registers/run.py --build $(abspath $(BUILD))/registers/sim
 
 # Tester link model, host agent and scoreboard against the emulated device
 test-loopback:

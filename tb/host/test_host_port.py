@@ -181,7 +181,8 @@ async def expect_syn_ack(bench, seq, label):
 
 @cocotb.test(timeout_time=150, timeout_unit="ms")
 async def test_arp(dut):
-    """ARP requests for the device's address are answered, other ARP frames are dropped and counted."""
+    """ARP requests for the device's address are answered; other ARP frames, and an ARP request under another
+    EtherType, are dropped and counted."""
     bench = Bench(dut)
     await bench.start()
 
@@ -204,6 +205,10 @@ async def test_arp(dut):
          + build_arp(1, HOST_MAC, HOST_IP, bytes(6), DEVICE_IP)[16:]),
         ("another MAC", build_arp(1, HOST_MAC, HOST_IP, bytes(6), DEVICE_IP, dst_mac=bytes.fromhex("020000435899"))),
     ]
+    # A request for the device's address, whole in every other field, under an EtherType that is not ARP
+    request = build_arp(1, HOST_MAC, HOST_IP, bytes(6), DEVICE_IP)
+    for ether_type in (0x0800, 0x88B5):
+        others.append((f"EtherType {ether_type:#06x}", request[:12] + ether_type.to_bytes(2, "big") + request[14:]))
     for label, frame in others:
         before = bench.counters()
         await bench.send(frame + bytes(60 - len(frame)))

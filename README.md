@@ -43,8 +43,9 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | the test command that CI runs: lint, documents, model tests and self-test, cell mapping, pin and flow checks, the hold and crossing checks on their cases, the planted-fault table, the ECP5 primitive models with the cells and the divider phase detector on them, the link unit bench, synthesis of the whole design and packing with the I/O-register check, and the short top-level testbench with the loopback bench | about 15 min |
+| `make test` | the test command that CI runs: lint, documents, model tests and self-test, cell mapping, pin and flow checks, the hold and crossing checks on their cases, the planted-fault table, the ECP5 primitive models with the cells and the divider phase detector on them, the unit benches of the link, the host port and the core registers, synthesis of the whole design and packing with the I/O-register check, and the short top-level testbench with the loopback bench | about 15 min |
 | `make lint` | Verilator `-Wall` on the core and the FPGA top level with the waivers of `flow/lint.vlt` | 1 min |
+| `make test-host`, `make test-registers` | the host port's unit bench with the trace stream's bench (11 tests), and the core registers' bench (7 tests), both in `make test` | 56 s for both side by side (RTL of 49cde5a) |
 | `make planted-faults` | every open row of `tests/cases/planted_faults.csv` planted in its own copy and caught by its check | 6 min |
 | `make pnr` | place, route and pack the whole design on the committed seed (`SEED=n` for another) | see `runs/` |
 | `DIR=dir ALLOW_FAIL=1 bash flow/layout.sh` | one synthesis, then place, route and the timing sign-off on seeds 1 to 4 side by side (`SEEDS=` for others) | 1 h 30 min to 2 h 20 min a seed at 84 % of the logic cells (49cde5a, beside the long set) |
@@ -59,7 +60,8 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 | `make model` | both Murphi models, and the old rules and planted faults that must each fail | 6 to 12 min |
 
 Unit benches have their own entry points under `tb/` (`tb/sdram/Makefile`, `tb/core/*/run.py` or `Makefile`,
-`tb/link/run.sh`, `tb/host`). A top-level test listed in `tb/top/known_misses.txt` is reported as a known miss
+`tb/link/run.sh`, `tb/host`). `make test` runs those of the link, the host port and the core registers; the others
+run on demand and as the checks of their planted-fault rows (known issue 31). A top-level test listed in `tb/top/known_misses.txt` is reported as a known miss
 when it fails and fails the run when it passes, so the list always matches the known issues below.
 
 ## Status
@@ -127,7 +129,7 @@ Met:
   DRS 12 with interleaved partial writes); DRS at its 937-slot maximum left every
   response on its slot (120,000 UI).
 - CI lints, runs the short top-level testbench, synthesizes and packs the whole design with the I/O-register check,
-  runs the hold and crossing checks on their cases, and catches all five open rows of the planted-fault table.
+  runs the hold and crossing checks on their cases, and catches all seven open rows of the planted-fault table.
   `.ci/run` passed on a clean clone of 8482b3d with an empty HOME in 7 min 18 s.
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (177.6 to 181.1 MHz), the host port
   200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
@@ -336,3 +338,10 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     unplanted control and no take of a valid word inside the reset, because the core offers no valid word while the
     TX domain is in reset at power-on. The check stands unproven until a test resets the TX domain under traffic;
     `make test-reset-ports` reports the miss.
+31. **Most unit benches are outside `make test`.** CI runs the unit benches of the link, the host port and the
+    core registers. The benches of the directory bank, the memory arbiter, the scheduler, the tracker, the packer,
+    the unpacker, the trace and the SDRAM units run only on demand and as the checks of their rows in the
+    planted-fault table, so a fault in those units that only its unit bench shows, and that the short top-level
+    testbench does not reach, passes CI. Rows F07 and F08 of the planted-fault table, in the ARP match of the
+    host parser and the counter decode of the core registers, are faults of that kind in units whose benches
+    `make test` does run. The other benches were not timed together for CI.
