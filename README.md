@@ -71,13 +71,13 @@ and the host port's power-up mends; later commits change tests, checks and docum
 top-level set (`make test-top-long`: 33 tests on three seeds, the six loopback tests and the link's
 partner-restart test) gave 102 passes and three known misses, the three runs of `test_latency_change_mid_traffic`
 (known issue 20), in 2 h 7 min with 5 jobs. The scheduler bench with all 34 of its planted faults and the host
-bench (11 tests) pass on it. The layout of 49cde5a routed on seeds 1, 4 and 2 and passes the hold and crossing
+bench (11 tests) pass on it. On 8360607 the core-register bench catches all 17 of its planted faults and the host
+bench its three ARP ones. The layout of 49cde5a routed on seeds 1, 4 and 2 and passes the hold and crossing
 sign-off on seeds 1 and 4; on seed 2 the TX phase detector's setup window fails (known issue 16). `tx_sclk`
 meets its clock (164.47 to 183.52 MHz); `core_clk` (43.91 to 47.20 MHz) and `sdram_clk` (103.33 to 120.61 MHz)
 fail. Against e6b10b0 on the same seeds, seed 4 passes its figures on `core_clk` and `tx_sclk` and seed 1 on
 `tx_sclk` only, and `sdram_clk` passes on neither, so the layout target is still missed after three layouts of the
-mended RTL (known issues 1 and 25, `runs/full-design.md`). `.ci/run` passed on 8482b3d in 7 min 18 s, beside the
-reset-port plants.
+mended RTL (known issues 1 and 25, `runs/full-design.md`). `.ci/run` passed on 8360607 in 9 min 52 s.
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
@@ -128,9 +128,10 @@ Met:
   6.7 µs, and no response was late at NDR 12 and DRS 18 slots on seed 1 and at 12 and 17 on seed 2 (NDR 5,
   DRS 12 with interleaved partial writes); DRS at its 937-slot maximum left every
   response on its slot (120,000 UI).
-- CI lints, runs the short top-level testbench, synthesizes and packs the whole design with the I/O-register check,
-  runs the hold and crossing checks on their cases, and catches all seven open rows of the planted-fault table.
-  `.ci/run` passed on a clean clone of 8482b3d with an empty HOME in 7 min 18 s.
+- CI lints, runs the short top-level testbench and the unit benches of the link, the host port and the core
+  registers, synthesizes and packs the whole design with the I/O-register check, runs the hold and crossing checks
+  on their cases, and catches all seven open rows of the planted-fault table. `.ci/run` passed on a clean clone
+  of 8360607 with an empty HOME in 9 min 52 s.
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (177.6 to 181.1 MHz), the host port
   200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
   (`runs/ooc-units.md`).
