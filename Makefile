@@ -118,10 +118,10 @@ ooc:
 
 # The host port's unit bench with the trace stream's bench (11 tests), and the core registers' bench (7 tests)
 test-host:
-	$(PYTHON) tb/host/run.py --build $(abspath $(BUILD))/host/sim --jobs 6
+	$(PYTHON) tb/host/run.py --build $(BUILD)/host/sim --jobs 6
 
 test-registers:
-	$(PYTHON) tb/core/registers/run.py --build $(abspath $(BUILD))/registers/sim
+	$(PYTHON) tb/core/registers/run.py --build $(BUILD)/registers/sim
 
 # Tester link model, host agent and scoreboard against the emulated device
 test-loopback:

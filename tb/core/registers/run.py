@@ -125,7 +125,7 @@ def main():
 
     if not arguments.mutants:
         print(f"{UNIT}:")
-        passed, failed, _ = run_suite(Path(arguments.rtl), Path(arguments.build), seeds)
+        passed, failed, _ = run_suite(Path(arguments.rtl), Path(arguments.build).resolve(), seeds)
         print(f"{passed} passed, {failed} failed")
         return 1 if failed or not passed else 0
 
@@ -137,7 +137,7 @@ def main():
             print(f"mutant {name}: text not found once in {UNIT}.sv")
             missed += 1
             continue
-        folder = Path(arguments.build).parent / "mutants" / name
+        folder = Path(arguments.build).resolve().parent / "mutants" / name
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
         (folder / f"{UNIT}.sv").write_text(source.replace(old, new))

@@ -140,13 +140,13 @@ def main():
         print(f"{UNIT}:")
         passed, failed = 0, 0
         for memory in MEMORIES:
-            build = Path(arguments.build) / memory
+            build = Path(arguments.build).resolve() / memory
             memory_passed, memory_failed, _ = run_suite(Path(arguments.rtl), build, seeds, memory)
             passed += memory_passed
             failed += memory_failed
         # Releases that the packer can never send must trip the assertions
         for case, text in (("free", "which is free"), ("early", "released the cycle after its allocation")):
-            build = Path(arguments.build) / "generic"
+            build = Path(arguments.build).resolve() / "generic"
             log = build / f"bad_{case}.log"
             try:
                 get_runner("verilator").test(test_module="test_tracker", hdl_toplevel=UNIT, build_dir=build,
@@ -171,7 +171,7 @@ def main():
             print(f"mutant {name}: text not found once in {UNIT}.sv")
             missed += 1
             continue
-        folder = Path(arguments.build).parent / "mutants" / name
+        folder = Path(arguments.build).resolve().parent / "mutants" / name
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
         (folder / f"{UNIT}.sv").write_text(source.replace(old, new))

@@ -38,7 +38,7 @@ def main():
     parser.add_argument("--plant", help="a bad input; the named test must fail with the expected text")
     arguments = parser.parse_args()
 
-    build = Path(arguments.build)
+    build = Path(arguments.build).resolve()
     rtl = Path(arguments.rtl)
     runner = get_runner("verilator")
     runner.build(
