@@ -198,17 +198,16 @@ async def test_arp(dut):
                 or any(frame[42:]):
             bench.problem(f"ARP reply {arp} in {frame.hex()}")
 
+    request = build_arp(1, HOST_MAC, HOST_IP, bytes(6), DEVICE_IP)
     others = [
         ("another address", build_arp(1, HOST_MAC, HOST_IP, bytes(6), "192.168.10.3")),
         ("a reply", build_arp(2, HOST_MAC, HOST_IP, DEVICE_MAC, DEVICE_IP)),
-        ("another hardware type", build_arp(1, HOST_MAC, HOST_IP, bytes(6), DEVICE_IP)[:15] + b"\x06"
-         + build_arp(1, HOST_MAC, HOST_IP, bytes(6), DEVICE_IP)[16:]),
+        ("another hardware type", request[:15] + b"\x06" + request[16:]),
         ("another MAC", build_arp(1, HOST_MAC, HOST_IP, bytes(6), DEVICE_IP, dst_mac=bytes.fromhex("020000435899"))),
     ]
-    # A request for the device's address, whole in every other field, under an EtherType that is not ARP
-    request = build_arp(1, HOST_MAC, HOST_IP, bytes(6), DEVICE_IP)
-    for ether_type in (0x0800, 0x88B5):
-        others.append((f"EtherType {ether_type:#06x}", request[:12] + ether_type.to_bytes(2, "big") + request[14:]))
+    # A whole request for the device's address, under EtherTypes that are not ARP
+    others += [(f"EtherType {ether_type:#06x}", request[:12] + ether_type.to_bytes(2, "big") + request[14:])
+               for ether_type in (0x0800, 0x88B5)]
     for label, frame in others:
         before = bench.counters()
         await bench.send(frame + bytes(60 - len(frame)))
