@@ -61,8 +61,9 @@ packages it uses (pytest, docutils, cocotb) and calls the test command.
 
 Unit benches have their own entry points under `tb/` (`tb/sdram/Makefile`, `tb/core/*/run.py` or `Makefile`,
 `tb/link/run.sh`, `tb/host`). `make test` runs those of the link, the host port and the core registers; the others
-run on demand and as the checks of their planted-fault rows (known issue 31). A top-level test listed in `tb/top/known_misses.txt` is reported as a known miss
-when it fails and fails the run when it passes, so the list always matches the known issues below.
+run on demand and as the checks of their planted-fault rows (known issue 31). A top-level test listed in
+`tb/top/known_misses.txt` is reported as a known miss when it fails and fails the run when it passes, so the list
+always matches the known issues below.
 
 ## Status
 
