@@ -78,7 +78,7 @@ sign-off on seeds 1 and 4; on seed 2 the TX phase detector's setup window fails 
 meets its clock (164.47 to 183.52 MHz); `core_clk` (43.91 to 47.20 MHz) and `sdram_clk` (103.33 to 120.61 MHz)
 fail. Against e6b10b0 on the same seeds, seed 4 passes its figures on `core_clk` and `tx_sclk` and seed 1 on
 `tx_sclk` only, and `sdram_clk` passes on neither, so the layout target is still missed after three layouts of the
-mended RTL (known issues 1 and 25, `runs/full-design.md`). `.ci/run` passed on 8360607 in 9 min 52 s.
+mended RTL (known issues 1 and 25, `runs/full-design.md`). `.ci/run` passed on 6d1cf39 in 9 min 12 s.
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
@@ -132,7 +132,7 @@ Met:
 - CI lints, runs the short top-level testbench and the unit benches of the link, the host port and the core
   registers, synthesizes and packs the whole design with the I/O-register check, runs the hold and crossing checks
   on their cases, and catches all seven open rows of the planted-fault table. `.ci/run` passed on a clean clone
-  of 8360607 with an empty HOME in 9 min 52 s.
+  of 6d1cf39 with an empty HOME in 9 min 12 s.
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (177.6 to 181.1 MHz), the host port
   200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
   (`runs/ooc-units.md`).
