@@ -30,17 +30,18 @@ Clock                     Frequency  Source                                     
 ========================  =========  =============================================================  ===========================
 
 ``rx_sclk``, ``tx_sclk`` and ``core_clk`` are frequency-locked, three link cycles to one core cycle. At start-up
-each CLKDIVF is held in reset until a phase detector sees its output edges one ``eclk`` period after a
-``core_clk`` edge, so the link words always enter and leave the core at the same phase. Edge clocks reach only
-the I/O cells on this device, so the detector cannot sample with ``eclk`` itself. The link PLL's spare output
-instead gives a 50 MHz probe clock 2.5 ns after ``core_clk`` (one VCO cycle and four eighths), and both edges of
-the probe sample a toggle flop on each divided clock. In the accepted phase the divided clock rises 0.83 ns after
-the probe's rising edge and 2.5 ns before its falling edge, so the two samples straddle two toggles and agree. In
-the rejected phase the distances are reversed and the samples straddle one toggle and differ. The verdict is
-therefore right for any lag from -0.83 ns to 2.5 ns between the divided edge and the toggle at the samplers, and
-the clock insertion difference and the PLL phase error count against both ends. No probe edge falls on a
-divided-clock edge in either phase. The TX PLL runs at 1:1 and adds no phase of its own. Its
-reference and feedback pass through DCCAs so that they stay on the clock network.
+each CLKDIVF is held in reset until a phase detector sees its output edges one ``eclk`` period after a ``core_clk``
+edge, so the link words always enter and leave the core at the same phase. Edge clocks reach only the I/O cells on
+this device, so the detector cannot sample with ``eclk`` itself. The link PLL's spare output instead gives a 50 MHz
+probe clock 2.5 ns after ``core_clk`` (one VCO cycle and four eighths), and both edges of the probe sample a toggle
+flop on each divided clock. In the accepted phase the divided clock rises 0.83 ns after the probe's rising edge and
+2.5 ns before its falling edge, so the two samples straddle two toggles and agree. In the rejected phase the
+distances are reversed and the samples straddle one toggle and differ. The verdict is therefore right for any lag
+from -0.83 ns to 2.5 ns between the divided edge and the toggle at the samplers, and the clock insertion difference
+and the PLL phase error count against both ends. nextpnr does not time this path, so the flow places each toggle in
+a logic tile of its own and its samplers in the tiles on either side (``flow/place_detectors.py``). No probe edge
+falls on a divided-clock edge in either phase. The TX PLL runs at 1:1 and adds no phase of its own. Its reference
+and feedback pass through DCCAs so that they stay on the clock network.
 
 The link PLL's 50 MHz passes a DCCA before the DCSC, because the DCSC drives the clock network itself and its
 output cannot reach a DCCA. The DCSC runs in its glitchless mode. On a clock loss the DCSC switches to the local

@@ -1,6 +1,7 @@
 # Placement regions for the units next to the link, SDRAM and Ethernet pins (nextpnr-ecp5 --run)
 import os
 import re
+import runpy
 
 # Region, cell-name prefixes, die edge, prefix of the I/O cells that anchor it
 REGIONS = [
@@ -488,6 +489,8 @@ def run(ctx):
         if cell.type == "TRELLIS_COMB":
             raise RuntimeError("floorplan: start from the synthesized netlist, not from a packed or placed one")
     ctx.pack()
+    runpy.run_path(os.path.join(os.environ["FLOW_DIR"], "place_detectors.py"),
+                   {"ctx": ctx, "STRENGTH_USER": STRENGTH_USER})  # noqa: F821
     ctx.place()
     assigned, boxes = apply(ctx)
     move_into_regions(ctx, assigned, boxes)

@@ -16,7 +16,7 @@ if [ "${FLOORPLAN:-0}" = 1 ]; then
     # The floorplan script runs pack, placement, the moves into the regions, a refining placement and the
     # route itself (flow/floorplan.py says why). nextpnr writes no textual configuration after a script, so
     # the routed design is read back once to write it.
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    FLOW_DIR="$root/flow" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
         --json "$build/cx_top.json" \
         --lpf "$root/constraints/cx_top.lpf" \
         --seed "$seed" \
@@ -40,6 +40,7 @@ else
         --lpf "$root/constraints/cx_top.lpf" \
         --seed "$seed" \
         ${ALLOW_FAIL:+--timing-allow-fail} \
+        --pre-place "$root/flow/place_detectors.py" \
         --textcfg "$build/cx_top_seed$seed.config" \
         --report "$build/cx_top_seed$seed.report.json" \
         --detailed-timing-report \
