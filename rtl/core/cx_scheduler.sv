@@ -888,25 +888,25 @@ module cx_scheduler
     return 10'(entry) >= fresh || (present_valid && !alloc_fire && present_entry == entry) || freeing_holds(entry);
   endfunction
 
-  logic           check_bypass;
+  // Judgement's check reads the entry that its acknowledgement's fence names, and a snoop's check the entry that
+  // its own fence names. Each has its own free test and bypass compare from that entry, registered with the read,
+  // so neither waits for the choice of the read address.
+  logic           check_bypass_event;
+  logic           check_bypass_snoop;
   entry_status_t  check_bypass_status;
-  logic           check_free;
+  logic           check_free_event;
+  logic           check_free_snoop;
 
-  function automatic logic fence_holds(input entry_status_t status, input logic generation, input logic [28:0] line);
-    if (check_free)
+  function automatic logic fence_holds(input entry_status_t status, input logic free, input logic generation,
+                                       input logic [28:0] line);
+    if (free)
       return 1'b0;
     return served(status.kind) && status.generation == generation && status.line == line;
   endfunction
 
   // a status word written in the cycle it is read replaces the read data
-  always_ff @(posedge clock) begin
-    check_bypass        <= entry_write && entry_write_address == entry_read_address;
-    check_bypass_status <= entry_write_data;
-    check_free          <= entry_free(entry_read_address[9:1]);
-  end
-
-  function automatic entry_status_t checked_status();
-    return check_bypass ? check_bypass_status : entry_status_t'(entry_read_data);
+  function automatic entry_status_t checked_status(input logic bypass);
+    return bypass ? check_bypass_status : entry_status_t'(entry_read_data);
   endfunction
 
   // ----------------------------------------------------------------------------------------------------------
@@ -1058,15 +1058,17 @@ module cx_scheduler
   // Judgement
   logic [10:0] ev_aux;
   logic        ev_port;
+  logic        ev_filled;
+  logic        ev_fill_waits;
 
   always_comb begin
     ev_aux    = ev_payload.aux;
     ev_port   = ev_status.line[0];
     ev_fenced = ev_status.kind == KIND_ACK && ev_aux[10];
     if (is_data(ev_status.kind))
-      ev_ready = ev_aux[5] || line_filled[ev_aux[4:0]];
+      ev_ready = ev_aux[5] || ev_filled;
     else if (ev_status.wait_fill)
-      ev_ready = !fill_pending(ev_port, ev_aux[3:0], ev_entry);
+      ev_ready = !ev_fill_waits;
     else if (ev_fenced)
       ev_ready = ev_checked && !ev_holds;
     else
@@ -1101,6 +1103,14 @@ module cx_scheduler
   end
 
   always_ff @(posedge clock) begin
+    check_bypass_event  <= entry_write && entry_write_address == {ev_aux[9:1], 1'b1};
+    check_bypass_snoop  <= entry_write && entry_write_address == {snoop_fence_read, 1'b1};
+    check_bypass_status <= entry_write_data;
+    check_free_event    <= entry_free(ev_aux[9:1]);
+    check_free_snoop    <= entry_free(snoop_fence_read);
+  end
+
+  always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
       asked_valid   <= 1'b0;
       held_valid    <= 1'b0;
@@ -1120,7 +1130,8 @@ module cx_scheduler
         ev_checked <= 1'b0;
       else if (ev_checking) begin
         ev_checked <= 1'b1;
-        ev_holds   <= fence_holds(checked_status(), ev_aux[0], ev_status.line) || refence_ev;
+        ev_holds   <= fence_holds(checked_status(check_bypass_event), check_free_event, ev_aux[0], ev_status.line) ||
+                      refence_ev;
       end else if (refence_ev) begin
         ev_holds <= 1'b1;
       end
@@ -1145,6 +1156,27 @@ module cx_scheduler
       ev_status   <= payload_status;
       ev_payload  <= entry_read_data;
     end
+  end
+
+  // The line's fill and the write's fill slot are looked up a cycle ahead, for the entry that judgement will hold
+  // then, so that its decision waits for no look-up. An allocation never takes the line or the fill slot of an entry
+  // that is still held, so only a fill can change either flag in the cycle between.
+  entry_payload_t read_payload;
+  logic [10:0]    ev_aux_next;
+  logic           ev_port_next;
+  logic [8:0]     ev_entry_next;
+  logic           line_fill_done;
+
+  assign read_payload   = entry_read_data;
+  assign ev_aux_next    = payload_valid ? read_payload.aux : ev_aux;
+  assign ev_port_next   = payload_valid ? payload_status.line[0] : ev_port;
+  assign ev_entry_next  = payload_valid ? payload_entry : ev_entry;
+  assign line_fill_done = filling && !buffer_write_accept && filling_count == 2'd2;
+
+  always_ff @(posedge clock) begin
+    ev_filled     <= line_filled[ev_aux_next[4:0]] || (line_fill_done && filling_line == ev_aux_next[4:0]);
+    ev_fill_waits <= fill_pending(ev_port_next, ev_aux_next[3:0], ev_entry_next) &&
+                     !(fill_valid[ev_port_next] && await_read[ev_port_next][3:0] == ev_aux_next[3:0]);
   end
 
   function automatic logic renamed(input logic [9:0] fence, input logic [28:0] line);
@@ -1526,10 +1558,11 @@ module cx_scheduler
   assign verify_allocation = alloc_fire && present_entry == verify_held.named &&
                              present_generation == verify_held.named_generation &&
                              pack_line(a_message.line) == verify_held.line && served(a_kind);
-  assign verify_holds = fence_holds(checked_status(), verify_held.named_generation, verify_held.line) ||
-                        verify_allocation || checked_ordered;
+  assign verify_holds = fence_holds(checked_status(check_bypass_snoop), check_free_snoop, verify_held.named_generation,
+                                    verify_held.line) || verify_allocation || checked_ordered;
   assign poll_clear   = poll_checking && snoop_state[poll_held_slot] == SNOOP_WAIT && !queue_push_accept &&
-                        !fence_holds(checked_status(), poll_held.named_generation, poll_held.line) &&
+                        !fence_holds(checked_status(check_bypass_snoop), check_free_snoop, poll_held.named_generation,
+                                     poll_held.line) &&
                         !checked_ordered;
   assign queue_push_poll = poll_clear;
 
@@ -1985,6 +2018,19 @@ module cx_scheduler
       assert (snoop_fence_clear)
         else $error("cx_scheduler %0d: snoop for line %08x offered while entry %0d still holds its response", INDEX,
                     unpack_line(snoop_offer.line), snoop_offer.named);
+
+  // Judgement's flags, looked up a cycle ahead, agree with the look-ups in the cycle they are used
+  always_ff @(posedge clock)
+    if (reset_n && ev_valid) begin
+      if (is_data(ev_status.kind) && !ev_aux[5])
+        assert (ev_filled == line_filled[ev_aux[4:0]])
+          else $error("cx_scheduler %0d: entry %0d judged with line %0d filled %0b, the line reads %0b", INDEX,
+                      ev_entry, ev_aux[4:0], ev_filled, line_filled[ev_aux[4:0]]);
+      if (ev_status.wait_fill)
+        assert (ev_fill_waits == fill_pending(ev_port, ev_aux[3:0], ev_entry))
+          else $error("cx_scheduler %0d: entry %0d judged with its fill pending %0b, the queue says %0b", INDEX,
+                      ev_entry, ev_fill_waits, fill_pending(ev_port, ev_aux[3:0], ev_entry));
+    end
 
   // Read data and write acceptances come back in the order of their allocations
   always_ff @(posedge clock)
