@@ -1060,6 +1060,7 @@ module cx_scheduler
   logic        ev_port;
   logic        ev_filled;
   logic        ev_fill_waits;
+  entry_payload_t read_payload;
 
   always_comb begin
     ev_aux    = ev_payload.aux;
@@ -1077,7 +1078,6 @@ module cx_scheduler
     ev_to_next     = ev_decided && ev_ready && (!n_valid || (!n_blocked && !o_valid));
     ev_to_rotate   = ev_decided && !ev_ready && !rotate_pending && !o_to_rotate && !n_to_rotate;
     ev_leaving     = ev_to_next || ev_to_rotate;
-    ev_check_issue = ev_valid && ev_fenced && !ev_checked && !ev_checking;
   end
 
   // The payload word is asked for only when judgement will have room for it in the cycle it arrives
@@ -1112,11 +1112,12 @@ module cx_scheduler
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
-      asked_valid   <= 1'b0;
-      held_valid    <= 1'b0;
-      payload_valid <= 1'b0;
-      ev_valid      <= 1'b0;
-      ev_checking   <= 1'b0;
+      asked_valid    <= 1'b0;
+      held_valid     <= 1'b0;
+      payload_valid  <= 1'b0;
+      ev_valid       <= 1'b0;
+      ev_checking    <= 1'b0;
+      ev_check_issue <= 1'b0;
     end else begin
       asked_valid   <= pick;
       held_valid    <= (held_valid || asked_valid) && !payload_issue;
@@ -1126,6 +1127,8 @@ module cx_scheduler
       else if (ev_leaving)
         ev_valid <= 1'b0;
       ev_checking <= ev_check_issue;
+      // an acknowledgement's fence is read in its first cycle in judgement, so the read is decided at the load
+      ev_check_issue <= payload_valid && payload_status.kind == KIND_ACK && read_payload.aux[10];
       if (payload_valid)
         ev_checked <= 1'b0;
       else if (ev_checking) begin
@@ -1161,7 +1164,6 @@ module cx_scheduler
   // The line's fill and the write's fill slot are looked up a cycle ahead, for the entry that judgement will hold
   // then, so that its decision waits for no look-up. An allocation never takes the line or the fill slot of an entry
   // that is still held, so only a fill can change either flag in the cycle between.
-  entry_payload_t read_payload;
   logic [10:0]    ev_aux_next;
   logic           ev_port_next;
   logic [8:0]     ev_entry_next;
@@ -2019,8 +2021,17 @@ module cx_scheduler
         else $error("cx_scheduler %0d: snoop for line %08x offered while entry %0d still holds its response", INDEX,
                     unpack_line(snoop_offer.line), snoop_offer.named);
 
-  // Judgement's flags, looked up a cycle ahead, agree with the look-ups in the cycle they are used
-  always_ff @(posedge clock)
+  // Judgement's flags, decided a cycle ahead, agree with the look-ups in the cycle they are used, and each fence
+  // check reads the entry whose free test and bypass compare it uses
+  always_ff @(posedge clock) begin
+    if (ev_check_issue)
+      assert (entry_read_address == {ev_aux[9:1], 1'b1})
+        else $error("cx_scheduler %0d: fence check of entry %0d reads %0d", INDEX, ev_entry, entry_read_address);
+    if (verify_issue || poll_issue)
+      assert (entry_read_address == {snoop_fence_read, 1'b1})
+        else $error("cx_scheduler %0d: snoop check reads %0d", INDEX, entry_read_address);
+    assert (!reset_n || ev_check_issue == (ev_valid && ev_fenced && !ev_checked && !ev_checking))
+      else $error("cx_scheduler %0d: fence read of entry %0d issued %0b", INDEX, ev_entry, ev_check_issue);
     if (reset_n && ev_valid) begin
       if (is_data(ev_status.kind) && !ev_aux[5])
         assert (ev_filled == line_filled[ev_aux[4:0]])
@@ -2031,6 +2042,7 @@ module cx_scheduler
           else $error("cx_scheduler %0d: entry %0d judged with its fill pending %0b, the queue says %0b", INDEX,
                       ev_entry, ev_fill_waits, fill_pending(ev_port, ev_aux[3:0], ev_entry));
     end
+  end
 
   // Read data and write acceptances come back in the order of their allocations
   always_ff @(posedge clock)
