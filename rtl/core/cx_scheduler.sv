@@ -484,6 +484,7 @@ module cx_scheduler
   logic        due_append;
   logic [8:0]  due_first;
   logic [8:0]  due_last;
+  logic        due_chain;
   logic [9:0]  due_deadline_in;
   logic        due_link_write;
   logic [8:0]  due_link_address;
@@ -531,6 +532,10 @@ module cx_scheduler
       late_append = 1'b1;
   end
 
+  // Only a spliced row can hold more than one entry. Its head and tail differ then, and both are NIL when it is
+  // empty, so the test leaves out the empty check that the append waits for.
+  assign due_chain = b_op == OP_SPLICE && b_row_head != b_row_tail;
+
   cx_scheduler_list u_due (
     .clock           (clock),
     .reset_n         (reset_n),
@@ -539,6 +544,7 @@ module cx_scheduler
     .append          (due_append),
     .append_first    (due_first),
     .append_last     (due_last),
+    .append_chain    (due_chain),
     .append_deadline (due_deadline_in),
     .link_write      (due_link_write),
     .link_address    (due_link_address),
@@ -562,6 +568,7 @@ module cx_scheduler
     .append          (late_append),
     .append_first    (late_entry_in),
     .append_last     (late_entry_in),
+    .append_chain    (1'b0),
     .append_deadline (late_deadline_in),
     .link_write      (late_link_write),
     .link_address    (late_link_address),

@@ -9,10 +9,11 @@ module cx_scheduler_list (
   input  logic        clear,
   input  logic [9:0]  now_slot,
 
-  // append a chain first..last, the last one's deadline given
+  // append a chain first..last, the last one's deadline given, and whether first and last differ
   input  logic        append,
   input  logic [8:0]  append_first,
   input  logic [8:0]  append_last,
+  input  logic        append_chain,
   input  logic [9:0]  append_deadline,
   output logic        link_write,
   output logic [8:0]  link_address,
@@ -64,7 +65,7 @@ module cx_scheduler_list (
       fetch_request = remains && head_next != tail;
     end else if (append && !valid) begin
       fetch_address = append_first;
-      fetch_request = append_first != append_last;
+      fetch_request = append_chain;
     end else begin
       fetch_address = head;
       fetch_request = valid && !single && !known && !fetching;
@@ -122,5 +123,13 @@ module cx_scheduler_list (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (reset_n && append)
+      assert (append_chain == (append_first != append_last))
+        else $error("cx_scheduler_list: chain %0d..%0d appended as %0s", append_first, append_last,
+                    append_chain ? "a chain" : "one entry");
+`endif
 
 endmodule
