@@ -895,19 +895,25 @@ module cx_scheduler
     return 10'(entry) >= fresh || (present_valid && !alloc_fire && present_entry == entry) || freeing_holds(entry);
   endfunction
 
-  logic [8:0]     check_entry;
-  logic           check_bypass;
+  // Judgement's check reads the entry that its acknowledgement's fence names, and a snoop's check the entry that
+  // its own fence names. Each has its own free test and bypass compare from that entry, registered with the read,
+  // so neither waits for the choice of the read address.
+  logic           check_bypass_event;
+  logic           check_bypass_snoop;
   entry_status_t  check_bypass_status;
-  logic           check_free;
+  logic           check_free_event;
+  logic           check_free_snoop;
 
-  function automatic logic fence_holds(input entry_status_t status, input logic generation, input logic [28:0] line);
-    if (check_free)
+  function automatic logic fence_holds(input entry_status_t status, input logic free, input logic generation,
+                                       input logic [28:0] line);
+    if (free)
       return 1'b0;
     return served(status.kind) && status.generation == generation && status.line == line;
   endfunction
 
-  function automatic entry_status_t checked_status();
-    return check_bypass ? check_bypass_status : entry_status_t'(entry_read_data);
+  // a status word written in the cycle it is read replaces the read data
+  function automatic entry_status_t checked_status(input logic bypass);
+    return bypass ? check_bypass_status : entry_status_t'(entry_read_data);
   endfunction
 
   // ----------------------------------------------------------------------------------------------------------
@@ -1103,15 +1109,12 @@ module cx_scheduler
       entry_read = 1'b0;
   end
 
-  // A fence check reads the entry that an acknowledgement's fence or a snoop names, and judgement's read is known
-  // a cycle ahead, so the free test and the bypass compare take that entry rather than the chosen read address. A
-  // status word written in the cycle it is read replaces the read data.
-  assign check_entry = ev_check_issue ? ev_aux[9:1] : snoop_fence_read;
-
   always_ff @(posedge clock) begin
-    check_bypass        <= entry_write && entry_write_address == {check_entry, 1'b1};
+    check_bypass_event  <= entry_write && entry_write_address == {ev_aux[9:1], 1'b1};
+    check_bypass_snoop  <= entry_write && entry_write_address == {snoop_fence_read, 1'b1};
     check_bypass_status <= entry_write_data;
-    check_free          <= entry_free(check_entry);
+    check_free_event    <= entry_free(ev_aux[9:1]);
+    check_free_snoop    <= entry_free(snoop_fence_read);
   end
 
   always_ff @(posedge clock) begin
@@ -1137,7 +1140,8 @@ module cx_scheduler
         ev_checked <= 1'b0;
       else if (ev_checking) begin
         ev_checked <= 1'b1;
-        ev_holds   <= fence_holds(checked_status(), ev_aux[0], ev_status.line) || refence_ev;
+        ev_holds   <= fence_holds(checked_status(check_bypass_event), check_free_event, ev_aux[0], ev_status.line) ||
+                      refence_ev;
       end else if (refence_ev) begin
         ev_holds <= 1'b1;
       end
@@ -1563,10 +1567,11 @@ module cx_scheduler
   assign verify_allocation = alloc_fire && present_entry == verify_held.named &&
                              present_generation == verify_held.named_generation &&
                              pack_line(a_message.line) == verify_held.line && served(a_kind);
-  assign verify_holds = fence_holds(checked_status(), verify_held.named_generation, verify_held.line) ||
-                        verify_allocation || checked_ordered;
+  assign verify_holds = fence_holds(checked_status(check_bypass_snoop), check_free_snoop, verify_held.named_generation,
+                                    verify_held.line) || verify_allocation || checked_ordered;
   assign poll_clear   = poll_checking && snoop_state[poll_held_slot] == SNOOP_WAIT && !queue_push_accept &&
-                        !fence_holds(checked_status(), poll_held.named_generation, poll_held.line) &&
+                        !fence_holds(checked_status(check_bypass_snoop), check_free_snoop, poll_held.named_generation,
+                                     poll_held.line) &&
                         !checked_ordered;
   assign queue_push_poll = poll_clear;
 
@@ -2026,10 +2031,12 @@ module cx_scheduler
   // Judgement's flags, decided a cycle ahead, agree with the look-ups in the cycle they are used, and each fence
   // check reads the entry whose free test and bypass compare it uses
   always_ff @(posedge clock) begin
-    if (ev_check_issue || verify_issue || poll_issue)
-      assert (entry_read_address == {check_entry, 1'b1})
-        else $error("cx_scheduler %0d: fence check of entry %0d reads word %0d", INDEX, check_entry,
-                    entry_read_address);
+    if (ev_check_issue)
+      assert (entry_read_address == {ev_aux[9:1], 1'b1})
+        else $error("cx_scheduler %0d: fence check of entry %0d reads %0d", INDEX, ev_entry, entry_read_address);
+    if (verify_issue || poll_issue)
+      assert (entry_read_address == {snoop_fence_read, 1'b1})
+        else $error("cx_scheduler %0d: snoop check reads %0d", INDEX, entry_read_address);
     assert (!reset_n || ev_check_issue == (ev_valid && ev_fenced && !ev_checked && !ev_checking))
       else $error("cx_scheduler %0d: fence read of entry %0d issued %0b", INDEX, ev_entry, ev_check_issue);
     if (reset_n && ev_valid) begin

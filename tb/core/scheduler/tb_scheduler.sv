@@ -1032,8 +1032,9 @@ module tb_scheduler;
       // paths inside the scheduler that the checks above rely on being exercised
       count_case("snoop held again by a new allocation", dut.snoop_refenced);
       count_case("snoop found held when checked before its offer", dut.verify_checking && dut.verify_holds);
-      count_case("acknowledgement held by its fence", dut.ev_checking && dut.fence_holds(dut.checked_status(),
-                                                 dut.ev_aux[0], dut.ev_status.line));
+      count_case("acknowledgement held by its fence", dut.ev_checking &&
+                 dut.fence_holds(dut.checked_status(dut.check_bypass_event), dut.check_free_event, dut.ev_aux[0],
+                                 dut.ev_status.line));
       count_case("acknowledgement held again after its check", dut.refence_ev || dut.refence_n ||
             (dut.o_valid && dut.o_fenced && dut.renamed(dut.o_fence, dut.o_line)));
       count_case("row whose only entry is 511", dut.b_op == 1 && dut.b_future && dut.b_row_empty && dut.b_entry == 511);
@@ -1058,7 +1059,8 @@ module tb_scheduler;
       count_case("response joined its line's group", dut.group_hit != '0);
       count_case("drain started, every group in use", dut.overflow);
       count_case("snoop held by its line's group alone", (dut.verify_checking || dut.poll_checking) &&
-                 dut.checked_ordered && !dut.fence_holds(dut.checked_status(), dut.verify_checking ?
+                 dut.checked_ordered && !dut.fence_holds(dut.checked_status(dut.check_bypass_snoop),
+                 dut.check_free_snoop, dut.verify_checking ?
                  dut.verify_held.named_generation : dut.poll_held.named_generation, dut.verify_checking ?
                  dut.verify_held.line : dut.poll_held.line));
 `endif
@@ -1084,8 +1086,8 @@ module tb_scheduler;
                dut.ev_aux, dut.ev_ready, dut.ev_decided, dut.ev_to_rotate, dut.rotate_pending, dut.u_late.valid,
                dut.u_late.head, dut.late_pass);
     if (tracing() && $test$plusargs("trace_ev") && dut.ev_checking)
-      $display("%0d   check status %09x bypass %0d free %0d shadow gen %0d line %08x", cycle, dut.checked_status(),
-               dut.check_bypass, dut.check_free, dut.shadow_generation[dut.ev_aux[9:1]],
+      $display("%0d   check status %09x bypass %0d free %0d shadow gen %0d line %08x", cycle, dut.checked_status(dut.check_bypass_event),
+               dut.check_bypass_event, dut.check_free_event, dut.shadow_generation[dut.ev_aux[9:1]],
                dut.shadow_line[dut.ev_aux[9:1]]);
     if (tracing() && $test$plusargs("trace_snoop"))
       $display("%0d   snoops %04x queue %0d/%0d head %0d turn %0d verify %0d/%0d poll %0d/%0d slot %0d offer %0d/%0d show %0d/%0d o %0d due %0d free %0d",
@@ -1095,7 +1097,8 @@ module tb_scheduler;
                dut.freeing_count);
     if (tracing() && $test$plusargs("trace_poll") && dut.poll_checking)
       $display("%0d   poll result slot %0d clear %0d status %09x free %0d bypass %0d want gen %0d line %07x state %0d push_accept %0d",
-               cycle, dut.poll_held_slot, dut.poll_clear, dut.checked_status(), dut.check_free, dut.check_bypass,
+               cycle, dut.poll_held_slot, dut.poll_clear, dut.checked_status(dut.check_bypass_snoop), dut.check_free_snoop,
+               dut.check_bypass_snoop,
                dut.poll_held.named_generation, dut.poll_held.line, dut.snoop_state[dut.poll_held_slot],
                dut.queue_push_accept);
     if (tracing() && $test$plusargs("trace_inside"))
