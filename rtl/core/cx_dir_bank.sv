@@ -168,7 +168,6 @@ module cx_dir_bank
 
   logic                held_valid;
   operation_t          held_op;
-  logic                held_next;
 
   logic                replay_go;
   logic                replay_go_next;
@@ -247,8 +246,6 @@ module cx_dir_bank
   logic [4:0]          parked_committed;
   logic [4:0]          parked_committed_next;
   logic                parked_release;
-  logic                room_request;
-  logic                room_write;
 
   // write data, held for the bank in the memory arbiter's write buffer
   logic                write_busy;
@@ -335,8 +332,6 @@ module cx_dir_bank
     if (!advance && input_take)
       held_op <= incoming;
   end
-
-  assign held_next = !flush && !advance && (held_valid || input_take);
 
   // ----------------------------------------------------------------------------------------------------------
   // entry into stage 1, the held message first, then a new message, then a replay
@@ -906,28 +901,106 @@ module cx_dir_bank
   // ----------------------------------------------------------------------------------------------------------
   // Admission is counted ahead of the stages, as in-flight entries in use or claimed by an operation on its way,
   // and as parked requests with the new requests on their way. Releases are applied a cycle late, which is safe.
+  //
+  // The take reaches us late over the shared bus, from a choice that reads every bank's ready. Each count and
+  // ready below is therefore worked out for every way the cycle can go (nothing taken, a message taken that
+  // claims no in-flight entry, one that claims an entry, a request), and the take only picks one at the end.
+
+  function automatic logic room_for_request(input logic [4:0] count);
+    return count <= 5'(SLOTS - 2);
+  endfunction
+
+  function automatic logic room_for_write(input logic [4:0] count);
+    return count <= 5'(SLOTS - 1);
+  endfunction
+
+  function automatic logic room_to_park(input logic [4:0] count);
+    return count <= 5'(PARK_SLOTS - 1);
+  endfunction
 
   logic [1:0] release_count;
+  logic       rwd_write_take;
+  logic       replay_idle;
+  logic [4:0] committed_left;
+  logic [4:0] committed_idle;
+  logic [4:0] committed_taken;
+  logic [4:0] committed_claimed;
+  logic [4:0] parked_left;
+  logic [4:0] parked_requested;
+  logic       parked_room;
+  logic       parked_room_requested;
+  logic       held_idle;
+  logic       held_taken;
+  logic       write_busy_kept;
+  logic       replay_waiting;
+  logic       replay_go_idle;
+  logic       replay_go_taken;
+  logic       replay_go_claimed;
+  logic       ready_common;
+  logic       request_open;
+  logic       write_open;
+  logic       req_ready_idle;
+  logic       req_ready_taken;
+  logic       req_ready_claimed;
+  logic       req_ready_requested;
+  logic       rwd_ready_idle;
+  logic       rwd_ready_taken;
+  logic       rwd_ready_claimed;
+  logic       birsp_ready_idle;
+  logic       birsp_ready_taken;
+
+  assign rwd_write_take = rwd_take && !message.code[1];
 
   always_comb begin
     release_count = 2'(read_release) + 2'(write_accept);
-    if (flush)
-      committed_next = ones(slot_valid);
-    else
-      committed_next = committed + 5'(incoming_claim) + 5'(replay_enter) - 5'(committed_release);
-    parked_committed_next = flush ? 5'd0 : parked_committed + 5'(request_take) - 5'(parked_release);
 
-    room_request = committed_next <= 5'(SLOTS - 2);
-    room_write   = committed_next <= 5'(SLOTS - 1);
+    // counts after this cycle, for each way the take can go
+    replay_idle       = replay_go && !held_valid && advance && !flush;
+    committed_left    = committed - 5'(committed_release);
+    committed_idle    = flush ? ones(slot_valid) : committed_left + 5'(replay_idle);
+    committed_taken   = flush ? ones(slot_valid) : committed_left;
+    committed_claimed = flush ? ones(slot_valid) : committed_left + 5'd1;
+    parked_left       = parked_committed - 5'(parked_release);
+    parked_requested  = parked_left + 5'd1;
 
-    write_busy_next = write_busy;
+    parked_room           = flush || room_to_park(parked_left);
+    parked_room_requested = flush || room_to_park(parked_requested);
+
+    held_idle  = !flush && !advance && held_valid;
+    held_taken = !flush && !advance;
+
+    write_busy_kept = write_busy;
     if (write_accept || (decide_fire && decide_op.write && decide_op.beyond) || (flush && !write_queued))
-      write_busy_next = 1'b0;
-    if (rwd_take && !message.code[1] && !flush)
-      write_busy_next = 1'b1;
+      write_busy_kept = 1'b0;
 
-    replay_go_next = !flush && !sweeping_next && queue_count != 5'd0 && head_ready && !replaying && !replay_enter &&
-                     !held_next && room_request;
+    replay_waiting    = !flush && !sweeping_next && queue_count != 5'd0 && head_ready && !replaying;
+    replay_go_idle    = replay_waiting && !replay_idle && !held_idle && room_for_request(committed_idle);
+    replay_go_taken   = replay_waiting && !held_taken && room_for_request(committed_taken);
+    replay_go_claimed = replay_waiting && !held_taken && room_for_request(committed_claimed);
+
+    // readies after this cycle, for each way the take can go
+    ready_common        = !flush && !sweeping_next;
+    request_open        = ready_common && alloc_room && !stale_any;
+    write_open          = ready_common && !stale_any;
+    req_ready_idle      = request_open && !held_idle && !replay_go_idle && room_for_request(committed_idle) &&
+                          parked_room;
+    req_ready_taken     = request_open && !held_taken && !replay_go_taken && room_for_request(committed_taken) &&
+                          parked_room;
+    req_ready_claimed   = request_open && !held_taken && !replay_go_claimed &&
+                          room_for_request(committed_claimed) && parked_room;
+    req_ready_requested = request_open && !held_taken && !replay_go_claimed &&
+                          room_for_request(committed_claimed) && parked_room_requested;
+    rwd_ready_idle      = write_open && !held_idle && !write_busy_kept && room_for_write(committed_idle);
+    rwd_ready_taken     = write_open && !held_taken && !write_busy_kept && room_for_write(committed_taken);
+    rwd_ready_claimed   = write_open && !held_taken && !write_busy_kept && room_for_write(committed_claimed);
+    birsp_ready_idle    = ready_common && !held_idle;
+    birsp_ready_taken   = ready_common && !held_taken;
+
+    // the take's pick
+    committed_next        = !input_take ? committed_idle : incoming_claim ? committed_claimed : committed_taken;
+    parked_committed_next = flush ? 5'd0 : request_take ? parked_requested : parked_left;
+    write_busy_next       = rwd_write_take && !flush ? 1'b1 : write_busy_kept;
+    replay_go_next        = !input_take ? replay_go_idle : incoming_claim ? replay_go_claimed : replay_go_taken;
   end
 
   always_ff @(posedge clock) begin
@@ -947,10 +1020,11 @@ module cx_dir_bank
       parked_committed  <= parked_committed_next;
       parked_release    <= decide_fire && serve;
       replay_go         <= replay_go_next;
-      req_ready         <= !flush && !sweeping_next && !held_next && !replay_go_next && room_request &&
-                           parked_committed_next <= 5'(PARK_SLOTS - 1) && alloc_room && !stale_any;
-      rwd_ready         <= !flush && !sweeping_next && !held_next && !write_busy_next && room_write && !stale_any;
-      birsp_ready       <= !flush && !sweeping_next && !held_next;
+      req_ready         <= request_take ? req_ready_requested : incoming_claim ? req_ready_claimed :
+                           input_take ? req_ready_taken : req_ready_idle;
+      rwd_ready         <= rwd_write_take ? 1'b0 : incoming_claim ? rwd_ready_claimed :
+                           input_take ? rwd_ready_taken : rwd_ready_idle;
+      birsp_ready       <= input_take ? birsp_ready_taken : birsp_ready_idle;
     end
   end
 
