@@ -542,6 +542,12 @@ the cycle in which they happened. While an event waits it keeps only the low 10 
 store rebuilds the full value from the running counter. No event waits 1,024 cycles (at most 16 entries times 14
 sources plus two), so the rebuilt value is exact.
 
+The bank events come from all over the die, so ``cx_core`` registers every input of the trace, its settings
+included, and the whole capture runs one core cycle behind the events. Its cycle counter starts one behind to
+match, so every entry still carries the cycle in which its event happened, and the order and spacing of the
+entries are unchanged. ``TRACE_STATUS``, ``TRACE_WRITE_POINTER`` and the ``TRACE_LOST`` count also follow one cycle
+later. A register access crosses by a handshake whose cycle is not fixed, and no access can tell the difference.
+
 The four busy sources (messages received, messages sent, bank events and late responses) have queues of 16 entries
 in distributed RAM. The ten others (tag reuse, bad CRC, replay sent, replay requested, link reset, clock loss, core
 reset, SDRAM uncorrectable, unparked snooped and snoop before its line's response) hold one event each in a

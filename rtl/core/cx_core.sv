@@ -887,26 +887,6 @@ module cx_core
     end
   end
 
-  // The events that share a source with the one traced in their cycle are counted with the trace's own losses,
-  // if the capture is armed and its filter keeps them
-  logic [4:0] trace_merged_kept;
-
-  always_comb begin
-    trace_merged_kept = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      trace_merged_kept += 5'(bank_parked[bank] && trace_filter[3]);
-      trace_merged_kept += 5'(bank_birsp_matched[bank] && trace_filter[4]);
-      trace_merged_kept += 5'(bank_directory_uncorrectable[bank] && trace_filter[15]);
-    end
-    trace_merged_kept -= 5'(bank_event_any && trace_filter[bank_event_type[4:0]]);
-    if (|unparked_snooped && trace_filter[6])
-      trace_merged_kept += 5'($countones(unparked_snooped) - 1);
-    if (!trace_status[0])
-      trace_merged_kept = '0;
-  end
-
-  assign trace_lost_total = 6'(trace_lost) + 6'(trace_merged_kept);
-
   always_comb begin
     trace_valid = '0;
     trace_type  = '0;
@@ -969,25 +949,98 @@ module cx_core
     trace_type[13]  = 6'd7;
   end
 
+  // Trace inputs, a cycle late. The bank events come from every corner of the die, so every input of the trace,
+  // its settings too, is registered here and the whole capture runs a cycle behind. Its cycle counter starts one
+  // behind to match, so every entry still carries the cycle in which its event happened.
+  logic [TRACE_SOURCES-1:0]       delayed_valid;
+  logic [TRACE_SOURCES-1:0][5:0]  delayed_type, delayed_code;
+  logic [TRACE_SOURCES-1:0][11:0] delayed_tag;
+  logic [TRACE_SOURCES-1:0][30:0] delayed_line;
+  logic [2:0]                     delayed_control;
+  logic                           delayed_control_write;
+  logic [31:0]                    delayed_filter, delayed_trigger_code;
+  logic [30:0]                    delayed_trigger_line, delayed_trigger_mask;
+  logic [12:0]                    delayed_post_count;
+  logic [7:0]                     delayed_parked, delayed_birsp_matched, delayed_uncorrectable;
+  logic [7:0]                     delayed_unparked_snooped;
+
+  always_ff @(posedge core_clk or negedge power_reset_n)
+    if (!power_reset_n) begin
+      delayed_valid            <= '0;
+      delayed_type             <= '0;
+      delayed_code             <= '0;
+      delayed_tag              <= '0;
+      delayed_line             <= '0;
+      delayed_control          <= '0;
+      delayed_control_write    <= 1'b0;
+      delayed_filter           <= '0;
+      delayed_trigger_code     <= '0;
+      delayed_trigger_line     <= '0;
+      delayed_trigger_mask     <= '0;
+      delayed_post_count       <= '0;
+      delayed_parked           <= '0;
+      delayed_birsp_matched    <= '0;
+      delayed_uncorrectable    <= '0;
+      delayed_unparked_snooped <= '0;
+    end else begin
+      delayed_valid            <= trace_valid;
+      delayed_type             <= trace_type;
+      delayed_code             <= trace_code;
+      delayed_tag              <= trace_tag;
+      delayed_line             <= trace_line;
+      delayed_control          <= trace_control;
+      delayed_control_write    <= trace_control_write;
+      delayed_filter           <= trace_filter;
+      delayed_trigger_code     <= trace_trigger_code;
+      delayed_trigger_line     <= trace_trigger_line;
+      delayed_trigger_mask     <= trace_trigger_mask;
+      delayed_post_count       <= trace_post_count;
+      delayed_parked           <= bank_parked;
+      delayed_birsp_matched    <= bank_birsp_matched;
+      delayed_uncorrectable    <= bank_directory_uncorrectable;
+      delayed_unparked_snooped <= unparked_snooped;
+    end
+
+  // The events that share a source with the one traced in their cycle are counted with the trace's own losses,
+  // if the capture is armed and its filter keeps them. Both sides of the sum are a cycle late.
+  logic [4:0] trace_merged_kept;
+
+  always_comb begin
+    trace_merged_kept = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      trace_merged_kept += 5'(delayed_parked[bank] && delayed_filter[3]);
+      trace_merged_kept += 5'(delayed_birsp_matched[bank] && delayed_filter[4]);
+      trace_merged_kept += 5'(delayed_uncorrectable[bank] && delayed_filter[15]);
+    end
+    trace_merged_kept -= 5'(delayed_valid[2] && delayed_filter[delayed_type[2][4:0]]);
+    if (|delayed_unparked_snooped && delayed_filter[6])
+      trace_merged_kept += 5'($countones(delayed_unparked_snooped) - 1);
+    if (!trace_status[0])
+      trace_merged_kept = '0;
+  end
+
+  assign trace_lost_total = 6'(trace_lost) + 6'(trace_merged_kept);
+
   cx_trace #(
       .SOURCES     (TRACE_SOURCES),
-      .DEEP_SOURCES(TRACE_DEEP_SOURCES)
+      .DEEP_SOURCES(TRACE_DEEP_SOURCES),
+      .TIME_START  ('1)
   ) trace (
       .clock             (core_clk),
       .reset_n           (power_reset_n),
-      .event_valid       (trace_valid),
-      .event_type        (trace_type),
-      .event_code        (trace_code),
-      .event_tag         (trace_tag),
-      .event_line        (trace_line),
+      .event_valid       (delayed_valid),
+      .event_type        (delayed_type),
+      .event_code        (delayed_code),
+      .event_tag         (delayed_tag),
+      .event_line        (delayed_line),
       .event_lost        (trace_lost),
-      .control           (trace_control),
-      .control_write     (trace_control_write),
-      .filter            (trace_filter),
-      .trigger_code      (trace_trigger_code),
-      .trigger_line      (trace_trigger_line),
-      .trigger_mask      (trace_trigger_mask),
-      .post_count        (trace_post_count),
+      .control           (delayed_control),
+      .control_write     (delayed_control_write),
+      .filter            (delayed_filter),
+      .trigger_code      (delayed_trigger_code),
+      .trigger_line      (delayed_trigger_line),
+      .trigger_mask      (delayed_trigger_mask),
+      .post_count        (delayed_post_count),
       .status            (trace_status),
       .write_pointer     (trace_write_pointer),
       .read_clock        (eth_clk),

@@ -9,6 +9,7 @@ module cx_trace #(
   parameter int SOURCES      = 14,
   parameter int DEEP_SOURCES = 4,
   parameter int DEEP_DEPTH   = 16,
+  parameter logic [31:0] TIME_START = 32'd0,
   localparam int SOURCE_BITS = $clog2(SOURCES)
 ) (
   input  logic                      clock,
@@ -82,7 +83,7 @@ module cx_trace #(
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n)
-      time_now <= '0;
+      time_now <= TIME_START;
     else
       time_now <= time_now + 32'd1;
 
