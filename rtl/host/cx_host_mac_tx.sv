@@ -86,18 +86,28 @@ module cx_host_mac_tx #(
                        12'(MINIMUM_BYTES) : 12'(transmit_length) + 12'(HEADER_BYTES);
     end
 
-  // Derived sizes and the header checksum, settled during the preamble
+  // Last position of each phase. The start loads every end position with a value that the position never
+  // reaches, and the true ends follow from frame_bytes a cycle later, long before the preamble ends. No end can
+  // then match in the wrong phase, whatever the registers held before the start.
+  always_ff @(posedge clock)
+    if (transmit_start) begin
+      frame_last_position <= '1;
+      fcs_last_position   <= '1;
+      last_position       <= '1;
+    end else begin
+      frame_last_position <= 12'(PREAMBLE_BYTES - 1) + frame_bytes;
+      fcs_last_position   <= 12'(PREAMBLE_BYTES + 4 - 1) + frame_bytes;
+      last_position       <= 12'(PREAMBLE_BYTES + 4 + GAP_BYTES - 1) + frame_bytes;
+    end
+
+  // Header checksum, settled during the preamble
   always_ff @(posedge clock) begin
-    frame_last_position    <= 12'(PREAMBLE_BYTES - 1) + frame_bytes;
-    fcs_last_position    <= 12'(PREAMBLE_BYTES + 4 - 1) + frame_bytes;
-    last_position   <= 12'(PREAMBLE_BYTES + 4 + GAP_BYTES - 1) + frame_bytes;
     checksum_sum    <= CHECKSUM_FIXED + 20'(ip_length) + 20'(frame_ip[31:16]) + 20'(frame_ip[15:0]);
     checksum_folded <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[19:16]);
     checksum        <= ~(checksum_folded[15:0] + 16'(checksum_folded[16]));
   end
 
-  // Position on the wire and its phases. The end positions settle a cycle after the start, so each one is
-  // compared only in its own phase, which begins no earlier than the preamble's last byte.
+  // Position on the wire and its phases
   typedef enum logic [1:0] {
     PREAMBLE,
     FRAME,
@@ -122,13 +132,13 @@ module cx_host_mac_tx #(
       transmit_busy <= 1'b1;
     end else if (active) begin
       position <= position + 12'd1;
-      if (phase == PREAMBLE && position == 12'(PREAMBLE_BYTES - 1))
+      if (position == 12'(PREAMBLE_BYTES - 1))
         phase <= FRAME;
-      if (phase == FRAME && position == frame_last_position)
+      if (position == frame_last_position)
         phase <= FCS;
-      if (phase == FCS && position == fcs_last_position)
+      if (position == fcs_last_position)
         phase <= GAP;
-      if (phase == GAP && position == last_position) begin
+      if (position == last_position) begin
         active        <= 1'b0;
         transmit_busy <= 1'b0;
       end
