@@ -101,6 +101,11 @@ module cx_sdram_ctrl #(
   // The issue decision signals carry keep: left to itself, logic optimization folds them into every consumer and
   // the cones grow to eight levels, which cost about 25 MHz at the one-third-faster target.
 
+  // The address and command pins and the DQ pins sit at the two ends of the top edge. A decision used at both
+  // ends has a second copy (suffix _dq) for the DQ pins, the write pop and the responses, so that each copy is
+  // placed by its own users. Synthesis merges identical cells with the same inputs, so each _dq decision reads
+  // at least one register copy of its own, and those registers carry keep.
+
   // timing in cycles
   localparam int RCD_CYCLES      = (T_RCD_PS + CLOCK_PS - 1) / CLOCK_PS;
   localparam int RP_CYCLES       = (T_RP_PS + CLOCK_PS - 1) / CLOCK_PS;
@@ -165,6 +170,7 @@ module cx_sdram_ctrl #(
   logic                  running;
   logic                  map_busy;
   (* keep *) logic next_take;
+  (* keep *) logic next_take_dq;
 
   // One command at a time goes through the map and waits in its output register, so the map never stalls and
   // nothing wide hangs on the entry decision. A command every six cycles is ample against 19 or more cycles a
@@ -260,8 +266,10 @@ module cx_sdram_ctrl #(
   end
 
   logic next_valid;
-  assign next_take = running && map_valid && !next_valid && entry_ok;
-  assign map_busy  = (map_stages != '0) || map_valid;
+  logic next_valid_dq;
+  assign next_take    = running && map_valid && !next_valid && entry_ok;
+  assign next_take_dq = running && map_valid && !next_valid_dq && entry_ok;
+  assign map_busy     = (map_stages != '0) || map_valid;
 
   // ------------------------------------------------------------------------------------------------
   // next and current operations
@@ -280,6 +288,8 @@ module cx_sdram_ctrl #(
   logic                cur_active;
   logic                cur_write_phase;
   logic [4:0]          cur_index;
+  logic                cur_valid_dq;
+  logic [4:0]          cur_index_dq;
   logic                cur_reading;
   logic                cur_last;
   logic                cur_steal_window;
@@ -297,8 +307,11 @@ module cx_sdram_ctrl #(
 
   (* keep *) logic cur_finishing;
   (* keep *) logic next_moving;
+  (* keep *) logic cur_finishing_dq;
+  (* keep *) logic next_moving_dq;
 
-  assign next_moving = next_valid && (!cur_valid || cur_finishing);
+  assign next_moving    = next_valid && (!cur_valid || cur_finishing);
+  assign next_moving_dq = next_valid_dq && (!cur_valid_dq || cur_finishing_dq);
 
   // bank and bus timing
   logic [3:0]                 bank_open;
@@ -313,11 +326,13 @@ module cx_sdram_ctrl #(
   state_t                     state;
 
   logic cur_sdram;
+  logic cur_sdram_dq;
   logic next_sdram;
   logic cur_is_sdram;
   logic next_is_sdram;
-  assign cur_sdram  = cur_valid && cur_is_sdram;
-  assign next_sdram = next_valid && next_is_sdram;
+  assign cur_sdram    = cur_valid && cur_is_sdram;
+  assign cur_sdram_dq = cur_valid_dq && cur_is_sdram;
+  assign next_sdram   = next_valid && next_is_sdram;
 
   // Activation permissions are registered a cycle ahead from the counters' values for the next cycle. Any
   // event that could withdraw one (an activation, a refresh, a change of either slot) clears it for a cycle.
@@ -337,6 +352,8 @@ module cx_sdram_ctrl #(
   logic        write_valid;
   (* keep *) logic write_column_ok;
   (* keep *) logic column_ready;
+  (* keep *) logic write_column_ok_dq;
+  (* keep *) logic column_ready_dq;
 
   assign column_is_read = cur_reading;
   assign column_is_last = cur_last;
@@ -347,10 +364,13 @@ module cx_sdram_ctrl #(
   // A partial write needs no wait for its merged words: word k is merged about ten cycles after the read of column
   // 2k+1, and its first write comes at least nineteen cycles after that read (the remaining reads and the bus
   // turnaround). The testbench checks merge_ready on every partial write column.
-  assign write_column_ok = !cur_is_write || cur_index[4] || write_valid;
+  assign write_column_ok    = !cur_is_write || cur_index[4] || write_valid;
+  assign write_column_ok_dq = !cur_is_write || cur_index_dq[4] || write_valid;
 
-  assign column_ready = cur_sdram && cur_active && cur_rcd_ready &&
-                        (column_is_read || (turnaround_ready && write_column_ok));
+  assign column_ready    = cur_sdram && cur_active && cur_rcd_ready &&
+                           (column_is_read || (turnaround_ready && write_column_ok));
+  assign column_ready_dq = cur_sdram_dq && cur_active && cur_rcd_ready &&
+                           (column_is_read || (turnaround_ready && write_column_ok_dq));
 
   // Open the next row by taking a column slot only when waiting longer would delay the next command; a
   // read followed by a write always leaves free slots in the bus turnaround.
@@ -361,12 +381,14 @@ module cx_sdram_ctrl #(
   (* keep *) logic act_next;
   (* keep *) logic act_cur;
   (* keep *) logic column_issue;
+  (* keep *) logic column_issue_dq;
 
   assign read_then_write = cur_is_read && next_is_write;
   assign steal_ok        = can_act_next && steal_window && !read_then_write;
   assign steal           = column_ready && steal_ok;
   assign act_cur         = can_act_cur;
   assign column_issue    = column_ready && !steal_ok;
+  assign column_issue_dq = column_ready_dq && !steal_ok;
   assign act_next        = can_act_next && (steal || (!column_ready && !act_cur));
 
   // poison and drop operations need no SDRAM command
@@ -376,16 +398,22 @@ module cx_sdram_ctrl #(
   (* keep *) logic return_busy;
   (* keep *) logic poison_push;
   (* keep *) logic drop_pop;
+  (* keep *) logic return_busy_dq;
+  (* keep *) logic poison_push_dq;
+  (* keep *) logic drop_pop_dq;
 
-  assign poison_push = cur_valid && cur_is_poison && !side_count[3] && !return_busy;
-  assign drop_pop    = cur_valid && cur_is_drop && !side_count[3] && write_valid;
+  assign poison_push    = cur_valid && cur_is_poison && !side_count[3] && !return_busy;
+  assign drop_pop       = cur_valid && cur_is_drop && !side_count[3] && write_valid;
+  assign poison_push_dq = cur_valid_dq && cur_is_poison && !side_count[3] && !return_busy_dq;
+  assign drop_pop_dq    = cur_valid_dq && cur_is_drop && !side_count[3] && write_valid;
 
   // The slot is released from flags alone, so the next command's choice never waits for this cycle's column
   // decision. cur_last is set only by the column before the last, and the last column always issues in the next
   // cycle: its operation is open and past tRCD, the turnaround cannot restart within one operation, it needs no
   // write word and it is outside the steal window. A poison or drop operation ends one cycle after its eighth
   // word, which costs nothing on the SDRAM.
-  assign cur_finishing = cur_valid && (cur_last || side_count[3]);
+  assign cur_finishing    = cur_valid && (cur_last || side_count[3]);
+  assign cur_finishing_dq = cur_valid_dq && (cur_last || side_count[3]);
 
   // Position after this column, from compares and increments only. The steal window never includes the last
   // column, so that the end of an operation does not wait for the activation logic. Reads go 16, 17, 0 .. 15 and
@@ -454,6 +482,26 @@ module cx_sdram_ctrl #(
           cur_steal_window <= steal_after;
         end
         if (poison_push || drop_pop) side_count <= side_count + 1'b1;
+      end
+    end
+  end
+
+  // DQ-side copies of the slot flags and the column index
+  (* keep *) always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      next_valid_dq <= 1'b0;
+      cur_valid_dq  <= 1'b0;
+      cur_index_dq  <= '0;
+    end else begin
+      if (next_take_dq) next_valid_dq <= 1'b1;
+      else if (next_moving_dq) next_valid_dq <= 1'b0;
+
+      if (next_moving_dq) begin
+        cur_valid_dq <= 1'b1;
+        cur_index_dq <= '0;
+      end else begin
+        if (cur_finishing_dq) cur_valid_dq <= 1'b0;
+        if (column_issue_dq) cur_index_dq <= (cur_index_dq == 5'd17) ? 5'd0 : cur_index_dq + 1'b1;
       end
     end
   end
@@ -751,12 +799,12 @@ module cx_sdram_ctrl #(
   logic [2:0]       encode_word;
 
   always_comb begin
-    if (cur_index >= 5'd16) begin
-      column_data = cur_index[0] ? check_bytes[7:4] : check_bytes[3:0];
+    if (cur_index_dq >= 5'd16) begin
+      column_data = cur_index_dq[0] ? check_bytes[7:4] : check_bytes[3:0];
     end else if (cur_is_write) begin
-      column_data = cur_index[0] ? write_data[63:32] : write_data[31:0];
+      column_data = cur_index_dq[0] ? write_data[63:32] : write_data[31:0];
     end else begin
-      column_data = cur_index[0] ? merge_data[cur_index[3:1]][63:32] : merge_data[cur_index[3:1]][31:0];
+      column_data = cur_index_dq[0] ? merge_data[cur_index_dq[3:1]][63:32] : merge_data[cur_index_dq[3:1]][31:0];
     end
   end
 
@@ -805,7 +853,7 @@ module cx_sdram_ctrl #(
       sdram_cke <= 1'b1;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command_code;
       sdram_dqm   <= (state == STATE_POWER_UP) ? 4'hF : 4'h0;
-      sdram_dq_oe <= column_issue && !column_is_read;
+      sdram_dq_oe <= column_issue_dq && !column_is_read;
     end
   end
 
@@ -816,8 +864,8 @@ module cx_sdram_ctrl #(
   end
 
   // encode full-write words as they pass
-  assign write_pop = (column_issue && cur_is_write && !cur_index[4] && cur_index[0]) ||
-                     drop_pop || merge_pop;
+  assign write_pop = (column_issue_dq && cur_is_write && !cur_index_dq[4] && cur_index_dq[0]) ||
+                     drop_pop_dq || merge_pop;
 
   // a word at the bridge's head, registered here from the bridge's two answers
   always_ff @(posedge clock or negedge reset_n) begin
@@ -841,13 +889,13 @@ module cx_sdram_ctrl #(
       head_capture <= 1'b0;
       head_encode  <= 1'b0;
     end else begin
-      head_capture <= column_issue && cur_is_write && !cur_index[4] && !cur_index[0];
+      head_capture <= column_issue_dq && cur_is_write && !cur_index_dq[4] && !cur_index_dq[0];
       head_encode  <= head_capture;
     end
   end
 
   always_ff @(posedge clock) begin
-    head_word     <= cur_index[3:1];
+    head_word     <= cur_index_dq[3:1];
     head_data     <= write_data;
     head_quarters <= check_quarters(head_data);
     if (head_capture) head_encode_word <= head_word;
@@ -875,7 +923,7 @@ module cx_sdram_ctrl #(
   tag_t        tag_out;
   logic [31:0] dq_captured;
 
-  assign tag_in.valid   = column_issue && column_is_read;
+  assign tag_in.valid   = column_issue_dq && column_is_read;
   assign tag_in.partial = cur_is_partial;
   assign tag_in.offset  = column_offset;
   assign tag_in.id      = cur_id;
@@ -1036,9 +1084,15 @@ module cx_sdram_ctrl #(
     for (int i = 0; i < CAPTURE_DELAY; i++) return_busy_next |= tag_pipe[i].valid;
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // one copy for each poison decision, both kept so that they stay apart
+  (* keep *) always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) return_busy <= 1'b0;
     else return_busy <= return_busy_next || tag_out.valid;
+  end
+
+  (* keep *) always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) return_busy_dq <= 1'b0;
+    else return_busy_dq <= return_busy_next || tag_out.valid;
   end
 
   // ------------------------------------------------------------------------------------------------
@@ -1046,13 +1100,13 @@ module cx_sdram_ctrl #(
   // registered, so the bridge's FIFO pointers start from flops
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) response_valid <= 1'b0;
-    else response_valid <= (fixed_valid && !fixed_partial) || poison_push;
+    else response_valid <= (fixed_valid && !fixed_partial) || poison_push_dq;
   end
 
   always_ff @(posedge clock) begin
-    response_id     <= poison_push ? cur_id : fixed_id;
-    response_data   <= poison_push ? 64'd0 : fixed_data;
-    response_poison <= poison_push || fixed_uncorrectable;
+    response_id     <= poison_push_dq ? cur_id : fixed_id;
+    response_data   <= poison_push_dq ? 64'd0 : fixed_data;
+    response_poison <= poison_push_dq || fixed_uncorrectable;
   end
 
   // claims and reservations, released as late as the bridge's counts see the pop or push
@@ -1071,8 +1125,8 @@ module cx_sdram_ctrl #(
       popped      <= write_pop;
       popped_late <= popped;
       pushed      <= response_valid;
-      claimed     <= claimed + ((next_take && entry_needs_data) ? 'd8 : 'd0) - {{COUNT_WIDTH{1'b0}}, popped_late};
-      reserved    <= reserved + ((next_take && !entry_needs_data) ? 'd8 : 'd0) - {{COUNT_WIDTH{1'b0}}, pushed};
+      claimed     <= claimed + ((next_take_dq && entry_needs_data) ? 'd8 : 'd0) - {{COUNT_WIDTH{1'b0}}, popped_late};
+      reserved    <= reserved + ((next_take_dq && !entry_needs_data) ? 'd8 : 'd0) - {{COUNT_WIDTH{1'b0}}, pushed};
     end
   end
 
@@ -1094,8 +1148,8 @@ module cx_sdram_ctrl #(
     end else begin
       if (fixed_valid && fixed_corrected) corrected_count <= corrected_count + 1'b1;
       if (fixed_valid && fixed_uncorrectable) uncorrectable_count <= uncorrectable_count + 1'b1;
-      if (next_take && map_out_of_range) out_of_range_count <= out_of_range_count + 1'b1;
-      if (next_take && entry_drained) poisoned_count <= poisoned_count + 1'b1;
+      if (next_take_dq && map_out_of_range) out_of_range_count <= out_of_range_count + 1'b1;
+      if (next_take_dq && entry_drained) poisoned_count <= poisoned_count + 1'b1;
     end
   end
 

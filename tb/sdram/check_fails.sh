@@ -25,7 +25,7 @@ faults=(
   "stage_sweep|sdram|-|-|-|+test=sdram_reset +sweep=2|no drain started with a read in"
   "poison_dropped|sdram|rtl/sdram/cx_sdram_ctrl.sv|s/merge_poison <= fixed_uncorrectable \&\& (write_byte_enable != 8'hFF);/merge_poison <= 1'b0;/|-|+test=errors|FAIL poison 0"
   "last_column_stolen|sdram|rtl/sdram/cx_sdram_ctrl.sv|s/(cur_index <= 5'd15) \&\&/(cur_index <= 5'd16) \&\&/|-|+test=random +operations=400|last column of the current operation did not issue"
-  "check_columns_swapped|sdram|rtl/sdram/cx_sdram_ctrl.sv|s/cur_index\[0\] ? check_bytes\[7:4\] : check_bytes\[3:0\]/cur_index[0] ? check_bytes[3:0] : check_bytes[7:4]/;s/offset == 5'd16) check_low/offset == 5'd16) check_high/;s/offset == 5'd17) check_high/offset == 5'd17) check_low/|-|+test=errors|FAIL poison 1"
+  "check_columns_swapped|sdram|rtl/sdram/cx_sdram_ctrl.sv|s/cur_index_dq\[0\] ? check_bytes\[7:4\] : check_bytes\[3:0\]/cur_index_dq[0] ? check_bytes[3:0] : check_bytes[7:4]/;s/offset == 5'd16) check_low/offset == 5'd16) check_high/;s/offset == 5'd17) check_high/offset == 5'd17) check_low/|-|+test=errors|FAIL poison 1"
   "response_in_core_reset|sdram|rtl/sdram/cx_sdram_bridge.sv|s/assembled       <= !discard \&\& core_reset_n;/assembled       <= 1'b1;/;s/assign response_valid = assembled \&\& core_reset_n;/assign response_valid = assembled;/|-|+test=core_reset|FAIL response"
   "drain_not_waited|sdram|rtl/sdram/cx_sdram_bridge.sv|s/(command_count == '0) \&\& controller_idle/1'b1/|-|+test=sdram_reset +timeout_us=3000|FAIL"
   "counter_snapshot|sdram|rtl/sdram/cx_sdram_bridge.sv|s/snapshot_seen\[c\] <= snapshot\[c\];/snapshot_seen[c] <= '0;/|-|+test=errors|FAIL errors: corrected words"
