@@ -1,4 +1,4 @@
-# SDRAM unit tests: make -C tb/sdram [secded|map|fifo|unit|throughput|fails|ooc|ooc-subsystem]
+# SDRAM unit tests: make -C tb/sdram [secded|map|fifo|unit|throughput|fails|equiv|ooc|ooc-subsystem]
 
 ROOT     := $(abspath ../..)
 BUILD    ?= $(ROOT)/build/sdram
@@ -12,7 +12,7 @@ RTL   := $(ROOT)/rtl/core/cx_secded72.sv $(ROOT)/rtl/sdram/cx_sdram_map.sv $(ROO
 
 SEED ?= 1
 
-.PHONY: all secded map fifo unit throughput fails ooc ooc-subsystem
+.PHONY: all secded map fifo unit throughput fails equiv ooc ooc-subsystem
 
 all: secded map fifo unit throughput
 
@@ -70,6 +70,13 @@ throughput: $(BUILD)/unit/tb_sdram
 
 fails:
 	BUILD=$(BUILD) JOBS=$(JOBS) ./check_fails.sh
+
+# the controller against the one before its DQ-side copies; a copy with the wrong side-count bit must fail
+equiv:
+	BUILD=$(BUILD)/equiv ./equiv_ctrl.sh
+	sed 's/!side_count\[3\] && !return_busy_dq/!side_count[2] \&\& !return_busy_dq/' $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv \
+	  > $(BUILD)/equiv/poison_push_dq_bad.sv
+	! GATE=$(BUILD)/equiv/poison_push_dq_bad.sv BUILD=$(BUILD)/equiv_bad ./equiv_ctrl.sh > /dev/null 2>&1
 
 # the controller alone, synthesized as the top-level flow does
 ooc:
