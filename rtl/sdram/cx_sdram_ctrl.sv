@@ -103,8 +103,10 @@ module cx_sdram_ctrl #(
 
   // The address and command pins and the DQ pins sit at the two ends of the top edge. A decision used at both
   // ends has a second copy (suffix _dq) for the DQ pins, the write pop and the responses, so that each copy is
-  // placed by its own users. Synthesis merges identical cells with the same inputs, so each _dq decision reads
-  // at least one register copy of its own, and those registers carry keep.
+  // placed by its own users. The same goes for the slot registers that both ends read: the DQ side keeps its own
+  // copies, loaded by the _dq decisions, and registers that only the DQ side reads (cur_id, next_id,
+  // column_offset) are loaded by the _dq decisions alone. Synthesis merges identical cells with the same inputs,
+  // so the register copies carry keep.
 
   // timing in cycles
   localparam int RCD_CYCLES      = (T_RCD_PS + CLOCK_PS - 1) / CLOCK_PS;
@@ -290,6 +292,17 @@ module cx_sdram_ctrl #(
   logic [4:0]          cur_index;
   logic                cur_valid_dq;
   logic [4:0]          cur_index_dq;
+  kind_t               next_kind_dq;
+  logic                next_is_write_dq;
+  logic                next_reading_dq;
+  logic                cur_write_phase_dq;
+  logic                cur_reading_dq;
+  logic                cur_last_dq;
+  logic                cur_steal_window_dq;
+  logic                cur_is_write_dq;
+  logic                cur_is_read_dq;
+  logic                cur_is_partial_dq;
+  logic                read_then_write_dq;
   logic                cur_reading;
   logic                cur_last;
   logic                cur_steal_window;
@@ -322,6 +335,8 @@ module cx_sdram_ctrl #(
   logic [WAIT_WIDTH-1:0]      turnaround_wait;
   logic                       global_ready;
   logic                       turnaround_ready;
+  logic [WAIT_WIDTH-1:0]      turnaround_wait_dq;
+  logic                       turnaround_ready_dq;
   logic                       refresh_pending;
   state_t                     state;
 
@@ -330,8 +345,10 @@ module cx_sdram_ctrl #(
   logic next_sdram;
   logic cur_is_sdram;
   logic next_is_sdram;
+  logic cur_is_sdram_dq;
+  logic next_is_sdram_dq;
   assign cur_sdram    = cur_valid && cur_is_sdram;
-  assign cur_sdram_dq = cur_valid_dq && cur_is_sdram;
+  assign cur_sdram_dq = cur_valid_dq && cur_is_sdram_dq;
   assign next_sdram   = next_valid && next_is_sdram;
 
   // Activation permissions are registered a cycle ahead from the counters' values for the next cycle. Any
@@ -365,36 +382,43 @@ module cx_sdram_ctrl #(
   // 2k+1, and its first write comes at least nineteen cycles after that read (the remaining reads and the bus
   // turnaround). The testbench checks merge_ready on every partial write column.
   assign write_column_ok    = !cur_is_write || cur_index[4] || write_valid;
-  assign write_column_ok_dq = !cur_is_write || cur_index_dq[4] || write_valid;
+  assign write_column_ok_dq = !cur_is_write_dq || cur_index_dq[4] || write_valid;
 
   assign column_ready    = cur_sdram && cur_active && cur_rcd_ready &&
                            (column_is_read || (turnaround_ready && write_column_ok));
   assign column_ready_dq = cur_sdram_dq && cur_active && cur_rcd_ready &&
-                           (column_is_read || (turnaround_ready && write_column_ok_dq));
+                           (cur_reading_dq || (turnaround_ready_dq && write_column_ok_dq));
 
   // Open the next row by taking a column slot only when waiting longer would delay the next command; a
   // read followed by a write always leaves free slots in the bus turnaround.
   // Whether a ready column would be stolen depends on flops alone, so each decision below is one LUT after
   // column_ready.
   logic steal_ok;
+  logic steal_ok_dq;
   logic steal;
   (* keep *) logic act_next;
   (* keep *) logic act_cur;
   (* keep *) logic column_issue;
   (* keep *) logic column_issue_dq;
 
-  assign read_then_write = cur_is_read && next_is_write;
+  assign read_then_write    = cur_is_read && next_is_write;
+  assign read_then_write_dq = cur_is_read_dq && next_is_write_dq;
+
   assign steal_ok        = can_act_next && steal_window && !read_then_write;
+  assign steal_ok_dq     = can_act_next && cur_steal_window_dq && !read_then_write_dq;
   assign steal           = column_ready && steal_ok;
   assign act_cur         = can_act_cur;
   assign column_issue    = column_ready && !steal_ok;
-  assign column_issue_dq = column_ready_dq && !steal_ok;
+  assign column_issue_dq = column_ready_dq && !steal_ok_dq;
   assign act_next        = can_act_next && (steal || (!column_ready && !act_cur));
 
   // poison and drop operations need no SDRAM command
   logic [3:0] side_count;
   logic       cur_is_poison;
   logic       cur_is_drop;
+  logic [3:0] side_count_dq;
+  logic       cur_is_poison_dq;
+  logic       cur_is_drop_dq;
   (* keep *) logic return_busy;
   (* keep *) logic poison_push;
   (* keep *) logic drop_pop;
@@ -404,8 +428,8 @@ module cx_sdram_ctrl #(
 
   assign poison_push    = cur_valid && cur_is_poison && !side_count[3] && !return_busy;
   assign drop_pop       = cur_valid && cur_is_drop && !side_count[3] && write_valid;
-  assign poison_push_dq = cur_valid_dq && cur_is_poison && !side_count[3] && !return_busy_dq;
-  assign drop_pop_dq    = cur_valid_dq && cur_is_drop && !side_count[3] && write_valid;
+  assign poison_push_dq = cur_valid_dq && cur_is_poison_dq && !side_count_dq[3] && !return_busy_dq;
+  assign drop_pop_dq    = cur_valid_dq && cur_is_drop_dq && !side_count_dq[3] && write_valid;
 
   // The slot is released from flags alone, so the next command's choice never waits for this cycle's column
   // decision. cur_last is set only by the column before the last, and the last column always issues in the next
@@ -413,7 +437,7 @@ module cx_sdram_ctrl #(
   // write word and it is outside the steal window. A poison or drop operation ends one cycle after its eighth
   // word, which costs nothing on the SDRAM.
   assign cur_finishing    = cur_valid && (cur_last || side_count[3]);
-  assign cur_finishing_dq = cur_valid_dq && (cur_last || side_count[3]);
+  assign cur_finishing_dq = cur_valid_dq && (cur_last_dq || side_count_dq[3]);
 
   // Position after this column, from compares and increments only. The steal window never includes the last
   // column, so that the end of an operation does not wait for the activation logic. Reads go 16, 17, 0 .. 15 and
@@ -433,6 +457,19 @@ module cx_sdram_ctrl #(
                            !(cur_is_partial && !cur_write_phase);
   assign to_first_column = cur_reading && (cur_index == 5'd1 || cur_index == 5'd17);
 
+  logic phase_after_dq;
+  logic reading_after_dq;
+  logic last_after_dq;
+  logic steal_after_dq;
+  logic to_first_column_dq;
+
+  assign phase_after_dq     = cur_write_phase_dq || (cur_index_dq == 5'd17);
+  assign reading_after_dq   = cur_is_read_dq || (cur_is_partial_dq && !phase_after_dq);
+  assign last_after_dq      = (cur_index_dq == 5'd16) && (!cur_is_partial_dq || cur_write_phase_dq);
+  assign steal_after_dq     = (cur_index_dq >= 5'(17 - STEAL_COLUMNS)) && (cur_index_dq <= 5'd15) &&
+                              !(cur_is_partial_dq && !cur_write_phase_dq);
+  assign to_first_column_dq = cur_reading_dq && (cur_index_dq == 5'd1 || cur_index_dq == 5'd17);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       next_valid       <= 1'b0;
@@ -444,7 +481,6 @@ module cx_sdram_ctrl #(
       cur_reading      <= 1'b0;
       cur_last         <= 1'b0;
       cur_steal_window <= 1'b0;
-      column_offset    <= '0;
       column_address   <= '0;
       side_count       <= '0;
     end else begin
@@ -464,7 +500,6 @@ module cx_sdram_ctrl #(
         cur_write_phase  <= 1'b0;
         cur_index        <= '0;
         cur_reading      <= next_reading;
-        column_offset    <= next_reading ? 5'd16 : 5'd0;
         column_address   <= next_column + (next_reading ? 9'd16 : 9'd0);
         cur_last         <= 1'b0;
         cur_steal_window <= 1'b0;
@@ -476,7 +511,6 @@ module cx_sdram_ctrl #(
           cur_index        <= index_after;
           cur_write_phase  <= phase_after;
           cur_reading      <= reading_after;
-          column_offset    <= to_first_column ? 5'd0 : column_offset + 1'b1;
           column_address   <= to_first_column ? cur_column : column_address + 1'b1;
           cur_last         <= last_after;
           cur_steal_window <= steal_after;
@@ -486,22 +520,43 @@ module cx_sdram_ctrl #(
     end
   end
 
-  // DQ-side copies of the slot flags and the column index
+  // DQ-side copies of the slot flags and the column position, with the read tag's offset, which only the DQ
+  // side uses
   (* keep *) always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      next_valid_dq <= 1'b0;
-      cur_valid_dq  <= 1'b0;
-      cur_index_dq  <= '0;
+      next_valid_dq       <= 1'b0;
+      cur_valid_dq        <= 1'b0;
+      cur_index_dq        <= '0;
+      cur_write_phase_dq  <= 1'b0;
+      cur_reading_dq      <= 1'b0;
+      cur_last_dq         <= 1'b0;
+      cur_steal_window_dq <= 1'b0;
+      column_offset       <= '0;
+      side_count_dq       <= '0;
     end else begin
       if (next_take_dq) next_valid_dq <= 1'b1;
       else if (next_moving_dq) next_valid_dq <= 1'b0;
 
       if (next_moving_dq) begin
-        cur_valid_dq <= 1'b1;
-        cur_index_dq <= '0;
+        cur_valid_dq        <= 1'b1;
+        cur_index_dq        <= '0;
+        cur_write_phase_dq  <= 1'b0;
+        cur_reading_dq      <= next_reading_dq;
+        cur_last_dq         <= 1'b0;
+        cur_steal_window_dq <= 1'b0;
+        column_offset       <= next_reading_dq ? 5'd16 : 5'd0;
+        side_count_dq       <= '0;
       end else begin
         if (cur_finishing_dq) cur_valid_dq <= 1'b0;
-        if (column_issue_dq) cur_index_dq <= (cur_index_dq == 5'd17) ? 5'd0 : cur_index_dq + 1'b1;
+        if (column_issue_dq) begin
+          cur_index_dq        <= (cur_index_dq == 5'd17) ? 5'd0 : cur_index_dq + 1'b1;
+          cur_write_phase_dq  <= phase_after_dq;
+          cur_reading_dq      <= reading_after_dq;
+          cur_last_dq         <= last_after_dq;
+          cur_steal_window_dq <= steal_after_dq;
+          column_offset       <= to_first_column_dq ? 5'd0 : column_offset + 1'b1;
+        end
+        if (poison_push_dq || drop_pop_dq) side_count_dq <= side_count_dq + 1'b1;
       end
     end
   end
@@ -538,7 +593,6 @@ module cx_sdram_ctrl #(
       next_bank     <= map_bank;
       next_row      <= map_row;
       next_column   <= map_column;
-      next_id       <= map_id;
     end
     if (next_moving) begin
       cur_is_sdram   <= next_is_sdram;
@@ -550,7 +604,26 @@ module cx_sdram_ctrl #(
       cur_bank       <= next_bank;
       cur_row        <= next_row;
       cur_column     <= next_column;
-      cur_id         <= next_id;
+    end
+  end
+
+  // DQ-side copies of the operation kinds, with the command id, which only the DQ side uses
+  (* keep *) always_ff @(posedge clock) begin
+    if (next_take_dq) begin
+      next_kind_dq     <= entry_kind;
+      next_is_sdram_dq <= (entry_kind == KIND_READ || entry_kind == KIND_WRITE || entry_kind == KIND_PARTIAL);
+      next_is_write_dq <= (entry_kind == KIND_WRITE);
+      next_reading_dq  <= (entry_kind == KIND_READ || entry_kind == KIND_PARTIAL);
+      next_id          <= map_id;
+    end
+    if (next_moving_dq) begin
+      cur_is_sdram_dq   <= next_is_sdram_dq;
+      cur_is_poison_dq  <= (next_kind_dq == KIND_POISON);
+      cur_is_drop_dq    <= (next_kind_dq == KIND_DROP);
+      cur_is_write_dq   <= (next_kind_dq == KIND_WRITE);
+      cur_is_read_dq    <= (next_kind_dq == KIND_READ);
+      cur_is_partial_dq <= (next_kind_dq == KIND_PARTIAL);
+      cur_id            <= next_id;
     end
   end
 
@@ -760,6 +833,20 @@ module cx_sdram_ctrl #(
     end
   end
 
+  // DQ-side copy of the turnaround timer
+  (* keep *) always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      turnaround_wait_dq  <= '0;
+      turnaround_ready_dq <= 1'b1;
+    end else if (column_issue_dq && cur_reading_dq) begin
+      turnaround_wait_dq  <= WAIT_WIDTH'(TURNAROUND_CYCLES - 1);
+      turnaround_ready_dq <= (TURNAROUND_CYCLES <= 1);
+    end else begin
+      turnaround_wait_dq  <= count_down(turnaround_wait_dq);
+      turnaround_ready_dq <= (turnaround_wait_dq <= 1);
+    end
+  end
+
   // ------------------------------------------------------------------------------------------------
   // activation permissions for the next cycle
   assign refresh_coming = refresh_pending || refresh_due;
@@ -801,7 +888,7 @@ module cx_sdram_ctrl #(
   always_comb begin
     if (cur_index_dq >= 5'd16) begin
       column_data = cur_index_dq[0] ? check_bytes[7:4] : check_bytes[3:0];
-    end else if (cur_is_write) begin
+    end else if (cur_is_write_dq) begin
       column_data = cur_index_dq[0] ? write_data[63:32] : write_data[31:0];
     end else begin
       column_data = cur_index_dq[0] ? merge_data[cur_index_dq[3:1]][63:32] : merge_data[cur_index_dq[3:1]][31:0];
@@ -853,7 +940,7 @@ module cx_sdram_ctrl #(
       sdram_cke <= 1'b1;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command_code;
       sdram_dqm   <= (state == STATE_POWER_UP) ? 4'hF : 4'h0;
-      sdram_dq_oe <= column_issue_dq && !column_is_read;
+      sdram_dq_oe <= column_issue_dq && !cur_reading_dq;
     end
   end
 
@@ -864,7 +951,7 @@ module cx_sdram_ctrl #(
   end
 
   // encode full-write words as they pass
-  assign write_pop = (column_issue_dq && cur_is_write && !cur_index_dq[4] && cur_index_dq[0]) ||
+  assign write_pop = (column_issue_dq && cur_is_write_dq && !cur_index_dq[4] && cur_index_dq[0]) ||
                      drop_pop_dq || merge_pop;
 
   // a word at the bridge's head, registered here from the bridge's two answers
@@ -889,7 +976,7 @@ module cx_sdram_ctrl #(
       head_capture <= 1'b0;
       head_encode  <= 1'b0;
     end else begin
-      head_capture <= column_issue_dq && cur_is_write && !cur_index_dq[4] && !cur_index_dq[0];
+      head_capture <= column_issue_dq && cur_is_write_dq && !cur_index_dq[4] && !cur_index_dq[0];
       head_encode  <= head_capture;
     end
   end
@@ -923,8 +1010,8 @@ module cx_sdram_ctrl #(
   tag_t        tag_out;
   logic [31:0] dq_captured;
 
-  assign tag_in.valid   = column_issue_dq && column_is_read;
-  assign tag_in.partial = cur_is_partial;
+  assign tag_in.valid   = column_issue_dq && cur_reading_dq;
+  assign tag_in.partial = cur_is_partial_dq;
   assign tag_in.offset  = column_offset;
   assign tag_in.id      = cur_id;
   assign tag_out        = tag_pipe[CAPTURE_DELAY];

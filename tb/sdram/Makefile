@@ -71,12 +71,18 @@ throughput: $(BUILD)/unit/tb_sdram
 fails:
 	BUILD=$(BUILD) JOBS=$(JOBS) ./check_fails.sh
 
-# the controller against the one before its DQ-side copies; a copy with the wrong side-count bit must fail
+# the controller against the one before its DQ-side copies; a decision copy with the wrong side-count bit and a
+# register copy loaded with the wrong kind must fail
 equiv:
 	BUILD=$(BUILD)/equiv ./equiv_ctrl.sh
-	sed 's/!side_count\[3\] && !return_busy_dq/!side_count[2] \&\& !return_busy_dq/' $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv \
+	sed 's/!side_count_dq\[3\] && !return_busy_dq/!side_count_dq[2] \&\& !return_busy_dq/' $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv \
 	  > $(BUILD)/equiv/poison_push_dq_bad.sv
+	! cmp -s $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv $(BUILD)/equiv/poison_push_dq_bad.sv
 	! GATE=$(BUILD)/equiv/poison_push_dq_bad.sv BUILD=$(BUILD)/equiv_bad ./equiv_ctrl.sh > /dev/null 2>&1
+	sed 's/next_is_write_dq <= (entry_kind == KIND_WRITE)/next_is_write_dq <= (entry_kind == KIND_PARTIAL)/' \
+	  $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv > $(BUILD)/equiv/next_is_write_dq_bad.sv
+	! cmp -s $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv $(BUILD)/equiv/next_is_write_dq_bad.sv
+	! GATE=$(BUILD)/equiv/next_is_write_dq_bad.sv BUILD=$(BUILD)/equiv_bad_register ./equiv_ctrl.sh > /dev/null 2>&1
 
 # the controller alone, synthesized as the top-level flow does
 ooc:
