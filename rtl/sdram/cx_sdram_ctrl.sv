@@ -584,23 +584,32 @@ module cx_sdram_ctrl #(
     end
   end
 
+  // kind flags {poison, drop, write, read, partial}
+  function automatic logic [4:0] kind_flags(input kind_t kind);
+    return {kind == KIND_POISON, kind == KIND_DROP, kind == KIND_WRITE, kind == KIND_READ, kind == KIND_PARTIAL};
+  endfunction
+
+  logic entry_is_sdram;
+  logic entry_is_write;
+  logic entry_reading;
+
+  assign entry_is_sdram = (entry_kind == KIND_READ || entry_kind == KIND_WRITE || entry_kind == KIND_PARTIAL);
+  assign entry_is_write = (entry_kind == KIND_WRITE);
+  assign entry_reading  = (entry_kind == KIND_READ || entry_kind == KIND_PARTIAL);
+
   always_ff @(posedge clock) begin
     if (next_take) begin
       next_kind     <= entry_kind;
-      next_is_sdram <= (entry_kind == KIND_READ || entry_kind == KIND_WRITE || entry_kind == KIND_PARTIAL);
-      next_is_write <= (entry_kind == KIND_WRITE);
-      next_reading  <= (entry_kind == KIND_READ || entry_kind == KIND_PARTIAL);
+      next_is_sdram <= entry_is_sdram;
+      next_is_write <= entry_is_write;
+      next_reading  <= entry_reading;
       next_bank     <= map_bank;
       next_row      <= map_row;
       next_column   <= map_column;
     end
     if (next_moving) begin
       cur_is_sdram   <= next_is_sdram;
-      cur_is_poison  <= (next_kind == KIND_POISON);
-      cur_is_drop    <= (next_kind == KIND_DROP);
-      cur_is_write   <= (next_kind == KIND_WRITE);
-      cur_is_read    <= (next_kind == KIND_READ);
-      cur_is_partial <= (next_kind == KIND_PARTIAL);
+      {cur_is_poison, cur_is_drop, cur_is_write, cur_is_read, cur_is_partial} <= kind_flags(next_kind);
       cur_bank       <= next_bank;
       cur_row        <= next_row;
       cur_column     <= next_column;
@@ -611,19 +620,16 @@ module cx_sdram_ctrl #(
   (* keep *) always_ff @(posedge clock) begin
     if (next_take_dq) begin
       next_kind_dq     <= entry_kind;
-      next_is_sdram_dq <= (entry_kind == KIND_READ || entry_kind == KIND_WRITE || entry_kind == KIND_PARTIAL);
-      next_is_write_dq <= (entry_kind == KIND_WRITE);
-      next_reading_dq  <= (entry_kind == KIND_READ || entry_kind == KIND_PARTIAL);
+      next_is_sdram_dq <= entry_is_sdram;
+      next_is_write_dq <= entry_is_write;
+      next_reading_dq  <= entry_reading;
       next_id          <= map_id;
     end
     if (next_moving_dq) begin
-      cur_is_sdram_dq   <= next_is_sdram_dq;
-      cur_is_poison_dq  <= (next_kind_dq == KIND_POISON);
-      cur_is_drop_dq    <= (next_kind_dq == KIND_DROP);
-      cur_is_write_dq   <= (next_kind_dq == KIND_WRITE);
-      cur_is_read_dq    <= (next_kind_dq == KIND_READ);
-      cur_is_partial_dq <= (next_kind_dq == KIND_PARTIAL);
-      cur_id            <= next_id;
+      cur_is_sdram_dq <= next_is_sdram_dq;
+      {cur_is_poison_dq, cur_is_drop_dq, cur_is_write_dq, cur_is_read_dq, cur_is_partial_dq} <=
+        kind_flags(next_kind_dq);
+      cur_id          <= next_id;
     end
   end
 

@@ -79,7 +79,7 @@ equiv:
 	  > $(BUILD)/equiv/poison_push_dq_bad.sv
 	! cmp -s $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv $(BUILD)/equiv/poison_push_dq_bad.sv
 	! GATE=$(BUILD)/equiv/poison_push_dq_bad.sv BUILD=$(BUILD)/equiv_bad ./equiv_ctrl.sh > /dev/null 2>&1
-	sed 's/next_is_write_dq <= (entry_kind == KIND_WRITE)/next_is_write_dq <= (entry_kind == KIND_PARTIAL)/' \
+	sed 's/next_is_write_dq <= entry_is_write/next_is_write_dq <= entry_reading/' \
 	  $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv > $(BUILD)/equiv/next_is_write_dq_bad.sv
 	! cmp -s $(ROOT)/rtl/sdram/cx_sdram_ctrl.sv $(BUILD)/equiv/next_is_write_dq_bad.sv
 	! GATE=$(BUILD)/equiv/next_is_write_dq_bad.sv BUILD=$(BUILD)/equiv_bad_register ./equiv_ctrl.sh > /dev/null 2>&1
