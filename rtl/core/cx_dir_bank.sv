@@ -202,8 +202,8 @@ module cx_dir_bank
   logic                decide_response_match;
   logic                decide_corrected;
   logic                decide_uncorrectable;
-  logic                decide_use_last;
-  logic                decide_same_line;
+  (* keep *) logic     decide_use_last;
+  (* keep *) logic     decide_same_line;
 
   // the last decision, forwarded to the stages behind it and written to the directory one cycle later
   logic                write_pending;
@@ -225,6 +225,7 @@ module cx_dir_bank
   logic [1:0]          slot_kind        [SLOTS];
   logic [27:0]         slot_line        [SLOTS];
   logic [3:0]          free_slot;
+  logic [SLOTS-1:0]    free_select;
   logic                stale_any;
 
   // conflict queue
@@ -487,50 +488,137 @@ module cx_dir_bank
       decide_response_match  <= check_response_match;
       decide_corrected       <= check_ecc_used && decoded_corrected;
       decide_uncorrectable   <= check_ecc_used && decoded_uncorrectable;
-      decide_use_last        <= decide_valid && decide_op.line[11:0] == check_op.line[11:0];
-      decide_same_line       <= decide_valid && decide_op.line == check_op.line;
     end
+  end
+
+  // Forward selects. Each group of in-flight slots loads its own copies, so that no select drives the whole
+  // table, and every copy and the original are kept registers, so that synthesis does not merge them again.
+  localparam int SLOT_GROUPS = 4;
+  localparam int GROUP_SLOTS = SLOTS / SLOT_GROUPS;
+
+  logic [SLOT_GROUPS-1:0] slot_use_last;
+  logic [SLOT_GROUPS-1:0] slot_same_line;
+
+  (* keep *) always_ff @(posedge clock)
+    if (advance) begin
+      decide_use_last  <= decide_valid && decide_op.line[11:0] == check_op.line[11:0];
+      decide_same_line <= decide_valid && decide_op.line == check_op.line;
+    end
+
+  for (genvar g = 0; g < SLOT_GROUPS; g++) begin : slot_group
+    (* keep *) logic use_last;
+    (* keep *) logic same_line;
+
+    (* keep *) always_ff @(posedge clock)
+      if (advance) begin
+        use_last  <= decide_valid && decide_op.line[11:0] == check_op.line[11:0];
+        same_line <= decide_valid && decide_op.line == check_op.line;
+      end
+
+    assign slot_use_last[g]  = use_last;
+    assign slot_same_line[g] = same_line;
   end
 
   // ----------------------------------------------------------------------------------------------------------
   // Stage 3 decides and writes back. Values that the previous decision changed for the same entry are taken
   // from its summary registers instead of the copies made in stage 2.
+  //
+  // decide_use_last and decide_same_line fan out over the whole bank, so the verdict is worked out for each of
+  // the three views they can pick (the entry as read, the last decision's entry for another line, and for the
+  // same line), and they only select one at the end.
 
+  localparam int VIEWS = 3;
+
+  typedef struct packed {
+    cx_directory_entry_t entry;
+    logic                tag_equal;
+    logic                entry_hit;
+    logic                line_hit;
+    logic                snooped;
+    logic                response_match;
+  } view_t;
+
+  typedef struct packed {
+    logic holds;
+    logic mine;
+    logic park;
+    logic evict;
+    logic serve;
+    logic allocate_inflight;
+    logic allocate_scheduler;
+    logic released;
+  } verdict_t;
+
+  function automatic logic [1:0] view_pick(input logic use_last, input logic same_line);
+    return use_last ? (same_line ? 2'd2 : 2'd1) : 2'd0;
+  endfunction
+
+  function automatic verdict_t judge(input operation_t op, input view_t view);
+    verdict_t verdict;
+    logic     is_request;
+    logic     passive;
+    is_request    = op.read || op.invalidate;
+    verdict.holds = view.entry.state != STATE_I || view.entry.pending;
+    verdict.mine  = verdict.holds && view.tag_equal;
+    passive       = op.meta == STATE_I && !verdict.mine;
+
+    // A request parks behind every parked request for its line, and, unless the host will not cache the line,
+    // behind an outstanding snoop and every parked request for its entry. A replay comes from the queue head.
+    verdict.park  = is_request && ((view.line_hit && !op.replay) ||
+                                   (!passive && (view.entry.pending || (view.entry_hit && !op.replay))));
+    verdict.evict = is_request && !verdict.park && !passive && verdict.holds && !view.tag_equal;
+    verdict.serve = is_request && !verdict.park && !verdict.evict;
+
+    verdict.allocate_inflight  = (verdict.serve && op.read && !op.beyond) || (op.write && !op.beyond) ||
+                                 verdict.evict;
+    verdict.allocate_scheduler = verdict.serve || op.write || op.conflict;
+    verdict.released           = op.response && view.response_match;
+    return verdict;
+  endfunction
+
+  view_t    views    [VIEWS];
+  verdict_t verdicts [VIEWS];
+
+  always_comb
+    for (int v = 0; v < VIEWS; v++) begin : view_loop
+      logic  use_last;
+      logic  same_line;
+      view_t view;
+      use_last            = v != 0;
+      same_line           = v == 2;
+      view.entry          = use_last ? last_entry : decide_entry;
+      view.tag_equal      = (use_last && last_took_line) ? same_line : decide_tag_equal;
+      view.entry_hit      = decide_entry_hit;
+      view.line_hit       = decide_line_hit;
+      view.snooped        = decide_snooped;
+      view.response_match = decide_response_match;
+      if (use_last) begin
+        if (last_parked_new) begin
+          view.entry_hit = 1'b1;
+          view.line_hit  = decide_line_hit || same_line;
+        end else if (last_popped) begin
+          view.entry_hit = decide_entry_hit_other;
+          view.line_hit  = decide_line_hit_other;
+        end
+        if (last_snoop_released && same_line) begin
+          view.snooped        = 1'b0;
+          view.response_match = 1'b0;
+        end
+        if (last_snoop_created && decide_tag_equal)
+          view.snooped = 1'b1;
+      end
+      views[v]    = view;
+      verdicts[v] = judge(decide_op, view);
+    end
+
+  view_t               view_now;
+  verdict_t            verdict;
   cx_directory_entry_t entry_now;
   logic                tag_equal;
-  logic                entry_hit;
-  logic                line_hit;
   logic                snooped;
   logic                response_match;
-
-  always_comb begin
-    entry_now      = decide_use_last ? last_entry : decide_entry;
-    tag_equal      = (decide_use_last && last_took_line) ? decide_same_line : decide_tag_equal;
-    entry_hit      = decide_entry_hit;
-    line_hit       = decide_line_hit;
-    snooped        = decide_snooped;
-    response_match = decide_response_match;
-    if (decide_use_last) begin
-      if (last_parked_new) begin
-        entry_hit = 1'b1;
-        line_hit  = decide_line_hit || decide_same_line;
-      end else if (last_popped) begin
-        entry_hit = decide_entry_hit_other;
-        line_hit  = decide_line_hit_other;
-      end
-      if (last_snoop_released && decide_same_line) begin
-        snooped        = 1'b0;
-        response_match = 1'b0;
-      end
-      if (last_snoop_created && decide_tag_equal)
-        snooped = 1'b1;
-    end
-  end
-
-  logic                holds;
   logic                mine;
   logic                is_request;
-  logic                passive;
   logic                park;
   logic                evict;
   logic                serve;
@@ -544,24 +632,25 @@ module cx_dir_bank
   cx_directory_entry_t next_entry;
 
   always_comb begin
-    holds        = entry_now.state != STATE_I || entry_now.pending;
-    mine         = holds && tag_equal;
-    is_request   = decide_op.read || decide_op.invalidate;
-    passive      = decide_op.meta == STATE_I && !mine;
+    view_now       = views[view_pick(decide_use_last, decide_same_line)];
+    verdict        = verdicts[view_pick(decide_use_last, decide_same_line)];
+    entry_now      = view_now.entry;
+    tag_equal      = view_now.tag_equal;
+    snooped        = view_now.snooped;
+    response_match = view_now.response_match;
 
-    // A request parks behind every parked request for its line, and, unless the host will not cache the line,
-    // behind an outstanding snoop and every parked request for its entry. A replay comes from the queue head.
-    park         = is_request && ((line_hit && !decide_op.replay) ||
-                                  (!passive && (entry_now.pending || (entry_hit && !decide_op.replay))));
-    evict        = is_request && !park && !passive && holds && !tag_equal;
-    serve        = is_request && !park && !evict;
+    mine         = verdict.mine;
+    is_request   = decide_op.read || decide_op.invalidate;
+    park         = verdict.park;
+    evict        = verdict.evict;
+    serve        = verdict.serve;
     park_ready   = park && !entry_now.pending;
 
     memory_read        = serve && decide_op.read && !decide_op.beyond;
     memory_write       = decide_op.write && !decide_op.beyond;
-    allocate_scheduler = serve || decide_op.write || decide_op.conflict;
-    allocate_inflight  = memory_read || memory_write || evict;
-    released           = decide_op.response && response_match;
+    allocate_scheduler = verdict.allocate_scheduler;
+    allocate_inflight  = verdict.allocate_inflight;
+    released           = verdict.released;
     claimer            = is_request || memory_write;
 
     next_entry = entry_now;
@@ -682,6 +771,33 @@ module cx_dir_bank
       resend_state <= RESEND_IDLE;
   end
 
+  // per group, the decision as its own copies of the selects see it
+  logic [SLOT_GROUPS-1:0] group_allocate;
+  logic [SLOT_GROUPS-1:0] group_release;
+  logic [SLOT_GROUPS-1:0] group_evict;
+  logic [15:0]            group_tag [SLOT_GROUPS];
+  logic [SLOTS-1:0]       slot_allocate;
+  logic [SLOTS-1:0]       slot_release;
+  logic [SLOTS-1:0]       slot_evict;
+
+  always_comb begin
+    for (int g = 0; g < SLOT_GROUPS; g++) begin : group_loop
+      verdict_t group_verdict;
+      logic     group_fire;
+      group_verdict     = verdicts[view_pick(slot_use_last[g], slot_same_line[g])];
+      group_fire        = decide_valid && (!group_verdict.allocate_scheduler || alloc_ready) && !flush;
+      group_allocate[g] = group_fire && group_verdict.allocate_inflight;
+      group_release[g]  = group_fire && group_verdict.released;
+      group_evict[g]    = group_verdict.evict;
+      group_tag[g]      = views[view_pick(slot_use_last[g], slot_same_line[g])].entry.tag;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_allocate[i] = group_allocate[i / GROUP_SLOTS] && free_select[i];
+      slot_release[i]  = group_release[i / GROUP_SLOTS] && response_release_slot == 4'(i);
+      slot_evict[i]    = group_evict[i / GROUP_SLOTS];
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (!reset_n) begin
@@ -696,7 +812,7 @@ module cx_dir_bank
           slot_valid[i] <= 1'b0;
         if (write_accept && mem_command.slot == 4'(i))
           slot_valid[i] <= 1'b0;
-        if (response_release && response_release_slot == 4'(i)) begin
+        if (slot_release[i]) begin
           slot_valid[i]   <= 1'b0;
           slot_to_send[i] <= 1'b0;
           slot_resend[i]  <= 1'b0;
@@ -704,12 +820,12 @@ module cx_dir_bank
         if (snoop_load && snoop_pick == 4'(i))
           slot_to_send[i] <= 1'b0;
 
-        if (decide_fire && allocate_inflight && free_slot == 4'(i)) begin
+        if (slot_allocate[i]) begin
           slot_valid[i]   <= 1'b1;
           slot_stale[i]   <= 1'b0;
-          slot_to_send[i] <= evict;
+          slot_to_send[i] <= slot_evict[i];
           slot_resend[i]  <= 1'b0;
-          if (evict) begin
+          if (slot_evict[i]) begin
             slot_generation[i]  <= !slot_generation[i];
             slot_fence_valid[i] <= 1'b1;
           end
@@ -736,9 +852,9 @@ module cx_dir_bank
 
   always_ff @(posedge clock)
     for (int i = 0; i < SLOTS; i++)
-      if (decide_fire && allocate_inflight && free_slot == 4'(i)) begin
-        slot_kind[i] <= evict ? KIND_SNOOP : memory_write ? KIND_WRITE : KIND_READ;
-        slot_line[i] <= evict ? {entry_now.tag, decide_op.line[11:0]} : decide_op.line;
+      if (slot_allocate[i]) begin
+        slot_kind[i] <= slot_evict[i] ? KIND_SNOOP : memory_write ? KIND_WRITE : KIND_READ;
+        slot_line[i] <= slot_evict[i] ? {group_tag[i / GROUP_SLOTS], decide_op.line[11:0]} : decide_op.line;
       end
 
   // the fields of the snoop message, read by slot without a wide multiplexer
@@ -752,14 +868,21 @@ module cx_dir_bank
                                     fence_generation: entry_now.generation};
 
   // The admission counters keep a free entry for every operation on its way, so the next free slot is taken
-  // from the table as it stood, leaving out only the slot taken in this cycle.
+  // from the table as it stood, leaving out only the slot taken in this cycle. free_select holds the same slot
+  // decoded, for the slot enables.
+  logic [3:0] free_slot_next;
+
+  assign free_slot_next = (decide_fire && allocate_inflight) ? lowest(~slot_valid & ~(SLOTS'(1) << free_slot)) :
+                                                               lowest(~slot_valid);
+
   always_ff @(posedge clock) begin
-    if (!reset_n)
-      free_slot <= '0;
-    else if (decide_fire && allocate_inflight)
-      free_slot <= lowest(~slot_valid & ~(SLOTS'(1) << free_slot));
-    else
-      free_slot <= lowest(~slot_valid);
+    if (!reset_n) begin
+      free_slot   <= '0;
+      free_select <= SLOTS'(1);
+    end else begin
+      free_slot   <= free_slot_next;
+      free_select <= SLOTS'(1) << free_slot_next;
+    end
   end
 
   // ----------------------------------------------------------------------------------------------------------
