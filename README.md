@@ -67,24 +67,23 @@ always matches the known issues below.
 
 ## Status
 
-The RTL of 49cde5a has the mends of every design fault found so far, the scheduler's allocation on its grant alone,
-and the host port's power-up mends; later commits change tests, checks and documents only. On it the long
-top-level set (`make test-top-long`: 33 tests on three seeds, the six loopback tests and the link's
-partner-restart test) gave 102 passes and three known misses, the three runs of `test_latency_change_mid_traffic`
-(known issue 20), in 2 h 7 min with 5 jobs. The scheduler bench with all 34 of its planted faults and the host
-bench (11 tests) pass on it. On 8360607 the core-register bench catches all 17 of its planted faults and the host
-bench its three ARP ones. The layout of 49cde5a routed on seeds 1, 4 and 2 and passes the hold and crossing
-sign-off on seeds 1 and 4; on seed 2 the TX phase detector's setup window fails (known issue 16). `tx_sclk`
-meets its clock (164.47 to 183.52 MHz); `core_clk` (43.91 to 47.20 MHz) and `sdram_clk` (103.33 to 120.61 MHz)
-fail. Against e6b10b0 on the same seeds, seed 4 passes its figures on `core_clk` and `tx_sclk` and seed 1 on
-`tx_sclk` only, and `sdram_clk` passes on neither, so the layout target is still missed after three layouts of the
-mended RTL (known issues 1 and 25, `runs/full-design.md`). `.ci/run` passed on 6d1cf39 in 9 min 12 s.
+The RTL of e288c63 has the mends of every design fault found so far and the mends of the timing that their layouts
+lost: the scheduler's fence checks off its read-address choice, the banks' readies and verdict worked out ahead of
+the take and the decision selects, the trace's inputs registered, the SDRAM controller's DQ-side copies and the
+host MAC's end positions loaded at the start; the flow also places the divider phase detectors. On it the long
+top-level set (`make test-top-long`: 33 tests on three seeds, the six loopback tests and the link's partner-restart
+test) gave 102 passes and three known misses, the three runs of `test_latency_change_mid_traffic` (known issue 20),
+in 3 h 5 min with 4 jobs beside the layout. The reset-port plants catch 11 of 12 with a clean control (known issue
+30), and `.ci/run` passed on a clean clone in 9 min 58 s. The layout of e288c63 routed on seeds 1 to 4, passes the
+hold and crossing sign-off on all four, meets `core_clk`, `tx_sclk`, `rx_sclk` and `eth_rx_clk` on every seed and
+reaches e6b10b0's figures on seeds 1 and 4, but fails `eth_clk` on every seed and `sdram_clk` on seeds 1 to 3
+(known issues 1 and 25, `runs/full-design.md`).
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
 which the four clock-loss and reset tests ran again on three seeds, and the scoreboard (d09025f), after which the
-whole set ran again on seed 1. Synthesis and utilization come from the RTL of 9056961 (49cde5a for the packed
-total), routing from 49cde5a, f35cd25 and e6b10b0 (`runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
+whole set ran again on seed 1. The utilization by unit comes from the RTL of 9056961, the synthesis, packing and
+routing from e288c63 (earlier layouts in `runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
 
 Met:
 - The interface document, the specification and the review table exist. The review table names a covering test or
@@ -115,7 +114,7 @@ Met:
   reaches the tester between the clock stop and the next eye search, the link retrains when the clock returns, and
   every line written before the loss reads back (`test_clock_loss_mid_traffic`).
 - Twelve assertions at the port boundaries (link, register bridge on both clocks, SDRAM bridge, trace stream, host
-  port) check that nothing is accepted while the logic behind it is in reset. On 49cde5a, as on 2053974,
+  port) check that nothing is accepted while the logic behind it is in reset. On e288c63, as on 49cde5a,
   `make test-reset-ports` catches 11 of the 12 planted faults, and the unplanted control fires none; the TX one is
   not caught (known issue 30). Three of the faults had stopped finding their lines and were mended first.
 - `LATE_RESPONSES` rises by exactly the number of late responses the testbench sees, and `DROPPED_ON_RESET` by the
@@ -132,42 +131,38 @@ Met:
 - CI lints, runs the short top-level testbench and the unit benches of the link, the host port and the core
   registers, synthesizes and packs the whole design with the I/O-register check, runs the hold and crossing checks
   on their cases, and catches all seven open rows of the planted-fault table. `.ci/run` passed on a clean clone
-  of 6d1cf39 with an empty HOME in 9 min 12 s.
-- Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (177.6 to 181.1 MHz), the host port
-  200 MHz on `eth_clk` (200.6 to 215.3 MHz), and the link 200 MHz on both link clocks on two seeds of three
-  (`runs/ooc-units.md`).
-- The whole design synthesizes at full size (RTL of e6b10b0: 55,840 LUT4s, 3,236 carry cells, 885 distributed-RAM
-  cells, 45,648 flip-flops, 154 block RAMs), packs into 70,250 of the 83,640 logic cells (83 %), and routes on
-  the committed seed. That run meets `eth_clk` (166.00 MHz), `rx_sclk` (202.59 MHz) and `eth_rx_clk` (202.92
-  MHz), passes hold on every clock with the assumed skew (worst +0.058 ns), and keeps every phase-locked crossing
-  inside its 10 ns window (3.40 ns at most with the assumed skew); its placement picture and report excerpts are
-  in `runs/full-design.md`.
+  of e288c63 with an empty HOME in 9 min 58 s.
+- Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (175.07 and 178.16 MHz on e288c63), the
+  host port 200 MHz on `eth_clk` (204.54 to 211.10 MHz on seeds 1 to 4, host RTL of e288c63), and the link 200 MHz
+  on both link clocks on two seeds of three (`runs/ooc-units.md`).
+- The whole design synthesizes at full size (RTL of e288c63: 57,362 LUT4s, 3,634 carry cells, 923
+  distributed-RAM cells, 42,420 flip-flops, 158 block RAMs), packs into 73,286 of the 83,640 logic cells (87 %),
+  and routes on seeds 1 to 4 in 58 to 130 minutes. Every seed meets `core_clk` (50.10 to 54.82 MHz), `tx_sclk`,
+  `rx_sclk` and `eth_rx_clk`, and seed 4 also `sdram_clk` (125.98 MHz). Each seed passes hold on every clock with
+  the assumed skew (worst +0.058 ns), keeps the divider phase detectors inside their windows and every
+  phase-locked crossing inside its 10 ns window (4.28 ns at most with the assumed skew). Seeds 1 and 4 reach
+  e6b10b0's figures on `core_clk`, `tx_sclk` and `sdram_clk`. The placement picture and report excerpts are in
+  `runs/full-design.md`.
 
-Open: see Known issues. Timing is not closed: the routed runs of 49cde5a fail `core_clk` and `sdram_clk`, below
-e6b10b0's figures on seed 1 for both and on seed 4 for `sdram_clk` (known issues 1 and 25); hold and the crossing
-windows pass on seeds 1 and 4 with assumed skews, and seed 2 fails the TX phase detector's setup window (known
-issue 16). Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
+Open: see Known issues. Timing is not closed: the routed runs of e288c63 fail `eth_clk` on all four seeds on the
+Ethernet reset's path to the TX divider aligner, and `sdram_clk` on seeds 1 to 3 (known issue 1). Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
 `test_latency_change_mid_traffic` fails on the late latency write (known issue 20).
 
 ## Known issues
 
 Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
-1. **Timing of the whole design is not closed.** The synthesis of 49cde5a routed on seeds 1, 4 and 2 (router1, 68
-   to 125 minutes) meets `tx_sclk` (183.52, 177.18 and 164.47 MHz), `eth_clk`, `rx_sclk` and `eth_rx_clk`, and
-   fails `core_clk` (43.91, 45.46 and 47.20 MHz against 50) and `sdram_clk` (112.65, 103.33 and 120.61 MHz against
-   125). e6b10b0 gave 46.72 and 116.92 MHz on seed 1 and 44.26 and 118.37 on seed 4 (known issue 25); f35cd25 gave
-   `core_clk` 39.78 to 48.38 and `sdram_clk` 93.63 to 112.88 MHz on six seeds. The path that limited `core_clk`
-   on f35cd25, a bank's decision into a scheduler's allocation, is gone since the allocation fires on its grant
-   alone. The worst paths are now spread over several units, each crossing 40 rows or more: inside a scheduler's
-   event engine (22.78 ns on seed 1), the unpacker's BIRsp queue to the banks' readies (22.00 ns on seed 4) and a
-   bank's events to the trace's count (21.19 ns on seed 2). Which of them is worst, and by how much, changes with
-   the seed. `sdram_clk` fails because single kept decision LUTs of the controller (`poison_push`, `next_take`)
-   feed logic by the address and command pins (x = 6 to 54) and by the bridge and DQ pins (x = 69 to 116), so
-   each lands at one end and its path crosses the top edge twice (8.88 to 9.68 ns, nearly all routing). A copy of
-   each for each side, or a region for the controller alone, has not been tried. A region for the whole SDRAM
-   subsystem (`FLOORPLAN_REGIONS=sdram`) raised the `sdram_clk` estimate from 68 to 70 MHz to 96 to 103 MHz but
-   cut the `core_clk` estimate to 21 MHz, so it is off (`runs/full-design.md`).
+1. **Timing of the whole design is not closed.** The synthesis of e288c63 routed on seeds 1 to 4 meets `core_clk`
+   (52.15, 52.03, 50.10 and 54.82 MHz), `tx_sclk` (179.05 to 190.95 MHz), `rx_sclk` and `eth_rx_clk`. It fails
+   `eth_clk` on every seed (123.72, 121.02, 117.23 and 117.95 MHz against 125) and `sdram_clk` on seeds 1 to 3
+   (119.59, 118.84 and 104.06 MHz; seed 4 gives 125.98). Every failing `eth_clk` endpoint is a reset pin of the TX
+   divider aligner, which sits by the TX ECLKSYNCB on the right edge, reached from the Ethernet reset's register by
+   the left edge through one inverter (8.08 to 8.53 ns, nearly all routing). db6cc21 gives each aligner the reset
+   through two registers of its own; it has not been laid out. The worst `core_clk` paths (18.24 to 19.96 ns) run
+   from the unpacker's BIRsp queue head to a bank's ready and inside a bank from its last entry or stage-3 decision
+   to its readies and queue count, and the worst `sdram_clk` paths inside the controller and bridge along the top
+   edge (7.94 to 9.61 ns). A region for the whole SDRAM subsystem (`FLOORPLAN_REGIONS=sdram`) cut the `core_clk`
+   estimate to 21 MHz on 49cde5a, so it is off (`runs/full-design.md`).
 2. **Utilization is above the estimates.** The synthesis of 9056961 takes 69,349 LUT positions with the units kept
    (counting two for each carry cell and six for each distributed-RAM cell) against the estimate of 53,000, and 158
    block RAMs against 148; nextpnr packs it into 70,022 of the 83,640 logic cells (84 %). The largest overruns are
@@ -177,10 +172,7 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
    (`make utilization`). At 82 % no earlier run finished routing.
 3. **Out-of-context misses.** On f35cd25 the link misses 200 MHz on seed 3 of three (`tx_sclk` 197.01 MHz, the
    read stage's position through the line-word mux; `rx_sclk` passes at 201.37), and meets both link clocks on
-   seeds 1 and 2. On 49cde5a the host port misses the 200 MHz that its script asks of `eth_clk` (180.70 and 191.86
-   MHz on seeds 1 and 2, against 209.73 on 1916fd4), though it keeps more than a third above 125 MHz; seed 2's
-   path runs through the MAC's end-of-frame logic, which now also checks the phase, and seed 1's through neither
-   change (`runs/ooc-units.md`).
+   seeds 1 and 2 (`runs/ooc-units.md`).
 4. **Responses are late under heavy load at the floors.** At the required load no response was late at NDR 12 and
    DRS 18 slots on seed 1 and at 12 and 17 on seed 2 (5 and 12 with interleaved partial writes), against floors
    of 4 and 8, but at 12 and 18 seed 4 left one Cmp one slot late and seed 3 one MemData three slots late.
@@ -245,12 +237,12 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     have run with that jitter. The EHXPLLL model's free-running wait can still round the same way.
 16. **Hold and crossings use assumed skews.** `scripts/hold_check.py` takes 0.3 ns of clock skew and 0.5 ns of PLL
     output phase error; neither figure comes from the device's data. With them, the hold and crossing checks pass on
-    the routed seeds 1 and 4 of 49cde5a, 1 to 4 of f35cd25 and 4 and 5 of 2232a61: hold worst +0.017 ns, the divider
-    phase detectors 0.434 to 0.841 ns inside their 0.833 ns hold windows, and all 1,342 crossing endpoints listed
-    (1,246 on 2232a61). On seed 2 of 49cde5a the crossing check fails: the TX phase detector's toggle and its
-    sampler were placed apart, and the sample takes 2.714 ns with the assumed allowances against its 2.5 ns setup
-    window. Nothing in the RTL or the constraints keeps those two registers together. The mends of the two reset synchronizers that took an AND of resets (six findings on
-    e6b10b0) and of the phase detectors' probe edge (hold failed on 3aa3bb7) hold on these runs. nextpnr's
+    the routed seeds 1 to 4 of e288c63: hold worst +0.058 ns, the divider phase detectors 0.488 ns inside their
+    0.833 ns hold windows and their samples 1.653 and 1.718 ns against 2.5 ns, and all 1,342 crossing endpoints
+    listed. The flow places each detector's toggle and samplers in three neighbouring tiles, since on seed 2 of
+    49cde5a, placed apart, the TX sample took 2.714 ns. The mends of the two reset synchronizers that took an AND of
+    resets (six findings on e6b10b0) and of the phase detectors' probe edge (hold failed on 3aa3bb7) hold on these
+    runs. nextpnr's
     `set_false_path` does nothing and it does not time paths between clock nets.
 17. **Trace capture at full rate.** The store takes one event a core cycle. A tester that keeps the link full both
     ways for longer than the 16-entry queues cover, or a burst of parked requests while responses leave, loses
@@ -298,19 +290,13 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     burst return the toggle to its old level before the core samples it, and neither takes effect. A host-port
     reset in the middle of the core reset handshake also cuts the hold short, so whether the core resets is then
     left to chance. Neither case has a test.
-25. **The layout of the current RTL falls short of e6b10b0's figures on `core_clk` and `sdram_clk`.** The mends of
-    the design faults had to be laid out once and reach at least the figures of e6b10b0 (seed 1: `core_clk` 46.72,
-    `tx_sclk` 149.57, `sdram_clk` 116.92 MHz; seed 4: 44.26, 161.73, 118.37). Three layouts of the mended RTL, each
-    with changes drawn from the one before, missed it. 2232a61 (the RTL of 1a4dcce, seeds 4 and 5) failed `tx_sclk`
-    at 115.09 and 110.79 MHz. f35cd25 took the TX reset, `take` and delay paths out and gave 48.38, 192.83 and 93.63
-    MHz on seed 1 and 41.21, 180.57 and 112.88 on seed 4. 49cde5a took the banks' decisions out of the schedulers'
-    allocations and gives 43.91, 183.52 and 112.65 MHz on seed 1 and 45.46, 177.18 and 103.33 on seed 4: `tx_sclk`
-    passes on both seeds and `core_clk` on seed 4, and `sdram_clk` on neither. The best figures of the mended RTL on
-    the two seeds are `core_clk` 48.38 (seed 1, f35cd25) and 45.46 MHz (seed 4, 49cde5a) and `sdram_clk` 112.65
-    (seed 1, 49cde5a) and 112.88 MHz (seed 4, f35cd25). The causes are in known issue 1: `core_clk` varies with the
-    seed by more than any change has gained (39.78 to 48.38 MHz on one synthesis), and the SDRAM controller's kept
-    decision LUTs land at one end of the top edge. At 84 % of the logic cells a seed routes in 52 to 167 minutes.
-    The scheduler changes that the area record measures (1,358 cells) are not applied.
+25. **The layout of the current RTL falls short of e6b10b0's `eth_clk`.** The mends of the design faults had to be
+    laid out and reach at least the figures of e6b10b0 (seed 1: `core_clk` 46.72, `tx_sclk` 149.57, `sdram_clk`
+    116.92 MHz; seed 4: 44.26, 161.73, 118.37). Three layouts of the mended RTL (2232a61, f35cd25 and 49cde5a)
+    missed them, and e288c63 reaches them: 52.15, 190.95 and 119.59 MHz on seed 1 and 54.82, 190.37 and 125.98 on
+    seed 4. But `eth_clk`, which every earlier layout met (166.00 and 139.90 MHz on e6b10b0), fails on all four
+    seeds of e288c63 on the TX aligner's reset (known issue 1), so the layout of the current RTL is still below
+    e6b10b0 on that clock. At 87 % of the logic cells a seed routes in 58 to 130 minutes.
 26. **A divider that never restarts is taken as aligned.** The divider phase detector compares two samples of a
     toggle, and a toggle that does not move always agrees, so `phase_good` rises after 16 probe cycles. The
     alignment loop reads the verdict only after it has restarted the edge clock, but if the edge clock or the
@@ -347,3 +333,11 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     testbench does not reach, passes CI. Rows F07 and F08 of the planted-fault table, in the ARP match of the
     host parser and the counter decode of the core registers, are faults of that kind in units whose benches
     `make test` does run. The other benches were not timed together for CI.
+32. **Three planted faults pass their unit benches.** In the directory bank's bench, `release-forward` survives and
+    `forward-stage1` is caught only by the event check, not by the check it names. In the host bench,
+    `full_margin_lost` (the receive buffer's full flag at `DEPTH + 2` instead of `DEPTH - 2`) is not caught. All
+    three behave the same on 49cde5a and on e288c63, so the benches, not the changes of e288c63, leave them open.
+33. **Synthesis goes on after an ABC failure.** When ABC's `&mfs` step aborted on one form of the scheduler's fence
+    check (return code 134), yosys printed a warning and finished with a poorer mapping (55,487 LUT4s), and
+    `flow/synth.tcl` does not look for that warning. That form is not in the tree, and the synthesis of e288c63
+    printed no warning, but a later change could bring the case back unnoticed.

@@ -1,5 +1,73 @@
 # Whole design at full size
 
+## Layout of e288c63 (the mends of the routed shortfalls), routed
+
+e288c63 adds to the RTL of 49cde5a the changes that `runs/ooc-units.md` describes under "Mends of the routed
+shortfalls": the scheduler's fence checks off its read-address choice, the banks' readies and stage-3 verdict
+worked out ahead of the take and the decision selects (with the slot table in four groups on their own copies of
+the selects), the trace's inputs registered, the SDRAM controller's DQ-side copies of its decisions and slot
+registers, and the host MAC's end positions loaded at the start. The flow now also places each divider phase
+detector's toggle and samplers in three neighbouring tiles (`flow/place_detectors.py`), because on seed 2 of
+49cde5a nothing kept them together. `flow/layout.sh` ran seeds 1 to 4 side by side, beside the long top-level set
+(4 jobs), the reset-port plants and CI. The synthesis has 57,362 LUT4s, 3,634 carry cells, 923 distributed-RAM
+cells, 42,420 flip-flops, 133 DP16KD and 25 PDPW16KD, packed into 73,286 of the 83,640 logic cells (87 %), 2,703
+more than 49cde5a, most of them the banks' verdict for each entry view and their readies for each way of the take.
+HeAP took 431 to 477 s, the annealer 518 to 746 s, and router1 58 minutes on seed 4 and 120 to 130 on seeds 1 to 3.
+
+| Clock | Target | e6b10b0, seed 1 | e6b10b0, seed 4 | e288c63, seed 1 | e288c63, seed 2 | e288c63, seed 3 | e288c63, seed 4 | 49cde5a, seed 1 | 49cde5a, seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 46.72 | 44.26 | 52.15 | 52.03 | 50.10 | 54.82 | 43.91 | 45.46 |
+| `tx_sclk` | 150 MHz | 149.57 | 161.73 | 190.95 | 179.05 | 181.52 | 190.37 | 183.52 | 177.18 |
+| `sdram_clk` | 125 MHz | 116.92 | 118.37 | 119.59 | 118.84 | 104.06 | 125.98 | 112.65 | 103.33 |
+| `eth_clk` | 125 MHz | 166.00 | 139.90 | 123.72 | 121.02 | 117.23 | 117.95 | 159.34 | 166.33 |
+| `rx_sclk` | 150 MHz | 202.59 | 215.84 | 214.68 | 215.38 | 215.66 | 219.01 | 213.36 | 210.97 |
+| `eth_rx_clk` | 125 MHz | 202.92 | 179.34 | 194.17 | 182.82 | 194.86 | 172.74 | 176.30 | 193.57 |
+
+`core_clk` passes 50 MHz on all four seeds and `sdram_clk` meets e6b10b0's figures on seed 1 (119.59 against
+116.92 MHz) and on seed 4 (125.98 against 118.37, which also meets 125 MHz), so each seed's `core_clk`, `tx_sclk`
+and `sdram_clk` reach those figures. Seed 3 falls short on `sdram_clk` (104.06 MHz). But `eth_clk`, met on every
+earlier layout, now fails on all four seeds (117.23 to 123.72 MHz).
+
+Every failing `eth_clk` endpoint, 9 to 14 a seed (the routed SDF through `scripts/sdf_timing.py`), is a reset pin of
+the TX divider aligner (`tx_align`), which sits by the TX ECLKSYNCB at x = 115 to 124, y = 64 to 69. The Ethernet
+reset's register sits by the left edge (x = 5 to 8, y = 13 to 17), and the one inverter in front of every active-low
+reset pin lies between:
+
+```
+seed 4:  clk-to-q 0.40  Source clocks.eth_reset_n_TRELLIS_FF_Q.Q
+         routing  2.97  Net host_reset_n (6,15) -> (23,57)
+         logic    0.18  Source clocks.eth_reset_n_LUT4_D.F
+         routing  4.65  Net clocks.eth_reset_n_LUT4_D_Z (23,57) -> (124,67)
+         setup    0.29  clocks.tx_align.eclk_stop_TRELLIS_FF_Q_CE_LUT4_Z_B_TRELLIS_FF_Q.LSR      8.48 ns
+```
+
+db6cc21 gives each aligner the reset through two registers of its own, which the placer can spread along the way;
+its layout is in progress as this record is written.
+
+The worst `core_clk` paths (19.17 to 19.96 ns against 20 ns) still cross the die, but none of the three of 49cde5a
+shows: seed 1, the unpacker's BIRsp queue head at (52,68) to bank 4's `rwd_ready` at (79,38), 19.17 ns, 15.35 ns of
+it routing; seeds 2 and 4, bank 7's `last_entry` to its own `req_ready` (19.22 and 18.24 ns); seed 3, bank 2's
+`decide_entry_hit_other` at (76,80) to its `queue_count` at (57,25), 19.96 ns. The worst `sdram_clk` paths: seed
+1, the bridge's `hold_acknowledge` at (19,6) to the response FIFO's write pointer at (108,4), 8.36 ns; seed 2, the
+activation flag to the slot's finishing copy, 8.41 ns; seed 3, `map_opcode` at (19,3) to the same register at (9,5),
+9.61 ns with 8.14 ns routing; seed 4, `cur_is_sdram_dq` at (11,3) to the write-data register at (91,3), 7.94 ns.
+The DQ-side copies did what they were for on seeds 1, 2 and 4; on seed 3 the controller's command side was spread
+from x = 9 to 19 and down to row 5, and its own registers' paths set the figure.
+
+`make timing-signoff` passed on all four seeds: hold in every clock, worst +0.058 ns with the assumed skew; the
+divider phase detectors 0.488 ns of hold slack inside their 0.833 ns windows on every seed, and the TX and RX
+samples 1.653 and 1.718 ns with the assumed allowances against their 2.5 ns setup windows (2.714 ns on seed 2 of
+49cde5a), the same on every seed because the flow now places those registers; 1,342 crossing endpoints, all
+listed; the worst phase-locked crossing `core_clk` to `tx_sclk`, 3.78 to 4.28 ns with the assumed skew against 10 ns.
+
+![Placement, synthesis of e288c63, seed 1, routed](placement-e288c63-seed1.png)
+
+Colours as in the picture of 3056b9c below.
+
+### What was not run
+
+Seeds 5 and beyond. The unpacker's registered queue heads (`runs/ooc-units.md`) were not laid out.
+
 ## Layout of 49cde5a (allocation on its grant, host-port power-up mends), routed
 
 49cde5a adds three changes to the RTL of f35cd25: a scheduler's allocation fires on its grant alone, without the

@@ -224,3 +224,116 @@ The host port grew by 20 LUT positions (4,015 against 3,995) and one flip-flop. 
 units are held to, and the whole design's `eth_clk` is 148.15 to 166.33 MHz on 49cde5a. The phase terms sit in
 the MAC's end-of-frame logic on seed 2's path; seed 1's path does not pass through either change, and whether
 the miss there is placement alone was not studied.
+
+
+## Mends of the routed shortfalls (e288c63)
+
+The layouts of 49cde5a fell short of e6b10b0's routed `core_clk` and `sdram_clk` figures, and the host port missed
+the 200 MHz that `tb/host/ooc.sh` asks of `eth_clk`. e288c63 shortens the paths behind each. Every change keeps the
+values at its unit's ports on every cycle, except the trace's inputs, which are registered once (below). The
+proofs and lockstep compares named here were run on each branch before the merge and are not in the tree, except
+the SDRAM proof (`make -C tb/sdram equiv`).
+
+### Host port
+
+be8c498 had kept stale end positions out of a frame's first cycle by testing the phase in each of the transmit
+MAC's end-of-phase compares, one LUT more in the end-of-frame logic. Now the start loads `frame_last_position`,
+`fcs_last_position` and `last_position` with all ones, a value the position never reaches (a frame ends at 2,124
+at most), and from the next cycle they follow `frame_bytes` as before. The compares are those of 1916fd4 again.
+Loading the true ends at the start was tried first and gave 142.7 to 152.6 MHz with the padding choice ahead of the
+adders, and 193.09 to 201.94 MHz with the sums formed first, because `transmit_length` then sat on the start's path.
+
+Seed 1's worst path on 49cde5a, the trace stream's `commit` to the transport's window count, runs through RTL that
+is the same as on 1916fd4. Synthesis had mapped it one LUT deeper (6, 5, 4 and 3 LUTs from `commit` to the four
+bits of `filled`, against 5, 4, 4 and 2), and reverting either change of 49cde5a alone restored the shallower
+mapping. With the phase terms gone it is 5, 4, 4 and 2 again and off the worst list.
+
+| `tb/host/ooc.sh`, `eth_clk` (200 MHz) | 1916fd4 | 49cde5a | e288c63 | Worst `eth_clk` path on e288c63 |
+|---|---|---|---|---|
+| seed 1 | 209.73 | 180.70 | 206.74 | the trace stream's pointer wrap to `eligible` (4.84 ns, 3.54 ns routing) |
+| seed 2 | 200.56 | 191.86 | 205.59 | the transport's `ack_distance` to `release_next_send` (4.86 ns) |
+| seed 3 | 215.33 | 196.77 | 204.54 | the parser's access state to its own register (4.89 ns) |
+| seed 4 | 205.47 | 209.07 | 211.10 | the parser's header bytes to `arp_fields` (4.74 ns) |
+
+`eth_rx_clk` gives 206.83 to 222.97 MHz against 167. The port takes 3,994 LUT positions and 3,153 flip-flops. The
+end-of-phase block of 49cde5a and the new one were proved equal by k-induction (SymbiYosys with yices) from
+power-on, reset in the first cycle and every unreset register arbitrary; the same miter finds a difference in
+three cycles against 1916fd4's block. The host RTL of e288c63 is that of the branch these figures were taken on.
+
+### Scheduler
+
+The worst `core_clk` path of 49cde5a seed 1 ran from `ev_payload` to `check_free`, the free test of the entry read
+in the cycle before. It depended on `entry_read_address`, the end of the offer pipeline's whole decision
+(judgement's `line_filled` and fill-queue look-ups, the decision, the payload issue, the pick and the address mux).
+The fence check after a read always reads a known entry, so each kind (judgement's, and a snoop's verify or poll)
+now has its own free test and bypass from the entry it names. Judgement's `ev_filled` and `ev_fill_waits` are
+looked up a cycle ahead, its fence read is registered at the load, and the due list is told directly whether a
+spliced row is a chain. Assertions check each new register against the expression it replaces.
+
+| `tb/core/scheduler/ooc.sh` (67 MHz) | 49cde5a | e288c63 |
+|---|---|---|
+| seed 1 | 76.06 | 79.17 |
+| seed 2 | 78.53 | 77.68 |
+| seed 3 | 82.37 | 78.63 |
+| logic cells, `ev_payload` to the free test (`-nowidelut`) | 18 | 8 |
+| logic cells, judgement's registers to the link memory address | 13 | 7 |
+
+The unit bench passes its 24 runs and catches 37 of 37 planted faults. A lockstep compare of every scheduler
+output against 49cde5a's scheduler was identical over the 24 bench runs and 78 more runs on other seeds. No formal
+proof: the new registers equal the old expressions only on reachable states.
+
+### Directory banks and the trace
+
+Three changes in the banks and `cx_core`:
+
+- The bank works out its counts and readies for each way a cycle can go (nothing taken, a take that claims no
+  in-flight entry, a claiming take, a request), and the take from the unpacker's bus only picks one. The chain
+  from the bus valids to `req_ready` falls from 10 to 7 cells, from the bus message from 14 to 12.
+- The stage-3 verdict (holds, park, evict, serve, allocations, release) is worked out for each of the three entry
+  views, and `decide_use_last` and `decide_same_line` only pick one. The 16 in-flight slots are in four groups, each
+  driven by its own kept copies of the two selects, and `free_select` holds the free slot decoded. From the selects
+  to the slot registers this is 6 LUT levels instead of 14.
+- `cx_core` registers every input of the trace after the bank merge, the settings included, and the trace's cycle
+  counter starts one behind, so each entry keeps the cycle of its event (the specification's trace section).
+
+| `cx_dir_bank` out of context, seed 1 (67 MHz) | 49cde5a | readies | readies and verdict (e288c63) |
+|---|---|---|---|
+| Fmax | 82.65 | 85.57 | 86.35 |
+| TRELLIS_COMB / FF | | 3,013 / 1,909 | 3,183 / 1,933 |
+| worst path | | `decide_tag_equal` to `slot_to_send` (11.69 ns) | `decide_op` to `replay_go` (11.58 ns) |
+
+yosys `equiv_make`, `equiv_simple` and `equiv_induct` prove each new bank equal to the one before it (5,734 and
+5,742 cells, the directory RAM a black box shared by both). The bank bench passes its 15 runs and catches 48 of 50
+planted faults, the same two missed as before (README known issues). The trace bench passes 8 tests and catches
+17 of 17; a delayed trace against a direct one matched on every entry over 73,121 cycles on 3 seeds.
+
+### SDRAM controller
+
+The SDRAM address and command pins sit at x = 6 to 54 on the top edge and the DQ pins at x = 69 to 116. Each issue
+decision of the controller is one kept LUT, and most drive logic at both ends, so the routed worst paths crossed
+the edge twice. The DQ pins, the write pop and the responses now take `_dq` copies of `next_take`, `next_moving`,
+`cur_finishing`, `write_column_ok`, `column_ready`, `column_issue`, `steal_ok`, `poison_push` and `drop_pop`, and
+of the slot registers both ends read (`next_valid`, `cur_valid`, `cur_index`, `return_busy`, the kind flags,
+`cur_last`, `cur_steal_window`, `side_count`, the turnaround timer), each loaded exactly as its original and kept
+from merging. `cur_id`, `next_id` and `column_offset`, read by the DQ side alone, are loaded by the `_dq`
+decisions. `act_next`, `act_cur`, `cur_active`, `cur_rcd_ready` and `write_valid` stay single.
+
+| `tb/sdram/ooc_subsystem.sh` | 49cde5a | decision copies (f147ce3) | all copies (e288c63) |
+|---|---|---|---|
+| `sdram_clk` (167 MHz), seeds 1 / 2 | 181.13 / 179.34 | 177.59 / 177.24 | 178.16 / 175.07 |
+| `core_clk` (67 MHz), seeds 1 / 2 | 152.49 / 155.47 | 160.21 / 166.28 | 151.17 / 151.15 |
+| LUT4 / FF (synthesis) | 3,555 / 4,923 | 3,605 / 4,931 | 3,605 / 4,959 |
+
+Without pins these runs show only that the copies cost little; the gain is for the routed design.
+`make -C tb/sdram equiv` proves the controller equal to 49cde5a's with every copy matched to its original (2,376
+cells) and expects two wrong copies to fail. `make -C tb/sdram all` passes on c59b7ff, and `make -C tb/sdram fails` catches 19 of 19 planted faults on ba8e89a,
+whose SDRAM RTL is that of e288c63.
+
+### Tried and not merged
+
+The unpacker's three queues were given a registered head entry and `head_valid` (the head and the entry after it
+from the even and odd memories, with a bypass for an entry written in the same cycle), proven equal with the
+reset held off. It cost about 800 LUTs and took the unpacker from 98.18 to 86.96 MHz out of context, with a new
+worst path from the RX flit's drop through the room check into the head register's bypass, which would run from
+the link's RX core across the die. The bank-side change above already shortens the path it was for, so it was
+left out of the layout.
