@@ -26,3 +26,7 @@ lint_off -rule PROCASSINIT -file "rtl/top/cx_top.sv" -match "*_q*"
 // samples them as data to turn the core reset into a one-cycle pulse for the tracker
 lint_off -rule SYNCASYNCNET -file "rtl/core/cx_core.sv" -match "*core_logic_reset_n*"
 lint_off -rule SYNCASYNCNET -file "rtl/core/cx_core.sv" -match "*power_reset_n*"
+
+// The Ethernet reset is a synchronizer's output; the divider aligners take it as data through registers of their
+// own, placed near their edge clocks
+lint_off -rule SYNCASYNCNET -file "rtl/top/cx_top.sv" -match "*host_reset_n*"

@@ -372,11 +372,22 @@ module cx_clocking #(
       .data_out({tx_bad_seen, tx_good_seen, rx_bad_seen, rx_good_seen})
   );
 
+  // Each aligner sits by its ECLKSYNCB at a die edge, far from the Ethernet reset's synchronizer, so it takes the
+  // reset through two registers of its own that the placer can spread along the way. Its reset follows
+  // eth_reset_n two cycles late both ways, which costs nothing: the clock sequence, reset with eth_reset_n, starts
+  // an alignment only after the PLLs have locked.
+  (* keep *) logic [1:0] rx_align_reset_n = '0;
+  (* keep *) logic [1:0] tx_align_reset_n = '0;
+
+  (* keep *) always_ff @(posedge eth_clk) rx_align_reset_n <= {rx_align_reset_n[0], eth_reset_n};
+
+  (* keep *) always_ff @(posedge eth_clk) tx_align_reset_n <= {tx_align_reset_n[0], eth_reset_n};
+
   cx_divider_align #(
       .SETTLE_CYCLES(SETTLE_CYCLES)
   ) rx_align (
       .clock(eth_clk),
-      .reset_n(eth_reset_n),
+      .reset_n(rx_align_reset_n[1]),
       .start(align_start),
       .phase_good(rx_good_seen),
       .phase_bad(rx_bad_seen),
@@ -389,7 +400,7 @@ module cx_clocking #(
       .SETTLE_CYCLES(SETTLE_CYCLES)
   ) tx_align (
       .clock(eth_clk),
-      .reset_n(eth_reset_n),
+      .reset_n(tx_align_reset_n[1]),
       .start(align_start),
       .phase_good(tx_good_seen),
       .phase_bad(tx_bad_seen),
