@@ -67,23 +67,24 @@ always matches the known issues below.
 
 ## Status
 
-The RTL of e288c63 has the mends of every design fault found so far and the mends of the timing that their layouts
+The RTL of db6cc21 has the mends of every design fault found so far and the mends of the timing that their layouts
 lost: the scheduler's fence checks off its read-address choice, the banks' readies and verdict worked out ahead of
-the take and the decision selects, the trace's inputs registered, the SDRAM controller's DQ-side copies and the
-host MAC's end positions loaded at the start; the flow also places the divider phase detectors. On it the long
-top-level set (`make test-top-long`: 33 tests on three seeds, the six loopback tests and the link's partner-restart
-test) gave 102 passes and three known misses, the three runs of `test_latency_change_mid_traffic` (known issue 20),
-in 3 h 5 min with 4 jobs beside the layout. The reset-port plants catch 11 of 12 with a clean control (known issue
-30), and `.ci/run` passed on a clean clone in 9 min 58 s. The layout of e288c63 routed on seeds 1 to 4, passes the
-hold and crossing sign-off on all four, meets `core_clk`, `tx_sclk`, `rx_sclk` and `eth_rx_clk` on every seed and
-reaches e6b10b0's figures on seeds 1 and 4, but fails `eth_clk` on every seed and `sdram_clk` on seeds 1 to 3
-(known issues 1 and 25, `runs/full-design.md`).
+the take and the decision selects, the trace's inputs registered, the SDRAM controller's DQ-side copies, the host
+MAC's end positions loaded at the start and each divider aligner's own reset registers; the flow also places the
+divider phase detectors. On e288c63, whose RTL differs only in the aligners' reset, the long top-level set (`make
+test-top-long`: 33 tests on three seeds, the six loopback tests and the link's partner-restart test) gave 102
+passes and three known misses, the three runs of `test_latency_change_mid_traffic` (known issue 20), in 3 h 5 min
+with 4 jobs beside the layout, and the reset-port plants catch 11 of 12 with a clean control (known issue 30).
+`.ci/run` passed on a clean clone of db6cc21 in 11 min 12 s. The layout of db6cc21 routed on seeds 1, 3 and 4
+(seed 2 unfinished) passes the hold and crossing sign-off, meets every clock but `sdram_clk` on seeds 1 and 3 and
+every clock but `sdram_clk` and `core_clk` on seed 4, and reaches e6b10b0's figures except on `sdram_clk`, which
+misses them by 0.07 MHz on seed 1 and by 3.3 MHz on seed 4 (known issues 1 and 25, `runs/full-design.md`).
 
 The figures below name the commit they come from. The full top-level set (`make test-top-long`, 21 tests on three
 seeds and the loopback bench) ran on 22bf263. The later commits changed the clock-loss sequence (5a40080), after
 which the four clock-loss and reset tests ran again on three seeds, and the scoreboard (d09025f), after which the
 whole set ran again on seed 1. The utilization by unit comes from the RTL of 9056961, the synthesis, packing and
-routing from e288c63 (earlier layouts in `runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
+routing from db6cc21 (earlier layouts in `runs/full-design.md`), and the rates from e6b10b0 (`runs/rates.md`).
 
 Met:
 - The interface document, the specification and the review table exist. The review table names a covering test or
@@ -135,34 +136,35 @@ Met:
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (175.07 and 178.16 MHz on e288c63), the
   host port 200 MHz on `eth_clk` (204.54 to 211.10 MHz on seeds 1 to 4, host RTL of e288c63), and the link 200 MHz
   on both link clocks on two seeds of three (`runs/ooc-units.md`).
-- The whole design synthesizes at full size (RTL of e288c63: 57,362 LUT4s, 3,634 carry cells, 923
-  distributed-RAM cells, 42,420 flip-flops, 158 block RAMs), packs into 73,286 of the 83,640 logic cells (87 %),
-  and routes on seeds 1 to 4 in 58 to 130 minutes. Every seed meets `core_clk` (50.10 to 54.82 MHz), `tx_sclk`,
-  `rx_sclk` and `eth_rx_clk`, and seed 4 also `sdram_clk` (125.98 MHz). Each seed passes hold on every clock with
-  the assumed skew (worst +0.058 ns), keeps the divider phase detectors inside their windows and every
-  phase-locked crossing inside its 10 ns window (4.28 ns at most with the assumed skew). Seeds 1 and 4 reach
-  e6b10b0's figures on `core_clk`, `tx_sclk` and `sdram_clk`. The placement picture and report excerpts are in
-  `runs/full-design.md`.
+- The whole design synthesizes at full size (RTL of db6cc21: 57,385 LUT4s, 3,609 carry cells, 923
+  distributed-RAM cells, 42,425 flip-flops, 158 block RAMs), packs into 73,209 of the 83,640 logic cells (87 %),
+  and routes on seeds 1, 3 and 4 in 95, 111 and 71 minutes (seed 2 unfinished). Each meets `tx_sclk`, `eth_clk`,
+  `rx_sclk` and `eth_rx_clk`, seeds 1 and 3 also `core_clk` (51.97 and 50.11 MHz), and seeds 1 and 4 reach
+  e6b10b0's `core_clk` and `tx_sclk` figures. Each passes hold on every clock with the assumed skew (worst +0.017 ns), keeps the divider phase detectors inside their
+  windows and every phase-locked crossing inside its 10 ns window (3.85 ns at most with the assumed skew). The
+  placement picture and report excerpts are in `runs/full-design.md`.
 
-Open: see Known issues. Timing is not closed: the routed runs of e288c63 fail `eth_clk` on all four seeds on the
-Ethernet reset's path to the TX divider aligner, and `sdram_clk` on seeds 1 to 3 (known issue 1). Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
+Open: see Known issues. Timing is not closed: the routed runs of db6cc21 fail `sdram_clk` on seeds 1 and 4, below
+e6b10b0's figures, and `core_clk` on seed 4 (known issues 1 and 25). Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
 `test_latency_change_mid_traffic` fails on the late latency write (known issue 20).
 
 ## Known issues
 
 Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
-1. **Timing of the whole design is not closed.** The synthesis of e288c63 routed on seeds 1 to 4 meets `core_clk`
-   (52.15, 52.03, 50.10 and 54.82 MHz), `tx_sclk` (179.05 to 190.95 MHz), `rx_sclk` and `eth_rx_clk`. It fails
-   `eth_clk` on every seed (123.72, 121.02, 117.23 and 117.95 MHz against 125) and `sdram_clk` on seeds 1 to 3
-   (119.59, 118.84 and 104.06 MHz; seed 4 gives 125.98). Every failing `eth_clk` endpoint is a reset pin of the TX
-   divider aligner, which sits by the TX ECLKSYNCB on the right edge, reached from the Ethernet reset's register by
-   the left edge through one inverter (8.08 to 8.53 ns, nearly all routing). db6cc21 gives each aligner the reset
-   through two registers of its own; it has not been laid out. The worst `core_clk` paths (18.24 to 19.96 ns) run
-   from the unpacker's BIRsp queue head to a bank's ready and inside a bank from its last entry or stage-3 decision
-   to its readies and queue count, and the worst `sdram_clk` paths inside the controller and bridge along the top
-   edge (7.94 to 9.61 ns). A region for the whole SDRAM subsystem (`FLOORPLAN_REGIONS=sdram`) cut the `core_clk`
-   estimate to 21 MHz on 49cde5a, so it is off (`runs/full-design.md`).
+1. **Timing of the whole design is not closed.** The synthesis of db6cc21 routed on seeds 1, 3 and 4 meets
+   `tx_sclk` (172.18 to 176.77 MHz), `eth_clk` (133.05 to 161.34 MHz), `rx_sclk` and `eth_rx_clk`, and `core_clk` on
+   seeds 1 and 3 (51.97 and 50.11 MHz; 48.93 on seed 4). It fails `sdram_clk` (116.85, 111.04 and 115.04 MHz against
+   125); seed 2 did not finish routing. The worst `sdram_clk`
+   paths still cross the top edge once: on seed 1 a command-side register of the controller to the bridge's
+   `words_held`, because the DQ side's column decision still reads `cur_active`, `cur_rcd_ready` and the activation
+   permission from the command side, and on seeds 3 and 4 `map_opcode` through the take to the write claim count, because
+   the map's output registers feed both sides. Neither was copied. The worst `core_clk` paths (19.06 to 20.44 ns)
+   run from the unpacker's BIRsp queue head to a bank's ready or the write buffer and inside bank 7 from its stage-3
+   decision to `req_ready`. The same RTL less the aligners' reset registers (e288c63) gave `core_clk` 50.10 to 54.82
+   MHz and `sdram_clk` 104.06 to 125.98 MHz on seeds 1 to 4, so the spread between placements is still larger than
+   the margin. A region for the whole SDRAM subsystem (`FLOORPLAN_REGIONS=sdram`) cut the `core_clk` estimate to 21
+   MHz on 49cde5a, so it is off (`runs/full-design.md`).
 2. **Utilization is above the estimates.** The synthesis of 9056961 takes 69,349 LUT positions with the units kept
    (counting two for each carry cell and six for each distributed-RAM cell) against the estimate of 53,000, and 158
    block RAMs against 148; nextpnr packs it into 70,022 of the 83,640 logic cells (84 %). The largest overruns are
@@ -237,7 +239,7 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     have run with that jitter. The EHXPLLL model's free-running wait can still round the same way.
 16. **Hold and crossings use assumed skews.** `scripts/hold_check.py` takes 0.3 ns of clock skew and 0.5 ns of PLL
     output phase error; neither figure comes from the device's data. With them, the hold and crossing checks pass on
-    the routed seeds 1 to 4 of e288c63: hold worst +0.058 ns, the divider phase detectors 0.488 ns inside their
+    the routed seeds 1, 3 and 4 of db6cc21 and 1 to 4 of e288c63: hold worst +0.017 ns, the divider phase detectors 0.488 ns inside their
     0.833 ns hold windows and their samples 1.653 and 1.718 ns against 2.5 ns, and all 1,342 crossing endpoints
     listed. The flow places each detector's toggle and samplers in three neighbouring tiles, since on seed 2 of
     49cde5a, placed apart, the TX sample took 2.714 ns. The mends of the two reset synchronizers that took an AND of
@@ -290,13 +292,14 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     burst return the toggle to its old level before the core samples it, and neither takes effect. A host-port
     reset in the middle of the core reset handshake also cuts the hold short, so whether the core resets is then
     left to chance. Neither case has a test.
-25. **The layout of the current RTL falls short of e6b10b0's `eth_clk`.** The mends of the design faults had to be
+25. **The layout of the current RTL falls short of e6b10b0's `sdram_clk`.** The mends of the design faults had to be
     laid out and reach at least the figures of e6b10b0 (seed 1: `core_clk` 46.72, `tx_sclk` 149.57, `sdram_clk`
-    116.92 MHz; seed 4: 44.26, 161.73, 118.37). Three layouts of the mended RTL (2232a61, f35cd25 and 49cde5a)
-    missed them, and e288c63 reaches them: 52.15, 190.95 and 119.59 MHz on seed 1 and 54.82, 190.37 and 125.98 on
-    seed 4. But `eth_clk`, which every earlier layout met (166.00 and 139.90 MHz on e6b10b0), fails on all four
-    seeds of e288c63 on the TX aligner's reset (known issue 1), so the layout of the current RTL is still below
-    e6b10b0 on that clock. At 87 % of the logic cells a seed routes in 58 to 130 minutes.
+    116.92 MHz; seed 4: 44.26, 161.73, 118.37). Three layouts of the mended RTL (2232a61, f35cd25 and 49cde5a) missed
+    them. e288c63 reached them on both seeds (52.15, 190.95 and 119.59 MHz on seed 1, 54.82, 190.37 and 125.98 on
+    seed 4) but failed `eth_clk` on every seed on the TX aligner's reset. db6cc21 mends that and passes `eth_clk`,
+    and reaches the `core_clk` and `tx_sclk` figures on seeds 1 and 4, but `sdram_clk` gives 116.85 MHz on seed 1
+    and 111.04 and 115.04 on seeds 3 and 4, so the target is still missed on that clock (known issue 1). At 87 % of the logic cells a seed
+    routes in 58 to 130 minutes.
 26. **A divider that never restarts is taken as aligned.** The divider phase detector compares two samples of a
     toggle, and a toggle that does not move always agrees, so `phase_good` rises after 16 probe cycles. The
     alignment loop reads the verdict only after it has restarted the edge clock, but if the edge clock or the

@@ -1,5 +1,53 @@
 # Whole design at full size
 
+## Layout of db6cc21 (each divider aligner's own reset registers), routed
+
+db6cc21 adds one change to the RTL of e288c63: each divider aligner takes the Ethernet reset through two registers of
+its own, because on every seed of e288c63 below the Ethernet reset's register by the left edge reached the TX
+aligner's reset pins by the right edge through one inverter and failed `eth_clk`. The commits after it change
+documents only. `flow/layout.sh` ran seeds 1 to 4 side by side, started while e288c63's seeds were still routing.
+The synthesis has 57,385 LUT4s, 3,609 carry cells, 42,425 flip-flops and 158 block RAMs, packed into 73,209 logic
+cells (87 %). HeAP took 460 to 557 s, the annealer 565 to 701 s, and router1 71 minutes on seed 4, 95 on seed 1 and 111 on seed 3.
+Seed 2 still had 47,381 of its arcs to route after 111 minutes, gaining about 300 arcs a minute, when this record was
+written, so it is reported unfinished.
+
+| Clock | Target | e6b10b0, seed 1 | e6b10b0, seed 4 | db6cc21, seed 1 | db6cc21, seed 3 | db6cc21, seed 4 | e288c63, seed 1 | e288c63, seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| `core_clk` | 50 MHz | 46.72 | 44.26 | 51.97 | 50.11 | 48.93 | 52.15 | 54.82 |
+| `tx_sclk` | 150 MHz | 149.57 | 161.73 | 172.18 | 176.77 | 175.84 | 190.95 | 190.37 |
+| `sdram_clk` | 125 MHz | 116.92 | 118.37 | 116.85 | 111.04 | 115.04 | 119.59 | 125.98 |
+| `eth_clk` | 125 MHz | 166.00 | 139.90 | 133.05 | 161.34 | 141.98 | 123.72 | 117.95 |
+| `rx_sclk` | 150 MHz | 202.59 | 215.84 | 200.84 | 225.73 | 207.30 | 214.68 | 219.01 |
+| `eth_rx_clk` | 125 MHz | 202.92 | 179.34 | 136.50 | 156.13 | 162.39 | 194.17 | 172.74 |
+
+`eth_clk` passes again on the three routed seeds, and no aligner reset is among its worst paths: seed 4's is the
+trace's `late` flag to the trace stream's `pointer_in` (7.04 ns). `core_clk` passes 50 MHz on seeds 1 and 3 (51.97
+and 50.11 MHz) and meets e6b10b0's seed-4 figure on seed 4 (48.93 against 44.26), and `tx_sclk` passes on all
+three. `sdram_clk` misses e6b10b0's figures: by 0.07 MHz on seed 1 (116.85 against 116.92, one endpoint, 8.56 ns),
+and on seeds 3 and 4 (111.04 and 115.04 against 118.37). The netlist differs from e288c63's by four registers, so the placement does
+too, and the same RTL that gave 119.59 and 125.98 MHz there gives 116.85 and 115.04 here.
+
+The worst `sdram_clk` paths still cross the top edge once:
+
+- seed 1: a command-side register of the controller at (12,4) to the bridge's `words_held` at (99,5), 8.56 ns. The
+  DQ side's `column_issue_dq` still reads `cur_active`, `cur_rcd_ready` and the activation permission from the
+  command side, which were not copied.
+- seed 4: `map_opcode` at (70,3) through the entry choice and the take to the write claim count's carry chain,
+  8.69 ns (29 endpoints over 8 ns); seed 3: `map_opcode` at (79,3) to a command-side register at (13,4), 9.01 ns.
+  The map's output registers feed both copies of `next_take` and were not copied.
+
+The worst `core_clk` paths are those of e288c63: bank 7's `decide_op` to its `req_ready` (19.24 ns on seed 1, 20.44
+on seed 4) and the unpacker's BIRsp queue head to a bank's `rwd_ready` or the write buffer (19.06 and 20.16 ns).
+
+`make timing-signoff` passed on seeds 1, 3 and 4: hold in every clock, worst +0.017 ns with the assumed skew; the
+divider phase detectors 0.488 ns of hold slack inside their 0.833 ns windows and samples of 1.653 and 1.718 ns
+against 2.5 ns; 1,342 crossing endpoints, all listed; the worst phase-locked crossing `core_clk` to `tx_sclk`, 3.71
+to 4.05 ns with the assumed skew against 10 ns.
+
+![Placement, synthesis of db6cc21, seed 1, routed](placement-db6cc21-seed1.png)
+
+Colours as in the picture of 3056b9c below.
+
 ## Layout of e288c63 (the mends of the routed shortfalls), routed
 
 e288c63 adds to the RTL of 49cde5a the changes that `runs/ooc-units.md` describes under "Mends of the routed
@@ -41,8 +89,8 @@ seed 4:  clk-to-q 0.40  Source clocks.eth_reset_n_TRELLIS_FF_Q.Q
          setup    0.29  clocks.tx_align.eclk_stop_TRELLIS_FF_Q_CE_LUT4_Z_B_TRELLIS_FF_Q.LSR      8.48 ns
 ```
 
-db6cc21 gives each aligner the reset through two registers of its own, which the placer can spread along the way;
-its layout is in progress as this record is written.
+db6cc21 gives each aligner the reset through two registers of its own, which the placer can spread along the way
+(the layout above).
 
 The worst `core_clk` paths (19.17 to 19.96 ns against 20 ns) still cross the die, but none of the three of 49cde5a
 shows: seed 1, the unpacker's BIRsp queue head at (52,68) to bank 4's `rwd_ready` at (79,38), 19.17 ns, 15.35 ns of
@@ -59,10 +107,6 @@ divider phase detectors 0.488 ns of hold slack inside their 0.833 ns windows on 
 samples 1.653 and 1.718 ns with the assumed allowances against their 2.5 ns setup windows (2.714 ns on seed 2 of
 49cde5a), the same on every seed because the flow now places those registers; 1,342 crossing endpoints, all
 listed; the worst phase-locked crossing `core_clk` to `tx_sclk`, 3.78 to 4.28 ns with the assumed skew against 10 ns.
-
-![Placement, synthesis of e288c63, seed 1, routed](placement-e288c63-seed1.png)
-
-Colours as in the picture of 3056b9c below.
 
 ### What was not run
 
