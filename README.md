@@ -132,7 +132,7 @@ Met:
 - CI lints, runs the short top-level testbench and the unit benches of the link, the host port and the core
   registers, synthesizes and packs the whole design with the I/O-register check, runs the hold and crossing checks
   on their cases, and catches all seven open rows of the planted-fault table. `.ci/run` passed on a clean clone
-  of e288c63 with an empty HOME in 9 min 58 s.
+  of 0d5b24f with an empty HOME in 8 min 50 s.
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (175.07 and 178.16 MHz on e288c63), the
   host port 200 MHz on `eth_clk` (204.54 to 211.10 MHz on seeds 1 to 4, host RTL of e288c63), and the link 200 MHz
   on both link clocks on two seeds of three (`runs/ooc-units.md`).
