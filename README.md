@@ -136,35 +136,36 @@ Met:
 - Each core unit meets 67 MHz out of context, the SDRAM subsystem 167 MHz (175.07 and 178.16 MHz on e288c63), the
   host port 200 MHz on `eth_clk` (204.54 to 211.10 MHz on seeds 1 to 4, host RTL of e288c63), and the link 200 MHz
   on both link clocks on two seeds of three (`runs/ooc-units.md`).
-- The whole design synthesizes at full size (RTL of db6cc21: 57,385 LUT4s, 3,609 carry cells, 923
-  distributed-RAM cells, 42,425 flip-flops, 158 block RAMs), packs into 73,209 of the 83,640 logic cells (87 %),
-  and routes on seeds 1, 3 and 4 in 95, 111 and 71 minutes (seed 2 unfinished). Each meets `tx_sclk`, `eth_clk`,
-  `rx_sclk` and `eth_rx_clk`, seeds 1 and 3 also `core_clk` (51.97 and 50.11 MHz), and seeds 1 and 4 reach
-  e6b10b0's `core_clk` and `tx_sclk` figures. Each passes hold on every clock with the assumed skew (worst +0.017 ns), keeps the divider phase detectors inside their
-  windows and every phase-locked crossing inside its 10 ns window (3.85 ns at most with the assumed skew). The
-  placement picture and report excerpts are in `runs/full-design.md`.
+- The whole design synthesizes at full size (RTL of db6cc21: 57,385 LUT4s, 3,609 carry cells, 923 distributed-RAM
+  cells, 42,425 flip-flops, 158 block RAMs), packs into 73,209 of the 83,640 logic cells (87 %), and routes on
+  seeds 1, 3 and 4 in 95, 111 and 71 minutes (seed 2 unfinished). Each meets `tx_sclk`, `eth_clk`, `rx_sclk` and
+  `eth_rx_clk`, seeds 1 and 3 also `core_clk` (51.97 and 50.11 MHz), and seeds 1 and 4 reach e6b10b0's `core_clk`
+  and `tx_sclk` figures. Each passes hold on every clock with the assumed skew (worst +0.017 ns), keeps the divider
+  phase detectors inside their windows and every phase-locked crossing inside its 10 ns window (3.85 ns at most
+  with the assumed skew). The placement picture and report excerpts are in `runs/full-design.md`.
 
 Open: see Known issues. Timing is not closed: the routed runs of db6cc21 fail `sdram_clk` on seeds 1 and 4, below
-e6b10b0's figures, and `core_clk` on seed 4 (known issues 1 and 25). Same-line traffic reaches 0.31 directory operations a cycle in a bank against one, and
-`test_latency_change_mid_traffic` fails on the late latency write (known issue 20).
+e6b10b0's figures, and `core_clk` on seed 4 (known issues 1 and 25). Same-line traffic reaches 0.31 directory
+operations a cycle in a bank against one, and `test_latency_change_mid_traffic` fails on the late latency write
+(known issue 20).
 
 ## Known issues
 
 Misses of targets, parts not yet built and weaknesses found, each with its reason.
 
 1. **Timing of the whole design is not closed.** The synthesis of db6cc21 routed on seeds 1, 3 and 4 meets
-   `tx_sclk` (172.18 to 176.77 MHz), `eth_clk` (133.05 to 161.34 MHz), `rx_sclk` and `eth_rx_clk`, and `core_clk` on
-   seeds 1 and 3 (51.97 and 50.11 MHz; 48.93 on seed 4). It fails `sdram_clk` (116.85, 111.04 and 115.04 MHz against
-   125); seed 2 did not finish routing. The worst `sdram_clk`
-   paths still cross the top edge once: on seed 1 a command-side register of the controller to the bridge's
-   `words_held`, because the DQ side's column decision still reads `cur_active`, `cur_rcd_ready` and the activation
-   permission from the command side, and on seeds 3 and 4 `map_opcode` through the take to the write claim count, because
-   the map's output registers feed both sides. Neither was copied. The worst `core_clk` paths (19.06 to 20.44 ns)
-   run from the unpacker's BIRsp queue head to a bank's ready or the write buffer and inside bank 7 from its stage-3
-   decision to `req_ready`. The same RTL less the aligners' reset registers (e288c63) gave `core_clk` 50.10 to 54.82
-   MHz and `sdram_clk` 104.06 to 125.98 MHz on seeds 1 to 4, so the spread between placements is still larger than
-   the margin. A region for the whole SDRAM subsystem (`FLOORPLAN_REGIONS=sdram`) cut the `core_clk` estimate to 21
-   MHz on 49cde5a, so it is off (`runs/full-design.md`).
+   `tx_sclk` (172.18 to 176.77 MHz), `eth_clk` (133.05 to 161.34 MHz), `rx_sclk` and `eth_rx_clk`, and `core_clk`
+   on seeds 1 and 3 (51.97 and 50.11 MHz; 48.93 on seed 4). It fails `sdram_clk` (116.85, 111.04 and 115.04 MHz
+   against 125); seed 2 did not finish routing. The worst `sdram_clk` paths still cross the top edge once: on seed
+   1 a command-side register of the controller to the bridge's `words_held`, because the DQ side's column decision
+   still reads `cur_active`, `cur_rcd_ready` and the activation permission from the command side, and on seeds 3
+   and 4 `map_opcode` through the take to the write claim count, because the map's output registers feed both
+   sides. Neither was copied. The worst `core_clk` paths (19.06 to 20.44 ns) run from the unpacker's BIRsp queue
+   head to a bank's ready or the write buffer and inside bank 7 from its stage-3 decision to `req_ready`. The same
+   RTL less the aligners' reset registers (e288c63) gave `core_clk` 50.10 to 54.82 MHz and `sdram_clk` 104.06 to
+   125.98 MHz on seeds 1 to 4, so the spread between placements is still larger than the margin. A region for the
+   whole SDRAM subsystem (`FLOORPLAN_REGIONS=sdram`) cut the `core_clk` estimate to 21 MHz on 49cde5a, so it is off
+   (`runs/full-design.md`).
 2. **Utilization is above the estimates.** The synthesis of 9056961 takes 69,349 LUT positions with the units kept
    (counting two for each carry cell and six for each distributed-RAM cell) against the estimate of 53,000, and 158
    block RAMs against 148; nextpnr packs it into 70,022 of the 83,640 logic cells (84 %). The largest overruns are
@@ -238,14 +239,14 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     late when its accumulated edge time fell a fraction of a femtosecond ahead, so earlier top-level results may
     have run with that jitter. The EHXPLLL model's free-running wait can still round the same way.
 16. **Hold and crossings use assumed skews.** `scripts/hold_check.py` takes 0.3 ns of clock skew and 0.5 ns of PLL
-    output phase error; neither figure comes from the device's data. With them, the hold and crossing checks pass on
-    the routed seeds 1, 3 and 4 of db6cc21 and 1 to 4 of e288c63: hold worst +0.017 ns, the divider phase detectors 0.488 ns inside their
-    0.833 ns hold windows and their samples 1.653 and 1.718 ns against 2.5 ns, and all 1,342 crossing endpoints
-    listed. The flow places each detector's toggle and samplers in three neighbouring tiles, since on seed 2 of
-    49cde5a, placed apart, the TX sample took 2.714 ns. The mends of the two reset synchronizers that took an AND of
-    resets (six findings on e6b10b0) and of the phase detectors' probe edge (hold failed on 3aa3bb7) hold on these
-    runs. nextpnr's
-    `set_false_path` does nothing and it does not time paths between clock nets.
+    output phase error; neither figure comes from the device's data. With them, the hold and crossing checks pass
+    on the routed seeds 1, 3 and 4 of db6cc21 and 1 to 4 of e288c63: hold worst +0.017 ns, the divider phase
+    detectors 0.488 ns inside their 0.833 ns hold windows and their samples 1.653 and 1.718 ns against 2.5 ns, and
+    all 1,342 crossing endpoints listed. The flow places each detector's toggle and samplers in three neighbouring
+    tiles, since on seed 2 of 49cde5a, placed apart, the TX sample took 2.714 ns. The mends of the two reset
+    synchronizers that took an AND of resets (six findings on e6b10b0) and of the phase detectors' probe edge (hold
+    failed on 3aa3bb7) hold on these runs. nextpnr's `set_false_path` does nothing and it does not time paths
+    between clock nets.
 17. **Trace capture at full rate.** The store takes one event a core cycle. A tester that keeps the link full both
     ways for longer than the 16-entry queues cover, or a burst of parked requests while responses leave, loses
     events, which `TRACE_LOST` counts. Two banks' events in one cycle share one source, and only the lower bank's
@@ -292,14 +293,14 @@ Misses of targets, parts not yet built and weaknesses found, each with its reaso
     burst return the toggle to its old level before the core samples it, and neither takes effect. A host-port
     reset in the middle of the core reset handshake also cuts the hold short, so whether the core resets is then
     left to chance. Neither case has a test.
-25. **The layout of the current RTL falls short of e6b10b0's `sdram_clk`.** The mends of the design faults had to be
-    laid out and reach at least the figures of e6b10b0 (seed 1: `core_clk` 46.72, `tx_sclk` 149.57, `sdram_clk`
-    116.92 MHz; seed 4: 44.26, 161.73, 118.37). Three layouts of the mended RTL (2232a61, f35cd25 and 49cde5a) missed
-    them. e288c63 reached them on both seeds (52.15, 190.95 and 119.59 MHz on seed 1, 54.82, 190.37 and 125.98 on
-    seed 4) but failed `eth_clk` on every seed on the TX aligner's reset. db6cc21 mends that and passes `eth_clk`,
-    and reaches the `core_clk` and `tx_sclk` figures on seeds 1 and 4, but `sdram_clk` gives 116.85 MHz on seed 1
-    and 111.04 and 115.04 on seeds 3 and 4, so the target is still missed on that clock (known issue 1). At 87 % of the logic cells a seed
-    routes in 58 to 130 minutes.
+25. **The layout of the current RTL falls short of e6b10b0's `sdram_clk`.** The mends of the design faults had to
+    be laid out and reach at least the figures of e6b10b0 (seed 1: `core_clk` 46.72, `tx_sclk` 149.57, `sdram_clk`
+    116.92 MHz; seed 4: 44.26, 161.73, 118.37). Three layouts of the mended RTL (2232a61, f35cd25 and 49cde5a)
+    missed them. e288c63 reached them on both seeds (52.15, 190.95 and 119.59 MHz on seed 1, 54.82, 190.37 and
+    125.98 on seed 4) but failed `eth_clk` on every seed on the TX aligner's reset. db6cc21 mends that and passes
+    `eth_clk`, and reaches the `core_clk` and `tx_sclk` figures on seeds 1 and 4, but `sdram_clk` gives 116.85 MHz
+    on seed 1 and 111.04 and 115.04 on seeds 3 and 4, so the target is still missed on that clock (known issue 1).
+    At 87 % of the logic cells a seed routes in 58 to 130 minutes.
 26. **A divider that never restarts is taken as aligned.** The divider phase detector compares two samples of a
     toggle, and a toggle that does not move always agrees, so `phase_good` rises after 16 probe cycles. The
     alignment loop reads the verdict only after it has restarted the edge clock, but if the edge clock or the

@@ -2,14 +2,14 @@
 
 ## Layout of db6cc21 (each divider aligner's own reset registers), routed
 
-db6cc21 adds one change to the RTL of e288c63: each divider aligner takes the Ethernet reset through two registers of
-its own, because on every seed of e288c63 below the Ethernet reset's register by the left edge reached the TX
+db6cc21 adds one change to the RTL of e288c63: each divider aligner takes the Ethernet reset through two registers
+of its own, because on every seed of e288c63 below the Ethernet reset's register by the left edge reached the TX
 aligner's reset pins by the right edge through one inverter and failed `eth_clk`. The commits after it change
 documents only. `flow/layout.sh` ran seeds 1 to 4 side by side, started while e288c63's seeds were still routing.
 The synthesis has 57,385 LUT4s, 3,609 carry cells, 42,425 flip-flops and 158 block RAMs, packed into 73,209 logic
-cells (87 %). HeAP took 460 to 557 s, the annealer 565 to 701 s, and router1 71 minutes on seed 4, 95 on seed 1 and 111 on seed 3.
-Seed 2 still had 47,381 of its arcs to route after 111 minutes, gaining about 300 arcs a minute, when this record was
-written, so it is reported unfinished.
+cells (87 %). HeAP took 460 to 557 s, the annealer 565 to 701 s, and router1 71 minutes on seed 4, 95 on seed 1 and
+111 on seed 3. Seed 2 still had 47,381 of its arcs to route after 111 minutes, gaining about 300 arcs a minute,
+when this record was written, so it is reported unfinished.
 
 | Clock | Target | e6b10b0, seed 1 | e6b10b0, seed 4 | db6cc21, seed 1 | db6cc21, seed 3 | db6cc21, seed 4 | e288c63, seed 1 | e288c63, seed 4 |
 |---|---|---|---|---|---|---|---|---|
@@ -24,8 +24,8 @@ written, so it is reported unfinished.
 trace's `late` flag to the trace stream's `pointer_in` (7.04 ns). `core_clk` passes 50 MHz on seeds 1 and 3 (51.97
 and 50.11 MHz) and meets e6b10b0's seed-4 figure on seed 4 (48.93 against 44.26), and `tx_sclk` passes on all
 three. `sdram_clk` misses e6b10b0's figures: by 0.07 MHz on seed 1 (116.85 against 116.92, one endpoint, 8.56 ns),
-and on seeds 3 and 4 (111.04 and 115.04 against 118.37). The netlist differs from e288c63's by four registers, so the placement does
-too, and the same RTL that gave 119.59 and 125.98 MHz there gives 116.85 and 115.04 here.
+and on seeds 3 and 4 (111.04 and 115.04 against 118.37). The netlist differs from e288c63's by four registers, so
+the placement does too, and the same RTL that gave 119.59 and 125.98 MHz there gives 116.85 and 115.04 here.
 
 The worst `sdram_clk` paths still cross the top edge once:
 

@@ -326,8 +326,8 @@ decisions. `act_next`, `act_cur`, `cur_active`, `cur_rcd_ready` and `write_valid
 
 Without pins these runs show only that the copies cost little; the gain is for the routed design.
 `make -C tb/sdram equiv` proves the controller equal to 49cde5a's with every copy matched to its original (2,376
-cells) and expects two wrong copies to fail. `make -C tb/sdram all` passes on c59b7ff, and `make -C tb/sdram fails` catches 19 of 19 planted faults on ba8e89a,
-whose SDRAM RTL is that of e288c63.
+cells) and expects two wrong copies to fail. `make -C tb/sdram all` passes on c59b7ff, and `make -C tb/sdram fails` catches 19 of 19
+planted faults on ba8e89a, whose SDRAM RTL is that of e288c63.
 
 ### Tried and not merged
 
